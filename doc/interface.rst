@@ -1,0 +1,293 @@
+Puccoon-DSC interface
+=====================
+
+Puccoon-DSC has one clock (``clk``), one synchronous reset (``rst_n``), an
+input stream that carries activations and configuration packets, an output
+stream that carries results, two status outputs and the scan ports. This
+guide gives every rule that you need to drive the block and to check what it
+returns. All multi-byte fields are little-endian within a beat, and byte ``j``
+of a beat is ``tdata[8j+7:8j]``.
+
+Ports
+-----
+
+=================  ====  =====  =============================================
+Port               Dir   Width  Function
+=================  ====  =====  =============================================
+``clk``            in    1      clock, 741 ps
+``rst_n``          in    1      synchronous reset, active low
+``scan_en``        in    1      scan shift enable, low in functional mode
+``scan_in``        in    16     scan chain inputs
+``scan_out``       out   16     scan chain outputs (low until stitching)
+``s_axis_tdata``   in    128    activation beat or configuration beat
+``s_axis_tuser``   in    1      high on every beat of a configuration packet
+``s_axis_tlast``   in    1      last beat of a packet or of an input tile
+``s_axis_tvalid``  in    1      input handshake
+``s_axis_tready``  out   1      input handshake
+``m_axis_tdata``   out   128    16 INT8 output channels of one position
+``m_axis_tlast``   out   1      last beat of an output tile
+``m_axis_tvalid``  out   1      output handshake
+``m_axis_tready``  in    1      output handshake
+``status_busy``    out   1      a tile is in progress or its results are not
+                                yet drained
+``status_error``   out   1      sticky error flag, cleared only by reset
+=================  ====  =====  =============================================
+
+A beat is transferred in a cycle in which both ``tvalid`` and ``tready`` are
+high at the rising edge of ``clk``. Both streams follow the AXI4-Stream rules:
+a source that has raised ``tvalid`` holds the beat until it is taken, and
+the block never waits for ``tready`` before it raises ``m_axis_tvalid``.
+
+Configuration packets
+---------------------
+
+A configuration packet is one header beat followed by payload beats. Every
+beat of it has ``s_axis_tuser`` high, and ``s_axis_tlast`` is high on its last
+beat and on no other.
+
+Header beat
+~~~~~~~~~~~
+
+=========  ==========  =====================================================
+Bits       Field       Value
+=========  ==========  =====================================================
+[15:0]     signature   ``16'hD5C3``
+[19:16]    target      0 layer registers, 1 depthwise parameters,
+                       2 pointwise weights, 3 output parameters
+[31:20]    reserved    zero
+[47:32]    address     first payload beat's address within the target
+[63:48]    length      number of payload beats, at least 1
+[127:64]   reserved    zero
+=========  ==========  =====================================================
+
+Addresses and lengths count payload beats. A header is legal when the
+signature matches, the reserved bits are zero, the target is 0 to 3, the
+length is at least 1, and the beats fit the target as below.
+
+===================  ======  ====================  =========================
+Target               Beats   Address rule          Payload beat at address a
+===================  ======  ====================  =========================
+layer registers      1       address 0, length 1   the layer registers
+depthwise params     512     address and length    channel a/2, half a mod 2
+                             even
+pointwise weights    1024    any                   expanded channel a/4,
+                                                   output channels
+                                                   16(a mod 4) to
+                                                   16(a mod 4)+15
+output params        32      any                   output channels 2a and
+                                                   2a+1
+===================  ======  ====================  =========================
+
+Layer registers
+~~~~~~~~~~~~~~~
+
+The single payload beat of target 0 holds these fields. Bits that are not
+listed are ignored.
+
+==========  ============  =============================================
+Bits        Field         Legal values
+==========  ============  =============================================
+[15:0]      ``e``         expanded channels, 16 to 256, a multiple of 16
+[31:16]     ``oc``        output channels, 1 to 64
+[47:32]     ``w_in``      input columns of a strip, at least 3, with
+                          ``w_in * e / 8`` at most 256
+[63:48]     ``h_in``      input rows of a tile, 3 to 256
+[69:64]     ``dw_shift``  depthwise requantization shift, 0 to 63
+[77:72]     ``pw_shift``  pointwise requantization shift, 0 to 63
+==========  ============  =============================================
+
+A strip gives ``w_out = w_in - 2`` output columns and a tile gives
+``h_out = h_in - 2`` output rows.
+
+Depthwise parameters
+~~~~~~~~~~~~~~~~~~~~
+
+Each expanded channel ``c`` takes two payload beats, at addresses ``2c`` and
+``2c+1``. Tap ``t = 9f + 3r + k`` weights frame ``f`` (0 for t-1, 1 for t,
+2 for t+1), window row ``r`` and window column ``k``, all counted from the
+top left of the 3x3 window.
+
+========  ================  ===============================================
+Beat      Bits              Field
+========  ================  ===============================================
+first     [8t+7:8t]         tap ``t``, t = 0 to 15, signed INT8
+second    [8(t-16)+7:...]   tap ``t``, t = 16 to 26, signed INT8 in
+                            bytes 0 to 10
+second    [111:88]          bias, signed 24-bit
+second    [127:112]         scale, unsigned 16-bit
+========  ================  ===============================================
+
+Both beats of a channel are written into the parameter memory together when
+the second beat arrives.
+
+Pointwise weights
+~~~~~~~~~~~~~~~~~
+
+The beat at address ``4c + m`` holds the weights from expanded channel ``c``
+to output channels ``16m`` to ``16m+15``, one signed INT8 weight a byte, byte
+``j`` for output channel ``16m + j``.
+
+Output parameters
+~~~~~~~~~~~~~~~~~
+
+The beat at address ``a`` holds output channel ``2a`` in bits [63:0] and
+``2a+1`` in bits [127:64]. Within each half, bits [31:0] are the signed
+32-bit bias, bits [47:32] the unsigned 16-bit scale, and bits [63:48] are
+ignored.
+
+Configured state
+~~~~~~~~~~~~~~~~
+
+Each of the four targets has a configured flag. A complete, legal packet sets
+its target's flag. Reset clears all four. The block processes activation
+beats only while all four flags are set. The block does not track which
+addresses a packet covered, so you must load every channel that a layer uses.
+
+Input tiles
+-----------
+
+An input tile is one column strip for one output frame. It is a run of
+activation beats (``s_axis_tuser`` low) in this order:
+
+#. input row ``y`` from 0 to ``h_in - 1``,
+#. frame t-1, t, t+1,
+#. column ``x`` from 0 to ``w_in - 1``,
+#. channel group ``b`` from 0 to ``e/16 - 1``, byte ``j`` holding expanded
+   channel ``16b + j`` as a signed INT8 value.
+
+A tile therefore has ``h_in * 3 * w_in * e / 16`` beats, and
+``s_axis_tlast`` must be high on its last beat. You supply halo and zero
+padding yourself, so every beat is used as sent. The block accepts at most
+one activation beat every two cycles, because each beat is written as two
+words into one line-buffer memory.
+
+The block counts the beats from the layer registers. If ``s_axis_tlast`` is
+high on any other activation beat, or low on the counted last beat,
+``status_error`` is set and the count still decides where the tile ends.
+
+Computation
+-----------
+
+For output row ``y``, column ``x`` and expanded channel ``c``, the depthwise
+sum is
+
+.. math::
+
+   d = \mathrm{bias}_c + \sum_{f=0}^{2}\sum_{r=0}^{2}\sum_{k=0}^{2}
+       \mathrm{tap}_c(9f+3r+k)\, a_f(y+r, x+k, c)
+
+where ``a_f`` is the input of frame ``f``. The depthwise result is
+``q_c = requant(d, scale_c, dw_shift)``. For output channel ``o`` the
+pointwise sum is
+
+.. math::
+
+   p = \mathrm{bias}_o + \sum_{c=0}^{e-1} w(c, o)\, q_c
+
+and the output is ``requant(p, scale_o, pw_shift)``.
+
+``requant(v, s, n)`` multiplies ``v`` by the unsigned scale ``s`` exactly,
+divides by ``2**n`` rounding half away from zero, and saturates to -128 to
+127. For ``n = 0`` the product is taken as it is. For ``n > 0`` the rounded
+magnitude is ``(|v*s| + 2**(n-1)) >> n``, with the sign of ``v*s``.
+
+Every sum above is exact: the depthwise sum fits 25 bits and the pointwise
+sum 33 bits, so the block never wraps.
+
+Output tiles
+------------
+
+Output positions of a tile are taken in raster order (row ``y`` from 0 to
+``h_out - 1``, column ``x`` from 0 to ``w_out - 1``) and grouped into blocks.
+A block holds the next eight positions, but ends early at the end of its
+second output row, so that it never needs more than four input rows of a
+frame. With ``w_out`` of 4 or more every block except the last of a tile has
+eight positions. With ``w_out`` of 1, 2 or 3 each block covers two whole
+rows, and the last block of a tile can be shorter.
+
+Each block is sent as ``ceil(oc/16)`` slices. Slice ``s`` holds output
+channels ``16s`` to ``16s+15``, and is sent as one beat for each position of
+the block, in the block's position order. Byte ``j`` of a beat holds output
+channel ``16s + j``, and bytes for channels at or above ``oc`` are zero.
+``m_axis_tlast`` is high on the last beat of the last block of the tile and
+on no other beat.
+
+Status
+------
+
+``status_busy`` rises in the cycle after the first activation beat of a tile
+is accepted and falls in the cycle after the tile's last output beat is
+transferred. ``status_error`` rises in the cycle after any of the events
+marked *error* below and stays high until reset.
+
+Where requests meet
+-------------------
+
+====================================  =====================================
+Case                                  Outcome
+====================================  =====================================
+Configuration packet with no tile     accepted at once
+open and every output drained
+Configuration packet after a tile's   ``s_axis_tready`` stays low on the
+last beat, results still pending      header until ``status_busy`` falls;
+                                      no weight changes under a running
+                                      tile
+Configuration packet inside an open   consumed through its ``tlast``
+tile (before the tile's last beat)    without effect, *error*; the tile
+                                      goes on with its next activation beat
+Header with a wrong signature,        the beat and all beats up to and
+non-zero reserved bits, an illegal    including the next ``s_axis_tlast``
+target, or an address or length       are dropped, *error*
+outside the target
+Layer register beat with an illegal   not written, *error*, the layer
+value                                 registers are marked unconfigured
+Packet cut short by ``s_axis_tlast``  the payload beats already taken are
+before its last payload beat          written (a depthwise channel only
+                                      when both its beats arrived),
+                                      *error*, the target is marked
+                                      unconfigured
+Packet whose last payload beat lacks  the payload is written, the beats up
+``s_axis_tlast``                      to and including the next
+                                      ``s_axis_tlast`` are dropped,
+                                      *error*, the target is marked
+                                      unconfigured
+Activation beat while a target is     the beat and all beats up to and
+unconfigured                          including the next ``s_axis_tlast``
+                                      are dropped, *error*
+``s_axis_tlast`` misplaced within a   *error*; the beat count decides the
+tile                                  tile's end
+Output back-pressure                  ``m_axis_tready`` low holds the
+                                      output beat; the block stops issuing
+                                      work that would need staging space,
+                                      and ``s_axis_tready`` falls once the
+                                      line buffer being written is not free
+Input gaps                            ``s_axis_tvalid`` low delays the tile
+                                      and changes no result
+Reset in mid-traffic or mid-packet    see Reset; the beats that follow the
+                                      reset are decoded from a clean state,
+                                      so payload beats of a cut packet
+                                      fail the header check and are
+                                      dropped through their ``tlast``
+====================================  =====================================
+
+The order in which ``m_axis_tready`` and ``s_axis_tvalid`` change is free:
+neither stream waits for the other, and results are the same for every
+pattern of stalls.
+
+Reset
+-----
+
+``rst_n`` is registered at the pin and again in replicated reset registers,
+so reset acts from the second rising edge at which ``rst_n`` is sampled low
+and ends at the second edge at which it is sampled high again. ``rst_n`` must
+stay low for at least 2 consecutive rising edges.
+
+Reset clears every control state, the four configured flags, the layer
+registers and ``status_error``. It does not clear the memories or the
+datapath registers, whose contents are unused until new data has been
+written. A beat that is transferred on either stream in the two cycles after
+``rst_n`` is first sampled low is lost. From then on, and until reset has
+ended, ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
+``status_error`` are low, so no port takes a transfer while the logic behind
+it is in reset. After reset you must send the four configuration packets
+again before the next tile.
