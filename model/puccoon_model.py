@@ -1,0 +1,536 @@
+"""Puccoon-DSC reference model"""
+
+import math
+from dataclasses import dataclass
+from fractions import Fraction
+
+import numpy as np
+
+SIGNATURE = 0xD5C3
+TARGET_LAYER = 0
+TARGET_DEPTHWISE = 1
+TARGET_POINTWISE = 2
+TARGET_OUTPUT = 3
+TARGET_BEATS = (1, 512, 1024, 32)
+TAPS = 27
+POSITIONS_PER_BLOCK = 8
+
+
+@dataclass(frozen=True)
+class Layer:
+    e: int
+    oc: int
+    w_in: int
+    h_in: int
+    dw_shift: int
+    pw_shift: int
+
+    @property
+    def w_out(self):
+        return self.w_in - 2
+
+    @property
+    def h_out(self):
+        return self.h_in - 2
+
+    @property
+    def groups(self):
+        return self.e // 16
+
+    @property
+    def slices(self):
+        return -(-self.oc // 16)
+
+    @property
+    def tile_beats(self):
+        return self.h_in * 3 * self.w_in * self.groups
+
+    def legal(self):
+        return (16 <= self.e <= 256 and self.e % 16 == 0
+                and 1 <= self.oc <= 64
+                and self.w_in >= 3 and self.w_in * self.e // 8 <= 256
+                and 3 <= self.h_in <= 256
+                and 0 <= self.dw_shift <= 63
+                and 0 <= self.pw_shift <= 63)
+
+
+@dataclass
+class Parameters:
+    taps: np.ndarray       # (e, 27) INT8, tap 9f + 3r + k
+    dw_bias: np.ndarray    # (e,) signed 24-bit
+    dw_scale: np.ndarray   # (e,) unsigned 16-bit
+    weights: np.ndarray    # (e, oc) INT8
+    pw_bias: np.ndarray    # (oc,) signed 32-bit
+    pw_scale: np.ndarray   # (oc,) unsigned 16-bit
+
+
+# Arithmetic
+
+def requant(value, scale, shift):
+    """Multiply exactly, divide by 2**shift rounding half away from zero, saturate to INT8.
+
+    Works on Python ints and on integer arrays. The widest product is a 33-bit
+    pointwise sum times a 16-bit scale, so int64 holds it with the rounding term.
+    """
+    product = np.asarray(value, dtype=np.int64) * np.asarray(scale, dtype=np.int64)
+    if shift > 0:
+        magnitude = (np.abs(product) + (1 << (shift - 1))) >> shift
+        product = np.where(product < 0, -magnitude, magnitude)
+    result = np.clip(product, -128, 127)
+    if result.ndim == 0:
+        return int(result)
+    return result
+
+
+def depthwise_sums(tile, taps, bias):
+    """Exact depthwise sums of a tile shaped (h_in, 3, w_in, e), as (h_out, w_out, e)."""
+    tile = np.asarray(tile, dtype=np.int64)
+    taps = np.asarray(taps, dtype=np.int64)
+    h_out = tile.shape[0] - 2
+    w_out = tile.shape[2] - 2
+    sums = np.broadcast_to(np.asarray(bias, dtype=np.int64), (h_out, w_out, tile.shape[3])).copy()
+    for frame in range(3):
+        for row in range(3):
+            for column in range(3):
+                window = tile[row:row + h_out, frame, column:column + w_out, :]
+                sums += taps[:, 9 * frame + 3 * row + column] * window
+    return sums
+
+
+def depthwise(tile, taps, bias, scale, dw_shift):
+    return requant(depthwise_sums(tile, taps, bias), scale, dw_shift)
+
+
+def pointwise_sums(q, weights, bias):
+    q = np.asarray(q, dtype=np.int64)
+    weights = np.asarray(weights, dtype=np.int64)
+    return q @ weights + np.asarray(bias, dtype=np.int64)
+
+
+def pointwise(q, weights, bias, scale, pw_shift):
+    return requant(pointwise_sums(q, weights, bias), scale, pw_shift)
+
+
+def layer_output(layer, params, tile):
+    """INT8 result of one input tile, shaped (h_out, w_out, oc)."""
+    q = depthwise(tile, params.taps, params.dw_bias, params.dw_scale, layer.dw_shift)
+    return pointwise(q, params.weights, params.pw_bias, params.pw_scale, layer.pw_shift)
+
+
+# Blocks and output beats
+
+def blocks(h_out, w_out):
+    """Output positions (y, x) of each block of a tile, in send order.
+
+    A block takes the next eight positions in raster order but stops at the
+    end of the second output row it touches.
+    """
+    total = h_out * w_out
+    result = []
+    start = 0
+    while start < total:
+        first_row = start // w_out
+        end = min(start + POSITIONS_PER_BLOCK, (first_row + 2) * w_out, total)
+        result.append([divmod(p, w_out) for p in range(start, end)])
+        start = end
+    return result
+
+
+def pack_bytes(values):
+    """Little-endian 128-bit word from up to 16 signed or unsigned byte values."""
+    word = 0
+    for index, value in enumerate(values):
+        word |= (int(value) & 0xFF) << (8 * index)
+    return word
+
+
+def unpack_bytes(word, count=16):
+    """Signed bytes 0 to count-1 of a word."""
+    result = []
+    for index in range(count):
+        byte = (word >> (8 * index)) & 0xFF
+        result.append(byte - 256 if byte >= 128 else byte)
+    return result
+
+
+def output_beats(layer, out):
+    """Expected output beats (tdata, tlast) of one tile result shaped (h_out, w_out, oc)."""
+    beats = []
+    for block in blocks(layer.h_out, layer.w_out):
+        for slice_index in range(layer.slices):
+            low = 16 * slice_index
+            high = min(low + 16, layer.oc)
+            for y, x in block:
+                beats.append([pack_bytes(out[y, x, low:high]), 0])
+    beats[-1][1] = 1
+    return [tuple(beat) for beat in beats]
+
+
+# Input stream encoders
+
+def header(target, address, length):
+    return SIGNATURE | (target << 16) | (address << 32) | (length << 48)
+
+
+def packet(target, address, payload):
+    """Configuration packet as input beats (tdata, tuser, tlast)."""
+    words = [header(target, address, len(payload))] + list(payload)
+    return [(word, 1, int(index == len(words) - 1)) for index, word in enumerate(words)]
+
+
+def layer_payload(layer):
+    return (layer.e | (layer.oc << 16) | (layer.w_in << 32) | (layer.h_in << 48)
+            | (layer.dw_shift << 64) | (layer.pw_shift << 72))
+
+
+def depthwise_payload(taps, bias, scale):
+    """Two beats for each expanded channel, starting at channel 0."""
+    words = []
+    for channel in range(len(bias)):
+        channel_taps = [int(t) for t in taps[channel]]
+        words.append(pack_bytes(channel_taps[:16]))
+        second = pack_bytes(channel_taps[16:])
+        second |= (int(bias[channel]) & 0xFFFFFF) << 88
+        second |= (int(scale[channel]) & 0xFFFF) << 112
+        words.append(second)
+    return words
+
+
+def pointwise_payload(weights):
+    """Four beats for each expanded channel, output channels 16m to 16m+15 in beat m."""
+    e, oc = weights.shape
+    padded = np.zeros((e, 64), dtype=np.int64)
+    padded[:, :oc] = weights
+    return [pack_bytes(padded[channel, 16 * m:16 * m + 16]) for channel in range(e) for m in range(4)]
+
+
+def output_payload(bias, scale):
+    """One beat for each pair of output channels."""
+    words = []
+    for pair in range(-(-len(bias) // 2)):
+        word = 0
+        for half in range(2):
+            channel = 2 * pair + half
+            if channel < len(bias):
+                entry = (int(bias[channel]) & 0xFFFFFFFF) | ((int(scale[channel]) & 0xFFFF) << 32)
+                word |= entry << (64 * half)
+        words.append(word)
+    return words
+
+
+def configuration_beats(layer, params):
+    """The four packets that configure a layer, in target order."""
+    return (packet(TARGET_LAYER, 0, [layer_payload(layer)])
+            + packet(TARGET_DEPTHWISE, 0, depthwise_payload(params.taps, params.dw_bias, params.dw_scale))
+            + packet(TARGET_POINTWISE, 0, pointwise_payload(params.weights))
+            + packet(TARGET_OUTPUT, 0, output_payload(params.pw_bias, params.pw_scale)))
+
+
+def tile_beats(tile):
+    """Input tile shaped (h_in, 3, w_in, e) as activation beats in row, frame, column, group order."""
+    h_in, frames, w_in, e = tile.shape
+    words = []
+    for y in range(h_in):
+        for frame in range(frames):
+            for x in range(w_in):
+                for group in range(e // 16):
+                    words.append(pack_bytes(tile[y, frame, x, 16 * group:16 * group + 16]))
+    return [(word, 0, int(index == len(words) - 1)) for index, word in enumerate(words)]
+
+
+# Comparison
+
+def compare_beats(expected, actual, limit=10):
+    """List of readable mismatches between two output beat lists, empty when they agree."""
+    mismatches = []
+    if len(expected) != len(actual):
+        mismatches.append(f"beat count: expected {len(expected)}, got {len(actual)}")
+    for index, (want, got) in enumerate(zip(expected, actual)):
+        if tuple(want) != tuple(got):
+            mismatches.append(f"beat {index}: expected tdata {want[0]:032x} tlast {want[1]},"
+                              f" got tdata {got[0]:032x} tlast {got[1]}")
+        if len(mismatches) >= limit:
+            break
+    return mismatches
+
+
+# Stream-level model
+
+class StreamModel:
+    """Consumes input beats as the block does and collects its output beats.
+
+    Timing is not modelled, so back-pressure and the wait for drain before a
+    packet change nothing here. Memories keep their contents across reset.
+    """
+
+    def __init__(self):
+        self.depthwise_memory = [0] * TARGET_BEATS[TARGET_DEPTHWISE]
+        self.pointwise_memory = [0] * TARGET_BEATS[TARGET_POINTWISE]
+        self.output_memory = [0] * TARGET_BEATS[TARGET_OUTPUT]
+        self.output = []
+        self.reset()
+
+    def reset(self):
+        self.configured = [False] * 4
+        self.layer = None
+        self.error = False
+        self.events = []
+        self.state = "idle"
+        self.target = None
+        self.address = 0
+        self.remaining = 0
+        self.pending_first = None
+        self.tile_layer = None
+        self.tile_words = []
+
+    def flag_error(self, reason):
+        self.error = True
+        self.events.append(reason)
+
+    def run(self, beats):
+        for beat in beats:
+            self.beat(*beat)
+        return self.output
+
+    def beat(self, tdata, tuser, tlast):
+        if self.state == "drop":
+            if tlast:
+                self.state = "idle"
+        elif self.state == "packet":
+            self.payload_beat(tdata, tlast)
+        elif self.state == "tile":
+            self.tile_beat(tdata, tuser, tlast)
+        elif self.state == "tile_packet":
+            if tlast:
+                self.state = "tile"
+        elif tuser:
+            self.header_beat(tdata, tlast)
+        elif all(self.configured):
+            self.tile_layer = self.layer
+            self.tile_words = []
+            self.state = "tile"
+            self.tile_beat(tdata, tuser, tlast)
+        else:
+            self.flag_error("activation beat while unconfigured")
+            self.state = "idle" if tlast else "drop"
+
+    def header_beat(self, tdata, tlast):
+        signature = tdata & 0xFFFF
+        target = (tdata >> 16) & 0xF
+        reserved = ((tdata >> 20) & 0xFFF) | (tdata >> 64)
+        address = (tdata >> 32) & 0xFFFF
+        length = (tdata >> 48) & 0xFFFF
+        legal = signature == SIGNATURE and reserved == 0 and target <= 3 and length >= 1
+        if legal:
+            legal = address + length <= TARGET_BEATS[target]
+            if target == TARGET_DEPTHWISE:
+                legal = legal and address % 2 == 0 and length % 2 == 0
+        if not legal:
+            self.flag_error("illegal header")
+            self.state = "idle" if tlast else "drop"
+            return
+
+        self.target = target
+        self.address = address
+        self.remaining = length
+        self.pending_first = None
+        if tlast:
+            self.flag_error("packet cut short")
+            self.configured[target] = False
+            self.state = "idle"
+        else:
+            self.state = "packet"
+
+    def payload_beat(self, tdata, tlast):
+        written = self.write_payload(tdata)
+        self.address += 1
+        self.remaining -= 1
+
+        if self.remaining > 0:
+            if tlast:
+                self.flag_error("packet cut short")
+                self.configured[self.target] = False
+                self.state = "idle"
+            return
+
+        self.configured[self.target] = written
+        if not tlast:
+            self.flag_error("packet without tlast on its last beat")
+            self.configured[self.target] = False
+            self.state = "drop"
+        else:
+            self.state = "idle"
+
+    def write_payload(self, tdata):
+        """Write one payload beat; False only for an illegal layer register beat."""
+        if self.target == TARGET_LAYER:
+            layer = Layer(e=tdata & 0xFFFF, oc=(tdata >> 16) & 0xFFFF,
+                          w_in=(tdata >> 32) & 0xFFFF, h_in=(tdata >> 48) & 0xFFFF,
+                          dw_shift=(tdata >> 64) & 0x3F, pw_shift=(tdata >> 72) & 0x3F)
+            if not layer.legal():
+                self.flag_error("illegal layer register value")
+                return False
+            self.layer = layer
+        elif self.target == TARGET_DEPTHWISE:
+            # Both beats of a channel are written together, so a first beat
+            # waits here until its second one arrives.
+            if self.address % 2 == 0:
+                self.pending_first = tdata
+            else:
+                self.depthwise_memory[self.address - 1] = self.pending_first
+                self.depthwise_memory[self.address] = tdata
+                self.pending_first = None
+        elif self.target == TARGET_POINTWISE:
+            self.pointwise_memory[self.address] = tdata
+        else:
+            self.output_memory[self.address] = tdata
+        return True
+
+    def tile_beat(self, tdata, tuser, tlast):
+        if tuser:
+            self.flag_error("configuration packet inside an open tile")
+            if not tlast:
+                self.state = "tile_packet"
+            return
+
+        self.tile_words.append(tdata)
+        last = len(self.tile_words) == self.tile_layer.tile_beats
+        if bool(tlast) != last:
+            self.flag_error("misplaced tlast in a tile")
+        if last:
+            self.finish_tile()
+            self.state = "idle"
+
+    def parameters(self, layer):
+        """Decode the memories into the parameters of a layer."""
+        taps = np.zeros((layer.e, TAPS), dtype=np.int64)
+        dw_bias = np.zeros(layer.e, dtype=np.int64)
+        dw_scale = np.zeros(layer.e, dtype=np.int64)
+        for channel in range(layer.e):
+            first = self.depthwise_memory[2 * channel]
+            second = self.depthwise_memory[2 * channel + 1]
+            taps[channel] = unpack_bytes(first) + unpack_bytes(second, 11)
+            bias = (second >> 88) & 0xFFFFFF
+            dw_bias[channel] = bias - (1 << 24) if bias >> 23 else bias
+            dw_scale[channel] = (second >> 112) & 0xFFFF
+
+        weights = np.zeros((layer.e, layer.oc), dtype=np.int64)
+        for channel in range(layer.e):
+            row = []
+            for m in range(4):
+                row += unpack_bytes(self.pointwise_memory[4 * channel + m])
+            weights[channel] = row[:layer.oc]
+
+        pw_bias = np.zeros(layer.oc, dtype=np.int64)
+        pw_scale = np.zeros(layer.oc, dtype=np.int64)
+        for channel in range(layer.oc):
+            entry = (self.output_memory[channel // 2] >> (64 * (channel % 2))) & ((1 << 64) - 1)
+            bias = entry & 0xFFFFFFFF
+            pw_bias[channel] = bias - (1 << 32) if bias >> 31 else bias
+            pw_scale[channel] = (entry >> 32) & 0xFFFF
+        return Parameters(taps, dw_bias, dw_scale, weights, pw_bias, pw_scale)
+
+    def finish_tile(self):
+        layer = self.tile_layer
+        tile = np.zeros((layer.h_in, 3, layer.w_in, layer.e), dtype=np.int64)
+        index = 0
+        for y in range(layer.h_in):
+            for frame in range(3):
+                for x in range(layer.w_in):
+                    for group in range(layer.groups):
+                        tile[y, frame, x, 16 * group:16 * group + 16] = unpack_bytes(self.tile_words[index])
+                        index += 1
+        out = layer_output(layer, self.parameters(layer), tile)
+        self.output += output_beats(layer, out)
+
+
+# Throughput
+
+def block_cycles(e, oc, w_in, lanes=4, two_halves=False):
+    """Steady-state cycles per block, averaged over a long tile.
+
+    A block takes 24 e / L cycles in the lanes and e ceil(oc / L) in the array.
+    The input row of three frames is 3 w_in e / 16 beats at one beat every two
+    cycles, and input row r goes into row buffer r mod 4 of each frame. A row
+    may load only after the lanes have finished the last block that reads the
+    row it replaces, so with one-row blocks the fourth buffer loads while the
+    other three are read, and after a two-row block the next rows load only
+    when that block ends in the lanes.
+
+    By default the array is taken to run on while the lanes wait for a reload,
+    which is how the stated throughput figures are reckoned. With
+    two_halves the lanes may finish a register-file half no earlier than the
+    array finishes the other one, which is what the swap latency allows, and
+    the array then waits out the part of each reload that its last half does
+    not cover. The lane pipeline depth is not counted in either case.
+
+    Figures at four lanes (w_in 10 gives w_out 8, w_in 8 gives w_out 6):
+
+    ========  ====  =======  ==========  ==================
+    Layer     w_in  Default  Two halves  Binding side
+    ========  ====  =======  ==========  ==================
+    128 x 32  10    1,024    1,024       array
+    64 x 24   10    384      384         lanes and array
+    128 x 24  10    768      768         lanes and array
+    256 x 64  8     4,096    4,960       array
+    256 x 24  8     2,560    2,560       lanes with reloads
+    128 x 32  6     1,344    1,568       lanes with reloads
+    ========  ====  =======  ==========  ==================
+
+    At w_out 6 three blocks cover four output rows and span two rows each, so
+    they wait for one, one and two reloaded rows of 768 cycles at e = 256,
+    1,024 cycles a block on average. At 256 x 24 the lanes give
+    1,536 + 1,024 = 2,560. At 256 x 64 the default leaves the array binding
+    at 4,096, but with two halves its last half (256 cycles) covers only part
+    of each reload and of the lanes' first half (96), so it idles
+    608, 608 and 1,376 cycles and the block takes 4,960.
+    """
+    w_out = w_in - 2
+    half_channels = 4 * lanes
+    halves = e // half_channels
+    lane_half = 24 * half_channels // lanes
+    array_half = half_channels * -(-oc // lanes)
+    row_load = 2 * (3 * w_in * e // 16)
+
+    # Simulate a tile long enough for the start-up to die away
+    rows = 40 * math.lcm(POSITIONS_PER_BLOCK, w_out) // w_out
+    tile_blocks = blocks(rows, w_out)
+
+    loaded_rows = 0
+    last_load_end = 0
+    load_end = {}
+    release = {}
+    lane_done = 0
+    array_done = 0
+    block_end = []
+    block_start_column = []
+    for block in tile_blocks:
+        first_row = block[0][0]
+        last_row = block[-1][0]
+
+        # Load the input rows the block reads
+        while loaded_rows <= last_row + 2:
+            row = loaded_rows
+            start = max(last_load_end, release.get(row - 4, 0))
+            last_load_end = start + row_load
+            load_end[row] = last_load_end
+            loaded_rows += 1
+
+        # Run the block half by half
+        for half in range(halves):
+            start = lane_done if half else max(lane_done, load_end[last_row + 2])
+            lane_done = start + lane_half
+            if two_halves:
+                lane_done = max(lane_done, array_done)
+            array_done = max(array_done, lane_done) + array_half
+
+        for row in range(first_row, last_row + 3):
+            release[row] = lane_done
+        block_end.append(array_done)
+        block_start_column.append(block[0][1])
+
+    # Average between row-aligned blocks in the second half of the tile
+    aligned = [index for index, column in enumerate(block_start_column) if column == 0]
+    first = next(index for index in aligned if index >= len(tile_blocks) // 2)
+    last = aligned[-1]
+    return Fraction(block_end[last] - block_end[first], last - first)
