@@ -1,0 +1,458 @@
+"""Puccoon-DSC reference model tests"""
+
+import math
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import make_cases
+import puccoon_model as model
+
+
+def reference_requant(value, scale, shift):
+    exact = Fraction(value * scale, 2 ** shift)
+    magnitude = math.floor(abs(exact) + Fraction(1, 2))
+    rounded = magnitude if exact >= 0 else -magnitude
+    return max(-128, min(127, rounded))
+
+
+def random_layer(rng, e, oc, w_in, h_in, dw_shift, pw_shift):
+    layer = model.Layer(e, oc, w_in, h_in, dw_shift, pw_shift)
+    params = model.Parameters(
+        taps=rng.integers(-128, 128, (e, model.TAPS)),
+        dw_bias=rng.integers(-(1 << 23), 1 << 23, e) >> 6,
+        dw_scale=rng.integers(0, 1 << 16, e),
+        weights=rng.integers(-128, 128, (e, oc)),
+        pw_bias=rng.integers(-(1 << 31), 1 << 31, oc) >> 16,
+        pw_scale=rng.integers(0, 1 << 16, oc))
+    tile = rng.integers(-128, 128, (h_in, 3, w_in, e))
+    return layer, params, tile
+
+
+# Requantization
+
+# value, scale, shift, result worked out by hand
+REQUANT_TABLE = [
+    (5, 1, 1, 3),                  # 2.5
+    (-5, 1, 1, -3),                # -2.5
+    (3, 1, 1, 2),                  # 1.5
+    (-3, 1, 1, -2),
+    (1, 1, 1, 1),                  # 0.5
+    (-1, 1, 1, -1),
+    (6, 1, 2, 2),                  # 1.5
+    (-6, 1, 2, -2),
+    (5, 1, 2, 1),                  # 1.25
+    (-5, 1, 2, -1),
+    (7, 1, 2, 2),                  # 1.75
+    (-7, 1, 2, -2),
+    (2, 3, 3, 1),                  # 6 / 8 = 0.75
+    (-2, 3, 3, -1),
+    (1, 3, 3, 0),                  # 3 / 8 = 0.375
+    (127, 1, 0, 127),
+    (128, 1, 0, 127),
+    (-128, 1, 0, -128),
+    (-129, 1, 0, -128),
+    (100, 3, 0, 127),              # 300
+    (-100, 3, 0, -128),            # -300
+    (253, 1, 1, 127),              # 126.5
+    (-253, 1, 1, -127),            # -126.5
+    (255, 1, 1, 127),              # 127.5 rounds to 128, saturates
+    (-255, 1, 1, -128),            # -127.5 rounds to -128
+    (-257, 1, 1, -128),            # -128.5 rounds to -129, saturates
+    (12345, 0, 5, 0),
+    (1, 32768, 16, 1),             # 0.5
+    (-1, 32768, 16, -1),
+    (1, 32767, 16, 0),             # just under 0.5
+    ((1 << 24) - 1, 65535, 40, 1),   # 1 - 2**-24 - 2**-16 + 2**-40
+    ((1 << 24) - 1, 65535, 41, 0),   # just under 0.5
+    (-(1 << 32), 65535, 48, -1),
+    (-(1 << 32), 65535, 49, 0),
+    (-(1 << 32), 65535, 63, 0),
+    (-(1 << 32), 65535, 30, -128),
+    ((1 << 32), 65535, 63, 0),
+]
+
+
+@pytest.mark.parametrize("value, scale, shift, expected", REQUANT_TABLE)
+def test_requant_table(value, scale, shift, expected):
+    assert model.requant(value, scale, shift) == expected
+
+
+def test_requant_arrays_match_table():
+    values, scales, shifts, expected = zip(*REQUANT_TABLE)
+    for shift in sorted(set(shifts)):
+        rows = [i for i, s in enumerate(shifts) if s == shift]
+        result = model.requant([values[i] for i in rows], [scales[i] for i in rows], shift)
+        assert list(result) == [expected[i] for i in rows]
+
+
+def test_requant_matches_exact_division():
+    rng = np.random.default_rng(11)
+    checked = 0
+    for shift in range(64):
+        values = rng.integers(-(1 << 32), 1 << 32, 200)
+        scales = rng.integers(0, 1 << 16, 200)
+        result = model.requant(values, scales, shift)
+        for value, scale, got in zip(values, scales, result):
+            assert got == reference_requant(int(value), int(scale), shift)
+            checked += 1
+    print(f"requant: {checked} random values agree with exact division")
+
+
+# Convolution
+
+def direct_layer(layer, params, tile):
+    taps = params.taps.tolist()
+    weights = params.weights.tolist()
+    out = np.zeros((layer.h_out, layer.w_out, layer.oc), dtype=np.int64)
+    for y in range(layer.h_out):
+        for x in range(layer.w_out):
+            q = []
+            for c in range(layer.e):
+                d = int(params.dw_bias[c])
+                for f in range(3):
+                    for r in range(3):
+                        for k in range(3):
+                            d += taps[c][9 * f + 3 * r + k] * int(tile[y + r, f, x + k, c])
+                q.append(reference_requant(d, int(params.dw_scale[c]), layer.dw_shift))
+            for o in range(layer.oc):
+                p = int(params.pw_bias[o]) + sum(weights[c][o] * q[c] for c in range(layer.e))
+                out[y, x, o] = reference_requant(p, int(params.pw_scale[o]), layer.pw_shift)
+    return out
+
+
+@pytest.mark.parametrize("e, oc, w_in, h_in, dw_shift, pw_shift", [
+    (16, 5, 5, 4, 26, 24),
+    (32, 17, 4, 5, 26, 25),
+    (16, 1, 3, 5, 0, 25),
+    (48, 64, 3, 4, 26, 26),
+])
+def test_direct_loops_match_model(e, oc, w_in, h_in, dw_shift, pw_shift):
+    rng = np.random.default_rng(e * oc + w_in)
+    layer, params, tile = random_layer(rng, e, oc, w_in, h_in, dw_shift, pw_shift)
+    expected = direct_layer(layer, params, tile)
+    result = model.layer_output(layer, params, tile)
+    assert np.array_equal(result, expected)
+    spread = len(np.unique(expected))
+    print(f"direct loops: e={e} oc={oc} {expected.size} outputs agree, {spread} distinct values")
+
+
+def test_sum_widths_at_extremes():
+    e = 256
+    tile = np.full((3, 3, 3, e), -128)
+    taps = np.full((e, model.TAPS), -128)
+    sums = model.depthwise_sums(tile, taps, np.full(e, (1 << 23) - 1))
+    assert sums.max() == 27 * 128 * 128 + (1 << 23) - 1
+    assert sums.max() < 1 << 24
+
+    q = np.full((1, 1, e), -128)
+    weights = np.full((e, 1), -128)
+    sums = model.pointwise_sums(q, weights, np.array([(1 << 31) - 1]))
+    assert sums[0, 0, 0] == 256 * 128 * 128 + (1 << 31) - 1
+    assert sums[0, 0, 0] < 1 << 32
+    assert model.requant(int(sums[0, 0, 0]), 0xFFFF, 48) == 1
+
+
+# Blocks and output beats
+
+@pytest.mark.parametrize("h_out, w_out, expected", [
+    (2, 8, [[(0, x) for x in range(8)], [(1, x) for x in range(8)]]),
+    (2, 6, [[(0, x) for x in range(6)] + [(1, 0), (1, 1)], [(1, x) for x in range(2, 6)]]),
+    (4, 5, [[(0, x) for x in range(5)] + [(1, 0), (1, 1), (1, 2)],
+            [(1, 3), (1, 4)] + [(2, x) for x in range(5)],
+            [(3, x) for x in range(5)]]),
+    (3, 3, [[(0, 0), (0, 1), (0, 2), (1, 0), (1, 1), (1, 2)], [(2, 0), (2, 1), (2, 2)]]),
+    (5, 1, [[(0, 0), (1, 0)], [(2, 0), (3, 0)], [(4, 0)]]),
+])
+def test_blocks(h_out, w_out, expected):
+    assert model.blocks(h_out, w_out) == expected
+
+
+def test_output_beats_slices_and_zero_bytes():
+    layer = model.Layer(e=16, oc=20, w_in=5, h_in=3, dw_shift=0, pw_shift=0)
+    out = np.array([[[x * 20 + o - 30 for o in range(20)] for x in range(3)]])
+    beats = model.output_beats(layer, out)
+    assert [tlast for _, tlast in beats] == [0, 0, 0, 0, 0, 1]
+    assert beats[0][0] == 0xF1F0EFEE_EDECEBEA_E9E8E7E6_E5E4E3E2
+    assert beats[2][0] == 0x19181716_15141312_11100F0E_0D0C0B0A
+    assert beats[3][0] == 0xF5F4F3F2
+    assert beats[5][0] == 0x1D1C1B1A
+
+
+# Input stream encoding
+
+def test_header():
+    assert model.header(model.TARGET_POINTWISE, 4, 8) == 0x0008_0004_0002_D5C3
+
+
+def test_layer_packet():
+    layer = model.Layer(e=128, oc=32, w_in=10, h_in=3, dw_shift=29, pw_shift=30)
+    beats = model.packet(model.TARGET_LAYER, 0, [model.layer_payload(layer)])
+    assert beats == [(0x0001_0000_0000_D5C3, 1, 0), (0x1E1D_0003_000A_0020_0080, 1, 1)]
+
+
+def test_depthwise_packet():
+    taps = np.zeros((2, model.TAPS), dtype=np.int64)
+    taps[1] = np.arange(model.TAPS) - 13
+    payload = model.depthwise_payload(taps, [0, -2], [0, 0x1234])
+    assert payload[:2] == [0, 0]
+    beats = model.packet(model.TARGET_DEPTHWISE, 2, payload[2:])
+    assert beats == [
+        (0x0002_0002_0001_D5C3, 1, 0),
+        (0x020100FF_FEFDFCFB_FAF9F8F7_F6F5F4F3, 1, 0),
+        (0x1234FFFF_FE0D0C0B_0A090807_06050403, 1, 1),
+    ]
+
+
+def test_pointwise_packet():
+    weights = np.zeros((2, 20), dtype=np.int64)
+    weights[1] = np.arange(20) - 8
+    payload = model.pointwise_payload(weights)
+    assert len(payload) == 8
+    assert payload[:4] == [0, 0, 0, 0]
+    assert payload[4:] == [0x07060504_03020100_FFFEFDFC_FBFAF9F8, 0x0B0A0908, 0, 0]
+    beats = model.packet(model.TARGET_POINTWISE, 0, payload)
+    assert beats[0] == (0x0008_0000_0002_D5C3, 1, 0)
+    assert [tlast for _, _, tlast in beats] == [0] * 8 + [1]
+
+
+def test_output_packet():
+    payload = model.output_payload([-1, 0x12345678, -(1 << 31)], [2, 0xFFFF, 1])
+    assert payload == [0x0000FFFF_12345678_00000002_FFFFFFFF, 0x00000001_80000000]
+    beats = model.packet(model.TARGET_OUTPUT, 0, payload)
+    assert beats[0] == (0x0002_0000_0003_D5C3, 1, 0)
+
+
+def test_tile_beats_order():
+    y, f, x, c = np.meshgrid(range(3), range(3), range(3), range(32), indexing="ij")
+    tile = 27 * y + 9 * f + 3 * x + c
+    beats = model.tile_beats(tile)
+    assert len(beats) == 3 * 3 * 3 * 2
+    assert all(tuser == 0 for _, tuser, _ in beats)
+    assert [tlast for _, _, tlast in beats] == [0] * 53 + [1]
+    assert beats[0][0] == 0x0F0E0D0C_0B0A0908_07060504_03020100
+    assert beats[1][0] == 0x1F1E1D1C_1B1A1918_17161514_13121110
+    assert beats[2][0] == 0x1211100F_0E0D0C0B_0A090807_06050403
+    assert beats[6][0] == 0x18171615_14131211_100F0E0D_0C0B0A09
+    assert beats[53][0] == 0x6D6C6B6A_69686766_65646362_61605F5E
+
+
+# Stream-level model
+
+def small_setup(seed=7):
+    rng = np.random.default_rng(seed)
+    layer, params, tile = random_layer(rng, 32, 20, 6, 4, 27, 26)
+    expected = model.output_beats(layer, model.layer_output(layer, params, tile))
+    return layer, params, tile, expected
+
+
+def test_stream_round_trip():
+    layer, params, tile, expected = small_setup()
+    stream = model.StreamModel()
+    output = stream.run(model.configuration_beats(layer, params) + model.tile_beats(tile))
+    assert model.compare_beats(expected, output) == []
+    assert not stream.error
+
+
+def test_stream_wrong_signature_dropped():
+    layer, params, tile, expected = small_setup()
+    stream = model.StreamModel()
+    stream.run(model.configuration_beats(layer, params))
+    bad = model.packet(model.TARGET_POINTWISE, 0, [0x7F7F7F7F] * 8)
+    bad[0] = (bad[0][0] ^ 1, 1, 0)
+    stream.run(bad)
+    assert stream.error and stream.events == ["illegal header"]
+    assert all(stream.configured)
+    assert model.compare_beats(expected, stream.run(model.tile_beats(tile))) == []
+
+
+@pytest.mark.parametrize("word", [
+    model.header(4, 0, 1),
+    model.header(model.TARGET_LAYER, 0, 1) | (1 << 20),
+    model.header(model.TARGET_LAYER, 0, 1) | (1 << 100),
+    model.header(model.TARGET_DEPTHWISE, 1, 2),
+    model.header(model.TARGET_DEPTHWISE, 0, 3),
+    model.header(model.TARGET_POINTWISE, 1000, 25),
+    model.header(model.TARGET_OUTPUT, 0, 0),
+])
+def test_stream_illegal_headers(word):
+    stream = model.StreamModel()
+    stream.run([(word, 1, 0), (0x1234, 1, 0), (0x5678, 1, 1)])
+    assert stream.events == ["illegal header"]
+    assert stream.state == "idle"
+    assert stream.pointwise_memory[1000] == 0
+
+
+def test_stream_illegal_layer_value():
+    layer, params, tile, _ = small_setup()
+    stream = model.StreamModel()
+    stream.run(model.configuration_beats(layer, params))
+    wide = model.Layer(e=256, oc=20, w_in=9, h_in=4, dw_shift=0, pw_shift=0)
+    stream.run(model.packet(model.TARGET_LAYER, 0, [model.layer_payload(wide)]))
+    assert stream.events == ["illegal layer register value"]
+    assert stream.configured == [False, True, True, True]
+    assert stream.run(model.tile_beats(tile)) == []
+    assert stream.events[-1] == "activation beat while unconfigured"
+
+
+def test_stream_truncated_depthwise_packet():
+    stream = model.StreamModel()
+    beats = model.packet(model.TARGET_DEPTHWISE, 0, [11, 12, 13, 14])
+    stream.run(beats[:3] + [(beats[3][0], 1, 1)])
+    assert stream.events == ["packet cut short"]
+    assert stream.depthwise_memory[:4] == [11, 12, 0, 0]
+    assert not stream.configured[model.TARGET_DEPTHWISE]
+
+
+def test_stream_overlong_packet():
+    stream = model.StreamModel()
+    beats = model.packet(model.TARGET_OUTPUT, 3, [21, 22])
+    stream.run([beats[0], beats[1], (beats[2][0], 1, 0), (23, 1, 0), (24, 1, 1)])
+    assert stream.events == ["packet without tlast on its last beat"]
+    assert stream.output_memory[3:6] == [21, 22, 0]
+    assert not stream.configured[model.TARGET_OUTPUT]
+    assert stream.state == "idle"
+
+
+def test_stream_activation_before_configuration():
+    layer, params, tile, expected = small_setup()
+    stream = model.StreamModel()
+    assert stream.run(model.tile_beats(tile)) == []
+    assert stream.events == ["activation beat while unconfigured"]
+    stream.run(model.configuration_beats(layer, params))
+    assert model.compare_beats(expected, stream.run(model.tile_beats(tile))) == []
+
+
+def test_stream_packet_inside_tile():
+    layer, params, tile, expected = small_setup()
+    stream = model.StreamModel()
+    stream.run(model.configuration_beats(layer, params))
+    beats = model.tile_beats(tile)
+    other = model.pointwise_payload(np.ones_like(params.weights))
+    stream.run(beats[:40] + model.packet(model.TARGET_POINTWISE, 0, other) + beats[40:])
+    assert stream.events == ["configuration packet inside an open tile"]
+    assert model.compare_beats(expected, stream.output) == []
+    assert model.compare_beats(expected * 2, stream.run(beats)) == []
+
+
+def test_stream_misplaced_tlast():
+    layer, params, tile, expected = small_setup()
+    stream = model.StreamModel()
+    stream.run(model.configuration_beats(layer, params))
+    beats = model.tile_beats(tile)
+    beats[5] = (beats[5][0], 0, 1)
+    beats[-1] = (beats[-1][0], 0, 0)
+    output = stream.run(beats)
+    assert stream.events == ["misplaced tlast in a tile", "misplaced tlast in a tile"]
+    assert model.compare_beats(expected, output) == []
+
+
+def test_stream_reset_mid_packet():
+    layer, params, tile, expected = small_setup()
+    stream = model.StreamModel()
+    configuration = model.configuration_beats(layer, params)
+    stream.run(configuration)
+    weights = model.packet(model.TARGET_POINTWISE, 0, model.pointwise_payload(params.weights))
+    stream.run(weights[:4])
+    stream.reset()
+    assert stream.configured == [False] * 4 and not stream.error
+
+    # The rest of the cut packet fails the header check and is dropped through its tlast
+    stream.run(weights[4:])
+    assert stream.events == ["illegal header"]
+    assert stream.state == "idle"
+    stream.run(configuration)
+    assert model.compare_beats(expected, stream.run(model.tile_beats(tile))) == []
+
+
+# Throughput
+
+@pytest.mark.parametrize("e, oc, w_in, expected, two_halves", [
+    (128, 32, 10, 1024, 1024),
+    (64, 24, 10, 384, 384),
+    (128, 24, 10, 768, 768),
+    (256, 64, 8, 4096, 4960),
+    (256, 24, 8, 2560, 2560),
+    (128, 32, 6, 1344, 1568),
+])
+def test_block_cycles(e, oc, w_in, expected, two_halves):
+    assert model.block_cycles(e, oc, w_in) == expected
+    assert model.block_cycles(e, oc, w_in, two_halves=True) == two_halves
+    print(f"block_cycles: {e} x {oc} at w_out {w_in - 2}: {expected}, {two_halves} with two halves")
+
+
+def test_block_cycles_two_lanes():
+    assert model.block_cycles(128, 32, 10, lanes=2) == 2048
+    assert model.block_cycles(128, 4, 10, lanes=2) == 1536
+
+
+# Committed vectors
+
+CASE_NAMES = [case[0] for case in make_cases.CASES]
+
+
+def test_cases_are_current(tmp_path):
+    make_cases.main(tmp_path)
+    committed = sorted(p.name for p in make_cases.CASES_DIR.glob("*.hex"))
+    generated = sorted(p.name for p in tmp_path.glob("*.hex"))
+    assert committed == generated
+    for name in generated:
+        assert (tmp_path / name).read_bytes() == (make_cases.CASES_DIR / name).read_bytes(), name
+    size = sum((make_cases.CASES_DIR / name).stat().st_size for name in committed)
+    assert size < 500_000
+    print(f"cases: {len(committed)} files, {size} bytes, identical to a fresh run")
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_through_stream_model(name):
+    beats = make_cases.read_input(make_cases.CASES_DIR / f"{name}_in.hex")
+    expected = make_cases.read_output(make_cases.CASES_DIR / f"{name}_out.hex")
+    stream = model.StreamModel()
+    assert model.compare_beats(expected, stream.run(beats)) == []
+    assert not stream.error
+    print(f"cases: {name}: {len(beats)} input beats give the {len(expected)} expected output beats")
+
+
+def test_rounding_case_has_exact_halves():
+    name, seed, e, oc, w_in, h_in, tiles, ranges = make_cases.CASES[CASE_NAMES.index("strip_w5_rounding")]
+    layer, params, tile_list, _, _ = make_cases.build_case(seed, e, oc, w_in, h_in, tiles, ranges)
+    sums = model.depthwise_sums(tile_list[0], params.taps, params.dw_bias)
+    q = model.requant(sums, params.dw_scale, layer.dw_shift)
+    for products, shift in [(sums * params.dw_scale, layer.dw_shift),
+                            (model.pointwise_sums(q, params.weights, params.pw_bias) * params.pw_scale,
+                             layer.pw_shift)]:
+        assert shift > 0
+        halves = np.abs(products) % (1 << shift) == 1 << (shift - 1)
+        assert np.any(halves & (products > 0)) and np.any(halves & (products < 0))
+
+
+def test_compare_reports_planted_errors():
+    expected = make_cases.read_output(make_cases.CASES_DIR / "layer_32x8_out.hex")
+    assert model.compare_beats(expected, list(expected)) == []
+
+    wrong = list(expected)
+    wrong[3] = (wrong[3][0] ^ (1 << 77), wrong[3][1])
+    mismatches = model.compare_beats(expected, wrong)
+    assert len(mismatches) == 1 and mismatches[0].startswith("beat 3:")
+
+    wrong = list(expected)
+    wrong[-1] = (wrong[-1][0], 0)
+    assert len(model.compare_beats(expected, wrong)) == 1
+
+    assert model.compare_beats(expected, expected[:-1])[0].startswith("beat count")
+
+    # Check that a requant that rounds down fails a committed case
+    beats = make_cases.read_input(make_cases.CASES_DIR / "layer_32x8_in.hex")
+    stream = model.StreamModel()
+    original = model.requant
+    try:
+        model.requant = lambda value, scale, shift: np.clip(
+            (np.asarray(value, dtype=np.int64) * np.asarray(scale, dtype=np.int64)) >> shift, -128, 127)
+        output = stream.run(beats)
+    finally:
+        model.requant = original
+    assert len(model.compare_beats(expected, output, limit=100)) > 10
