@@ -201,9 +201,10 @@ Output positions of a tile are taken in raster order (row ``y`` from 0 to
 ``h_out - 1``, column ``x`` from 0 to ``w_out - 1``) and grouped into blocks.
 A block holds the next eight positions, but ends early at the end of its
 second output row, so that it never needs more than four input rows of a
-frame. With ``w_out`` of 4 or more every block except the last of a tile has
-eight positions. With ``w_out`` of 1, 2 or 3 each block covers two whole
-rows, and the last block of a tile can be shorter.
+frame. With ``w_out`` of 4 or of 6 and more, every block except the last of
+a tile has eight positions. With ``w_out`` of 1, 2 or 3 each block covers two
+whole rows, and with ``w_out`` of 5 blocks of eight and seven positions
+alternate. The last block of a tile can be shorter in every case.
 
 Each block is sent as ``ceil(oc/16)`` slices. Slice ``s`` holds output
 channels ``16s`` to ``16s+15``, and is sent as one beat for each position of
