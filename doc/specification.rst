@@ -1,0 +1,796 @@
+Puccoon-DSC specification
+=========================
+
+Puccoon-DSC computes one fused depthwise-separable 3-D convolution layer. A
+3x3x3 depthwise kernel runs on every expanded channel, its INT8 result is
+projected by a pointwise layer onto at most 64 output channels, and only the
+projected INT8 result leaves the block. The block is one flat ASAP7 macro,
+``puccoon_dsc``, with one clock (``clk``, 741 ps) and one synchronous reset
+(``rst_n``). Its size is set by the parameter ``LANES`` (written L below),
+which is 4 in this specification. A layer has e expanded channels and oc
+output channels, and a column strip has ``w_in`` input and ``w_out`` output
+columns, as the layer registers of Puccoon-DSC interface define them.
+
+Data moves in one direction around an L-shaped outline. Activations enter on
+the input stream at the upper arm and are written into the line buffers. The
+depthwise lanes convolve them, the register file at the inside corner holds
+their results, the pointwise array projects them, and the results leave on
+the output stream at the right arm.
+
+What you see at the ports (packets, tile orders, arithmetic, error cases and
+reset) is defined in Puccoon-DSC interface. This specification covers how the
+block reaches that behaviour, its timing, floorplan and clocking, and how it
+is verified.
+
+Units
+-----
+
+The cell counts are estimates for four lanes until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Contents
+     - Cells (L = 4)
+   * - ``stream_in``
+     - beat register, configuration decoder, layer registers, line-buffer
+       writes
+     - 3,000
+   * - ``line_buffer``
+     - 12 line-buffer macros, row rotation, read register, frame and row
+       select
+     - 3,000
+   * - ``dw_param``
+     - the 256x256 parameter macro, tap loads into the lanes
+     - 500
+   * - ``dw_lane`` (L of them)
+     - window registers, 9 multipliers, adder tree, frame accumulator, bias,
+       scale, rounding and saturation
+     - 32,000
+   * - ``reg_file``
+     - 2 halves x 8 positions x 4 slots x L bytes, L write ports, 8 read
+       ports
+     - 20,000
+   * - ``pw_array``
+     - 8 x L multiply-accumulate cells, operand and weight registers,
+       accumulators and their shadow
+     - 21,000
+   * - ``pw_weight``, ``psum_store``, ``out_param``
+     - memory wrappers and read selects
+     - 2,000
+   * - ``out_requant``, ``stream_out``
+     - three requantizers, staging for two slices, output register
+     - 10,000
+   * - ``sequencer``
+     - tile, row, block, half and group counters, issue credits, status
+     - 1,500
+   * - Total
+     -
+     - 93,000
+
+Each SRAM type sits behind its own wrapper, and every clock gate behind one
+wrapper around ``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``. The
+block has no synchronizers, because it has one clock and its reset is a timed
+synchronous input.
+
+L must divide the eight channels of a line-buffer word, so that every lane
+takes its channel from the same word and one read serves all lanes. The
+legal values are therefore 2 and 4. L is set at the first synthesis to the
+legal value whose cell count is nearest 85,000. Four lanes are expected. If
+the count moves L to 2, the throughput target becomes e x oc / 2 and the
+design is reviewed again.
+
+Memories
+--------
+
+All 20 macros have only a typical timing view, so every figure that depends
+on them is an estimate (see `SRAM paths`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 25 45
+
+   * - Macro
+     - Count
+     - Use
+     - Word
+   * - ``fakeram_256x64``
+     - 12
+     - line buffers, 3 frames x 4 rows
+     - 8 channels of one position, address column x e/8 + channel/8
+   * - ``fakeram7_256x256``
+     - 1
+     - depthwise parameters
+     - one expanded channel: 27 taps, 24-bit bias, 16-bit scale
+   * - ``fakeram_256x128``
+     - 4
+     - pointwise weights
+     - address is the expanded channel, macro m holds output channels 16m
+       to 16m+15
+   * - ``fakeregfile_128x64``
+     - 2
+     - partial sums (1R1W)
+     - two positions of one output channel, macro m holds positions 4m to
+       4m+3
+   * - ``fakeram7_128x64``
+     - 1
+     - output bias and scale
+     - one output channel
+
+Both clocks of each 1R1W macro are tied to ``clk``. Its read data is valid in
+the cycle after the read enable, and a read and a write of one address in the
+same cycle return the old word. The single-port macros also return the old
+word when a word is read and written at once.
+
+Depthwise lanes
+---------------
+
+Each frame has four row buffers. During a one-row block three of them are
+read and the fourth takes the input stream's writes. A beat carries 16
+channels, which are two words of one macro, so the block takes at most one
+beat every two cycles.
+
+A block's e expanded channels form e/(4L) halves of 4L channels. Sweep s (0
+to 3) of half h sends channel c = (4h+s)L + k to lane k. That channel sits in
+line-buffer word c/8 at byte c mod 8, so all lanes of one sweep read the same
+word.
+
+A sweep takes 24 cycles, three for each of the block's eight positions (one
+frame a cycle), even when the block has fewer positions. In each cycle the
+three row buffers of the current frame are read at the new column, and each
+lane keeps a 3x3 window per frame. The two halo columns that the next sweep
+starts with are read into a second window set in cycles when those macros
+are idle, so sweeps of one lane run back to back. Lane k receives the shared
+read data and switches tap sets k cycles after lane 0. Each lane has two tap
+sets, and the next channel's taps are read from ``dw_param`` during the
+current sweep, one lane a cycle.
+
+The lane sums 27 products and the bias (at most 25 bits), multiplies by the
+scale in two stages, shifts with rounding and saturates to INT8, exactly as
+Puccoon-DSC interface states in Computation. The result goes into the
+register-file half that the lanes are filling.
+
+Register file
+-------------
+
+The register file is built from standard-cell flip-flops beside the array.
+It holds 2 halves x 8 positions x 4 slots x L lanes, one byte each, which is
+256 entries (2,048 flip-flops) at four lanes. The lanes fill one half while
+the array reads the other, and the halves swap after every 4L channels. The
+slot of an entry is the sweep that wrote it.
+
+===========  ==============  ==========================================
+Field        Bits (L = 4)    Meaning
+===========  ==============  ==========================================
+half         [7]             register-file half
+pos          [6:4]           position within the block
+lane         [3:2]           lane that wrote the entry
+slot         [1:0]           sweep within the half
+===========  ==============  ==========================================
+
+Write port k belongs to lane k and writes only entries whose lane field is
+k. Each of the eight read ports takes a full entry address and reads any
+entry combinationally from the flip-flops. During a group, port p reads
+position p. Two latencies are fixed:
+
+* A byte written in cycle n is returned by every read port in cycle n+1.
+  There is no bypass, so a read in cycle n returns the old byte.
+* At a swap, every lane's last result of the filled half is in the array's
+  operand register two cycles after it leaves the lane's requantizer output
+  register. The limit is three cycles.
+
+Each register-file row ({half, pos}) has its own clock gate.
+
+Pointwise array
+---------------
+
+The array has 8 x L multiply-accumulate cells, eight positions by L output
+channels, and takes one expanded channel a cycle. Output channels are served
+in G = ceil(oc/L) groups, and group g covers output channels gL to gL+L-1.
+One group takes 4L cycles for one half. Its weights come from pointwise
+weight macro gL/16, which holds all 16 output channels of that slice.
+
+The sequencer starts a group with a one-cycle pulse and a descriptor:
+
+======================  =================================================
+Signal                  Meaning
+======================  =================================================
+``group_issue``         start of a group
+``group_half``          register-file half to read
+``group_index[3:0]``    g, 0 to G-1
+``group_first``         first half of the block, accumulate from zero
+``group_last``          last half of the block, results to the
+                        requantizers and staging
+``group_npos[3:0]``     positions in the block, 1 to 8
+``group_tile_last``     last block of the tile
+======================  =================================================
+
+For a group issued in cycle t the array reads the register file in cycles
+t+1 to t+4L, one expanded channel a cycle for all eight positions, in this
+order: slot 3 lanes 0 to L-1, then slot 0, slot 1 and slot 2, each for lanes
+0 to L-1. The operand register captures each read at the end of its cycle.
+The next group is issued at t+4L at the earliest, and the array accepts
+groups back to back with no gap at group, half or block boundaries.
+
+Partial sums never exceed 24 bits (256 products of at most 2\ :sup:`14`),
+and ``psum_store`` keeps them as INT32. During each group the shadow
+registers take the next group's partial sums from ``psum_store`` and return
+the previous group's. A block's first half starts from zero. With one group
+the sums stay in the accumulators across the halves and ``psum_store`` is
+unused. With two groups a word is always written before it is read again.
+
+In the last half of a block the finished sums go to three output
+requantizers (32-bit bias, then 16-bit scale, rounding and saturation). Three
+are needed so that a group's 8 x L sums leave the shadow within 11 cycles,
+in time for the shadow to take the next group's partial sums.
+
+Output staging
+--------------
+
+Staging holds two slices of 8 positions x 16 output channels in a ring.
+Slice j of a block (output channels 16j to 16j+15) takes the next ring slot,
+and a last-half group g writes slice gL/16. ``stream_out`` sends a slice as
+soon as all of its groups are in staging, one beat for each position of the
+block, with zero bytes for channels at or above oc, and sends slices in
+order. ``m_axis_tlast`` goes with the last beat of the last block of a tile.
+``stream_out`` pulses ``slice_sent`` when a slice's last beat is transferred
+and its slot is free again, and ``tile_sent`` when a tile's last beat is
+transferred. The sequencer keeps the credits, so the back side checks them
+with assertions and never waits.
+
+Sequencer
+---------
+
+Blocks follow the rule in Puccoon-DSC interface, Output tiles. A block holds
+the next eight positions in raster order but ends at the end of its second
+output row, so it never needs more than the four row buffers of a frame.
+Note that with ``w_out`` of 5 the blocks alternate between eight and seven
+positions, because every second block starts at column 3 and its second row
+ends after seven positions. With ``w_out`` of 1, 2 or 3 each block covers two
+whole rows.
+
+Nothing stalls once it has started. The sequencer issues a sweep, a group or
+a block only when the buffer downstream has room for everything that it
+will produce, so back-pressure is taken at issue points and never through a
+global enable. ``s_axis_tready`` falls while the row buffer being written is
+not yet free.
+
+A fill of a register-file half ends with lane 0's last write (cycle w0), and
+the first group of the filled half is issued in cycle w0. Lane k's last
+result is then written in cycle w0+k and read in cycle w0+k+1. Every sweep
+is issued only when both of these hold:
+
+#. Its input rows are in the line buffers.
+#. The fill, continued back to back from this sweep, ends no earlier than
+   the array can finish all reads of the other half.
+
+The last sweep of a fill must also wait until the array's finishing time
+for the other half is fixed. Every group that the array still has to issue
+on that half must be issued, or certain to issue on time, and for a block's
+last half that means its staging slot is free and reserved. When the fill
+is of a block's last half, the staging slot of that half's first group must
+also be free and reserved. These two conditions keep output back-pressure
+from delaying the first group after a fill, which would break the
+three-cycle swap latency.
+
+When the array is the faster side it waits for the fill. When it is the
+slower side the lanes wait. The array's last group of a half then reads
+slots 0 to 2 in the order in which the lanes refill them, so the lanes can
+issue each sweep as soon as the entries it writes have been read.
+
+Configuration writes reach the memories only while no tile is in flight, at
+most one pointwise-weight write and one output-parameter write a cycle. The
+layer registers (``layer_oc``, ``layer_pw_shift`` and the others) are stable
+while any tile is in flight.
+
+Block time
+----------
+
+A block takes 24e/L cycles in the lanes (e/(4L) halves of four 24-cycle
+sweeps) and e x G cycles in the array. In steady state a one-row block takes
+
+.. math::
+
+   T = \max\left(\frac{24e}{L},\; e \cdot \lceil oc/L \rceil\right)
+
+At four lanes the array is the slower side above 24 output channels, and
+the two sides are equal from 21 to 24. The array time equals the target e x
+oc / L when L divides oc. The workload layer, 128 x 32 with ``w_out`` of 8,
+takes 1,024 cycles, which is the locked sign-off limit.
+
+A block that spans two output rows reads all four row buffers of each frame,
+so the next block's new input rows load only after the lanes' last sweep of
+this block. Loading one input row for the three frames takes
+3 x ``w_in`` x e/16 beats at one beat every two cycles, R\ :sub:`row` =
+3 ``w_in`` e / 8 cycles at full input rate. While the rows load, the array
+still has the block's last half to read (4LG cycles), and the lanes then
+need 96 cycles to fill the next block's first half. A block with n new rows
+on average therefore takes
+
+.. math::
+
+   T_2 = T + \max\left(0,\; n R_{row} - \max(0,\, 4LG - 96)\right)
+
+Every block spans two rows when ``w_out`` is 7 or less, which includes every
+layer with e above 192. For ``w_out`` of 1 to 4, n is 2. For 5, 6 and 7 it
+is 3/2, 4/3 and 8/7. Strips wider than eight whose width is not a multiple
+of eight have some spanning blocks, and lose time only where the next block
+needs a row that could not load (``w_out`` of 12 loses none, 9 and 10 lose
+some). To find the block time of your layer, take T from its lanes and groups
+and add the stall. The table gives the figures at four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 10 12 12 12 12
+
+   * - e x oc
+     - w_out
+     - n
+     - Lanes
+     - Array
+     - Reload
+     - Block time
+     - e x oc / L
+   * - 128 x 32
+     - 8
+     - 1
+     - 768
+     - 1,024
+     - 480
+     - 1,024
+     - 1,024
+   * - 64 x 24
+     - 8
+     - 1
+     - 384
+     - 384
+     - 240
+     - 384
+     - 384
+   * - 128 x 24
+     - 8
+     - 1
+     - 768
+     - 768
+     - 480
+     - 768
+     - 768
+   * - 128 x 32
+     - 4
+     - 2
+     - 768
+     - 1,024
+     - 576
+     - 1,568
+     - 1,024
+   * - 256 x 64
+     - 6
+     - 4/3
+     - 1,536
+     - 4,096
+     - 1,024
+     - 4,960
+     - 4,096
+   * - 256 x 24
+     - 6
+     - 4/3
+     - 1,536
+     - 1,536
+     - 1,024
+     - 2,560
+     - 1,536
+
+The reload column is n R\ :sub:`row`. A one-row block loads its one new row
+into the fourth buffer while it runs, so its reload costs nothing. The
+two-row figures are averages over the repeating pattern of blocks (three
+blocks for ``w_out`` of 6).
+
+The stall is the specification's open limit. A layer with 24 or more output
+channels whose blocks span two rows misses e x oc / L, unless its reload
+fits in the array's last half (n R\ :sub:`row` at most 4LG - 96), which at
+four lanes holds only for narrow strips of few channels, such as 32 x 64 at
+``w_out`` of 4. For example, 256 x 24 at ``w_out`` of 6 takes 2,560 cycles
+against 1,536, and 128 x 32 at ``w_out`` of 4 takes 1,568 against 1,024.
+Removing the stall would need a fifth row buffer for each frame.
+Puccoon-DSC design review lists the case.
+
+Timing
+------
+
+The clock is met at the slow corner (SS, 0.63 V, 100 C) with 5% early and
+late derates on cells and nets, and hold is met at the fast corner as well.
+Setup uncertainty is 22 ps and hold uncertainty 8 ps. A flip-flop to
+flip-flop path has this budget:
+
+=========================================================  ========
+Item                                                       ps
+=========================================================  ========
+Clock period                                               741
+Setup uncertainty                                          -22
+Skew and derate of the unshared clock branches             -30
+Setup of the capturing flip-flop                           -20
+Left for clock-to-Q, logic and wire                        669
+The same before the 5% late derate (669 / 1.05)            637
+Clock-to-Q of ``DFFHQNx1_ASAP7_75t_L`` (LVT, SS)           -70
+Logic and wire                                             567
+=========================================================  ========
+
+Clock-to-Q and setup are read from the kit's SS Liberty at 20 ps of clock
+slew and a few femtofarads of load. A loaded two-input gate takes about
+25 ps at SS in LVT, so a stage holds about 22 gate levels. That is enough
+for one 8x8 multiply (about 400 ps) or one add of up to 24 bits (about
+300 ps) with room for the wire, and a stage must never hold more. The 25x16
+scale multiply of the lanes therefore takes two stages.
+
+SRAM paths
+~~~~~~~~~~
+
+The macros have only typical views, which sign-off derates by 10%. Their
+clock-to-Q of 218 ps becomes 240 ps, and setup is 50 ps. Every SRAM input
+(address, data and enables) is registered right before the macro, and every
+SRAM output is registered before it is used. A macro output then has
+669 - 240 = 429 ps (about 409 ps after the derate) for the wire and one
+select level into its register. A macro input has about 540 ps for the wire
+from its register. These margins cover the error of the estimated views.
+
+Ports
+~~~~~
+
+The budgets assume that your controller launches its signals 260 ps after
+the clock edge and needs the block's outputs 300 ps before the next edge.
+Port delays count from the mean clock arrival at the registers, with
+minimum delays of 0 ps. Every port is driven by a ``BUFx4_ASAP7_75t_L``
+model. The stream and status ports carry 5 fF, the bottom-edge ports 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 14 40
+
+   * - Ports
+     - Mode
+     - Delay (ps)
+     - Left inside the block
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``m_axis_tready``
+     - func
+     - 260 in
+     - 741 - 260 - 22 = 459 ps to the first register, with its setup
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``,
+       ``m_axis_tvalid``, ``status_busy``, ``status_error``
+     - func
+     - 300 out
+     - 741 - 300 - 22 = 419 ps from the clock to the pin
+   * - ``rst_n``
+     - func
+     - 370 in
+     - 741 - 370 - 22 = 349 ps to the pin register
+   * - ``rst_n``, ``scan_en``, stream and status ports
+     - shift
+     - 370
+     - 10,000 - 370 - 22 = 9,608 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5,000
+     - 10,000 - 5,000 - 22 = 4,978 ps
+
+Every input of either stream goes straight into a register at the pin, and
+every output of either stream and every status output comes straight from a
+register. ``m_axis_tready`` only drives the hold enable of the output
+register and the staging read, through a buffer tree. The clock arrival at
+every port register must be within 30 ps of the mean, and the 0 ps minimum
+delays make their hold checks depend on it.
+
+Scan
+~~~~
+
+The design has full scan in 16 chains of about equal length, stitched after
+global placement. ASAP7 scan flip-flops have only a QN output, so chains
+invert, and the SRAMs are not in chains. ``scan_out`` is tied low in the RTL
+until stitching. Shift runs at 100 MHz (10 ns). Capture runs at the
+functional clock with ``scan_en`` low, so the functional mode covers it.
+
+``scan_en`` is held at 0 by case analysis in the functional mode only. In
+the shift mode it is free to switch, with input delays of 0 to 370 ps, so
+its buffer tree to every scan flip-flop and clock gate is timed for setup at
+the slow corner and for hold at the fast corner.
+
+Reset
+-----
+
+``rst_n`` is registered at the pin (``rst_pin_q``) and fanned out through
+replicated reset registers, at least one for each unit, each giving that
+unit an active-high synchronous reset. Reset clears every control state
+(valids, counters, state machines, flags, configured flags and layer
+registers). It does not clear the memories or the datapath registers, whose
+contents are unused until new data has been written.
+
+Reset takes effect at the second rising edge at which ``rst_n`` is sampled
+low, and ``rst_n`` must stay low for at least 2 consecutive edges, as
+Puccoon-DSC interface states in Reset. Two edges are enough. The first
+loads ``rst_pin_q``, the second loads the unit reset registers, and these
+clear every control register together at the next edge. No pipeline has to
+drain and no other clock has to be reached. While reset acts, ``s_axis_tready``,
+``m_axis_tvalid``, ``status_busy`` and ``status_error`` are low, so no port
+accepts a transfer while the logic behind it is in reset.
+
+The block has one clock domain and one reset, so a reset of that domain is
+the reset of the whole block. There is no partial reset and no crossing
+whose order a reset could upset. After reset you must load all four
+configuration targets again.
+
+Clocking
+--------
+
+``clk`` is the only clock, and there are no generated clocks. The shift mode
+runs the same port at 10 ns.
+
+The clock pin is on the bottom edge below the inside corner. A trunk runs up
+to the corner and branches into the upper arm (line buffers and
+``stream_in``), the corner block (``dw_param``, lanes, register file and
+sequencer) and the right arm (array, ``psum_store``, pointwise weights,
+requantizers and ``stream_out``). The register file, with the densest
+clock load, is nearest the branch point. SRAM clock pins are leaves of the
+same tree as the registers, because every SRAM input and output register
+sits beside its macro.
+
+Clock gates cover the register-file rows, the lanes' tap and window
+registers, and the array when it is idle. The gate's test enable is
+``scan_en``, so every flip-flop is clocked in the shift mode. The tree must
+keep the clock slew at register clock pins within 60 ps at the typical
+corner and the skew inside the 30 ps of the cycle budget.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a square of side S with its upper-right quarter cut away for
+the NPU's activation-memory controller, so its area is 3S\ :sup:`2`/4. S
+follows from 62% utilization, taken as standard-cell and macro area over
+the L-shaped core. The macro areas come from the kit's LEF views:
+
+=======================  ================  ===========  =====  ==========
+Macro                    Size (um)         Area (um2)   Count  Total (um2)
+=======================  ================  ===========  =====  ==========
+``fakeram_256x64``       16.72 x 42.0      702.24       12     8,426.9
+``fakeram7_256x256``     33.25 x 84.0      2,793.00     1      2,793.0
+``fakeram_256x128``      16.72 x 84.0      1,404.48     4      5,617.9
+``fakeregfile_128x64``   8.36 x 33.6       280.90       2      561.8
+``fakeram7_128x64``      16.72 x 21.6      361.15       1      361.2
+Total                                                   20     17,760.7
+=======================  ================  ===========  =====  ==========
+
+With the logic estimated at 12,000 um2 until the first synthesis, the core
+needs (17,760.7 + 12,000) / 0.62 = 48,001 um2, and
+:math:`S = \sqrt{48001 / 0.75}` = 253.0 um. Rounded up so that each arm
+is a whole number of 0.27 um rows (469), S is 253.26 um, each arm is
+126.63 um wide, the core is 48,105 um2 and the utilization 61.9%. S is fixed at RTL freeze from the
+synthesized area by the same arithmetic. The die adds the floorplan's margin
+around the core, and the outline is drawn as a polygon die. If a flow step
+cannot take a polygon, the notch is covered by placement and routing
+blockages, and the abstract still shows the L.
+
+Regions
+~~~~~~~
+
+Each region is a 126.63 um square of 16,035 um2. The logic areas take the
+unit estimates at 0.129 um2 a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Region
+     - Contents
+     - Area (um2), utilization
+   * - Upper arm (left half, top)
+     - 12 line buffers in two rows of three facing pairs against the top
+       edge, line-buffer control and read select below them, ``stream_in``
+       at the notch edge
+     - 8,427 macro + 774 logic, 57%
+   * - Corner block (left half, bottom)
+     - ``dw_param`` against the left edge, lanes between it and the corner,
+       ``reg_file`` and ``sequencer`` at the inside corner
+     - 2,793 macro + 6,968 logic, 61%
+   * - Right arm (right half, bottom)
+     - ``pw_array`` beside the register file, ``psum_store`` beside the
+       array, pointwise weight macros against the bottom edge,
+       ``out_param``, ``out_requant`` and ``stream_out`` at the notch edge
+     - 6,541 macro + 4,258 logic, 67%
+
+The register file is placed at a lower cell density than its neighbours to
+leave room for its eight read trees. Each wide bus is registered where it
+leaves a macro group.
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on M4 along its left edge in the N
+orientation. Macros are placed only as N, FN, S or FS, so their pins stay on
+a vertical edge (left for N and FS, right for FN and S). The pin edge faces
+the logic, with a channel of at least 5 um. Signals may cross the macros on
+M5 to M7, because the macros block only M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macros
+     - Placement
+   * - Line buffers
+     - Two rows of six against the top edge, each row three facing pairs
+       (FN on the left, N on the right) with a 6 um channel and 2 um between
+       pairs. Each pair column holds one frame's four row buffers. The rows
+       are 3 x (2 x 16.72 + 6) + 2 x 2 = 122.3 um wide and 84 um high,
+       which leaves 42.6 um of the arm below them.
+   * - ``dw_param``
+     - FN against the left edge, pins facing the lanes.
+   * - Pointwise weights
+     - Two facing pairs against the bottom edge of the right arm, 80.9 um
+       wide, towards the right edge.
+   * - ``psum_store``
+     - One facing pair beside the array, near the register file.
+   * - ``out_param``
+     - N against the right edge below the notch edge, pins facing the
+       requantizers.
+
+Macros keep the bottom edge clear for 25 um on either side of x = S/2,
+where the clock, reset and test pins are.
+
+Pins
+~~~~
+
+==================================  ======================================
+Ports                               Edge
+==================================  ======================================
+input stream (``s_axis_*``)         notch, vertical edge (x = S/2, upper
+                                    arm), on M4
+output stream (``m_axis_*``),       notch, horizontal edge (y = S/2, right
+``status_*``                        arm), on M5
+``clk``, ``rst_n``, ``scan_en``,    bottom edge around x = S/2, clock in
+``scan_in``, ``scan_out``           the middle, on M5
+supplies ``VDD``, ``VSS``           M9
+==================================  ======================================
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The standard-cell rows are fed by rails on M1. Sparse straps on M5 to M7
+run over the whole core and drop onto the macros' M4 supply pins. A mesh on
+M8 and M9 carries the current, and the block's supply pins are on M9.
+Signals are routed on M1 to M7 only.
+
+Power and IR drop
+-----------------
+
+The SRAM power at the workload is taken from the requirements, per
+instance.
+
+=======================  =====  ==========  ==========
+Macro                    Count  mW each     mW
+=======================  =====  ==========  ==========
+``fakeram_256x64``       12     1.5         18.0
+``fakeram7_256x256``     1      5.0         5.0
+``fakeram_256x128``      4      3.0         12.0
+``fakeregfile_128x64``   2      1.5         3.0
+``fakeram7_128x64``      1      1.5         1.5
+SRAM total                                  39.5
+Logic (estimate)                            50
+Block                                       89.5
+=======================  =====  ==========  ==========
+
+That is 89.5 mW over 0.0481 mm2, about 1.9 W/mm2. Static drop must stay
+within 3% of the supply on each rail, which is 18.9 mV of 0.63 V at SS and
+21 mV of 0.7 V at the typical corner, where sign-off takes the power. At the
+typical corner the block draws about 128 mA, so the grid from the M9 pins
+to the cells may present about 0.16 ohm on each rail, taken as one lumped
+resistance. These figures rest on the macros' estimated power and will be
+replaced by the workload's power on the final netlist.
+
+Verification
+------------
+
+A Python reference model comes first. It reads configuration packets and
+input tiles and produces the output beats, bit-exact in every
+requantization. The self-checking testbench is written from this
+specification and Puccoon-DSC interface by an engineer other than the RTL's
+author, and checks every output beat against its own model. A watchdog
+fails a run when ``status_busy`` is high and no output beat has been
+transferred for 20,000 cycles, counting only cycles in which
+``m_axis_tready`` is high and the testbench is not holding back input.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``+test=workload``
+     - 128 x 32 with ``w_out`` of 8 at full input rate. Prints
+       ``FIGURE block_cycles N``, the mean interval between the first beats
+       of consecutive blocks inside each tile, held at 1,024 at most. Gives
+       the activity for power.
+   * - ``+test=random``
+     - random legal layers (oc 1 to 64, including 17 to 64), strips, shifts
+       and data
+   * - ``+test=extremes``
+     - e of 16 and 256, oc of 1 and 64, ``w_out`` of 6, 8 and 16
+   * - ``+test=backpressure``
+     - random gaps in ``s_axis_tvalid`` and random low periods of
+       ``m_axis_tready`` with oc above 16, with results unchanged
+   * - ``+test=psums``
+     - oc of 1, 4, 5 and 8 at e of 32 and 64
+   * - ``+test=blockcycles``
+     - the layers of the block-time table. One-row layers must take at
+       most the table's figure, two-row layers at most 2% more than it.
+   * - ``+test=config``
+     - a packet inside an open tile (an 8-row tile, rows 0 to 4 sent, then
+       a header), and a packet after a tile's last beat while results are
+       pending. Checks the tile's output, ``status_error`` and the next
+       layer.
+   * - ``+test=illegal``
+     - wrong signature, non-zero reserved bits, illegal target, address or
+       length outside the target, illegal layer values, truncated packet,
+       missing ``s_axis_tlast``, activation beat while unconfigured
+   * - ``+test=reset``
+     - reset in mid-tile and in mid-packet (at payload beat 100 of a
+       256-beat weight packet) with the source still sending, and a
+       transfer on each stream in the first cycle after reset ends
+   * - ``+test=resetmin``
+     - reset of exactly 2 cycles from random start states, including each
+       cycle of one configuration packet and one output slice. Checks the
+       ports stay low during reset and the next layer runs correctly.
+   * - ``+test=narrow``
+     - ``w_out`` of 1 to 7 with a full tile each
+   * - ``+test=outstall``
+     - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
+       block's last half and at other points
+
+Assertions
+~~~~~~~~~~
+
+The top level carries one assertion for each latency of the register file
+(see `Register file`_), active in every run. The first checks every write
+against every read port that addresses the entry in the next cycle and in
+the write's own cycle. The second checks every lane at every swap against
+the limit of three cycles.
+
+The back side also asserts the staging credits (a last-half group is only
+issued into a free or matching ring slot) and the group spacing of at least
+4L cycles. Both latency paths are single-cycle paths without exceptions, and
+their worst slack in the routed timing is listed in a run record.
+
+Own scripts
+~~~~~~~~~~~
+
+Sign-off does not measure everything that this specification sets, so the
+project's own scripts check the rest:
+
+================================  =========================================
+Script checks                     Limit
+================================  =========================================
+utilization of the L-shaped core  62% at the start
+SLVT share                        at most 32% of cells
+clock skew and insertion delay    skew as in Clocking, both reported
+pin sides                         as in Pins
+macro orientation and channels    N, FN, S or FS, pin edge facing logic,
+                                  channel of at least 5 um
+routing layers                    signals on M1 to M7
+scan shift                        a pattern through every chain, with its
+                                  inversion
+four-state reset                  no control output unknown after reset
+================================  =========================================
+
+The block is flat, so no timing across a hierarchy is needed. The four-state
+check runs the simulator with every datapath register and memory unknown. It
+checks that ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
+``status_error`` are known from the third rising edge after ``rst_n`` is
+first sampled low (that edge counted as the first) and stay known after
+reset ends. ``m_axis_tdata`` and
+``m_axis_tlast`` are only defined while ``m_axis_tvalid`` is high.
