@@ -1,0 +1,44 @@
+# Puccoon-DSC sign-off configuration
+include = "signoff/puccoon_dsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/puccoon_dsc.v"
+def = "build/flow/results/asap7/puccoon_dsc/base/6_final.def"
+gds = "build/flow/results/asap7/puccoon_dsc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit ships an empty stub for this macro
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+# The kit's model of this macro has the wrong ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after the floorplan and the 16 chains are stitched by placement, so the synthesized netlist has none"
+
+[power]
+workload = "test=workload"
