@@ -246,10 +246,10 @@ Sequencer
 Blocks follow the rule in Puccoon-DSC interface, Output tiles. A block holds
 the next eight positions in raster order but ends at the end of its second
 output row, so it never needs more than the four row buffers of a frame.
-Note that with ``w_out`` of 5 the blocks alternate between eight and seven
-positions, because every second block starts at column 3 and its second row
-ends after seven positions. With ``w_out`` of 1, 2 or 3 each block covers two
-whole rows.
+Without that end, a block of eight positions in a strip with ``w_out`` of 1,
+2, 3 or 5 would enter a third output row and need more than four input rows
+of a frame, and the row buffers would deadlock. The block lengths that the rule gives for
+each ``w_out`` are listed in that section.
 
 Nothing stalls once it has started. The sequencer issues a sweep, a group or
 a block only when the buffer downstream has room for everything that it
