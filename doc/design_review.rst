@@ -1,0 +1,137 @@
+Puccoon-DSC design review
+=========================
+
+Before any design work, the architecture was reviewed from the requirements
+and the plan alone, by reviewers who had no part in the plan. Each of them
+worked concrete cases through it, and only faults shown by a failing case are
+kept. Findings R1 to R9 come from that review. S1 to S4 come from a second
+review of the revised architecture. Every fix is part of Puccoon-DSC
+specification, and the last column names the testbench run or the flow
+result that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At 128 x 32 with four lanes, groups 0 to 3 of the last half fill an
+       8 x 16-channel staging buffer. With position-major output, position
+       0 also needs groups 4 to 7, which have no room, so the first block
+       never completes.
+     - high
+     - Output is sent one 16-channel slice at a time, staging holds two
+       slices in a ring, and a last-half group is issued only when its
+       slice's slot is free.
+     - ``+test=workload``, ``+test=random`` (oc 17 to 64),
+       ``+test=backpressure``, with the watchdog
+   * - R2
+     - At oc = 1 and e = 32 the shadow prefetches the same group's sums
+       before half 0 has written them back, so half 1 starts from a stale
+       value. At oc = 5 to 8 the write-back and the read of one word are
+       due in the same cycle on one 1R1W macro, so the read returns the old
+       word.
+     - high
+     - A block's first half starts from zero. One group keeps its sums in
+       the accumulators across halves, and with two groups a word is written
+       before it is read again.
+     - ``+test=psums`` (oc 1, 4, 5 and 8 at e 32 and 64)
+   * - R3
+     - With the lanes in lockstep, four last results leave the requantizers
+       in cycle n and reach the operand register in cycles n+2 to n+5. At
+       128 x 32 a last result also waits about 23 cycles for the swap.
+     - high
+     - Lane k runs k cycles behind lane 0, the array reads the last slot in
+       lane order, and the sequencer ends each fill as the array finishes
+       the other half.
+     - swap-latency assertion in every run, single-cycle paths in the routed
+       timing
+   * - R4
+     - An 8-row tile has rows 0 to 4 sent, then a configuration header.
+       Waiting for all earlier beats to leave hangs the block, because
+       output rows 3 and 4 need input rows 5 and 6, which are behind the
+       header.
+     - medium
+     - A packet inside an open tile is consumed without effect and sets
+       ``status_error``, and the tile goes on.
+     - ``+test=config``
+   * - R5
+     - A reset at payload beat 100 of a 256-beat weight packet, with the
+       source still sending, makes beat 101 look like a header, which can
+       load random configuration.
+     - medium
+     - Headers carry a signature and a length. A failing beat is dropped
+       through the next ``s_axis_tlast`` with ``status_error`` set, and a
+       truncated packet marks its target unconfigured.
+     - ``+test=reset``, ``+test=illegal``
+   * - R6
+     - At 64 x 24 lanes and array both need 96 cycles a half, but a half is
+       refilled only after its last read, so the block takes 408 cycles
+       against 384.
+     - medium
+     - The array's last group reads the slots in refill order, and each
+       sweep issues as soon as the entries it writes have been read.
+     - ``+test=blockcycles`` (64 x 24 and 128 x 24)
+   * - R7
+     - At e = 256 a strip has six output columns, so row-aligned blocks
+       hold six positions, and 256 x 64 takes 5,461 cycles per eight
+       positions against 4,096.
+     - medium
+     - Blocks hold eight positions and may span a row break. This brings
+       256 x 64 at ``w_out`` of 6 to 4,960 cycles, and the rest is S2.
+     - ``+test=extremes``, ``+test=blockcycles``
+   * - R8
+     - Two requantizers need all 16 cycles of a group to empty the shadow,
+       which must also take the next group's partial sums by the boundary.
+       Six boundaries of the workload's last half lose one or two cycles
+       each, 1,030 to 1,036 cycles a block.
+     - medium
+     - Three requantizers empty the shadow in 11 cycles.
+     - ``+test=workload``, held at 1,024 by the locked limit
+   * - R9
+     - The cells that scale with the lane count are about 73,000 of 89,000,
+       so the rule of the nearest size picks two lanes once the four-lane
+       count passes about 107,000, which halves the throughput.
+     - medium
+     - None, because the requirements set the rule. Four lanes are
+       expected, and a move to two rewrites the throughput limit as
+       e x oc / L and is reviewed again.
+     - cell count by unit in the run record of the first synthesis
+   * - S1
+     - With eight-position blocks, strips of 1, 2, 3 or 5 output columns
+       have blocks that enter a third output row (at ``w_out`` of 5, the
+       second block covers rows 1 to 3). Such a block needs five input rows
+       of a frame, and the four row buffers deadlock.
+     - high
+     - A block ends at the end of its second output row.
+     - ``+test=narrow``
+   * - S2
+     - Row reloads cannot overlap a block that spans two rows. 256 x 24 at
+       ``w_out`` of 6 takes 2,560 cycles a block against 1,536, and
+       128 x 32 at ``w_out`` of 4 takes 1,568 against 1,024.
+     - medium
+     - None. Removing the stall needs a fifth row buffer for each frame,
+       three macros beyond the twelve line buffers that the requirements
+       set. It is the specification's open limit.
+     - ``+test=blockcycles`` measures it
+   * - S3
+     - At oc = 36 a block has three slices for two staging slots. With
+       ``m_axis_tready`` low for 1,000 cycles, group 8 of the last half
+       waits for a slot, while the lanes, timed for the array's earlier
+       finish, have already filled the other half. Their last results then
+       wait far longer than three cycles.
+     - high
+     - A fill's last sweep issues only when staging is free and reserved
+       for every group that the array still has to issue on the other half.
+     - ``+test=outstall``, swap-latency assertion
+   * - S4
+     - ``scan_en`` is constant in both timing modes, so no path from it to
+       the scan flip-flops and clock gates is ever timed.
+     - medium
+     - ``scan_en`` is free in the shift mode, with input delays of 0 and
+       370 ps, and is timed at the slow and fast corners.
+     - shift-mode timing of the placed and routed design
