@@ -31,8 +31,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
-# Keep the units apart in the netlist's names, for the count by unit
-set_keep_hierarchy -all -across
+# Keep the units apart, for the count by unit. Their ports are registered,
+# so little is lost at the borders.
+set_keep_hierarchy {stream_in line_buffer dw_param dw_lane reg_file pw_array
+    pw_weight psum_store out_param out_requant stream_out sequencer}
 
 read_rtl -top $top -parameter LANES=$lanes -ignore_assertions $rtl_files
 read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
@@ -50,7 +52,7 @@ synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/$top.v
 report_results > $out_dir/reports/results.txt
 report_estimate -path_count 4 > $out_dir/reports/estimate.txt
-report_checks -path_count 200 -format end > $out_dir/reports/endpoints.txt
+report_checks -path_count 100000 -slack_max 0 -format end > $out_dir/reports/endpoints.txt
 report_checks -path_count 20 > $out_dir/reports/paths.txt
 report_cell_usage > $out_dir/reports/cell_usage.txt
 report_self_check > $out_dir/reports/self_check.txt
@@ -88,4 +90,8 @@ close $table
 set slvt [llength [get_cells * -filter "ref_name =~ *_ASAP7_75t_SL"]]
 set all [llength [get_cells *]]
 puts "synth: $slvt of $all cells are SLVT ([format %.1f [expr {100.0 * $slvt / $all}]]%)"
-puts "synth: worst slack [format %.1f [worst_slack -max]] ps, total negative [format %.1f [total_negative_slack -max]] ps, by ideal clocks"
+# Sum up the slack by ideal clocks, whose nets are not yet buffered
+set report [open $out_dir/reports/endpoints.txt]
+set failing [regexp -all {Endpoint } [read $report]]
+close $report
+puts "synth: worst slack [format %.1f [worst_slack -max]] ps, total negative [format %.1f [total_negative_slack -max]] ps, $failing endpoints negative, by ideal clocks"
