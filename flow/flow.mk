@@ -1,0 +1,28 @@
+# Layout pictures and floorplan checks
+
+FLOW_HOME        ?= /opt/orfs/flow
+LAYOUT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_RESULTS    = $(LAYOUT_ROOT)/build/flow/results/asap7/puccoon_dsc/base
+LAYOUT_REPORTS    = $(LAYOUT_ROOT)/build/flow/reports/asap7/puccoon_dsc/base
+PICTURE_RESOLUTION ?= 0.25
+
+# The open tools draw the picture from the DEF, with the flow's own settings.
+LAYOUT_OPEN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk OPENROAD_EXE=$(shell command -v openroad) \
+  -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan-picture place-picture check-floorplan
+
+floorplan-picture:
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_OPEN) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=2_floorplan_picture PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_DEF=$(LAYOUT_RESULTS)/2_floorplan.def PICTURE_PNG=$(LAYOUT_REPORTS)/2_floorplan.png run
+
+place-picture:
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_OPEN) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=3_place_picture PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  PICTURE_DEF=$(LAYOUT_RESULTS)/3_place.def PICTURE_PNG=$(LAYOUT_REPORTS)/3_place.png run
+
+check-floorplan:
+	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
+	  --config $(LAYOUT_ROOT)/flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt

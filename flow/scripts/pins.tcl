@@ -1,0 +1,103 @@
+# Port placement
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDefUnits]
+set side [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set half [expr {$side / 2.0}]
+set clearance 5.0
+set ::outline_half $half
+set ::pin_length 0.5
+set ::placed_pins {}
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Snap a coordinate onto the nearest track of a layer
+proc on_track {layer_name coordinate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] == "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set index [expr {round(($coordinate * $dbu - $origin) / double($pitch))}]
+  return [expr {double($origin + $index * $pitch) / $dbu}]
+}
+
+# Place one port on an edge
+# Edges: bottom (y = 0), notch_top (y = S/2, x > S/2), notch_side (x = S/2, y > S/2).
+proc put_pin {name edge position} {
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set half $::outline_half
+  set pin_length $::pin_length
+  if {$edge == "notch_side"} {
+    set layer M4
+    set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+    set y [on_track $layer $position]
+    place_pin -pin_name $name -layer $layer -location [list [expr {$half - $pin_length / 2.0}] $y] \
+      -pin_size [list $pin_length $width]
+  } else {
+    set layer M5
+    set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+    set x [on_track $layer $position]
+    set y [expr {$edge == "bottom" ? $pin_length / 2.0 : $half - $pin_length / 2.0}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
+  }
+  lappend ::placed_pins $name
+}
+
+# Spread ports evenly over a stretch of an edge
+proc spread_pins {names edge from to} {
+  set count [llength $names]
+  set pitch [expr {($to - $from) / double($count)}]
+  for {set i 0} {$i < $count} {incr i} {
+    put_pin [lindex $names $i] $edge [expr {$from + ($i + 0.5) * $pitch}]
+  }
+}
+
+# Place input stream on the notch side
+spread_pins [ports_matching {s_axis_*}] notch_side [expr {$half + $clearance}] [expr {$side - $clearance}]
+
+# Place output stream and status on the notch top
+spread_pins [ports_matching {m_axis_* status_*}] notch_top [expr {$half + $clearance}] \
+  [expr {$side - $clearance}]
+
+# Place scan chain ends on the bottom edge
+# Each chain's input and output sit side by side, chain 0 at the left.
+set scan_pins {}
+foreach input [ports_matching {scan_in*}] output [ports_matching {scan_out*}] {
+  lappend scan_pins $input $output
+}
+spread_pins $scan_pins bottom $clearance [expr {$half - 2.0 * $clearance}]
+
+# Place clock, reset and scan enable below the inside corner
+put_pin rst_n bottom [expr {$half - 4.0}]
+put_pin clk bottom $half
+put_pin scan_en bottom [expr {$half + 4.0}]
+
+# Check that every port has a place
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $::placed_pins [$bterm getName]] < 0 && [$bterm getSigType] != "POWER" \
+      && [$bterm getSigType] != "GROUND"} {
+    utl::error FLW 901 "Port [$bterm getName] has no place in pins.tcl"
+  }
+}
+puts "Pins: placed [llength $::placed_pins] ports on the bottom edge and the notch edges"
