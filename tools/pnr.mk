@@ -1,0 +1,50 @@
+# Place and route with laypnr
+
+LAYPNR        ?= $(shell command -v laypnr)
+FLOW_HOME     ?= /opt/orfs/flow
+PNR_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_CONFIG     = $(PNR_ROOT)/flow/config.mk
+PNR_RESULTS    = $(PNR_ROOT)/build/flow/results/asap7/puccoon_dsc/base
+PNR_REPORTS    = $(PNR_ROOT)/build/flow/reports/asap7/puccoon_dsc/base
+PNR_CORES     ?= 8
+PNR_NETLIST   ?= $(PNR_ROOT)/build/synth/puccoon_dsc.v
+PNR_SDC       ?= $(PNR_ROOT)/flow/constraints/func.sdc
+PNR_SHIFT_SDC ?= $(PNR_ROOT)/flow/constraints/shift.sdc
+
+# The flow runs every stage on laypnr, with the synthesized netlist in place of
+# its own synthesis. The netlist copy is kept out of make's view after the first
+# call (-o), or each call would redo every stage.
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_CORES) \
+  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC)
+PNR_KEEP = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: pnr-synth floorplan place place-timing pnr-clean
+
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC)
+	$(PNR_FLOW) synth
+
+pnr-synth: $(PNR_RESULTS)/1_synth.odb
+
+# Floorplan: outline, pins, scan swap, macros, taps and power grid
+floorplan: $(PNR_RESULTS)/1_synth.odb
+	$(PNR_FLOW) $(PNR_KEEP) floorplan
+	ODB_FILE=$(PNR_RESULTS)/2_floorplan.odb DEF_FILE=$(PNR_RESULTS)/2_floorplan.def \
+	  $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# Placement: global placement, scan stitching, repair and legalization
+place: floorplan
+	$(PNR_FLOW) $(PNR_KEEP) place
+	ODB_FILE=$(PNR_RESULTS)/3_place.odb DEF_FILE=$(PNR_RESULTS)/3_place.def \
+	  $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# Timing after placement at the slow corner, once for each mode
+place-timing:
+	$(PNR_FLOW) $(PNR_KEEP) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/place_timing.tcl \
+	  RUN_LOG_NAME_STEM=3_place_timing_func TIMING_MODE=func TIMING_SDC=$(PNR_SDC) run
+	$(PNR_FLOW) $(PNR_KEEP) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/place_timing.tcl \
+	  RUN_LOG_NAME_STEM=3_place_timing_shift TIMING_MODE=shift TIMING_SDC=$(PNR_SHIFT_SDC) run
+
+pnr-clean:
+	rm -rf $(PNR_ROOT)/build/flow/results $(PNR_ROOT)/build/flow/logs \
+	  $(PNR_ROOT)/build/flow/reports $(PNR_ROOT)/build/flow/objects
