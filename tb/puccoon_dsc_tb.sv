@@ -1,0 +1,1846 @@
+// Puccoon-DSC top-level testbench
+
+module puccoon_dsc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         user;
+    logic         last;
+  } beat_t;
+
+  typedef beat_t beat_queue_t[$];
+  typedef int int_queue_t[$];
+
+  typedef struct {
+    int e;
+    int oc;
+    int w_in;
+    int h_in;
+    int dw_shift;
+    int pw_shift;
+    int mode;
+  } layer_t;
+
+  localparam int MODE_NORMAL  = 0;
+  localparam int MODE_SMALL   = 1;
+  localparam int MODE_EXTREME = 2;
+  localparam int MODE_MAXIMUM = 3;
+
+  localparam int TARGET_LAYER     = 0;
+  localparam int TARGET_DEPTHWISE = 1;
+  localparam int TARGET_POINTWISE = 2;
+  localparam int TARGET_OUTPUT    = 3;
+
+  localparam logic [15:0] SIGNATURE = 16'hD5C3;
+
+  localparam int PARSE_IDLE         = 0;
+  localparam int PARSE_PAYLOAD      = 1;
+  localparam int PARSE_DROP         = 2;
+  localparam int PARSE_TILE         = 3;
+  localparam int PARSE_TILE_DISCARD = 4;
+
+  localparam int PHASE_NORMAL = 0;
+  localparam int PHASE_LOST   = 1;
+  localparam int PHASE_QUIET  = 2;
+
+  localparam int WATCHDOG_IDLE     = 20000;
+  localparam int HEADER_WAIT_LIMIT = 4;
+  localparam int ERROR_PRINT_LIMIT = 20;
+  localparam int ERROR_STOP_LIMIT  = 200;
+
+  // Block-time tolerance of the throughput runs, in percent of the expected figure
+  localparam int BLOCK_TOLERANCE_PERCENT = 2;
+
+  // Clock from +period_ns
+  real  period_ns = 0.741;
+  real  high_ns;
+  real  low_ns;
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $itor($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Device under test
+  logic         rst_n         = 1'b0;
+  logic [127:0] s_axis_tdata  = '0;
+  logic         s_axis_tuser  = 1'b0;
+  logic         s_axis_tlast  = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  wire  [127:0] m_axis_tdata;
+  wire          m_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  wire          status_busy;
+  wire          status_error;
+  wire  [15:0]  scan_out;
+
+  puccoon_dsc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .status_busy   (status_busy),
+    .status_error  (status_error)
+  );
+
+  // Sample every port in mid-cycle
+  // The bench drives at the rising edge and reads these samples there, so it never races the design.
+  logic         sample_rst_n     = 1'b0;
+  logic [127:0] sample_in_data   = '0;
+  logic         sample_in_user   = 1'b0;
+  logic         sample_in_last   = 1'b0;
+  logic         sample_in_valid  = 1'b0;
+  logic         sample_in_ready  = 1'b0;
+  logic [127:0] sample_out_data  = '0;
+  logic         sample_out_last  = 1'b0;
+  logic         sample_out_valid = 1'b0;
+  logic         sample_out_ready = 1'b0;
+  logic         sample_busy      = 1'b0;
+  logic         sample_error     = 1'b0;
+
+  always @(negedge clk) begin
+    sample_rst_n     = rst_n;
+    sample_in_data   = s_axis_tdata;
+    sample_in_user   = s_axis_tuser;
+    sample_in_last   = s_axis_tlast;
+    sample_in_valid  = s_axis_tvalid;
+    sample_in_ready  = s_axis_tready;
+    sample_out_data  = m_axis_tdata;
+    sample_out_last  = m_axis_tlast;
+    sample_out_valid = m_axis_tvalid;
+    sample_out_ready = m_axis_tready;
+    sample_busy      = status_busy;
+    sample_error     = status_error;
+  end
+
+  // Run state
+  longint cycle        = 0;
+  longint cycle_limit  = 400000;
+  int     error_count  = 0;
+  int     seed         = 1;
+  string  test_name    = "workload";
+  bit     checks_enabled = 1'b0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_PRINT_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void fatal(string message);
+    $display("ERROR cycle %0d: %s", cycle, message);
+    $display("%0d errors", error_count + 1);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference model: parameter memories and layer registers
+  // ---------------------------------------------------------------------------
+
+  byte dw_tap     [256][27];
+  int  dw_bias    [256];
+  int  dw_scale   [256];
+  bit  dw_written [256];
+  byte pw_weight  [256][64];
+  bit  pw_written [1024];
+  int  out_bias   [64];
+  int  out_scale  [64];
+  bit  op_written [32];
+
+  bit configured [4];
+  int layer_e        = 0;
+  int layer_oc       = 0;
+  int layer_w_in     = 0;
+  int layer_h_in     = 0;
+  int layer_dw_shift = 0;
+  int layer_pw_shift = 0;
+
+  class tile_record;
+    int           id;
+    layer_t       layer;
+    int           w_out;
+    int           h_out;
+    int           slices;
+    int           input_total;
+    int           input_count;
+    byte          activations[];
+    bit           input_closed;
+    int           output_total;
+    int           output_count;
+    int           checked;
+    logic [128:0] expected[$];
+    logic [128:0] received[$];
+    int           block_end_beat[$];
+    longint       block_end_cycle[$];
+    longint       first_input_cycle;
+    longint       last_input_cycle;
+    longint       last_output_cycle;
+  endclass
+
+  // Parser state
+  int           parse_state      = PARSE_IDLE;
+  int           packet_target    = 0;
+  int           packet_address   = 0;
+  int           packet_length    = 0;
+  int           packet_count     = 0;
+  bit           packet_layer_ok  = 1'b0;
+  logic [127:0] dw_first_beat    = '0;
+  bit           dw_first_valid   = 1'b0;
+  bit           error_allowed    = 1'b0;
+  bit           error_required   = 1'b0;
+  int           error_events     = 0;
+  int           tiles_started    = 0;
+  int           tiles_done       = 0;
+  int           tile_serial      = 0;
+  longint       last_activation_cycle = -10;
+  longint       last_header_cycle     = -1;
+  int           headers_accepted = 0;
+  int           packets_complete = 0;
+  int           tiles_checked    = 0;
+  longint       beats_checked    = 0;
+  int           in_tile_packets  = 0;
+  int           dropped_tiles    = 0;
+  longint       exact_halves     = 0;
+  longint       results_total    = 0;
+  longint       results_saturated = 0;
+  longint       results_zero     = 0;
+
+  tile_record open_tile;
+  tile_record pending_tiles[$];
+  tile_record finished_tiles[$];
+
+  // ---------------------------------------------------------------------------
+  // Reference model: arithmetic
+  // ---------------------------------------------------------------------------
+
+  // Multiply by the scale, round half away from zero, saturate
+  function automatic int requant(longint value, longint scale, int shift);
+    longint product;
+    longint magnitude;
+    longint result;
+    product   = value * scale;
+    magnitude = (product < 0) ? -product : product;
+    if (shift > 0) begin
+      if ((magnitude & ((64'sd1 <<< shift) - 1)) == (64'sd1 <<< (shift - 1)))
+        exact_halves++;
+      magnitude = (magnitude + (64'sd1 <<< (shift - 1))) >>> shift;
+    end
+    result = (product < 0) ? -magnitude : magnitude;
+    if (result > 127)
+      result = 127;
+    if (result < -128)
+      result = -128;
+    return int'(result);
+  endfunction
+
+  // Split a tile's positions into blocks
+  function automatic int_queue_t block_sizes(int w_out, int h_out);
+    int_queue_t sizes;
+    int position;
+    int total;
+    int size;
+    total    = w_out * h_out;
+    position = 0;
+    while (position < total) begin
+      size = (position / w_out + 2) * w_out - position;
+      if (size > 8)
+        size = 8;
+      if (size > total - position)
+        size = total - position;
+      sizes.push_back(size);
+      position += size;
+    end
+    return sizes;
+  endfunction
+
+  function automatic int activation_index(tile_record tile, int row, int frame, int column, int channel);
+    return ((row * 3 + frame) * tile.layer.w_in + column) * tile.layer.e + channel;
+  endfunction
+
+  // Compute every output beat of a closed tile
+  function automatic void compute_expected(tile_record tile);
+    int e;
+    int oc;
+    int positions;
+    int q[];
+    int result[];
+    int_queue_t sizes;
+    int first;
+    logic [127:0] data;
+    e         = tile.layer.e;
+    oc        = tile.layer.oc;
+    positions = tile.w_out * tile.h_out;
+    q         = new[positions * e];
+    result    = new[positions * 64];
+
+    // depthwise and first requantization
+    for (int position = 0; position < positions; position++) begin
+      int y;
+      int x;
+      y = position / tile.w_out;
+      x = position % tile.w_out;
+      for (int c = 0; c < e; c++) begin
+        longint sum;
+        sum = dw_bias[c];
+        for (int f = 0; f < 3; f++)
+          for (int r = 0; r < 3; r++)
+            for (int k = 0; k < 3; k++)
+              sum += longint'(dw_tap[c][9 * f + 3 * r + k]) *
+                     longint'(tile.activations[activation_index(tile, y + r, f, x + k, c)]);
+        q[position * e + c] = requant(sum, dw_scale[c], tile.layer.dw_shift);
+      end
+    end
+
+    // pointwise and second requantization
+    for (int position = 0; position < positions; position++)
+      for (int o = 0; o < oc; o++) begin
+        longint sum;
+        sum = out_bias[o];
+        for (int c = 0; c < e; c++)
+          sum += longint'(pw_weight[c][o]) * longint'(q[position * e + c]);
+        result[position * 64 + o] = requant(sum, out_scale[o], tile.layer.pw_shift);
+        results_total++;
+        if (result[position * 64 + o] == 127 || result[position * 64 + o] == -128)
+          results_saturated++;
+        if (result[position * 64 + o] == 0)
+          results_zero++;
+      end
+
+    // blocks, slices and beats
+    sizes = block_sizes(tile.w_out, tile.h_out);
+    first = 0;
+    tile.expected.delete();
+    foreach (sizes[b]) begin
+      for (int s = 0; s < tile.slices; s++)
+        for (int p = 0; p < sizes[b]; p++) begin
+          bit last;
+          data = '0;
+          for (int j = 0; j < 16; j++)
+            if (16 * s + j < oc)
+              data[8 * j +: 8] = 8'(result[(first + p) * 64 + 16 * s + j]);
+          last = (b == sizes.size() - 1) && (s == tile.slices - 1) && (p == sizes[b] - 1);
+          tile.expected.push_back({last, data});
+        end
+      first += sizes[b];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference model: input stream
+  // ---------------------------------------------------------------------------
+
+  function automatic void raise_error(string cause);
+    error_allowed  = 1'b1;
+    error_required = 1'b1;
+    error_events++;
+    note($sformatf("model: error event, %s", cause));
+  endfunction
+
+  function automatic bit layer_legal(int e, int oc, int w_in, int h_in);
+    return e >= 16 && e <= 256 && e % 16 == 0 && oc >= 1 && oc <= 64 &&
+           w_in >= 3 && w_in * e / 8 <= 256 && h_in >= 3 && h_in <= 256;
+  endfunction
+
+  function automatic bit header_fits(int target, int address, int length);
+    case (target)
+      TARGET_LAYER:     return address == 0 && length == 1;
+      TARGET_DEPTHWISE: return address % 2 == 0 && length % 2 == 0 && address + length <= 512;
+      TARGET_POINTWISE: return address + length <= 1024;
+      TARGET_OUTPUT:    return address + length <= 32;
+      default:          return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void model_header(logic [127:0] data, logic last);
+    int target;
+    int address;
+    int length;
+    bit legal;
+    target  = int'(data[19:16]);
+    address = int'(data[47:32]);
+    length  = int'(data[63:48]);
+    legal   = data[15:0] == SIGNATURE && data[31:20] == '0 && data[127:64] == '0 &&
+              target <= 3 && length >= 1 && header_fits(target, address, length);
+    headers_accepted++;
+    last_header_cycle = cycle;
+    if (!legal) begin
+      raise_error($sformatf("header %032h dropped", data));
+      if (!last)
+        parse_state = PARSE_DROP;
+      return;
+    end
+    if (last) begin
+      raise_error($sformatf("packet for target %0d ends on its header", target));
+      configured[target] = 1'b0;
+      return;
+    end
+    parse_state     = PARSE_PAYLOAD;
+    packet_target   = target;
+    packet_address  = address;
+    packet_length   = length;
+    packet_count    = 0;
+    packet_layer_ok = 1'b0;
+    dw_first_valid  = 1'b0;
+  endfunction
+
+  function automatic void model_write(int target, int address, logic [127:0] data);
+    case (target)
+      TARGET_LAYER: begin
+        int e;
+        int oc;
+        int w_in;
+        int h_in;
+        e    = int'(data[15:0]);
+        oc   = int'(data[31:16]);
+        w_in = int'(data[47:32]);
+        h_in = int'(data[63:48]);
+        packet_layer_ok = layer_legal(e, oc, w_in, h_in);
+        if (packet_layer_ok) begin
+          layer_e        = e;
+          layer_oc       = oc;
+          layer_w_in     = w_in;
+          layer_h_in     = h_in;
+          layer_dw_shift = int'(data[69:64]);
+          layer_pw_shift = int'(data[77:72]);
+        end
+      end
+      TARGET_DEPTHWISE: begin
+        if (address % 2 == 0) begin
+          dw_first_beat  = data;
+          dw_first_valid = 1'b1;
+        end else if (dw_first_valid) begin
+          int c;
+          c = address / 2;
+          for (int t = 0; t < 16; t++)
+            dw_tap[c][t] = byte'(dw_first_beat[8 * t +: 8]);
+          for (int t = 16; t < 27; t++)
+            dw_tap[c][t] = byte'(data[8 * (t - 16) +: 8]);
+          dw_bias[c]     = int'(signed'(data[111:88]));
+          dw_scale[c]    = int'(data[127:112]);
+          dw_written[c]  = 1'b1;
+          dw_first_valid = 1'b0;
+        end
+      end
+      TARGET_POINTWISE: begin
+        for (int j = 0; j < 16; j++)
+          pw_weight[address / 4][16 * (address % 4) + j] = byte'(data[8 * j +: 8]);
+        pw_written[address] = 1'b1;
+      end
+      TARGET_OUTPUT: begin
+        out_bias[2 * address]      = int'(signed'(data[31:0]));
+        out_scale[2 * address]     = int'(data[47:32]);
+        out_bias[2 * address + 1]  = int'(signed'(data[95:64]));
+        out_scale[2 * address + 1] = int'(data[111:96]);
+        op_written[address]        = 1'b1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void model_payload(logic [127:0] data, logic last);
+    model_write(packet_target, packet_address + packet_count, data);
+    packet_count++;
+    if (packet_count == packet_length) begin
+      if (packet_target == TARGET_LAYER && !packet_layer_ok) begin
+        raise_error("illegal layer register value");
+        configured[TARGET_LAYER] = 1'b0;
+        parse_state = last ? PARSE_IDLE : PARSE_DROP;
+      end else if (last) begin
+        configured[packet_target] = 1'b1;
+        packets_complete++;
+        parse_state = PARSE_IDLE;
+        if (packet_target == TARGET_LAYER)
+          note($sformatf("model: layer e=%0d oc=%0d w_in=%0d h_in=%0d dw_shift=%0d pw_shift=%0d",
+                         layer_e, layer_oc, layer_w_in, layer_h_in, layer_dw_shift, layer_pw_shift));
+      end else begin
+        raise_error($sformatf("packet for target %0d runs past its length", packet_target));
+        configured[packet_target] = 1'b0;
+        parse_state = PARSE_DROP;
+      end
+    end else if (last) begin
+      raise_error($sformatf("packet for target %0d cut at %0d of %0d beats", packet_target,
+                            packet_count, packet_length));
+      configured[packet_target] = 1'b0;
+      parse_state = PARSE_IDLE;
+    end
+  endfunction
+
+  // Check that the tile reads only parameters that were loaded
+  function automatic void check_loaded(tile_record tile);
+    int missing;
+    missing = 0;
+    for (int c = 0; c < tile.layer.e; c++) begin
+      if (!dw_written[c])
+        missing++;
+      for (int m = 0; m < tile.slices; m++)
+        if (!pw_written[4 * c + m])
+          missing++;
+    end
+    for (int a = 0; a < (tile.layer.oc + 1) / 2; a++)
+      if (!op_written[a])
+        missing++;
+    if (missing > 0)
+      fatal($sformatf("test sequence fault: tile %0d uses %0d parameter words never loaded", tile.id, missing));
+  endfunction
+
+  function automatic void model_start_tile();
+    tile_record tile;
+    int_queue_t sizes;
+    int beats;
+    tile               = new;
+    tile.id            = tile_serial++;
+    tile.layer.e       = layer_e;
+    tile.layer.oc      = layer_oc;
+    tile.layer.w_in    = layer_w_in;
+    tile.layer.h_in    = layer_h_in;
+    tile.layer.dw_shift = layer_dw_shift;
+    tile.layer.pw_shift = layer_pw_shift;
+    tile.layer.mode    = MODE_NORMAL;
+    tile.w_out         = layer_w_in - 2;
+    tile.h_out         = layer_h_in - 2;
+    tile.slices        = (layer_oc + 15) / 16;
+    tile.input_total   = layer_h_in * 3 * layer_w_in * layer_e / 16;
+    tile.input_count   = 0;
+    tile.activations   = new[tile.input_total * 16];
+    tile.input_closed  = 1'b0;
+    tile.output_total  = tile.w_out * tile.h_out * tile.slices;
+    tile.output_count  = 0;
+    tile.checked       = 0;
+    tile.first_input_cycle = cycle;
+    sizes = block_sizes(tile.w_out, tile.h_out);
+    beats = 0;
+    foreach (sizes[b]) begin
+      beats += sizes[b] * tile.slices;
+      tile.block_end_beat.push_back(beats);
+    end
+    check_loaded(tile);
+    tiles_started++;
+    open_tile = tile;
+    pending_tiles.push_back(tile);
+    parse_state = PARSE_TILE;
+    note($sformatf("model: tile %0d started, %0d input beats, %0d blocks, %0d output beats",
+                   tile.id, tile.input_total, sizes.size(), tile.output_total));
+  endfunction
+
+  function automatic void model_tile_beat(logic [127:0] data, logic last);
+    tile_record tile;
+    tile = open_tile;
+    if (cycle - last_activation_cycle < 2)
+      fail("two activation beats accepted in consecutive cycles");
+    last_activation_cycle = cycle;
+    for (int j = 0; j < 16; j++)
+      tile.activations[tile.input_count * 16 + j] = byte'(data[8 * j +: 8]);
+    tile.input_count++;
+    if (tile.input_count == tile.input_total) begin
+      if (!last)
+        raise_error($sformatf("tile %0d counted last beat lacks tlast", tile.id));
+      tile.input_closed     = 1'b1;
+      tile.last_input_cycle = cycle;
+      compute_expected(tile);
+      open_tile   = null;
+      parse_state = PARSE_IDLE;
+      note($sformatf("model: tile %0d input complete, expected outputs computed", tile.id));
+      compare_outputs();
+    end else if (last) begin
+      raise_error($sformatf("tile %0d has tlast on beat %0d of %0d", tile.id, tile.input_count,
+                            tile.input_total));
+    end
+  endfunction
+
+  function automatic void model_input(logic [127:0] data, logic user, logic last);
+    case (parse_state)
+      PARSE_IDLE: begin
+        if (user) begin
+          if (sample_busy === 1'b1)
+            fail("configuration header accepted while status_busy is high");
+          model_header(data, last);
+        end else if (configured[0] && configured[1] && configured[2] && configured[3]) begin
+          model_start_tile();
+          model_tile_beat(data, last);
+        end else begin
+          raise_error("activation beat while a target is unconfigured");
+          dropped_tiles++;
+          if (!last)
+            parse_state = PARSE_DROP;
+        end
+      end
+      PARSE_PAYLOAD:
+        model_payload(data, last);
+      PARSE_DROP:
+        if (last)
+          parse_state = PARSE_IDLE;
+      PARSE_TILE: begin
+        if (user) begin
+          // The error may rise from the header up to the packet's tlast
+          error_allowed = 1'b1;
+          in_tile_packets++;
+          note("model: configuration packet inside an open tile");
+          if (last) begin
+            error_required = 1'b1;
+            error_events++;
+          end else begin
+            parse_state = PARSE_TILE_DISCARD;
+          end
+        end else begin
+          model_tile_beat(data, last);
+        end
+      end
+      PARSE_TILE_DISCARD:
+        if (last) begin
+          error_required = 1'b1;
+          error_events++;
+          parse_state = PARSE_TILE;
+        end
+      default: ;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference model: output stream
+  // ---------------------------------------------------------------------------
+
+  function automatic string beat_name(tile_record tile, int index);
+    int_queue_t sizes;
+    int base;
+    sizes = block_sizes(tile.w_out, tile.h_out);
+    base  = 0;
+    foreach (sizes[b]) begin
+      if (index < base + sizes[b] * tile.slices)
+        return $sformatf("tile %0d beat %0d (block %0d, slice %0d, position %0d)", tile.id, index, b,
+                         (index - base) / sizes[b], (index - base) % sizes[b]);
+      base += sizes[b] * tile.slices;
+    end
+    return $sformatf("tile %0d beat %0d", tile.id, index);
+  endfunction
+
+  function automatic void compare_outputs();
+    while (pending_tiles.size() > 0) begin
+      tile_record tile;
+      tile = pending_tiles[0];
+      while (tile.checked < tile.expected.size() && tile.checked < tile.received.size()) begin
+        logic [128:0] want;
+        logic [128:0] seen;
+        want = tile.expected[tile.checked];
+        seen = tile.received[tile.checked];
+        if (seen !== want)
+          fail($sformatf("%s: expected %032h tlast %0b, seen %032h tlast %0b", beat_name(tile, tile.checked),
+                         want[127:0], want[128], seen[127:0], seen[128]));
+        tile.checked++;
+        beats_checked++;
+      end
+      if (tile.input_closed && tile.checked == tile.output_total) begin
+        void'(pending_tiles.pop_front());
+        finished_tiles.push_back(tile);
+        tiles_checked++;
+        note($sformatf("tile %0d checked: %0d beats, %0d blocks, last beat at cycle %0d", tile.id,
+                       tile.checked, tile.block_end_beat.size(), tile.last_output_cycle));
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void model_output(logic [127:0] data, logic last);
+    tile_record tile;
+    tile = null;
+    foreach (pending_tiles[i])
+      if (pending_tiles[i].output_count < pending_tiles[i].output_total) begin
+        tile = pending_tiles[i];
+        break;
+      end
+    if (tile == null) begin
+      fail($sformatf("output beat %032h with no tile outstanding", data));
+      return;
+    end
+    tile.received.push_back({last, data});
+    tile.output_count++;
+    if (tile.block_end_cycle.size() < tile.block_end_beat.size() &&
+        tile.output_count == tile.block_end_beat[tile.block_end_cycle.size()]) begin
+      int block;
+      block = tile.block_end_cycle.size();
+      tile.block_end_cycle.push_back(cycle);
+      if (block < 8 || block % 16 == 0 || block == tile.block_end_beat.size() - 1)
+        note($sformatf("tile %0d block %0d out%s", tile.id, block,
+                       block == 0 ? "" : $sformatf(", %0d cycles after block %0d", cycle -
+                                                   tile.block_end_cycle[block - 1], block - 1)));
+    end
+    if (tile.output_count == tile.output_total) begin
+      tile.last_output_cycle = cycle;
+      tiles_done++;
+    end
+    compare_outputs();
+  endfunction
+
+  // Clear the model as reset does
+  function automatic void model_reset();
+    int unchecked;
+    unchecked = 0;
+    foreach (pending_tiles[i])
+      unchecked += pending_tiles[i].received.size() - pending_tiles[i].checked;
+    if (pending_tiles.size() > 0)
+      note($sformatf("model: reset discards %0d tiles in flight (%0d received beats without a closed tile)",
+                     pending_tiles.size(), unchecked));
+    pending_tiles.delete();
+    open_tile      = null;
+    parse_state    = PARSE_IDLE;
+    dw_first_valid = 1'b0;
+    error_allowed  = 1'b0;
+    error_required = 1'b0;
+    tiles_started  = 0;
+    tiles_done     = 0;
+    layer_e        = 0;
+    layer_oc       = 0;
+    layer_w_in     = 0;
+    layer_h_in     = 0;
+    layer_dw_shift = 0;
+    layer_pw_shift = 0;
+    last_activation_cycle = -10;
+    foreach (configured[t])
+      configured[t] = 1'b0;
+
+    // Beats lost around reset may or may not have been written, so every word must be loaded again.
+    foreach (dw_written[c])
+      dw_written[c] = 1'b0;
+    foreach (pw_written[a])
+      pw_written[a] = 1'b0;
+    foreach (op_written[a])
+      op_written[a] = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Input driver
+  // ---------------------------------------------------------------------------
+
+  beat_t  source_queue[$];
+  beat_t  source_beat       = '0;
+  bit     source_presenting = 1'b0;
+  longint beats_sent        = 0;
+  int     input_gap_percent = 0;
+
+  always @(posedge clk) begin
+    if (source_presenting && sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
+      source_presenting = 1'b0;
+      beats_sent++;
+    end
+    if (!source_presenting && source_queue.size() > 0 && int'($urandom_range(99)) >= input_gap_percent) begin
+      source_beat       = source_queue.pop_front();
+      source_presenting = 1'b1;
+    end
+    s_axis_tvalid <= source_presenting;
+    if (source_presenting) begin
+      s_axis_tdata <= source_beat.data;
+      s_axis_tuser <= source_beat.user;
+      s_axis_tlast <= source_beat.last;
+    end else begin
+      s_axis_tdata <= {$urandom, $urandom, $urandom, $urandom};
+      s_axis_tuser <= 1'($urandom);
+      s_axis_tlast <= 1'($urandom);
+    end
+  end
+
+  function automatic bit source_idle();
+    return !source_presenting && source_queue.size() == 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output sink
+  // ---------------------------------------------------------------------------
+
+  int output_stall_percent = 0;
+  int output_burst_max     = 1;
+  int output_hold_low      = 0;
+  int output_burst         = 0;
+
+  always @(posedge clk) begin
+    if (output_hold_low > 0) begin
+      output_hold_low--;
+      m_axis_tready <= 1'b0;
+    end else if (output_burst > 0) begin
+      output_burst--;
+      m_axis_tready <= 1'b0;
+    end else if (int'($urandom_range(99)) < output_stall_percent) begin
+      output_burst  = int'($urandom_range(output_burst_max - 1));
+      m_axis_tready <= 1'b0;
+    end else begin
+      m_axis_tready <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset driver
+  // ---------------------------------------------------------------------------
+
+  // Tests set reset_hold; only this block drives rst_n, so its edges line up with the design's sampling.
+  int reset_hold = 0;
+
+  always @(posedge clk) begin
+    if (reset_hold > 0) begin
+      reset_hold--;
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Monitor: reset tracking, status and handshake checks, model feed, watchdog
+  // ---------------------------------------------------------------------------
+
+  int           reset_phase      = PHASE_LOST;
+  bit           reset_sequence   = 1'b0;
+  int           reset_edges      = 0;
+  int           reset_high_run   = 0;
+  int           resets_seen      = 0;
+  bit           hold_pending     = 1'b0;
+  logic [128:0] hold_beat        = '0;
+  bit           busy_mismatch    = 1'b0;
+  bit           error_mismatch   = 1'b0;
+  int           header_wait      = 0;
+  int           idle_cycles      = 0;
+  int           quiet_faults     = 0;
+  real          first_activation_ns = -1.0;
+
+  function automatic void check_status();
+    bit busy_expected;
+    bit error_wrong;
+    busy_expected = tiles_started > tiles_done;
+    if ((sample_busy === 1'b1) != busy_expected) begin
+      if (!busy_mismatch)
+        fail($sformatf("status_busy is %b, expected %0b (tiles started %0d, drained %0d)", sample_busy,
+                       busy_expected, tiles_started, tiles_done));
+      busy_mismatch = 1'b1;
+    end else begin
+      busy_mismatch = 1'b0;
+    end
+    error_wrong = (sample_error === 1'b1) ? !error_allowed : error_required;
+    if (error_wrong) begin
+      if (!error_mismatch)
+        fail($sformatf("status_error is %b, expected %0b", sample_error, error_required));
+      error_mismatch = 1'b1;
+    end else begin
+      error_mismatch = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_quiet();
+    if (sample_in_ready !== 1'b0 || sample_out_valid !== 1'b0 || sample_busy !== 1'b0 || sample_error !== 1'b0) begin
+      if (quiet_faults < 4)
+        fail($sformatf("during reset: s_axis_tready %b m_axis_tvalid %b status_busy %b status_error %b",
+                       sample_in_ready, sample_out_valid, sample_busy, sample_error));
+      quiet_faults++;
+    end
+  endfunction
+
+  function automatic void check_output_hold();
+    if (hold_pending) begin
+      if (sample_out_valid !== 1'b1)
+        fail("m_axis_tvalid fell before its beat was taken");
+      else if ({sample_out_last, sample_out_data} !== hold_beat)
+        fail("output beat changed while m_axis_tready was low");
+    end
+    hold_pending = sample_out_valid === 1'b1 && sample_out_ready !== 1'b1;
+    hold_beat    = {sample_out_last, sample_out_data};
+  endfunction
+
+  function automatic void check_header_wait();
+    if (parse_state == PARSE_IDLE && sample_in_valid === 1'b1 && sample_in_user === 1'b1 &&
+        sample_busy !== 1'b1 && sample_in_ready !== 1'b1) begin
+      header_wait++;
+      if (header_wait == HEADER_WAIT_LIMIT)
+        fail($sformatf("configuration header not accepted within %0d cycles while idle", HEADER_WAIT_LIMIT));
+    end else begin
+      header_wait = 0;
+    end
+  endfunction
+
+  function automatic void track_reset();
+    if (sample_rst_n !== 1'b1) begin
+      if (!reset_sequence) begin
+        reset_sequence = 1'b1;
+        reset_edges    = 0;
+        if (checks_enabled)
+          note("reset asserted");
+        model_reset();
+        hold_pending = 1'b0;
+      end
+      reset_edges++;
+      reset_high_run = 0;
+    end else if (reset_sequence) begin
+      reset_edges++;
+      reset_high_run++;
+      if (reset_high_run == 2) begin
+        reset_sequence = 1'b0;
+        checks_enabled = 1'b1;
+        resets_seen++;
+        note($sformatf("reset released after %0d low cycles", reset_edges - 2));
+      end
+    end
+    reset_phase = !reset_sequence ? PHASE_NORMAL : (reset_edges <= 2 ? PHASE_LOST : PHASE_QUIET);
+  endfunction
+
+  function automatic bit work_pending();
+    return !source_idle() || pending_tiles.size() > 0 || sample_busy === 1'b1;
+  endfunction
+
+  function automatic string watchdog_report();
+    string report;
+    report = $sformatf("watchdog: no transfer for %0d cycles, %0d beats queued, s_axis_tvalid %b tready %b, m_axis_tvalid %b tready %b",
+                       WATCHDOG_IDLE, source_queue.size() + int'(source_presenting), sample_in_valid, sample_in_ready,
+                       sample_out_valid, sample_out_ready);
+    if (open_tile != null)
+      report = {report, $sformatf(", tile %0d open at input beat %0d of %0d", open_tile.id, open_tile.input_count,
+                                  open_tile.input_total)};
+    foreach (pending_tiles[i])
+      report = {report, $sformatf(", tile %0d at output beat %0d of %0d", pending_tiles[i].id,
+                                  pending_tiles[i].output_count, pending_tiles[i].output_total)};
+    return report;
+  endfunction
+
+  always @(posedge clk) begin
+    bit moved;
+    cycle++;
+    moved = 1'b0;
+    if (checks_enabled) begin
+      case (reset_phase)
+        PHASE_NORMAL: begin
+          check_status();
+          check_output_hold();
+          check_header_wait();
+          if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
+            moved = 1'b1;
+            if (sample_in_user !== 1'b1 && first_activation_ns < 0.0)
+              first_activation_ns = $realtime;
+            model_input(sample_in_data, sample_in_user === 1'b1, sample_in_last === 1'b1);
+          end
+          if (sample_out_valid === 1'b1 && sample_out_ready === 1'b1) begin
+            moved = 1'b1;
+            model_output(sample_out_data, sample_out_last === 1'b1);
+          end
+        end
+        PHASE_QUIET:
+          check_quiet();
+        default: ;
+      endcase
+    end
+    track_reset();
+
+    // watchdog
+    if (moved || !work_pending() || reset_sequence)
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+    if (idle_cycles > WATCHDOG_IDLE)
+      fatal(watchdog_report());
+    if (cycle > cycle_limit)
+      fatal($sformatf("run exceeds its limit of %0d cycles", cycle_limit));
+    if (error_count >= ERROR_STOP_LIMIT)
+      fatal("too many errors");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stimulus: values, packets and tiles
+  // ---------------------------------------------------------------------------
+
+  // Stimulus builders
+  // They sit in a class because the simulator inlines module functions at every call site.
+  class stimulus;
+
+    static function int random_signed(int magnitude);
+      return int'($urandom_range(2 * magnitude)) - magnitude;
+    endfunction
+
+    static function int pick(int_queue_t values);
+      return values[$urandom_range(values.size() - 1)];
+    endfunction
+
+    static function logic [7:0] random_byte(int mode);
+      case (mode)
+        MODE_SMALL:   return 8'(random_signed(3));
+        MODE_EXTREME: return 8'(pick('{-128, -127, -1, 0, 1, 126, 127}));
+        MODE_MAXIMUM: return 8'h80;
+        default:      return 8'($urandom);
+      endcase
+    endfunction
+
+    static function logic [7:0] random_weight(int mode);
+      return (mode == MODE_SMALL) ? 8'(random_signed(4)) : random_byte(mode);
+    endfunction
+
+    static function int random_scale(int mode);
+      case (mode)
+        MODE_SMALL:   return int'($urandom_range(4, 1));
+        MODE_EXTREME: return pick('{0, 1, 32768, 65535});
+        MODE_MAXIMUM: return 65535;
+        default:      return int'($urandom_range(65535, 8192));
+      endcase
+    endfunction
+
+    static function int random_dw_bias(int mode);
+      case (mode)
+        MODE_SMALL:   return random_signed(8);
+        MODE_EXTREME: return pick('{-8388608, 8388607, 0, -1, 1});
+        MODE_MAXIMUM: return 8388607;
+        default:      return random_signed(16384);
+      endcase
+    endfunction
+
+    static function int random_out_bias(int mode);
+      case (mode)
+        MODE_SMALL:   return random_signed(64);
+        MODE_EXTREME: return pick('{-2147483648, 2147483647, 0, -1, 1});
+        MODE_MAXIMUM: return -2147483648;
+        default:      return random_signed(65536);
+      endcase
+    endfunction
+
+    static function logic [127:0] header_word(int target, int address, int length);
+      logic [127:0] word;
+      word        = '0;
+      word[15:0]  = SIGNATURE;
+      word[19:16] = 4'(target);
+      word[47:32] = 16'(address);
+      word[63:48] = 16'(length);
+      return word;
+    endfunction
+
+    // Fill the ignored bits with noise so that the design must ignore them
+    static function logic [127:0] layer_word(int e, int oc, int w_in, int h_in, int dw_shift, int pw_shift);
+      logic [127:0] word;
+      word         = {$urandom, $urandom, $urandom, $urandom};
+      word[15:0]   = 16'(e);
+      word[31:16]  = 16'(oc);
+      word[47:32]  = 16'(w_in);
+      word[63:48]  = 16'(h_in);
+      word[69:64]  = 6'(dw_shift);
+      word[77:72]  = 6'(pw_shift);
+      return word;
+    endfunction
+
+    static function logic [127:0] parameter_word(int target, int address, int mode);
+      logic [127:0] word;
+      word = {$urandom, $urandom, $urandom, $urandom};
+      case (target)
+        TARGET_DEPTHWISE: begin
+          for (int j = 0; j < 16; j++)
+            word[8 * j +: 8] = random_byte(mode);
+          if (address % 2 == 1) begin
+            word[111:88]  = 24'(random_dw_bias(mode));
+            word[127:112] = 16'(random_scale(mode));
+          end
+        end
+        TARGET_POINTWISE:
+          for (int j = 0; j < 16; j++)
+            word[8 * j +: 8] = random_weight(mode);
+        TARGET_OUTPUT: begin
+          word[31:0]  = 32'(random_out_bias(mode));
+          word[47:32] = 16'(random_scale(mode));
+          word[95:64] = 32'(random_out_bias(mode));
+          word[111:96] = 16'(random_scale(mode));
+        end
+        default: ;
+      endcase
+      return word;
+    endfunction
+
+    // Build a packet of random parameters, with tlast on its last beat
+    static function beat_queue_t parameter_packet(int target, int address, int length, int mode);
+      beat_queue_t beats;
+      beat_t beat;
+      beat.data = header_word(target, address, length);
+      beat.user = 1'b1;
+      beat.last = 1'b0;
+      beats.push_back(beat);
+      for (int i = 0; i < length; i++) begin
+        beat.data = parameter_word(target, address + i, mode);
+        beat.last = (i == length - 1);
+        beats.push_back(beat);
+      end
+      return beats;
+    endfunction
+
+    static function beat_queue_t layer_packet(layer_t layer);
+      beat_queue_t beats;
+      beat_t beat;
+      beat.data = header_word(TARGET_LAYER, 0, 1);
+      beat.user = 1'b1;
+      beat.last = 1'b0;
+      beats.push_back(beat);
+      beat.data = layer_word(layer.e, layer.oc, layer.w_in, layer.h_in, layer.dw_shift, layer.pw_shift);
+      beat.last = 1'b1;
+      beats.push_back(beat);
+      return beats;
+    endfunction
+
+    static function beat_queue_t tile_beats(layer_t layer);
+      beat_queue_t beats;
+      beat_t beat;
+      int total;
+      total     = layer.h_in * 3 * layer.w_in * layer.e / 16;
+      beat.user = 1'b0;
+      for (int i = 0; i < total; i++) begin
+        for (int j = 0; j < 16; j++)
+          beat.data[8 * j +: 8] = random_byte(layer.mode);
+        beat.last = (i == total - 1);
+        beats.push_back(beat);
+      end
+      return beats;
+    endfunction
+
+    static function int log2_ceiling(int value);
+      int result;
+      result = 0;
+      while ((1 << result) < value)
+        result++;
+      return result;
+    endfunction
+
+    // Pick shifts that keep most results inside INT8
+    static function layer_t make_layer(int e, int oc, int w_in, int h_in, int mode = MODE_NORMAL);
+      layer_t layer;
+      layer.e    = e;
+      layer.oc   = oc;
+      layer.w_in = w_in;
+      layer.h_in = h_in;
+      layer.mode = mode;
+      case (mode)
+        MODE_SMALL: begin
+          layer.dw_shift = 2;
+          layer.pw_shift = 1 + log2_ceiling(e) / 2;
+        end
+        MODE_EXTREME: begin
+          layer.dw_shift = pick('{0, 1, 20, 33, 45, 63});
+          layer.pw_shift = pick('{0, 1, 30, 41, 52, 63});
+        end
+        MODE_MAXIMUM: begin
+          layer.dw_shift = 33;
+          layer.pw_shift = 41;
+        end
+        default: begin
+          layer.dw_shift = 24;
+          layer.pw_shift = 22 + log2_ceiling(e) / 2;
+        end
+      endcase
+      return layer;
+    endfunction
+
+  endclass
+
+  task automatic push_beat(logic [127:0] data, logic user, logic last);
+    beat_t beat;
+    beat.data = data;
+    beat.user = user;
+    beat.last = last;
+    source_queue.push_back(beat);
+  endtask
+
+  task automatic push_beats(beat_queue_t beats);
+    foreach (beats[i])
+      source_queue.push_back(beats[i]);
+  endtask
+
+  // Queue the four packets of a layer in a random order
+  task automatic configure(layer_t layer, string label = "");
+    int order[4];
+    order = '{0, 1, 2, 3};
+    order.shuffle();
+    note($sformatf("%slayer e=%0d oc=%0d w_in=%0d h_in=%0d dw_shift=%0d pw_shift=%0d mode %0d", label, layer.e,
+                   layer.oc, layer.w_in, layer.h_in, layer.dw_shift, layer.pw_shift, layer.mode));
+    foreach (order[i])
+      case (order[i])
+        TARGET_LAYER:     push_beats(stimulus::layer_packet(layer));
+        TARGET_DEPTHWISE: push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 0, 2 * layer.e, layer.mode));
+        TARGET_POINTWISE: push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * layer.e, layer.mode));
+        default:          push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 0, 32, layer.mode));
+      endcase
+  endtask
+
+  task automatic send_tile(layer_t layer);
+    push_beats(stimulus::tile_beats(layer));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequencing helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (!source_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_drained();
+    int settled;
+    settled = 0;
+    while (settled < 4) begin
+      @(posedge clk);
+      if (source_idle() && pending_tiles.size() == 0 && parse_state != PARSE_TILE &&
+          sample_busy !== 1'b1 && !reset_sequence)
+        settled++;
+      else
+        settled = 0;
+    end
+  endtask
+
+  task automatic wait_beats_sent(longint count);
+    while (beats_sent < count)
+      @(posedge clk);
+  endtask
+
+  // Hold rst_n low for the given number of rising edges
+  task automatic start_reset(int low_cycles);
+    note($sformatf("rst_n low for %0d cycles", low_cycles));
+    reset_hold = low_cycles;
+    while (!reset_sequence)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_reset_end();
+    while (reset_sequence)
+      @(posedge clk);
+  endtask
+
+  task automatic apply_reset(int low_cycles);
+    start_reset(low_cycles);
+    wait_reset_end();
+  endtask
+
+  function automatic void expect_model_error(string what);
+    if (!error_required)
+      fatal($sformatf("test sequence fault: %s raised no error in the model", what));
+  endfunction
+
+  function automatic void expect_no_model_error(string what);
+    if (error_allowed)
+      fatal($sformatf("test sequence fault: %s raised an error in the model", what));
+  endfunction
+
+  function automatic tile_record last_tile(int back = 0);
+    return finished_tiles[finished_tiles.size() - 1 - back];
+  endfunction
+
+  // Average cycles per block between two block ends of a tile, rounded up
+  function automatic int block_interval(tile_record tile, int first, int last);
+    return int'((tile.block_end_cycle[last] - tile.block_end_cycle[first] + (last - first) - 1) / (last - first));
+  endfunction
+
+  function automatic void check_block_figure(string name, int measured, int expected);
+    int bound;
+    bound = expected + expected * BLOCK_TOLERANCE_PERCENT / 100;
+    $display("FIGURE %s %0d", name, measured);
+    if (measured > bound)
+      fail($sformatf("%s is %0d cycles a block, over %0d (%0d + %0d%%)", name, measured, bound, expected,
+                     BLOCK_TOLERANCE_PERCENT));
+    else
+      note($sformatf("%s is %0d cycles a block, within %0d (%0d + %0d%%)", name, measured, bound, expected,
+                     BLOCK_TOLERANCE_PERCENT));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Covers R1 and R8: 128 by 32 streams two tiles with no stall, and the block time is held at 1,024.
+  // Covers R9 as far as a bench can: every block-time bound assumes four lanes, so two lanes fail here.
+  task automatic run_workload();
+    layer_t layer;
+    int figure;
+    cycle_limit = 60000;
+    layer = stimulus::make_layer(128, 32, 10, 8);
+    configure(layer, "workload ");
+    send_tile(layer);
+    send_tile(layer);
+    wait_drained();
+    figure = 0;
+    for (int back = 0; back < 2; back++) begin
+      tile_record tile;
+      int interval;
+      tile     = last_tile(back);
+      interval = block_interval(tile, 1, tile.block_end_cycle.size() - 2);
+      note($sformatf("tile %0d steady state %0d cycles a block", tile.id, interval));
+      if (interval > figure)
+        figure = interval;
+    end
+    $display("FIGURE block_cycles %0d", figure);
+    $display("FIGURE workload_start_ns %0d", $rtoi(first_activation_ns));
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    if (figure > 1024)
+      fail($sformatf("workload block time %0d cycles exceeds 1024", figure));
+  endtask
+
+  // Random layers, several with 17 to 64 output channels
+  task automatic run_random();
+    cycle_limit = 150000;
+    input_gap_percent    = 10;
+    output_stall_percent = 10;
+    output_burst_max     = 4;
+    for (int n = 0; n < 6; n++) begin
+      layer_t layer;
+      int e;
+      int oc;
+      int w_in;
+      int h_in;
+      int blocks;
+      int block_time;
+      e    = 16 * int'($urandom_range(16, 1));
+      oc   = (n < 3) ? int'($urandom_range(64, 17)) : int'($urandom_range(64, 1));
+      w_in = int'($urandom_range((2048 / e < 18) ? 2048 / e : 18, 3));
+      h_in = int'($urandom_range(7, 3));
+
+      // keep each layer to a few thousand cycles
+      block_time = (6 * e > e * oc / 4) ? 6 * e : e * oc / 4;
+      blocks     = ((w_in - 2) * (h_in - 2) + 7) / 8;
+      while (h_in > 3 && blocks * block_time > 12000) begin
+        h_in--;
+        blocks = ((w_in - 2) * (h_in - 2) + 7) / 8;
+      end
+      layer = stimulus::make_layer(e, oc, w_in, h_in, (n % 3 == 2) ? MODE_SMALL : MODE_NORMAL);
+      if (n == 4) begin
+        layer.dw_shift = int'($urandom_range(63));
+        layer.pw_shift = int'($urandom_range(63));
+      end else begin
+        layer.dw_shift += stimulus::random_signed(2);
+        layer.pw_shift += stimulus::random_signed(2);
+        if (layer.dw_shift < 0)
+          layer.dw_shift = 0;
+      end
+      configure(layer, $sformatf("random %0d: ", n));
+      repeat (1 + int'($urandom_range(1)))
+        send_tile(layer);
+    end
+    wait_drained();
+  endtask
+
+  // Layer limits: E = 16 and 256, OC = 1 to 64, w_out of 1, 6, 8 and 16, h_in = 256, saturation and wide sums
+  task automatic run_extremes();
+    layer_t layers[$];
+    cycle_limit = 200000;
+    layers.push_back(stimulus::make_layer(16, 1, 18, 4));
+    layers.push_back(stimulus::make_layer(256, 64, 8, 4));
+    layers.push_back(stimulus::make_layer(16, 64, 10, 4));
+    layers.push_back(stimulus::make_layer(256, 1, 8, 3));
+    layers.push_back(stimulus::make_layer(112, 24, 18, 3));
+    layers.push_back(stimulus::make_layer(64, 4, 18, 4));
+    layers.push_back(stimulus::make_layer(128, 8, 10, 4, MODE_EXTREME));
+    layers.push_back(stimulus::make_layer(16, 5, 8, 5, MODE_EXTREME));
+    layers.push_back(stimulus::make_layer(256, 64, 8, 3, MODE_MAXIMUM));
+    layers.push_back(stimulus::make_layer(16, 1, 3, 256));
+    layers.push_back(stimulus::make_layer(32, 24, 8, 4, MODE_SMALL));
+    foreach (layers[i]) begin
+      configure(layers[i], $sformatf("extreme %0d: ", i));
+      send_tile(layers[i]);
+    end
+    wait_drained();
+  endtask
+
+  // Covers R1: random stalls on both streams with 17 to 64 output channels, under the watchdog
+  task automatic run_backpressure();
+    cycle_limit = 150000;
+    input_gap_percent    = 40;
+    output_stall_percent = 30;
+    output_burst_max     = 24;
+    for (int n = 0; n < 4; n++) begin
+      layer_t layer;
+      int e;
+      int oc;
+      e     = (n == 3) ? 32 : 16 * int'($urandom_range(6, 2));
+      oc    = (n == 3) ? 64 : int'($urandom_range(64, 17));
+      layer = stimulus::make_layer(e, oc, 10, 5);
+      configure(layer, $sformatf("back-pressure %0d: ", n));
+      send_tile(layer);
+      send_tile(layer);
+    end
+    wait_drained();
+  endtask
+
+  // Covers R2: one and two groups a half, OC = 1, 4, 5 and 8 at E = 32 and 64
+  task automatic run_partial_sums();
+    int channel_counts[4] = '{1, 4, 5, 8};
+    cycle_limit = 100000;
+    input_gap_percent    = 5;
+    output_stall_percent = 5;
+    output_burst_max     = 3;
+    foreach (channel_counts[i])
+      for (int e = 32; e <= 64; e += 32) begin
+        layer_t layer;
+        layer = stimulus::make_layer(e, channel_counts[i], 10, 5, (i % 2 == 0) ? MODE_NORMAL : MODE_SMALL);
+        configure(layer, "partial sums ");
+        send_tile(layer);
+        send_tile(layer);
+      end
+    wait_drained();
+  endtask
+
+  // Covers R6 and R7: steady-state block time at 64 by 24, 128 by 24, 256 by 64 and 256 by 24
+  // 256 by 64 at w_out = 6 is held to 4,960, not to the array's 4,096. The lanes may finish a half only as the
+  // array finishes the other, so the array waits out part of each row reload (608, 608 and 1,376 cycles).
+  task automatic run_block_cycles();
+    layer_t layers[4];
+    string  names[4]    = '{"block_cycles_64x24", "block_cycles_128x24", "block_cycles_256x64",
+                            "block_cycles_256x24"};
+    int     expected[4] = '{384, 768, 4960, 2560};
+    cycle_limit = 120000;
+    layers[0] = stimulus::make_layer(64, 24, 10, 8);
+    layers[1] = stimulus::make_layer(128, 24, 10, 8);
+    layers[2] = stimulus::make_layer(256, 64, 8, 10);
+    layers[3] = stimulus::make_layer(256, 24, 8, 10);
+    foreach (layers[i]) begin
+      tile_record tile;
+      int measured;
+      configure(layers[i], "block time ");
+      send_tile(layers[i]);
+      wait_drained();
+
+      // Blocks 1 to 4 span one whole period of the three-block pattern at w_out = 6
+      tile     = last_tile();
+      measured = block_interval(tile, 1, 4);
+      check_block_figure(names[i], measured, expected[i]);
+    end
+  endtask
+
+  // Covers R4: a packet between tiles waits for the drain, a packet inside a tile has no effect
+  task automatic run_config_between();
+    layer_t first;
+    layer_t second;
+    beat_queue_t beats;
+    beat_queue_t packet;
+    longint header_before;
+    int split;
+    cycle_limit = 80000;
+    first  = stimulus::make_layer(32, 20, 10, 6);
+    second = stimulus::make_layer(48, 40, 8, 5);
+
+    // new weights right behind a tile
+    configure(first, "between tiles: ");
+    wait_drained();
+    send_tile(first);
+    push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * first.e, first.mode));
+    push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 0, 32, first.mode));
+    send_tile(first);
+    header_before = last_header_cycle;
+    while (last_header_cycle == header_before)
+      @(posedge clk);
+    if (finished_tiles.size() == 0 || last_tile().last_output_cycle >= last_header_cycle)
+      fail("the packet behind the tile was accepted before the tile drained");
+    else
+      note($sformatf("packet behind tile %0d accepted at cycle %0d, %0d cycles after its last output beat",
+                     last_tile().id, last_header_cycle, last_header_cycle - last_tile().last_output_cycle));
+    wait_drained();
+    expect_no_model_error("configuration between tiles");
+
+    // packet in the middle of a tile, then one just before its last beat
+    beats  = stimulus::tile_beats(first);
+    split  = beats.size() / 2;
+    packet = stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * first.e, first.mode);
+    for (int i = 0; i < beats.size(); i++) begin
+      if (i == split)
+        push_beats(packet);
+      source_queue.push_back(beats[i]);
+    end
+    beats  = stimulus::tile_beats(first);
+    packet = stimulus::parameter_packet(TARGET_OUTPUT, 0, 32, first.mode);
+    for (int i = 0; i < beats.size(); i++) begin
+      if (i == beats.size() - 1)
+        push_beats(packet);
+      source_queue.push_back(beats[i]);
+    end
+    wait_drained();
+    expect_model_error("packet inside an open tile");
+    if (in_tile_packets != 2)
+      fatal("test sequence fault: the packets did not land inside the tiles");
+
+    // same layer without a new load, then a new layer
+    send_tile(first);
+    configure(second, "after the in-tile packets: ");
+    send_tile(second);
+    wait_drained();
+  endtask
+
+  // Covers R5: illegal headers, cut and overlong packets, early activations, misplaced tlast
+  task automatic run_illegal_config();
+    layer_t layer;
+    beat_queue_t beats;
+    beat_t beat;
+    int checked_before;
+    cycle_limit = 100000;
+    layer = stimulus::make_layer(16, 20, 10, 4);
+
+    // wrong signature, reserved bits, target and range faults are dropped
+    for (int fault = 0; fault < 5; fault++) begin
+      apply_reset(3);
+      configure(layer, $sformatf("header fault %0d: ", fault));
+      wait_drained();
+      case (fault)
+        0: begin
+          beats = stimulus::parameter_packet(TARGET_OUTPUT, 0, 4, layer.mode);
+          beats[0].data[15:0] = SIGNATURE ^ (16'h1 << $urandom_range(15));
+          push_beats(beats);
+        end
+        1: begin
+          beats = stimulus::parameter_packet(TARGET_POINTWISE, 0, 8, layer.mode);
+          beats[0].data[20 + $urandom_range(11)] = 1'b1;
+          push_beats(beats);
+        end
+        2: begin
+          beats = stimulus::parameter_packet(TARGET_DEPTHWISE, 0, 4, layer.mode);
+          beats[0].data[64 + $urandom_range(63)] = 1'b1;
+          push_beats(beats);
+        end
+        3: begin
+          beats = stimulus::parameter_packet(TARGET_OUTPUT, 0, 2, layer.mode);
+          beats[0].data[19:16] = 4'($urandom_range(15, 4));
+          push_beats(beats);
+        end
+        default: begin
+          push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 1020, 8, layer.mode));
+          push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 3, 2, layer.mode));
+          push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 4, 3, layer.mode));
+          push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 30, 4, layer.mode));
+          beats = stimulus::parameter_packet(TARGET_OUTPUT, 0, 2, layer.mode);
+          beats[0].data[63:48] = '0;
+          push_beats(beats);
+          beats = stimulus::layer_packet(layer);
+          beats[0].data[47:32] = 16'd1;
+          push_beats(beats);
+          beats = stimulus::layer_packet(layer);
+          beats[0].data[63:48] = 16'd2;
+          beats[1].last = 1'b0;
+          beat.data = stimulus::layer_word(layer.e, layer.oc, layer.w_in, layer.h_in, 0, 0);
+          beat.user = 1'b1;
+          beat.last = 1'b1;
+          beats.push_back(beat);
+          push_beats(beats);
+        end
+      endcase
+      wait_drained();
+      expect_model_error($sformatf("header fault %0d", fault));
+      send_tile(layer);
+      wait_drained();
+    end
+
+    // illegal layer values leave the layer unconfigured
+    apply_reset(3);
+    configure(layer, "layer values: ");
+    begin
+      int values[10][4] = '{'{8, 20, 10, 4}, '{24, 20, 10, 4}, '{272, 20, 8, 4}, '{16, 0, 10, 4},
+                            '{16, 65, 10, 4}, '{16, 20, 2, 4}, '{64, 20, 33, 4}, '{16, 20, 10, 2},
+                            '{16, 20, 10, 257}, '{0, 20, 10, 4}};
+      foreach (values[i]) begin
+        beats = stimulus::layer_packet(layer);
+        beats[1].data = stimulus::layer_word(values[i][0], values[i][1], values[i][2], values[i][3], 24, 24);
+        push_beats(beats);
+        send_tile(layer);
+      end
+    end
+    wait_drained();
+    expect_model_error("illegal layer values");
+    if (dropped_tiles != 10)
+      fatal("test sequence fault: the tiles behind illegal layer values were not all dropped");
+    push_beats(stimulus::layer_packet(layer));
+    send_tile(layer);
+    wait_drained();
+
+    // cut pointwise packet: beats taken are kept, the target needs a complete packet again
+    apply_reset(3);
+    configure(layer, "cut pointwise packet: ");
+    beats = stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * layer.e, layer.mode);
+    beats = beats[0:24];
+    beats[24].last = 1'b1;
+    push_beats(beats);
+    send_tile(layer);
+    wait_drained();
+    expect_model_error("cut pointwise packet");
+    push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 4 * layer.e - 1, 1, layer.mode));
+    send_tile(layer);
+    wait_drained();
+
+    // cut depthwise packet after the first beat of a channel: that channel keeps its old words
+    apply_reset(3);
+    configure(layer, "cut depthwise packet: ");
+    beats = stimulus::parameter_packet(TARGET_DEPTHWISE, 0, 2 * layer.e, layer.mode);
+    beats = beats[0:11];
+    beats[11].last = 1'b1;
+    push_beats(beats);
+    send_tile(layer);
+    wait_drained();
+    expect_model_error("cut depthwise packet");
+    push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 2 * layer.e - 2, 2, layer.mode));
+    send_tile(layer);
+    wait_drained();
+
+    // overlong output packet: the payload is kept, the extra beats are dropped
+    apply_reset(3);
+    configure(layer, "overlong packet: ");
+    beats = stimulus::parameter_packet(TARGET_OUTPUT, 0, 7, layer.mode);
+    beats[0].data[63:48] = 16'd4;
+    push_beats(beats);
+    send_tile(layer);
+    wait_drained();
+    expect_model_error("overlong packet");
+    push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 31, 1, layer.mode));
+    send_tile(layer);
+    wait_drained();
+
+    // legal header with tlast
+    apply_reset(3);
+    configure(layer, "packet of a header alone: ");
+    push_beat(stimulus::header_word(TARGET_DEPTHWISE, 0, 4), 1'b1, 1'b1);
+    send_tile(layer);
+    wait_drained();
+    expect_model_error("packet of a header alone");
+    push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 2 * layer.e - 2, 2, layer.mode));
+    send_tile(layer);
+    wait_drained();
+
+    // activation beats before configuration, and with one target missing
+    apply_reset(3);
+    note("activation beats before configuration");
+    send_tile(layer);
+    wait_drained();
+    expect_model_error("activation beats before configuration");
+    push_beats(stimulus::layer_packet(layer));
+    push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 0, 2 * layer.e, layer.mode));
+    push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * layer.e, layer.mode));
+    send_tile(layer);
+    push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 0, 32, layer.mode));
+    send_tile(layer);
+    wait_drained();
+
+    // misplaced tlast: the beat count decides where the tile ends
+    apply_reset(3);
+    configure(layer, "misplaced tlast: ");
+    checked_before = tiles_checked;
+    beats = stimulus::tile_beats(layer);
+    beats[beats.size() / 2].last = 1'b1;
+    push_beats(beats);
+    beats = stimulus::tile_beats(layer);
+    beats[beats.size() - 1].last = 1'b0;
+    push_beats(beats);
+    send_tile(layer);
+    wait_drained();
+    expect_model_error("misplaced tlast");
+    if (tiles_checked != checked_before + 3)
+      fatal("test sequence fault: the tiles with misplaced tlast were not all counted");
+  endtask
+
+  // Covers R5: reset inside a tile with outputs held, and inside a packet, with the controller still sending
+  task automatic run_reset_traffic();
+    layer_t layer;
+    layer_t other;
+    int first_id;
+    cycle_limit = 80000;
+    layer = stimulus::make_layer(32, 36, 10, 10);
+    other = stimulus::make_layer(64, 12, 8, 5);
+
+    // open the second tile past its first rows, then hold the outputs
+    configure(layer, "reset inside a tile: ");
+    wait_drained();
+    first_id = tile_serial;
+    send_tile(layer);
+    send_tile(layer);
+    while (open_tile == null || open_tile.id != first_id + 1 || open_tile.input_count < 3 * 3 * layer.w_in * layer.e / 16 + 30)
+      @(posedge clk);
+    output_hold_low = 1000000;
+    while (sample_out_valid !== 1'b1)
+      @(posedge clk);
+    wait_cycles(20);
+    if (open_tile == null)
+      fatal("test sequence fault: reset point is not inside a tile");
+    note($sformatf("tile %0d open at beat %0d, tile %0d holding its outputs at beat %0d", open_tile.id,
+                   open_tile.input_count, pending_tiles[0].id, pending_tiles[0].output_count));
+
+    // Raise m_axis_tready during reset so that any output beat still offered would be taken and flagged.
+    start_reset(5);
+    output_hold_low = 0;
+    wait_reset_end();
+    note("reset ended with the rest of the tile still offered");
+    wait_drained();
+    expect_model_error("activation beats after reset");
+
+    // reset inside a pointwise packet of 256 beats
+    configure(other, "reset inside a packet: ");
+    wait_drained();
+    push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * other.e, other.mode));
+    wait_beats_sent(beats_sent + 101);
+    apply_reset(3);
+    wait_drained();
+    expect_model_error("payload beats after reset");
+
+    // packets offered during reset are taken as soon as it ends
+    start_reset(5);
+    wait_cycles(3);
+    configure(other, "packets offered during reset: ");
+    wait_reset_end();
+    send_tile(other);
+    wait_drained();
+    expect_no_model_error("configuration after reset");
+    if (tiles_checked == 0 || last_tile().layer.e != other.e)
+      fatal("test sequence fault: no tile checked after the resets");
+  endtask
+
+  // Covers R5: reset of two cycles at the start, inside a tile and inside a packet
+  // Its run list entry starts the design from random register contents.
+  task automatic run_reset_min();
+    layer_t layer;
+    cycle_limit = 60000;
+    layer = stimulus::make_layer(48, 20, 8, 6);
+    configure(layer, "after a two-cycle reset: ");
+    send_tile(layer);
+    wait_drained();
+
+    // inside a tile, with outputs of the tile before still pending
+    output_stall_percent = 20;
+    output_burst_max     = 8;
+    send_tile(layer);
+    send_tile(layer);
+    while (open_tile == null || open_tile.id != tile_serial - 1 || open_tile.input_count < 40)
+      @(posedge clk);
+    source_queue.delete();
+    apply_reset(2);
+    wait_drained();
+
+    // inside a depthwise packet
+    configure(layer, "after a reset inside a tile: ");
+    send_tile(layer);
+    wait_drained();
+    push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 0, 2 * layer.e, layer.mode));
+    wait_beats_sent(beats_sent + 30);
+    source_queue.delete();
+    apply_reset(2);
+    wait_drained();
+    configure(layer, "after a reset inside a packet: ");
+    send_tile(layer);
+    send_tile(layer);
+    wait_drained();
+  endtask
+
+  // Blocks of narrow strips end at the end of their second output row
+  task automatic run_narrow();
+    layer_t layers[$];
+    cycle_limit = 100000;
+    output_stall_percent = 5;
+    output_burst_max     = 4;
+    layers.push_back(stimulus::make_layer(32, 8, 3, 9));
+    layers.push_back(stimulus::make_layer(64, 20, 4, 8));
+    layers.push_back(stimulus::make_layer(48, 33, 5, 7, MODE_SMALL));
+    layers.push_back(stimulus::make_layer(32, 17, 7, 10));
+    layers.push_back(stimulus::make_layer(128, 4, 3, 6));
+    foreach (layers[i]) begin
+      configure(layers[i], $sformatf("narrow w_out=%0d: ", layers[i].w_in - 2));
+      send_tile(layers[i]);
+      send_tile(layers[i]);
+    end
+    wait_drained();
+  endtask
+
+  // Covers R1 and R3: a long output stall at 36 output channels, mid-block, then random stalls
+  // The design's own assertions check the swap latency at every half swap, in this run and all others.
+  task automatic run_output_stall();
+    layer_t layer;
+    int stall_at[2];
+    cycle_limit = 80000;
+    layer = stimulus::make_layer(64, 36, 10, 6);
+    configure(layer, "output stall: ");
+    send_tile(layer);
+    send_tile(layer);
+
+    // first beat of block 1, and a beat inside the second slice of block 2
+    stall_at[0] = 8 * 3 + 1;
+    stall_at[1] = 8 * 3 * 2 + 8 + int'($urandom_range(7));
+    foreach (stall_at[i]) begin
+      while (pending_tiles.size() == 0 || pending_tiles[0].output_count < stall_at[i])
+        @(posedge clk);
+      note($sformatf("m_axis_tready low for 1000 cycles after beat %0d", stall_at[i]));
+      output_hold_low = 1000;
+      wait_cycles(1000);
+    end
+    output_stall_percent = 25;
+    output_burst_max     = 40;
+    send_tile(layer);
+    wait_drained();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int reset_length;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("puccoon_dsc_tb: test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns);
+
+    // Reset from the first edge, for exactly two edges in the minimum-reset run
+    // rst_n starts low, so the reset driver holds it for one edge less than the length.
+    reset_length = (test_name == "reset_min") ? 2 : 4;
+    reset_hold   = reset_length - 1;
+    wait_reset_end();
+    while (!checks_enabled)
+      @(posedge clk);
+
+    case (test_name)
+      "workload":       run_workload();
+      "random":         run_random();
+      "extremes":       run_extremes();
+      "backpressure":   run_backpressure();
+      "partial_sums":   run_partial_sums();
+      "block_cycles":   run_block_cycles();
+      "config_between": run_config_between();
+      "illegal_config": run_illegal_config();
+      "reset_traffic":  run_reset_traffic();
+      "reset_min":      run_reset_min();
+      "narrow":         run_narrow();
+      "output_stall":   run_output_stall();
+      default:          fatal($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained();
+
+    // final accounting
+    if (pending_tiles.size() != 0)
+      fail($sformatf("%0d tiles still in flight at the end", pending_tiles.size()));
+    if (tiles_checked == 0)
+      fail("no tile was checked");
+    $display("%0d tiles and %0d output beats checked, %0d error events modelled, %0d resets, %0d cycles",
+             tiles_checked, beats_checked, error_events, resets_seen, cycle);
+    if (results_total > 0)
+      $display("outputs: %0d%% saturated, %0d%% zero, %0d exact halves rounded", results_saturated * 100 / results_total,
+               results_zero * 100 / results_total, exact_halves);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
