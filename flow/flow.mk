@@ -25,4 +25,4 @@ place-picture:
 
 check-floorplan:
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
-	  --config $(LAYOUT_ROOT)/flow/config.mk --chains $(LAYOUT_RESULTS)/scan_chains.txt
+	  --config $(LAYOUT_ROOT)/flow/config.mk --netlist $(LAYOUT_ROOT)/build/synth/puccoon_dsc.v
