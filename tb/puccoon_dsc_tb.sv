@@ -993,7 +993,7 @@ module puccoon_dsc_tb;
 
     static function int random_scale(int mode);
       case (mode)
-        MODE_SMALL:   return int'($urandom_range(4, 1));
+        MODE_SMALL:   return int'($urandom_range(16, 1));
         MODE_EXTREME: return pick('{0, 1, 32768, 65535});
         MODE_MAXIMUM: return 65535;
         default:      return int'($urandom_range(65535, 8192));
@@ -1128,9 +1128,10 @@ module puccoon_dsc_tb;
       layer.h_in = h_in;
       layer.mode = mode;
       case (mode)
+        // Small values at small shifts give many exact halves, at every bit of the rounding
         MODE_SMALL: begin
-          layer.dw_shift = 2;
-          layer.pw_shift = 1 + log2_ceiling(e) / 2;
+          layer.dw_shift = int'($urandom_range(7, 2));
+          layer.pw_shift = int'($urandom_range(9, 3)) + log2_ceiling(e) / 4;
         end
         MODE_EXTREME: begin
           layer.dw_shift = pick('{0, 1, 20, 33, 45, 63});
@@ -1372,7 +1373,7 @@ module puccoon_dsc_tb;
       int oc;
       e     = (n == 3) ? 32 : 16 * int'($urandom_range(6, 2));
       oc    = (n == 3) ? 64 : int'($urandom_range(64, 17));
-      layer = stimulus::make_layer(e, oc, 10, 5);
+      layer = stimulus::make_layer(e, oc, 10, 5, (n == 1) ? MODE_SMALL : MODE_NORMAL);
       configure(layer, $sformatf("back-pressure %0d: ", n));
       send_tile(layer);
       send_tile(layer);
