@@ -17,7 +17,6 @@ module dw_lane #(
   input  logic [2:0]   main_pos,
   input  logic [1:0]   main_slot,
   input  logic         main_half,
-  input  logic         main_write,
   input  logic         main_last,
 
   input  logic         param_load,
@@ -33,15 +32,15 @@ module dw_lane #(
   output logic         rf_wr_last
 );
 
-  localparam int CONTROL_BITS = 19;
-  localparam int TAG_BITS = 8;
+  localparam int CONTROL_BITS = 18;
+  localparam int TAG_BITS = 7;
 
   // Delay the shared feed by the lane index
   logic [71:0]             feed_column;
   logic [CONTROL_BITS-1:0] feed_control;
   logic [CONTROL_BITS-1:0] input_control;
 
-  assign input_control = {main_last, main_write, main_half, main_slot, main_pos, main_set, main_start,
+  assign input_control = {main_last, main_half, main_slot, main_pos, main_set, main_start,
                           main_frame, main_valid, halo_second, halo_first};
 
   if (INDEX == 0) begin : g_direct
@@ -85,7 +84,7 @@ module dw_lane #(
   assign in_frame       = feed_control[8:7];
   assign in_start       = feed_control[9];
   assign in_set         = feed_control[10];
-  assign in_tag         = feed_control[18:11];
+  assign in_tag         = feed_control[17:11];
 
   // Gate the datapath clock while no sample is in flight
   logic [4:0] active_count;
@@ -336,11 +335,11 @@ module dw_lane #(
     result <= saturated;
 
   // Write the result into the register file
-  assign rf_wr_en   = stage_valid[STAGES] && stage_tag[STAGES][6];
+  assign rf_wr_en   = stage_valid[STAGES];
   assign rf_wr_pos  = stage_tag[STAGES][2:0];
   assign rf_wr_slot = stage_tag[STAGES][4:3];
   assign rf_wr_half = stage_tag[STAGES][5];
-  assign rf_wr_last = stage_tag[STAGES][7];
+  assign rf_wr_last = stage_tag[STAGES][6];
   assign rf_wr_data = result;
 
 endmodule
