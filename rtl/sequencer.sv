@@ -1,0 +1,448 @@
+// Sweep and group sequencer
+
+module sequencer #(
+  parameter int LANES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic [8:0]                    layer_e,
+  input  logic [6:0]                    layer_oc,
+  input  logic [7:0]                    layer_w_in,
+  input  logic [8:0]                    layer_h_in,
+
+  input  logic                          tile_start,
+  input  logic                          row_done,
+  output logic [8:0]                    row_limit,
+
+  output logic                          sweep_issue,
+  output logic [7:0]                    sweep_address,
+  output logic [4:0]                    sweep_word,
+  output logic [3:0]                    sweep_npos,
+  output logic [2:0]                    sweep_break,
+  output logic [1:0]                    sweep_row,
+  output logic [2:0]                    sweep_byte,
+  output logic                          sweep_set,
+  output logic [1:0]                    sweep_slot,
+  output logic                          sweep_half,
+
+  output logic                          param_request,
+  output logic [7:0]                    param_base,
+  output logic                          param_set,
+
+  output logic                          group_issue,
+  output logic                          group_half,
+  output logic [$clog2(64/LANES)-1:0]   group_index,
+  output logic                          group_first,
+  output logic                          group_last,
+  output logic [3:0]                    group_npos,
+  output logic                          group_tile_last,
+  input  logic                          slice_sent
+);
+
+  localparam int LANE_BITS  = $clog2(LANES);
+  localparam int GROUP_BITS = $clog2(64 / LANES);
+  localparam int HALF_BITS  = $clog2(64 / LANES);
+  localparam int GROUP_TIME = 4 * LANES;
+
+  // Derive the layer sizes
+  logic [5:0]            words_per_column;
+  logic [HALF_BITS:0]    halves;
+  logic [GROUP_BITS:0]   groups;
+  logic [2:0]            slices;
+  logic [7:0]            w_out;
+  logic [8:0]            h_out;
+
+  always_ff @(posedge clk) begin
+    words_per_column <= layer_e[8:3];
+    halves           <= (HALF_BITS+1)'(layer_e >> (2 + LANE_BITS));
+    groups           <= (GROUP_BITS+1)'((layer_oc + 7'(LANES - 1)) >> LANE_BITS);
+    slices           <= 3'((layer_oc + 7'd15) >> 4);
+    w_out            <= layer_w_in - 8'd2;
+    h_out            <= layer_h_in - 9'd2;
+  end
+
+  // Count the input rows in the line buffers
+  logic [8:0] rows_done;
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start)
+      rows_done <= '0;
+    else if (row_done)
+      rows_done <= rows_done + 9'd1;
+  end
+
+  // Prime the first parameter set of a tile
+  logic [3:0] prime_count;
+  logic       primed;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      prime_count <= '0;
+    else if (tile_start)
+      prime_count <= 4'd15;
+    else if (prime_count != '0)
+      prime_count <= prime_count - 4'd1;
+  end
+
+  assign primed = (prime_count == '0);
+
+  // Block under issue and its geometry
+  logic                 tile_run;
+  logic [8:0]           block_y;
+  logic [7:0]           block_x;
+  logic                 geometry_valid;
+  logic [3:0]           block_npos;
+  logic [2:0]           block_break;
+  logic                 block_spans;
+  logic                 block_last;
+  logic [8:0]           block_next_y;
+  logic [7:0]           block_next_x;
+  logic [7:0]           block_column;
+
+  logic [7:0]           first_row_count;
+  logic                 more_rows;
+  logic [3:0]           second_row_count;
+  logic [3:0]           geometry_npos;
+  logic [2:0]           geometry_break;
+  logic                 geometry_spans;
+  logic [8:0]           geometry_next_y;
+  logic [7:0]           geometry_next_x;
+
+  assign first_row_count = w_out - block_x;
+  assign more_rows       = (block_y + 9'd1) < h_out;
+
+  always_comb begin
+    second_row_count = 4'd8 - first_row_count[3:0];
+    if (9'(second_row_count) > 9'(w_out))
+      second_row_count = w_out[3:0];
+    geometry_npos   = first_row_count[3:0];
+    geometry_break  = '0;
+    geometry_spans  = 1'b0;
+    geometry_next_y = block_y + 9'd1;
+    geometry_next_x = '0;
+    if (first_row_count >= 8'd8) begin
+      geometry_npos = 4'd8;
+      if (first_row_count != 8'd8) begin
+        geometry_next_y = block_y;
+        geometry_next_x = block_x + 8'd8;
+      end
+    end else if (more_rows) begin
+      geometry_npos  = first_row_count[3:0] + second_row_count;
+      geometry_break = first_row_count[2:0];
+      geometry_spans = 1'b1;
+      if (8'(second_row_count) == w_out)
+        geometry_next_y = block_y + 9'd2;
+      else
+        geometry_next_x = 8'(second_row_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_npos   <= geometry_npos;
+    block_break  <= geometry_break;
+    block_spans  <= geometry_spans;
+    block_next_y <= geometry_next_y;
+    block_next_x <= geometry_next_x;
+    block_last   <= geometry_next_y >= h_out;
+    block_column <= 8'(block_x * words_per_column);
+  end
+
+  // Position of the next sweep in the block
+  logic [HALF_BITS-1:0] half_index;
+  logic [1:0]           slot;
+  logic [7:0]           channel_base;
+  logic                 set;
+  logic                 fill_half;
+  logic                 fill_last;
+  logic                 block_end;
+
+  assign fill_last = ((HALF_BITS+1)'(half_index) + 1'b1) == halves;
+  assign block_end = fill_last && (slot == 2'd3);
+
+  // Array schedule
+  logic                 pending_valid;
+  logic [5:0]           pending_count;
+  logic                 pending_half;
+  logic                 pending_first;
+  logic                 pending_last;
+  logic [3:0]           pending_npos;
+  logic                 pending_tile_last;
+
+  logic [GROUP_BITS:0]  array_groups_left;
+  logic [GROUP_BITS-1:0] array_group;
+  logic [LANE_BITS+1:0] array_wait;
+  logic                 array_half;
+  logic                 array_first;
+  logic                 array_last;
+  logic [3:0]           array_npos;
+  logic                 array_tile_last;
+  logic [2:0]           array_allocated;
+  logic [1:0]           slices_open;
+
+  // Decide whether the next sweep may go
+  logic                 lane_free;
+  logic [4:0]           lane_wait;
+  logic                 rows_ready;
+  logic [9:0]           array_remaining;
+  logic [5:0]           fill_remaining;
+  logic [2:0]           array_slices_needed;
+  logic                 array_fixed;
+  logic                 staging_reserved;
+  logic                 swap_ready;
+  logic                 sweep_go;
+
+  assign lane_free           = (lane_wait == '0);
+  assign rows_ready          = rows_done >= (block_y + 9'(block_spans) + 9'd3);
+  assign array_remaining     = 10'(array_wait) + 10'(array_groups_left) * 10'(GROUP_TIME);
+  assign fill_remaining      = 6'd16 + 6'(block_npos) * 6'd3;
+  assign array_slices_needed = (array_groups_left != '0 && array_last) ? (slices - array_allocated) : 3'd0;
+  assign array_fixed         = (3'(slices_open) + array_slices_needed) <= 3'd2;
+  assign staging_reserved    = !fill_last || ((3'(slices_open) + array_slices_needed) <= 3'd1);
+  assign swap_ready          = !pending_valid && (array_remaining <= 10'(fill_remaining)) && array_fixed &&
+                               staging_reserved;
+  assign sweep_go            = tile_run && geometry_valid && primed && lane_free && rows_ready &&
+                               ((slot != 2'd3) || swap_ready);
+
+  // Issue sweeps and step through the tile
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_run       <= 1'b0;
+      geometry_valid <= 1'b0;
+      block_y        <= '0;
+      block_x        <= '0;
+      half_index     <= '0;
+      slot           <= '0;
+      channel_base   <= '0;
+      set            <= 1'b0;
+      fill_half      <= 1'b0;
+      lane_wait      <= '0;
+    end else if (tile_start) begin
+      tile_run       <= 1'b1;
+      geometry_valid <= 1'b0;
+      block_y        <= '0;
+      block_x        <= '0;
+      half_index     <= '0;
+      slot           <= '0;
+      channel_base   <= '0;
+      set            <= 1'b0;
+      fill_half      <= 1'b0;
+      lane_wait      <= '0;
+    end else begin
+      geometry_valid <= 1'b1;
+      if (lane_wait != '0)
+        lane_wait <= lane_wait - 5'd1;
+      if (sweep_go) begin
+        lane_wait <= 5'd23;
+        set       <= !set;
+        if (slot != 2'd3) begin
+          slot         <= slot + 2'd1;
+          channel_base <= channel_base + 8'(LANES);
+        end else begin
+          slot      <= '0;
+          fill_half <= !fill_half;
+          if (!fill_last) begin
+            half_index   <= half_index + 1'b1;
+            channel_base <= channel_base + 8'(LANES);
+          end else begin
+            half_index     <= '0;
+            channel_base   <= '0;
+            geometry_valid <= 1'b0;
+            block_y        <= block_next_y;
+            block_x        <= block_next_x;
+            if (block_last)
+              tile_run <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_issue   <= 1'b0;
+      param_request <= 1'b0;
+    end else begin
+      sweep_issue   <= sweep_go;
+      param_request <= sweep_go || tile_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_go) begin
+      sweep_address <= block_column + 8'(channel_base[7:3]);
+      sweep_word    <= channel_base[7:3];
+      sweep_npos    <= block_npos;
+      sweep_break   <= block_break;
+      sweep_row     <= block_y[1:0];
+      sweep_byte    <= channel_base[2:0];
+      sweep_set     <= set;
+      sweep_slot    <= slot;
+      sweep_half    <= fill_half;
+      param_base    <= block_end ? 8'd0 : channel_base + 8'(LANES);
+      param_set     <= !set;
+    end else if (tile_start) begin
+      param_base    <= 8'd0;
+      param_set     <= 1'b0;
+    end
+  end
+
+  // Keep the rows of reading sweeps out of reach of the input
+  logic [8:0] read_y;
+  logic [4:0] read_count;
+  logic [8:0] read_y_previous;
+  logic [4:0] previous_count;
+  logic [8:0] oldest_y;
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      read_count      <= '0;
+      previous_count  <= '0;
+      read_y          <= '0;
+      read_y_previous <= '0;
+    end else if (sweep_go) begin
+      read_y_previous <= read_y;
+      previous_count  <= read_count;
+      read_y          <= block_y;
+      read_count      <= 5'd30;
+    end else begin
+      if (read_count != '0)
+        read_count <= read_count - 5'd1;
+      if (previous_count != '0)
+        previous_count <= previous_count - 5'd1;
+    end
+  end
+
+  always_comb begin
+    oldest_y = block_y;
+    if (previous_count != '0)
+      oldest_y = read_y_previous;
+    else if (read_count != '0)
+      oldest_y = read_y;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start)
+      row_limit <= 9'd3;
+    else
+      row_limit <= oldest_y + 9'd3;
+  end
+
+  // Hold a filled half until its last lane-0 result is written
+  logic                 swap_reserve;
+
+  assign swap_reserve = sweep_go && (slot == 2'd3) && fill_last;
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      pending_valid <= 1'b0;
+      pending_count <= '0;
+    end else if (sweep_go && (slot == 2'd3)) begin
+      pending_valid <= 1'b1;
+      pending_count <= fill_remaining - 6'd1;
+    end else if (pending_valid) begin
+      if (pending_count == '0)
+        pending_valid <= 1'b0;
+      else
+        pending_count <= pending_count - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_go && (slot == 2'd3)) begin
+      pending_half      <= fill_half;
+      pending_first     <= (half_index == '0);
+      pending_last      <= fill_last;
+      pending_npos      <= block_npos;
+      pending_tile_last <= block_last;
+    end
+  end
+
+  // Issue groups to the array
+  logic                 start_half;
+  logic [1:0]           next_slice;
+  logic                 slice_free;
+  logic                 continue_half;
+  logic                 allocate_slice;
+
+  assign start_half     = pending_valid && (pending_count == '0);
+  assign next_slice     = 2'(array_group >> (4 - LANE_BITS));
+  assign slice_free     = !array_last || (3'(next_slice) < array_allocated) || (slices_open < 2'd2);
+  assign continue_half  = (array_groups_left != '0) && (array_wait == '0) && slice_free;
+  assign allocate_slice = continue_half && array_last && (3'(next_slice) == array_allocated);
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start) begin
+      array_groups_left <= '0;
+      array_group       <= '0;
+      array_wait        <= '0;
+      array_allocated   <= '0;
+    end else if (start_half) begin
+      array_groups_left <= groups - 1'b1;
+      array_group       <= GROUP_BITS'(1);
+      array_wait        <= (LANE_BITS+2)'(GROUP_TIME - 1);
+      array_allocated   <= pending_last ? 3'd1 : 3'd0;
+    end else if (continue_half) begin
+      array_groups_left <= array_groups_left - 1'b1;
+      array_group       <= array_group + 1'b1;
+      array_wait        <= (LANE_BITS+2)'(GROUP_TIME - 1);
+      if (allocate_slice)
+        array_allocated <= array_allocated + 3'd1;
+    end else if (array_wait != '0) begin
+      array_wait <= array_wait - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_half) begin
+      array_half      <= pending_half;
+      array_first     <= pending_first;
+      array_last      <= pending_last;
+      array_npos      <= pending_npos;
+      array_tile_last <= pending_tile_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || tile_start)
+      slices_open <= '0;
+    else
+      slices_open <= slices_open + 2'(swap_reserve) + 2'(allocate_slice) - 2'(slice_sent);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      group_issue <= 1'b0;
+    else
+      group_issue <= start_half || continue_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_half) begin
+      group_half      <= pending_half;
+      group_index     <= '0;
+      group_first     <= pending_first;
+      group_last      <= pending_last;
+      group_npos      <= pending_npos;
+      group_tile_last <= pending_tile_last;
+    end else if (continue_half) begin
+      group_half      <= array_half;
+      group_index     <= array_group;
+      group_first     <= array_first;
+      group_last      <= array_last;
+      group_npos      <= array_npos;
+      group_tile_last <= array_tile_last;
+    end
+  end
+
+  // Check the schedule that the swap latency rests on
+  always_ff @(posedge clk) begin
+    if (!rst && start_half)
+      assert (array_groups_left == '0 && array_wait == '0)
+        else $error("sequencer: a filled half is ready before the array has finished the other half");
+    if (!rst && slice_sent)
+      assert (slices_open != '0 || swap_reserve || allocate_slice)
+        else $error("sequencer: slice sent with no slice open");
+  end
+
+endmodule
