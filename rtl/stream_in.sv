@@ -1,0 +1,420 @@
+// Input stream parser
+
+module stream_in (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tuser,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  output logic         status_busy,
+  output logic         status_error,
+
+  input  logic         tile_done,
+  input  logic [8:0]   row_limit,
+  output logic         tile_start,
+  output logic         row_done,
+
+  output logic [8:0]   layer_e,
+  output logic [6:0]   layer_oc,
+  output logic [7:0]   layer_w_in,
+  output logic [8:0]   layer_h_in,
+  output logic [5:0]   layer_dw_shift,
+  output logic [5:0]   layer_pw_shift,
+
+  output logic         lb_wr_en,
+  output logic [1:0]   lb_wr_frame,
+  output logic [1:0]   lb_wr_buffer,
+  output logic [7:0]   lb_wr_addr,
+  output logic [63:0]  lb_wr_data,
+
+  output logic         dw_wr_en,
+  output logic [7:0]   dw_wr_addr,
+  output logic [255:0] dw_wr_data,
+
+  output logic         pw_wr_en,
+  output logic [1:0]   pw_wr_macro,
+  output logic [7:0]   pw_wr_addr,
+  output logic [127:0] pw_wr_data,
+
+  output logic         op_wr_en,
+  output logic [5:0]   op_wr_addr,
+  output logic [63:0]  op_wr_data
+);
+
+  localparam logic [1:0] PARSE_IDLE    = 2'd0;
+  localparam logic [1:0] PARSE_PAYLOAD = 2'd1;
+  localparam logic [1:0] PARSE_DROP    = 2'd2;
+
+  localparam logic [2:0] ACTION_NONE      = 3'd0;
+  localparam logic [2:0] ACTION_TILE      = 3'd1;
+  localparam logic [2:0] ACTION_LAYER     = 3'd2;
+  localparam logic [2:0] ACTION_DW_FIRST  = 3'd3;
+  localparam logic [2:0] ACTION_DW_SECOND = 3'd4;
+  localparam logic [2:0] ACTION_PW        = 3'd5;
+  localparam logic [2:0] ACTION_OP        = 3'd6;
+
+  localparam logic [1:0] TARGET_LAYER = 2'd0;
+  localparam logic [1:0] TARGET_DW    = 2'd1;
+  localparam logic [1:0] TARGET_PW    = 2'd2;
+
+  logic        transfer;
+  logic        ready;
+
+  logic [1:0]  parse_state;
+  logic [1:0]  target;
+  logic [9:0]  packet_addr;
+  logic [10:0] remaining;
+  logic [3:0]  configured;
+  logic        error;
+  logic        busy;
+  logic        tile_open;
+
+  logic [3:0]  tile_group;
+  logic [7:0]  tile_column;
+  logic [1:0]  tile_frame;
+  logic [8:0]  tile_row;
+  logic [7:0]  tile_addr;
+  logic [3:0]  group_last;
+  logic [7:0]  column_last;
+  logic [8:0]  row_last;
+
+  assign transfer = s_axis_tvalid && ready;
+
+  // Check a header beat
+  logic [15:0] header_addr;
+  logic [15:0] header_length;
+  logic [16:0] header_end;
+  logic [1:0]  header_target;
+  logic        header_fits;
+  logic        header_legal;
+
+  assign header_addr   = s_axis_tdata[47:32];
+  assign header_length = s_axis_tdata[63:48];
+  assign header_end    = 17'(header_addr) + 17'(header_length);
+  assign header_target = s_axis_tdata[17:16];
+
+  always_comb begin
+    case (header_target)
+      2'd0:    header_fits = (header_addr == 16'd0) && (header_length == 16'd1);
+      2'd1:    header_fits = !header_addr[0] && !header_length[0] && (header_end <= 17'd512);
+      2'd2:    header_fits = header_end <= 17'd1024;
+      default: header_fits = header_end <= 17'd32;
+    endcase
+  end
+
+  assign header_legal = (s_axis_tdata[15:0] == 16'hd5c3) && (s_axis_tdata[31:18] == '0) &&
+                        (s_axis_tdata[127:64] == '0) && (header_length != 16'd0) && header_fits;
+
+  // Check a layer-register beat
+  logic [15:0] beat_e;
+  logic [15:0] beat_oc;
+  logic [15:0] beat_w_in;
+  logic [15:0] beat_h_in;
+  logic [12:0] strip_words;
+  logic        layer_legal;
+
+  assign beat_e      = s_axis_tdata[15:0];
+  assign beat_oc     = s_axis_tdata[31:16];
+  assign beat_w_in   = s_axis_tdata[47:32];
+  assign beat_h_in   = s_axis_tdata[63:48];
+  assign strip_words = beat_w_in[7:0] * beat_e[8:4];
+
+  assign layer_legal = (beat_e[15:9] == '0) && (beat_e[3:0] == '0) &&
+                       (beat_e[8] ? (beat_e[7:4] == '0) : (beat_e[7:4] != '0)) &&
+                       (beat_oc != 16'd0) && (beat_oc <= 16'd64) &&
+                       (beat_w_in >= 16'd3) && (beat_w_in[15:8] == '0) && (strip_words <= 13'd128) &&
+                       (beat_h_in >= 16'd3) && (beat_h_in <= 16'd256);
+
+  // Find where the beat sits in the tile
+  logic tile_group_end;
+  logic tile_row_end;
+  logic tile_end;
+
+  assign tile_group_end = (tile_group == group_last);
+  assign tile_row_end   = tile_group_end && (tile_column == column_last);
+  assign tile_end       = tile_row_end && (tile_frame == 2'd2) && (tile_row == row_last);
+
+  // Decode the beat at its transfer
+  logic [1:0] next_state;
+  logic [2:0] action;
+  logic       raise_error;
+  logic       open_tile;
+  logic       close_tile;
+  logic       start_packet;
+  logic       take_payload;
+  logic       payload_end;
+  logic       set_flag;
+  logic       clear_flag;
+
+  always_comb begin
+    next_state   = parse_state;
+    action       = ACTION_NONE;
+    raise_error  = 1'b0;
+    open_tile    = 1'b0;
+    close_tile   = 1'b0;
+    start_packet = 1'b0;
+    take_payload = 1'b0;
+    payload_end  = (remaining == 11'd1);
+    set_flag     = 1'b0;
+    clear_flag   = 1'b0;
+    case (parse_state)
+      PARSE_IDLE: begin
+        if (s_axis_tuser) begin
+          if (tile_open || !header_legal) begin
+            raise_error = 1'b1;
+            if (!s_axis_tlast)
+              next_state = PARSE_DROP;
+          end else if (s_axis_tlast) begin
+            raise_error = 1'b1;
+            clear_flag  = 1'b1;
+          end else begin
+            start_packet = 1'b1;
+            next_state   = PARSE_PAYLOAD;
+          end
+        end else if (configured != 4'hf) begin
+          raise_error = 1'b1;
+          if (!s_axis_tlast)
+            next_state = PARSE_DROP;
+        end else begin
+          action     = ACTION_TILE;
+          open_tile  = !tile_open;
+          close_tile = tile_end;
+          if (s_axis_tlast != tile_end)
+            raise_error = 1'b1;
+        end
+      end
+      PARSE_PAYLOAD: begin
+        take_payload = 1'b1;
+        case (target)
+          TARGET_LAYER: action = layer_legal ? ACTION_LAYER : ACTION_NONE;
+          TARGET_DW:    action = packet_addr[0] ? ACTION_DW_SECOND : ACTION_DW_FIRST;
+          TARGET_PW:    action = ACTION_PW;
+          default:      action = ACTION_OP;
+        endcase
+        if (payload_end) begin
+          if (s_axis_tlast) begin
+            next_state = PARSE_IDLE;
+            if ((target == TARGET_LAYER) && !layer_legal) begin
+              raise_error = 1'b1;
+              clear_flag  = 1'b1;
+            end else begin
+              set_flag = 1'b1;
+            end
+          end else begin
+            next_state  = PARSE_DROP;
+            raise_error = 1'b1;
+            clear_flag  = 1'b1;
+          end
+        end else if (s_axis_tlast) begin
+          next_state  = PARSE_IDLE;
+          raise_error = 1'b1;
+          clear_flag  = 1'b1;
+        end
+      end
+      default: begin
+        if (s_axis_tlast)
+          next_state = PARSE_IDLE;
+      end
+    endcase
+  end
+
+  // Update the parser state
+  logic [1:0] flag_target;
+
+  assign flag_target = (parse_state == PARSE_IDLE) ? header_target : target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parse_state <= PARSE_IDLE;
+      configured  <= '0;
+      error       <= 1'b0;
+      busy        <= 1'b0;
+      tile_open   <= 1'b0;
+    end else begin
+      if (transfer) begin
+        parse_state <= next_state;
+        if (raise_error)
+          error <= 1'b1;
+        if (set_flag)
+          configured[flag_target] <= 1'b1;
+        if (clear_flag)
+          configured[flag_target] <= 1'b0;
+        if (open_tile)
+          tile_open <= 1'b1;
+        if (close_tile)
+          tile_open <= 1'b0;
+      end
+      if (transfer && open_tile)
+        busy <= 1'b1;
+      else if (tile_done)
+        busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer && start_packet) begin
+      target      <= header_target;
+      packet_addr <= header_addr[9:0];
+      remaining   <= header_length[10:0];
+    end else if (transfer && take_payload) begin
+      packet_addr <= packet_addr + 10'd1;
+      remaining   <= remaining - 11'd1;
+    end
+  end
+
+  // Step the tile counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tile_group  <= '0;
+      tile_column <= '0;
+      tile_frame  <= '0;
+      tile_row    <= '0;
+      tile_addr   <= '0;
+    end else if (transfer && (action == ACTION_TILE)) begin
+      if (tile_end) begin
+        tile_group  <= '0;
+        tile_column <= '0;
+        tile_frame  <= '0;
+        tile_row    <= '0;
+        tile_addr   <= '0;
+      end else if (tile_row_end) begin
+        tile_group  <= '0;
+        tile_column <= '0;
+        tile_addr   <= '0;
+        if (tile_frame == 2'd2) begin
+          tile_frame <= '0;
+          tile_row   <= tile_row + 9'd1;
+        end else begin
+          tile_frame <= tile_frame + 2'd1;
+        end
+      end else begin
+        tile_addr <= tile_addr + 8'd2;
+        if (tile_group_end) begin
+          tile_group  <= '0;
+          tile_column <= tile_column + 8'd1;
+        end else begin
+          tile_group <= tile_group + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Accept a beat every other cycle while its row buffer is free
+  logic hold_input;
+
+  assign hold_input = (busy && !tile_open) ||
+                      (tile_open && (parse_state == PARSE_IDLE) && (tile_row > row_limit));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready <= 1'b0;
+    else
+      ready <= !transfer && !hold_input;
+  end
+
+  assign s_axis_tready = ready;
+  assign status_busy   = busy;
+  assign status_error  = error;
+
+  // Hold the beat for its two write cycles
+  logic         beat_valid;
+  logic         beat_second;
+  logic [127:0] beat_data;
+  logic [2:0]   beat_action;
+  logic [1:0]   beat_frame;
+  logic [1:0]   beat_buffer;
+  logic [7:0]   beat_addr;
+  logic         beat_row_end;
+  logic [9:0]   beat_packet_addr;
+  logic [127:0] dw_first_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid  <= 1'b0;
+      beat_second <= 1'b0;
+      tile_start  <= 1'b0;
+    end else begin
+      tile_start <= transfer && open_tile;
+      if (transfer) begin
+        beat_valid  <= 1'b1;
+        beat_second <= 1'b0;
+      end else if (beat_valid && !beat_second) begin
+        beat_second <= 1'b1;
+      end else begin
+        beat_valid  <= 1'b0;
+        beat_second <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      beat_data        <= s_axis_tdata;
+      beat_action      <= action;
+      beat_frame       <= tile_frame;
+      beat_buffer      <= tile_row[1:0];
+      beat_addr        <= tile_addr;
+      beat_row_end     <= tile_row_end && (tile_frame == 2'd2);
+      beat_packet_addr <= packet_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && !beat_second && (beat_action == ACTION_DW_FIRST))
+      dw_first_beat <= beat_data;
+  end
+
+  // Write the layer registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      layer_e        <= '0;
+      layer_oc       <= '0;
+      layer_w_in     <= '0;
+      layer_h_in     <= '0;
+      layer_dw_shift <= '0;
+      layer_pw_shift <= '0;
+      group_last     <= '0;
+      column_last    <= '0;
+      row_last       <= '0;
+    end else if (beat_valid && !beat_second && (beat_action == ACTION_LAYER)) begin
+      layer_e        <= beat_data[8:0];
+      layer_oc       <= beat_data[22:16];
+      layer_w_in     <= beat_data[39:32];
+      layer_h_in     <= beat_data[56:48];
+      layer_dw_shift <= beat_data[69:64];
+      layer_pw_shift <= beat_data[77:72];
+      group_last     <= 4'(beat_data[8:4] - 5'd1);
+      column_last    <= beat_data[39:32] - 8'd1;
+      row_last       <= beat_data[56:48] - 9'd1;
+    end
+  end
+
+  // Drive the memory writes
+  logic first_cycle;
+
+  assign first_cycle = beat_valid && !beat_second;
+
+  assign lb_wr_en     = beat_valid && (beat_action == ACTION_TILE);
+  assign lb_wr_frame  = beat_frame;
+  assign lb_wr_buffer = beat_buffer;
+  assign lb_wr_addr   = beat_second ? (beat_addr + 8'd1) : beat_addr;
+  assign lb_wr_data   = beat_second ? beat_data[127:64] : beat_data[63:0];
+  assign row_done     = beat_second && (beat_action == ACTION_TILE) && beat_row_end;
+
+  assign dw_wr_en   = first_cycle && (beat_action == ACTION_DW_SECOND);
+  assign dw_wr_addr = beat_packet_addr[8:1];
+  assign dw_wr_data = {beat_data, dw_first_beat};
+
+  assign pw_wr_en    = first_cycle && (beat_action == ACTION_PW);
+  assign pw_wr_macro = beat_packet_addr[1:0];
+  assign pw_wr_addr  = beat_packet_addr[9:2];
+  assign pw_wr_data  = beat_data;
+
+  assign op_wr_en   = beat_valid && (beat_action == ACTION_OP);
+  assign op_wr_addr = {beat_packet_addr[4:0], beat_second};
+  assign op_wr_data = beat_second ? beat_data[127:64] : beat_data[63:0];
+
+endmodule
