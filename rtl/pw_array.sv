@@ -183,12 +183,22 @@ module pw_array #(
       read_group <= issue_group;
   end
 
-  // Register the entry of each port for the next read
+  // Register the next read's half, lane and slot, which every port shares; port p reads position p
+  logic                 read_half;
+  logic [LANE_BITS-1:0] read_lane;
+  logic [1:0]           read_slot;
+
   always_ff @(posedge clk) begin
     if (next_valid) begin
-      for (int port = 0; port < 8; port++)
-        rf_rd_addr[port] <= {next_half, 3'(port), next_lane, next_slot};
+      read_half <= next_half;
+      read_lane <= next_lane;
+      read_slot <= next_slot;
     end
+  end
+
+  always_comb begin
+    for (int port = 0; port < 8; port++)
+      rf_rd_addr[port] = {read_half, 3'(port), read_lane, read_slot};
   end
 
   assign rf_rd_valid = read_active;
