@@ -48,6 +48,7 @@ export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOORPLAN_UTILIZATION  = 62
 export FLOORPLAN_MARGIN       = 2.16
 export FOOTPRINT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export NOTCH_PIN_SETBACK      = 0.096
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Macros

@@ -91,7 +91,7 @@ def statements(lines):
 
 
 def read_def(path):
-    layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set()}
+    layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set(), "tracks": {}}
     section = None
     section_lines = []
     for line in open(path):
@@ -106,6 +106,10 @@ def read_def(path):
                 layout["die"] = list(zip(numbers[0::2], numbers[1::2]))
             elif words[0] == "ROW":
                 layout["rows"].append(words)
+            elif words[0] == "TRACKS":
+                start, step = int(words[2]), int(words[6])
+                for layer in words[8:-1]:
+                    layout["tracks"].setdefault((layer, words[1]), (start, step))
             elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                 section = words[0]
                 section_lines = []
@@ -239,9 +243,11 @@ def check_keepouts(results, layout, sizes, side, half):
                   f"{len(layout['rows'])} rows, {len(bad_rows)} reach into the notch")
 
 
-def check_pins(results, layout, side, half):
+def check_pins(results, layout, settings, side, half):
     dbu = layout["dbu"]
+    setback = round(float(settings.get("NOTCH_PIN_SETBACK", 0)) * dbu)
     misplaced = []
+    off_track = []
     signal_pins = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     unassigned = [name for name in signal_pins if not any(matches(name, patterns) for _, patterns in PIN_SIDES)]
     for edge, patterns in PIN_SIDES:
@@ -256,15 +262,22 @@ def check_pins(results, layout, side, half):
             if edge == "bottom":
                 ok = y1 == 0 and 0 <= x1 and x2 <= side
             elif edge == "notch_top":
-                ok = y2 == half and half < x1 and x2 < side
+                ok = half - setback <= y2 <= half and half < x1 and x2 < side
             else:
-                ok = x2 == half and half < y1 and y2 < side
+                ok = half - setback <= x2 <= half and half < y1 and y2 < side
             if not ok:
                 misplaced.append(name)
+            axis, centre = ("Y", y) if edge == "notch_side" else ("X", x)
+            start, step = layout["tracks"].get((pin["layer"], axis), (centre, 1))
+            if (centre - start) % step:
+                off_track.append(name)
         print(f"check_floorplan: {len(names)} ports on the {edge.replace('_', ' ')} edge")
     results.check("pin sides", not misplaced and not unassigned,
                   f"{len(signal_pins)} signal ports, {len(misplaced)} off their edge, {len(unassigned)} with no side"
                   + (f", such as {(misplaced + unassigned)[0]}" if misplaced or unassigned else ""))
+    results.check("pin tracks", not off_track and layout["tracks"],
+                  f"{len(off_track)} ports off their layer's tracks"
+                  + (f", such as {off_track[0]}" if off_track else ""))
     clock = signal_pins.get("clk")
     offset = abs(clock["place"][0] - half) / dbu if clock and clock["place"] else float("inf")
     results.check("clock pin", offset <= CLOCK_OFFSET_UM, f"clk {offset:.2f} um from below the inside corner")
@@ -311,6 +324,24 @@ def check_macros(results, layout, settings, sizes, pitches, side, half):
                   + (f", such as {blocked[0]}" if blocked else ""))
 
 
+def downstream(net, net_of, loads, components, depth=100):
+    """Scan inputs and ports that a net reaches directly or through buffers and inverters."""
+    inputs, ports = [], []
+    pending = [(net, depth)]
+    while pending:
+        net, left = pending.pop()
+        if net is None:
+            continue
+        for inst, pin in loads[net]:
+            if inst == "PIN":
+                ports.append(pin)
+            elif pin == "SI":
+                inputs.append(inst)
+            elif pin == "A" and left > 0 and re.match(r"(BUF|INV|HB)", components.get(inst, ("",))[0]):
+                pending.append((net_of.get((inst, "Y")), left - 1))
+    return inputs, ports
+
+
 def check_scan(results, layout, settings):
     results.check("chain setting", int(settings["SCAN_CHAINS"]) == SCAN_CHAINS,
                   f"SCAN_CHAINS = {settings['SCAN_CHAINS']}, specification {SCAN_CHAINS}")
@@ -335,23 +366,15 @@ def check_scan(results, layout, settings):
         for _ in range(len(components) + 1):
             if net is None:
                 break
-            if ("PIN", f"scan_out[{index}]") in loads[net]:
+            inputs, ports = downstream(net, net_of, loads, components)
+            if not inputs and f"scan_out[{index}]" in ports:
                 ended = True
                 break
-            successors = [inst for inst, pin in loads[net] if pin == "SI"]
-            buffers = [inst for inst, pin in loads[net]
-                       if pin == "A" and inst in components and components[inst][0].startswith("BUF")]
-            if len(successors) == 1:
-                inst = successors[0]
-                if inst in seen:
-                    break
-                seen.add(inst)
-                length += 1
-                net = net_of.get((inst, "QN"))
-            elif not successors and len(buffers) == 1:
-                net = net_of.get((buffers[0], "Y"))
-            else:
+            if len(inputs) != 1 or inputs[0] in seen:
                 break
+            seen.add(inputs[0])
+            length += 1
+            net = net_of.get((inputs[0], "QN"))
         lengths[port] = length
         if not ended:
             broken.append(port)
@@ -422,7 +445,7 @@ def main():
         side, half = check_outline(results, layout)
         check_utilization(results, layout, settings, sizes, arguments.netlist, side, half)
         check_keepouts(results, layout, sizes, side, half)
-        check_pins(results, layout, side, half)
+        check_pins(results, layout, settings, side, half)
         check_macros(results, layout, settings, sizes, pitches, side, half)
         check_scan(results, layout, settings)
         check_layers(results, layout, settings)

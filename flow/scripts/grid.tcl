@@ -46,3 +46,20 @@ proc snap_down {value step} {
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
+
+# Snap a coordinate onto the nearest track of a layer
+proc on_track {layer_name coordinate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] == "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set index [expr {round(($coordinate * $dbu - $origin) / double($pitch))}]
+  return [expr {double($origin + $index * $pitch) / $dbu}]
+}

@@ -1,5 +1,7 @@
 # Port placement
 
+source [file join [file dirname [info script]] grid.tcl]
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
@@ -8,6 +10,11 @@ set half [expr {$side / 2.0}]
 set clearance 5.0
 set ::outline_half $half
 set ::pin_length 0.5
+
+# Keep the notch pins off the notch itself
+# The router takes the notch for an obstruction, and a pin that touches it
+# breaks the end-of-line rules there, so these pins stop short of the edge.
+set ::notch_setback $::env(NOTCH_PIN_SETBACK)
 set ::placed_pins {}
 
 proc ports_matching {patterns} {
@@ -24,23 +31,6 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
-# Snap a coordinate onto the nearest track of a layer
-proc on_track {layer_name coordinate} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if {[$layer getDirection] == "HORIZONTAL"} {
-    set tracks [$grid getGridY]
-  } else {
-    set tracks [$grid getGridX]
-  }
-  set origin [lindex $tracks 0]
-  set pitch [expr {[lindex $tracks 1] - $origin}]
-  set index [expr {round(($coordinate * $dbu - $origin) / double($pitch))}]
-  return [expr {double($origin + $index * $pitch) / $dbu}]
-}
-
 # Place one port on an edge
 # Edges: bottom (y = 0), notch_top (y = S/2, x > S/2), notch_side (x = S/2, y > S/2).
 proc put_pin {name edge position} {
@@ -52,13 +42,14 @@ proc put_pin {name edge position} {
     set layer M4
     set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
     set y [on_track $layer $position]
-    place_pin -pin_name $name -layer $layer -location [list [expr {$half - $pin_length / 2.0}] $y] \
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {$half - $::notch_setback - $pin_length / 2.0}] $y] \
       -pin_size [list $pin_length $width]
   } else {
     set layer M5
     set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
     set x [on_track $layer $position]
-    set y [expr {$edge == "bottom" ? $pin_length / 2.0 : $half - $pin_length / 2.0}]
+    set y [expr {$edge == "bottom" ? $pin_length / 2.0 : $half - $::notch_setback - $pin_length / 2.0}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
   }
   lappend ::placed_pins $name
@@ -80,18 +71,18 @@ spread_pins [ports_matching {s_axis_*}] notch_side [expr {$half + $clearance}] [
 spread_pins [ports_matching {m_axis_* status_*}] notch_top [expr {$half + $clearance}] \
   [expr {$side - $clearance}]
 
-# Place scan chain ends on the bottom edge
-# Each chain's input and output sit side by side, chain 0 at the left.
-set scan_pins {}
+# Place scan, clock and reset ports on the bottom edge
+# Clock, reset and scan enable take the middle, below the inside corner, and
+# the chain ports spread out to both sides. Stitching later moves each chain's
+# ports below its own ends.
+set chain_pins {}
 foreach input [ports_matching {scan_in*}] output [ports_matching {scan_out*}] {
-  lappend scan_pins $input $output
+  lappend chain_pins $input $output
 }
-spread_pins $scan_pins bottom $clearance [expr {$half - 2.0 * $clearance}]
-
-# Place clock, reset and scan enable below the inside corner
-put_pin rst_n bottom [expr {$half - 4.0}]
-put_pin clk bottom $half
-put_pin scan_en bottom [expr {$half + 4.0}]
+set middle [expr {[llength $chain_pins] / 2}]
+set bottom_pins [concat [lrange $chain_pins 0 [expr {$middle - 1}]] {rst_n clk scan_en} \
+  [lrange $chain_pins $middle end]]
+spread_pins $bottom_pins bottom $clearance [expr {$side - $clearance}]
 
 # Check that every port has a place
 foreach bterm [$block getBTerms] {

@@ -1,5 +1,7 @@
 # Scan chain stitching
 
+source [file join [file dirname [info script]] grid.tcl]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -107,8 +109,7 @@ if {$total < $chains} {
 # Strips of equal count are cut by x, chain 0 at the left. A chain runs up the
 # left half of its strip and down the right half, so both ends lie low.
 set flops [lsort -integer -index 1 $flops]
-set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
-set lengths {}
+set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
@@ -116,9 +117,61 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set middle [expr {[llength $strip] / 2}]
   set up [lsort -integer -index 2 [lrange $strip 0 [expr {$middle - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $strip $middle end]]
-  set order [concat $up $down]
+  lappend orders [concat $up $down]
+}
 
-  # Link scan input, flops and scan output
+# Move each chain's ports below its ends
+# The ports keep the bottom edge and their layer, stay a micron apart and
+# clear of the clock, reset and scan-enable ports, whose places are kept.
+set die [$block getDieArea]
+set keep_out {}
+foreach name {rst_n clk scan_en} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend keep_out [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set separation [expr {1 * $dbu}]
+set wanted {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+  lappend wanted [list scan_in\[$chain\] [lindex $order 0 1]] [list scan_out\[$chain\] [lindex $order end 1]]
+}
+set low [expr {[lindex [lsort -integer $keep_out] 0] - 4 * $separation}]
+set high [expr {[lindex [lsort -integer $keep_out] end] + 4 * $separation}]
+set wanted [lmap entry $wanted {
+  lassign $entry name x
+  if {$x > $low && $x < $high} {
+    set x [expr {$x - $low < $high - $x ? $low : $high}]
+  }
+  list $name $x
+}]
+set previous_x [expr {[$die xMin] + 5 * $separation - $separation}]
+set moved 0
+set count [llength $wanted]
+foreach entry [lsort -integer -index 1 $wanted] {
+  lassign $entry name x
+  set upper [expr {[$die xMax] - 5 * $separation - ($count - 1 - $moved) * $separation}]
+  set x [expr {min(max($x, $previous_x + $separation), $upper)}]
+  if {$x > $low && $x < $high} {
+    set x $high
+  }
+  set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+  set box [$bpin getBBox]
+  set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+  set length [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+  place_pin -pin_name $name -layer $layer -location [list [on_track $layer [expr {double($x) / $dbu}]] \
+    [expr {$length / 2.0}]] \
+    -pin_size [list $width $length]
+  set previous_x $x
+  incr moved
+}
+puts "Scan: moved $moved chain ports below their chains' ends"
+
+# Link scan input, flops and scan output
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
   set previous [port_net scan_in\[$chain\]]
   puts $record "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
   set hop 0
@@ -137,16 +190,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $record "  [$inst getName]"
   }
 
-  # Drive the scan output through its own buffer
+  # Drive the scan output through a buffer beside the last flop
+  # The buffer keeps the port's wire and load off the flop's functional net.
   set bterm [$block findBTerm scan_out\[$chain\]]
   set old [$bterm getNet]
   if {$old != "NULL"} {
     $bterm disconnect
     sweep_net $old
   }
-  set pin [$bterm getBBox]
-  set driver [add_buffer scan_out_buffer_$chain [expr {([$pin xMin] + [$pin xMax]) / 2}] \
-    [expr {[$pin yMax] + 2 * [$buffer getHeight]}]]
+  set driver [add_buffer scan_out_buffer_$chain [lindex $order end 1] [lindex $order end 2]]
   [$driver findITerm A] connect $previous
   set out [[$driver findITerm Y] getNet]
   $out rename scan_out\[$chain\]
