@@ -130,6 +130,7 @@ foreach name {rst_n clk scan_en} {
   lappend keep_out [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set separation [expr {1 * $dbu}]
+set clearance [expr {5 * $dbu}]
 set wanted {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
@@ -144,12 +145,12 @@ set wanted [lmap entry $wanted {
   }
   list $name $x
 }]
-set previous_x [expr {[$die xMin] + 5 * $separation - $separation}]
+set previous_x [expr {[$die xMin] + $clearance - $separation}]
 set moved 0
 set count [llength $wanted]
 foreach entry [lsort -integer -index 1 $wanted] {
   lassign $entry name x
-  set upper [expr {[$die xMax] - 5 * $separation - ($count - 1 - $moved) * $separation}]
+  set upper [expr {[$die xMax] - $clearance - ($count - 1 - $moved) * $separation}]
   set x [expr {min(max($x, $previous_x + $separation), $upper)}]
   if {$x > $low && $x < $high} {
     set x $high
