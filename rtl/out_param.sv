@@ -81,7 +81,18 @@ module out_param #(
       data <= rdata[47:0];
   end
 
+  // Arm the checks at the first reset, since state before it is arbitrary
+  // The flag feeds only assertions, so synthesis drops it and its start value matters to simulation alone.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Check that configuration never meets a read
-  write_during_read : assert property (@(posedge clk) disable iff (rst) !(op_wr_en && read));
+  write_during_read : assert property (@(posedge clk) disable iff (!checks_armed || rst) !(op_wr_en && read));
 
 endmodule

@@ -502,9 +502,20 @@ module pw_array #(
   assign drain_npos         = done_group.npos;
   assign drain_tile_end     = done_group.tile_end;
 
+  // Arm the checks at the first reset, since state before it is arbitrary
+  // The flag feeds only assertions, so synthesis drops it and its start value matters to simulation alone.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Check the group spacing and the shadow schedule
-  group_spacing : assert property (@(posedge clk) disable iff (rst) group_issue |-> !read_active || read_end);
-  drain_spacing : assert property (@(posedge clk) disable iff (rst) finish |-> !post_active || post_end);
-  shadow_ports  : assert property (@(posedge clk) disable iff (rst) !(finish && fetch_land));
+  group_spacing : assert property (@(posedge clk) disable iff (!checks_armed || rst) group_issue |-> !read_active || read_end);
+  drain_spacing : assert property (@(posedge clk) disable iff (!checks_armed || rst) finish |-> !post_active || post_end);
+  shadow_ports  : assert property (@(posedge clk) disable iff (!checks_armed || rst) !(finish && fetch_land));
 
 endmodule

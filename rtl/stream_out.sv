@@ -161,14 +161,25 @@ module stream_out #(
     end
   end
 
+  // Arm the checks at the first reset, since state before it is arbitrary
+  // The flag feeds only assertions, so synthesis drops it and its start value matters to simulation alone.
+  /* verilator lint_off PROCASSINIT */
+  logic checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      checks_armed <= 1'b1;
+  end
+
   // Check the fixed byte routing and the ring discipline
   for (genvar unit = 0; unit < 3; unit++) begin : g_check
-    byte_source : assert property (@(posedge clk) disable iff (rst)
+    byte_source : assert property (@(posedge clk) disable iff (!checks_armed || rst)
       result_valid[unit] |-> (source_unit(int'(result_pos[unit]), int'(result_channel[unit])) == unit));
-    slot_free : assert property (@(posedge clk) disable iff (rst)
+    slot_free : assert property (@(posedge clk) disable iff (!checks_armed || rst)
       result_valid[unit] |-> !slot_full[result_slot[unit]]);
   end
 
-  ready_slot_free : assert property (@(posedge clk) disable iff (rst) slice_ready |-> !slot_full[slice_ready_slot]);
+  ready_slot_free : assert property (@(posedge clk) disable iff (!checks_armed || rst) slice_ready |-> !slot_full[slice_ready_slot]);
 
 endmodule
