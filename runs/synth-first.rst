@@ -133,3 +133,26 @@ trial had failed sdc because an early derate of 0.90 on the SRAMs' check
 arcs eased their hold checks. The derates on those arcs were removed, and
 the macros keep their 10% on cell delays. The run on the real
 ``design.json`` is still to be made.
+
+After the register-file change
+------------------------------
+
+Commit 6fe77e2 registers the shared read half, lane and slot once in the
+array, in place of eight equal port addresses. The same commands on the RTL
+of commit 97abada (the top still from the working tree) give:
+
+======================  ========  ========
+Figure                  Before    After
+======================  ========  ========
+``reg_file`` cells      15,279    7,776
+``pw_array`` cells      15,853    15,546
+Total at LANES 4        86,995    79,202
+Total at LANES 2        57,795    53,603
+SLVT share              11.9%     12.5%
+Estimate slack          2 ps      2 ps
+Ideal-clock WNS         -204 ps   -141 ps
+Endpoints negative      836       765
+======================  ========  ========
+
+Four lanes remain the nearer count (5,798 under 85,000, against 31,397 for
+two), so the lane count stands.
