@@ -58,6 +58,7 @@ export MACRO_ROWS_HALO_X      = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y      = $(MACRO_HALO)
 export MACRO_PLACE_HALO       = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_CHANNEL_MIN      = 5.0
+export MACRO_BACK_SPACING     = 0.072
 export WEIGHT_CHANNEL         = 10.8
 
 # Taps and power grid
@@ -81,6 +82,27 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS            = 16
 export SCAN_ENABLE_FANOUT     = 32
 export SCAN_BUFFER            = BUFx4_ASAP7_75t_L
+
+# Clock tree
+# The hook before the tree lays the trunk and the three branches, below which
+# the tree builder builds and balances the rest. Timing repair runs in the hook
+# after it, once the constraints are read again with the tree in place.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(SDC_FILE)
+export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
+export CLOCK_REPEATER_SPACING = 60
+export CLOCK_WIRE_LAYERS      = M4 M5
+export CLOCK_MAX_SLEW         = 45
+export CLOCK_MAX_SKEW         = 40
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 32
+export CTS_CLUSTER_DIAMETER   = 40
+export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_macro_access.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl

@@ -11,6 +11,13 @@ set halo $::env(MACRO_HALO)
 set channel_min $::env(MACRO_CHANNEL_MIN)
 set step [placement_step]
 set site [site_width]
+
+# Keep macro backs apart by the M4 spacing of wide metal
+# Their obstructions count as wide metal, so backs that stand closer than
+# that without touching break the spacing rule. Touching backs would leave
+# the site grid.
+set back_gap $::env(MACRO_BACK_SPACING)
+
 set ::macro_boxes {}
 set ::outline [list $side $half $margin]
 
@@ -82,7 +89,7 @@ foreach y $rows row_index {0 1} {
       if {$row_index == 1} {
         keep_channel $pins_right $y $x [expr {$top_row + $height}]
       }
-      set x [snap_up [expr {$x + $width}] $site]
+      set x [snap_up [expr {$x + $width + $back_gap}] $site]
     }
   }
 }
@@ -103,7 +110,7 @@ set weight_channel $::env(WEIGHT_CHANNEL)
 set x [expr {$side - $margin}]
 set weight_pairs [expr {[llength $weights] / 2}]
 for {set pair 0} {$pair < $weight_pairs} {incr pair} {
-  set right_x [snap_down [expr {$x - $width}] $site]
+  set right_x [snap_down [expr {$x - $width - ($pair > 0 ? $back_gap : 0.0)}] $site]
   set left_x [snap_down [expr {$right_x - $weight_channel - $width}] $site]
   set index [expr {[llength $weights] - 2 * $pair - 2}]
   put_macro [lindex $weights $index] $left_x $margin FN
@@ -112,17 +119,17 @@ for {set pair 0} {$pair < $weight_pairs} {incr pair} {
   set x $left_x
 }
 set weight_left $x
-set weight_top [expr {$margin + $height}]
 
-# Place partial sums above the weights' left end
-# Both face left, to the array, with a channel between them.
+# Place partial sums against the back of the weights
+# Both stand in one column, facing left to the array. Side by side above the
+# weights, the second one's 210 nets had to cross the first on M6 alone.
 set partial_sums [macros_of fakeregfile_128x64]
 lassign [size_of [lindex $partial_sums 0]] width height
-set y [snap_up [expr {$weight_top + 2.0 * $halo}] $step]
-set x $weight_left
+set x [snap_down [expr {$weight_left - $width - $back_gap}] $site]
+set y $margin
 foreach inst $partial_sums {
   put_macro $inst $x $y N
-  set x [snap_up [expr {$x + $width + $channel_min + 2.0 * $halo}] $site]
+  set y [snap_up [expr {$y + $height + 2.0 * $halo}] $step]
 }
 
 # Place output parameters below the notch's horizontal edge

@@ -1,0 +1,154 @@
+# Clock trunk and branches
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set side [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set margin $::env(FLOORPLAN_MARGIN)
+set corner [expr {$side / 2.0 - $margin}]
+set row_height 0.27
+set site 0.054
+set spacing $::env(CLOCK_REPEATER_SPACING)
+
+# Model clock wires on the layers that carry them
+# The platform prices clock wires at 51 ohm/um, more than twice the layers
+# from MIN_CLK_ROUTING_LAYER up, which would size the tree for wires it never gets.
+set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
+
+proc snap_site {x y} {
+  upvar 1 margin margin row_height row_height site site
+  set x [expr {$margin + round(($x - $margin) / $site) * $site}]
+  set y [expr {$margin + floor(($y - $margin) / $row_height) * $row_height}]
+  return [list $x $y]
+}
+
+# Add one clock buffer on a net and return its output net
+proc add_clock_buffer {name x y input_net} {
+  upvar 1 margin margin row_height row_height site site
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  lassign [snap_site $x $y] x y
+  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Lay repeaters evenly along an L, first along y then along x
+# The last one stands a full step short of the end.
+proc lay_clock_route {name from to count input_net} {
+  upvar 1 margin margin row_height row_height site site
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set rise [expr {abs($y2 - $y1)}]
+  set length [expr {$rise + abs($x2 - $x1)}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set run [expr {$length * $i / ($count + 1)}]
+    if {$run <= $rise} {
+      set x $x1
+      set y [expr {$y1 + ($y2 > $y1 ? 1 : -1) * $run}]
+    } else {
+      set x [expr {$x1 + ($x2 > $x1 ? 1 : -1) * ($run - $rise)}]
+      set y $y2
+    }
+    set net [add_clock_buffer ${name}_$i $x $y $net]
+  }
+  return $net
+}
+
+proc stages_for {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr {int(ceil((abs($y2 - $y1) + abs($x2 - $x1)) / $::env(CLOCK_REPEATER_SPACING)))}]
+}
+
+proc centre_of {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers. The hook after the tree hangs them on its leaves.
+set ::sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock"
+
+# Sort the sinks into the upper arm, the corner block and the right arm
+set regions {upper corner right}
+foreach region $regions {
+  set sinks($region) {}
+  set places($region) {}
+}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y >= $corner} {
+    set region upper
+  } elseif {$x < $corner} {
+    set region corner
+  } else {
+    set region right
+  }
+  lappend sinks($region) $iterm
+  lappend places($region) [list $x $y]
+}
+
+# Run the trunk from the port to the inside corner
+set port_box [$clock_port getBBox]
+set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set hub [list [expr {$corner - 2.0}] [expr {$corner - 2.0}]]
+set start [list $port_x [expr {$margin + $row_height}]]
+set trunk_net [add_clock_buffer clock_trunk_0 {*}$start $clock_net]
+set trunk_net [lay_clock_route clock_trunk $start $hub [stages_for $start $hub] $trunk_net]
+puts [format "Clock: trunk from (%.1f, %.1f) to the hub at (%.1f, %.1f), %d stages" \
+  {*}$start {*}$hub [expr {[stages_for $start $hub] + 1}]]
+
+# Give every branch as many repeaters as the longest
+set repeaters 0
+foreach region $regions {
+  set centre($region) [centre_of $places($region)]
+  set repeaters [expr {max($repeaters, [stages_for $hub $centre($region)] - 1)}]
+}
+
+# Branch from the hub to each region
+# Each branch ends in the root buffer of its region's tree. The tree builder
+# keeps the trunk and the branches, builds the trees below the roots and
+# behind the clock gates, and balances them all, padding the early branches.
+foreach region $regions {
+  set branch_net [lay_clock_route clock_$region $hub $centre($region) $repeaters $trunk_net]
+  set root_net [add_clock_buffer clock_${region}_root {*}$centre($region) $branch_net]
+  foreach iterm $sinks($region) {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  puts [format "Clock: %-6s branch to (%.1f, %.1f), %d repeaters, %d sinks" \
+    $region {*}$centre($region) $repeaters [llength $sinks($region)]]
+}
+global_connect
+
+# Build the trees in the flow's own call
+set ::env(CTS_ARGS) [list -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_slew $::env(CLOCK_MAX_SLEW) -max_skew $::env(CLOCK_MAX_SKEW)]
