@@ -19,7 +19,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC)
 PNR_KEEP = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-synth floorplan place place-timing pnr-clean
+.PHONY: pnr-synth floorplan place place-timing cts route finish pnr-clean
 
 $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC)
 	$(PNR_FLOW) synth
@@ -44,6 +44,31 @@ place-timing:
 	  RUN_LOG_NAME_STEM=3_place_timing_func TIMING_MODE=func TIMING_SDC=$(PNR_SDC) run
 	$(PNR_FLOW) $(PNR_KEEP) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/place_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_place_timing_shift TIMING_MODE=shift TIMING_SDC=$(PNR_SHIFT_SDC) run
+
+# The flow redoes a stage only when its input database is newer, so a changed
+# hook clears its stage first, and the stages after it follow.
+PNR_CTS_HOOKS   = $(PNR_ROOT)/flow/scripts/cts.tcl $(PNR_ROOT)/flow/scripts/cts_repair.tcl
+PNR_ROUTE_HOOKS = $(wildcard $(PNR_ROOT)/flow/scripts/route_*.tcl)
+
+$(PNR_RESULTS)/.cts_hooks: $(PNR_CTS_HOOKS)
+	$(PNR_FLOW) clean_cts
+	touch $@
+
+$(PNR_RESULTS)/.route_hooks: $(PNR_ROUTE_HOOKS)
+	$(PNR_FLOW) clean_route
+	touch $@
+
+# Clock tree: trunk, branches, tree builder, then repair at both corners
+cts: place $(PNR_RESULTS)/.cts_hooks
+	$(PNR_FLOW) $(PNR_KEEP) cts
+
+# Routing: global route with repair, detailed route on M2 to M7, filler cells
+route: cts $(PNR_RESULTS)/.route_hooks
+	$(PNR_FLOW) $(PNR_KEEP) route
+
+# Final database, its DEF and the merged GDS
+finish: route
+	$(PNR_FLOW) $(PNR_KEEP) finish
 
 pnr-clean:
 	rm -rf $(PNR_ROOT)/build/flow/results $(PNR_ROOT)/build/flow/logs \
