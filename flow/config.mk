@@ -91,15 +91,16 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(SDC_FILE)
-export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_L
+export CLOCK_BUFFER           = BUFx16f_ASAP7_75t_L
 export CLOCK_REPEATER_SPACING = 60
 export CLOCK_WIRE_LAYERS      = M4 M5
-export CLOCK_MAX_SLEW         = 45
+export CLOCK_MAX_SLEW         = 40
 export CLOCK_MAX_SKEW         = 40
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 32
 export CTS_CLUSTER_DIAMETER   = 40
 export HOLD_SLACK_MARGIN      = 10
+export SRAM_HOLD_UNCERTAINTY  = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_macro_access.tcl

@@ -27,7 +27,7 @@ proc add_clock_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   lassign [snap_site $x $y] x y
-  set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+  set master [[ord::get_db] findMaster $::env(CLOCK_BUFFER)]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -80,17 +80,35 @@ proc centre_of {points} {
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
-# Take the SRAM clock pins off the clock
-# The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the registers. The hook after the tree hangs them on its leaves.
-set ::sram_clock_pins {}
+# Give each SRAM a clock buffer just outside its clock pins
+# Given the macro pins themselves, the tree builder would put the macros on a
+# tree of their own, clocked well ahead of the registers. Behind a buffer of
+# their own they are sinks of the register tree and are balanced with it.
+set srams [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+    dict lappend srams [[$iterm getInst] getName] $iterm
   }
 }
-puts "Clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock"
+set index 0
+dict for {name iterms} $srams {
+  set pin_box [[lindex $iterms 0] getBBox]
+  set macro_box [[$block findInst $name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu}]
+  set outward [expr {$pin_x < $macro_x ? -1.0 : 1.0}]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set sram_net [add_clock_buffer clock_sram_$index \
+    [expr {$pin_x + $outward * ($::env(MACRO_HALO) + 1.0)}] $pin_y $clock_net]
+  foreach iterm $iterms {
+    $iterm connect $sram_net
+  }
+  incr index
+}
+puts "Clock: $index SRAMs behind a clock buffer each"
 
 # Sort the sinks into the upper arm, the corner block and the right arm
 set regions {upper corner right}

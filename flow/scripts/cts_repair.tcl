@@ -1,73 +1,4 @@
-# Clock tree completion and timing repair
-
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-proc centre_of {object} {
-  set box [$object getBBox]
-  set dbu [[ord::get_db_block] getDefUnits]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Find the leaf buffers of the register tree
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output == "NULL" || [$output getSigType] != "CLOCK"} {
-    continue
-  }
-  foreach iterm [$output getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves [list $inst {*}[centre_of $inst]]
-      break
-    }
-  }
-}
-puts "Clock: [llength $leaves] leaf buffers"
-
-# Hang each SRAM on the register tree
-# Each macro gets a buffer of the nearest leaf's size, fed by the net that
-# feeds that leaf, so the macro is clocked at the level of the registers.
-set sram_pins [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry name pin
-  dict lappend sram_pins $name $pin
-}
-set index 0
-dict for {name pins} $sram_pins {
-  set macro [$block findInst $name]
-  lassign [centre_of [$macro findITerm [lindex $pins 0]]] pin_x pin_y
-  set best {}
-  set best_distance 1e9
-  foreach leaf $leaves {
-    lassign $leaf inst x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] clock_sram_$index]
-  set box [$best getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$macro findITerm $pin] connect $net
-  }
-  puts [format "Clock: %-44s %-9s beside %s, %.1f um" $name [join $pins ,] [$best getName] $best_distance]
-  incr index
-}
-global_connect
+# Timing repair after the clock tree
 
 # Read the constraints again with the tree in place
 # Clocks are now propagated and the port budgets count from the registers'
@@ -80,6 +11,22 @@ read_sdc $::env(FUNC_SDC_FILE)
 # setup at 741 ps binds nothing, since sign-off holds it low in the functional
 # mode and times it against the 10 ns shift clock.
 set_false_path -setup -from [get_ports scan_en]
+
+# Ask more hold at the SRAM inputs
+# Their hold of 50 ps makes them the ends whose slack moves most from these
+# estimates to the routed wires, so their clock pins get a larger hold
+# uncertainty here. Sign-off reads the constraints without it.
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+        lappend sram_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins $sram_clock_pins]
 estimate_parasitics -placement
 
 # Report clock arrival by region
