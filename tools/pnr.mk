@@ -19,7 +19,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC)
 PNR_KEEP = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-synth floorplan place place-timing cts route finish pnr-clean
+.PHONY: pnr-synth floorplan place place-timing cts route finish cts-timing route-timing pnr-clean
 
 $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC)
 	$(PNR_FLOW) synth
@@ -69,6 +69,28 @@ route: cts $(PNR_RESULTS)/.route_hooks
 # Final database, its DEF and the merged GDS
 finish: route
 	$(PNR_FLOW) $(PNR_KEEP) finish
+
+# Timing of a stage in a mode at a corner, read as sign-off reads it
+define stage_timing
+	$(PNR_FLOW) $(PNR_KEEP) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/stage_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(1)_timing_$(2)_$(3) TIMING_STAGE=$(1) TIMING_MODE=$(2) \
+	  TIMING_CORNER=$(3) TIMING_SDC=$(if $(filter shift,$(2)),$(PNR_SHIFT_SDC),$(PNR_SDC)) run
+endef
+
+# Setup and hold in both modes at both corners, clock slew at the typical one
+cts-timing:
+	$(call stage_timing,4_cts,func,slow)
+	$(call stage_timing,4_cts,func,fast)
+	$(call stage_timing,4_cts,shift,slow)
+	$(call stage_timing,4_cts,shift,fast)
+	$(call stage_timing,4_cts,func,typical)
+
+route-timing:
+	$(call stage_timing,6_final,func,slow)
+	$(call stage_timing,6_final,func,fast)
+	$(call stage_timing,6_final,shift,slow)
+	$(call stage_timing,6_final,shift,fast)
+	$(call stage_timing,6_final,func,typical)
 
 pnr-clean:
 	rm -rf $(PNR_ROOT)/build/flow/results $(PNR_ROOT)/build/flow/logs \
