@@ -1,0 +1,58 @@
+# Own sign-off checks
+
+CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME      ?= /opt/orfs/flow
+CHECKS_DIR     ?= $(CHECKS_ROOT)/build/checks
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/puccoon_dsc/base
+
+# Layouts: the routed design and its parasitics. For an earlier stage, give
+# CHECKS_DEF=.../3_place.def, or CLOCK_DEF=.../4_cts.def with CLOCK_SPEF=
+# to estimate the parasitics from placement.
+CHECKS_DEF     ?= $(CHECKS_RESULTS)/6_final.def
+CHECKS_CHAINS  ?= $(CHECKS_RESULTS)/scan_chains.txt
+CLOCK_DEF      ?= $(CHECKS_DEF)
+CLOCK_SPEF     ?= $(CHECKS_RESULTS)/6_final.spef
+
+CHECKS_MACROS  := fakeram_256x64 fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeram7_128x64
+CHECKS_LEFS     = $(foreach flavor,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                  $(foreach macro,$(CHECKS_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+CHECKS_NETLIST  = $(CHECKS_DIR)/netlist/puccoon_dsc.v
+
+include $(CHECKS_ROOT)/tools/checks_sim.mk
+
+.PHONY: own-checks scan-shift reset-x vt-share clock-report
+
+# Run all four and report each
+own-checks:
+	@passed=0; failed=0; \
+	for check in scan-shift reset-x vt-share clock-report; do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    passed=$$((passed + 1)); echo "own-checks: $$check PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "own-checks: $$check FAIL"; \
+	  fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Write the netlist of the layout
+$(CHECKS_NETLIST): $(CHECKS_DEF) $(CHECKS_ROOT)/scripts/layout_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(CHECKS_DEF) NETLIST_OUT=$@ NETLIST_LEFS="$(CHECKS_LEFS)" \
+	  openroad -exit -no_init -threads 4 $(CHECKS_ROOT)/scripts/layout_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+	@tail -n 1 $(@D)/netlist.log
+
+scan-shift: $(CHECKS_NETLIST)
+	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	  --simulator "$(CHECKS_SIMULATOR)" --out $(CHECKS_DIR)/scan_shift
+
+reset-x: $(CHECKS_NETLIST)
+	$(CHECKS_RESET_X) --rtl --netlist $(CHECKS_NETLIST)
+
+vt-share:
+	python3 $(CHECKS_ROOT)/scripts/vt_share.py $(CHECKS_DEF)
+
+clock-report:
+	python3 $(CHECKS_ROOT)/scripts/clock_report.py --def $(CLOCK_DEF) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	  --macros $(CHECKS_MACROS) --threads 4 --out $(CHECKS_DIR)/clock_report
