@@ -11,7 +11,7 @@ LAYOUT_OPEN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk OPENROAD_EXE=$(shell command -v openroad) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan-picture place-picture check-floorplan
+.PHONY: floorplan-picture place-picture layout-picture check-floorplan
 
 floorplan-picture:
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_OPEN) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/picture.tcl \
@@ -22,6 +22,12 @@ place-picture:
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_OPEN) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/picture.tcl \
 	  RUN_LOG_NAME_STEM=3_place_picture PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  PICTURE_DEF=$(LAYOUT_RESULTS)/3_place.def PICTURE_PNG=$(LAYOUT_REPORTS)/3_place.png run
+
+# The routed layout for the README, about 600 pixels wide
+layout-picture:
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_OPEN) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=6_final_picture PICTURE_RESOLUTION=0.45 \
+	  PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def PICTURE_PNG=$(LAYOUT_ROOT)/doc/layout.png run
 
 check-floorplan:
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
