@@ -5,6 +5,7 @@ module dw_param #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              checks_on,
 
   input  logic              wr_en,
   input  logic [7:0]        wr_addr,
@@ -104,7 +105,7 @@ module dw_param #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && wr_en)
+    if (checks_on && !rst && wr_en)
       assert (!reading) else $error("dw_param: a parameter write meets a lane load");
   end
 

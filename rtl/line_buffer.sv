@@ -5,6 +5,7 @@ module line_buffer #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    checks_on,
 
   input  logic [5:0]              layer_words,
 
@@ -332,7 +333,7 @@ module line_buffer #(
 
   // Check that a write never meets a read on one macro
   always_ff @(posedge clk) begin
-    if (!rst && write_en)
+    if (checks_on && !rst && write_en)
       assert (!(request[write_frame] && (write_buffer != (request_row[write_frame] + 2'd3))))
         else $error("line_buffer: input write collides with a sweep read");
   end

@@ -5,6 +5,7 @@ module sequencer #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          checks_on,
 
   input  logic [8:0]                    layer_e,
   input  logic [6:0]                    layer_oc,
@@ -437,10 +438,10 @@ module sequencer #(
 
   // Check the schedule that the swap latency rests on
   always_ff @(posedge clk) begin
-    if (!rst && start_half)
+    if (checks_on && !rst && start_half)
       assert (array_groups_left == '0 && array_wait == '0)
         else $error("sequencer: a filled half is ready before the array has finished the other half");
-    if (!rst && slice_sent)
+    if (checks_on && !rst && slice_sent)
       assert (slices_open != '0 || swap_reserve || allocate_slice)
         else $error("sequencer: slice sent with no slice open");
   end
