@@ -69,6 +69,7 @@ module stream_in (
   logic [10:0] remaining;
   logic [3:0]  configured;
   logic        error;
+  logic        layer_error;
   logic        busy;
   logic        tile_open;
 
@@ -113,19 +114,39 @@ module stream_in (
   logic [15:0] beat_oc;
   logic [15:0] beat_w_in;
   logic [15:0] beat_h_in;
-  logic [12:0] strip_words;
+  logic [7:0]  w_in_limit;
   logic        layer_legal;
 
   assign beat_e      = s_axis_tdata[15:0];
   assign beat_oc     = s_axis_tdata[31:16];
   assign beat_w_in   = s_axis_tdata[47:32];
   assign beat_h_in   = s_axis_tdata[63:48];
-  assign strip_words = beat_w_in[7:0] * beat_e[8:4];
+  // Look up the widest strip, 128 / (e/16) columns, instead of multiplying
+  always_comb begin
+    case (beat_e[8:4])
+      5'd1:    w_in_limit = 8'd128;
+      5'd2:    w_in_limit = 8'd64;
+      5'd3:    w_in_limit = 8'd42;
+      5'd4:    w_in_limit = 8'd32;
+      5'd5:    w_in_limit = 8'd25;
+      5'd6:    w_in_limit = 8'd21;
+      5'd7:    w_in_limit = 8'd18;
+      5'd8:    w_in_limit = 8'd16;
+      5'd9:    w_in_limit = 8'd14;
+      5'd10:   w_in_limit = 8'd12;
+      5'd11:   w_in_limit = 8'd11;
+      5'd12:   w_in_limit = 8'd10;
+      5'd13:   w_in_limit = 8'd9;
+      5'd14:   w_in_limit = 8'd9;
+      5'd15:   w_in_limit = 8'd8;
+      default: w_in_limit = 8'd8;
+    endcase
+  end
 
   assign layer_legal = (beat_e[15:9] == '0) && (beat_e[3:0] == '0) &&
                        (beat_e[8] ? (beat_e[7:4] == '0) : (beat_e[7:4] != '0)) &&
                        (beat_oc != 16'd0) && (beat_oc <= 16'd64) &&
-                       (beat_w_in >= 16'd3) && (beat_w_in[15:8] == '0) && (strip_words <= 13'd128) &&
+                       (beat_w_in >= 16'd3) && (beat_w_in[15:8] == '0) && (beat_w_in[7:0] <= w_in_limit) &&
                        (beat_h_in >= 16'd3) && (beat_h_in <= 16'd256);
 
   // Find where the beat sits in the tile
@@ -143,7 +164,6 @@ module stream_in (
   logic       raise_error;
   logic       open_tile;
   logic       close_tile;
-  logic       start_packet;
   logic       take_payload;
   logic       payload_end;
   logic       set_flag;
@@ -155,7 +175,6 @@ module stream_in (
     raise_error  = 1'b0;
     open_tile    = 1'b0;
     close_tile   = 1'b0;
-    start_packet = 1'b0;
     take_payload = 1'b0;
     payload_end  = (remaining == 11'd1);
     set_flag     = 1'b0;
@@ -171,8 +190,7 @@ module stream_in (
             raise_error = 1'b1;
             clear_flag  = 1'b1;
           end else begin
-            start_packet = 1'b1;
-            next_state   = PARSE_PAYLOAD;
+            next_state = PARSE_PAYLOAD;
           end
         end else if (configured != 4'hf) begin
           raise_error = 1'b1;
@@ -198,8 +216,7 @@ module stream_in (
           if (s_axis_tlast) begin
             next_state = PARSE_IDLE;
             if ((target == TARGET_LAYER) && !layer_legal) begin
-              raise_error = 1'b1;
-              clear_flag  = 1'b1;
+              clear_flag = 1'b1;
             end else begin
               set_flag = 1'b1;
             end
@@ -219,6 +236,19 @@ module stream_in (
           next_state = PARSE_IDLE;
       end
     endcase
+  end
+
+  // Keep an illegal layer value in a flag of its own, since its check is the deepest input path
+  logic layer_rejected;
+
+  assign layer_rejected = transfer && (parse_state == PARSE_PAYLOAD) && (target == TARGET_LAYER) &&
+                          payload_end && s_axis_tlast && !layer_legal;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      layer_error <= 1'b0;
+    else if (layer_rejected)
+      layer_error <= 1'b1;
   end
 
   // Update the parser state
@@ -254,8 +284,9 @@ module stream_in (
     end
   end
 
+  // Load the header fields on every idle cycle; they are read only once a legal header has started a packet
   always_ff @(posedge clk) begin
-    if (transfer && start_packet) begin
+    if (parse_state == PARSE_IDLE) begin
       target      <= header_target;
       packet_addr <= header_addr[9:0];
       remaining   <= header_length[10:0];
@@ -265,7 +296,11 @@ module stream_in (
     end
   end
 
-  // Step the tile counters
+  // Step the tile counters, decoded apart from the payload checks to keep the input paths short
+  logic tile_step;
+
+  assign tile_step = transfer && (parse_state == PARSE_IDLE) && !s_axis_tuser && (configured == 4'hf);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_group  <= '0;
@@ -273,7 +308,7 @@ module stream_in (
       tile_frame  <= '0;
       tile_row    <= '0;
       tile_addr   <= '0;
-    end else if (transfer && (action == ACTION_TILE)) begin
+    end else if (tile_step) begin
       if (tile_end) begin
         tile_group  <= '0;
         tile_column <= '0;
@@ -317,7 +352,7 @@ module stream_in (
 
   assign s_axis_tready = ready;
   assign status_busy   = busy;
-  assign status_error  = error;
+  assign status_error  = error || layer_error;
 
   // Hold the beat for its two write cycles
   logic         beat_valid;
@@ -350,8 +385,18 @@ module stream_in (
     end
   end
 
+  // Capture on a copy of ready, so that neither tvalid nor the ready output drives the enables of the whole beat
+  logic capture;
+
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (rst)
+      capture <= 1'b0;
+    else
+      capture <= !transfer && !hold_input;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
       beat_data        <= s_axis_tdata;
       beat_action      <= action;
       beat_frame       <= tile_frame;
