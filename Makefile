@@ -1,0 +1,46 @@
+# Puccoon-DSC build
+
+NUM_CORES ?= 8
+export NUM_CORES
+CONFIG := signoff/puccoon_dsc.toml
+RESULTS := build/flow/results/asap7/puccoon_dsc/base
+PLACED_DEF := $(RESULTS)/3_place.def
+FINAL_DEF := $(RESULTS)/6_final.def
+
+include tools/tools.mk
+include tools/pnr.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+.PHONY: all ci model-test bench signoff-ci early signoff signoff-timing handoff
+
+all: finish
+
+# Reference model
+model-test:
+	@echo "model-test: reference model self-test"
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# Testbench on the RTL
+bench:
+	python3 scripts/run_bench.py
+
+# Sign-off checks that need only the sources
+signoff-ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff-ci
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff-early
+
+# Whole sign-off of the finished layout, then the project's own checks
+signoff: finish
+	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/puccoon_dsc
+	$(MAKE) --no-print-directory own-checks
+
+# Timing and electrical checks alone, between layouts
+signoff-timing: finish
+	signoff run $(CONFIG) --only slack,electrical,clocks -j $(NUM_CORES) --out build/signoff-timing
+
+ci: model-test signoff-ci finish early check-floorplan eqcheck
+	@echo "ci: every stage passed"
