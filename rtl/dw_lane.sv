@@ -299,15 +299,16 @@ module dw_lane #(
   logic [42:0] quotient;
   logic        round_up;
 
-  assign shift    = (dw_shift > 6'd42) ? 6'd42 : dw_shift;
-  assign extended = 43'($signed(scaled));
-
-  always_comb begin
+  // Decode the layer's shift into masks one cycle ahead, since it changes only between tiles
+  always_ff @(posedge clk) begin
+    shift <= (dw_shift > 6'd42) ? 6'd42 : dw_shift;
     for (int i = 0; i < 43; i++) begin
-      half_bit[i]   = (6'(i + 1) == shift);
-      below_half[i] = (6'(i + 1) < shift);
+      half_bit[i]   <= (6'(i + 1) == dw_shift);
+      below_half[i] <= (6'(i + 1) < dw_shift);
     end
   end
+
+  assign extended = 43'($signed(scaled));
 
   always_ff @(posedge datapath_clk) begin
     quotient <= $signed(extended) >>> shift;
