@@ -50,6 +50,7 @@ module sequencer #(
   logic [5:0]            words_per_column;
   logic [HALF_BITS:0]    halves;
   logic [GROUP_BITS:0]   groups;
+  logic [GROUP_BITS:0]   groups_after;
   logic [2:0]            slices;
   logic [7:0]            w_out;
   logic [8:0]            h_out;
@@ -58,6 +59,7 @@ module sequencer #(
     words_per_column <= layer_e[8:3];
     halves           <= (HALF_BITS+1)'(layer_e >> (2 + LANE_BITS));
     groups           <= (GROUP_BITS+1)'((layer_oc + 7'(LANES - 1)) >> LANE_BITS);
+    groups_after     <= groups - 1'b1;
     slices           <= 3'((layer_oc + 7'd15) >> 4);
     w_out            <= layer_w_in - 8'd2;
     h_out            <= layer_h_in - 9'd2;
@@ -93,25 +95,29 @@ module sequencer #(
   logic [8:0]           block_y;
   logic [7:0]           block_x;
   logic                 geometry_valid;
+  logic [1:0]           geometry_wait;
   logic [3:0]           block_npos;
   logic [2:0]           block_break;
-  logic                 block_spans;
   logic                 block_last;
   logic [8:0]           block_next_y;
   logic [7:0]           block_next_x;
   logic [7:0]           block_column;
+  logic [8:0]           block_rows_needed;
+  logic [5:0]           block_fill_time;
 
   logic [7:0]           first_row_count;
   logic                 more_rows;
   logic [3:0]           second_row_count;
   logic [3:0]           geometry_npos;
   logic [2:0]           geometry_break;
-  logic                 geometry_spans;
   logic [8:0]           geometry_next_y;
   logic [7:0]           geometry_next_x;
 
-  assign first_row_count = w_out - block_x;
-  assign more_rows       = (block_y + 9'd1) < h_out;
+  // Settle the geometry over three register stages after the block moves
+  always_ff @(posedge clk) begin
+    first_row_count <= w_out - block_x;
+    more_rows       <= (block_y + 9'd1) < h_out;
+  end
 
   always_comb begin
     second_row_count = 4'd8 - first_row_count[3:0];
@@ -119,7 +125,6 @@ module sequencer #(
       second_row_count = w_out[3:0];
     geometry_npos   = first_row_count[3:0];
     geometry_break  = '0;
-    geometry_spans  = 1'b0;
     geometry_next_y = block_y + 9'd1;
     geometry_next_x = '0;
     if (first_row_count >= 8'd8) begin
@@ -131,7 +136,6 @@ module sequencer #(
     end else if (more_rows) begin
       geometry_npos  = first_row_count[3:0] + second_row_count;
       geometry_break = first_row_count[2:0];
-      geometry_spans = 1'b1;
       if (8'(second_row_count) == w_out)
         geometry_next_y = block_y + 9'd2;
       else
@@ -142,12 +146,15 @@ module sequencer #(
   always_ff @(posedge clk) begin
     block_npos   <= geometry_npos;
     block_break  <= geometry_break;
-    block_spans  <= geometry_spans;
     block_next_y <= geometry_next_y;
     block_next_x <= geometry_next_x;
-    block_last   <= geometry_next_y >= h_out;
-    block_column <= 8'(block_x * words_per_column);
+    block_column      <= 8'(block_x * words_per_column);
+    block_rows_needed <= block_y + 9'(block_break != '0) + 9'd3;
+    block_last        <= block_next_y >= h_out;
+    block_fill_time   <= 6'd16 + 6'(block_npos) * 6'd3;
   end
+
+  assign geometry_valid = (geometry_wait == '0);
 
   // Position of the next sweep in the block
   logic [HALF_BITS-1:0] half_index;
@@ -164,6 +171,7 @@ module sequencer #(
   // Array schedule
   logic                 pending_valid;
   logic [5:0]           pending_count;
+  logic                 pending_due;
   logic                 pending_half;
   logic                 pending_first;
   logic                 pending_last;
@@ -194,9 +202,9 @@ module sequencer #(
   logic                 sweep_go;
 
   assign lane_free           = (lane_wait == '0);
-  assign rows_ready          = rows_done >= (block_y + 9'(block_spans) + 9'd3);
+  assign rows_ready          = rows_done >= block_rows_needed;
   assign array_remaining     = 10'(array_wait) + 10'(array_groups_left) * 10'(GROUP_TIME);
-  assign fill_remaining      = 6'd16 + 6'(block_npos) * 6'd3;
+  assign fill_remaining      = block_fill_time;
   assign array_slices_needed = (array_groups_left != '0 && array_last) ? (slices - array_allocated) : 3'd0;
   assign array_fixed         = (3'(slices_open) + array_slices_needed) <= 3'd2;
   assign staging_reserved    = !fill_last || ((3'(slices_open) + array_slices_needed) <= 3'd1);
@@ -209,7 +217,7 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_run       <= 1'b0;
-      geometry_valid <= 1'b0;
+      geometry_wait  <= 2'd3;
       block_y        <= '0;
       block_x        <= '0;
       half_index     <= '0;
@@ -220,7 +228,7 @@ module sequencer #(
       lane_wait      <= '0;
     end else if (tile_start) begin
       tile_run       <= 1'b1;
-      geometry_valid <= 1'b0;
+      geometry_wait  <= 2'd3;
       block_y        <= '0;
       block_x        <= '0;
       half_index     <= '0;
@@ -230,7 +238,8 @@ module sequencer #(
       fill_half      <= 1'b0;
       lane_wait      <= '0;
     end else begin
-      geometry_valid <= 1'b1;
+      if (geometry_wait != '0)
+        geometry_wait <= geometry_wait - 2'd1;
       if (lane_wait != '0)
         lane_wait <= lane_wait - 5'd1;
       if (sweep_go) begin
@@ -248,7 +257,7 @@ module sequencer #(
           end else begin
             half_index     <= '0;
             channel_base   <= '0;
-            geometry_valid <= 1'b0;
+            geometry_wait  <= 2'd3;
             block_y        <= block_next_y;
             block_x        <= block_next_x;
             if (block_last)
@@ -322,11 +331,17 @@ module sequencer #(
       oldest_y = read_y;
   end
 
+  // Register the oldest row before the add; a limit one cycle old is still safe, as it only grows
+  logic [8:0] oldest_y_q;
+
   always_ff @(posedge clk) begin
-    if (rst || tile_start)
-      row_limit <= 9'd3;
-    else
-      row_limit <= oldest_y + 9'd3;
+    if (rst || tile_start) begin
+      oldest_y_q <= '0;
+      row_limit  <= 9'd3;
+    end else begin
+      oldest_y_q <= oldest_y;
+      row_limit  <= oldest_y_q + 9'd3;
+    end
   end
 
   // Hold a filled half until its last lane-0 result is written
@@ -337,12 +352,15 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
       pending_valid <= 1'b0;
+      pending_due   <= 1'b0;
       pending_count <= '0;
     end else if (sweep_go && (slot == 2'd3)) begin
       pending_valid <= 1'b1;
+      pending_due   <= 1'b0;
       pending_count <= fill_remaining - 6'd1;
     end else if (pending_valid) begin
-      if (pending_count == '0)
+      pending_due <= (pending_count == 6'd1);
+      if (pending_due)
         pending_valid <= 1'b0;
       else
         pending_count <= pending_count - 6'd1;
@@ -366,7 +384,7 @@ module sequencer #(
   logic                 continue_half;
   logic                 allocate_slice;
 
-  assign start_half     = pending_valid && (pending_count == '0);
+  assign start_half     = pending_valid && pending_due;
   assign next_slice     = 2'(array_group >> (4 - LANE_BITS));
   assign slice_free     = !array_last || (3'(next_slice) < array_allocated) || (slices_open < 2'd2);
   assign continue_half  = (array_groups_left != '0) && (array_wait == '0) && slice_free;
@@ -379,7 +397,7 @@ module sequencer #(
       array_wait        <= '0;
       array_allocated   <= '0;
     end else if (start_half) begin
-      array_groups_left <= groups - 1'b1;
+      array_groups_left <= groups_after;
       array_group       <= GROUP_BITS'(1);
       array_wait        <= (LANE_BITS+2)'(GROUP_TIME - 1);
       array_allocated   <= pending_last ? 3'd1 : 3'd0;
