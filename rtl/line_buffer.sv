@@ -253,16 +253,14 @@ module line_buffer #(
   end
 
   // Carry the read context to the data and to the lanes
-  logic [1:0][2:0][1:0] row_delay;
-  logic [1:0][2:0][2:0] byte_delay;
+  logic [0:0][2:0][1:0] row_delay;
+  logic [0:0][2:0][2:0] byte_delay;
   logic [2:0][2:0]      request_delay;
   logic [2:0][2:0][1:0] kind_delay;
 
   always_ff @(posedge clk) begin
     row_delay[0]  <= request_row;
-    row_delay[1]  <= row_delay[0];
     byte_delay[0] <= request_byte;
-    byte_delay[1] <= byte_delay[0];
     kind_delay[0] <= request_kind;
     kind_delay[1] <= kind_delay[0];
     kind_delay[2] <= kind_delay[1];
@@ -278,16 +276,27 @@ module line_buffer #(
     end
   end
 
+  // Work out the row and byte indexes while the macros are read
+  logic [2:0][2:0][1:0]       row_select;
+  logic [2:0][LANES-1:0][2:0] byte_select;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 3; f++) begin
+      for (int r = 0; r < 3; r++)
+        row_select[f][r] <= row_delay[0][f] + 2'(r);
+      for (int k = 0; k < LANES; k++)
+        byte_select[f][k] <= byte_delay[0][f] + 3'(k);
+    end
+  end
+
   // Select the three window rows and each lane's byte
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       for (int f = 0; f < 3; f++) begin
         for (int r = 0; r < 3; r++) begin
-          logic [1:0]  buffer;
           logic [63:0] word;
-          buffer = row_delay[1][f] + 2'(r);
-          word   = macro_rdata[f][buffer];
-          column[k][24*f+8*r +: 8] <= word[8*(byte_delay[1][f] + 3'(k)) +: 8];
+          word = macro_rdata[f][row_select[f][r]];
+          column[k][24*f+8*r +: 8] <= word[8*byte_select[f][k] +: 8];
         end
       end
     end
