@@ -117,7 +117,8 @@ x in the reference         must match          free
 Result                     inconclusive        equal (exit 0)
 =========================  ==================  ====================
 
-The proof holds ``scan_en`` at 0 and covers the netlist before scan. The
+The same job proved the later netlists of 79,202 and 80,726 cells equal
+too. The proof holds ``scan_en`` at 0 and covers the netlist before scan. The
 stitched netlist needs its own job.
 
 Early sign-off
@@ -131,8 +132,10 @@ files, clock and reset. The checks sdc, constrained and exceptions passed in
 both modes at the three corners, over 42,038 timed endpoints. An earlier
 trial had failed sdc because an early derate of 0.90 on the SRAMs' check
 arcs eased their hold checks. The derates on those arcs were removed, and
-the macros keep their 10% on cell delays. The run on the real
-``design.json`` is still to be made.
+the macros keep their 10% on cell delays. Once ``design.json`` was
+committed (f2aee09), the same run on its own configuration and a fresh
+netlist of 80,726 cells passed lock, sdc, constrained and exceptions over
+42,816 timed endpoints.
 
 After the register-file change
 ------------------------------
