@@ -14,6 +14,8 @@ include scripts/checks.mk
 
 .PHONY: all ci model-test bench signoff-ci early signoff signoff-timing handoff
 
+.DEFAULT_GOAL := all
+
 all: finish
 
 # Reference model
