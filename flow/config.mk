@@ -99,7 +99,11 @@ export CLOCK_MAX_SKEW         = 40
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 32
 export CTS_CLUSTER_DIAMETER   = 40
-export HOLD_SLACK_MARGIN      = 10
+export PORT_SKEW_BUFFER       = BUFx2_ASAP7_75t_L
+export PORT_SKEW_STEP         = 20
+export PORT_SKEW_LIMIT        = 25
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
 export SRAM_HOLD_UNCERTAINTY  = 20
 
 # Routing

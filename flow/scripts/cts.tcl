@@ -5,9 +5,9 @@ set dbu [$block getDefUnits]
 set side [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set margin $::env(FLOORPLAN_MARGIN)
 set corner [expr {$side / 2.0 - $margin}]
-set row_height 0.27
-set site 0.054
-set spacing $::env(CLOCK_REPEATER_SPACING)
+set row_site [[lindex [$block getRows] 0] getSite]
+set site [expr {double([$row_site getWidth]) / $dbu}]
+set row_height [expr {double([$row_site getHeight]) / $dbu}]
 
 # Model clock wires on the layers that carry them
 # The platform prices clock wires at 51 ohm/um, more than twice the layers
@@ -132,7 +132,7 @@ foreach iterm [$clock_net getITerms] {
   lappend places($region) [list $x $y]
 }
 
-# Run the trunk from the port to the inside corner
+# Run the trunk from the port to a hub just inside the inside corner
 set port_box [$clock_port getBBox]
 set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set hub [list [expr {$corner - 2.0}] [expr {$corner - 2.0}]]
