@@ -11,6 +11,11 @@ PNR_NETLIST   ?= $(PNR_ROOT)/build/synth/puccoon_dsc.v
 PNR_SDC       ?= $(PNR_ROOT)/flow/constraints/func.sdc
 PNR_SHIFT_SDC ?= $(PNR_ROOT)/flow/constraints/shift.sdc
 
+# The router leaves markers among the shapes of cells, supplies, fill and
+# blockages out of 5_route_drc.rpt and counts them under this metric of
+# 5_2_route.json, which the flow gate reads beside the report.
+PNR_UNCOUNTED_METRIC = detailedroute__route__drc_errors_not_counted
+
 # The flow runs every stage on laypnr, with the synthesized netlist in place of
 # its own synthesis. The netlist copy is kept out of make's view after the first
 # call (-o), or each call would redo every stage.
