@@ -4,6 +4,7 @@ FLOW_HOME        ?= /opt/orfs/flow
 LAYOUT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_RESULTS    = $(LAYOUT_ROOT)/build/flow/results/asap7/puccoon_dsc/base
 LAYOUT_REPORTS    = $(LAYOUT_ROOT)/build/flow/reports/asap7/puccoon_dsc/base
+LAYOUT_LOGS       = $(LAYOUT_ROOT)/build/flow/logs/asap7/puccoon_dsc/base
 PICTURE_RESOLUTION ?= 0.25
 
 # The open tools draw the picture from the DEF, with the flow's own settings.
@@ -11,7 +12,7 @@ LAYOUT_OPEN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk OPENROAD_EXE=$(shell command -v openroad) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan-picture place-picture layout-picture check-floorplan
+.PHONY: floorplan-picture place-picture layout-picture check-floorplan flow-gate
 
 floorplan-picture:
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_OPEN) RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/picture.tcl \
@@ -32,3 +33,20 @@ layout-picture:
 check-floorplan:
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $(LAYOUT_RESULTS)/3_place.def \
 	  --config $(LAYOUT_ROOT)/flow/config.mk --netlist $(LAYOUT_ROOT)/build/synth/puccoon_dsc.v
+
+# Gate on the finished layout: constraints, macros, supplies, routing, router
+# markers and slack, with failures allowed only as open items. The timing
+# reports come from route-timing, which must run after finish.
+GATE_DIR         ?= $(LAYOUT_ROOT)/build/gate
+GATE_DEF         ?= $(LAYOUT_RESULTS)/6_final.def
+GATE_DRC_REPORT  ?= $(LAYOUT_REPORTS)/5_route_drc.rpt
+GATE_ROUTE_METRICS ?= $(LAYOUT_LOGS)/5_2_route.json
+GATE_TIMING      ?= func/slow func/fast shift/slow shift/fast func/typical
+
+flow-gate:
+	python3 $(LAYOUT_ROOT)/scripts/flow_gate.py --def $(GATE_DEF) \
+	  --final-db $(LAYOUT_RESULTS)/6_final.odb --route-db $(LAYOUT_RESULTS)/5_1_grt.odb \
+	  --reports $(LAYOUT_REPORTS) --timing $(GATE_TIMING) \
+	  --drc-report $(GATE_DRC_REPORT) --route-metrics $(GATE_ROUTE_METRICS) \
+	  $(if $(PNR_UNCOUNTED_METRIC),--uncounted-metric $(PNR_UNCOUNTED_METRIC)) \
+	  --threads 4 --out $(GATE_DIR)
