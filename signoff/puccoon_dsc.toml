@@ -41,4 +41,4 @@ stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the 16 chains are stitched by placement, so the synthesized netlist has none"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"

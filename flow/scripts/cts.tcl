@@ -31,7 +31,9 @@ proc add_clock_buffer {name x y input_net} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # Name the net apart from its driver, since a netlist reader takes a net and
+  # an instance of one name for a clash.
+  set output [odb::dbNet_create $block ${name}_y]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
