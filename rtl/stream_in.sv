@@ -69,7 +69,6 @@ module stream_in (
   logic [10:0] remaining;
   logic [3:0]  configured;
   logic        error;
-  logic        layer_error;
   logic        busy;
   logic        tile_open;
 
@@ -84,6 +83,20 @@ module stream_in (
 
   assign transfer = s_axis_tvalid && ready;
 
+  // Register the beat at the pins
+  // tready rises only once the beat is in this register, so the whole decode
+  // starts from a register. The source holds the beat until it is taken, so
+  // the register still matches the pins at the transfer.
+  logic [127:0] in_data;
+  logic         in_user;
+  logic         in_last;
+
+  always_ff @(posedge clk) begin
+    in_data <= s_axis_tdata;
+    in_user <= s_axis_tuser;
+    in_last <= s_axis_tlast;
+  end
+
   // Check a header beat
   logic [15:0] header_addr;
   logic [15:0] header_length;
@@ -92,10 +105,10 @@ module stream_in (
   logic        header_fits;
   logic        header_legal;
 
-  assign header_addr   = s_axis_tdata[47:32];
-  assign header_length = s_axis_tdata[63:48];
+  assign header_addr   = in_data[47:32];
+  assign header_length = in_data[63:48];
   assign header_end    = 17'(header_addr) + 17'(header_length);
-  assign header_target = s_axis_tdata[17:16];
+  assign header_target = in_data[17:16];
 
   always_comb begin
     case (header_target)
@@ -106,8 +119,8 @@ module stream_in (
     endcase
   end
 
-  assign header_legal = (s_axis_tdata[15:0] == 16'hd5c3) && (s_axis_tdata[31:18] == '0) &&
-                        (s_axis_tdata[127:64] == '0) && (header_length != 16'd0) && header_fits;
+  assign header_legal = (in_data[15:0] == 16'hd5c3) && (in_data[31:18] == '0) &&
+                        (in_data[127:64] == '0) && (header_length != 16'd0) && header_fits;
 
   // Check a layer-register beat
   logic [15:0] beat_e;
@@ -117,10 +130,10 @@ module stream_in (
   logic [7:0]  w_in_limit;
   logic        layer_legal;
 
-  assign beat_e      = s_axis_tdata[15:0];
-  assign beat_oc     = s_axis_tdata[31:16];
-  assign beat_w_in   = s_axis_tdata[47:32];
-  assign beat_h_in   = s_axis_tdata[63:48];
+  assign beat_e      = in_data[15:0];
+  assign beat_oc     = in_data[31:16];
+  assign beat_w_in   = in_data[47:32];
+  assign beat_h_in   = in_data[63:48];
   // Look up the widest strip, 128 / (e/16) columns, instead of multiplying
   always_comb begin
     case (beat_e[8:4])
@@ -181,12 +194,12 @@ module stream_in (
     clear_flag   = 1'b0;
     case (parse_state)
       PARSE_IDLE: begin
-        if (s_axis_tuser) begin
+        if (in_user) begin
           if (tile_open || !header_legal) begin
             raise_error = 1'b1;
-            if (!s_axis_tlast)
+            if (!in_last)
               next_state = PARSE_DROP;
-          end else if (s_axis_tlast) begin
+          end else if (in_last) begin
             raise_error = 1'b1;
             clear_flag  = 1'b1;
           end else begin
@@ -194,13 +207,13 @@ module stream_in (
           end
         end else if (configured != 4'hf) begin
           raise_error = 1'b1;
-          if (!s_axis_tlast)
+          if (!in_last)
             next_state = PARSE_DROP;
         end else begin
           action     = ACTION_TILE;
           open_tile  = !tile_open;
           close_tile = tile_end;
-          if (s_axis_tlast != tile_end)
+          if (in_last != tile_end)
             raise_error = 1'b1;
         end
       end
@@ -213,10 +226,11 @@ module stream_in (
           default:      action = ACTION_OP;
         endcase
         if (payload_end) begin
-          if (s_axis_tlast) begin
+          if (in_last) begin
             next_state = PARSE_IDLE;
             if ((target == TARGET_LAYER) && !layer_legal) begin
-              clear_flag = 1'b1;
+              raise_error = 1'b1;
+              clear_flag  = 1'b1;
             end else begin
               set_flag = 1'b1;
             end
@@ -225,30 +239,17 @@ module stream_in (
             raise_error = 1'b1;
             clear_flag  = 1'b1;
           end
-        end else if (s_axis_tlast) begin
+        end else if (in_last) begin
           next_state  = PARSE_IDLE;
           raise_error = 1'b1;
           clear_flag  = 1'b1;
         end
       end
       default: begin
-        if (s_axis_tlast)
+        if (in_last)
           next_state = PARSE_IDLE;
       end
     endcase
-  end
-
-  // Keep an illegal layer value in a flag of its own, since its check is the deepest input path
-  logic layer_rejected;
-
-  assign layer_rejected = transfer && (parse_state == PARSE_PAYLOAD) && (target == TARGET_LAYER) &&
-                          payload_end && s_axis_tlast && !layer_legal;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      layer_error <= 1'b0;
-    else if (layer_rejected)
-      layer_error <= 1'b1;
   end
 
   // Update the parser state
@@ -296,10 +297,10 @@ module stream_in (
     end
   end
 
-  // Step the tile counters, decoded apart from the payload checks to keep the input paths short
+  // Step the tile counters
   logic tile_step;
 
-  assign tile_step = transfer && (parse_state == PARSE_IDLE) && !s_axis_tuser && (configured == 4'hf);
+  assign tile_step = transfer && (parse_state == PARSE_IDLE) && !in_user && (configured == 4'hf);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,7 +338,7 @@ module stream_in (
     end
   end
 
-  // Accept a beat every other cycle while its row buffer is free
+  // Accept a registered beat every other cycle while its row buffer is free
   logic hold_input;
 
   assign hold_input = (busy && !tile_open) ||
@@ -347,17 +348,19 @@ module stream_in (
     if (rst)
       ready <= 1'b0;
     else
-      ready <= !transfer && !hold_input;
+      ready <= s_axis_tvalid && !transfer && !hold_input;
   end
 
   assign s_axis_tready = ready;
   assign status_busy   = busy;
-  assign status_error  = error || layer_error;
+  assign status_error  = error;
 
   // Hold the beat for its two write cycles
+  // The pin register still holds the beat in the first write cycle and takes
+  // the next one after it, so only the upper half is kept for the second.
   logic         beat_valid;
   logic         beat_second;
-  logic [127:0] beat_data;
+  logic [63:0]  beat_high;
   logic [2:0]   beat_action;
   logic [1:0]   beat_frame;
   logic [1:0]   beat_buffer;
@@ -392,12 +395,12 @@ module stream_in (
     if (rst)
       capture <= 1'b0;
     else
-      capture <= !transfer && !hold_input;
+      capture <= s_axis_tvalid && !transfer && !hold_input;
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      beat_data        <= s_axis_tdata;
+      beat_high        <= in_data[127:64];
       beat_action      <= action;
       beat_frame       <= tile_frame;
       beat_buffer      <= tile_row[1:0];
@@ -409,7 +412,7 @@ module stream_in (
 
   always_ff @(posedge clk) begin
     if (beat_valid && !beat_second && (beat_action == ACTION_DW_FIRST))
-      dw_first_beat <= beat_data;
+      dw_first_beat <= in_data;
   end
 
   // Write the layer registers
@@ -425,15 +428,15 @@ module stream_in (
       column_last    <= '0;
       row_last       <= '0;
     end else if (beat_valid && !beat_second && (beat_action == ACTION_LAYER)) begin
-      layer_e        <= beat_data[8:0];
-      layer_oc       <= beat_data[22:16];
-      layer_w_in     <= beat_data[39:32];
-      layer_h_in     <= beat_data[56:48];
-      layer_dw_shift <= beat_data[69:64];
-      layer_pw_shift <= beat_data[77:72];
-      group_last     <= 4'(beat_data[8:4] - 5'd1);
-      column_last    <= beat_data[39:32] - 8'd1;
-      row_last       <= beat_data[56:48] - 9'd1;
+      layer_e        <= in_data[8:0];
+      layer_oc       <= in_data[22:16];
+      layer_w_in     <= in_data[39:32];
+      layer_h_in     <= in_data[56:48];
+      layer_dw_shift <= in_data[69:64];
+      layer_pw_shift <= in_data[77:72];
+      group_last     <= 4'(in_data[8:4] - 5'd1);
+      column_last    <= in_data[39:32] - 8'd1;
+      row_last       <= in_data[56:48] - 9'd1;
     end
   end
 
@@ -446,20 +449,20 @@ module stream_in (
   assign lb_wr_frame  = beat_frame;
   assign lb_wr_buffer = beat_buffer;
   assign lb_wr_addr   = beat_second ? (beat_addr + 8'd1) : beat_addr;
-  assign lb_wr_data   = beat_second ? beat_data[127:64] : beat_data[63:0];
+  assign lb_wr_data   = beat_second ? beat_high : in_data[63:0];
   assign row_done     = beat_second && (beat_action == ACTION_TILE) && beat_row_end;
 
   assign dw_wr_en   = first_cycle && (beat_action == ACTION_DW_SECOND);
   assign dw_wr_addr = beat_packet_addr[8:1];
-  assign dw_wr_data = {beat_data, dw_first_beat};
+  assign dw_wr_data = {in_data, dw_first_beat};
 
   assign pw_wr_en    = first_cycle && (beat_action == ACTION_PW);
   assign pw_wr_macro = beat_packet_addr[1:0];
   assign pw_wr_addr  = beat_packet_addr[9:2];
-  assign pw_wr_data  = beat_data;
+  assign pw_wr_data  = in_data;
 
   assign op_wr_en   = beat_valid && (beat_action == ACTION_OP);
   assign op_wr_addr = {beat_packet_addr[4:0], beat_second};
-  assign op_wr_data = beat_second ? beat_data[127:64] : beat_data[63:0];
+  assign op_wr_data = beat_second ? beat_high : in_data[63:0];
 
 endmodule
