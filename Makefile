@@ -4,6 +4,10 @@ NUM_CORES ?= 8
 export NUM_CORES
 CONFIG := signoff/puccoon_dsc.toml
 RESULTS := build/flow/results/asap7/puccoon_dsc/base
+
+# One absolute name for the netlist, so that the layout stages see it as the
+# synthesis target and rebuild after an RTL change
+SYNTH_DIR := $(CURDIR)/build/synth
 PLACED_DEF := $(RESULTS)/3_place.def
 FINAL_DEF := $(RESULTS)/6_final.def
 
@@ -44,5 +48,5 @@ signoff: finish
 signoff-timing: finish
 	signoff run $(CONFIG) --only slack,electrical,clocks -j $(NUM_CORES) --out build/signoff-timing
 
-ci: model-test signoff-ci finish early check-floorplan eqcheck
+ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck
 	@echo "ci: every stage passed"
