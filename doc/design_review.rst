@@ -39,7 +39,7 @@ result that covers the case.
      - A block's first half starts from zero. One group keeps its sums in
        the accumulators across halves, and with two groups a word is written
        before it is read again.
-     - ``+test=psums`` (oc 1, 4, 5 and 8 at e 32 and 64)
+     - ``+test=partial_sums`` (oc 1, 4, 5 and 8 at e 32 and 64)
    * - R3
      - With the lanes in lockstep, four last results leave the requantizers
        in cycle n and reach the operand register in cycles n+2 to n+5. At
@@ -58,7 +58,7 @@ result that covers the case.
      - medium
      - A packet inside an open tile is consumed without effect and sets
        ``status_error``, and the tile goes on.
-     - ``+test=config``
+     - ``+test=config_between``
    * - R5
      - A reset at payload beat 100 of a 256-beat weight packet, with the
        source still sending, makes beat 101 look like a header, which can
@@ -67,7 +67,7 @@ result that covers the case.
      - Headers carry a signature and a length. A failing beat is dropped
        through the next ``s_axis_tlast`` with ``status_error`` set, and a
        truncated packet marks its target unconfigured.
-     - ``+test=reset``, ``+test=illegal``
+     - ``+test=reset_traffic``, ``+test=illegal_config``
    * - R6
      - At 64 x 24 lanes and array both need 96 cycles a half, but a half is
        refilled only after its last read, so the block takes 408 cycles
@@ -75,7 +75,7 @@ result that covers the case.
      - medium
      - The array's last group reads the slots in refill order, and each
        sweep issues as soon as the entries it writes have been read.
-     - ``+test=blockcycles`` (64 x 24 and 128 x 24)
+     - ``+test=block_cycles`` (64 x 24 and 128 x 24)
    * - R7
      - At e = 256 a strip has six output columns, so row-aligned blocks
        hold six positions, and 256 x 64 takes 5,461 cycles per eight
@@ -83,7 +83,7 @@ result that covers the case.
      - medium
      - Blocks hold eight positions and may span a row break. This brings
        256 x 64 at ``w_out`` of 6 to 4,960 cycles, and the rest is S2.
-     - ``+test=extremes``, ``+test=blockcycles``
+     - ``+test=extremes``, ``+test=block_cycles``
    * - R8
      - Two requantizers need all 16 cycles of a group to empty the shadow,
        which must also take the next group's partial sums by the boundary.
@@ -117,7 +117,7 @@ result that covers the case.
      - None. Removing the stall needs a fifth row buffer for each frame,
        three macros beyond the twelve line buffers that the requirements
        set. It is the specification's open limit.
-     - ``+test=blockcycles`` measures it
+     - ``+test=block_cycles`` measures it
    * - S3
      - At oc = 36 a block has three slices for two staging slots. With
        ``m_axis_tready`` low for 1,000 cycles, group 8 of the last half
@@ -127,7 +127,7 @@ result that covers the case.
      - high
      - A fill's last sweep issues only when staging is free and reserved
        for every group that the array still has to issue on the other half.
-     - ``+test=outstall``, swap-latency assertion
+     - ``+test=output_stall``, swap-latency assertion
    * - S4
      - ``scan_en`` is constant in both timing modes, so no path from it to
        the scan flip-flops and clock gates is ever timed.

@@ -724,31 +724,31 @@ Runs
    * - ``+test=backpressure``
      - random gaps in ``s_axis_tvalid`` and random low periods of
        ``m_axis_tready`` with oc above 16, with results unchanged
-   * - ``+test=psums``
+   * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
-   * - ``+test=blockcycles``
+   * - ``+test=block_cycles``
      - the layers of the block-time table. One-row layers must take at
        most the table's figure, two-row layers at most 2% more than it.
-   * - ``+test=config``
+   * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile, rows 0 to 4 sent, then
        a header), and a packet after a tile's last beat while results are
        pending. Checks the tile's output, ``status_error`` and the next
        layer.
-   * - ``+test=illegal``
+   * - ``+test=illegal_config``
      - wrong signature, non-zero reserved bits, illegal target, address or
        length outside the target, illegal layer values, truncated packet,
        missing ``s_axis_tlast``, activation beat while unconfigured
-   * - ``+test=reset``
+   * - ``+test=reset_traffic``
      - reset in mid-tile and in mid-packet (at payload beat 100 of a
        256-beat weight packet) with the source still sending, and a
        transfer on each stream in the first cycle after reset ends
-   * - ``+test=resetmin``
+   * - ``+test=reset_min``
      - reset of exactly 2 cycles from random start states, including each
        cycle of one configuration packet and one output slice. Checks the
        ports stay low during reset and the next layer runs correctly.
    * - ``+test=narrow``
      - ``w_out`` of 1 to 7 with a full tile each
-   * - ``+test=outstall``
+   * - ``+test=output_stall``
      - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
        block's last half and at other points
 
