@@ -1,0 +1,69 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at SS in the
+functional mode, hold at FF. Area is the standard-cell area without fill,
+taps and decap, beside the 17,761 um2 of the 20 SRAM macros. Each run has a
+record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 11 10 10 10 9 9 13
+
+   * - Run (record)
+     - Stage reached
+     - Netlist commit
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (edges)
+     - Router DRC
+     - Cell area (um2)
+   * - First synthesis (``synth-first``)
+     - synthesis
+     - 3904e9e and uncommitted front units
+     - +2 (estimate)
+     - 0 (estimate)
+     - \-
+     - \-
+     - \-
+     - 13,011
+   * - First placement (``place-first``)
+     - global and detailed placement
+     - 3904e9e and uncommitted front units
+     - -64.4 (ideal clocks)
+     - -4,839
+     - +4.7 (SS)
+     - 4 (trial route)
+     - 726 (trial route)
+     - \-
+   * - First route (``route-first``)
+     - GDS
+     - 97abada
+     - +8.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - \- (69.9% of the core with taps and macros)
+   * - First whole sign-off (``signoff-first``)
+     - sign-off, FAIL
+     - 6b515ae
+     - -3.8
+     - -9.5
+     - +4.8
+     - 0
+     - 0
+     - \-
+   * - Second whole sign-off (``signoff-first``)
+     - sign-off, PASS
+     - 480c404
+     - +33.1
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 15,830
+
+``signoff.csv`` holds the figures of the passing run, written by
+``signoff run --record``, which later runs are held to within 2%.
