@@ -33,7 +33,7 @@ bench:
 
 # Sign-off checks that need only the sources
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff-ci
 
 # Constraints and taps on the placed design
 early: place

@@ -573,6 +573,14 @@ around the core, and the outline is drawn as a polygon die. If a flow step
 cannot take a polygon, the notch is covered by placement and routing
 blockages, and the abstract still shows the L.
 
+The RTL is frozen at commit 480c404. Its synthesized netlist holds 29,558.5
+um2 of standard cells and macros, and at 62% over the L-shaped core with a
+2.16 um margin and a 2.16 um placement grid the floorplan script gives a side
+of 259.20 um. The notch is a 129.60 um square, the core is 48,168 um2 and
+the starting utilization 62.1%. The die's bounding box is 67,184.64 um2 and
+the L itself 50,388.48 um2. This outline is the one that the NPU floorplan
+reserves, and later changes keep it.
+
 Regions
 ~~~~~~~
 
