@@ -50,3 +50,65 @@ flow-gate:
 	  --drc-report $(GATE_DRC_REPORT) --route-metrics $(GATE_ROUTE_METRICS) \
 	  $(if $(PNR_UNCOUNTED_METRIC),--uncounted-metric $(PNR_UNCOUNTED_METRIC)) \
 	  --threads 4 --out $(GATE_DIR)
+
+# Hand-off views of the finished layout
+# The GDS, netlist and SPEF are copies. The abstract, the resolved constraints
+# and one timing model per corner come from openroad sessions on the final DEF.
+HANDOFF_DIR      ?= $(LAYOUT_ROOT)/build/handoff
+HANDOFF_WORK      = $(HANDOFF_DIR)/work
+HANDOFF_SCRIPTS   = $(LAYOUT_ROOT)/flow/scripts
+HANDOFF_CORNERS   = SS TT FF
+HANDOFF_MODES     = func shift
+HANDOFF_COPIES    = $(addprefix $(HANDOFF_DIR)/puccoon_dsc.,gds v spef)
+HANDOFF_VIEWS     = $(HANDOFF_COPIES) $(HANDOFF_DIR)/puccoon_dsc.lef \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/puccoon_dsc_$(corner).lib) \
+                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/puccoon_dsc_$(mode).sdc)
+
+HANDOFF_CORES    ?= 4
+
+HANDOFF_OPEN = $(LAYOUT_OPEN) NUM_CORES=$(HANDOFF_CORES) LAYOUT_SCRIPTS=$(HANDOFF_SCRIPTS) \
+  HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUTPUT=$@.part
+
+.PHONY: handoff-views handoff-check
+
+HANDOFF_CHECK = python3 $(LAYOUT_ROOT)/scripts/check_handoff.py --dir $(HANDOFF_DIR) \
+  --def $(LAYOUT_RESULTS)/6_final.def --results $(LAYOUT_RESULTS) \
+  --constraints $(LAYOUT_ROOT)/flow/constraints --threads $(HANDOFF_CORES)
+
+handoff-views: $(HANDOFF_VIEWS)
+	$(HANDOFF_CHECK)
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/puccoon_dsc.%: $(LAYOUT_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
+
+$(HANDOFF_DIR)/puccoon_dsc.lef: $(LAYOUT_RESULTS)/6_final.def \
+    $(HANDOFF_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_abstract.tcl \
+	  RUN_LOG_NAME_STEM=handoff_abstract run
+	mv $@.part $@
+
+# Constraints as sign-off reads them, with the port budgets' reference register named
+$(HANDOFF_DIR)/puccoon_dsc_%.sdc: $(LAYOUT_ROOT)/flow/constraints/%.sdc \
+    $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.spef \
+    $(HANDOFF_SCRIPTS)/handoff_constraints.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_constraints.tcl \
+	  RUN_LOG_NAME_STEM=handoff_constraints_$* HANDOFF_SDC=$< run
+	mv $@.part $@
+
+# Timing model of one corner from the functional constraints, in which scan_en
+# is held low and so carries no arcs
+$(HANDOFF_DIR)/puccoon_dsc_%.lib: $(HANDOFF_DIR)/puccoon_dsc_func.sdc \
+    $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.spef \
+    $(HANDOFF_SCRIPTS)/handoff_model.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_model.tcl \
+	  RUN_LOG_NAME_STEM=handoff_model_$* HANDOFF_CORNER=$* HANDOFF_SDC=$< run
+	mv $@.part $@
+
+handoff-check:
+	$(HANDOFF_CHECK)
