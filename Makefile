@@ -48,5 +48,10 @@ signoff: finish
 signoff-timing: finish
 	signoff run $(CONFIG) --only slack,electrical,clocks -j $(NUM_CORES) --out build/signoff-timing
 
+# Views for the integration of the block: GDS, abstract, timing models,
+# netlist, parasitics and constraints, in build/handoff
+handoff: finish
+	$(MAKE) --no-print-directory handoff-views
+
 ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck
 	@echo "ci: every stage passed"
