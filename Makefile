@@ -54,4 +54,4 @@ handoff: finish
 	$(MAKE) --no-print-directory handoff-views
 
 ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck
-	@echo "ci: every stage passed"
+	@echo "ci: $(words $^) passed, 0 failed"
