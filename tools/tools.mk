@@ -26,7 +26,7 @@ SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # RTL files as design.json lists them, else every module in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck eqcheck-layout
 
 synth: $(SYNTH_DIR)/puccoon_dsc.v
 
@@ -77,4 +77,69 @@ eqcheck: $(SYNTH_DIR)/puccoon_dsc.v
 	echo "log_file: 'eqcheck.log'"; \
 	} > $(EQCHECK_DIR)/job.yaml
 	@cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > verdict.txt 2>&1; \
+		status=$$?; grep -E 'Verdict|diagnosis' verdict.txt; exit $$status
+
+# Prove the routed netlist equal to the RTL, with the scan ports taken off
+# both sides and scan_en held low. The checker's free registers pair the scan
+# flops, clock tree and hold buffers without help, and the synthesis stages
+# only guide the search.
+# A copy of this netlist with one AND2 of a depthwise lane turned into an
+# OR2 was not proved: eqcheck gave no answer (exit 2) after 2,546 s, which
+# this target counts as a failure. It was run as
+# make eqcheck-layout EQCHECK_LAYOUT_NETLIST=build/eqcheck-layout/trial/mutant.v EQCHECK_LAYOUT_DIR=build/eqcheck-layout/trial
+EQCHECK_LAYOUT_DIR ?= build/eqcheck-layout
+EQCHECK_LAYOUT_NETLIST ?= build/flow/results/asap7/puccoon_dsc/base/6_final.v
+PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
+EQCHECK_LAYOUT_HINTS = $(wildcard $(SYNTH_DIR)/stages)
+
+eqcheck-layout: $(EQCHECK_LAYOUT_NETLIST)
+	@echo "eqcheck-layout: $< against the RTL, LANES = $(LANES)"
+	rm -rf $(EQCHECK_LAYOUT_DIR)/in $(EQCHECK_LAYOUT_DIR)/job.yaml $(EQCHECK_LAYOUT_DIR)/verdict.txt \
+		$(EQCHECK_LAYOUT_DIR)/report.json $(EQCHECK_LAYOUT_DIR)/eqcheck.log
+	mkdir -p $(EQCHECK_LAYOUT_DIR)/in
+
+# Copy the netlist without scan ports and physical-only cells
+	@python3 tools/eqcheck_copy.py $< $(EQCHECK_LAYOUT_DIR)/in/puccoon_dsc.v --top puccoon_dsc \
+		--remove-port scan_in --remove-port scan_out \
+		$(foreach cell,$(PHYSICAL_CELLS),--drop-cells '$(cell)')
+
+# Take the scan ports off the synthesis stages too, or the checker leaves
+# them out as unlike the reference
+	$(if $(EQCHECK_LAYOUT_HINTS),cp -r $(EQCHECK_LAYOUT_HINTS) $(EQCHECK_LAYOUT_DIR)/in/stages)
+	$(if $(EQCHECK_LAYOUT_HINTS),@python3 tools/eqcheck_copy.py $(EQCHECK_LAYOUT_HINTS)/*.v \
+		$(EQCHECK_LAYOUT_DIR)/in/stages --top puccoon_dsc --remove-port scan_in --remove-port scan_out)
+
+# Write the reference without scan ports
+	@gatesyn ref --top puccoon_dsc -G LANES=$(LANES) --ignore-assertions \
+		$(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+		--findings $(EQCHECK_LAYOUT_DIR)/in/rtl.findings \
+		-o $(EQCHECK_LAYOUT_DIR)/in/rtl.v $(RTL_FILES) > $(EQCHECK_LAYOUT_DIR)/reference.log 2>&1 \
+		|| { tail -n 30 $(EQCHECK_LAYOUT_DIR)/reference.log; exit 1; }
+	@python3 tools/eqcheck_copy.py $(EQCHECK_LAYOUT_DIR)/in/rtl.v $(EQCHECK_LAYOUT_DIR)/in/reference.v \
+		--top puccoon_dsc --remove-port scan_in
+	@grep -E '^(x|z|undriven|full_case|parallel_case|latch|async|stop) ' $(EQCHECK_LAYOUT_DIR)/in/rtl.findings \
+		&& echo "eqcheck-layout: the reference holds the values above, which the job takes as free" || true
+
+# Write and run the job
+	@{ \
+	echo "input_paths:"; \
+	echo "  - ['in/reference.v', 'in/rtl.v.boxes']"; \
+	echo "  - ['in/puccoon_dsc.v', 'in/rtl.v.boxes']"; \
+	echo "verilog_design1_top: 'puccoon_dsc'"; \
+	echo "verilog_design2_top: 'puccoon_dsc'"; \
+	echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))]"; \
+	echo "mode: replace"; \
+	echo "golden_x: dont_care"; \
+	echo "coarse_cells: true"; \
+	echo "clock: ['clk']"; \
+	echo "reset: {rst_n: 0}"; \
+	echo "reset_cycles: 8"; \
+	echo "constants: {scan_en: 0}"; \
+	$(if $(EQCHECK_LAYOUT_HINTS),echo "hints: ['in/stages']";) \
+	echo "threads: 4"; \
+	echo "budget_wall_s: 3600"; \
+	echo "report_json: 'report.json'"; \
+	echo "log_file: 'eqcheck.log'"; \
+	} > $(EQCHECK_LAYOUT_DIR)/job.yaml
+	@cd $$(realpath $(EQCHECK_LAYOUT_DIR)) && eqcheck --config job.yaml > verdict.txt 2>&1; \
 		status=$$?; grep -E 'Verdict|diagnosis' verdict.txt; exit $$status
