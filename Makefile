@@ -53,5 +53,5 @@ signoff-timing: finish
 handoff: finish
 	$(MAKE) --no-print-directory handoff-views
 
-ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck
+ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck eqcheck-layout
 	@echo "ci: $(words $^) passed, 0 failed"
