@@ -79,14 +79,15 @@ eqcheck: $(SYNTH_DIR)/puccoon_dsc.v
 	@cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > verdict.txt 2>&1; \
 		status=$$?; grep -E 'Verdict|diagnosis' verdict.txt; exit $$status
 
-# Prove the routed netlist equal to the RTL, with the scan ports taken off
-# both sides and scan_en held low. The checker's free registers pair the scan
-# flops, clock tree and hold buffers without help, and the synthesis stages
-# only guide the search.
-# A copy of this netlist with one AND2 of a depthwise lane turned into an
-# OR2 was not proved: eqcheck gave no answer (exit 2) after 2,546 s, which
-# this target counts as a failure. It was run as
-# make eqcheck-layout EQCHECK_LAYOUT_NETLIST=build/eqcheck-layout/trial/mutant.v EQCHECK_LAYOUT_DIR=build/eqcheck-layout/trial
+# Prove the routed netlist equal to the RTL, with scan_en held low and the
+# scan ports taken off both sides. The checker pairs the scan flops, clock
+# tree and hold buffers by itself, and the synthesis stages only guide it.
+# A wrong netlist uses most of the budget. A copy with one AND2 of the input
+# parser (beat bits 32 and 33) turned into an OR2 failed with exit 1 after
+# 42 minutes, as status_error differed in frame 24. The same change in a
+# depthwise lane adder ended with exit 2 after 43 minutes. Such a trial runs
+# with EQCHECK_LAYOUT_NETLIST set to the copy and EQCHECK_LAYOUT_DIR to a
+# folder of its own under build/eqcheck-layout/trial.
 EQCHECK_LAYOUT_DIR ?= build/eqcheck-layout
 EQCHECK_LAYOUT_NETLIST ?= build/flow/results/asap7/puccoon_dsc/base/6_final.v
 PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
