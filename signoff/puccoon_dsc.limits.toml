@@ -104,3 +104,24 @@ macro_mw.fakeram7_256x256 = 5.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 1024
+
+# steady-state cycles per block where blocks span two output rows: e x oc / 4
+# 256 expanded by 24 output channels, w_out 6
+[[goal]]
+figure = "bench_block_cycles_256x24"
+max = 1536
+
+# 256 expanded by 64 output channels, w_out 6
+[[goal]]
+figure = "bench_block_cycles_256x64"
+max = 4096
+
+# 128 expanded by 32 output channels, w_out 4
+[[goal]]
+figure = "bench_block_cycles_128x32_w4"
+max = 1024
+
+# outline fixed at RTL freeze: a square of side 259.20 um, bounding box 67,184.64 um2
+[[goal]]
+figure = "die_area_um2"
+max = 67185
