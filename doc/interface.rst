@@ -146,20 +146,50 @@ addresses a packet covered, so you must load every channel that a layer uses.
 Input tiles
 -----------
 
-An input tile is one column strip for one output frame. It is a run of
-activation beats (``s_axis_tuser`` low) in this order:
+An input tile is one column strip for one output frame, a run of activation
+beats (``s_axis_tuser`` low). Each beat holds 16 channels of one position
+of one frame, byte ``j`` of channel group ``b`` holding expanded channel
+``16b + j`` as a signed INT8 value.
 
-#. input row ``y`` from 0 to ``h_in - 1``,
-#. frame t-1, t, t+1,
+The rows of a tile are sent in row sets, one set for each block of the tile
+(see `Output tiles`_). Block ``k`` reads input rows ``y_first(k)`` to
+``y_last(k) + 2``, where ``y_first`` and ``y_last`` are its first and last
+output rows. Its set holds the rows that it reads and no earlier block
+reads, which are rows ``R(k-1) + 1`` to ``R(k)`` with ``R(k) = y_last(k) +
+2`` and ``R(-1) = -1``. The set of the first block is rows 0 to 2, or 0 to
+3 when that block spans two output rows. A set can be empty, for a block
+that lies in a row whose input rows came with an earlier set.
+
+Within a set the beats go in this order, the last item changing fastest:
+
+#. channel group ``b`` from 0 to ``e/16 - 1``,
+#. input row ``y`` of the set, in ascending order,
 #. column ``x`` from 0 to ``w_in - 1``,
-#. channel group ``b`` from 0 to ``e/16 - 1``, byte ``j`` holding expanded
-   channel ``16b + j`` as a signed INT8 value.
+#. frame t-1, t, t+1.
 
-A tile therefore has ``h_in * 3 * w_in * e / 16`` beats, and
-``s_axis_tlast`` must be high on its last beat. You supply halo and zero
+Sets follow each other in block order. Because the channel group changes
+slowest, the block can write group ``b`` of the next rows into the words of
+group ``b`` that the running blocks have finished reading, while they still
+read the later groups. The set sizes repeat with the block lengths:
+
+=========  ==========================================
+``w_out``  Rows in the sets of blocks 0, 1, 2, ...
+=========  ==========================================
+1 to 4     4, 2, 2, 2, ...
+5          4, 1, 2, 1, 2, ...
+6          4, 1, 1, 2, 1, 1, 2, ...
+7          4, 1, 1, 1, 1, 1, 1, 2, then 1 six times and 2, ...
+8          3, 1, 1, 1, ...
+16         3, 0, 1, 0, 1, ...
+=========  ==========================================
+
+A tile has ``h_in * 3 * w_in * e / 16`` beats, and ``s_axis_tlast`` must be
+high on its last beat, which is channel group ``e/16 - 1`` of row
+``h_in - 1``, column ``w_in - 1``, frame t+1. You supply halo and zero
 padding yourself, so every beat is used as sent. The block accepts at most
 one activation beat every two cycles, because each beat is written as two
-words into one line-buffer memory.
+words into one line-buffer memory. It accepts fewer while the words that a
+beat would replace are still being read.
 
 The block counts the beats from the layer registers. If ``s_axis_tlast`` is
 high on any other activation beat, or low on the counted last beat,

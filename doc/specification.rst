@@ -124,13 +124,51 @@ the cycle after the read enable, and a read and a write of one address in the
 same cycle return the old word. The single-port macros also return the old
 word when a word is read and written at once.
 
+Line buffers
+------------
+
+Each frame has four row buffers, and input row r is written into buffer r
+mod 4 of its frame. Channel group b of column x (channels 16b to 16b+15)
+fills words x e/8 + 2b and x e/8 + 2b + 1, which are the words that half b
+of every block reads (see `Depthwise lanes`_). A block never reads a
+group's words outside its half of that group, so the words of group b in a
+row are dead once the last block that reads the row has finished half b.
+The tile order of Puccoon-DSC interface (Input tiles) sends the next rows
+channel group first, so that their group b can replace the dead words while
+the running block still reads the later groups.
+
+Two rules keep the reads and the writes apart:
+
+#. A beat of row r and group b may be written only when no block that is
+   still to read group b reads row r - 4, which the buffer still holds. The
+   sequencer gives the first output row y of the oldest block that still
+   has to read group b, and row r may be written when r <= y + 3.
+#. A sweep of half b of a block may issue only when group b of every input
+   row that the block reads has been written into the macros.
+
+For rule 1 the sequencer keeps the block whose reads are in progress and
+the number of its halves that are read. That block's first output row
+holds for the groups that it has still to read, and the next block's first
+output row for the rest. A half counts as read 30 cycles after its last
+sweep is issued, and its reads end 27 cycles after the issue. For rule 2
+the parser reports the rows and groups that are written. It counts a unit
+(group b of every row, column and frame of one set) once all of its words
+have reached the macros, and takes no beat of the next unit until then.
+
+The macros have one port. In each cycle the sweeps read the three row
+buffers of the current frame and halo columns of the other frames, and a
+sweep never waits. The parser hands each beat to a holding register of its
+frame, which writes the beat's two words in cycles in which the sweeps do
+not read that macro. A frame is read in at most four cycles in a row (a
+halo pair and the main read where one sweep hands over to the next) and in
+at most half the cycles of a sweep. The parser takes a beat only when the
+holding register of its frame is empty, and the frame changes with every
+beat, so a holding register has at least four cycles to empty. The input
+runs at one beat every two cycles at most, and slower while the holding
+registers wait for the sweeps.
+
 Depthwise lanes
 ---------------
-
-Each frame has four row buffers. During a one-row block three of them are
-read and the fourth takes the input stream's writes. A beat carries 16
-channels, which are two words of one macro, so the block takes at most one
-beat every two cycles.
 
 A block's e expanded channels form e/(4L) halves of 4L channels. Sweep s (0
 to 3) of half h sends channel c = (4h+s)L + k to lane k. That channel sits in
@@ -254,15 +292,17 @@ each ``w_out`` are listed in that section.
 Nothing stalls once it has started. The sequencer issues a sweep, a group or
 a block only when the buffer downstream has room for everything that it
 will produce, so back-pressure is taken at issue points and never through a
-global enable. ``s_axis_tready`` falls while the row buffer being written is
-not yet free.
+global enable. ``s_axis_tready`` falls while the words that the next beat
+replaces are still to be read, or while its frame's holding register is
+full (see `Line buffers`_).
 
 A fill of a register-file half ends with lane 0's last write (cycle w0), and
 the first group of the filled half is issued in cycle w0. Lane k's last
 result is then written in cycle w0+k and read in cycle w0+k+1. Every sweep
 is issued only when both of these hold:
 
-#. Its input rows are in the line buffers.
+#. Its channel group is written for every input row that the block reads
+   (see `Line buffers`_).
 #. The fill, continued back to back from this sweep, ends no earlier than
    the array can finish all reads of the other half.
 
@@ -288,8 +328,8 @@ while any tile is in flight.
 Block time
 ----------
 
-A block takes 24e/L cycles in the lanes (e/(4L) halves of four 24-cycle
-sweeps) and e x G cycles in the array. In steady state a one-row block takes
+A block takes 24e/L cycles in the lanes (H = e/(4L) halves of four 24-cycle
+sweeps) and e x G cycles in the array. In steady state a block takes
 
 .. math::
 
@@ -300,37 +340,41 @@ the two sides are equal from 21 to 24. The array time equals the target e x
 oc / L when L divides oc. The workload layer, 128 x 32 with ``w_out`` of 8,
 takes 1,024 cycles, which is the locked sign-off limit.
 
-A block that spans two output rows reads all four row buffers of each frame,
-so the next block's new input rows load only after the lanes' last sweep of
-this block. Loading one input row for the three frames takes
-3 x ``w_in`` x e/16 beats at one beat every two cycles, R\ :sub:`row` =
-3 ``w_in`` e / 8 cycles at full input rate. While the rows load, the array
-still has the block's last half to read (4LG cycles), and the lanes then
-need 96 cycles to fill the next block's first half. A block with n new rows
-on average therefore takes
+The next block's new rows load behind the sweep (see `Line buffers`_).
+Unit b of a set with n rows is 3n ``w_in`` beats, which take u = 6n
+``w_in`` cycles at one beat every two cycles, plus a few cycles while the
+holding registers drain. The unit can start once the last block that reads
+the rows it replaces has read half b, and it must end before the next block
+starts its half b. The units of one set run back to back. When the
+replaced rows are read by the block just before (every block that spans two
+rows), with halves of h = T/H cycles, the reload stays hidden when
 
 .. math::
 
-   T_2 = T + \max\left(0,\; n R_{row} - \max(0,\, 4LG - 96)\right)
+   u \le T - h \quad\text{and}\quad H u \le 2\,(T - h)
 
-Every block spans two rows when ``w_out`` is 7 or less, which includes every
-layer with e above 192. For ``w_out`` of 1 to 4, n is 2. For 5, 6 and 7 it
-is 3/2, 4/3 and 8/7. Strips wider than eight whose width is not a multiple
-of eight have some spanning blocks, and lose time only where the next block
-needs a row that could not load (``w_out`` of 12 loses none, 9 and 10 lose
-some). To find the block time of your layer, take T from its lanes and groups
-and add the stall. The table gives the figures at four lanes.
+The first condition lets the first unit end within the block, the second
+lets all H units end in time when each takes longer than a half. When a
+block lies in one row the replaced rows were read two or more blocks
+earlier, and the window is longer still. With H = 1 (e = 16) neither
+condition can hold, because the single half of a block reads every group,
+so a block that needs new rows waits for them and takes T + u.
+
+The table gives the figures at four lanes. The unit time is that of the
+largest set, and the block time is the steady-state mean from the reference
+model's block-time estimate, which follows the two rules of `Line buffers`_
+half by half.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 10 10 12 12 12 12
+   :widths: 14 10 12 10 10 12 12 12
 
    * - e x oc
      - w_out
-     - n
+     - Rows per set
      - Lanes
      - Array
-     - Reload
+     - Unit time u
      - Block time
      - e x oc / L
    * - 128 x 32
@@ -338,7 +382,7 @@ and add the stall. The table gives the figures at four lanes.
      - 1
      - 768
      - 1,024
-     - 480
+     - 60
      - 1,024
      - 1,024
    * - 64 x 24
@@ -346,7 +390,7 @@ and add the stall. The table gives the figures at four lanes.
      - 1
      - 384
      - 384
-     - 240
+     - 60
      - 384
      - 384
    * - 128 x 24
@@ -354,7 +398,7 @@ and add the stall. The table gives the figures at four lanes.
      - 1
      - 768
      - 768
-     - 480
+     - 60
      - 768
      - 768
    * - 128 x 32
@@ -362,39 +406,37 @@ and add the stall. The table gives the figures at four lanes.
      - 2
      - 768
      - 1,024
-     - 576
-     - 1,568
+     - 72
+     - 1,024
      - 1,024
    * - 256 x 64
      - 6
-     - 4/3
+     - 1, 1, 2
      - 1,536
      - 4,096
-     - 1,024
-     - 4,960
+     - 96
+     - 4,096
      - 4,096
    * - 256 x 24
      - 6
-     - 4/3
+     - 1, 1, 2
      - 1,536
      - 1,536
-     - 1,024
-     - 2,560
+     - 96
+     - 1,536
      - 1,536
 
-The reload column is n R\ :sub:`row`. A one-row block loads its one new row
-into the fourth buffer while it runs, so its reload costs nothing. The
-two-row figures are averages over the repeating pattern of blocks (three
-blocks for ``w_out`` of 6).
+At 256 x 24 with ``w_out`` of 6 the lanes are busy in every cycle, and the
+set of two rows takes 96 cycles and a few more a unit against halves of 96
+cycles. Its units fall behind the halves by a few cycles each, and the last
+one still ends more than 1,000 cycles before the next block needs it.
 
-The stall is the specification's open limit. A layer with 24 or more output
-channels whose blocks span two rows misses e x oc / L, unless its reload
-fits in the array's last half (n R\ :sub:`row` at most 4LG - 96), which at
-four lanes holds only for narrow strips of few channels, such as 32 x 64 at
-``w_out`` of 4. For example, 256 x 24 at ``w_out`` of 6 takes 2,560 cycles
-against 1,536, and 128 x 32 at ``w_out`` of 4 takes 1,568 against 1,024.
-Removing the stall would need a fifth row buffer for each frame.
-Puccoon-DSC design review lists the case.
+Layers with e = 16 (one half a block) and 24 to 32 output channels still
+miss e x oc / L where blocks need new rows: 16 x 24 takes about 166 to 178
+cycles against 96 for ``w_out`` of 1 to 7, and about 101 to 147 for wider
+strips whose width is not a multiple of eight. So does 32 x 24 at
+``w_out`` of 7 (about 197 against 192). These figures are from the model's
+estimate, and Puccoon-DSC design review lists the case.
 
 Timing
 ------
@@ -722,8 +764,10 @@ Runs
    * - ``+test=workload``
      - 128 x 32 with ``w_out`` of 8 at full input rate. Prints
        ``FIGURE block_cycles N``, the mean interval between the first beats
-       of consecutive blocks inside each tile, held at 1,024 at most. Gives
-       the activity for power.
+       of consecutive blocks inside each tile, held at 1,024 at most, and
+       ``FIGURE tile_overhead N``, the mean interval between the last
+       output beats of consecutive tiles less the tile's blocks at the
+       steady block time. Gives the activity for power.
    * - ``+test=random``
      - random legal layers (oc 1 to 64, including 17 to 64), strips, shifts
        and data
@@ -735,8 +779,11 @@ Runs
    * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
    * - ``+test=block_cycles``
-     - the layers of the block-time table. One-row layers must take at
-       most the table's figure, two-row layers at most 2% more than it.
+     - the layers of the block-time table at full input rate, each of
+       which must take at most the table's block time. Prints
+       ``FIGURE block_cycles_256x24 N``, ``FIGURE block_cycles_256x64 N``
+       (both ``w_out`` 6) and ``FIGURE block_cycles_128x32_w4 N``, measured
+       in steady state as for the workload.
    * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile, rows 0 to 4 sent, then
        a header), and a packet after a tile's last beat while results are
@@ -747,9 +794,10 @@ Runs
        length outside the target, illegal layer values, truncated packet,
        missing ``s_axis_tlast``, activation beat while unconfigured
    * - ``+test=reset_traffic``
-     - reset in mid-tile and in mid-packet (at payload beat 100 of a
-       256-beat weight packet) with the source still sending, and a
-       transfer on each stream in the first cycle after reset ends
+     - reset in mid-tile while a set loads behind the sweep, and in
+       mid-packet (at payload beat 100 of a 256-beat weight packet), with
+       the source still sending, and a transfer on each stream in the first
+       cycle after reset ends
    * - ``+test=reset_min``
      - reset of exactly 2 cycles from random start states, including each
        cycle of one configuration packet and one output slice. Checks the
