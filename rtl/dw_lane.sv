@@ -293,6 +293,7 @@ module dw_lane #(
 
   // Shift right and find the rounding increment
   logic [5:0]  shift;
+  logic        clear;
   logic [42:0] extended;
   logic [42:0] below_half;
   logic [42:0] half_bit;
@@ -300,8 +301,11 @@ module dw_lane #(
   logic        round_up;
 
   // Decode the layer's shift into masks one cycle ahead, since it changes only between tiles
+  // Give zero for shifts of 43 or more, which always round to zero; the
+  // arithmetic shift alone would leave -1 for a negative sum
   always_ff @(posedge clk) begin
     shift <= (dw_shift > 6'd42) ? 6'd42 : dw_shift;
+    clear <= (dw_shift > 6'd42);
     for (int i = 0; i < 43; i++) begin
       half_bit[i]   <= (6'(i + 1) == dw_shift);
       below_half[i] <= (6'(i + 1) < dw_shift);
@@ -311,8 +315,11 @@ module dw_lane #(
   assign extended = 43'($signed(scaled));
 
   always_ff @(posedge datapath_clk) begin
-    quotient <= $signed(extended) >>> shift;
-    round_up <= (|(extended & half_bit)) && (!extended[42] || (|(extended & below_half)));
+    if (clear)
+      quotient <= '0;
+    else
+      quotient <= $signed(extended) >>> shift;
+    round_up <= !clear && (|(extended & half_bit)) && (!extended[42] || (|(extended & below_half)));
   end
 
   // Round half away from zero and saturate
