@@ -20,11 +20,12 @@ module line_buffer #(
   input  logic [1:0]              sweep_slot,
   input  logic                    sweep_half,
 
-  input  logic                    write_en,
-  input  logic [1:0]              write_frame,
-  input  logic [1:0]              write_buffer,
-  input  logic [7:0]              write_addr,
-  input  logic [63:0]             write_data,
+  input  logic                    beat_load,
+  input  logic [1:0]              beat_frame,
+  input  logic [1:0]              beat_buffer,
+  input  logic [7:0]              beat_addr,
+  input  logic [127:0]            beat_data,
+  output logic [2:0]              hold_empty,
 
   output logic [LANES-1:0][71:0]  column,
   output logic [2:0]              halo_first,
@@ -201,6 +202,50 @@ module line_buffer #(
   assign lane_main   = engine_main[0] || engine_main[1];
   assign lane_engine = engine_main[1];
 
+  // Hold one beat for each frame until its macro is free
+  // A sweep never waits, so a beat's two words go in cycles in which the
+  // sweeps do not read the macro that they belong to.
+  logic [2:0]            hold_valid;
+  logic [2:0]            hold_second;
+  logic [2:0][1:0]       hold_buffer;
+  logic [2:0][7:0]       hold_addr;
+  logic [2:0][127:0]     hold_data;
+  logic [2:0]            write_go;
+
+  always_comb begin
+    for (int f = 0; f < 3; f++)
+      write_go[f] = hold_valid[f] && !(request[f] && (hold_buffer[f] != (request_row[f] + 2'd3)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid  <= '0;
+      hold_second <= '0;
+    end else begin
+      for (int f = 0; f < 3; f++) begin
+        if (beat_load && (beat_frame == 2'(f))) begin
+          hold_valid[f]  <= 1'b1;
+          hold_second[f] <= 1'b0;
+        end else if (write_go[f]) begin
+          hold_valid[f]  <= !hold_second[f];
+          hold_second[f] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 3; f++) begin
+      if (beat_load && (beat_frame == 2'(f))) begin
+        hold_buffer[f] <= beat_buffer;
+        hold_addr[f]   <= beat_addr;
+        hold_data[f]   <= beat_data;
+      end
+    end
+  end
+
+  assign hold_empty = ~hold_valid;
+
   // Register the macro inputs
   logic [2:0][3:0]       macro_ce;
   logic [2:0][3:0]       macro_we;
@@ -218,7 +263,7 @@ module line_buffer #(
           logic reading;
           logic writing;
           reading        = request[f] && (2'(m) != (request_row[f] + 2'd3));
-          writing        = write_en && (write_frame == 2'(f)) && (write_buffer == 2'(m));
+          writing        = write_go[f] && (hold_buffer[f] == 2'(m));
           macro_ce[f][m] <= reading || writing;
           macro_we[f][m] <= writing;
         end
@@ -229,13 +274,13 @@ module line_buffer #(
   always_ff @(posedge clk) begin
     for (int f = 0; f < 3; f++) begin
       for (int m = 0; m < 4; m++) begin
-        if (write_en && (write_frame == 2'(f)) && (write_buffer == 2'(m)))
-          macro_addr[f][m] <= write_addr;
+        if (write_go[f] && (hold_buffer[f] == 2'(m)))
+          macro_addr[f][m] <= {hold_addr[f][7:1], hold_second[f]};
         else
           macro_addr[f][m] <= request_addr[f];
       end
-      if (write_en && (write_frame == 2'(f)))
-        macro_wdata[f] <= write_data;
+      if (write_go[f])
+        macro_wdata[f] <= hold_second[f] ? hold_data[f][127:64] : hold_data[f][63:0];
     end
   end
 
@@ -340,11 +385,11 @@ module line_buffer #(
   assign main_half  = main_tag_delay[2][9];
   assign main_last  = main_tag_delay[2][10];
 
-  // Check that a write never meets a read on one macro
+  // Check that a beat is only loaded into an empty holding register
   always_ff @(posedge clk) begin
-    if (checks_on && !rst && write_en)
-      assert (!(request[write_frame] && (write_buffer != (request_row[write_frame] + 2'd3))))
-        else $error("line_buffer: input write collides with a sweep read");
+    if (checks_on && !rst && beat_load)
+      assert (!hold_valid[beat_frame] && (beat_frame != 2'd3) && !beat_addr[0])
+        else $error("line_buffer: beat loaded into a busy holding register");
   end
 
 endmodule

@@ -82,15 +82,21 @@ module puccoon_dsc #(
   logic [5:0]   layer_pw_shift;
 
   logic         tile_done;
-  logic [8:0]   row_limit;
   logic         tile_start;
-  logic         row_done;
+  logic [8:0]   release_low;
+  logic [8:0]   release_high;
+  logic [3:0]   release_half;
+  logic         written_all;
+  logic [8:0]   written_start;
+  logic [8:0]   written_end;
+  logic [3:0]   written_groups;
 
-  logic         lb_wr_en;
-  logic [1:0]   lb_wr_frame;
-  logic [1:0]   lb_wr_buffer;
-  logic [7:0]   lb_wr_addr;
-  logic [63:0]  lb_wr_data;
+  logic         lb_beat_load;
+  logic [1:0]   lb_beat_frame;
+  logic [1:0]   lb_beat_buffer;
+  logic [7:0]   lb_beat_addr;
+  logic [127:0] lb_beat_data;
+  logic [2:0]   lb_hold_empty;
 
   logic         dw_wr_en;
   logic [7:0]   dw_wr_addr;
@@ -118,20 +124,26 @@ module puccoon_dsc #(
     .status_busy    (status_busy),
     .status_error   (status_error),
     .tile_done      (tile_done),
-    .row_limit      (row_limit),
+    .release_low    (release_low),
+    .release_high   (release_high),
+    .release_half   (release_half),
     .tile_start     (tile_start),
-    .row_done       (row_done),
+    .written_all    (written_all),
+    .written_start  (written_start),
+    .written_end    (written_end),
+    .written_groups (written_groups),
     .layer_e        (layer_e),
     .layer_oc       (layer_oc),
     .layer_w_in     (layer_w_in),
     .layer_h_in     (layer_h_in),
     .layer_dw_shift (layer_dw_shift),
     .layer_pw_shift (layer_pw_shift),
-    .lb_wr_en       (lb_wr_en),
-    .lb_wr_frame    (lb_wr_frame),
-    .lb_wr_buffer   (lb_wr_buffer),
-    .lb_wr_addr     (lb_wr_addr),
-    .lb_wr_data     (lb_wr_data),
+    .lb_beat_load   (lb_beat_load),
+    .lb_beat_frame  (lb_beat_frame),
+    .lb_beat_buffer (lb_beat_buffer),
+    .lb_beat_addr   (lb_beat_addr),
+    .lb_beat_data   (lb_beat_data),
+    .lb_hold_empty  (lb_hold_empty),
     .dw_wr_en       (dw_wr_en),
     .dw_wr_addr     (dw_wr_addr),
     .dw_wr_data     (dw_wr_data),
@@ -181,8 +193,13 @@ module puccoon_dsc #(
     .layer_w_in      (layer_w_in),
     .layer_h_in      (layer_h_in),
     .tile_start      (tile_start),
-    .row_done        (row_done),
-    .row_limit       (row_limit),
+    .written_all     (written_all),
+    .written_start   (written_start),
+    .written_end     (written_end),
+    .written_groups  (written_groups),
+    .release_low     (release_low),
+    .release_high    (release_high),
+    .release_half    (release_half),
     .sweep_issue     (sweep_issue),
     .sweep_address   (sweep_address),
     .sweep_word      (sweep_word),
@@ -236,11 +253,12 @@ module puccoon_dsc #(
     .sweep_set     (sweep_set),
     .sweep_slot    (sweep_slot),
     .sweep_half    (sweep_half),
-    .write_en      (lb_wr_en),
-    .write_frame   (lb_wr_frame),
-    .write_buffer  (lb_wr_buffer),
-    .write_addr    (lb_wr_addr),
-    .write_data    (lb_wr_data),
+    .beat_load     (lb_beat_load),
+    .beat_frame    (lb_beat_frame),
+    .beat_buffer   (lb_beat_buffer),
+    .beat_addr     (lb_beat_addr),
+    .beat_data     (lb_beat_data),
+    .hold_empty    (lb_hold_empty),
     .column        (column),
     .halo_first    (halo_first),
     .halo_second   (halo_second),

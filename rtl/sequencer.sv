@@ -13,8 +13,13 @@ module sequencer #(
   input  logic [8:0]                    layer_h_in,
 
   input  logic                          tile_start,
-  input  logic                          row_done,
-  output logic [8:0]                    row_limit,
+  input  logic                          written_all,
+  input  logic [8:0]                    written_start,
+  input  logic [8:0]                    written_end,
+  input  logic [3:0]                    written_groups,
+  output logic [8:0]                    release_low,
+  output logic [8:0]                    release_high,
+  output logic [3:0]                    release_half,
 
   output logic                          sweep_issue,
   output logic [7:0]                    sweep_address,
@@ -46,6 +51,9 @@ module sequencer #(
   localparam int HALF_BITS  = $clog2(64 / LANES);
   localparam int GROUP_TIME = 4 * LANES;
 
+  // A channel group of the input (16 channels) is 4 / LANES register-file halves
+  localparam int GROUP_SHIFT = 2 - LANE_BITS;
+
   // Derive the layer sizes
   logic [5:0]            words_per_column;
   logic [HALF_BITS:0]    halves;
@@ -63,16 +71,6 @@ module sequencer #(
     slices           <= 3'((layer_oc + 7'd15) >> 4);
     w_out            <= layer_w_in - 8'd2;
     h_out            <= layer_h_in - 9'd2;
-  end
-
-  // Count the input rows in the line buffers
-  logic [8:0] rows_done;
-
-  always_ff @(posedge clk) begin
-    if (rst || tile_start)
-      rows_done <= '0;
-    else if (row_done)
-      rows_done <= rows_done + 9'd1;
   end
 
   // Prime the first parameter set of a tile
@@ -202,7 +200,8 @@ module sequencer #(
   logic                 sweep_go;
 
   assign lane_free           = (lane_wait == '0);
-  assign rows_ready          = rows_done >= block_rows_needed;
+  assign rows_ready          = written_all || (block_rows_needed <= written_start) ||
+                               ((block_rows_needed <= written_end) && (4'(half_index >> GROUP_SHIFT) < written_groups));
   assign array_remaining     = 10'(array_wait) + 10'(array_groups_left) * 10'(GROUP_TIME);
   assign fill_remaining      = block_fill_time;
   assign array_slices_needed = (array_groups_left != '0 && array_last) ? (slices - array_allocated) : 3'd0;
@@ -297,50 +296,54 @@ module sequencer #(
     end
   end
 
-  // Keep the rows of reading sweeps out of reach of the input
-  logic [8:0] read_y;
-  logic [4:0] read_count;
-  logic [8:0] read_y_previous;
-  logic [4:0] previous_count;
-  logic [8:0] oldest_y;
+  // Track the halves whose line-buffer reads have ended
+  // A half's reads end 27 cycles after its last sweep is issued. Until the
+  // block under issue moves on, the block being read is the same one;
+  // after that the previous block is read for up to 30 more cycles.
+  logic [4:0]           read_count;
+  logic                 read_lag;
+  logic [8:0]           read_previous_y;
+  logic [HALF_BITS-1:0] read_half;
+  logic                 half_read;
+  logic [8:0]           oldest_low;
+  logic [8:0]           oldest_high;
+
+  assign half_read = (read_count == 5'd1);
 
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
-      read_count      <= '0;
-      previous_count  <= '0;
-      read_y          <= '0;
-      read_y_previous <= '0;
-    end else if (sweep_go) begin
-      read_y_previous <= read_y;
-      previous_count  <= read_count;
-      read_y          <= block_y;
-      read_count      <= 5'd30;
+      read_count <= '0;
+      read_lag   <= 1'b0;
+      read_half  <= '0;
     end else begin
-      if (read_count != '0)
+      if (sweep_go && (slot == 2'd3))
+        read_count <= 5'd30;
+      else if (read_count != '0)
         read_count <= read_count - 5'd1;
-      if (previous_count != '0)
-        previous_count <= previous_count - 5'd1;
+      if (sweep_go && block_end) begin
+        read_lag        <= 1'b1;
+        read_previous_y <= block_y;
+      end else if (half_read && read_lag) begin
+        read_lag <= 1'b0;
+      end
+      if (half_read)
+        read_half <= read_lag ? '0 : read_half + 1'b1;
     end
   end
 
-  always_comb begin
-    oldest_y = block_y;
-    if (previous_count != '0)
-      oldest_y = read_y_previous;
-    else if (read_count != '0)
-      oldest_y = read_y;
-  end
+  assign oldest_low  = read_lag ? read_previous_y : block_y;
+  assign oldest_high = read_lag ? block_y : block_next_y;
 
-  // Register the oldest row before the add; a limit one cycle old is still safe, as it only grows
-  logic [8:0] oldest_y_q;
-
+  // Register the release limits; a limit one cycle old is still safe, as it only grows
   always_ff @(posedge clk) begin
     if (rst || tile_start) begin
-      oldest_y_q <= '0;
-      row_limit  <= 9'd3;
+      release_low  <= 9'd3;
+      release_high <= 9'd3;
+      release_half <= '0;
     end else begin
-      oldest_y_q <= oldest_y;
-      row_limit  <= oldest_y_q + 9'd3;
+      release_low  <= oldest_low + 9'd3;
+      release_high <= oldest_high + 9'd3;
+      release_half <= 4'(read_half >> GROUP_SHIFT);
     end
   end
 

@@ -13,9 +13,14 @@ module stream_in (
   output logic         status_error,
 
   input  logic         tile_done,
-  input  logic [8:0]   row_limit,
+  input  logic [8:0]   release_low,
+  input  logic [8:0]   release_high,
+  input  logic [3:0]   release_half,
   output logic         tile_start,
-  output logic         row_done,
+  output logic         written_all,
+  output logic [8:0]   written_start,
+  output logic [8:0]   written_end,
+  output logic [3:0]   written_groups,
 
   output logic [8:0]   layer_e,
   output logic [6:0]   layer_oc,
@@ -24,11 +29,12 @@ module stream_in (
   output logic [5:0]   layer_dw_shift,
   output logic [5:0]   layer_pw_shift,
 
-  output logic         lb_wr_en,
-  output logic [1:0]   lb_wr_frame,
-  output logic [1:0]   lb_wr_buffer,
-  output logic [7:0]   lb_wr_addr,
-  output logic [63:0]  lb_wr_data,
+  output logic         lb_beat_load,
+  output logic [1:0]   lb_beat_frame,
+  output logic [1:0]   lb_beat_buffer,
+  output logic [7:0]   lb_beat_addr,
+  output logic [127:0] lb_beat_data,
+  input  logic [2:0]   lb_hold_empty,
 
   output logic         dw_wr_en,
   output logic [7:0]   dw_wr_addr,
@@ -77,9 +83,17 @@ module stream_in (
   logic [1:0]  tile_frame;
   logic [8:0]  tile_row;
   logic [7:0]  tile_addr;
+  logic [7:0]  group_addr;
+  logic [8:0]  set_start;
+  logic [8:0]  set_end;
   logic [3:0]  group_last;
   logic [7:0]  column_last;
-  logic [8:0]  row_last;
+  logic [8:0]  row_count;
+  logic [5:0]  words_per_column;
+
+  logic        beat_valid;
+  logic        beat_second;
+  logic [2:0]  beat_action;
 
   assign transfer = s_axis_tvalid && ready;
 
@@ -163,13 +177,19 @@ module stream_in (
                        (beat_h_in >= 16'd3) && (beat_h_in <= 16'd256);
 
   // Find where the beat sits in the tile
-  logic tile_group_end;
+  // A tile comes in one row set per block, and within a set channel group
+  // first, then row, column and frame.
+  logic tile_column_end;
   logic tile_row_end;
+  logic tile_unit_end;
+  logic tile_set_end;
   logic tile_end;
 
-  assign tile_group_end = (tile_group == group_last);
-  assign tile_row_end   = tile_group_end && (tile_column == column_last);
-  assign tile_end       = tile_row_end && (tile_frame == 2'd2) && (tile_row == row_last);
+  assign tile_column_end = (tile_frame == 2'd2);
+  assign tile_row_end    = tile_column_end && (tile_column == column_last);
+  assign tile_unit_end   = tile_row_end && ((tile_row + 9'd1) == set_end);
+  assign tile_set_end    = tile_unit_end && (tile_group == group_last);
+  assign tile_end        = tile_set_end && (set_end == row_count);
 
   // Decode the beat at its transfer
   logic [1:0] next_state;
@@ -299,6 +319,16 @@ module stream_in (
 
   // Step the tile counters
   logic tile_step;
+  logic set_ready;
+  logic set_install;
+  logic [8:0] next_set_end;
+  logic [7:0] w_out;
+  logic [8:0] h_out;
+  logic       layer_write;
+  logic       layer_written;
+  logic       walk_restart;
+
+  assign set_install = (set_end == '0) && set_ready;
 
   assign tile_step = transfer && (parse_state == PARSE_IDLE) && !in_user && (configured == 4'hf);
 
@@ -309,31 +339,163 @@ module stream_in (
       tile_frame  <= '0;
       tile_row    <= '0;
       tile_addr   <= '0;
+      group_addr  <= '0;
+      set_start   <= '0;
+      set_end     <= '0;
     end else if (tile_step) begin
+      tile_frame <= tile_frame + 2'd1;
       if (tile_end) begin
         tile_group  <= '0;
         tile_column <= '0;
         tile_frame  <= '0;
         tile_row    <= '0;
         tile_addr   <= '0;
-      end else if (tile_row_end) begin
+        group_addr  <= '0;
+        set_start   <= '0;
+        set_end     <= '0;
+      end else if (tile_set_end) begin
         tile_group  <= '0;
         tile_column <= '0;
+        tile_frame  <= '0;
+        tile_row    <= set_end;
         tile_addr   <= '0;
-        if (tile_frame == 2'd2) begin
-          tile_frame <= '0;
-          tile_row   <= tile_row + 9'd1;
-        end else begin
-          tile_frame <= tile_frame + 2'd1;
-        end
-      end else begin
-        tile_addr <= tile_addr + 8'd2;
-        if (tile_group_end) begin
-          tile_group  <= '0;
-          tile_column <= tile_column + 8'd1;
-        end else begin
-          tile_group <= tile_group + 4'd1;
-        end
+        group_addr  <= '0;
+        set_start   <= set_end;
+        set_end     <= next_set_end;
+      end else if (tile_unit_end) begin
+        tile_group  <= tile_group + 4'd1;
+        tile_column <= '0;
+        tile_frame  <= '0;
+        tile_row    <= set_start;
+        tile_addr   <= group_addr + 8'd2;
+        group_addr  <= group_addr + 8'd2;
+      end else if (tile_row_end) begin
+        tile_column <= '0;
+        tile_frame  <= '0;
+        tile_row    <= tile_row + 9'd1;
+        tile_addr   <= group_addr;
+      end else if (tile_column_end) begin
+        tile_column <= tile_column + 8'd1;
+        tile_frame  <= '0;
+        tile_addr   <= tile_addr + 8'(words_per_column);
+      end
+    end
+    if (layer_written) begin
+      set_start <= '0;
+      set_end   <= '0;
+    end else if (set_install) begin
+      set_end <= next_set_end;
+    end
+  end
+
+  // Walk the blocks to find the next row set
+  // Only blocks that read a row past the current set start a new set, so
+  // blocks inside a row that has already come are stepped over.
+  logic [8:0] walk_y;
+  logic [7:0] walk_x;
+  logic       walk_phase;
+  logic [7:0] walk_first_count;
+  logic       walk_more_rows;
+  logic       walk_spans;
+  logic [8:0] walk_rows_end;
+  logic [8:0] walk_next_y;
+  logic [7:0] walk_next_x;
+  logic [3:0] walk_second_count;
+
+  assign layer_write  = beat_valid && !beat_second && (beat_action == ACTION_LAYER);
+  assign walk_restart = layer_written || (tile_step && tile_end);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      layer_written <= 1'b0;
+    else
+      layer_written <= layer_write;
+    w_out <= layer_w_in - 8'd2;
+    h_out <= layer_h_in - 9'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    walk_first_count <= w_out - walk_x;
+    walk_more_rows   <= (walk_y + 9'd1) < h_out;
+  end
+
+  always_comb begin
+    walk_spans        = (walk_first_count < 8'd8) && walk_more_rows;
+    walk_rows_end     = walk_y + 9'd3 + 9'(walk_spans);
+    walk_second_count = 4'd8 - walk_first_count[3:0];
+    if (9'(walk_second_count) > 9'(w_out))
+      walk_second_count = w_out[3:0];
+    walk_next_y = walk_y + 9'd1;
+    walk_next_x = '0;
+    if (walk_first_count > 8'd8) begin
+      walk_next_y = walk_y;
+      walk_next_x = walk_x + 8'd8;
+    end else if (walk_spans) begin
+      if (8'(walk_second_count) == w_out)
+        walk_next_y = walk_y + 9'd2;
+      else
+        walk_next_x = 8'(walk_second_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || walk_restart) begin
+      walk_y     <= '0;
+      walk_x     <= '0;
+      walk_phase <= 1'b0;
+      set_ready  <= 1'b0;
+    end else if ((tile_step && tile_set_end) || set_install) begin
+      set_ready <= 1'b0;
+    end else if (!walk_phase) begin
+      walk_phase <= 1'b1;
+    end else if (!set_ready) begin
+      if (walk_rows_end > set_end) begin
+        next_set_end <= walk_rows_end;
+        set_ready    <= 1'b1;
+      end else if (walk_next_y < h_out) begin
+        walk_y     <= walk_next_y;
+        walk_x     <= walk_next_x;
+        walk_phase <= 1'b0;
+      end
+    end
+  end
+
+  // Report the rows and groups that have reached the macros
+  // A unit (one channel group of a set) counts once its last beat has left
+  // the holding registers, and no beat of the next unit is taken before.
+  logic draining;
+  logic drain_last;
+  logic drained;
+
+  assign drained = draining && !beat_valid && (lb_hold_empty == 3'b111);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining       <= 1'b0;
+      drain_last     <= 1'b0;
+      written_all    <= 1'b0;
+      written_start  <= '0;
+      written_end    <= '0;
+      written_groups <= '0;
+    end else begin
+      if (tile_step && tile_unit_end) begin
+        draining   <= 1'b1;
+        drain_last <= tile_end;
+      end else if (drained) begin
+        draining <= 1'b0;
+      end
+      if (transfer && open_tile)
+        written_all <= 1'b0;
+      else if (drained && drain_last)
+        written_all <= 1'b1;
+      if (transfer && open_tile) begin
+        written_start  <= '0;
+        written_end    <= '0;
+        written_groups <= '0;
+      end else if (drained) begin
+        written_start  <= set_start;
+        written_end    <= set_end;
+        written_groups <= tile_group;
       end
     end
   end
@@ -341,7 +503,15 @@ module stream_in (
   // Accept a registered beat every other cycle while its row buffer is free
   logic hold_input;
 
-  assign hold_input = (busy && !tile_open) ||
+  // Hold the input while the words of the next beat are still to be read,
+  // its frame's holding register is full or a unit drains
+  logic [8:0] row_limit;
+
+  assign row_limit  = (tile_group < release_half) ? release_high : release_low;
+  assign hold_input = (busy && !tile_open) || ((set_end == '0) && tile_row_end) ||
+                      (tile_set_end && !tile_end && !set_ready) ||
+                      draining ||
+                      !lb_hold_empty[tile_frame] ||
                       (tile_open && (parse_state == PARSE_IDLE) && (tile_row > row_limit));
 
   always_ff @(posedge clk) begin
@@ -358,14 +528,10 @@ module stream_in (
   // Hold the beat for its two write cycles
   // The pin register still holds the beat in the first write cycle and takes
   // the next one after it, so only the upper half is kept for the second.
-  logic         beat_valid;
-  logic         beat_second;
   logic [63:0]  beat_high;
-  logic [2:0]   beat_action;
   logic [1:0]   beat_frame;
   logic [1:0]   beat_buffer;
   logic [7:0]   beat_addr;
-  logic         beat_row_end;
   logic [9:0]   beat_packet_addr;
   logic [127:0] dw_first_beat;
 
@@ -405,7 +571,6 @@ module stream_in (
       beat_frame       <= tile_frame;
       beat_buffer      <= tile_row[1:0];
       beat_addr        <= tile_addr;
-      beat_row_end     <= tile_row_end && (tile_frame == 2'd2);
       beat_packet_addr <= packet_addr;
     end
   end
@@ -426,8 +591,8 @@ module stream_in (
       layer_pw_shift <= '0;
       group_last     <= '0;
       column_last    <= '0;
-      row_last       <= '0;
-    end else if (beat_valid && !beat_second && (beat_action == ACTION_LAYER)) begin
+      row_count      <= '0;
+    end else if (layer_write) begin
       layer_e        <= in_data[8:0];
       layer_oc       <= in_data[22:16];
       layer_w_in     <= in_data[39:32];
@@ -436,21 +601,22 @@ module stream_in (
       layer_pw_shift <= in_data[77:72];
       group_last     <= 4'(in_data[8:4] - 5'd1);
       column_last    <= in_data[39:32] - 8'd1;
-      row_last       <= in_data[56:48] - 9'd1;
+      row_count      <= in_data[56:48];
     end
   end
+
+  assign words_per_column = layer_e[8:3];
 
   // Drive the memory writes
   logic first_cycle;
 
   assign first_cycle = beat_valid && !beat_second;
 
-  assign lb_wr_en     = beat_valid && (beat_action == ACTION_TILE);
-  assign lb_wr_frame  = beat_frame;
-  assign lb_wr_buffer = beat_buffer;
-  assign lb_wr_addr   = beat_second ? (beat_addr + 8'd1) : beat_addr;
-  assign lb_wr_data   = beat_second ? beat_high : in_data[63:0];
-  assign row_done     = beat_second && (beat_action == ACTION_TILE) && beat_row_end;
+  assign lb_beat_load   = first_cycle && (beat_action == ACTION_TILE);
+  assign lb_beat_frame  = beat_frame;
+  assign lb_beat_buffer = beat_buffer;
+  assign lb_beat_addr   = beat_addr;
+  assign lb_beat_data   = in_data;
 
   assign dw_wr_en   = first_cycle && (beat_action == ACTION_DW_SECOND);
   assign dw_wr_addr = beat_packet_addr[8:1];
