@@ -47,6 +47,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/floorplan.tcl
 export FLOORPLAN_UTILIZATION  = 62
 export FLOORPLAN_MARGIN       = 2.16
+# Side fixed at RTL freeze: 62% of the frozen netlist's area gave 259.20 um
+export FLOORPLAN_SIDE         = 259.20
 export FOOTPRINT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export NOTCH_PIN_SETBACK      = 0.096
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl

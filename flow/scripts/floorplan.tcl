@@ -30,6 +30,17 @@ if {abs($margin / $step_um - round($margin / $step_um)) > 1e-6} {
 set core_needed [expr {($cell_area + $macro_area) / $utilization}]
 set side [expr {(4.0 * $margin + sqrt(4.0 * $margin * $margin + 3.0 * $core_needed)) / 1.5}]
 set side [expr {round($side / (2.0 * $step_um)) * 2.0 * $step_um}]
+puts [format "Floorplan: %.0f%% utilization would need a side of %.2f um" $::env(FLOORPLAN_UTILIZATION) $side]
+
+# Keep the outline fixed at RTL freeze
+# The NPU floorplan reserves this outline, so a later netlist changes the
+# utilization, not the side.
+if {[info exists ::env(FLOORPLAN_SIDE)] && $::env(FLOORPLAN_SIDE) ne ""} {
+  set side $::env(FLOORPLAN_SIDE)
+  if {abs($side / (2.0 * $step_um) - round($side / (2.0 * $step_um))) > 1e-6} {
+    utl::error FLW 904 "FLOORPLAN_SIDE $side is not a multiple of twice the grid step $step_um"
+  }
+}
 set half [expr {$side / 2.0}]
 set core_area [expr {pow($side - 2.0 * $margin, 2) - pow($half, 2)}]
 
