@@ -83,12 +83,13 @@ module puccoon_dsc #(
 
   logic         tile_done;
   logic         tile_start;
-  logic [8:0]   release_low;
-  logic [8:0]   release_high;
+  logic [11:0]  release_low;
+  logic [11:0]  release_high;
   logic [3:0]   release_half;
-  logic         written_all;
-  logic [8:0]   written_start;
-  logic [8:0]   written_end;
+  logic         tile_waiting;
+  logic         params_written;
+  logic [11:0]  written_start;
+  logic [11:0]  written_end;
   logic [3:0]   written_groups;
 
   logic         lb_beat_load;
@@ -127,8 +128,9 @@ module puccoon_dsc #(
     .release_low    (release_low),
     .release_high   (release_high),
     .release_half   (release_half),
+    .tile_waiting   (tile_waiting),
     .tile_start     (tile_start),
-    .written_all    (written_all),
+    .params_written (params_written),
     .written_start  (written_start),
     .written_end    (written_end),
     .written_groups (written_groups),
@@ -193,7 +195,8 @@ module puccoon_dsc #(
     .layer_w_in      (layer_w_in),
     .layer_h_in      (layer_h_in),
     .tile_start      (tile_start),
-    .written_all     (written_all),
+    .params_written  (params_written),
+    .tile_waiting    (tile_waiting),
     .written_start   (written_start),
     .written_end     (written_end),
     .written_groups  (written_groups),

@@ -13,12 +13,13 @@ module sequencer #(
   input  logic [8:0]                    layer_h_in,
 
   input  logic                          tile_start,
-  input  logic                          written_all,
-  input  logic [8:0]                    written_start,
-  input  logic [8:0]                    written_end,
+  input  logic                          params_written,
+  output logic                          tile_waiting,
+  input  logic [11:0]                   written_start,
+  input  logic [11:0]                   written_end,
   input  logic [3:0]                    written_groups,
-  output logic [8:0]                    release_low,
-  output logic [8:0]                    release_high,
+  output logic [11:0]                   release_low,
+  output logic [11:0]                   release_high,
   output logic [3:0]                    release_half,
 
   output logic                          sweep_issue,
@@ -73,14 +74,35 @@ module sequencer #(
     h_out            <= layer_h_in - 9'd2;
   end
 
-  // Prime the first parameter set of a tile
+  // Queue a tile that opens while the previous one is still swept
+  // Tiles follow each other like blocks, so the next tile's first block
+  // takes the parameter set that the last sweep of a tile preloads. Only a
+  // tile after new depthwise parameters needs the set primed, and then
+  // every unit is idle, because a packet waits for the previous tile to drain.
+  logic       tile_run;
+  logic       tile_queued;
+  logic       tile_begin;
+  logic       tile_prime;
+  logic       params_fresh;
   logic [3:0] prime_count;
   logic       primed;
+
+  assign tile_begin = !tile_run && (tile_queued || tile_start);
+  assign tile_prime = tile_begin && params_fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      params_fresh <= 1'b1;
+    else if (params_written)
+      params_fresh <= 1'b1;
+    else if (tile_begin)
+      params_fresh <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
       prime_count <= '0;
-    else if (tile_start)
+    else if (tile_prime)
       prime_count <= 4'd15;
     else if (prime_count != '0)
       prime_count <= prime_count - 4'd1;
@@ -88,8 +110,15 @@ module sequencer #(
 
   assign primed = (prime_count == '0);
 
+  always_ff @(posedge clk) begin
+    if (rst)
+      tile_waiting <= 1'b0;
+    else
+      tile_waiting <= tile_queued || (tile_start && tile_run);
+  end
+
   // Block under issue and its geometry
-  logic                 tile_run;
+  logic [11:0]          tile_base;
   logic [8:0]           block_y;
   logic [7:0]           block_x;
   logic                 geometry_valid;
@@ -100,7 +129,7 @@ module sequencer #(
   logic [8:0]           block_next_y;
   logic [7:0]           block_next_x;
   logic [7:0]           block_column;
-  logic [8:0]           block_rows_needed;
+  logic [11:0]          block_rows_needed;
   logic [5:0]           block_fill_time;
 
   logic [7:0]           first_row_count;
@@ -147,7 +176,7 @@ module sequencer #(
     block_next_y <= geometry_next_y;
     block_next_x <= geometry_next_x;
     block_column      <= 8'(block_x * words_per_column);
-    block_rows_needed <= block_y + 9'(block_break != '0) + 9'd3;
+    block_rows_needed <= tile_base + 12'(block_y) + 12'(block_break != '0) + 12'd3;
     block_last        <= block_next_y >= h_out;
     block_fill_time   <= 6'd16 + 6'(block_npos) * 6'd3;
   end
@@ -200,8 +229,16 @@ module sequencer #(
   logic                 sweep_go;
 
   assign lane_free           = (lane_wait == '0);
-  assign rows_ready          = written_all || (block_rows_needed <= written_start) ||
-                               ((block_rows_needed <= written_end) && (4'(half_index >> GROUP_SHIFT) < written_groups));
+  // Rows count on across tiles in 12 bits; compare them by their difference
+  function automatic logic not_after(input logic [11:0] row, input logic [11:0] limit);
+    logic [11:0] difference;
+    difference = limit - row;
+    return !difference[11];
+  endfunction
+
+  assign rows_ready          = not_after(block_rows_needed, written_start) ||
+                               (not_after(block_rows_needed, written_end) &&
+                                (4'(half_index >> GROUP_SHIFT) < written_groups));
   assign array_remaining     = 10'(array_wait) + 10'(array_groups_left) * 10'(GROUP_TIME);
   assign fill_remaining      = block_fill_time;
   assign array_slices_needed = (array_groups_left != '0 && array_last) ? (slices - array_allocated) : 3'd0;
@@ -212,21 +249,12 @@ module sequencer #(
   assign sweep_go            = tile_run && geometry_valid && primed && lane_free && rows_ready &&
                                ((slot != 2'd3) || swap_ready);
 
-  // Issue sweeps and step through the tile
+  // Issue sweeps and step through the tiles
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_run       <= 1'b0;
-      geometry_wait  <= 2'd3;
-      block_y        <= '0;
-      block_x        <= '0;
-      half_index     <= '0;
-      slot           <= '0;
-      channel_base   <= '0;
-      set            <= 1'b0;
-      fill_half      <= 1'b0;
-      lane_wait      <= '0;
-    end else if (tile_start) begin
-      tile_run       <= 1'b1;
+      tile_queued    <= 1'b0;
+      tile_base      <= '0;
       geometry_wait  <= 2'd3;
       block_y        <= '0;
       block_x        <= '0;
@@ -237,6 +265,14 @@ module sequencer #(
       fill_half      <= 1'b0;
       lane_wait      <= '0;
     end else begin
+      if (tile_begin) begin
+        tile_run    <= 1'b1;
+        tile_queued <= 1'b0;
+      end else if (tile_start) begin
+        tile_queued <= 1'b1;
+      end
+      if (tile_prime)
+        set <= 1'b0;
       if (geometry_wait != '0)
         geometry_wait <= geometry_wait - 2'd1;
       if (lane_wait != '0)
@@ -259,8 +295,13 @@ module sequencer #(
             geometry_wait  <= 2'd3;
             block_y        <= block_next_y;
             block_x        <= block_next_x;
-            if (block_last)
-              tile_run <= 1'b0;
+            if (block_last) begin
+              tile_base   <= tile_base + 12'(layer_h_in);
+              block_y     <= '0;
+              block_x     <= '0;
+              tile_run    <= tile_queued || tile_start;
+              tile_queued <= 1'b0;
+            end
           end
         end
       end
@@ -273,7 +314,7 @@ module sequencer #(
       param_request <= 1'b0;
     end else begin
       sweep_issue   <= sweep_go;
-      param_request <= sweep_go || tile_start;
+      param_request <= sweep_go || tile_prime;
     end
   end
 
@@ -283,14 +324,14 @@ module sequencer #(
       sweep_word    <= channel_base[7:3];
       sweep_npos    <= block_npos;
       sweep_break   <= block_break;
-      sweep_row     <= block_y[1:0];
+      sweep_row     <= tile_base[1:0] + block_y[1:0];
       sweep_byte    <= channel_base[2:0];
       sweep_set     <= set;
       sweep_slot    <= slot;
       sweep_half    <= fill_half;
       param_base    <= block_end ? 8'd0 : channel_base + 8'(LANES);
       param_set     <= !set;
-    end else if (tile_start) begin
+    end else if (tile_prime) begin
       param_base    <= 8'd0;
       param_set     <= 1'b0;
     end
@@ -302,16 +343,22 @@ module sequencer #(
   // after that the previous block is read for up to 30 more cycles.
   logic [4:0]           read_count;
   logic                 read_lag;
-  logic [8:0]           read_previous_y;
+  logic [11:0]          read_previous_row;
   logic [HALF_BITS-1:0] read_half;
   logic                 half_read;
-  logic [8:0]           oldest_low;
-  logic [8:0]           oldest_high;
+  logic [11:0]          block_row;
+  logic [11:0]          next_block_row;
+  logic [11:0]          oldest_low;
+  logic [11:0]          oldest_high;
 
   assign half_read = (read_count == 5'd1);
 
+  // The block after a tile's last one is the next tile's first, at row 0
+  assign block_row      = tile_base + 12'(block_y);
+  assign next_block_row = tile_base + (block_last ? 12'(layer_h_in) : 12'(block_next_y));
+
   always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
+    if (rst) begin
       read_count <= '0;
       read_lag   <= 1'b0;
       read_half  <= '0;
@@ -321,8 +368,8 @@ module sequencer #(
       else if (read_count != '0)
         read_count <= read_count - 5'd1;
       if (sweep_go && block_end) begin
-        read_lag        <= 1'b1;
-        read_previous_y <= block_y;
+        read_lag          <= 1'b1;
+        read_previous_row <= block_row;
       end else if (half_read && read_lag) begin
         read_lag <= 1'b0;
       end
@@ -331,18 +378,18 @@ module sequencer #(
     end
   end
 
-  assign oldest_low  = read_lag ? read_previous_y : block_y;
-  assign oldest_high = read_lag ? block_y : block_next_y;
+  assign oldest_low  = read_lag ? read_previous_row : block_row;
+  assign oldest_high = read_lag ? block_row : next_block_row;
 
   // Register the release limits; a limit one cycle old is still safe, as it only grows
   always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
-      release_low  <= 9'd3;
-      release_high <= 9'd3;
+    if (rst) begin
+      release_low  <= 12'd3;
+      release_high <= 12'd3;
       release_half <= '0;
     end else begin
-      release_low  <= oldest_low + 9'd3;
-      release_high <= oldest_high + 9'd3;
+      release_low  <= oldest_low + 12'd3;
+      release_high <= oldest_high + 12'd3;
       release_half <= 4'(read_half >> GROUP_SHIFT);
     end
   end
@@ -353,7 +400,7 @@ module sequencer #(
   assign swap_reserve = sweep_go && (slot == 2'd3) && fill_last;
 
   always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
+    if (rst) begin
       pending_valid <= 1'b0;
       pending_due   <= 1'b0;
       pending_count <= '0;
@@ -394,7 +441,7 @@ module sequencer #(
   assign allocate_slice = continue_half && array_last && (3'(next_slice) == array_allocated);
 
   always_ff @(posedge clk) begin
-    if (rst || tile_start) begin
+    if (rst) begin
       array_groups_left <= '0;
       array_group       <= '0;
       array_wait        <= '0;
@@ -426,7 +473,7 @@ module sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || tile_start)
+    if (rst)
       slices_open <= '0;
     else
       slices_open <= slices_open + 2'(swap_reserve) + 2'(allocate_slice) - 2'(slice_sent);

@@ -13,13 +13,14 @@ module stream_in (
   output logic         status_error,
 
   input  logic         tile_done,
-  input  logic [8:0]   release_low,
-  input  logic [8:0]   release_high,
+  input  logic [11:0]  release_low,
+  input  logic [11:0]  release_high,
   input  logic [3:0]   release_half,
+  input  logic         tile_waiting,
   output logic         tile_start,
-  output logic         written_all,
-  output logic [8:0]   written_start,
-  output logic [8:0]   written_end,
+  output logic         params_written,
+  output logic [11:0]  written_start,
+  output logic [11:0]  written_end,
   output logic [3:0]   written_groups,
 
   output logic [8:0]   layer_e,
@@ -76,7 +77,9 @@ module stream_in (
   logic [3:0]  configured;
   logic        error;
   logic        busy;
+  logic [1:0]  tiles_in_flight;
   logic        tile_open;
+  logic [11:0] tile_base;
 
   logic [3:0]  tile_group;
   logic [7:0]  tile_column;
@@ -109,6 +112,16 @@ module stream_in (
     in_data <= s_axis_tdata;
     in_user <= s_axis_tuser;
     in_last <= s_axis_tlast;
+  end
+
+  // Note a beat that waits at the pins, so that its kind is known from the register
+  logic in_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_waiting <= 1'b0;
+    else
+      in_waiting <= s_axis_tvalid && !transfer;
   end
 
   // Check a header beat
@@ -282,7 +295,7 @@ module stream_in (
       parse_state <= PARSE_IDLE;
       configured  <= '0;
       error       <= 1'b0;
-      busy        <= 1'b0;
+      tiles_in_flight <= '0;
       tile_open   <= 1'b0;
     end else begin
       if (transfer) begin
@@ -298,12 +311,11 @@ module stream_in (
         if (close_tile)
           tile_open <= 1'b0;
       end
-      if (transfer && open_tile)
-        busy <= 1'b1;
-      else if (tile_done)
-        busy <= 1'b0;
+      tiles_in_flight <= tiles_in_flight + 2'(transfer && open_tile) - 2'(tile_done);
     end
   end
+
+  assign busy = (tiles_in_flight != '0);
 
   // Load the header fields on every idle cycle; they are read only once a legal header has started a packet
   always_ff @(posedge clk) begin
@@ -342,9 +354,11 @@ module stream_in (
       group_addr  <= '0;
       set_start   <= '0;
       set_end     <= '0;
+      tile_base   <= '0;
     end else if (tile_step) begin
       tile_frame <= tile_frame + 2'd1;
       if (tile_end) begin
+        tile_base   <= tile_base + 12'(row_count);
         tile_group  <= '0;
         tile_column <= '0;
         tile_frame  <= '0;
@@ -473,7 +487,6 @@ module stream_in (
     if (rst) begin
       draining       <= 1'b0;
       drain_last     <= 1'b0;
-      written_all    <= 1'b0;
       written_start  <= '0;
       written_end    <= '0;
       written_groups <= '0;
@@ -484,17 +497,9 @@ module stream_in (
       end else if (drained) begin
         draining <= 1'b0;
       end
-      if (transfer && open_tile)
-        written_all <= 1'b0;
-      else if (drained && drain_last)
-        written_all <= 1'b1;
-      if (transfer && open_tile) begin
-        written_start  <= '0;
-        written_end    <= '0;
-        written_groups <= '0;
-      end else if (drained) begin
-        written_start  <= set_start;
-        written_end    <= set_end;
+      if (drained) begin
+        written_start  <= tile_base + 12'(set_start);
+        written_end    <= tile_base + 12'(set_end);
         written_groups <= tile_group;
       end
     end
@@ -505,14 +510,23 @@ module stream_in (
 
   // Hold the input while the words of the next beat are still to be read,
   // its frame's holding register is full or a unit drains
-  logic [8:0] row_limit;
+  // Between tiles, a tile may open behind the one still running, but a
+  // configuration packet waits until every tile has drained.
+  logic [11:0] row_limit;
+  logic [11:0] row_margin;
+  logic        row_busy;
+  logic        next_tile_hold;
 
-  assign row_limit  = (tile_group < release_half) ? release_high : release_low;
-  assign hold_input = (busy && !tile_open) || ((set_end == '0) && tile_row_end) ||
-                      (tile_set_end && !tile_end && !set_ready) ||
-                      draining ||
-                      !lb_hold_empty[tile_frame] ||
-                      (tile_open && (parse_state == PARSE_IDLE) && (tile_row > row_limit));
+  assign row_limit      = (tile_group < release_half) ? release_high : release_low;
+  assign row_margin     = row_limit - (tile_base + 12'(tile_row));
+  assign row_busy       = (parse_state == PARSE_IDLE) && row_margin[11];
+  assign next_tile_hold = !tile_open && busy &&
+                          (!in_waiting || in_user || (tiles_in_flight == 2'd3) || tile_waiting);
+  assign hold_input     = next_tile_hold || ((set_end == '0) && tile_row_end) ||
+                          (tile_set_end && !tile_end && !set_ready) ||
+                          draining ||
+                          !lb_hold_empty[tile_frame] ||
+                          row_busy;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -569,7 +583,7 @@ module stream_in (
       beat_high        <= in_data[127:64];
       beat_action      <= action;
       beat_frame       <= tile_frame;
-      beat_buffer      <= tile_row[1:0];
+      beat_buffer      <= tile_base[1:0] + tile_row[1:0];
       beat_addr        <= tile_addr;
       beat_packet_addr <= packet_addr;
     end
@@ -613,6 +627,7 @@ module stream_in (
   assign first_cycle = beat_valid && !beat_second;
 
   assign lb_beat_load   = first_cycle && (beat_action == ACTION_TILE);
+  assign params_written = dw_wr_en;
   assign lb_beat_frame  = beat_frame;
   assign lb_beat_buffer = beat_buffer;
   assign lb_beat_addr   = beat_addr;
