@@ -191,6 +191,13 @@ one activation beat every two cycles, because each beat is written as two
 words into one line-buffer memory. It accepts fewer while the words that a
 beat would replace are still being read.
 
+The next tile of the same layer can follow a tile's last beat at once. Its
+rows load behind the last blocks of the tile before it, and its blocks
+follow those blocks with no gap, so tiles of one layer stream like one long
+tile. The first beat of a tile that follows a running tile is taken one
+cycle after it appears at the pins, because the block must see that it is
+an activation beat and not a configuration header.
+
 The block counts the beats from the layer registers. If ``s_axis_tlast`` is
 high on any other activation beat, or low on the counted last beat,
 ``status_error`` is set and the count still decides where the tile ends.
@@ -247,8 +254,9 @@ Status
 ------
 
 ``status_busy`` rises in the cycle after the first activation beat of a tile
-is accepted and falls in the cycle after the tile's last output beat is
-transferred. ``status_error`` rises in the cycle after any of the events
+is accepted and stays high while any accepted tile has output beats still to
+send. It falls in the cycle after the last output beat of the last accepted
+tile is transferred. ``status_error`` rises in the cycle after any of the events
 marked *error* below and stays high until reset.
 
 Where requests meet
@@ -263,6 +271,9 @@ Configuration packet after a tile's   ``s_axis_tready`` stays low on the
 last beat, results still pending      header until ``status_busy`` falls;
                                       no weight changes under a running
                                       tile
+Activation beat after a tile's last   taken as the first beat of the next
+beat, results still pending           tile, one cycle after it appears;
+                                      that tile runs behind the other
 Configuration packet inside an open   consumed through its ``tlast``
 tile (before the tile's last beat)    without effect, *error*; the tile
                                       goes on with its next activation beat
@@ -291,9 +302,14 @@ Output back-pressure                  ``m_axis_tready`` low holds the
                                       output beat; the block stops issuing
                                       work that would need staging space,
                                       and ``s_axis_tready`` falls once the
-                                      line buffer being written is not free
+                                      next beat would replace words that
+                                      the stopped blocks still have to read
 Input gaps                            ``s_axis_tvalid`` low delays the tile
                                       and changes no result
+Reset while rows load behind the      see Reset; the beats already taken
+running blocks                        for those rows are lost, and you
+                                      send the tile again after the
+                                      configuration
 Reset in mid-traffic or mid-packet    see Reset; the beats that follow the
                                       reset are decoded from a clean state,
                                       so payload beats of a cut packet

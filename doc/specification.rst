@@ -127,10 +127,15 @@ word when a word is read and written at once.
 Line buffers
 ------------
 
-Each frame has four row buffers, and input row r is written into buffer r
-mod 4 of its frame. Channel group b of column x (channels 16b to 16b+15)
-fills words x e/8 + 2b and x e/8 + 2b + 1, which are the words that half b
-of every block reads (see `Depthwise lanes`_). A block never reads a
+Each frame has four row buffers. Input rows are counted on from one tile to
+the next (a tile's row r is row B + r, where B is the sum of ``h_in`` over
+the earlier tiles since reset, in 12 bits), and row R is written into buffer
+R mod 4 of its frame. Channel group b of column x (channels 16b to 16b+15)
+fills words x e/8 + 2b and x e/8 + 2b + 1, which are the words that the
+sweeps of channels 16b to 16b+15 read. At four lanes these are the sweeps
+of half b of every block (see `Depthwise lanes`_), and at two lanes those of
+halves 2b and 2b+1, so the rules below count groups, and a group is read
+once all of its halves are. A block never reads a
 group's words outside its half of that group, so the words of group b in a
 row are dead once the last block that reads the row has finished half b.
 The tile order of Puccoon-DSC interface (Input tiles) sends the next rows
@@ -139,15 +144,19 @@ the running block still reads the later groups.
 
 Two rules keep the reads and the writes apart:
 
-#. A beat of row r and group b may be written only when no block that is
-   still to read group b reads row r - 4, which the buffer still holds. The
-   sequencer gives the first output row y of the oldest block that still
-   has to read group b, and row r may be written when r <= y + 3.
-#. A sweep of half b of a block may issue only when group b of every input
-   row that the block reads has been written into the macros.
+#. A beat of row R and group b may be written only when no block that is
+   still to read group b reads row R - 4, which the buffer still holds. The
+   sequencer gives the first input row Y of the oldest block that still has
+   to read group b, and row R may be written when R <= Y + 3. After a tile's
+   last block the next block is the first of the next tile, whose first row
+   is the tile's B + ``h_in``.
+#. A sweep may issue only when its channel group has been written into the
+   macros for every input row that its block reads. A sweep makes every
+   read of its own, the halo columns included, after its issue.
 
-For rule 1 the sequencer keeps the block whose reads are in progress and
-the number of its halves that are read. That block's first output row
+Both rules compare row numbers by their 12-bit difference, which is never
+more than a few rows. For rule 1 the sequencer keeps the block whose reads
+are in progress and the number of its halves that are read. That block's first output row
 holds for the groups that it has still to read, and the next block's first
 output row for the rest. A half counts as read 30 cycles after its last
 sweep is issued, and its reads end 27 cycles after the issue. For rule 2
@@ -320,6 +329,18 @@ slower side the lanes wait. The array's last group of a half then reads
 slots 0 to 2 in the order in which the lanes refill them, so the lanes can
 issue each sweep as soon as the entries it writes have been read.
 
+Tiles of one layer follow each other like blocks. A tile that opens while
+the previous one is still swept waits in a queue of one, and its first
+block follows the previous tile's last block with no gap. Its first sweep
+takes the parameter set that the last sweep of the previous tile loaded
+for channel 0, so no priming is needed. Only the first tile after new
+depthwise parameters primes the set, and then every unit is idle, because
+a configuration packet waits until every tile has drained. The input takes
+the first beat of a tile behind a running tile only when that beat has
+waited one cycle at the pin register, so that a configuration header is
+never taken there. At most three tiles are in flight (one draining its
+output, one swept and one loading).
+
 Configuration writes reach the memories only while no tile is in flight, at
 most one pointwise-weight write and one output-parameter write a cycle. The
 layer registers (``layer_oc``, ``layer_pw_shift`` and the others) are stable
@@ -344,14 +365,16 @@ The next block's new rows load behind the sweep (see `Line buffers`_).
 Unit b of a set with n rows is 3n ``w_in`` beats, which take u = 6n
 ``w_in`` cycles at one beat every two cycles, plus a few cycles while the
 holding registers drain. The unit can start once the last block that reads
-the rows it replaces has read half b, and it must end before the next block
-starts its half b. The units of one set run back to back. When the
-replaced rows are read by the block just before (every block that spans two
-rows), with halves of h = T/H cycles, the reload stays hidden when
+the rows it replaces has read half b, which is counted 6 cycles after the
+half ends, and it must end before the next block starts its half b. The
+units of one set run back to back, and each needs about 4 cycles more to
+drain into the macros. When the replaced rows are read by the block just
+before (every block that spans two rows), with halves of h = T/H cycles,
+the reload stays hidden when
 
 .. math::
 
-   u \le T - h \quad\text{and}\quad H u \le 2\,(T - h)
+   u + 10 \le T - h \quad\text{and}\quad H\,(u + 4) \le 2\,(T - h) - 6
 
 The first condition lets the first unit end within the block, the second
 lets all H units end in time when each takes longer than a half. When a
@@ -361,9 +384,10 @@ condition can hold, because the single half of a block reads every group,
 so a block that needs new rows waits for them and takes T + u.
 
 The table gives the figures at four lanes. The unit time is that of the
-largest set, and the block time is the steady-state mean from the reference
-model's block-time estimate, which follows the two rules of `Line buffers`_
-half by half.
+largest set, and the block time is the steady-state mean that
+``+test=block_cycles`` measures on the RTL of the frozen commit. The last
+rows are the layers that still miss e x oc / L, which the same run holds at
+their measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -425,18 +449,78 @@ half by half.
      - 96
      - 1,536
      - 1,536
+   * - 32 x 24
+     - 6
+     - 1, 1, 2
+     - 192
+     - 192
+     - 96
+     - 202
+     - 192
+   * - 48 x 24
+     - 7
+     - 1 (six), 2
+     - 288
+     - 288
+     - 108
+     - 290
+     - 288
+   * - 16 x 24
+     - 8
+     - 1
+     - 96
+     - 96
+     - 60
+     - 139
+     - 96
+   * - 16 x 24
+     - 4
+     - 2
+     - 96
+     - 96
+     - 72
+     - 180
+     - 96
+   * - 16 x 64
+     - 4
+     - 2
+     - 96
+     - 256
+     - 72
+     - 267
+     - 256
 
 At 256 x 24 with ``w_out`` of 6 the lanes are busy in every cycle, and the
 set of two rows takes 96 cycles and a few more a unit against halves of 96
 cycles. Its units fall behind the halves by a few cycles each, and the last
 one still ends more than 1,000 cycles before the next block needs it.
 
-Layers with e = 16 (one half a block) and 24 to 32 output channels still
-miss e x oc / L where blocks need new rows: 16 x 24 takes about 166 to 178
-cycles against 96 for ``w_out`` of 1 to 7, and about 101 to 147 for wider
-strips whose width is not a multiple of eight. So does 32 x 24 at
-``w_out`` of 7 (about 197 against 192). These figures are from the model's
-estimate, and Puccoon-DSC design review lists the case.
+Output channel counts that L does not divide also miss e x oc / L, and no
+design within the requirements can avoid it. The array takes one expanded
+channel a cycle, because the eight read ports return one byte each, one
+position of one channel, and a pointwise-weight word holds one expanded
+channel. In a cycle the array can therefore form at most the products of one
+channel c with L output channels, and each channel needs ceil(oc/L) cycles,
+so a block takes at least e x ceil(oc/L) cycles. At oc = 25 that is 7e
+against 6.25e. The idle columns of the last group could only be filled with
+operands of other channels, which would need L times the register file's
+read ports and weight words of several channels at once.
+
+Small layers whose blocks span two rows miss the first condition by a few
+cycles: 32 x 24 takes 202 cycles against 192 for ``w_out`` of 5 to 7, and
+48 x 24 at ``w_out`` of 7 takes 290 against 288. Layers with e = 16 miss by
+more, 139 to 180 cycles at 16 x 24 against 96. Their one-row figure (139 at
+``w_out`` of 8) is the same as before the rows loaded behind the sweep and
+comes from the swap of blocks of a single half, whose analysis is not
+finished. Where their blocks need new rows the reload adds to it, because
+the single half of a block reads every group, so the rows can only load
+after the block. Puccoon-DSC design review lists these cases, and the
+Throughput rows of the open items give the figures.
+
+Tiles overlap (see `Sequencer`_), so in steady state a tile adds nothing to
+its blocks' time. ``+test=workload`` prints the mean excess as
+``FIGURE tile_overhead``. Before tiles overlapped, each workload tile of six
+blocks took 6,936 cycles instead of 6,144.
 
 Timing
 ------
@@ -785,10 +869,10 @@ Runs
        (both ``w_out`` 6) and ``FIGURE block_cycles_128x32_w4 N``, measured
        in steady state as for the workload.
    * - ``+test=config_between``
-     - a packet inside an open tile (an 8-row tile, rows 0 to 4 sent, then
-       a header), and a packet after a tile's last beat while results are
-       pending. Checks the tile's output, ``status_error`` and the next
-       layer.
+     - a packet inside an open tile (an 8-row tile of ``w_out`` 8, the sets
+       of rows 0 to 4 sent, then a header), and a packet after a tile's
+       last beat while results are pending. Checks the tile's output,
+       ``status_error`` and the next layer.
    * - ``+test=illegal_config``
      - wrong signature, non-zero reserved bits, illegal target, address or
        length outside the target, illegal layer values, truncated packet,
