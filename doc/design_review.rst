@@ -5,7 +5,8 @@ Before any design work, the architecture was reviewed from the requirements
 and the plan alone, by reviewers who had no part in the plan. Each of them
 worked concrete cases through it, and only faults shown by a failing case are
 kept. Findings R1 to R9 come from that review. S1 to S4 come from a second
-review of the revised architecture. Every fix is part of Puccoon-DSC
+review of the revised architecture, and T1 to T9 from a third, of the
+change that loads rows behind the sweep and lets tiles overlap. Every fix is part of Puccoon-DSC
 specification, and the last column names the testbench run or the flow
 result that covers the case.
 
@@ -114,9 +115,10 @@ result that covers the case.
        ``w_out`` of 6 takes 2,560 cycles a block against 1,536, and
        128 x 32 at ``w_out`` of 4 takes 1,568 against 1,024.
      - medium
-     - None. Removing the stall needs a fifth row buffer for each frame,
-       three macros beyond the twelve line buffers that the requirements
-       set. It is the specification's open limit.
+     - Rows now load behind the sweep, channel group first, into the words
+       that the running block has finished reading, with no fifth row
+       buffer. 256 x 24 takes 1,536 and 128 x 32 at ``w_out`` of 4 takes
+       1,024. The layers that still miss are in T3 and T4.
      - ``+test=block_cycles`` measures it
    * - S3
      - At oc = 36 a block has three slices for two staging slots. With
@@ -135,3 +137,87 @@ result that covers the case.
      - ``scan_en`` is free in the shift mode, with input delays of 0 and
        370 ps, and is timed at the slow and fast corners.
      - shift-mode timing of the placed and routed design
+   * - T1
+     - Rows are numbered within a tile and row r goes to buffer r mod 4.
+       With tiles of e = 32, oc = 16, ``h_in`` = 3 sent back to back and
+       ``m_axis_tready`` held low, tile 3's rows 0 to 2 pass the release
+       rule against tile 2's block, which still has to read group 1, and
+       overwrite its words. With ``h_in`` = 8 and ``w_out`` = 4, tile T+1's
+       row 0 replaces row 4, which tile T's last block still reads.
+     - high
+     - Rows are counted on across tiles in 12 bits, a tile's row r being
+       row B + r, and go to buffer (B + r) mod 4. Both rules compare rows
+       by their difference, and the block after a tile's last block is the
+       next tile's first, at row B + ``h_in``.
+     - ``+test=backpressure`` (back-to-back tiles of ``h_in`` 3, 4, 5 and
+       7 with ``m_axis_tready`` low during each tile's last block),
+       ``+test=workload``
+   * - T2
+     - The halo columns of a sweep are read ahead of its main reads. If
+       they were read during the previous sweep, before the sweep's issue
+       checks rule 2, then at 16 x 24 with ``w_out`` of 4 block k+1's
+       first halo reads would come before its new row can be written.
+     - high
+     - Every read of a sweep, its halo columns included, is made after the
+       sweep's issue, which waits for rule 2. The specification states it.
+     - ``+test=extremes`` and ``+test=random`` (e = 16),
+       ``+test=block_cycles`` (16 x 24 at ``w_out`` of 4 and 8)
+   * - T3
+     - At e = 16 a block has one half, which reads every channel group, so
+       a block's new rows load only after the block before it. The
+       stated figures for e = 16 were wrong and the list of missed layers
+       was incomplete (16 x 36 to 16 x 48 also miss).
+     - medium
+     - The block-time table gives the measured figures (16 x 24: 139 at
+       ``w_out`` of 8 and 180 at 4; 16 x 64 at 4: 267), and the open
+       items list e = 16 with 24 or more output channels as missed.
+     - ``+test=block_cycles``
+   * - T4
+     - The hidden-reload conditions left out the 6 cycles between a half's
+       end and its release and the drain of each unit. 32 x 24 at
+       ``w_out`` of 6 meets them exactly as written, but its first unit
+       ends about 10 cycles after the next block needs it.
+     - medium
+     - The conditions count both delays, and 32 x 24 (202 against 192 at
+       ``w_out`` of 5 to 7) and 48 x 24 at ``w_out`` of 7 (290 against
+       288) are listed as missed.
+     - ``+test=block_cycles``
+   * - T5
+     - At two lanes a half is 8 channels, one word, so a channel group is
+       two halves, and rules stated per half are wrong.
+     - low
+     - The rules count channel groups, and a group is read once all of
+       its halves are. The sequencer converts halves to groups by the
+       lane count.
+     - not run: every build has four lanes, and a move to two lanes is
+       reviewed again
+   * - T6
+     - The interface's output back-pressure row still said that
+       ``s_axis_tready`` falls when the line buffer being written is not
+       free.
+     - low
+     - The row says that it falls once the next beat would replace words
+       that the stopped blocks still have to read.
+     - ``+test=backpressure``
+   * - T7
+     - The description of ``+test=config_between`` named rows 0 to 4 as
+       sent, which is not a prefix of the stream when blocks span two rows,
+       and gave no e or ``w_out``.
+     - low
+     - The run is described by its layer and by the sets that were sent.
+     - ``+test=config_between``
+   * - T8
+     - With tiles overlapping, ``status_busy`` falling after "the tile's
+       last output beat" is ambiguous, since a later tile is already
+       running.
+     - low
+     - ``status_busy`` stays high while any accepted tile has output beats
+       to send.
+     - status check of every run, ``+test=workload`` (back-to-back tiles)
+   * - T9
+     - The measurement runs gave no tile height, and ``FIGURE
+       tile_overhead`` had no bound.
+     - low
+     - The runs name their layers and tile heights, and ``tile_overhead``
+       is a reported figure with no bound.
+     - ``+test=workload``, ``+test=block_cycles``
