@@ -800,8 +800,8 @@ Signals are routed on M1 to M7 only.
 Power and IR drop
 -----------------
 
-The SRAM power at the workload is taken from the requirements, per
-instance.
+The requirements give the power of each SRAM at the workload, per
+instance, in the table below.
 
 =======================  =====  ==========  ==========
 Macro                    Count  mW each     mW
@@ -821,8 +821,22 @@ within 3% of the supply on each rail, which is 18.9 mV of 0.63 V at SS and
 21 mV of 0.7 V at the typical corner, where sign-off takes the power. At the
 typical corner the block draws about 128 mA, so the grid from the M9 pins
 to the cells may present about 0.16 ohm on each rail, taken as one lumped
-resistance. These figures rest on the macros' estimated power and will be
-replaced by the workload's power on the final netlist.
+resistance.
+
+Sign-off does not use these figures in place of the macros' own power. It
+takes each SRAM's power from the kit's Liberty view at the typical corner
+with the workload's activity, and then adds the figure of the table to each
+instance. The kit's views charge 1.345 pJ on every clock edge, whether the
+macro is enabled or not, and every SRAM clock toggles in every cycle, so
+each SRAM clock pin costs 3.63 mW at 741 ps, and each 1R1W macro has two.
+In the last whole sign-off run before this change to the line buffers, the
+SRAMs came to 83.1 mW from Liberty plus the table's 39.5 mW, 122.6 mW in
+all, and the block to 173.9 mW, about 248 mA at 0.7 V. You should read the
+sign-off figures as an upper estimate. With the table's SRAM figures and
+the 51.3 mW that sign-off gives the standard cells, the block draws about
+90.8 mW. The drop is judged at the full sign-off power, which allows a
+lumped grid resistance of about 0.085 ohm on each rail. The run records
+give the figures of each run.
 
 Verification
 ------------
