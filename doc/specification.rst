@@ -230,6 +230,19 @@ position p. Two latencies are fixed:
 
 Each register-file row ({half, pos}) has its own clock gate.
 
+The read ports' mapping is fixed by the data flow. A lane writes the result
+of the block's position p into entries whose pos field is p, whichever
+output row the position lies in, and the array's row p multiplies position
+p, so port p only ever reads entries of position p. Loading rows behind the
+sweep changes only the line buffers and leaves this unchanged. Synthesis
+therefore reduces each port to a 32:1 tree over the entries of its position.
+The requirements ask for ports that address any entry, and the fixed
+mapping is listed as a deviation. A synthesis with the position fields free
+measured what full 256:1 trees would cost: 7,804 more cells and 1,041.5
+um2 in the register file (about 10% more cells in the block), and 28 of the
+64 operand bits up to 22.7 ps short after global placement (run record
+Register-file read ports with free positions).
+
 Pointwise array
 ---------------
 
