@@ -523,9 +523,13 @@ Small layers whose blocks span two rows miss the first condition by a few
 cycles: 32 x 24 takes 202 cycles against 192 for ``w_out`` of 5 to 7, and
 48 x 24 at ``w_out`` of 7 takes 290 against 288. Layers with e = 16 miss by
 more, 139 to 180 cycles at 16 x 24 against 96. Their one-row figure (139 at
-``w_out`` of 8) is the same as before the rows loaded behind the sweep and
-comes from the swap of blocks of a single half, whose analysis is not
-finished. Where their blocks need new rows the reload adds to it, because
+``w_out`` of 8) is the same as before the rows loaded behind the sweep. At
+e = 16 every half is a block's last, so the last sweep of every fill must
+find the staging slot of the block's first slice free and reserved (see
+`Sequencer`_). With 24 to 32 output channels a block fills both slots, and
+the previous block's first slice leaves staging only near the end of its
+96 array cycles, so each fill ends about 40 cycles late. A third staging
+slice (1,024 more flip-flops) would remove this wait and was not added. Where their blocks need new rows the reload adds to it, because
 the single half of a block reads every group, so the rows can only load
 after the block. Puccoon-DSC design review lists these cases, and the
 Throughput rows of the open items give the figures.
