@@ -226,16 +226,47 @@ def configuration_beats(layer, params):
             + packet(TARGET_OUTPUT, 0, output_payload(params.pw_bias, params.pw_scale)))
 
 
+def row_sets(h_in, w_in):
+    """Input rows sent with each block of a tile, as one range a block.
+
+    Block k brings rows R(k-1) + 1 to R(k), where R(k) is its last output row
+    plus 2, so each row comes with the first block that reads it.
+    """
+    sets = []
+    loaded = -1
+    for block in blocks(h_in - 2, w_in - 2):
+        last = block[-1][0] + 2
+        sets.append(range(loaded + 1, last + 1))
+        loaded = max(loaded, last)
+    return sets
+
+
+def tile_order(h_in, w_in, e):
+    """(row, frame, column, group) of every beat of a tile, in send order."""
+    order = []
+    for rows in row_sets(h_in, w_in):
+        for group in range(e // 16):
+            for y in rows:
+                for x in range(w_in):
+                    for frame in range(3):
+                        order.append((y, frame, x, group))
+    return order
+
+
 def tile_beats(tile):
-    """Input tile shaped (h_in, 3, w_in, e) as activation beats in row, frame, column, group order."""
-    h_in, frames, w_in, e = tile.shape
-    words = []
-    for y in range(h_in):
-        for frame in range(frames):
-            for x in range(w_in):
-                for group in range(e // 16):
-                    words.append(pack_bytes(tile[y, frame, x, 16 * group:16 * group + 16]))
+    """Input tile shaped (h_in, 3, w_in, e) as activation beats in row-set order."""
+    h_in, _, w_in, e = tile.shape
+    words = [pack_bytes(tile[y, frame, x, 16 * group:16 * group + 16])
+             for y, frame, x, group in tile_order(h_in, w_in, e)]
     return [(word, 0, int(index == len(words) - 1)) for index, word in enumerate(words)]
+
+
+def parse_tile(layer, words):
+    """Activation words of one tile back into an array shaped (h_in, 3, w_in, e)."""
+    tile = np.zeros((layer.h_in, 3, layer.w_in, layer.e), dtype=np.int64)
+    for word, (y, frame, x, group) in zip(words, tile_order(layer.h_in, layer.w_in, layer.e), strict=True):
+        tile[y, frame, x, 16 * group:16 * group + 16] = unpack_bytes(word)
+    return tile
 
 
 # Comparison
@@ -432,105 +463,83 @@ class StreamModel:
 
     def finish_tile(self):
         layer = self.tile_layer
-        tile = np.zeros((layer.h_in, 3, layer.w_in, layer.e), dtype=np.int64)
-        index = 0
-        for y in range(layer.h_in):
-            for frame in range(3):
-                for x in range(layer.w_in):
-                    for group in range(layer.groups):
-                        tile[y, frame, x, 16 * group:16 * group + 16] = unpack_bytes(self.tile_words[index])
-                        index += 1
+        tile = parse_tile(layer, self.tile_words)
         out = layer_output(layer, self.parameters(layer), tile)
         self.output += output_beats(layer, out)
 
 
 # Throughput
 
-def block_cycles(e, oc, w_in, lanes=4, two_halves=False):
-    """Steady-state cycles per block, averaged over a long tile.
+SWEEP_CYCLES = 24
+SWEEPS_PER_HALF = 4
+UNIT_DRAIN = 4
+READ_RELEASE = 6
 
-    A block takes 24 e / L cycles in the lanes and e ceil(oc / L) in the array.
-    The input row of three frames is 3 w_in e / 16 beats at one beat every two
-    cycles, and input row r goes into row buffer r mod 4 of each frame. A row
-    may load only after the lanes have finished the last block that reads the
-    row it replaces, so with one-row blocks the fourth buffer loads while the
-    other three are read, and after a two-row block the next rows load only
-    when that block ends in the lanes.
 
-    By default the array is taken to run on while the lanes wait for a reload,
-    which is how the stated throughput figures are reckoned. With
-    two_halves the lanes may finish a register-file half no earlier than the
-    array finishes the other one, which is what the swap latency allows, and
-    the array then waits out the part of each reload that its last half does
-    not cover. The lane pipeline depth is not counted in either case.
+def unit_cycles(rows, w_in):
+    """Cycles to take one channel group of a row set at one beat every two cycles."""
+    return 2 * 3 * rows * w_in
 
-    Figures at four lanes (w_in 10 gives w_out 8, w_in 8 gives w_out 6):
 
-    ========  ====  =======  ==========  ==================
-    Layer     w_in  Default  Two halves  Binding side
-    ========  ====  =======  ==========  ==================
-    128 x 32  10    1,024    1,024       array
-    64 x 24   10    384      384         lanes and array
-    128 x 24  10    768      768         lanes and array
-    256 x 64  8     4,096    4,960       array
-    256 x 24  8     2,560    2,560       lanes with reloads
-    128 x 32  6     1,344    1,568       lanes with reloads
-    ========  ====  =======  ==========  ==================
+def block_cycles(e, oc, w_in, lanes=4):
+    """Estimated steady-state cycles per block, averaged over a long tile at full input rate.
 
-    At w_out 6 three blocks cover four output rows and span two rows each, so
-    they wait for one, one and two reloaded rows of 768 cycles at e = 256,
-    1,024 cycles a block on average. At 256 x 24 the lanes give
-    1,536 + 1,024 = 2,560. At 256 x 64 the default leaves the array binding
-    at 4,096, but with two halves its last half (256 cycles) covers only part
-    of each reload and of the lanes' first half (96), so it idles
-    608, 608 and 1,376 cycles and the block takes 4,960.
+    The estimate follows the line-buffer rules half by half. Unit b of a set
+    (channel group b of its rows) takes unit_cycles plus UNIT_DRAIN for the
+    holding registers, follows the unit before it on the stream, and starts
+    no earlier than READ_RELEASE cycles after the last block that reads the
+    rows it replaces has finished reading half b. Half b of a block starts
+    when the lanes are free and unit b of its set is written, and the lanes
+    end a half no earlier than the array ends the half before. The array
+    takes each half once the lanes have filled it. The lane pipeline depth is
+    not counted.
     """
     w_out = w_in - 2
     half_channels = 4 * lanes
     halves = e // half_channels
-    lane_half = 24 * half_channels // lanes
+    lane_half = SWEEPS_PER_HALF * SWEEP_CYCLES
     array_half = half_channels * -(-oc // lanes)
-    row_load = 2 * (3 * w_in * e // 16)
 
     # Simulate a tile long enough for the start-up to die away
-    rows = 40 * math.lcm(POSITIONS_PER_BLOCK, w_out) // w_out
-    tile_blocks = blocks(rows, w_out)
+    h_in = 40 * math.lcm(POSITIONS_PER_BLOCK, w_out) // w_out + 2
+    tile_blocks = blocks(h_in - 2, w_in - 2)
+    sets = row_sets(h_in, w_in)
+    last_reader = {}
+    for index, block in enumerate(tile_blocks):
+        for row in range(block[0][0], block[-1][0] + 3):
+            last_reader[row] = index
 
-    loaded_rows = 0
-    last_load_end = 0
-    load_end = {}
-    release = {}
-    lane_done = 0
-    array_done = 0
+    stream_free = 0
+    written = [0] * halves
+    read_end = []
+    lane_free = 0
+    array_end = 0
     block_end = []
-    block_start_column = []
-    for block in tile_blocks:
-        first_row = block[0][0]
-        last_row = block[-1][0]
+    for index, block in enumerate(tile_blocks):
 
-        # Load the input rows the block reads
-        while loaded_rows <= last_row + 2:
-            row = loaded_rows
-            start = max(last_load_end, release.get(row - 4, 0))
-            last_load_end = start + row_load
-            load_end[row] = last_load_end
-            loaded_rows += 1
+        # Load the block's row set group by group
+        rows = sets[index]
+        if rows:
+            for half in range(halves):
+                start = stream_free
+                for row in rows:
+                    if row >= 4:
+                        start = max(start, read_end[last_reader[row - 4]][half] + READ_RELEASE)
+                stream_free = start + unit_cycles(len(rows), w_in) + UNIT_DRAIN
+                written[half] = stream_free
 
-        # Run the block half by half
+        # Fill and project the block half by half
+        ends = []
         for half in range(halves):
-            start = lane_done if half else max(lane_done, load_end[last_row + 2])
-            lane_done = start + lane_half
-            if two_halves:
-                lane_done = max(lane_done, array_done)
-            array_done = max(array_done, lane_done) + array_half
-
-        for row in range(first_row, last_row + 3):
-            release[row] = lane_done
-        block_end.append(array_done)
-        block_start_column.append(block[0][1])
+            start = max(lane_free, written[half])
+            lane_free = max(start + lane_half, array_end)
+            ends.append(lane_free)
+            array_end = max(array_end, lane_free) + array_half
+        read_end.append(ends)
+        block_end.append(array_end)
 
     # Average between row-aligned blocks in the second half of the tile
-    aligned = [index for index, column in enumerate(block_start_column) if column == 0]
+    aligned = [index for index, block in enumerate(tile_blocks) if block[0][1] == 0]
     first = next(index for index in aligned if index >= len(tile_blocks) // 2)
     last = aligned[-1]
     return Fraction(block_end[last] - block_end[first], last - first)

@@ -228,17 +228,90 @@ def test_output_packet():
 
 
 def test_tile_beats_order():
-    y, f, x, c = np.meshgrid(range(3), range(3), range(3), range(32), indexing="ij")
-    tile = 27 * y + 9 * f + 3 * x + c
+    # Two sets at w_out 1: rows 0 to 3 for block 0, row 4 for block 1
+    y, f, x, c = np.meshgrid(range(5), range(3), range(3), range(32), indexing="ij")
+    tile = 40 * y + 9 * f + 3 * x + c - 128
     beats = model.tile_beats(tile)
-    assert len(beats) == 3 * 3 * 3 * 2
+    assert len(beats) == 5 * 3 * 3 * 2
     assert all(tuser == 0 for _, tuser, _ in beats)
-    assert [tlast for _, _, tlast in beats] == [0] * 53 + [1]
-    assert beats[0][0] == 0x0F0E0D0C_0B0A0908_07060504_03020100
-    assert beats[1][0] == 0x1F1E1D1C_1B1A1918_17161514_13121110
-    assert beats[2][0] == 0x1211100F_0E0D0C0B_0A090807_06050403
-    assert beats[6][0] == 0x18171615_14131211_100F0E0D_0C0B0A09
-    assert beats[53][0] == 0x6D6C6B6A_69686766_65646362_61605F5E
+    assert [tlast for _, _, tlast in beats] == [0] * 89 + [1]
+    assert beats[0][0] == 0x8F8E8D8C_8B8A8988_87868584_83828180
+    assert beats[1][0] == 0x98979695_94939291_908F8E8D_8C8B8A89
+    assert beats[3][0] == 0x9291908F_8E8D8C8B_8A898887_86858483
+    assert beats[9][0] == 0xB7B6B5B4_B3B2B1B0_AFAEADAC_ABAAA9A8
+    assert beats[36][0] == 0x9F9E9D9C_9B9A9998_97969594_93929190
+    assert beats[72][0] == 0x2F2E2D2C_2B2A2928_27262524_23222120
+    assert beats[81][0] == 0x3F3E3D3C_3B3A3938_37363534_33323130
+    assert beats[89][0] == 0x57565554_53525150_4F4E4D4C_4B4A4948
+
+
+# Rows in the sets of blocks 0, 1, 2, ... as the interface lists them
+SET_TABLE = {
+    1: [4] + [2] * 40,
+    2: [4] + [2] * 40,
+    3: [4] + [2] * 40,
+    4: [4] + [2] * 40,
+    5: [4] + [1, 2] * 20,
+    6: [4] + [1, 1, 2] * 12,
+    7: [4] + [1] * 6 + [2] + ([1] * 6 + [2]) * 4,
+    8: [3] + [1] * 40,
+    16: [3] + [0, 1] * 20,
+}
+
+
+@pytest.mark.parametrize("w_out", sorted(SET_TABLE))
+def test_row_sets_match_interface_table(w_out):
+    h_in = 60
+    sizes = [len(rows) for rows in model.row_sets(h_in, w_out + 2)]
+    table = SET_TABLE[w_out]
+
+    # The last block of a tile may be shorter, so its set is left out
+    compared = min(len(sizes) - 1, len(table))
+    assert compared >= 20
+    assert sizes[:compared] == table[:compared]
+    assert sum(sizes) == h_in
+    print(f"row sets: w_out {w_out}: {sizes[:12]} ..., {len(sizes)} sets")
+
+
+def interface_order(h_in, w_in, e):
+    """Beat order worked out from the block rule and the set definition of the interface."""
+    set_of_row = {}
+    for index, block in enumerate(model.blocks(h_in - 2, w_in - 2)):
+        for row in range(block[0][0], block[-1][0] + 3):
+            set_of_row.setdefault(row, index)
+    beats = [(y, frame, x, group) for y in range(h_in) for frame in range(3)
+             for x in range(w_in) for group in range(e // 16)]
+    return sorted(beats, key=lambda beat: (set_of_row[beat[0]], beat[3], beat[0], beat[2], beat[1]))
+
+
+@pytest.mark.parametrize("w_out", range(1, 17))
+@pytest.mark.parametrize("h_in", [3, 4, 5, 6, 41])
+def test_tile_order_follows_interface(w_out, h_in):
+    w_in = w_out + 2
+    e = 48
+    order = model.tile_order(h_in, w_in, e)
+    assert order == interface_order(h_in, w_in, e)
+    assert len(order) == h_in * 3 * w_in * e // 16
+    assert order[-1] == (h_in - 1, 2, w_in - 1, e // 16 - 1)
+
+    # Set k is rows R(k-1) + 1 to R(k), with R(k) the block's last output row plus 2
+    sets = model.row_sets(h_in, w_in)
+    bound = -1
+    for rows, block in zip(sets, model.blocks(h_in - 2, w_out), strict=True):
+        last = block[-1][0] + 2
+        assert list(rows) == list(range(bound + 1, last + 1))
+        bound = last
+    assert len(sets[0]) == (4 if model.blocks(h_in - 2, w_out)[0][-1][0] == 1 else 3)
+
+
+@pytest.mark.parametrize("e, w_in, h_in", [(16, 3, 3), (32, 8, 9), (48, 9, 12), (256, 8, 5), (16, 18, 6)])
+def test_tile_round_trip(e, w_in, h_in):
+    rng = np.random.default_rng(e + w_in + h_in)
+    tile = rng.integers(-128, 128, (h_in, 3, w_in, e))
+    layer = model.Layer(e, 1, w_in, h_in, 0, 0)
+    beats = model.tile_beats(tile)
+    assert len(beats) == layer.tile_beats
+    assert np.array_equal(model.parse_tile(layer, [word for word, _, _ in beats]), tile)
 
 
 # Stream-level model
@@ -371,18 +444,36 @@ def test_stream_reset_mid_packet():
 
 # Throughput
 
-@pytest.mark.parametrize("e, oc, w_in, expected, two_halves", [
-    (128, 32, 10, 1024, 1024),
-    (64, 24, 10, 384, 384),
-    (128, 24, 10, 768, 768),
-    (256, 64, 8, 4096, 4960),
-    (256, 24, 8, 2560, 2560),
-    (128, 32, 6, 1344, 1568),
-])
-def test_block_cycles(e, oc, w_in, expected, two_halves):
+# Block time table of the specification: e, oc, w_in, unit time of the largest set, block time
+BLOCK_TIME_TABLE = [
+    (128, 32, 10, 60, 1024),
+    (64, 24, 10, 60, 384),
+    (128, 24, 10, 60, 768),
+    (128, 32, 6, 72, 1024),
+    (256, 64, 8, 96, 4096),
+    (256, 24, 8, 96, 1536),
+]
+
+
+@pytest.mark.parametrize("e, oc, w_in, unit, expected", BLOCK_TIME_TABLE)
+def test_block_cycles_table(e, oc, w_in, unit, expected):
+    largest = max(len(rows) for rows in model.row_sets(60, w_in)[1:-1])
+    assert model.unit_cycles(largest, w_in) == unit
     assert model.block_cycles(e, oc, w_in) == expected
-    assert model.block_cycles(e, oc, w_in, two_halves=True) == two_halves
-    print(f"block_cycles: {e} x {oc} at w_out {w_in - 2}: {expected}, {two_halves} with two halves")
+    print(f"block_cycles: {e} x {oc} at w_out {w_in - 2}: unit {unit}, block {expected}")
+
+
+def test_block_cycles_one_half_waits_for_rows():
+    # With one half a block, every block of two rows waits for the reads, the release and a whole unit
+    unit = model.unit_cycles(2, 6) + model.UNIT_DRAIN
+    assert model.block_cycles(16, 24, 6) == 96 + model.READ_RELEASE + unit
+    assert model.block_cycles(16, 24, 10) == 96
+
+
+def test_block_cycles_lanes_wait_for_the_array():
+    # 256 x 64 at w_out 6 keeps the array busy only because the lanes end each half as the array does
+    assert model.block_cycles(256, 64, 8) == 256 * 16
+    assert model.block_cycles(256, 4, 8) == 24 * 256 // 4
 
 
 def test_block_cycles_two_lanes():
