@@ -50,9 +50,6 @@ module puccoon_dsc_tb;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT  = 200;
 
-  // Block-time tolerance of the throughput runs, in percent of the expected figure
-  localparam int BLOCK_TOLERANCE_PERCENT = 2;
-
   // Clock from +period_ns
   real  period_ns = 0.741;
   real  high_ns;
@@ -188,6 +185,13 @@ module puccoon_dsc_tb;
     int           slices;
     int           input_total;
     int           input_count;
+    int           set_last_row[$];
+    int           set_index;
+    int           set_first;
+    int           beat_group;
+    int           beat_row;
+    int           beat_column;
+    int           beat_frame;
     byte          activations[];
     bit           input_closed;
     int           output_total;
@@ -196,6 +200,7 @@ module puccoon_dsc_tb;
     logic [128:0] expected[$];
     logic [128:0] received[$];
     int           block_end_beat[$];
+    longint       block_start_cycle[$];
     longint       block_end_cycle[$];
     longint       first_input_cycle;
     longint       last_input_cycle;
@@ -276,6 +281,30 @@ module puccoon_dsc_tb;
       position += size;
     end
     return sizes;
+  endfunction
+
+  // Last input row of each block's row set, the block's last output row plus 2
+  function automatic int_queue_t set_last_rows(int w_out, int h_out);
+    int_queue_t sizes;
+    int_queue_t rows;
+    int first;
+    sizes = block_sizes(w_out, h_out);
+    first = 0;
+    foreach (sizes[b]) begin
+      first += sizes[b];
+      rows.push_back((first - 1) / w_out + 2);
+    end
+    return rows;
+  endfunction
+
+  // Input beats of the sets up to and including the one that brings the given row
+  function automatic int beats_through_row(layer_t layer, int row);
+    int_queue_t rows;
+    rows = set_last_rows(layer.w_in - 2, layer.h_in - 2);
+    foreach (rows[k])
+      if (rows[k] >= row)
+        return (rows[k] + 1) * 3 * layer.w_in * layer.e / 16;
+    return layer.h_in * 3 * layer.w_in * layer.e / 16;
   endfunction
 
   function automatic int activation_index(tile_record tile, int row, int frame, int column, int channel);
@@ -526,6 +555,13 @@ module puccoon_dsc_tb;
     tile.slices        = (layer_oc + 15) / 16;
     tile.input_total   = layer_h_in * 3 * layer_w_in * layer_e / 16;
     tile.input_count   = 0;
+    tile.set_last_row  = set_last_rows(tile.w_out, tile.h_out);
+    tile.set_index     = 0;
+    tile.set_first     = 0;
+    tile.beat_group    = 0;
+    tile.beat_row      = 0;
+    tile.beat_column   = 0;
+    tile.beat_frame    = 0;
     tile.activations   = new[tile.input_total * 16];
     tile.input_closed  = 1'b0;
     tile.output_total  = tile.w_out * tile.h_out * tile.slices;
@@ -547,6 +583,32 @@ module puccoon_dsc_tb;
                    tile.id, tile.input_total, sizes.size(), tile.output_total));
   endfunction
 
+  // Step to the next beat's place: frame, then column, row of the set, channel group, and set
+  function automatic void next_beat_place(tile_record tile);
+    tile.beat_frame++;
+    if (tile.beat_frame < 3)
+      return;
+    tile.beat_frame = 0;
+    tile.beat_column++;
+    if (tile.beat_column < tile.layer.w_in)
+      return;
+    tile.beat_column = 0;
+    tile.beat_row++;
+    if (tile.beat_row <= tile.set_last_row[tile.set_index])
+      return;
+    tile.beat_row = tile.set_first;
+    tile.beat_group++;
+    if (tile.beat_group < tile.layer.e / 16)
+      return;
+    tile.beat_group = 0;
+    tile.set_first  = tile.set_last_row[tile.set_index] + 1;
+
+    // Sets of blocks whose rows came earlier are empty
+    while (tile.set_index < tile.set_last_row.size() - 1 && tile.set_last_row[tile.set_index] < tile.set_first)
+      tile.set_index++;
+    tile.beat_row = tile.set_first;
+  endfunction
+
   function automatic void model_tile_beat(logic [127:0] data, logic last);
     tile_record tile;
     tile = open_tile;
@@ -554,8 +616,10 @@ module puccoon_dsc_tb;
       fail("two activation beats accepted in consecutive cycles");
     last_activation_cycle = cycle;
     for (int j = 0; j < 16; j++)
-      tile.activations[tile.input_count * 16 + j] = byte'(data[8 * j +: 8]);
+      tile.activations[activation_index(tile, tile.beat_row, tile.beat_frame, tile.beat_column,
+                                        16 * tile.beat_group + j)] = byte'(data[8 * j +: 8]);
     tile.input_count++;
+    next_beat_place(tile);
     if (tile.input_count == tile.input_total) begin
       if (!last)
         raise_error($sformatf("tile %0d counted last beat lacks tlast", tile.id));
@@ -679,6 +743,10 @@ module puccoon_dsc_tb;
     end
     tile.received.push_back({last, data});
     tile.output_count++;
+    if (tile.block_start_cycle.size() < tile.block_end_beat.size() &&
+        tile.output_count == (tile.block_start_cycle.size() == 0 ? 1 :
+                              tile.block_end_beat[tile.block_start_cycle.size() - 1] + 1))
+      tile.block_start_cycle.push_back(cycle);
     if (tile.block_end_cycle.size() < tile.block_end_beat.size() &&
         tile.output_count == tile.block_end_beat[tile.block_end_cycle.size()]) begin
       int block;
@@ -824,6 +892,9 @@ module puccoon_dsc_tb;
   int           idle_cycles      = 0;
   int           quiet_faults     = 0;
   real          first_activation_ns = -1.0;
+  bit           reset_released   = 1'b0;
+  bit           first_cycle_input_offered = 1'b0;
+  bit           first_cycle_output_ready  = 1'b0;
 
   function automatic void check_status();
     bit busy_expected;
@@ -895,6 +966,7 @@ module puccoon_dsc_tb;
       reset_high_run++;
       if (reset_high_run == 2) begin
         reset_sequence = 1'b0;
+        reset_released = 1'b1;
         checks_enabled = 1'b1;
         resets_seen++;
         note($sformatf("reset released after %0d low cycles", reset_edges - 2));
@@ -928,6 +1000,13 @@ module puccoon_dsc_tb;
     if (checks_enabled) begin
       case (reset_phase)
         PHASE_NORMAL: begin
+          if (reset_released) begin
+            first_cycle_input_offered = sample_in_valid === 1'b1;
+            first_cycle_output_ready  = sample_out_ready === 1'b1;
+            reset_released            = 1'b0;
+            if (first_cycle_input_offered)
+              note($sformatf("first cycle after reset: beat offered, s_axis_tready %b", sample_in_ready));
+          end
           check_status();
           check_output_hold();
           check_header_wait();
@@ -1247,44 +1326,55 @@ module puccoon_dsc_tb;
     return finished_tiles[finished_tiles.size() - 1 - back];
   endfunction
 
-  // Average cycles per block between two block ends of a tile, rounded up
+  // Average cycles between the first beats of two blocks of a tile, rounded up
   function automatic int block_interval(tile_record tile, int first, int last);
-    return int'((tile.block_end_cycle[last] - tile.block_end_cycle[first] + (last - first) - 1) / (last - first));
+    return int'((tile.block_start_cycle[last] - tile.block_start_cycle[first] + (last - first) - 1) /
+                (last - first));
   endfunction
 
-  function automatic void check_block_figure(string name, int measured, int expected);
-    int bound;
-    bound = expected + expected * BLOCK_TOLERANCE_PERCENT / 100;
+  // Steady-state block time of a tile, from block 1 to the last block but one
+  function automatic int steady_block_cycles(tile_record tile);
+    int last;
+    last = tile.block_start_cycle.size() - 2;
+    if (last < 2)
+      fatal($sformatf("test sequence fault: tile %0d has too few blocks for a steady state", tile.id));
+    return block_interval(tile, 1, last);
+  endfunction
+
+  function automatic void check_block_figure(string name, int measured, int limit);
     $display("FIGURE %s %0d", name, measured);
-    if (measured > bound)
-      fail($sformatf("%s is %0d cycles a block, over %0d (%0d + %0d%%)", name, measured, bound, expected,
-                     BLOCK_TOLERANCE_PERCENT));
+    if (measured > limit)
+      fail($sformatf("%s is %0d cycles a block, over the block time of %0d", name, measured, limit));
     else
-      note($sformatf("%s is %0d cycles a block, within %0d (%0d + %0d%%)", name, measured, bound, expected,
-                     BLOCK_TOLERANCE_PERCENT));
+      note($sformatf("%s is %0d cycles a block, within the block time of %0d", name, measured, limit));
   endfunction
 
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
-  // Covers R1 and R8: 128 by 32 streams two tiles with no stall, and the block time is held at 1,024.
+  // Covers R1 and R8: 128 by 32 streams three tiles with no stall, and the block time is held at 1,024.
   // Covers R9 as far as a bench can: every block-time bound assumes four lanes, so two lanes fail here.
   task automatic run_workload();
+    localparam int TILES = 3;
     layer_t layer;
     int figure;
+    int blocks;
+    longint span;
     cycle_limit = 60000;
     layer = stimulus::make_layer(128, 32, 10, 8);
     configure(layer, "workload ");
-    send_tile(layer);
-    send_tile(layer);
+    repeat (TILES)
+      send_tile(layer);
     wait_drained();
+
+    // Steady block time, the worst tile
     figure = 0;
-    for (int back = 0; back < 2; back++) begin
+    for (int back = 0; back < TILES; back++) begin
       tile_record tile;
       int interval;
       tile     = last_tile(back);
-      interval = block_interval(tile, 1, tile.block_end_cycle.size() - 2);
+      interval = steady_block_cycles(tile);
       note($sformatf("tile %0d steady state %0d cycles a block", tile.id, interval));
       if (interval > figure)
         figure = interval;
@@ -1294,6 +1384,12 @@ module puccoon_dsc_tb;
     $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
     if (figure > 1024)
       fail($sformatf("workload block time %0d cycles exceeds 1024", figure));
+
+    // Tile overhead: the time between tiles' last beats beyond their blocks at the steady block time
+    blocks = last_tile().block_end_beat.size();
+    span   = last_tile().last_output_cycle - last_tile(TILES - 1).last_output_cycle;
+    note($sformatf("last output beats %0d cycles apart over %0d tiles of %0d blocks", span, TILES - 1, blocks));
+    $display("FIGURE tile_overhead %0d", (span + TILES - 2) / (TILES - 1) - blocks * figure);
   endtask
 
   // Random layers, several with 17 to 64 output channels
@@ -1399,30 +1495,26 @@ module puccoon_dsc_tb;
     wait_drained();
   endtask
 
-  // Covers R6 and R7: steady-state block time at 64 by 24, 128 by 24, 256 by 64 and 256 by 24
-  // 256 by 64 at w_out = 6 is held to 4,960, not to the array's 4,096. The lanes may finish a half only as the
-  // array finishes the other, so the array waits out part of each row reload (608, 608 and 1,376 cycles).
+  // Covers R6 and R7: every layer of the block-time table at full input rate, held to its block time
+  // Each tile has six blocks, so blocks 1 to 4 span whole periods of the row sets (one, one and two rows at
+  // w_out = 6).
   task automatic run_block_cycles();
-    layer_t layers[4];
-    string  names[4]    = '{"block_cycles_64x24", "block_cycles_128x24", "block_cycles_256x64",
-                            "block_cycles_256x24"};
-    int     expected[4] = '{384, 768, 4960, 2560};
-    cycle_limit = 120000;
-    layers[0] = stimulus::make_layer(64, 24, 10, 8);
-    layers[1] = stimulus::make_layer(128, 24, 10, 8);
-    layers[2] = stimulus::make_layer(256, 64, 8, 10);
-    layers[3] = stimulus::make_layer(256, 24, 8, 10);
+    layer_t layers[6];
+    string  names[6] = '{"block_cycles_128x32", "block_cycles_64x24", "block_cycles_128x24",
+                         "block_cycles_128x32_w4", "block_cycles_256x64", "block_cycles_256x24"};
+    int     limit[6] = '{1024, 384, 768, 1024, 4096, 1536};
+    cycle_limit = 150000;
+    layers[0] = stimulus::make_layer(128, 32, 10, 8);
+    layers[1] = stimulus::make_layer(64, 24, 10, 8);
+    layers[2] = stimulus::make_layer(128, 24, 10, 8);
+    layers[3] = stimulus::make_layer(128, 32, 6, 14);
+    layers[4] = stimulus::make_layer(256, 64, 8, 10);
+    layers[5] = stimulus::make_layer(256, 24, 8, 10);
     foreach (layers[i]) begin
-      tile_record tile;
-      int measured;
       configure(layers[i], "block time ");
       send_tile(layers[i]);
       wait_drained();
-
-      // Blocks 1 to 4 span one whole period of the three-block pattern at w_out = 6
-      tile     = last_tile();
-      measured = block_interval(tile, 1, 4);
-      check_block_figure(names[i], measured, expected[i]);
+      check_block_figure(names[i], steady_block_cycles(last_tile()), limit[i]);
     end
   endtask
 
@@ -1435,7 +1527,7 @@ module puccoon_dsc_tb;
     longint header_before;
     int split;
     cycle_limit = 80000;
-    first  = stimulus::make_layer(32, 20, 10, 6);
+    first  = stimulus::make_layer(32, 20, 10, 8);
     second = stimulus::make_layer(48, 40, 8, 5);
 
     // new weights right behind a tile
@@ -1456,9 +1548,9 @@ module puccoon_dsc_tb;
     wait_drained();
     expect_no_model_error("configuration between tiles");
 
-    // packet in the middle of a tile, then one just before its last beat
+    // packet after the set that brings row 4 of an 8-row tile, then one just before the tile's last beat
     beats  = stimulus::tile_beats(first);
-    split  = beats.size() / 2;
+    split  = beats_through_row(first, 4);
     packet = stimulus::parameter_packet(TARGET_POINTWISE, 0, 4 * first.e, first.mode);
     for (int i = 0; i < beats.size(); i++) begin
       if (i == split)
@@ -1655,10 +1747,13 @@ module puccoon_dsc_tb;
   task automatic run_reset_traffic();
     layer_t layer;
     layer_t other;
+    layer_t two_row;
     int first_id;
+    int checked_before;
     cycle_limit = 80000;
-    layer = stimulus::make_layer(32, 36, 10, 10);
-    other = stimulus::make_layer(64, 12, 8, 5);
+    layer   = stimulus::make_layer(32, 36, 10, 10);
+    other   = stimulus::make_layer(64, 12, 8, 5);
+    two_row = stimulus::make_layer(64, 24, 8, 8);
 
     // open the second tile past its first rows, then hold the outputs
     configure(layer, "reset inside a tile: ");
@@ -1684,6 +1779,30 @@ module puccoon_dsc_tb;
     note("reset ended with the rest of the tile still offered");
     wait_drained();
     expect_model_error("activation beats after reset");
+
+    // reset while the two-row set of a w_out = 6 layer loads behind the sweep, with the source still sending
+    configure(two_row, "reset while a set loads: ");
+    wait_drained();
+    send_tile(two_row);
+    send_tile(two_row);
+    while (open_tile == null || open_tile.set_index < 3 || open_tile.beat_group < two_row.e / 32)
+      @(posedge clk);
+    note($sformatf("tile %0d open at beat %0d, set %0d group %0d row %0d, %0d output beats out", open_tile.id,
+                   open_tile.input_count, open_tile.set_index, open_tile.beat_group, open_tile.beat_row,
+                   open_tile.output_count));
+    start_reset(3);
+    wait_reset_end();
+    wait_cycles(2);
+    if (!first_cycle_input_offered || !first_cycle_output_ready)
+      fatal("test sequence fault: no access offered in the first cycle after reset");
+    wait_drained();
+    expect_model_error("activation beats after a reset inside a set");
+    checked_before = tiles_checked;
+    configure(two_row, "after a reset inside a set: ");
+    send_tile(two_row);
+    wait_drained();
+    if (tiles_checked != checked_before + 1)
+      fatal("test sequence fault: no tile of the two-row layer checked after its reset");
 
     // reset inside a pointwise packet of 256 beats
     configure(other, "reset inside a packet: ");
@@ -1751,7 +1870,10 @@ module puccoon_dsc_tb;
     layers.push_back(stimulus::make_layer(32, 8, 3, 9));
     layers.push_back(stimulus::make_layer(64, 20, 4, 8));
     layers.push_back(stimulus::make_layer(48, 33, 5, 7, MODE_SMALL));
+    layers.push_back(stimulus::make_layer(64, 12, 6, 9));
     layers.push_back(stimulus::make_layer(32, 17, 7, 10));
+    layers.push_back(stimulus::make_layer(48, 24, 8, 9));
+    layers.push_back(stimulus::make_layer(32, 24, 9, 10, MODE_SMALL));
     layers.push_back(stimulus::make_layer(128, 4, 3, 6));
     foreach (layers[i]) begin
       configure(layers[i], $sformatf("narrow w_out=%0d: ", layers[i].w_in - 2));
