@@ -1528,7 +1528,7 @@ module puccoon_dsc_tb;
     int split;
     cycle_limit = 80000;
     first  = stimulus::make_layer(32, 20, 10, 8);
-    second = stimulus::make_layer(48, 40, 8, 5);
+    second = stimulus::make_layer(48, 56, 8, 5);
 
     // new weights right behind a tile
     configure(first, "between tiles: ");
@@ -1572,6 +1572,12 @@ module puccoon_dsc_tb;
     // same layer without a new load, then a new layer
     send_tile(first);
     configure(second, "after the in-tile packets: ");
+    send_tile(second);
+
+    // Rewrite output channels 0 to 47 of some expanded channels behind a tile. Channels 48 to 55 keep the words
+    // written before, so a write that also reaches their macro shows.
+    for (int c = 1; c < second.e; c += 3)
+      push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 4 * c, 3, second.mode));
     send_tile(second);
     wait_drained();
   endtask
