@@ -245,7 +245,7 @@ def test_tile_beats_order():
     assert beats[89][0] == 0x57565554_53525150_4F4E4D4C_4B4A4948
 
 
-# Rows in the sets of blocks 0, 1, 2, ... as the interface lists them
+# Puccoon-DSC interface, Input tiles: rows in the sets of blocks 0, 1, 2, ...
 SET_TABLE = {
     1: [4] + [2] * 40,
     2: [4] + [2] * 40,
@@ -444,7 +444,7 @@ def test_stream_reset_mid_packet():
 
 # Throughput
 
-# Block time table of the specification: e, oc, w_in, unit time of the largest set, block time
+# Puccoon-DSC specification, Block time: e, oc, w_in, unit time of the largest set, block time
 BLOCK_TIME_TABLE = [
     (128, 32, 10, 60, 1024),
     (64, 24, 10, 60, 384),
