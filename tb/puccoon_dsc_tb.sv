@@ -1881,6 +1881,9 @@ module puccoon_dsc_tb;
     layers.push_back(stimulus::make_layer(48, 24, 8, 9));
     layers.push_back(stimulus::make_layer(32, 24, 9, 10, MODE_SMALL));
     layers.push_back(stimulus::make_layer(128, 4, 3, 6));
+
+    // Give one small-value layer a depthwise shift of 7, so negative exact halves also round at bit 6
+    layers[6].dw_shift = 7;
     foreach (layers[i]) begin
       configure(layers[i], $sformatf("narrow w_out=%0d: ", layers[i].w_in - 2));
       send_tile(layers[i]);
