@@ -20,7 +20,7 @@ CHECKS_NETLIST  = $(CHECKS_DIR)/netlist/puccoon_dsc.v
 
 include $(CHECKS_ROOT)/tools/checks_sim.mk
 
-.PHONY: own-checks scan-shift reset-x vt-share clock-report
+.PHONY: own-checks scan-shift reset-x vt-share clock-report unit-picture
 
 # Run all four and report each
 own-checks:
@@ -56,3 +56,13 @@ vt-share:
 clock-report:
 	python3 $(CHECKS_ROOT)/scripts/clock_report.py --def $(CLOCK_DEF) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
 	  --macros $(CHECKS_MACROS) --threads 4 --out $(CHECKS_DIR)/clock_report
+
+# Placement coloured by unit, beside the routed picture of the README
+PYTHON_EXE ?= python3
+UNIT_PICTURE_DEF ?= $(CHECKS_RESULTS)/3_place.def
+UNIT_PICTURE_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                    $(foreach macro,$(CHECKS_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+unit-picture:
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) --lef $(UNIT_PICTURE_LEFS) \
+	  --out $(CHECKS_ROOT)/doc/placement.png
