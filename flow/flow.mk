@@ -53,16 +53,18 @@ flow-gate:
 
 # Hand-off views of the finished layout
 # The GDS, netlist and SPEF are copies. The abstract, the resolved constraints
-# and one timing model per corner come from openroad sessions on the final DEF.
+# and one timing model per corner come from openroad sessions on the final DEF,
+# and each carries a first line that names make handoff.
 HANDOFF_DIR      ?= $(LAYOUT_ROOT)/build/handoff
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS   = $(LAYOUT_ROOT)/flow/scripts
 HANDOFF_CORNERS   = SS TT FF
 HANDOFF_MODES     = func shift
 HANDOFF_COPIES    = $(addprefix $(HANDOFF_DIR)/puccoon_dsc.,gds v spef)
-HANDOFF_VIEWS     = $(HANDOFF_COPIES) $(HANDOFF_DIR)/puccoon_dsc.lef \
-                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/puccoon_dsc_$(corner).lib) \
-                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/puccoon_dsc_$(mode).sdc)
+HANDOFF_KEPT      = puccoon_dsc.lef $(foreach corner,$(HANDOFF_CORNERS),puccoon_dsc_$(corner).lib) \
+                    $(foreach mode,$(HANDOFF_MODES),puccoon_dsc_$(mode).sdc)
+HANDOFF_VIEWS     = $(HANDOFF_COPIES) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_KEPT))
+HANDOFF_COMMITTED = $(LAYOUT_ROOT)/handoff
 
 HANDOFF_CORES    ?= 4
 
@@ -70,7 +72,7 @@ HANDOFF_OPEN = $(LAYOUT_OPEN) NUM_CORES=$(HANDOFF_CORES) LAYOUT_SCRIPTS=$(HANDOF
   HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
   HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUTPUT=$@.part
 
-.PHONY: handoff-views handoff-check
+.PHONY: handoff-views handoff-check handoff-commit
 
 HANDOFF_CHECK = python3 $(LAYOUT_ROOT)/scripts/check_handoff.py --dir $(HANDOFF_DIR) \
   --def $(LAYOUT_RESULTS)/6_final.def --results $(LAYOUT_RESULTS) \
@@ -84,6 +86,7 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/puccoon_dsc.%: $(LAYOUT_RESULTS)/6_final.%
 	cp $< $@.part
 	mv $@.part $@
 
+# Abstract with the notch obstructed on every layer and the pins kept clear
 $(HANDOFF_DIR)/puccoon_dsc.lef: $(LAYOUT_RESULTS)/6_final.def \
     $(HANDOFF_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
@@ -97,7 +100,7 @@ $(HANDOFF_DIR)/puccoon_dsc_%.sdc: $(LAYOUT_ROOT)/flow/constraints/%.sdc \
     $(HANDOFF_SCRIPTS)/handoff_constraints.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_constraints.tcl \
-	  RUN_LOG_NAME_STEM=handoff_constraints_$* HANDOFF_SDC=$< run
+	  RUN_LOG_NAME_STEM=handoff_constraints_$* HANDOFF_MODE=$* HANDOFF_SDC=$< run
 	mv $@.part $@
 
 # Timing model of one corner from the functional constraints, in which scan_en
@@ -112,3 +115,10 @@ $(HANDOFF_DIR)/puccoon_dsc_%.lib: $(HANDOFF_DIR)/puccoon_dsc_func.sdc \
 
 handoff-check:
 	$(HANDOFF_CHECK)
+
+# Renew the committed views from checked ones. The built views carry the
+# header already, so the copies equal them, as sign-off's rebuilt check asks.
+handoff-commit: handoff-views
+	mkdir -p $(HANDOFF_COMMITTED)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_KEPT)) $(HANDOFF_COMMITTED)/
+	@echo "handoff-commit: copied $(HANDOFF_KEPT) to $(HANDOFF_COMMITTED)"
