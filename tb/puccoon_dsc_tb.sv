@@ -1360,6 +1360,7 @@ module puccoon_dsc_tb;
     layer_t layer;
     int figure;
     int blocks;
+    int overhead;
     longint span;
     cycle_limit = 60000;
     layer = stimulus::make_layer(128, 32, 10, 8);
@@ -1386,10 +1387,14 @@ module puccoon_dsc_tb;
       fail($sformatf("workload block time %0d cycles exceeds 1024", figure));
 
     // Tile overhead: the time between tiles' last beats beyond their blocks at the steady block time
-    blocks = last_tile().block_end_beat.size();
-    span   = last_tile().last_output_cycle - last_tile(TILES - 1).last_output_cycle;
+    // Tiles of one layer overlap, so in steady state a tile adds nothing.
+    blocks   = last_tile().block_end_beat.size();
+    span     = last_tile().last_output_cycle - last_tile(TILES - 1).last_output_cycle;
+    overhead = int'((span + TILES - 2) / (TILES - 1)) - blocks * figure;
     note($sformatf("last output beats %0d cycles apart over %0d tiles of %0d blocks", span, TILES - 1, blocks));
-    $display("FIGURE tile_overhead %0d", (span + TILES - 2) / (TILES - 1) - blocks * figure);
+    $display("FIGURE tile_overhead %0d", overhead);
+    if (overhead > 0)
+      fail($sformatf("tiles add %0d cycles to their blocks, none expected with overlapping tiles", overhead));
   endtask
 
   // Random layers, several with 17 to 64 output channels
