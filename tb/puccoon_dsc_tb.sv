@@ -1501,20 +1501,27 @@ module puccoon_dsc_tb;
   endtask
 
   // Covers R6 and R7: every layer of the block-time table at full input rate, held to its block time
-  // Each tile has six blocks, so blocks 1 to 4 span whole periods of the row sets (one, one and two rows at
-  // w_out = 6).
+  // The last five layers still miss e x oc / 4 and are held at their figures in the table. Each tile spans whole
+  // periods of its row sets between block 1 and its last block but one (seven blocks at w_out = 7, three at 6).
   task automatic run_block_cycles();
-    layer_t layers[6];
-    string  names[6] = '{"block_cycles_128x32", "block_cycles_64x24", "block_cycles_128x24",
-                         "block_cycles_128x32_w4", "block_cycles_256x64", "block_cycles_256x24"};
-    int     limit[6] = '{1024, 384, 768, 1024, 4096, 1536};
+    layer_t layers[11];
+    string  names[11] = '{"block_cycles_128x32", "block_cycles_64x24", "block_cycles_128x24",
+                          "block_cycles_128x32_w4", "block_cycles_256x64", "block_cycles_256x24",
+                          "block_cycles_32x24_w6", "block_cycles_48x24_w7", "block_cycles_16x24",
+                          "block_cycles_16x24_w4", "block_cycles_16x64_w4"};
+    int     limit[11] = '{1024, 384, 768, 1024, 4096, 1536, 202, 290, 139, 180, 267};
     cycle_limit = 150000;
-    layers[0] = stimulus::make_layer(128, 32, 10, 8);
-    layers[1] = stimulus::make_layer(64, 24, 10, 8);
-    layers[2] = stimulus::make_layer(128, 24, 10, 8);
-    layers[3] = stimulus::make_layer(128, 32, 6, 14);
-    layers[4] = stimulus::make_layer(256, 64, 8, 10);
-    layers[5] = stimulus::make_layer(256, 24, 8, 10);
+    layers[0]  = stimulus::make_layer(128, 32, 10, 8);
+    layers[1]  = stimulus::make_layer(64, 24, 10, 8);
+    layers[2]  = stimulus::make_layer(128, 24, 10, 8);
+    layers[3]  = stimulus::make_layer(128, 32, 6, 14);
+    layers[4]  = stimulus::make_layer(256, 64, 8, 10);
+    layers[5]  = stimulus::make_layer(256, 24, 8, 10);
+    layers[6]  = stimulus::make_layer(32, 24, 8, 10);
+    layers[7]  = stimulus::make_layer(48, 24, 9, 13);
+    layers[8]  = stimulus::make_layer(16, 24, 10, 8);
+    layers[9]  = stimulus::make_layer(16, 24, 6, 14);
+    layers[10] = stimulus::make_layer(16, 64, 6, 14);
     foreach (layers[i]) begin
       configure(layers[i], "block time ");
       send_tile(layers[i]);
