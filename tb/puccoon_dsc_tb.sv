@@ -1360,6 +1360,7 @@ module puccoon_dsc_tb;
     layer_t layer;
     int figure;
     int blocks;
+    int overhead;
     longint span;
     cycle_limit = 60000;
     layer = stimulus::make_layer(128, 32, 10, 8);
@@ -1386,10 +1387,14 @@ module puccoon_dsc_tb;
       fail($sformatf("workload block time %0d cycles exceeds 1024", figure));
 
     // Tile overhead: the time between tiles' last beats beyond their blocks at the steady block time
-    blocks = last_tile().block_end_beat.size();
-    span   = last_tile().last_output_cycle - last_tile(TILES - 1).last_output_cycle;
+    // Tiles of one layer overlap, so in steady state a tile adds nothing.
+    blocks   = last_tile().block_end_beat.size();
+    span     = last_tile().last_output_cycle - last_tile(TILES - 1).last_output_cycle;
+    overhead = int'((span + TILES - 2) / (TILES - 1)) - blocks * figure;
     note($sformatf("last output beats %0d cycles apart over %0d tiles of %0d blocks", span, TILES - 1, blocks));
-    $display("FIGURE tile_overhead %0d", (span + TILES - 2) / (TILES - 1) - blocks * figure);
+    $display("FIGURE tile_overhead %0d", overhead);
+    if (overhead > 0)
+      fail($sformatf("tiles add %0d cycles to their blocks, none expected with overlapping tiles", overhead));
   endtask
 
   // Random layers, several with 17 to 64 output channels
@@ -1496,20 +1501,27 @@ module puccoon_dsc_tb;
   endtask
 
   // Covers R6 and R7: every layer of the block-time table at full input rate, held to its block time
-  // Each tile has six blocks, so blocks 1 to 4 span whole periods of the row sets (one, one and two rows at
-  // w_out = 6).
+  // The last five layers still miss e x oc / 4 and are held at their figures in the table. Each tile spans whole
+  // periods of its row sets between block 1 and its last block but one (seven blocks at w_out = 7, three at 6).
   task automatic run_block_cycles();
-    layer_t layers[6];
-    string  names[6] = '{"block_cycles_128x32", "block_cycles_64x24", "block_cycles_128x24",
-                         "block_cycles_128x32_w4", "block_cycles_256x64", "block_cycles_256x24"};
-    int     limit[6] = '{1024, 384, 768, 1024, 4096, 1536};
+    layer_t layers[11];
+    string  names[11] = '{"block_cycles_128x32", "block_cycles_64x24", "block_cycles_128x24",
+                          "block_cycles_128x32_w4", "block_cycles_256x64", "block_cycles_256x24",
+                          "block_cycles_32x24_w6", "block_cycles_48x24_w7", "block_cycles_16x24",
+                          "block_cycles_16x24_w4", "block_cycles_16x64_w4"};
+    int     limit[11] = '{1024, 384, 768, 1024, 4096, 1536, 202, 290, 139, 180, 267};
     cycle_limit = 150000;
-    layers[0] = stimulus::make_layer(128, 32, 10, 8);
-    layers[1] = stimulus::make_layer(64, 24, 10, 8);
-    layers[2] = stimulus::make_layer(128, 24, 10, 8);
-    layers[3] = stimulus::make_layer(128, 32, 6, 14);
-    layers[4] = stimulus::make_layer(256, 64, 8, 10);
-    layers[5] = stimulus::make_layer(256, 24, 8, 10);
+    layers[0]  = stimulus::make_layer(128, 32, 10, 8);
+    layers[1]  = stimulus::make_layer(64, 24, 10, 8);
+    layers[2]  = stimulus::make_layer(128, 24, 10, 8);
+    layers[3]  = stimulus::make_layer(128, 32, 6, 14);
+    layers[4]  = stimulus::make_layer(256, 64, 8, 10);
+    layers[5]  = stimulus::make_layer(256, 24, 8, 10);
+    layers[6]  = stimulus::make_layer(32, 24, 8, 10);
+    layers[7]  = stimulus::make_layer(48, 24, 9, 13);
+    layers[8]  = stimulus::make_layer(16, 24, 10, 8);
+    layers[9]  = stimulus::make_layer(16, 24, 6, 14);
+    layers[10] = stimulus::make_layer(16, 64, 6, 14);
     foreach (layers[i]) begin
       configure(layers[i], "block time ");
       send_tile(layers[i]);
