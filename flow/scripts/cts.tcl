@@ -79,6 +79,10 @@ proc centre_of {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+proc unit_of {name} {
+  return [lindex [split $name .] 0]
+}
+
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 
@@ -87,6 +91,7 @@ set clock_net [$clock_port getNet]
 # tree of their own, clocked well ahead of the registers. Behind a buffer of
 # their own they are sinks of the register tree and are balanced with it.
 set srams [dict create]
+set sram_units [dict create]
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     dict lappend srams [[$iterm getInst] getName] $iterm
@@ -103,6 +108,7 @@ dict for {name iterms} $srams {
   foreach iterm $iterms {
     $iterm disconnect
   }
+  dict set sram_units clock_sram_$index [unit_of $name]
   set sram_net [add_clock_buffer clock_sram_$index \
     [expr {$pin_x + $outward * ($::env(MACRO_HALO) + 1.0)}] $pin_y $clock_net]
   foreach iterm $iterms {
@@ -113,25 +119,44 @@ dict for {name iterms} $srams {
 puts "Clock: $index SRAMs behind a clock buffer each"
 
 # Sort the sinks into the upper arm, the corner block and the right arm
-set regions {upper corner right}
-foreach region $regions {
-  set sinks($region) {}
-  set places($region) {}
+# Every unit goes whole to the branch where most of its sinks lie, so that its
+# own paths split below a branch root. Sorted by place alone, u_pw_weight,
+# u_pw_array and u_out_requant straddled the line between the corner block and
+# the right arm, their paths split at the hub, and the derate on the two
+# unshared branches put them over the 30 ps skew budget.
+proc region_of {x y} {
+  upvar 1 corner corner
+  if {$y >= $corner} {
+    return upper
+  }
+  return [expr {$x < $corner ? "corner" : "right"}]
 }
+set sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
+  set name [$inst getName]
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  if {$y >= $corner} {
-    set region upper
-  } elseif {$x < $corner} {
-    set region corner
-  } else {
-    set region right
+  set unit [expr {[dict exists $sram_units $name] ? [dict get $sram_units $name] : [unit_of $name]}]
+  dict incr votes($unit) [region_of $x $y]
+  lappend sinks [list $iterm $unit $x $y]
+}
+set regions {upper corner right}
+foreach region $regions {
+  set members($region) {}
+  set places($region) {}
+}
+foreach unit [lsort [array names votes]] {
+  set home($unit) [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes($unit)] 0]
+  if {[dict size $votes($unit)] > 1} {
+    puts "Clock: $unit goes to the $home($unit) branch, sinks by place: $votes($unit)"
   }
-  lappend sinks($region) $iterm
-  lappend places($region) [list $x $y]
+}
+foreach sink $sinks {
+  lassign $sink iterm unit x y
+  lappend members($home($unit)) $iterm
+  lappend places($home($unit)) [list $x $y]
 }
 
 # Run the trunk from the port to a hub just inside the inside corner
@@ -158,12 +183,12 @@ foreach region $regions {
 foreach region $regions {
   set branch_net [lay_clock_route clock_$region $hub $centre($region) $repeaters $trunk_net]
   set root_net [add_clock_buffer clock_${region}_root {*}$centre($region) $branch_net]
-  foreach iterm $sinks($region) {
+  foreach iterm $members($region) {
     $iterm disconnect
     $iterm connect $root_net
   }
   puts [format "Clock: %-6s branch to (%.1f, %.1f), %d repeaters, %d sinks" \
-    $region {*}$centre($region) $repeaters [llength $sinks($region)]]
+    $region {*}$centre($region) $repeaters [llength $members($region)]]
 }
 global_connect
 
