@@ -45,9 +45,9 @@ def read_paths(path, uncertainty):
     if not Path(path).exists():
         return paths
     for line in Path(path).read_text().splitlines()[1:]:
-        launch, capture, slack, skew = line.split("\t")
+        launch, capture, slack, skew, split = line.split("\t")
         paths.append({"launch": launch, "capture": capture, "slack": float(slack),
-                      "skew": float(skew) - uncertainty})
+                      "skew": float(skew) - uncertainty, "split": split.rsplit("/", 1)[0] or "-"})
     return paths
 
 
@@ -57,6 +57,10 @@ def kind(master):
     if master.startswith("ICG"):
         return "gate"
     return "flop"
+
+
+def unit(pin):
+    return pin.split(".", 1)[0] if "." in pin else pin.rsplit("/", 1)[0]
 
 
 def statistics(values):
@@ -158,6 +162,25 @@ def main():
             print(f"{corner:<6} skew of {len(flop_paths)} flop-to-flop paths among the {args.paths} worst setup "
                   f"endpoints: largest {worst['skew']:+.1f} ps, {above} above the {args.skew_target_ps:.0f} ps target")
             print(f"         {worst['launch']} -> {worst['capture']}, slack {worst['slack']:.1f} ps")
+
+            # Split the skew of the paths over the target by where their clock paths part
+            # The difference of the midway arrivals at the two clock pins is the
+            # skew that the tree builds. The rest is the early and late derate
+            # on the two unshared branches below the split.
+            arrivals = {row["pin"]: row["arrival"] for row in rows}
+            groups = {}
+            for path in flop_paths:
+                if abs(path["skew"]) <= args.skew_target_ps:
+                    continue
+                capture_clock = path["capture"].rsplit("/", 1)[0] + "/CLK"
+                built = arrivals[path["launch"]] - arrivals[capture_clock]
+                key = (path["split"], unit(path["launch"]), unit(path["capture"]))
+                groups.setdefault(key, []).append((path["skew"], built))
+            for (split, launch_unit, capture_unit), members in sorted(groups.items(), key=lambda item: -len(item[1])):
+                skew = sum(member[0] for member in members) / len(members)
+                built = sum(member[1] for member in members) / len(members)
+                print(f"         {len(members):>4} split at {split}, {launch_unit} -> {capture_unit}: "
+                      f"skew {skew:.1f} ps, of which arrival {built:+.1f} and derate {skew - built:.1f}")
         else:
             print(f"{corner:<6} no flop-to-flop paths among the {args.paths} worst setup endpoints")
 

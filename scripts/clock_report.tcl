@@ -108,18 +108,38 @@ close $table
 set count [dict size $written]
 puts "clock-report: $corner: wrote $count clock pins to $::env(CLOCK_OUT)"
 
+# Return the last pin that the launch and capture clock paths share
+proc split_pin {path_end} {
+  set launch {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    lappend launch [get_full_name $pin]
+    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+      break
+    }
+  }
+  set capture [lreverse [lmap pin [[$path_end target_clk_path] pins] {get_full_name $pin}]]
+  set shared ""
+  foreach launch_pin $launch capture_pin $capture {
+    if {$launch_pin ne $capture_pin} {
+      break
+    }
+    set shared $launch_pin
+  }
+  return $shared
+}
+
 # Write the clock skew of the worst setup paths
 set paths [find_timing_paths -path_delay max -group_path_count $::env(CLOCK_PATHS) -endpoint_path_count 1 \
   -unique_paths_to_endpoint]
 set table [open $::env(CLOCK_PATHS_OUT) w]
-puts $table "launch\tcapture\tslack_ps\tskew_ps"
+puts $table "launch\tcapture\tslack_ps\tskew_ps\tsplit"
 foreach path_end $paths {
   set start [launch_pin $path_end]
   if {$start eq "" || ![$path_end is_check]} {
     continue
   }
-  puts $table [format "%s\t%s\t%.3f\t%.3f" [get_full_name $start] [get_full_name [$path_end pin]] \
-    [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end clk_skew]]]
+  puts $table [format "%s\t%s\t%.3f\t%.3f\t%s" [get_full_name $start] [get_full_name [$path_end pin]] \
+    [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end clk_skew]] [split_pin $path_end]]
 }
 close $table
 
