@@ -1,0 +1,408 @@
+Puccoon-DSC integration notes
+=============================
+
+Puccoon-DSC is one flat ASAP7 macro, ``puccoon_dsc``, that computes fused
+depthwise-separable 3-D convolution layers for the NPU. It has one clock
+(``clk``, 741 ps), one synchronous reset (``rst_n``), a 128-bit AXI4-Stream
+input for activations and configuration, a 128-bit AXI4-Stream output for
+results, two status outputs and 16 scan chains. Its outline is a square of
+side 259.20 um whose upper-right quarter is cut away for the NPU's
+activation-memory controller, and both streams face that controller across
+the notch. This guide gives what you need to place the block, connect it and
+close timing around it. The behaviour at the ports is defined in Puccoon-DSC
+interface.
+
+Each figure names the run it comes from. "Final layout" is the flow's routed
+layout (``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of the RTL
+of commit 0efc859, with 82,313 synthesized cells and 20 SRAM macros. Sign-off
+run full3 checked that layout. Sign-off runs are named by their output
+folder under ``build/signoff``.
+
+Outline
+-------
+
+The block's origin is the lower-left corner of its bounding square. The die
+and core polygons below are in block coordinates (um). The die polygon is
+read from the final layout by ``scripts/pin_table.py``. The core polygon is
+the die inset by the floorplan's margin of 2.16 um. The rows of the final
+layout lie within it, from x 2.16 to 257.04 and y 2.16 to 257.04, and come no
+nearer than 2.16 um to the notch.
+
+=======  ====================  ====================
+Vertex   Die                   Core
+=======  ====================  ====================
+1        (0, 0)                (2.16, 2.16)
+2        (259.20, 0)           (257.04, 2.16)
+3        (259.20, 129.60)      (257.04, 127.44)
+4        (129.60, 129.60)      (127.44, 127.44)
+5        (129.60, 259.20)      (127.44, 257.04)
+6        (0, 259.20)           (2.16, 257.04)
+=======  ====================  ====================
+
+The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
+itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2, and the
+core 48,167.7 um2. This outline was fixed at RTL freeze and is the one that
+the NPU floorplan reserves.
+
+Place the block in the N orientation, with the controller in the notch. The
+input stream's pins are on the notch's vertical edge (x = 129.60) and the
+output stream's and status pins on its horizontal edge (y = 129.60), so the
+controller's stream registers belong against those two edges. The port
+budgets (see `Timing at the ports`_) assume that the controller is adjacent.
+The clock, reset and scan pins are on the bottom edge, below the inside
+corner.
+
+The block's rows are 0.27 um high on 0.054 um sites, and its M4 and M5
+tracks lie 0.012 um plus a multiple of 0.048 um from its origin. If your rows
+and tracks start the same way, put the origin on a multiple of 2.16 um, which
+holds whole rows, sites and tracks, and every signal pin then lies on one of
+your tracks.
+
+The abstract is the 259.20 um bounding square, because the kit's technology
+LEF has no overlap layer to describe an L, and the notch is obstructed on
+every layer. A placer or router that reads the abstract as it is will keep
+the controller out of the notch. The final layout's GDS has no shape in the
+notch, and its outline polygon (layer 235/0) is the L, so your floorplan can
+take the notch back, for example by removing its obstructions in your copy
+of the abstract.
+
+Pins
+----
+
+Every signal pin is a rectangle on M4 or M5, 0.024 um wide and 0.5 um deep.
+The table gives the centres of each group's pins along their edge (y on the
+notch's vertical edge, x on the horizontal edges), read from the final layout
+with::
+
+   python3 scripts/pin_table.py build/flow/results/asap7/puccoon_dsc/base/6_final.def
+
+The pins on the notch edges stop 0.096 um short of the edge, because the
+router treats the notch as an obstruction, so your wire must reach 0.096 um
+past the notch edge into the L. The abstract keeps a channel clear on the
+pin's layer from each pin to its edge. The bottom-edge pins touch the edge.
+
+=========  ===================  ===  ================  =====  ==================
+Interface  Port                 Dir  Edge              Layer  Centres (um)
+=========  ===================  ===  ================  =====  ==================
+input      ``s_axis_tdata``     in   notch, x 129.60   M4     135.036 to 250.140
+           [127:0]
+input      ``s_axis_tlast``     in   notch, x 129.60   M4     251.052
+input      ``s_axis_tready``    out  notch, x 129.60   M4     251.916
+input      ``s_axis_tuser``     in   notch, x 129.60   M4     252.828
+input      ``s_axis_tvalid``    in   notch, x 129.60   M4     253.740
+output     ``m_axis_tdata``     out  notch, y 129.60   M5     135.036 to 249.276
+           [127:0]
+output     ``m_axis_tlast``     out  notch, y 129.60   M5     250.140
+output     ``m_axis_tready``    in   notch, y 129.60   M5     251.052
+output     ``m_axis_tvalid``    out  notch, y 129.60   M5     251.964
+status     ``status_busy``      out  notch, y 129.60   M5     252.828
+status     ``status_error``     out  notch, y 129.60   M5     253.740
+clock      ``clk``              in   bottom, y 0       M5     129.612
+reset      ``rst_n``            in   bottom, y 0       M5     122.460
+scan       ``scan_en``          in   bottom, y 0       M5     136.716
+scan       ``scan_in[15:0]``    in   bottom, y 0       M5     12.876 to 221.340
+scan       ``scan_out[15:0]``   out  bottom, y 0       M5     20.844 to 231.996
+=========  ===================  ===  ================  =====  ==================
+
+The data bits are in ascending order from the inside corner outward, about
+0.9 um apart. The scan ports sit below the ends of their chains, so they are
+not evenly spread, and `Scan`_ gives the place of each.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
+switches. Its pins are the stripes of the M9 mesh:
+
+=========  =====  ===============  ==========================  ================
+Net        Layer  Stripes          Centres (x, um)             Extent (y, um)
+=========  =====  ===============  ==========================  ================
+``VDD``    M9     29, 1.6 um wide  8.48 to 250.40, every 8.64  2.151 to 257.049
+                                                               or 128.600
+``VSS``    M9     30, 1.6 um wide  4.16 to 254.72, every 8.64  2.151 to 257.049
+                                                               or 128.600
+=========  =====  ===============  ==========================  ================
+
+A stripe that lies wholly left of x = 129.60 runs up the upper arm to
+257.049, and the others stop at 128.600, 1 um below the notch. VDD and VSS
+stripes alternate, 4.32 um apart.
+
+The mesh has horizontal stripes on M8 and vertical ones on M9, each 1.6 um
+wide with 2.72 um between neighbours, at a pitch of 8.64 um for each net.
+Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
+M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
+straps over each SRAM take its M4 supply bars up to M6. The block routes no
+signal above M7.
+
+Connect your grid to every M9 stripe of both nets, spread along its length.
+Sign-off computed the block's drop with all 29 VDD and 30 VSS pin shapes held
+at the ideal supply, so a stripe that you leave unconnected, or feed only at
+one end, adds drop that the figure below does not hold. The abstract leaves
+V9 and Pad open over the L, so straps on Pad with V9 down onto the stripes
+are one way to do it.
+
+Static IR drop
+--------------
+
+The limit is 3% of the supply on each rail, and the drops of the block and of
+your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
+21.0 mV) with the power of `Power`_ and ideal supplies on the block's M9
+pins.
+
+=====  =====================  ===============  =============================
+Rail   Block's drop (full3)   Left for you     Worst point in the block
+=====  =====================  ===============  =============================
+VDD    1.20% (8.38 mV)        1.80% (12.6 mV)  near ``clock_sram_14`` at
+                                               (104.2, 255.7)
+VSS    1.10% (7.70 mV)        1.90% (13.3 mV)  near ``clone_1_clock_sram_4``
+                                               at (158.2, 71.3)
+=====  =====================  ===============  =============================
+
+At the sign-off power the block draws about 261 mA, so your grid from its
+bumps to the block's M9 pins may present about 0.048 ohm on VDD and
+0.051 ohm on VSS, taken as one lumped resistance each. The block's share is
+taken at an upper estimate of its power, so the share left for you is on the
+safe side.
+
+Power
+-----
+
+Sign-off run full3 gives 182.7 mW at the typical corner (0.7 V, 25 C) on the
+workload, a 128 x 32 layer at 1,024 cycles per block. Of this, 122.8 mW is
+the 20 SRAMs and 59.9 mW the standard cells, 2.8 mW of which is leakage. You
+should read the figure as an upper estimate:
+
+- The SRAM power is the kit's Liberty power of each macro (83.3 mW in all)
+  plus the per-instance figures of Puccoon-DSC specification, Power and IR
+  drop (39.5 mW for all 20). The kit's views charge 1.345 pJ on every clock
+  edge, enabled or not, which is 3.63 mW for each SRAM clock pin at 741 ps.
+- The activity comes from a simulation without cell delays, so glitch power
+  is left out, and the SRAMs have only typical views.
+
+With the specification's SRAM figures in place of the kit's, the block draws
+about 99.4 mW (39.5 mW of SRAMs and 59.9 mW of standard cells). The grid
+share in `Static IR drop`_ is taken at the sign-off figure.
+
+Clock
+-----
+
+``clk`` is the only clock, and there are no generated clocks or clock
+domain crossings. The functional mode runs it at 741 ps and the scan shift
+mode at 10 ns. The clock pin drives one ``BUFx16f_ASAP7_75t_L``, the first
+stage of a trunk that runs up to a hub at the inside corner and branches
+into the upper arm, the corner block and the right arm. The tree builder
+balances everything below the branches, and each SRAM has a clock buffer of
+its own beside its clock pins, so the macros are balanced with the
+registers.
+
+The insertion delay is the mean clock arrival at the registers' clock pins,
+midway between early and late arrival with the 5% derates:
+
+=======================  ==========  ==========  ==========
+Figure (full3)           SS          TT          FF
+=======================  ==========  ==========  ==========
+Mean insertion delay     320.0 ps    239.0 ps    194.2 ps
+Port registers, largest  23.0 ps     18.2 ps     15.0 ps
+distance from the mean
+=======================  ==========  ==========  ==========
+
+Balance the block's ``clk`` pin against the controller's registers with this
+insertion delay, so that the block's registers and the controller's see the
+same edge. The hand-off timing models give it as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk`` for your clock tree builder.
+
+Timing at the ports
+-------------------
+
+The port budgets are the block's requirements: 260 ps on the input stream
+and 300 ps on the output stream, because the controller is adjacent, and
+370 ps on reset and scan enable. They assume that the controller launches its
+signals 260 ps after the clock edge and needs the block's outputs 300 ps
+before the next edge. Every delay counts from the mean clock arrival at the
+block's registers, not from the ``clk`` pin, and the minimum delays are
+0 ps.
+
+=====================================  =====  ==========  =====================
+Ports                                  Mode   Delay (ps)  Left inside the block
+=====================================  =====  ==========  =====================
+``s_axis_tdata``, ``s_axis_tuser``,    func   260 in      459 ps to the first
+``s_axis_tlast``, ``s_axis_tvalid``,                      register
+``m_axis_tready``
+``s_axis_tready``, ``m_axis_tdata``,   func   300 out     419 ps from the clock
+``m_axis_tlast``, ``m_axis_tvalid``,                      to the pin
+``status_busy``, ``status_error``
+``rst_n``, scan ports                  func   370         349 ps to the first
+                                                          register
+``rst_n``, ``scan_en``, stream and     shift  370         9,608 ps
+status ports
+``scan_in``, ``scan_out``              shift  5,000       4,978 ps
+=====================================  =====  ==========  =====================
+
+The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L``,
+5 fF on each stream and status port and 10 fF on each bottom-edge port. Each
+input pin drives one buffer inside the block (three for ``scan_en``). Every
+stream input goes through that buffer into a register, and every stream and
+status output comes from a register. Setup uncertainty is 22 ps and hold
+uncertainty 8 ps. Every port register is within 30 ps of the mean clock
+arrival, and the 0 ps minimum delays make the block's own hold checks rely
+on that.
+
+In sign-off run full3 the functional mode meets setup at SS with +28.0 ps
+and hold at FF with +10.9 ps, every output meets its budget at SS with at
+least +168 ps, and the shift mode meets setup at SS with +4,732 ps.
+
+``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
+late, so each input beat waits one cycle at the pins before it is taken, and
+the input stream takes at most one beat every two cycles.
+
+Reset
+-----
+
+``rst_n`` is a synchronous, active-low input with no synchronizer. Its
+assertion and its release are both timed against ``clk``, so drive it from a
+register on ``clk``. It is registered at the pin and again in one reset
+register for each unit. Reset takes effect at the second rising edge at which
+``rst_n`` is sampled low and ends at the second rising edge at which it is
+sampled high again. Hold ``rst_n`` low for at least 2 consecutive rising
+edges.
+
+A beat that is transferred on either stream in the two cycles after
+``rst_n`` is first sampled low is lost. The outputs then behave as follows:
+
+===================  ===========================  ============================
+Output               During reset                 After reset
+===================  ===========================  ============================
+``s_axis_tready``    low                          rises in the cycle after a
+                                                  beat appears at the pins
+``m_axis_tvalid``    low                          low until a tile's first
+                                                  result
+``m_axis_tdata``,    undefined                    valid only while
+``m_axis_tlast``                                  ``m_axis_tvalid`` is high
+``status_busy``      low                          rises in the cycle after a
+                                                  tile's first activation
+                                                  beat is accepted
+``status_error``     low                          low until an error event
+``scan_out``         follows the last register    the same
+                     of its chain, with no
+                     meaning in the functional
+                     mode
+===================  ===========================  ============================
+
+"During reset" runs from the third rising edge after ``rst_n`` is first
+sampled low until reset ends. Reset clears every control state, the four
+configured flags, the layer registers and ``status_error``, but not the
+memories or the datapath registers. After reset you must send the four
+configuration packets again before the next tile. An activation beat that
+comes before them is dropped, with the beats up to the next
+``s_axis_tlast``, and sets ``status_error``.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched after placement. Every
+register is in a chain, and the SRAMs are not. Each chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. The registers are cut into 16 vertical
+strips of equal count, chain 0 at the left, and each chain runs up the left
+half of its strip and down the right half, so both of its ports are on the
+bottom edge below it. The order of every chain is listed in
+``build/flow/results/asap7/puccoon_dsc/base/scan_chains.txt``, one register
+a line from ``scan_in`` to ``scan_out``.
+
+=====  =========  =======  ==================  ===================
+Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
+=====  =========  =======  ==================  ===================
+0          1,242  no       12.876              20.844
+1          1,242  no       26.316              34.620
+2          1,242  no       41.916              45.276
+3          1,243  yes      50.076              53.100
+4          1,242  no       55.836              61.164
+5          1,242  no       63.612              70.140
+6          1,243  yes      76.812              79.404
+7          1,242  no       85.980              87.516
+8          1,242  no       94.332              100.236
+9          1,243  yes      102.252             112.140
+10         1,242  no       117.900             140.700
+11         1,242  no       141.708             142.716
+12         1,243  yes      146.412             148.380
+13         1,242  no       154.140             163.116
+14         1,242  no       187.068             206.700
+15         1,243  yes      221.340             231.996
+=====  =========  =======  ==================  ===================
+
+That is 19,877 registers in all, read from the final layout's chain record.
+The ports are on M5 at the bottom edge. The kit's scan flip-flops have only
+an inverting output, so a chain of odd length returns its input inverted.
+
+``scan_en`` high selects shift. It also holds every clock gate open, so
+every register is clocked during shift. ``scan_en`` must be low in the
+functional mode and during capture, which runs at the functional clock. It
+drives a tree of 643 buffers in two levels, timed for setup at SS and hold
+at FF in the shift mode, with 370 ps of input delay. Shift runs at 100 MHz
+(10 ns) with 5,000 ps budgets on ``scan_in`` and ``scan_out``.
+
+The project's scan shift check (``make scan-shift``) passed on the final
+layout's netlist. It shifted a random pattern through all 16 chains and
+found the length and inversion of each as recorded.
+
+Hand-off files
+--------------
+
+``make handoff`` builds the views from the finished layout into
+``build/handoff`` and checks them against it. If the layout is older than its
+sources, the flow runs first. ``make handoff-commit`` copies the abstract,
+the timing models and the constraints into ``handoff/``.
+
+===========================  ===================================================
+File                         Contents
+===========================  ===================================================
+``puccoon_dsc.gds``          the final layout. The 20 SRAMs are empty cells,
+                             since the kit's macros have no layout, so their
+                             layout must be merged at the NPU level.
+``puccoon_dsc.lef``          abstract: the bounding square, the notch
+                             obstructed on every layer, signal pins with a
+                             clear channel to their edge, supply pins on M9
+``puccoon_dsc_SS.lib``,      timing models at SS (0.63 V, 100 C), TT (0.70 V,
+``_TT.lib``, ``_FF.lib``     25 C) and FF (0.77 V, 0 C), functional mode with
+                             ``scan_en`` at 0. Arcs include the insertion delay
+                             and the 5% derates, and no clock uncertainty.
+``puccoon_dsc.v``            the final netlist, with scan stitched
+``puccoon_dsc.spef``         parasitics of the final layout, one RC corner
+``puccoon_dsc_func.sdc``,    constraints of both modes as sign-off reads them,
+``puccoon_dsc_shift.sdc``    with the port delays referenced to the clock pin
+                             of the register nearest the mean arrival
+===========================  ===================================================
+
+The timing models cover the functional mode only. Time the shift mode flat,
+from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
+
+Open items
+----------
+
+These items were open in sign-off run full3. ``signoff/pending`` and the
+README list the current ones.
+
+- Sign-off run full3 ended with ``SIGNOFF FAIL`` on two checks that compare
+  the run with the project's records. Three rows of ``signoff/pending`` name
+  block times that the bench now meets (256 x 24: 1,536 cycles, 256 x 64:
+  4,096, 128 x 32 at ``w_out`` 4: 1,024), and several figures moved by more
+  than the allowed 2% from the recorded run (power 182.7 mW against
+  173.9 mW, 82,313 synthesized cells against 80,659). Every check of the
+  design itself passed. The block is signed off at this layout only once a
+  whole run passes.
+- Some layers miss the throughput of e x oc / 4 cycles per block: layers
+  with e = 16 and 24 or more output channels (16 x 24 takes 139 to 180
+  cycles against 96), 32 x 24 at ``w_out`` 5 to 7 (202 against 192), 48 x 24
+  at ``w_out`` 7 (290 against 288), and every layer whose oc four does not
+  divide, which takes e x ceil(oc/4). Plan the NPU's schedule with the
+  block-time table of Puccoon-DSC specification, Block time.
+- The register file's read ports keep a fixed position mapping instead of
+  addressing any entry. This changes nothing at the ports.
+- Two of 30 mutants and two of 20 control mutants survive in run full3.
+- The abstract is a square with the notch obstructed (see `Outline`_).
+- The SRAMs have typical timing views only, estimated power and no layout,
+  so the SRAM paths, the power and the drop are estimates, and the SRAM
+  layout must be merged at the NPU level.
+- The drop was computed with ideal supplies on the M9 pins. Your bumps and
+  grid are not modelled, which is why your share is given above.
+- The chain order file is not among the hand-off views. Take it from the
+  layout results until it is.
