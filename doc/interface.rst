@@ -194,9 +194,10 @@ beat would replace are still being read.
 The next tile of the same layer can follow a tile's last beat at once. Its
 rows load behind the last blocks of the tile before it, and its blocks
 follow those blocks with no gap, so tiles of one layer stream like one long
-tile. The first beat of a tile that follows a running tile is taken one
-cycle after it appears at the pins, because the block must see that it is
-an activation beat and not a configuration header.
+tile. The first beat of a tile that follows a running tile is taken two
+cycles after it appears at the pins, one cycle later than other beats,
+because the block must first see in its pin register that it is an
+activation beat and not a configuration header.
 
 The block counts the beats from the layer registers. If ``s_axis_tlast`` is
 high on any other activation beat, or low on the counted last beat,
@@ -272,7 +273,7 @@ last beat, results still pending      header until ``status_busy`` falls;
                                       no weight changes under a running
                                       tile
 Activation beat after a tile's last   taken as the first beat of the next
-beat, results still pending           tile, one cycle after it appears;
+beat, results still pending           tile, two cycles after it appears;
                                       that tile runs behind the other
 Configuration packet inside an open   consumed through its ``tlast``
 tile (before the tile's last beat)    without effect, *error*; the tile
