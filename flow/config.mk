@@ -113,5 +113,12 @@ export SRAM_HOLD_UNCERTAINTY  = 20
 # Routing
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_macro_access.tcl
 
+# ECO on the routed layout
+# Setup is repaired to sign-off's bar. Hold keeps 6 ps at the fast corner,
+# because flat timing of the NPU reads a block's hold 4 to 6 ps worse than
+# the block alone.
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 6
+
 # Reports
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/layer_rc.tcl
