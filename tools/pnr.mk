@@ -24,7 +24,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC)
 PNR_KEEP = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-synth floorplan place place-timing cts route finish cts-timing route-timing pnr-clean
+.PHONY: pnr-synth floorplan place place-timing cts route eco finish cts-timing route-timing pnr-clean
 
 $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC)
 	$(PNR_FLOW) synth
@@ -71,8 +71,16 @@ cts: place $(PNR_RESULTS)/.cts_hooks
 route: cts $(PNR_RESULTS)/.route_hooks
 	$(PNR_FLOW) $(PNR_KEEP) route
 
+# Timing ECO on the routed database, saved as 5_4_eco.odb and handed on as
+# 5_route.odb; the stage reads the router's own 5_3_fillcell.odb each time
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/scripts/eco.tcl
+	$(PNR_FLOW) $(PNR_KEEP) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+eco: route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(PNR_RESULTS)/5_4_eco.odb
+
 # Final database, its DEF and the merged GDS
-finish: route
+finish: eco
 	$(PNR_FLOW) $(PNR_KEEP) finish
 
 # Timing of a stage in a mode at a corner, read as sign-off reads it
