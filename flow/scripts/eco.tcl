@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-puts "ECO: $added cells added, $resized resized, [dict size $touched] nets rerouted"
+puts "ECO: $added cells added, $resized resized, old wires removed from [dict size $touched] nets"
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 file delete -force $drc_report
