@@ -46,7 +46,8 @@ module puccoon_dsc_tb;
   localparam int PHASE_QUIET  = 2;
 
   localparam int WATCHDOG_IDLE     = 20000;
-  localparam int HEADER_WAIT_LIMIT = 4;
+  localparam int HEADER_WAIT_LIMIT = 2;
+  localparam int INPUT_SETTLE      = 16;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT  = 200;
 
@@ -137,6 +138,12 @@ module puccoon_dsc_tb;
   int     seed         = 1;
   string  test_name    = "workload";
   bit     checks_enabled = 1'b0;
+
+  // Output sink settings
+  int     output_stall_percent = 0;
+  int     output_burst_max     = 1;
+  int     output_hold_low      = 0;
+  int     output_burst         = 0;
 
   function automatic void fail(string message);
     error_count++;
@@ -234,6 +241,10 @@ module puccoon_dsc_tb;
   longint       results_total    = 0;
   longint       results_saturated = 0;
   longint       results_zero     = 0;
+  int           tiles_behind     = 0;
+  int           busy_held_ends   = 0;
+  int           boundary_holds   = 0;
+  int           last_block_hold  = 0;
 
   tile_record open_tile;
   tile_record pending_tiles[$];
@@ -575,6 +586,8 @@ module puccoon_dsc_tb;
       tile.block_end_beat.push_back(beats);
     end
     check_loaded(tile);
+    if (tiles_started > tiles_done)
+      tiles_behind++;
     tiles_started++;
     open_tile = tile;
     pending_tiles.push_back(tile);
@@ -745,8 +758,17 @@ module puccoon_dsc_tb;
     tile.output_count++;
     if (tile.block_start_cycle.size() < tile.block_end_beat.size() &&
         tile.output_count == (tile.block_start_cycle.size() == 0 ? 1 :
-                              tile.block_end_beat[tile.block_start_cycle.size() - 1] + 1))
+                              tile.block_end_beat[tile.block_start_cycle.size() - 1] + 1)) begin
       tile.block_start_cycle.push_back(cycle);
+
+      // hold the rest of the tile's last block while the next tile loads behind it
+      if (last_block_hold > 0 && tile.block_start_cycle.size() == tile.block_end_beat.size()) begin
+        output_hold_low = last_block_hold;
+        boundary_holds++;
+        note($sformatf("tile %0d last block: m_axis_tready low for %0d cycles after beat %0d, %0d tiles open behind it",
+                       tile.id, last_block_hold, tile.output_count - 1, tiles_started - tiles_done - 1));
+      end
+    end
     if (tile.block_end_cycle.size() < tile.block_end_beat.size() &&
         tile.output_count == tile.block_end_beat[tile.block_end_cycle.size()]) begin
       int block;
@@ -760,6 +782,8 @@ module puccoon_dsc_tb;
     if (tile.output_count == tile.output_total) begin
       tile.last_output_cycle = cycle;
       tiles_done++;
+      if (tiles_started > tiles_done)
+        busy_held_ends++;
     end
     compare_outputs();
   endfunction
@@ -839,11 +863,6 @@ module puccoon_dsc_tb;
   // Output sink
   // ---------------------------------------------------------------------------
 
-  int output_stall_percent = 0;
-  int output_burst_max     = 1;
-  int output_hold_low      = 0;
-  int output_burst         = 0;
-
   always @(posedge clk) begin
     if (output_hold_low > 0) begin
       output_hold_low--;
@@ -895,6 +914,18 @@ module puccoon_dsc_tb;
   bit           reset_released   = 1'b0;
   bit           first_cycle_input_offered = 1'b0;
   bit           first_cycle_output_ready  = 1'b0;
+  bit           reset_beat_pending        = 1'b0;
+  bit           reset_beat_header         = 1'b0;
+  longint       reset_beat_cycle          = 0;
+  longint       reset_beat_delay          = -1;
+  longint       offer_cycle      = 0;
+  bit           offer_was_valid  = 1'b0;
+  bit           offer_was_taken  = 1'b0;
+  bit           offer_behind     = 1'b0;
+  bit           offer_rows_free  = 1'b0;
+  int           follow_beats_timed = 0;
+  bit           header_on_busy   = 1'b0;
+  int           headers_after_busy = 0;
 
   function automatic void check_status();
     bit busy_expected;
@@ -938,14 +969,62 @@ module puccoon_dsc_tb;
     hold_beat    = {sample_out_last, sample_out_data};
   endfunction
 
+  // A header waits while status_busy is high and is taken in the cycle after status_busy is first low
   function automatic void check_header_wait();
+    if (parse_state == PARSE_IDLE && sample_in_valid === 1'b1 && sample_in_user === 1'b1 && sample_busy === 1'b1)
+      header_on_busy = 1'b1;
     if (parse_state == PARSE_IDLE && sample_in_valid === 1'b1 && sample_in_user === 1'b1 &&
         sample_busy !== 1'b1 && sample_in_ready !== 1'b1) begin
       header_wait++;
       if (header_wait == HEADER_WAIT_LIMIT)
-        fail($sformatf("configuration header not accepted within %0d cycles while idle", HEADER_WAIT_LIMIT));
+        fail($sformatf("configuration header at the pins since cycle %0d not taken in the cycle after status_busy was low",
+                       offer_cycle));
     end else begin
       header_wait = 0;
+    end
+  endfunction
+
+  // The tile before has all its blocks swept, so no rule of the line buffers can hold the next tile's first beat
+  function automatic bit rows_free_for_next_tile();
+    tile_record tile;
+    if (open_tile != null || pending_tiles.size() != 1)
+      return 1'b0;
+    tile = pending_tiles[0];
+    return tile.input_closed && tile.block_start_cycle.size() == tile.block_end_beat.size() &&
+           cycle - last_activation_cycle > INPUT_SETTLE;
+  endfunction
+
+  function automatic string beat_kind(bit header);
+    if (header)
+      return "header";
+    return "activation beat";
+  endfunction
+
+  // Note when the beat now at the pins first appeared, and what was running then
+  function automatic void track_offer();
+    if (sample_in_valid === 1'b1 && (!offer_was_valid || offer_was_taken)) begin
+      offer_cycle     = cycle;
+      offer_behind    = tiles_started > tiles_done;
+      offer_rows_free = rows_free_for_next_tile();
+    end
+  endfunction
+
+  // The first beat of a tile behind a running tile is taken one cycle after it appears
+  function automatic void check_tile_first_beat();
+    longint delay;
+    if (!offer_behind)
+      return;
+    delay = cycle - offer_cycle;
+    if (delay < 1) begin
+      fail($sformatf("first beat of tile %0d behind a running tile taken in the cycle it appeared", tile_serial));
+    end else if (offer_rows_free) begin
+      follow_beats_timed++;
+      if (delay != 1)
+        fail($sformatf("first beat of tile %0d offered at cycle %0d behind tile %0d, whose last block is out, taken %0d cycles after it appeared, 1 expected",
+                       tile_serial, offer_cycle, pending_tiles[0].id, delay));
+      else
+        note($sformatf("first beat of tile %0d behind tile %0d taken one cycle after it appeared", tile_serial,
+                       pending_tiles[0].id));
     end
   endfunction
 
@@ -957,7 +1036,10 @@ module puccoon_dsc_tb;
         if (checks_enabled)
           note("reset asserted");
         model_reset();
-        hold_pending = 1'b0;
+        hold_pending       = 1'b0;
+        header_wait        = 0;
+        header_on_busy     = 1'b0;
+        reset_beat_pending = 1'b0;
       end
       reset_edges++;
       reset_high_run = 0;
@@ -997,6 +1079,7 @@ module puccoon_dsc_tb;
     bit moved;
     cycle++;
     moved = 1'b0;
+    track_offer();
     if (checks_enabled) begin
       case (reset_phase)
         PHASE_NORMAL: begin
@@ -1004,14 +1087,33 @@ module puccoon_dsc_tb;
             first_cycle_input_offered = sample_in_valid === 1'b1;
             first_cycle_output_ready  = sample_out_ready === 1'b1;
             reset_released            = 1'b0;
+            reset_beat_pending        = first_cycle_input_offered;
+            reset_beat_header         = sample_in_user === 1'b1;
+            reset_beat_cycle          = cycle;
+            reset_beat_delay          = -1;
             if (first_cycle_input_offered)
-              note($sformatf("first cycle after reset: beat offered, s_axis_tready %b", sample_in_ready));
+              note($sformatf("first cycle after reset: %s offered, s_axis_tready %b",
+                             beat_kind(reset_beat_header), sample_in_ready));
           end
           check_status();
           check_output_hold();
           check_header_wait();
           if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
             moved = 1'b1;
+            if (reset_beat_pending) begin
+              reset_beat_delay   = cycle - reset_beat_cycle;
+              reset_beat_pending = 1'b0;
+              note($sformatf("beat offered in the first cycle after reset taken %0d cycles later", reset_beat_delay));
+            end
+            if (parse_state == PARSE_IDLE && sample_in_user === 1'b1 && header_on_busy) begin
+              headers_after_busy++;
+              header_on_busy = 1'b0;
+              note($sformatf("header held until status_busy fell, taken %0d cycles after it appeared",
+                             cycle - offer_cycle));
+            end
+            if (parse_state == PARSE_IDLE && sample_in_user !== 1'b1 && configured[0] && configured[1] &&
+                configured[2] && configured[3])
+              check_tile_first_beat();
             if (sample_in_user !== 1'b1 && first_activation_ns < 0.0)
               first_activation_ns = $realtime;
             model_input(sample_in_data, sample_in_user === 1'b1, sample_in_last === 1'b1);
@@ -1026,6 +1128,8 @@ module puccoon_dsc_tb;
         default: ;
       endcase
     end
+    offer_was_valid = sample_in_valid === 1'b1;
+    offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
 
     // watchdog
@@ -1462,9 +1566,13 @@ module puccoon_dsc_tb;
     wait_drained();
   endtask
 
-  // Covers R1: random stalls on both streams with 17 to 64 output channels, under the watchdog
+  // Covers R1: random stalls on both streams with 17 to 64 output channels, under the watchdog,
+  // then back-to-back tiles of h_in 3 to 8 whose last blocks are held for 2,000 cycles
   task automatic run_backpressure();
-    cycle_limit = 150000;
+    int heights[5] = '{3, 4, 5, 6, 7};
+    int widths[4]  = '{32, 32, 128, 128};
+    int outputs[4] = '{16, 64, 16, 64};
+    cycle_limit = 600000;
     input_gap_percent    = 40;
     output_stall_percent = 30;
     output_burst_max     = 24;
@@ -1480,6 +1588,33 @@ module puccoon_dsc_tb;
       send_tile(layer);
     end
     wait_drained();
+
+    // tile boundaries at every h_in mod 4, output held in each last block
+    // Rows count on across tiles, so each height moves the next tile's rows to other row buffers.
+    input_gap_percent    = 0;
+    output_stall_percent = 0;
+    last_block_hold      = 2000;
+    foreach (heights[h])
+      foreach (widths[i]) begin
+        layer_t layer;
+        layer = stimulus::make_layer(widths[i], outputs[i], (widths[i] == 32) ? 10 : 6, heights[h]);
+        configure(layer, $sformatf("tile boundary h_in=%0d: ", heights[h]));
+        repeat ((widths[i] == 32) ? 4 : 3)
+          send_tile(layer);
+      end
+
+    // two-row blocks across the boundary of 8-row tiles
+    begin
+      layer_t layer;
+      layer = stimulus::make_layer(32, 16, 6, 8);
+      configure(layer, "tile boundary h_in=8, w_out=4: ");
+      repeat (3)
+        send_tile(layer);
+    end
+    wait_drained();
+    last_block_hold = 0;
+    if (boundary_holds == 0 || tiles_behind == 0 || busy_held_ends == 0)
+      fatal("test sequence fault: no tile loaded behind a held last block");
   endtask
 
   // Covers R2: one and two groups a half, OC = 1, 4, 5 and 8 at E = 32 and 64
@@ -1538,6 +1673,7 @@ module puccoon_dsc_tb;
     beat_queue_t packet;
     longint header_before;
     int split;
+    int timed_before;
     cycle_limit = 80000;
     first  = stimulus::make_layer(32, 20, 10, 8);
     second = stimulus::make_layer(48, 56, 8, 5);
@@ -1559,6 +1695,19 @@ module puccoon_dsc_tb;
                      last_tile().id, last_header_cycle, last_header_cycle - last_tile().last_output_cycle));
     wait_drained();
     expect_no_model_error("configuration between tiles");
+
+    // next tile offered behind a tile whose last block is out and held
+    send_tile(first);
+    while (pending_tiles.size() == 0 ||
+           pending_tiles[0].block_start_cycle.size() < pending_tiles[0].block_end_beat.size())
+      @(posedge clk);
+    output_hold_low = 400;
+    wait_cycles(INPUT_SETTLE + 4);
+    timed_before = follow_beats_timed;
+    send_tile(first);
+    wait_drained();
+    if (follow_beats_timed != timed_before + 1)
+      fatal("test sequence fault: the next tile's first beat was not offered behind a swept tile");
 
     // packet after the set that brings row 4 of an 8-row tile, then one just before the tile's last beat
     beats  = stimulus::tile_beats(first);
@@ -1974,6 +2123,8 @@ module puccoon_dsc_tb;
       fail("no tile was checked");
     $display("%0d tiles and %0d output beats checked, %0d error events modelled, %0d resets, %0d cycles",
              tiles_checked, beats_checked, error_events, resets_seen, cycle);
+    $display("%0d tiles opened behind a running tile (%0d first beats timed), %0d tile ends with status_busy held, %0d headers held by status_busy, %0d last-block holds",
+             tiles_behind, follow_beats_timed, busy_held_ends, headers_after_busy, boundary_holds);
     if (results_total > 0)
       $display("outputs: %0d%% saturated, %0d%% zero, %0d exact halves rounded", results_saturated * 100 / results_total,
                results_zero * 100 / results_total, exact_halves);
