@@ -1426,6 +1426,32 @@ module puccoon_dsc_tb;
       fatal($sformatf("test sequence fault: %s raised an error in the model", what));
   endfunction
 
+  // Stop at a point where the next tile's first set is part loaded behind blocks of the tile before
+  // The tile before has not started its last block's output, so that block still reads rows.
+  task automatic wait_overlap_point(layer_t layer, int previous_id);
+    int set_beats;
+    tile_record previous;
+    set_beats = beats_through_row(layer, 0);
+    while (open_tile == null || open_tile.id != previous_id + 1 || open_tile.input_count < set_beats / 2)
+      @(posedge clk);
+    previous = pending_tiles[0];
+    if (previous.id != previous_id || open_tile.input_count >= set_beats ||
+        previous.block_start_cycle.size() >= previous.block_end_beat.size())
+      fatal("test sequence fault: the next tile's first set is not loading behind the tile before");
+    note($sformatf("tile %0d at beat %0d of its first set of %0d, tile %0d has %0d of %0d blocks out", open_tile.id,
+                   open_tile.input_count, set_beats, previous.id, previous.block_start_cycle.size(),
+                   previous.block_end_beat.size()));
+  endtask
+
+  // The beat that waited through reset is a header, taken as on an idle block
+  function automatic void expect_header_after_reset();
+    if (!first_cycle_input_offered || !reset_beat_header)
+      fatal("test sequence fault: no header offered in the first cycle after reset");
+    if (reset_beat_delay != 1)
+      fail($sformatf("header offered in the first cycle after reset, cycle %0d, taken %0d cycles later, 1 expected",
+                     reset_beat_cycle, reset_beat_delay));
+  endfunction
+
   function automatic tile_record last_tile(int back = 0);
     return finished_tiles[finished_tiles.size() - 1 - back];
   endfunction
@@ -1915,12 +1941,14 @@ module puccoon_dsc_tb;
     layer_t layer;
     layer_t other;
     layer_t two_row;
+    layer_t overlap;
     int first_id;
     int checked_before;
     cycle_limit = 80000;
     layer   = stimulus::make_layer(32, 36, 10, 10);
     other   = stimulus::make_layer(64, 12, 8, 5);
     two_row = stimulus::make_layer(64, 24, 8, 8);
+    overlap = stimulus::make_layer(64, 16, 10, 6);
 
     // open the second tile past its first rows, then hold the outputs
     configure(layer, "reset inside a tile: ");
@@ -1971,6 +1999,28 @@ module puccoon_dsc_tb;
     if (tiles_checked != checked_before + 1)
       fatal("test sequence fault: no tile of the two-row layer checked after its reset");
 
+    // reset while the next tile's first set loads behind the last blocks of the tile before
+    configure(overlap, "reset while tiles overlap: ");
+    wait_drained();
+    first_id = tile_serial;
+    repeat (3)
+      send_tile(overlap);
+    wait_overlap_point(overlap, first_id);
+    start_reset(3);
+    wait_reset_end();
+    wait_cycles(2);
+    if (!first_cycle_input_offered || !first_cycle_output_ready)
+      fatal("test sequence fault: no access offered in the first cycle after reset");
+    wait_drained();
+    expect_model_error("activation beats after a reset while tiles overlap");
+    checked_before = tiles_checked;
+    configure(overlap, "after a reset while tiles overlap: ");
+    repeat (2)
+      send_tile(overlap);
+    wait_drained();
+    if (tiles_checked != checked_before + 2)
+      fatal("test sequence fault: the overlapping tiles were not checked after their reset");
+
     // reset inside a pointwise packet of 256 beats
     configure(other, "reset inside a packet: ");
     wait_drained();
@@ -1988,16 +2038,25 @@ module puccoon_dsc_tb;
     send_tile(other);
     wait_drained();
     expect_no_model_error("configuration after reset");
+    expect_header_after_reset();
     if (tiles_checked == 0 || last_tile().layer.e != other.e)
       fatal("test sequence fault: no tile checked after the resets");
   endtask
 
-  // Covers R5: reset of two cycles at the start, inside a tile and inside a packet
+  // Covers R5: reset of two cycles at the start, inside a tile, inside a packet, while tiles overlap,
+  // and at each cycle of one packet and of one output slice
   // Its run list entry starts the design from random register contents.
   task automatic run_reset_min();
     layer_t layer;
-    cycle_limit = 60000;
-    layer = stimulus::make_layer(48, 20, 8, 6);
+    layer_t overlap;
+    layer_t one_block;
+    int first_id;
+    int checked_before;
+    int headers_before;
+    cycle_limit = 80000;
+    layer     = stimulus::make_layer(48, 20, 8, 6);
+    overlap   = stimulus::make_layer(32, 16, 6, 8);
+    one_block = stimulus::make_layer(16, 16, 10, 3);
     configure(layer, "after a two-cycle reset: ");
     send_tile(layer);
     wait_drained();
@@ -2026,6 +2085,71 @@ module puccoon_dsc_tb;
     send_tile(layer);
     send_tile(layer);
     wait_drained();
+
+    // while the next tile's first set loads behind the tile before, the source still sending
+    output_stall_percent = 0;
+    configure(overlap, "reset while tiles overlap: ");
+    wait_drained();
+    first_id = tile_serial;
+    repeat (3)
+      send_tile(overlap);
+    wait_overlap_point(overlap, first_id);
+    apply_reset(2);
+    wait_cycles(2);
+    if (!first_cycle_input_offered)
+      fatal("test sequence fault: no beat offered in the first cycle after reset");
+    wait_drained();
+    expect_model_error("activation beats after a reset while tiles overlap");
+    checked_before = tiles_checked;
+    configure(overlap, "after a reset while tiles overlap: ");
+    repeat (2)
+      send_tile(overlap);
+    wait_drained();
+    if (tiles_checked != checked_before + 2)
+      fatal("test sequence fault: the overlapping tiles were not checked after their reset");
+
+    // at each cycle of one output-parameter packet of five beats, the source still sending
+    for (int offset = 0; offset < 12; offset++) begin
+      configure(one_block, $sformatf("before a reset %0d cycles into a packet: ", offset));
+      send_tile(one_block);
+      wait_drained();
+      headers_before = headers_accepted;
+      push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 0, 4, one_block.mode));
+      while (sample_in_valid !== 1'b1)
+        @(posedge clk);
+      wait_cycles(offset);
+      if (headers_accepted == headers_before)
+        note($sformatf("reset %0d cycles into the packet, header not yet taken", offset));
+      else if (parse_state == PARSE_PAYLOAD)
+        note($sformatf("reset %0d cycles into the packet, %0d payload beats taken", offset, packet_count));
+      else
+        note($sformatf("reset %0d cycles into the packet, whole packet taken", offset));
+      apply_reset(2);
+      wait_drained();
+    end
+
+    // at each cycle of one output slice of eight beats
+    for (int offset = 0; offset < 10; offset++) begin
+      configure(one_block, $sformatf("before a reset %0d cycles into a slice: ", offset));
+      send_tile(one_block);
+      while (sample_out_valid !== 1'b1)
+        @(posedge clk);
+      wait_cycles(offset);
+      note($sformatf("reset %0d cycles into the slice, %0d of its 8 beats taken", offset,
+                     pending_tiles.size() > 0 ? pending_tiles[0].output_count : 8));
+      apply_reset(2);
+      wait_drained();
+    end
+
+    // a header waits through reset and is taken as soon as reset ends
+    start_reset(2);
+    configure(one_block, "offered during a two-cycle reset: ");
+    wait_reset_end();
+    send_tile(one_block);
+    wait_drained();
+    expect_header_after_reset();
+    if (tiles_checked == 0 || last_tile().layer.e != one_block.e)
+      fatal("test sequence fault: no tile checked after the two-cycle resets");
   endtask
 
   // Blocks of narrow strips end at the end of their second output row
