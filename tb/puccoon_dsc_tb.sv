@@ -1009,21 +1009,23 @@ module puccoon_dsc_tb;
     end
   endfunction
 
-  // The first beat of a tile behind a running tile is taken one cycle after it appears
+  // The first beat of a tile behind a running tile is taken two cycles after it appears
+  // This is one cycle later than other beats, because the block must first see in its pin register that the beat is not a header.
   function automatic void check_tile_first_beat();
     longint delay;
     if (!offer_behind)
       return;
     delay = cycle - offer_cycle;
-    if (delay < 1) begin
-      fail($sformatf("first beat of tile %0d behind a running tile taken in the cycle it appeared", tile_serial));
+    if (delay < 2) begin
+      fail($sformatf("first beat of tile %0d behind a running tile taken %0d cycles after it appeared, at least 2 expected",
+                     tile_serial, delay));
     end else if (offer_rows_free) begin
       follow_beats_timed++;
-      if (delay != 1)
-        fail($sformatf("first beat of tile %0d offered at cycle %0d behind tile %0d, whose last block is out, taken %0d cycles after it appeared, 1 expected",
+      if (delay != 2)
+        fail($sformatf("first beat of tile %0d offered at cycle %0d behind tile %0d, whose last block is out, taken %0d cycles after it appeared, 2 expected",
                        tile_serial, offer_cycle, pending_tiles[0].id, delay));
       else
-        note($sformatf("first beat of tile %0d behind tile %0d taken one cycle after it appeared", tile_serial,
+        note($sformatf("first beat of tile %0d behind tile %0d taken two cycles after it appeared", tile_serial,
                        pending_tiles[0].id));
     end
   endfunction
