@@ -49,7 +49,9 @@ signoff-timing: finish
 	signoff run $(CONFIG) --only slack,electrical,clocks -j $(NUM_CORES) --out build/signoff-timing
 
 # Views for the integration of the block: GDS, abstract, timing models,
-# netlist, parasitics and constraints, in build/handoff
+# netlist, parasitics and constraints, in build/handoff, checked against the
+# finished layout. make handoff-commit copies the abstract, the models and the
+# constraints into handoff/.
 handoff: finish
 	$(MAKE) --no-print-directory handoff-views
 

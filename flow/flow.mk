@@ -72,7 +72,7 @@ HANDOFF_OPEN = $(LAYOUT_OPEN) NUM_CORES=$(HANDOFF_CORES) LAYOUT_SCRIPTS=$(HANDOF
   HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
   HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUTPUT=$@.part
 
-.PHONY: handoff-views handoff-check handoff-commit
+.PHONY: handoff-views handoff-check handoff-commit handoff-bad
 
 HANDOFF_CHECK = python3 $(LAYOUT_ROOT)/scripts/check_handoff.py --dir $(HANDOFF_DIR) \
   --def $(LAYOUT_RESULTS)/6_final.def --results $(LAYOUT_RESULTS) \
@@ -115,6 +115,12 @@ $(HANDOFF_DIR)/puccoon_dsc_%.lib: $(HANDOFF_DIR)/puccoon_dsc_func.sdc \
 
 handoff-check:
 	$(HANDOFF_CHECK)
+
+# The check on bad copies of the built views, each of which must fail it
+handoff-bad:
+	python3 $(LAYOUT_ROOT)/tests/handoff_bad_copies.py --dir $(HANDOFF_DIR) \
+	  --def $(LAYOUT_RESULTS)/6_final.def --results $(LAYOUT_RESULTS) \
+	  --constraints $(LAYOUT_ROOT)/flow/constraints --threads $(HANDOFF_CORES)
 
 # Renew the committed views from checked ones. The built views carry the
 # header already, so the copies equal them, as sign-off's rebuilt check asks.

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Hand-off check on bad copies of the views"""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+NOTCH_LAYER = "M5"
+MOVED_PIN = "s_axis_tdata[0]"
+SHIFTED_ARC = ("s_axis_tvalid", "setup_rising", "rise_constraint")
+
+
+def move_pin(text):
+    """Move one input stream pin 2 um into the upper arm, off the notch edge."""
+    block = re.search(rf"^  PIN {re.escape(MOVED_PIN)}\n.*?^  END {re.escape(MOVED_PIN)}\n", text, re.M | re.S)
+    moved = re.sub(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                   lambda found: "RECT  {:g} {} {:g} {} ;".format(float(found.group(1)) - 2, found.group(2),
+                                                                   float(found.group(3)) - 2, found.group(4)),
+                   block.group(0))
+    return text.replace(block.group(0), moved)
+
+
+def open_notch(text):
+    """Drop every obstruction on one layer that reaches into the notch."""
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", text, re.M)
+    half = float(size.group(1)) / 2
+    start = text.index("\n  OBS\n")
+    head, obstructions = text[:start], text[start:].split("\n")
+    kept, layer = [], None
+    for line in obstructions:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == NOTCH_LAYER:
+            x0, y0, x1, y1 = (float(word) for word in words[1:5])
+            if x1 > half and y1 > half:
+                continue
+        kept.append(line)
+    return head + "\n".join(kept)
+
+
+def shift_arc(text):
+    """Make one setup constraint of the slow model 5 ps later than the layout's."""
+    pin, kind, table = SHIFTED_ARC
+    block = re.search(rf'pin\("{re.escape(pin)}"\).*?timing_type : {kind};.*?{table}\(scalar\) {{\s*values\("([-\d.]+)"\)',
+                      text, re.S)
+    value = float(block.group(1))
+    return text[:block.start(1)] + f"{value + 5:.5f}" + text[block.end(1):]
+
+
+CASES = [
+    ("pin_off_edge", "puccoon_dsc.lef", move_pin, "lef/pin_edges", []),
+    ("notch_open", "puccoon_dsc.lef", open_notch, "lef/notch", []),
+    ("missing_corner", "puccoon_dsc_TT.lib", None, "exists/puccoon_dsc_TT.lib", []),
+    ("model_arc_off", "puccoon_dsc_SS.lib", shift_arc, "model/SS/arcs", ["SS"]),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", type=Path, required=True, help="built hand-off folder")
+    parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF")
+    parser.add_argument("--results", type=Path, required=True, help="flow results folder")
+    parser.add_argument("--constraints", type=Path, required=True, help="folder of the committed mode SDCs")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+    views = sorted(path for path in arguments.dir.iterdir() if path.is_file() and path.name.startswith("puccoon_dsc"))
+    caught = 0
+    for name, view, damage, expected, corners in CASES:
+        copy = arguments.dir / "bad" / name
+        shutil.rmtree(copy, ignore_errors=True)
+        copy.mkdir(parents=True)
+
+        # Link the good views, then write the bad one
+        for path in views:
+            if path.name != view:
+                (copy / path.name).symlink_to(path.resolve())
+        if damage:
+            (copy / view).write_text(damage((arguments.dir / view).read_text()))
+        print(f"handoff-bad: {name}: {view} {'damaged' if damage else 'left out'}, expecting FAIL {expected}",
+              flush=True)
+
+        # Run the check on the copy
+        command = [sys.executable, str(ROOT / "scripts/check_handoff.py"), "--dir", str(copy),
+                   "--def", str(arguments.def_file), "--results", str(arguments.results),
+                   "--constraints", str(arguments.constraints), "--threads", str(arguments.threads),
+                   "--flat-corners", *corners]
+        run = subprocess.run(command, capture_output=True, text=True)
+        (copy / "check.log").write_text(run.stdout + run.stderr)
+        failures = [line for line in run.stdout.splitlines() if " FAIL " in line or line.endswith(" failure(s)")]
+        for line in failures:
+            print(f"handoff-bad: {name}: {line}", flush=True)
+        found = run.returncode != 0 and any(f"FAIL {expected}:" in line for line in failures)
+        caught += found
+        print(f"handoff-bad: {name}: {'caught' if found else 'MISSED'} (check exit {run.returncode})", flush=True)
+
+    print(f"handoff-bad: {caught} passed, {len(CASES) - caught} failed")
+    sys.exit(0 if caught == len(CASES) else 1)
+
+
+if __name__ == "__main__":
+    main()
