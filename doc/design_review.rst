@@ -149,8 +149,8 @@ result that covers the case.
        row B + r, and go to buffer (B + r) mod 4. Both rules compare rows
        by their difference, and the block after a tile's last block is the
        next tile's first, at row B + ``h_in``.
-     - ``+test=backpressure`` (back-to-back tiles of ``h_in`` 3, 4, 5 and
-       7 with ``m_axis_tready`` low during each tile's last block),
+     - ``+test=backpressure`` (back-to-back tiles of ``h_in`` 3 to 8 with
+       ``m_axis_tready`` low during each tile's last block),
        ``+test=workload``
    * - T2
      - The halo columns of a sweep are read ahead of its main reads. If

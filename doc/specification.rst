@@ -684,6 +684,20 @@ registers, and the array when it is idle. The gate's test enable is
 keep the clock slew at register clock pins within 60 ps at the typical
 corner and the skew inside the 30 ps of the cycle budget.
 
+Each unit hangs whole from the branch on which most of its sinks lie. A
+path whose two registers hang from different branches shares only the
+trunk, and the 5% derates on the unshared tree on each side (about 215 ps)
+gave up to 45 ps of skew inside the requantizers and the pointwise weights
+(run record Clock skew against the budget). Because the placer puts most of lane 3 in the
+upper arm, lane 3 hangs from the upper branch. On the layout of the frozen
+RTL, 50 of the 1,861 flop-to-flop paths among the 2,000 worst setup ends at
+SS still have more than 30 ps of skew, at most 34.3 ps (clock report of
+that layout). 47 of them run inside lane 3 between registers on the branch
+tree and registers behind a clock gate, whose gates hang from the branch
+root, and 3 from the pointwise weights into the array. All of them meet
+timing, and the one with the most skew has 39.9 ps of slack. Hanging the gates lower was not tried, because the paths meet
+timing with that margin.
+
 Floorplan
 ---------
 
@@ -716,13 +730,21 @@ around the core, and the outline is drawn as a polygon die. If a flow step
 cannot take a polygon, the notch is covered by placement and routing
 blockages, and the abstract still shows the L.
 
-The RTL is frozen at commit 480c404. Its synthesized netlist holds 29,558.5
-um2 of standard cells and macros, and at 62% over the L-shaped core with a
-2.16 um margin and a 2.16 um placement grid the floorplan script gives a side
-of 259.20 um. The notch is a 129.60 um square, the core is 48,168 um2 and
-the starting utilization 62.1%. The die's bounding box is 67,184.64 um2 and
-the L itself 50,388.48 um2. This outline is the one that the NPU floorplan
-reserves, and later changes keep it.
+The outline was fixed when the RTL was first frozen, at commit 480c404.
+That netlist held 29,558.5 um2 of standard cells and macros, and at 62% over
+the L-shaped core with a 2.16 um margin and a 2.16 um placement grid the
+floorplan script gave a side of 259.20 um. The notch is a 129.60 um square,
+the core is 48,168 um2, the die's bounding box is 67,184.64 um2 and the L
+itself 50,388.48 um2. This outline is the one that the NPU floorplan
+reserves, and the flow now keeps the side at 259.20 um whatever the netlist.
+
+The RTL was opened again because the block-time goals of blocks that span
+two rows failed (256 x 24 took 2,571 cycles against 1,536). The rows now
+load behind the sweep and tiles overlap, and the RTL is frozen again at
+commit 0efc859. Its synthesized netlist has 82,333 cells and 29,820.7 um2
+of standard cells and macros. In the same outline the floorplan script
+counts 30,175.8 um2 after the scan flip-flops replace the plain ones, a
+starting utilization of 62.6% of the L-shaped core.
 
 Regions
 ~~~~~~~
@@ -755,6 +777,26 @@ unit estimates at 0.129 um2 a cell.
 The register file is placed at a lower cell density than its neighbours to
 leave room for its eight read trees. Each wide bus is registered where it
 leaves a macro group.
+
+The picture shows the placement of the frozen RTL, one colour for each unit
+(``make unit-picture``): line-buffer control orange, lanes blue, depthwise
+parameters light blue, register file red, pointwise array with its weight
+and partial-sum logic green, requantizers purple, sequencer yellow, stream
+units cyan, other logic grey and macros light grey.
+
+.. image:: placement.png
+   :width: 400
+   :alt: Placement coloured by unit
+
+The units follow the data flow round the L. The line-buffer control sits
+under the line buffers, ``stream_in`` at the vertical notch edge and
+``stream_out`` along the horizontal one. The placer does not keep the
+register file at the inside corner, where the plan put it. It sits at the
+bottom edge between the lanes, which fill the corner block, and the array,
+which lies beside it towards the right arm, so both of its neighbours in the
+data flow are next to it. The requantizers and the sequencer take the inside
+corner. The placement is timing-driven and has no fences, and the layout
+meets timing this way, so the plan's corner position is not enforced.
 
 Macros
 ~~~~~~
@@ -890,7 +932,11 @@ Runs
      - e of 16 and 256, oc of 1 and 64, ``w_out`` of 6, 8 and 16
    * - ``+test=backpressure``
      - random gaps in ``s_axis_tvalid`` and random low periods of
-       ``m_axis_tready`` with oc above 16, with results unchanged
+       ``m_axis_tready`` with oc above 16, with results unchanged, and
+       tiles sent back to back with ``h_in`` of 3 to 8 (every value of
+       ``h_in`` mod 4), e of 32 and 128 and oc of 16 and 64, with
+       ``m_axis_tready`` low for 2,000 cycles from the first output beat of
+       each tile's last block
    * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
    * - ``+test=block_cycles``
@@ -898,25 +944,30 @@ Runs
        which must take at most the table's block time. Prints
        ``FIGURE block_cycles_256x24 N``, ``FIGURE block_cycles_256x64 N``
        (both ``w_out`` 6) and ``FIGURE block_cycles_128x32_w4 N``, measured
-       in steady state as for the workload.
+       in steady state as for the workload, and one figure for each other
+       layer of the table.
    * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile of ``w_out`` 8, the sets
        of rows 0 to 4 sent, then a header), and a packet after a tile's
        last beat while results are pending. Checks the tile's output,
-       ``status_error`` and the next layer.
+       ``status_error``, the next layer, that the header is taken in the
+       cycle after ``status_busy`` falls, and that the first beat of a tile
+       behind a fully swept tile is taken two cycles after it appears.
    * - ``+test=illegal_config``
      - wrong signature, non-zero reserved bits, illegal target, address or
        length outside the target, illegal layer values, truncated packet,
        missing ``s_axis_tlast``, activation beat while unconfigured
    * - ``+test=reset_traffic``
-     - reset in mid-tile while a set loads behind the sweep, and in
-       mid-packet (at payload beat 100 of a 256-beat weight packet), with
-       the source still sending, and a transfer on each stream in the first
+     - reset in mid-tile while a set loads behind the sweep, in mid-packet
+       (at payload beat 100 of a 256-beat weight packet), and while the
+       next tile's first set loads behind the previous tile, with the
+       source still sending, and a transfer on each stream in the first
        cycle after reset ends
    * - ``+test=reset_min``
      - reset of exactly 2 cycles from random start states, including each
-       cycle of one configuration packet and one output slice. Checks the
-       ports stay low during reset and the next layer runs correctly.
+       cycle of one configuration packet and one output slice and a reset
+       while tiles overlap. Checks the ports stay low during reset and the
+       next layer runs correctly.
    * - ``+test=narrow``
      - ``w_out`` of 1 to 7 with a full tile each
    * - ``+test=output_stall``
