@@ -35,9 +35,9 @@ annotate $spef
 
 # Report the worst paths
 set report $::env(REPORTS_DIR)/${stage}_timing_${mode}_$corner.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
 
 # Collect clock arrival and slew at the clock pins
 # Arrival is taken midway between early and late, at the registers and at
