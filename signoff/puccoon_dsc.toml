@@ -42,3 +42,28 @@ reason = "scan flops replace plain flops after the floorplan and the 16 chains a
 
 [power]
 workload = "test=workload,seed=1"
+
+# Hand-off views, renewed by make handoff-commit
+[[rebuilt]]
+committed = "handoff/puccoon_dsc.lef"
+built = "build/handoff/puccoon_dsc.lef"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_SS.lib"
+built = "build/handoff/puccoon_dsc_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_TT.lib"
+built = "build/handoff/puccoon_dsc_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_FF.lib"
+built = "build/handoff/puccoon_dsc_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_func.sdc"
+built = "build/handoff/puccoon_dsc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_shift.sdc"
+built = "build/handoff/puccoon_dsc_shift.sdc"
