@@ -39,8 +39,9 @@ signoff-ci:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(NUM_CORES) --out build/signoff-early
 
-# Whole sign-off of the finished layout, then the project's own checks
-signoff: finish
+# Whole sign-off of the finished layout and its hand-off views, which
+# sign-off holds to the committed ones, then the project's own checks
+signoff: handoff
 	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/puccoon_dsc
 	$(MAKE) --no-print-directory own-checks
 
