@@ -31,21 +31,21 @@ time_routes before
 
 set block [ord::get_db_block]
 
-# Hold the placed cells where they are
+# Take out the fillers and hold the placed cells where they are
 # Only the cells that the repair adds or resizes may move, so the routes of
 # every other net stay as they are.
+remove_fillers
+set held {}
+set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
+    lappend held [$inst getName]
   }
 }
 
 # Repair the ends that miss the ECO margins on the routed wires
-remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
@@ -88,9 +88,11 @@ if {[file exists $drc_report] && [file size $drc_report] > 0} {
   error "ECO: the router left markers, see $drc_report"
 }
 
-# Free the cells again, refill the rows and join the supplies
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
+# Free the held cells again, refill the rows and join the supplies
+# Macros and other cells that were FIRM or FIXED before keep their status.
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
   }
 }
