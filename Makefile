@@ -52,9 +52,10 @@ signoff-timing: finish
 # Views for the integration of the block: GDS, abstract, timing models,
 # netlist, parasitics and constraints, in build/handoff, checked against the
 # finished layout. make handoff-commit copies the abstract, the models and the
-# constraints into handoff/.
+# constraints into handoff/. The three corners' models are built side by side,
+# four threads each.
 handoff: finish
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory -j 3 handoff-views
 
 ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck eqcheck-layout
 	@echo "ci: $(words $^) passed, 0 failed"
