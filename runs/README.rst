@@ -64,6 +64,43 @@ record of its own in this folder.
      - 0
      - 0
      - 15,830
+   * - Clock tree by unit (``clock-skew``)
+     - GDS, sign-off timing only
+     - 480c404
+     - +26.2
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - \-
+   * - Third whole sign-off (``closure-second``)
+     - sign-off, FAIL on goals and record only
+     - 0efc859
+     - +28.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 15,906
+   * - Fourth whole sign-off, ``full4`` (``closure-second``)
+     - sign-off, PASS
+     - 0efc859
+     - +30.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 16,004
+   * - Hand-off views (``handoff-check``)
+     - views and their check
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
-``signoff.csv`` holds the figures of the passing run, written by
-``signoff run --record``, which later runs are held to within 2%.
+``signoff.csv`` holds the figures of the last passing run (``full4``),
+written by ``signoff run --record``, which later runs are held to within
+2%.
