@@ -95,7 +95,7 @@ Static drop, worst rail                1.20%                1.26% (8.81 mV)
 Power at the workload (TT)             182.7 mW             183.4 mW
 Placed standard cells                  104,445              105,763
 Mutants caught, all and control        28/30, 18/20         28/30, 19/20
-Verdict                                FAIL (goals, record) PASS
+Verdict                                FAIL, goals, record  PASS
 =====================================  ===================  ===================
 
 Worst paths by unit
