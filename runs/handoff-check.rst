@@ -56,17 +56,17 @@ times the same paths in a session of its own for each corner, from
 (5 fF on the stream and status ports, 10 fF on the bottom edge), and
 interpolates the model's tables at those loads.
 
-==========  ===========================  ===========================
+==========  ============================  ===========================
 Corner      ``write_timing_model`` alone  Delivered model
-==========  ===========================  ===========================
-SS          896 of 898 outside, worst    0 outside, worst 0.195 ps
-            48.61 ps (``status_busy``    (``status_error``
-            clock-to-output)             clock-to-output)
-TT          896 of 898 outside, worst    0 outside, worst 0.116 ps
+==========  ============================  ===========================
+SS          896 of 898 outside, worst     0 outside, worst 0.195 ps
+            48.61 ps (``status_busy``     (``status_error``
+            clock-to-output)              clock-to-output)
+TT          896 of 898 outside, worst     0 outside, worst 0.116 ps
             34.49 ps
-FF          896 of 898 outside, worst    0 outside, worst 0.098 ps
+FF          896 of 898 outside, worst     0 outside, worst 0.098 ps
             26.45 ps
-==========  ===========================  ===========================
+==========  ============================  ===========================
 
 ::
 
