@@ -12,11 +12,16 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names the run it comes from. "Final layout" is the flow's routed
-layout (``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of the RTL
-of commit 0efc859, with 82,313 synthesized cells and 20 SRAM macros. Sign-off
-run full3 checked that layout. Sign-off runs are named by their output
-folder under ``build/signoff``.
+Each figure names its source, which is mostly sign-off run full4 or the
+final layout. "Final layout" is the flow's routed layout
+(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of the RTL of
+commit 0efc859, with 82,313 synthesized cells and 20 SRAM macros (run full4).
+Its clock tree hangs each unit whole from one branch, and a timing ECO on the
+routed database added 110 hold buffers. Sign-off run full4 passed on that
+layout with ``SIGNOFF PASS`` (29 checks passed, 5 not applicable). The ECO was
+run once more after full4, only to keep the macros' placement fixed, and it
+added the same 110 buffers with the same worst setup and hold. Sign-off runs
+are named by their output folder under ``build/signoff``.
 
 Outline
 -------
@@ -40,9 +45,9 @@ Vertex   Die                   Core
 =======  ====================  ====================
 
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
-itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2, and the
-core 48,167.7 um2. This outline was fixed at RTL freeze and is the one that
-the NPU floorplan reserves.
+itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
+area of run full4), and the core 48,167.7 um2. This outline was fixed at RTL
+freeze and is the one that the NPU floorplan reserves.
 
 Place the block in the N orientation, with the controller in the notch. The
 input stream's pins are on the notch's vertical edge (x = 129.60) and the
@@ -112,7 +117,8 @@ Supplies and power grid
 -----------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
-switches. Its pins are the stripes of the M9 mesh:
+switches. Its pins are the stripes of the M9 mesh, as
+``scripts/pin_table.py`` reads them from the final layout:
 
 =========  =====  ===============  ==========================  ================
 Net        Layer  Stripes          Centres (x, um)             Extent (y, um)
@@ -127,19 +133,20 @@ A stripe that lies wholly left of x = 129.60 runs up the upper arm to
 257.049, and the others stop at 128.600, 1 um below the notch. VDD and VSS
 stripes alternate, 4.32 um apart.
 
-The mesh has horizontal stripes on M8 and vertical ones on M9, each 1.6 um
-wide with 2.72 um between neighbours, at a pitch of 8.64 um for each net.
+In the final layout the mesh has horizontal stripes on M8 and vertical ones
+on M9, each 1.6 um wide with 2.72 um between neighbours, at a pitch of
+8.64 um for each net.
 Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
 M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
-straps over each SRAM take its M4 supply bars up to M6. The block routes no
-signal above M7.
+straps over each SRAM take its M4 supply bars up to M6. Sign-off run full4
+found no signal routed above M7.
 
 Connect your grid to every M9 stripe of both nets, spread along its length.
-Sign-off computed the block's drop with all 29 VDD and 30 VSS pin shapes held
-at the ideal supply, so a stripe that you leave unconnected, or feed only at
-one end, adds drop that the figure below does not hold. The abstract leaves
-V9 and Pad open over the L, so straps on Pad with V9 down onto the stripes
-are one way to do it.
+Sign-off run full4 computed the block's drop with all 29 VDD and 30 VSS pin
+shapes held at the ideal supply, so a stripe that you leave unconnected, or
+feed only at one end, adds drop that the figure below does not hold. The
+abstract leaves V9 and Pad open over the L, so straps on Pad with V9 down
+onto the stripes are one way to do it.
 
 Static IR drop
 --------------
@@ -150,16 +157,16 @@ your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
 pins.
 
 =====  =====================  ===============  =============================
-Rail   Block's drop (full3)   Left for you     Worst point in the block
+Rail   Block's drop (full4)   Left for you     Worst point in the block
 =====  =====================  ===============  =============================
-VDD    1.20% (8.38 mV)        1.80% (12.6 mV)  near ``clock_sram_14`` at
+VDD    1.26% (8.81 mV)        1.74% (12.2 mV)  near ``clock_sram_14`` at
                                                (104.2, 255.7)
-VSS    1.10% (7.70 mV)        1.90% (13.3 mV)  near ``clone_1_clock_sram_4``
-                                               at (158.2, 71.3)
+VSS    1.08% (7.58 mV)        1.92% (13.4 mV)  near ``clock_sram_3`` at
+                                               (186.9, 85.9)
 =====  =====================  ===============  =============================
 
-At the sign-off power the block draws about 261 mA, so your grid from its
-bumps to the block's M9 pins may present about 0.048 ohm on VDD and
+At the power of run full4 the block draws about 262 mA, so your grid from
+its bumps to the block's M9 pins may present about 0.047 ohm on VDD and
 0.051 ohm on VSS, taken as one lumped resistance each. The block's share is
 taken at an upper estimate of its power, so the share left for you is on the
 safe side.
@@ -167,10 +174,12 @@ safe side.
 Power
 -----
 
-Sign-off run full3 gives 182.7 mW at the typical corner (0.7 V, 25 C) on the
+Sign-off run full4 gives 183.4 mW at the typical corner (0.7 V, 25 C) on the
 workload, a 128 x 32 layer at 1,024 cycles per block. Of this, 122.8 mW is
-the 20 SRAMs and 59.9 mW the standard cells, 2.8 mW of which is leakage. You
-should read the figure as an upper estimate:
+the 20 SRAMs and 60.6 mW the standard cells. Leakage is 2.8 mW, of which
+the run's power by instance puts 2.6 mW in the SRAMs' Liberty views and
+0.26 mW in the standard cells. You should read the figure as an upper
+estimate:
 
 - The SRAM power is the kit's Liberty power of each macro (83.3 mW in all)
   plus the per-instance figures of Puccoon-DSC specification, Power and IR
@@ -180,7 +189,7 @@ should read the figure as an upper estimate:
   is left out, and the SRAMs have only typical views.
 
 With the specification's SRAM figures in place of the kit's, the block draws
-about 99.4 mW (39.5 mW of SRAMs and 59.9 mW of standard cells). The grid
+about 100.1 mW (39.5 mW of SRAMs and 60.6 mW of standard cells). The grid
 share in `Static IR drop`_ is taken at the sign-off figure.
 
 Clock
@@ -190,19 +199,20 @@ Clock
 domain crossings. The functional mode runs it at 741 ps and the scan shift
 mode at 10 ns. The clock pin drives one ``BUFx16f_ASAP7_75t_L``, the first
 stage of a trunk that runs up to a hub at the inside corner and branches
-into the upper arm, the corner block and the right arm. The tree builder
-balances everything below the branches, and each SRAM has a clock buffer of
-its own beside its clock pins, so the macros are balanced with the
-registers.
+into the upper arm, the corner block and the right arm. Each unit hangs
+whole from the branch on which most of its sinks lie, so a path inside a
+unit shares its branch. The tree builder balances everything below the
+branches, and each SRAM has a clock buffer of its own beside its clock pins,
+so the macros are balanced with the registers.
 
 The insertion delay is the mean clock arrival at the registers' clock pins,
 midway between early and late arrival with the 5% derates:
 
 =======================  ==========  ==========  ==========
-Figure (full3)           SS          TT          FF
+Figure (full4)           SS          TT          FF
 =======================  ==========  ==========  ==========
-Mean insertion delay     320.0 ps    239.0 ps    194.2 ps
-Port registers, largest  23.0 ps     18.2 ps     15.0 ps
+Mean insertion delay     330.7 ps    247.1 ps    200.8 ps
+Port registers, largest  17.8 ps     11.0 ps     7.7 ps
 distance from the mean
 =======================  ==========  ==========  ==========
 
@@ -247,9 +257,9 @@ uncertainty 8 ps. Every port register is within 30 ps of the mean clock
 arrival, and the 0 ps minimum delays make the block's own hold checks rely
 on that.
 
-In sign-off run full3 the functional mode meets setup at SS with +28.0 ps
-and hold at FF with +10.9 ps, every output meets its budget at SS with at
-least +168 ps, and the shift mode meets setup at SS with +4,732 ps.
+In sign-off run full4 the functional mode meets setup at SS with +30.1 ps
+and hold at FF with +10.4 ps, every output meets its budget at SS with at
+least +160 ps, and the shift mode meets setup at SS with +4,733 ps.
 
 ``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
 late, so each input beat waits one cycle at the pins before it is taken, and
@@ -329,75 +339,91 @@ Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 15         1,243  yes      221.340             231.996
 =====  =========  =======  ==================  ===================
 
-That is 19,877 registers in all, read from the final layout's chain record.
+That is 19,877 registers in all, read from the final layout's chain record,
+and run full4 counts the same number in the netlist.
 The ports are on M5 at the bottom edge. The kit's scan flip-flops have only
 an inverting output, so a chain of odd length returns its input inverted.
 
 ``scan_en`` high selects shift. It also holds every clock gate open, so
 every register is clocked during shift. ``scan_en`` must be low in the
 functional mode and during capture, which runs at the functional clock. It
-drives a tree of 643 buffers in two levels, timed for setup at SS and hold
-at FF in the shift mode, with 370 ps of input delay. Shift runs at 100 MHz
-(10 ns) with 5,000 ps budgets on ``scan_in`` and ``scan_out``.
+drives a tree of 643 buffers in two levels in the final layout, timed for
+setup at SS and hold at FF in the shift mode, with 370 ps of input delay.
+Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on ``scan_in`` and
+``scan_out``.
 
-The project's scan shift check (``make scan-shift``) passed on the final
-layout's netlist. It shifted a random pattern through all 16 chains and
-found the length and inversion of each as recorded.
+The project's scan shift check (``make scan-shift``) passed on the netlist
+of the final layout. It shifted a random pattern through all 16 chains for
+1,371 cycles and found the order, length and inversion of each as recorded.
 
 Hand-off files
 --------------
 
-``make handoff`` builds the views from the finished layout into
-``build/handoff`` and checks them against it. If the layout is older than its
-sources, the flow runs first. ``make handoff-commit`` copies the abstract,
-the timing models and the constraints into ``handoff/``.
+The abstract, the three timing models and the constraints of both modes are
+committed in ``handoff/``. The GDS, the netlist and the SPEF are not
+committed, so you take them from ``build/handoff``. ``make handoff`` copies
+these three from the final layout into ``build/handoff``, builds the other
+views again beside them and checks every view against the layout. If the
+layout is older than its sources, the flow runs first. ``make handoff-commit``
+renews the committed views from the checked ones in ``build/handoff``.
+Sign-off holds the committed views equal to the built ones, and in run full4
+this check passed on all six.
 
-===========================  ===================================================
-File                         Contents
-===========================  ===================================================
-``puccoon_dsc.gds``          the final layout. The 20 SRAMs are empty cells,
-                             since the kit's macros have no layout, so their
-                             layout must be merged at the NPU level.
-``puccoon_dsc.lef``          abstract: the bounding square, the notch
-                             obstructed on every layer, signal pins with a
-                             clear channel to their edge, supply pins on M9
-``puccoon_dsc_SS.lib``,      timing models at SS (0.63 V, 100 C), TT (0.70 V,
-``_TT.lib``, ``_FF.lib``     25 C) and FF (0.77 V, 0 C), functional mode with
-                             ``scan_en`` at 0. Arcs include the insertion delay
-                             and the 5% derates, and no clock uncertainty.
-``puccoon_dsc.v``            the final netlist, with scan stitched
-``puccoon_dsc.spef``         parasitics of the final layout, one RC corner
-``puccoon_dsc_func.sdc``,    constraints of both modes as sign-off reads them,
-``puccoon_dsc_shift.sdc``    with the port delays referenced to the clock pin
-                             of the register nearest the mean arrival
-===========================  ===================================================
+===========================  =================  ==============================
+File                         Kept in            Contents
+===========================  =================  ==============================
+``puccoon_dsc.gds``          ``build/handoff``  the final layout. The 20 SRAMs
+                                                are empty cells, since the
+                                                kit's macros have no layout,
+                                                so their layout must be merged
+                                                at the NPU level.
+``puccoon_dsc.lef``          ``handoff/``       abstract: the bounding square,
+                                                the notch obstructed on every
+                                                layer, signal pins with a
+                                                clear channel to their edge,
+                                                supply pins on M9
+``puccoon_dsc_SS.lib``,      ``handoff/``       timing models at SS (0.63 V,
+``_TT.lib``, ``_FF.lib``                        100 C), TT (0.70 V, 25 C) and
+                                                FF (0.77 V, 0 C), functional
+                                                mode with ``scan_en`` at 0.
+                                                Arcs include the insertion
+                                                delay and the 5% derates, and
+                                                no clock uncertainty.
+``puccoon_dsc.v``            ``build/handoff``  the final netlist, with scan
+                                                stitched
+``puccoon_dsc.spef``         ``build/handoff``  parasitics of the final
+                                                layout, one RC corner
+``puccoon_dsc_func.sdc``,    ``handoff/``       constraints of both modes as
+``puccoon_dsc_shift.sdc``                       sign-off reads them, with the
+                                                port delays referenced to the
+                                                clock pin of the register
+                                                nearest the mean arrival
+===========================  =================  ==============================
 
-The timing models cover the functional mode only. Time the shift mode flat,
-from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
+Each model agrees with flat timing of the layout's netlist and parasitics
+within 1% or 0.5 ps on all 898 of its figures, at worst by 0.195 ps at SS
+(run record Hand-off views check). A model has one clock-to-output table,
+from the late path, so hold at the top is optimistic where it reads these
+tables. The timing models cover the functional mode only. Time the shift mode
+flat, from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 
 Open items
 ----------
 
-These items were open in sign-off run full3. ``signoff/pending`` and the
-README list the current ones.
+Sign-off run full4 passed, and these items remain open after it.
+``signoff/pending`` and the README list the current ones.
 
-- Sign-off run full3 ended with ``SIGNOFF FAIL`` on two checks that compare
-  the run with the project's records. Three rows of ``signoff/pending`` name
-  block times that the bench now meets (256 x 24: 1,536 cycles, 256 x 64:
-  4,096, 128 x 32 at ``w_out`` 4: 1,024), and several figures moved by more
-  than the allowed 2% from the recorded run (power 182.7 mW against
-  173.9 mW, 82,313 synthesized cells against 80,659). Every check of the
-  design itself passed. The block is signed off at this layout only once a
-  whole run passes.
 - Some layers miss the throughput of e x oc / 4 cycles per block: layers
-  with e = 16 and 24 or more output channels (16 x 24 takes 139 to 180
-  cycles against 96), 32 x 24 at ``w_out`` 5 to 7 (202 against 192), 48 x 24
-  at ``w_out`` 7 (290 against 288), and every layer whose oc four does not
-  divide, which takes e x ceil(oc/4). Plan the NPU's schedule with the
-  block-time table of Puccoon-DSC specification, Block time.
+  with e = 16 and 24 or more output channels (in run full4, 16 x 24 took 139
+  cycles at ``w_out`` 8 and 180 at ``w_out`` 4 against 96, and 16 x 64 at
+  ``w_out`` 4 took 267 against 256), 32 x 24 at ``w_out`` 5 to 7 (202
+  against 192 at ``w_out`` 6), 48 x 24 at ``w_out`` 7 (290 against 288), and
+  every layer whose oc four does not divide, which takes e x ceil(oc/4).
+  Plan the NPU's schedule with the block-time table of Puccoon-DSC
+  specification, Block time.
 - The register file's read ports keep a fixed position mapping instead of
   addressing any entry. This changes nothing at the ports.
-- Two of 30 mutants and two of 20 control mutants survive in run full3.
+- Two of 30 mutants and one of 20 control mutants survive in run full4.
 - The abstract is a square with the notch obstructed (see `Outline`_).
 - The SRAMs have typical timing views only, estimated power and no layout,
   so the SRAM paths, the power and the drop are estimates, and the SRAM
