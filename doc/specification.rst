@@ -618,9 +618,11 @@ model. The stream and status ports carry 5 fF, the bottom-edge ports 10 fF.
      - 5,000
      - 10,000 - 5,000 - 22 = 4,978 ps
 
-Every input of either stream goes straight into a register at the pin, and
-every output of either stream and every status output comes straight from a
-register. ``m_axis_tready`` only drives the hold enable of the output
+The data, ``tuser`` and ``tlast`` inputs of the input stream go straight
+into a register at the pin, and every output of either stream and every
+status output comes straight from a register. ``s_axis_tvalid`` passes one
+or two gates into the registers that decide ``s_axis_tready`` and capture
+the beat. ``m_axis_tready`` only drives the hold enable of the output
 register and the staging read, through a buffer tree. The clock arrival at
 every port register must be within 30 ps of the mean, and the 0 ps minimum
 delays make their hold checks depend on it.
