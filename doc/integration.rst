@@ -232,21 +232,36 @@ before the next edge. Every delay counts from the mean clock arrival at the
 block's registers, not from the ``clk`` pin, and the minimum delays are
 0 ps.
 
-=====================================  =====  ==========  =====================
-Ports                                  Mode   Delay (ps)  Left inside the block
-=====================================  =====  ==========  =====================
-``s_axis_tdata``, ``s_axis_tuser``,    func   260 in      459 ps to the first
-``s_axis_tlast``, ``s_axis_tvalid``,                      register
-``m_axis_tready``
-``s_axis_tready``, ``m_axis_tdata``,   func   300 out     419 ps from the clock
-``m_axis_tlast``, ``m_axis_tvalid``,                      to the pin
-``status_busy``, ``status_error``
-``rst_n``, scan ports                  func   370         349 ps to the first
-                                                          register
-``rst_n``, ``scan_en``, stream and     shift  370         9,608 ps
-status ports
-``scan_in``, ``scan_out``              shift  5,000       4,978 ps
-=====================================  =====  ==========  =====================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 36
+
+   * - Ports
+     - Mode
+     - Delay (ps)
+     - Left inside the block
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``, ``m_axis_tready``
+     - func
+     - 260 in
+     - 459 ps to the first register
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``,
+       ``m_axis_tvalid``, ``status_busy``, ``status_error``
+     - func
+     - 300 out
+     - 419 ps from the clock to the pin
+   * - ``rst_n``, scan ports
+     - func
+     - 370
+     - 349 ps to the first register
+   * - ``rst_n``, ``scan_en``, stream and status ports
+     - shift
+     - 370
+     - 9,608 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5,000
+     - 4,978 ps
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L``,
 5 fF on each stream and status port and 10 fF on each bottom-edge port. Each
@@ -369,36 +384,38 @@ renews the committed views from the checked ones in ``build/handoff``.
 Sign-off holds the committed views equal to the built ones, and in run full4
 this check passed on all six.
 
-===========================  =================  ==============================
-File                         Kept in            Contents
-===========================  =================  ==============================
-``puccoon_dsc.gds``          ``build/handoff``  the final layout. The 20 SRAMs
-                                                are empty cells, since the
-                                                kit's macros have no layout,
-                                                so their layout must be merged
-                                                at the NPU level.
-``puccoon_dsc.lef``          ``handoff/``       abstract: the bounding square,
-                                                the notch obstructed on every
-                                                layer, signal pins with a
-                                                clear channel to their edge,
-                                                supply pins on M9
-``puccoon_dsc_SS.lib``,      ``handoff/``       timing models at SS (0.63 V,
-``_TT.lib``, ``_FF.lib``                        100 C), TT (0.70 V, 25 C) and
-                                                FF (0.77 V, 0 C), functional
-                                                mode with ``scan_en`` at 0.
-                                                Arcs include the insertion
-                                                delay and the 5% derates, and
-                                                no clock uncertainty.
-``puccoon_dsc.v``            ``build/handoff``  the final netlist, with scan
-                                                stitched
-``puccoon_dsc.spef``         ``build/handoff``  parasitics of the final
-                                                layout, one RC corner
-``puccoon_dsc_func.sdc``,    ``handoff/``       constraints of both modes as
-``puccoon_dsc_shift.sdc``                       sign-off reads them, with the
-                                                port delays referenced to the
-                                                clock pin of the register
-                                                nearest the mean arrival
-===========================  =================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - File
+     - Kept in
+     - Contents
+   * - ``puccoon_dsc.gds``
+     - ``build/handoff``
+     - the final layout. The 20 SRAMs are empty cells, since the kit's
+       macros have no layout, so their layout must be merged at the NPU
+       level.
+   * - ``puccoon_dsc.lef``
+     - ``handoff/``
+     - abstract: the bounding square, the notch obstructed on every layer,
+       signal pins with a clear channel to their edge, supply pins on M9
+   * - ``puccoon_dsc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``handoff/``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), functional mode with ``scan_en`` at 0. Arcs include
+       the insertion delay and the 5% derates, and no clock uncertainty.
+   * - ``puccoon_dsc.v``
+     - ``build/handoff``
+     - the final netlist, with scan stitched
+   * - ``puccoon_dsc.spef``
+     - ``build/handoff``
+     - parasitics of the final layout, one RC corner
+   * - ``puccoon_dsc_func.sdc``, ``puccoon_dsc_shift.sdc``
+     - ``handoff/``
+     - constraints of both modes as sign-off reads them, with the port
+       delays referenced to the clock pin of the register nearest the mean
+       arrival
 
 Each model agrees with flat timing of the layout's netlist and parasitics
 within 1% or 0.5 ps on all 898 of its figures, at worst by 0.195 ps at SS
