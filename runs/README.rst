@@ -91,6 +91,15 @@ record of its own in this folder.
      - 0
      - 0
      - 16,004
+   * - Release 1.0, fresh clone (``release``)
+     - sign-off and ``--release``, PASS
+     - 0efc859 (build commit 717ed29)
+     - +30.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 16,004
    * - Hand-off views (``handoff-check``)
      - views and their check
      - 0efc859
