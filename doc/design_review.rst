@@ -2,9 +2,10 @@ Puccoon-DSC design review
 =========================
 
 Before any design work, the architecture was reviewed from the requirements
-and the plan alone, by reviewers who had no part in the plan. Each of them
-worked concrete cases through it, and only faults shown by a failing case are
-kept. Findings R1 to R9 come from that review. S1 to S4 come from a second
+and the plan alone. The review worked concrete cases through the plan step
+by step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), and only faults shown by a failing case are kept. Findings R1 to R9 come from that review. S1 to S4 come from a second
 review of the revised architecture, and T1 to T9 from a third, of the
 change that loads rows behind the sweep and lets tiles overlap. Every fix is part of Puccoon-DSC
 specification, and the last column names the testbench run or the flow
