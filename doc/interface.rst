@@ -188,8 +188,17 @@ high on its last beat, which is channel group ``e/16 - 1`` of row
 ``h_in - 1``, column ``w_in - 1``, frame t+1. You supply halo and zero
 padding yourself, so every beat is used as sent. The block accepts at most
 one activation beat every two cycles, because each beat is written as two
-words into one line-buffer memory. It accepts fewer while the words that a
-beat would replace are still being read.
+words into one line-buffer memory.
+
+The line buffers hold the last 4S input rows of each frame, where S is the
+layer's number of row slots (Puccoon-DSC specification, Line buffers). Input
+rows are counted on from one tile to the next, and a beat of input row R
+and channel group ``b`` replaces the words of row R - 4S and group ``b``.
+The block takes the beat only when every block that reads row R - 4S has
+finished reading group ``b``, and holds ``s_axis_tready`` low until then.
+With S of 2 or more, the rows of the next sets therefore load while earlier
+blocks still run. With S of 1 a set waits for the block before it, as in
+release 1.0.
 
 The next tile of the same layer can follow a tile's last beat at once. Its
 rows load behind the last blocks of the tile before it, and its blocks
@@ -251,6 +260,24 @@ channel ``16s + j``, and bytes for channels at or above ``oc`` are zero.
 ``m_axis_tlast`` is high on the last beat of the last block of the tile and
 on no other beat.
 
+Throughput
+----------
+
+A block takes T cycles however few positions it holds, where T is the block
+time of Puccoon-DSC specification, Block time. Eight positions of a strip
+therefore take T x 8 / m cycles in steady state, with m the mean number of
+positions in a block of that strip (see `Output tiles`_), as long as you
+send at one beat every two cycles and hold ``m_axis_tready`` high. The same
+section of the specification gives the figure for each ``w_out``, the
+layers measured, and the lower bound that the input rate sets, which at a
+``w_out`` of 1 is above the requirements' figure for any design.
+
+The row slots and the three-slice output staging of release 1.1 change no
+latency at the ports. The input and output handshakes, the two cycles
+that the first beat of a tile behind a running tile waits, the timing of
+``status_busy`` and ``status_error``, and reset all behave as this guide
+states them, and the tile order and set sizes are those of release 1.0.
+
 Status
 ------
 
@@ -303,8 +330,10 @@ Output back-pressure                  ``m_axis_tready`` low holds the
                                       output beat; the block stops issuing
                                       work that would need staging space,
                                       and ``s_axis_tready`` falls once the
-                                      next beat would replace words that
-                                      the stopped blocks still have to read
+                                      next beat's row is 4S rows past the
+                                      first row of the oldest block that
+                                      has still to read its channel group
+                                      (see `Input tiles`_)
 Input gaps                            ``s_axis_tvalid`` low delays the tile
                                       and changes no result
 Reset while rows load behind the      see Reset; the beats already taken
@@ -333,7 +362,9 @@ stay low for at least 2 consecutive rising edges.
 Reset clears every control state, the four configured flags, the layer
 registers and ``status_error``. It does not clear the memories or the
 datapath registers, whose contents are unused until new data has been
-written. A beat that is transferred on either stream in the two cycles after
+written. Reset also empties the output staging and starts the input row
+count again at zero, so no row or result of a tile in flight survives it.
+A beat that is transferred on either stream in the two cycles after
 ``rst_n`` is first sampled low is lost. From then on, and until reset has
 ended, ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
 ``status_error`` are low, so no port takes a transfer while the logic behind

@@ -39,9 +39,9 @@ The cell counts are estimates for four lanes until the first synthesis.
        writes
      - 3,000
    * - ``line_buffer``
-     - 12 line-buffer macros, row rotation, read register, frame and row
-       select
-     - 3,000
+     - 12 line-buffer macros, row rotation, row-slot address adders, read
+       register, frame and row select
+     - 3,500
    * - ``dw_param``
      - the 256x256 parameter macro, tap loads into the lanes
      - 500
@@ -61,14 +61,14 @@ The cell counts are estimates for four lanes until the first synthesis.
      - memory wrappers and read selects
      - 2,000
    * - ``out_requant``, ``stream_out``
-     - three requantizers, staging for two slices, output register
-     - 10,000
+     - three requantizers, staging for three slices, output register
+     - 11,500
    * - ``sequencer``
      - tile, row, block, half and group counters, issue credits, status
      - 1,500
    * - Total
      -
-     - 93,000
+     - 95,000
 
 Each SRAM type sits behind its own wrapper, and every clock gate behind one
 wrapper around ``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``. The
@@ -99,7 +99,8 @@ on them is an estimate (see `SRAM paths`_).
    * - ``fakeram_256x64``
      - 12
      - line buffers, 3 frames x 4 rows
-     - 8 channels of one position, address column x e/8 + channel/8
+     - 8 channels of one position, address slot base + column x e/8 +
+       channel/8
    * - ``fakeram7_256x256``
      - 1
      - depthwise parameters
@@ -127,42 +128,92 @@ word when a word is read and written at once.
 Line buffers
 ------------
 
-Each frame has four row buffers. Input rows are counted on from one tile to
-the next (a tile's row r is row B + r, where B is the sum of ``h_in`` over
-the earlier tiles since reset, in 12 bits), and row R is written into buffer
-R mod 4 of its frame. Channel group b of column x (channels 16b to 16b+15)
-fills words x e/8 + 2b and x e/8 + 2b + 1, which are the words that the
-sweeps of channels 16b to 16b+15 read. At four lanes these are the sweeps
-of half b of every block (see `Depthwise lanes`_), and at two lanes those of
-halves 2b and 2b+1, so the rules below count groups, and a group is read
-once all of its halves are. A block never reads a
-group's words outside its half of that group, so the words of group b in a
-row are dead once the last block that reads the row has finished half b.
-The tile order of Puccoon-DSC interface (Input tiles) sends the next rows
+Each frame has four line-buffer memories of 256 words, and one row of the
+strip fills ``row_words`` = ``w_in`` x e/8 of them. A memory keeps as many
+rows as fit, in a ring of S row slots, where S is the largest power of two
+for which S x ``row_words`` is at most 256. S is 1 when a row fills more
+than 128 words, which is the layout of release 1.0, and at most 32 (e = 16,
+``w_in`` = 3 or 4). S is held in a register beside the layer registers.
+Reset sets it to 1, and a write of the layer registers sets it for the new
+layer. It cannot change while a tile is in flight, because a configuration
+packet waits until every tile has drained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value for input row R
+   * - memory
+     - R mod 4 of the beat's frame
+   * - slot
+     - (R / 4) mod S
+   * - slot base
+     - slot x ``row_words``
+   * - words of channel group b, column x
+     - base + x e/8 + 2b and base + x e/8 + 2b + 1
+
+Input rows are counted on from one tile to the next (a tile's row r is row
+B + r, where B is the sum of ``h_in`` over the earlier tiles since reset, in
+12 bits). Because 4S divides 4,096, the slots follow each other without a
+break where the count wraps. Channel group b holds channels 16b to 16b+15,
+and its two words are the words that the sweeps of those channels read. At
+four lanes these are the sweeps of half b of every block (see `Depthwise
+lanes`_), and at two lanes those of halves 2b and 2b+1, so the rules below
+count groups, and a group is read once all of its halves are. A block never
+reads a group's words outside its half of that group, so the words of group
+b in a row are dead once the last block that reads the row has finished half
+b. The tile order of Puccoon-DSC interface (Input tiles) sends the next rows
 channel group first, so that their group b can replace the dead words while
 the running block still reads the later groups.
+
+A block reads input rows Y to Y+2, or Y to Y+3 when it spans two output
+rows, which is one row in each memory of a frame. Memory m holds row
+Y + ((m - Y) mod 4) for the block, so the four memories of a frame can have
+different slot bases in one sweep, where the block's rows cross a multiple
+of four. The sequencer works out the four bases once a block, while the
+block's geometry settles, and each sweep carries them into its engine. The
+read address of memory m is the column word plus the base of memory m. The
+add is placed ahead of the macro address registers, so a read takes as many
+cycles as before, and the 24-cycle sweep, the lanes and the two
+register-file latencies do not change. The add lengthens the path from the
+sweep engines into the twelve address registers by one 8-bit adder, whose
+second input comes from a register, and synthesis must show that the path
+still meets the clock at SS. The parser adds the base when it forms a beat's
+address, so the holding registers and the write path are unchanged. The sum
+never carries out of 8 bits, because a slot's words end below
+S x ``row_words``.
 
 Two rules keep the reads and the writes apart:
 
 #. A beat of row R and group b may be written only when no block that is
-   still to read group b reads row R - 4, which the buffer still holds. The
+   still to read group b reads row R - 4S, which the slot still holds. The
    sequencer gives the first input row Y of the oldest block that still has
-   to read group b, and row R may be written when R <= Y + 3. After a tile's
-   last block the next block is the first of the next tile, whose first row
-   is the tile's B + ``h_in``.
+   to read group b, and row R may be written when R <= Y + 4S - 1. After a
+   tile's last block the next block is the first of the next tile, whose
+   first row is the tile's B + ``h_in``.
 #. A sweep may issue only when its channel group has been written into the
    macros for every input row that its block reads. A sweep makes every
    read of its own, the halo columns included, after its issue.
 
-Both rules compare row numbers by their 12-bit difference, which is never
-more than a few rows. For rule 1 the sequencer keeps the block whose reads
-are in progress and the number of its halves that are read. That block's first output row
-holds for the groups that it has still to read, and the next block's first
-output row for the rest. A half counts as read 30 cycles after its last
-sweep is issued, and its reads end 27 cycles after the issue. For rule 2
-the parser reports the rows and groups that are written. It counts a unit
-(group b of every row, column and frame of one set) once all of its words
-have reached the macros, and takes no beat of the next unit until then.
+Both rules compare row numbers by their 12-bit difference. The input runs
+at most 4S rows ahead of the oldest block that reads, so the difference
+stays below 140 rows, far from the 2,048 at which its sign would turn. For
+rule 1 the sequencer keeps the block whose reads are in progress and the
+number of its halves that are read. That block's first output row holds for
+the groups that it has still to read, and the next block's first output row
+for the rest. A half counts as read 30 cycles after its last sweep is
+issued, and its reads end 27 cycles after the issue. For rule 2 the parser
+reports the rows and groups that are written. It counts a unit (group b of
+every row, column and frame of one set) once all of its words have reached
+the macros, and takes no beat of the next unit until then.
+
+With S = 1, row R replaces row R - 4, which the running block or the one
+before it can still read, so the next rows wait for the sweep (see `Block
+time`_). With S of 2 or more, the replaced row lies at least 4S - 3 rows
+before the first row of the block that needs row R, and the next sets load
+while earlier blocks still read. The block rule, the tile order and the set
+sizes are the same for every S.
 
 The macros have one port. In each cycle the sweeps read the three row
 buffers of the current frame and halo columns of the other frames, and a
@@ -289,27 +340,51 @@ in time for the shadow to take the next group's partial sums.
 Output staging
 --------------
 
-Staging holds two slices of 8 positions x 16 output channels in a ring.
-Slice j of a block (output channels 16j to 16j+15) takes the next ring slot,
-and a last-half group g writes slice gL/16. ``stream_out`` sends a slice as
-soon as all of its groups are in staging, one beat for each position of the
-block, with zero bytes for channels at or above oc, and sends slices in
-order. ``m_axis_tlast`` goes with the last beat of the last block of a tile.
-``stream_out`` pulses ``slice_sent`` when a slice's last beat is transferred
-and its slot is free again, and ``tile_sent`` when a tile's last beat is
-transferred. The sequencer keeps the credits, so the back side checks them
-with assertions and never waits.
+Staging holds three slices of 8 positions x 16 output channels in a ring,
+3,072 flip-flops, and each of its 24 rows ({slot, position}) has its own
+clock gate. Slice j of a block (output channels 16j to 16j+15) takes the
+next slot of the ring (0, 1, 2, 0, ...), and a last-half group g writes
+slice gL/16. ``stream_out`` sends a slice as soon as all of its groups are
+in staging, one beat for each position of the block, with zero bytes for
+channels at or above oc, and sends the slots in ring order.
+``m_axis_tlast`` goes with the last beat of the last block of a tile.
+``stream_out`` pulses ``slice_sent`` when a slice's last beat is
+transferred and its slot is free again, and ``tile_sent`` when a tile's
+last beat is transferred. The sequencer keeps the credits, so the back side
+checks them with assertions and never waits.
+
+The third slice adds 1,024 flip-flops, 373 um2 as scan flip-flops
+(``SDFHx1_ASAP7_75t_L``, 0.3645 um2), and an estimated 520 um2 with its
+write selects, clock gates and the wider read select. In the fixed outline
+that takes the starting utilization from 62.6% to about 63.7%, until
+synthesis gives the figure.
+
+The third slice is there for e = 16. Such a block has one half, so every
+fill is a block's last half, and the fill's last sweep must reserve the
+slot of the block's first slice about 40 cycles before the array ends the
+previous block (see `Sequencer`_). With two slots and 17 to 32 output
+channels, the previous block held both slots until its first slice was
+sent, at least 64 array cycles after it started, and every fill waited
+(16 x 24 took 139 cycles a block against 96). With three slots the
+reservation waits only for the previous block's slices before its last two.
+A slice leaves staging about 31 cycles after its last group ends (11 cycles
+of drain, 8 in the requantizers and its beats), so while the output stream
+runs, that slice is out before the reservation is due. The margin is
+smallest for oc of 33 to 36 and 49 to 52 at e = 16, whose last slice has
+one group, where the slice is out about 9 cycles early. That margin is
+worked from the RTL's pipeline depths and has not been measured.
 
 Sequencer
 ---------
 
 Blocks follow the rule in Puccoon-DSC interface, Output tiles. A block holds
 the next eight positions in raster order but ends at the end of its second
-output row, so it never needs more than the four row buffers of a frame.
-Without that end, a block of eight positions in a strip with ``w_out`` of 1,
-2, 3 or 5 would enter a third output row and need more than four input rows
-of a frame, and the row buffers would deadlock. The block lengths that the rule gives for
-each ``w_out`` are listed in that section.
+output row, so it never needs more than four input rows of a frame. Without
+that end, a block of eight positions in a strip with ``w_out`` of 1, 2, 3 or
+5 would enter a third output row. The block lengths that the rule gives for
+each ``w_out`` are listed in that section. Row slots leave the rule as it
+is. Blocks that span more output rows would need a different tile order and
+set sizes and a sweep engine for several row breaks (see `Block time`_).
 
 Nothing stalls once it has started. The sequencer issues a sweep, a group or
 a block only when the buffer downstream has room for everything that it
@@ -337,10 +412,35 @@ also be free and reserved. These two conditions keep output back-pressure
 from delaying the first group after a fill, which would break the
 three-cycle swap latency.
 
+The staging credits count slots. ``slices_open`` (0 to 3) counts the slots
+that are reserved or hold a slice not yet sent. It goes up by one when the
+last sweep of a block's last-half fill reserves the block's first slot and
+when a last-half group opens a later slice, and down by one at each
+``slice_sent``. With n the slices that the array's current last half still
+has to open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Allowed when
+     - Release 1.0
+   * - last sweep of any fill (finishing time fixed)
+     - ``slices_open`` + n <= 3
+     - <= 2
+   * - last sweep of a last-half fill (slot reserved)
+     - ``slices_open`` + n <= 2
+     - <= 1
+   * - last-half group that opens a slice (slice free)
+     - ``slices_open`` < 3
+     - < 2
+
 When the array is the faster side it waits for the fill. When it is the
 slower side the lanes wait. The array's last group of a half then reads
-slots 0 to 2 in the order in which the lanes refill them, so the lanes can
-issue each sweep as soon as the entries it writes have been read.
+register-file slots 0 to 2 in the order in which the lanes refill them, so
+the lanes can issue each sweep as soon as the entries it writes have been
+read.
 
 Tiles of one layer follow each other like blocks. A tile that opens while
 the previous one is still swept waits in a queue of one, and its first
@@ -374,16 +474,89 @@ the two sides are equal from 21 to 24. The array time equals the target e x
 oc / L when L divides oc. The workload layer, 128 x 32 with ``w_out`` of 8,
 takes 1,024 cycles, which is the locked sign-off limit.
 
-The next block's new rows load behind the sweep (see `Line buffers`_).
+A block takes T cycles however few positions it holds, because a sweep
+takes 24 cycles for eight positions and the array reads all eight positions
+of a channel in one cycle. The figure that the requirements set is the time
+of eight positions, which is T x 8 / m for a mean block length of m
+positions. A figure is measured in the steady state of one tile, from the
+first output beat of block 1 to the first output beat of the last block but
+one, over whole periods of the block lengths, and given as cycles per eight
+positions.
+
+The input sets a second bound. An input row has 3 ``w_in`` e/16 beats in a
+set (three frames, ``w_in`` columns, e/16 channel groups), and
+the block takes at most one beat every two cycles, so a row takes at least
+3 ``w_in`` e/8 cycles. In steady state a tile needs one new input row for
+each output row of ``w_out`` positions, so eight positions take at least
+3e(``w_out`` + 2)/``w_out`` cycles. Each tile also sends two more input rows
+than it has output rows, which the steady-state figure leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 28 30
+
+   * - ``w_out``
+     - Mean block length m
+     - Cycles per eight positions
+     - Input bound
+   * - 1
+     - 2
+     - 4T
+     - 9e
+   * - 2
+     - 4
+     - 2T
+     - 6e
+   * - 3
+     - 6
+     - 4T/3
+     - 5e
+   * - 4
+     - 8
+     - T
+     - 4.5e
+   * - 5
+     - 7.5 (8 and 7 in turn)
+     - 16T/15
+     - 4.2e
+   * - 6
+     - 8
+     - T
+     - 4e
+   * - 7
+     - 8
+     - T
+     - 27e/7
+   * - 8 and more
+     - 8
+     - T
+     - 3.75e at 8, falling towards 3e
+
+T is at least 6e at four lanes, so the input bound lies below the block
+figure at every ``w_out``, and the block rule, not the input, sets the
+figure of a narrow strip. The input bound would matter only if blocks were
+no longer cut short by that rule. At ``w_out`` of 1 it is 9e, which is more
+than e x oc / 4 for every oc up to 32 (144 against 96 at 16 x 24, 1,152
+against 1,024 at 128 x 32), so with these input rules no design can meet
+the requirements' figure there.
+
+The rows of the next blocks load behind the sweep (see `Line buffers`_).
 Unit b of a set with n rows is 3n ``w_in`` beats, which take u = 6n
 ``w_in`` cycles at one beat every two cycles, plus a few cycles while the
-holding registers drain. The unit can start once the last block that reads
-the rows it replaces has read half b, which is counted 6 cycles after the
-half ends, and it must end before the next block starts its half b. The
-units of one set run back to back, and each needs about 4 cycles more to
-drain into the macros. When the replaced rows are read by the block just
-before (every block that spans two rows), with halves of h = T/H cycles,
-the reload stays hidden when
+holding registers drain. With S of 2 or more, a row replaces one that lies
+at least 4S - 3 rows before the first row of the block that needs the new
+row, so the input can run at least four rows ahead of the reads, more than
+the two rows of the largest set. The input bound lies below the block figure
+at every ``w_out``, so the input also keeps pace on average, and the reload
+is expected to stay hidden whatever H is.
+
+With S = 1 the conditions of release 1.0 stand. The unit can start once the
+last block that reads the rows it replaces has read half b, which is
+counted 6 cycles after the half ends, and it must end before the next block
+starts its half b. The units of one set run back to back, and each needs
+about 4 cycles more to drain into the macros. When the replaced rows are
+read by the block just before (every block that spans two rows), with
+halves of h = T/H cycles, the reload stays hidden when
 
 .. math::
 
@@ -392,121 +565,267 @@ the reload stays hidden when
 The first condition lets the first unit end within the block, the second
 lets all H units end in time when each takes longer than a half. When a
 block lies in one row the replaced rows were read two or more blocks
-earlier, and the window is longer still. With H = 1 (e = 16) neither
-condition can hold, because the single half of a block reads every group,
-so a block that needs new rows waits for them and takes T + u.
+earlier, and the window is longer still. S is 1 only when a row fills more
+than 128 words, which at e = 16 needs ``w_in`` above 64, and then the
+replaced row was last read seven or more blocks earlier. Every layer of the
+table with S = 1 met T in release 1.0. At 256 x 24 with ``w_out`` of 6 the
+lanes are busy in every cycle, and the set of two rows takes 96 cycles and a
+few more a unit against halves of 96 cycles. Its units fall behind the
+halves by a few cycles each, and the last one still ends more than 1,000
+cycles before the next block needs it.
 
-The table gives the figures at four lanes. The unit time is that of the
-largest set, and the block time is the steady-state mean that
-``+test=block_cycles`` measures on the RTL of the frozen commit. The last
-rows are the layers that still miss e x oc / L, which the same run holds at
-their measured figures.
+At e = 16 a block also waited for staging in release 1.0, which the third
+slice removes (see `Output staging`_).
+
+The table gives the figures at four lanes, as cycles per eight positions.
+Release 1.0 is the figure that ``+test=block_cycles`` of the testbench at
+commit 0a1ff1e (seed 6) printed for the frozen RTL 0efc859, to one decimal.
+Expected is T x 8 / m, which the testbench holds each layer to, and the
+last column is filled in from the same run once the RTL of this release is
+built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 10 10 12 12 12
+   :widths: 12 9 7 11 15 15 13 18
 
    * - e x oc
      - w_out
-     - Rows per set
-     - Lanes
-     - Array
-     - Unit time u
-     - Block time
+     - S
+     - T
+     - Release 1.0
+     - Expected
      - e x oc / L
+     - Release 1.1
+   * - 128 x 32
+     - 1
+     - 4
+     - 1,024
+     - 4,096.0
+     - 4,096.0
+     - 1,024
+     - to be measured
+   * - 128 x 32
+     - 2
+     - 4
+     - 1,024
+     - 2,048.0
+     - 2,048.0
+     - 1,024
+     - to be measured
+   * - 128 x 32
+     - 3
+     - 2
+     - 1,024
+     - 1,365.3
+     - 1,365.3
+     - 1,024
+     - to be measured
+   * - 128 x 32
+     - 4
+     - 2
+     - 1,024
+     - 1,024.0
+     - 1,024.0
+     - 1,024
+     - to be measured
+   * - 128 x 32
+     - 5
+     - 2
+     - 1,024
+     - 1,092.3
+     - 1,092.3
+     - 1,024
+     - to be measured
+   * - 128 x 32
+     - 6
+     - 2
+     - 1,024
+     - 1,024.0
+     - 1,024.0
+     - 1,024
+     - to be measured
+   * - 128 x 32
+     - 7
+     - 1
+     - 1,024
+     - 1,024.0
+     - 1,024.0
+     - 1,024
+     - to be measured
    * - 128 x 32
      - 8
      - 1
-     - 768
      - 1,024
-     - 60
+     - 1,024.0
+     - 1,024.0
      - 1,024
-     - 1,024
+     - to be measured
+   * - 16 x 24
+     - 1
+     - 32
+     - 96
+     - 576.0
+     - 384.0
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 2
+     - 32
+     - 96
+     - 312.0
+     - 192.0
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 3
+     - 16
+     - 96
+     - 224.0
+     - 128.0
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 4
+     - 16
+     - 96
+     - 180.0
+     - 96.0
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 5
+     - 16
+     - 96
+     - 182.4
+     - 102.4
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 6
+     - 16
+     - 96
+     - 172.0
+     - 96.0
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 7
+     - 8
+     - 96
+     - 169.7
+     - 96.0
+     - 96
+     - to be measured
+   * - 16 x 24
+     - 8
+     - 8
+     - 96
+     - 139.0
+     - 96.0
+     - 96
+     - to be measured
    * - 64 x 24
      - 8
-     - 1
+     - 2
      - 384
+     - 384.0
+     - 384.0
      - 384
-     - 60
-     - 384
-     - 384
+     - to be measured
    * - 128 x 24
      - 8
      - 1
      - 768
+     - 768.0
+     - 768.0
      - 768
-     - 60
-     - 768
-     - 768
-   * - 128 x 32
-     - 4
-     - 2
-     - 768
-     - 1,024
-     - 72
-     - 1,024
-     - 1,024
+     - to be measured
    * - 256 x 64
      - 6
-     - 1, 1, 2
-     - 1,536
+     - 1
      - 4,096
-     - 96
+     - 4,096.0
+     - 4,096.0
      - 4,096
-     - 4,096
+     - to be measured
    * - 256 x 24
      - 6
-     - 1, 1, 2
+     - 1
      - 1,536
+     - 1,536.0
+     - 1,536.0
      - 1,536
-     - 96
-     - 1,536
-     - 1,536
+     - to be measured
+   * - 32 x 24
+     - 5
+     - 8
+     - 192
+     - 214.9
+     - 204.8
+     - 192
+     - to be measured
    * - 32 x 24
      - 6
-     - 1, 1, 2
+     - 8
      - 192
+     - 201.3
+     - 192.0
      - 192
-     - 96
-     - 202
+     - to be measured
+   * - 32 x 24
+     - 7
+     - 4
      - 192
+     - 201.1
+     - 192.0
+     - 192
+     - to be measured
    * - 48 x 24
      - 7
-     - 1 (six), 2
-     - 288
-     - 288
-     - 108
-     - 290
-     - 288
-   * - 16 x 24
-     - 8
-     - 1
-     - 96
-     - 96
-     - 60
-     - 139
-     - 96
-   * - 16 x 24
      - 4
-     - 2
-     - 96
-     - 96
-     - 72
-     - 180
-     - 96
+     - 288
+     - 289.1
+     - 288.0
+     - 288
+     - to be measured
    * - 16 x 64
      - 4
-     - 2
-     - 96
+     - 16
      - 256
-     - 72
-     - 267
+     - 267.0
+     - 256.0
      - 256
+     - to be measured
 
-At 256 x 24 with ``w_out`` of 6 the lanes are busy in every cycle, and the
-set of two rows takes 96 cycles and a few more a unit against halves of 96
-cycles. Its units fall behind the halves by a few cycles each, and the last
-one still ends more than 1,000 cycles before the next block needs it.
+Nine rows still miss e x oc / L with this design, all because of the block
+rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Layers
+     - ``w_out``
+     - Cause
+   * - 128 x 32, 16 x 24
+     - 1
+     - blocks of two positions take T (4T per eight positions), and the
+       input bound of 9e is itself above e x oc / 4
+   * - 128 x 32, 16 x 24
+     - 2, 3
+     - blocks of four and six positions take T (2T and 4T/3)
+   * - 128 x 32, 16 x 24, 32 x 24
+     - 5
+     - blocks of eight and seven positions in turn (16T/15)
+
+Blocks that span up to 4S - 2 output rows in narrow strips, up to eight
+positions, would bring the rows for ``w_out`` of 2, 3 and 5 to T and the row
+for ``w_out`` of 1 to the input bound, where S allows it. They are not part
+of this design. They need a tile order and set sizes that change with S,
+which every host that drives the block would have to follow, and a sweep
+engine that handles several row breaks in one sweep, where the present one
+handles one (``sweep_break``). Narrow strips therefore keep the block rule,
+and the tile order and set sizes of Puccoon-DSC interface stay as they are.
 
 Output channel counts that L does not divide also miss e x oc / L, and no
 design within the requirements can avoid it. The array takes one expanded
@@ -518,21 +837,6 @@ so a block takes at least e x ceil(oc/L) cycles. At oc = 25 that is 7e
 against 6.25e. The idle columns of the last group could only be filled with
 operands of other channels, which would need L times the register file's
 read ports and weight words of several channels at once.
-
-Small layers whose blocks span two rows miss the first condition by a few
-cycles: 32 x 24 takes 202 cycles against 192 for ``w_out`` of 5 to 7, and
-48 x 24 at ``w_out`` of 7 takes 290 against 288. Layers with e = 16 miss by
-more, 139 to 180 cycles at 16 x 24 against 96. Their one-row figure (139 at
-``w_out`` of 8) is the same as before the rows loaded behind the sweep. At
-e = 16 every half is a block's last, so the last sweep of every fill must
-find the staging slot of the block's first slice free and reserved (see
-`Sequencer`_). With 24 to 32 output channels a block fills both slots, and
-the previous block's first slice leaves staging only near the end of its
-96 array cycles, so each fill ends about 40 cycles late. A third staging
-slice (1,024 more flip-flops) would remove this wait and was not added. Where their blocks need new rows the reload adds to it, because
-the single half of a block reads every group, so the rows can only load
-after the block. Puccoon-DSC design review lists these cases, and the
-Throughput rows of the open items give the figures.
 
 Tiles overlap (see `Sequencer`_), so in steady state a tile adds nothing to
 its blocks' time. ``+test=workload`` prints the mean excess as
@@ -942,12 +1246,13 @@ Runs
    * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
    * - ``+test=block_cycles``
-     - the layers of the block-time table at full input rate, each of
-       which must take at most the table's block time. Prints
-       ``FIGURE block_cycles_256x24 N``, ``FIGURE block_cycles_256x64 N``
-       (both ``w_out`` 6) and ``FIGURE block_cycles_128x32_w4 N``, measured
-       in steady state as for the workload, and one figure for each other
-       layer of the table.
+     - the 25 layers of the block-time table at full input rate, one tile
+       each. Prints ``FIGURE block_cycles_128x32_w4 N`` and the like (the
+       ``_w`` part is left out at ``w_out`` of 8 and for the two layers of
+       256 channels), the cycles per eight positions rounded up.
+       Fails a layer whose blocks between block 1 and the last block but one
+       take more than T cycles each on average, which is the table's
+       expected figure.
    * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile of ``w_out`` 8, the sets
        of rows 0 to 4 sent, then a header), and a packet after a tile's
