@@ -23,6 +23,13 @@ module puccoon_dsc_tb;
     int mode;
   } layer_t;
 
+  typedef struct {
+    string name;
+    int    e;
+    int    oc;
+    int    w_out;
+  } timed_layer_t;
+
   localparam int MODE_NORMAL  = 0;
   localparam int MODE_SMALL   = 1;
   localparam int MODE_EXTREME = 2;
@@ -1473,12 +1480,63 @@ module puccoon_dsc_tb;
     return block_interval(tile, 1, last);
   endfunction
 
-  function automatic void check_block_figure(string name, int measured, int limit);
-    $display("FIGURE %s %0d", name, measured);
-    if (measured > limit)
-      fail($sformatf("%s is %0d cycles a block, over the block time of %0d", name, measured, limit));
+  // Steady-state block time at four lanes, the slower of the lanes and the array
+  function automatic int steady_block_time(int e, int oc);
+    int lanes;
+    int array;
+    lanes = 24 * e / 4;
+    array = e * ((oc + 3) / 4);
+    return (lanes > array) ? lanes : array;
+  endfunction
+
+  // Twice the mean number of positions a block holds in a strip of this width
+  function automatic int double_block_length(int w_out);
+    if (w_out <= 3)
+      return 4 * w_out;
+    return (w_out == 5) ? 15 : 16;
+  endfunction
+
+  // Steady cycles per eight positions of a tile, held to the block time of the layer
+  // A block takes T cycles however few positions it holds, so the limit is T x 8 over the mean block length.
+  function automatic void check_position_figure(string name, tile_record tile);
+    int_queue_t sizes;
+    int         last;
+    int         blocks;
+    int         positions;
+    int         figure;
+    int         block_time;
+    longint     span;
+    real        exact;
+    real        limit;
+    sizes = block_sizes(tile.w_out, tile.h_out);
+    last  = tile.block_start_cycle.size() - 2;
+    if (last < 2 || sizes.size() != tile.block_start_cycle.size())
+      fatal($sformatf("test sequence fault: tile %0d has too few blocks for a steady state", tile.id));
+
+    // Measure from block 1 to the last block but one, over whole periods of block lengths
+    blocks    = last - 1;
+    positions = 0;
+    for (int b = 1; b < last; b++)
+      positions += sizes[b];
+    if (2 * positions != blocks * double_block_length(tile.w_out))
+      fatal($sformatf("test sequence fault: %s spans %0d blocks of %0d positions, not whole periods", name, blocks,
+                      positions));
+    span       = tile.block_start_cycle[last] - tile.block_start_cycle[1];
+    exact      = $itor(span) * 8.0 / $itor(positions);
+    figure     = int'((span * 8 + positions - 1) / positions);
+    block_time = steady_block_time(tile.layer.e, tile.layer.oc);
+    limit      = $itor(block_time) * 16.0 / $itor(double_block_length(tile.w_out));
+    $display("FIGURE %s %0d", name, figure);
+
+    // Compare whole cycles, so that rounding the figure never hides a cycle over the limit
+    if (span > longint'(block_time) * blocks)
+      fail($sformatf("%s is %0.1f cycles per eight positions, over the block time of %0.1f (%0d x %0d, w_out %0d)",
+                     name, exact, limit, tile.layer.e, tile.layer.oc, tile.w_out));
+    else if (span < longint'(block_time) * blocks)
+      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the block time of %0.1f", name, exact,
+                     limit - exact, limit));
     else
-      note($sformatf("%s is %0d cycles a block, within the block time of %0d", name, measured, limit));
+      note($sformatf("%s is %0.1f cycles per eight positions, exactly the block time", name, exact));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1663,34 +1721,39 @@ module puccoon_dsc_tb;
     wait_drained();
   endtask
 
-  // Covers R6 and R7: every layer of the block-time table at full input rate, held to its block time
-  // The last five layers still miss e x oc / 4 and are held at their figures in the table. Each tile spans whole
-  // periods of its row sets between block 1 and its last block but one (seven blocks at w_out = 7, three at 6).
+  // Covers R6 and R7: the layers of the block-time table at full input rate, each held to its block time
+  // Each tile spans whole periods of its row sets and block lengths between block 1 and its last block but one.
   task automatic run_block_cycles();
-    layer_t layers[11];
-    string  names[11] = '{"block_cycles_128x32", "block_cycles_64x24", "block_cycles_128x24",
-                          "block_cycles_128x32_w4", "block_cycles_256x64", "block_cycles_256x24",
-                          "block_cycles_32x24_w6", "block_cycles_48x24_w7", "block_cycles_16x24",
-                          "block_cycles_16x24_w4", "block_cycles_16x64_w4"};
-    int     limit[11] = '{1024, 384, 768, 1024, 4096, 1536, 202, 290, 139, 180, 267};
-    cycle_limit = 150000;
-    layers[0]  = stimulus::make_layer(128, 32, 10, 8);
-    layers[1]  = stimulus::make_layer(64, 24, 10, 8);
-    layers[2]  = stimulus::make_layer(128, 24, 10, 8);
-    layers[3]  = stimulus::make_layer(128, 32, 6, 14);
-    layers[4]  = stimulus::make_layer(256, 64, 8, 10);
-    layers[5]  = stimulus::make_layer(256, 24, 8, 10);
-    layers[6]  = stimulus::make_layer(32, 24, 8, 10);
-    layers[7]  = stimulus::make_layer(48, 24, 9, 13);
-    layers[8]  = stimulus::make_layer(16, 24, 10, 8);
-    layers[9]  = stimulus::make_layer(16, 24, 6, 14);
-    layers[10] = stimulus::make_layer(16, 64, 6, 14);
-    foreach (layers[i]) begin
-      configure(layers[i], "block time ");
-      send_tile(layers[i]);
-      wait_drained();
-      check_block_figure(names[i], steady_block_cycles(last_tile()), limit[i]);
+    timed_layer_t timed[$];
+    int           rows_in[9] = '{0, 14, 14, 14, 14, 12, 10, 13, 8};
+    longint       started;
+    cycle_limit = 400000;
+
+    // Sweep every strip width at 128 x 32 and 16 x 24
+    for (int w = 1; w <= 8; w++) begin
+      timed.push_back('{w == 8 ? "block_cycles_128x32" : $sformatf("block_cycles_128x32_w%0d", w), 128, 32, w});
+      timed.push_back('{w == 8 ? "block_cycles_16x24" : $sformatf("block_cycles_16x24_w%0d", w), 16, 24, w});
     end
+    timed.push_back('{"block_cycles_64x24", 64, 24, 8});
+    timed.push_back('{"block_cycles_128x24", 128, 24, 8});
+    timed.push_back('{"block_cycles_256x64", 256, 64, 6});
+    timed.push_back('{"block_cycles_256x24", 256, 24, 6});
+    timed.push_back('{"block_cycles_32x24_w5", 32, 24, 5});
+    timed.push_back('{"block_cycles_32x24_w6", 32, 24, 6});
+    timed.push_back('{"block_cycles_32x24_w7", 32, 24, 7});
+    timed.push_back('{"block_cycles_48x24_w7", 48, 24, 7});
+    timed.push_back('{"block_cycles_16x64_w4", 16, 64, 4});
+
+    started = cycle;
+    foreach (timed[i]) begin
+      layer_t layer;
+      layer = stimulus::make_layer(timed[i].e, timed[i].oc, timed[i].w_out + 2, rows_in[timed[i].w_out]);
+      configure(layer, "block time ");
+      send_tile(layer);
+      wait_drained();
+      check_position_figure(timed[i].name, last_tile());
+    end
+    note($sformatf("%0d layers timed in %0d cycles", timed.size(), cycle - started));
   endtask
 
   // Covers R4: a packet between tiles waits for the drain, a packet inside a tile has no effect
