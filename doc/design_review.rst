@@ -6,9 +6,13 @@ and the plan alone, by reviewers who had no part in the plan. Each of them
 worked concrete cases through it, and only faults shown by a failing case are
 kept. Findings R1 to R9 come from that review. S1 to S4 come from a second
 review of the revised architecture, and T1 to T9 from a third, of the
-change that loads rows behind the sweep and lets tiles overlap. Every fix is part of Puccoon-DSC
-specification, and the last column names the testbench run or the flow
-result that covers the case.
+change that loads rows behind the sweep and lets tiles overlap. U1 to U3
+come from a review of the change that adds a third staging slice and
+line-buffer row slots, made from the requirements and the specification
+alone by working concrete cases at the limits of S, e, oc, ``w_out`` and
+``h_in``, tiles back to back, layer changes and reset. Every fix is part of
+Puccoon-DSC specification, and the last column names the testbench run or
+the flow result that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +225,39 @@ result that covers the case.
      - The runs name their layers and tile heights, and ``tile_overhead``
        is a reported figure with no bound.
      - ``+test=workload``, ``+test=block_cycles``
+   * - U1
+     - With S of 2 or more the input can get more than a tile ahead. At
+       128 x 32 with ``w_in`` of 5 (S = 2) and ``h_in`` of 3, a tile loads
+       in 720 cycles and its one block takes 1,024. With tiles back to back,
+       tile 4's first beat passes rule 1 while tile 2 is swept and tile 3
+       waits in the queue, which makes four tiles in flight against a queue
+       of one. At 16 x 16 with ``w_in`` of 3 (S = 32) rule 1 would let the
+       input run about 42 tiles ahead.
+     - high
+     - The parser takes the first beat of a tile only while no tile waits
+       in the queue and fewer than three are in flight, and holds
+       ``s_axis_tready`` low on that beat until then. The specification
+       (Sequencer) and the interface (Input tiles, Where requests meet,
+       Throughput) state it, and the two-cycle figure holds only when no
+       tile waits.
+     - no run covers it yet: no run sends tiles of ``h_in`` 3 back to back
+       at S of 2 or more
+   * - U2
+     - The starting utilization of 63.7% was given under Output staging for
+       the third slice alone. The row-slot logic adds to it, and no
+       section said how the project's floorplan check, which allows 62%
+       within one point, judges the result in the fixed outline.
+     - low
+     - Puccoon-DSC specification, Outline, gives the combined estimate
+       (63.8%), and states that the floorplan check fails above 63.0% and
+       that its limit for this release is open. The run record of the change
+       gives the synthesized area.
+     - no run covers it yet: the floorplan check runs on the next layout
+   * - U3
+     - The interface made ``s_axis_tready`` depend on S but defined S only
+       by a reference to the specification, so it could not be verified
+       from the interface alone (at 16 x 24 with ``w_in`` of 10, S = 8).
+     - low
+     - The interface states the rule for S (the largest power of two with
+       S x ``w_in`` x e/8 at most 256).
+     - no run checks the row at which ``s_axis_tready`` falls

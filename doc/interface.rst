@@ -191,9 +191,10 @@ one activation beat every two cycles, because each beat is written as two
 words into one line-buffer memory.
 
 The line buffers hold the last 4S input rows of each frame, where S is the
-layer's number of row slots (Puccoon-DSC specification, Line buffers). Input
-rows are counted on from one tile to the next, and a beat of input row R
-and channel group ``b`` replaces the words of row R - 4S and group ``b``.
+layer's number of row slots, the largest power of two for which S x
+``w_in`` x e/8 is at most 256 (1 to 32). Input rows are counted on from one
+tile to the next, and a beat of input row R and channel group ``b``
+replaces the words of row R - 4S and group ``b``.
 The block takes the beat only when every block that reads row R - 4S has
 finished reading group ``b``, and holds ``s_axis_tready`` low until then.
 With S of 2 or more, the rows of the next sets therefore load while earlier
@@ -207,6 +208,15 @@ tile. The first beat of a tile that follows a running tile is taken two
 cycles after it appears at the pins, one cycle later than other beats,
 because the block must first see in its pin register that it is an
 activation beat and not a configuration header.
+
+With S of 2 or more the input can run a whole tile ahead of the blocks. The
+block holds at most three tiles, each from its first accepted beat to its
+last output beat, and at most one of them waits for the blocks of the tile
+before it to be issued. While either limit is reached, ``s_axis_tready``
+stays low on the first beat of the next tile, and the two cycles above
+count from the end of that wait. A waiting tile starts when the last
+depthwise sweep of the running tile is issued (Puccoon-DSC specification,
+Sequencer).
 
 The block counts the beats from the layer registers. If ``s_axis_tlast`` is
 high on any other activation beat, or low on the counted last beat,
@@ -274,9 +284,9 @@ layers measured, and the lower bound that the input rate sets, which at a
 
 The row slots and the three-slice output staging of release 1.1 change no
 latency at the ports. The input and output handshakes, the two cycles
-that the first beat of a tile behind a running tile waits, the timing of
-``status_busy`` and ``status_error``, and reset all behave as this guide
-states them, and the tile order and set sizes are those of release 1.0.
+that the first beat of a tile behind a running tile waits when no other
+tile is waiting, the timing of ``status_busy`` and ``status_error``, and
+reset all behave as this guide states them, and the tile order and set sizes are those of release 1.0.
 
 Status
 ------
@@ -300,8 +310,11 @@ last beat, results still pending      header until ``status_busy`` falls;
                                       no weight changes under a running
                                       tile
 Activation beat after a tile's last   taken as the first beat of the next
-beat, results still pending           tile, two cycles after it appears;
-                                      that tile runs behind the other
+beat, results still pending           tile, two cycles after it appears,
+                                      or after a tile that waits behind
+                                      the running one has started (see
+                                      `Input tiles`_); that tile runs
+                                      behind the other
 Configuration packet inside an open   consumed through its ``tlast``
 tile (before the tile's last beat)    without effect, *error*; the tile
                                       goes on with its next activation beat

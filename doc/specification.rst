@@ -39,9 +39,9 @@ The cell counts are estimates for four lanes until the first synthesis.
        writes
      - 3,000
    * - ``line_buffer``
-     - 12 line-buffer macros, row rotation, row-slot address adders, read
-       register, frame and row select
-     - 3,500
+     - 12 line-buffer macros, row rotation, row-slot bases, read register,
+       frame and row select
+     - 3,200
    * - ``dw_param``
      - the 256x256 parameter macro, tap loads into the lanes
      - 500
@@ -68,7 +68,7 @@ The cell counts are estimates for four lanes until the first synthesis.
      - 1,500
    * - Total
      -
-     - 95,000
+     - 94,700
 
 Each SRAM type sits behind its own wrapper, and every clock gate behind one
 wrapper around ``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``. The
@@ -133,10 +133,10 @@ strip fills ``row_words`` = ``w_in`` x e/8 of them. A memory keeps as many
 rows as fit, in a ring of S row slots, where S is the largest power of two
 for which S x ``row_words`` is at most 256. S is 1 when a row fills more
 than 128 words, which is the layout of release 1.0, and at most 32 (e = 16,
-``w_in`` = 3 or 4). S is held in a register beside the layer registers.
-Reset sets it to 1, and a write of the layer registers sets it for the new
-layer. It cannot change while a tile is in flight, because a configuration
-packet waits until every tile has drained.
+``w_in`` = 3 or 4). S is held as log2 S (0 to 5) in a register beside the
+layer registers. Reset sets S to 1, and a write of the layer registers sets
+it for the new layer. It cannot change while a tile is in flight, because a
+configuration packet waits until every tile has drained.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ packet waits until every tile has drained.
    * - slot
      - (R / 4) mod S
    * - slot base
-     - slot x ``row_words``
+     - slot x 256/S
    * - words of channel group b, column x
      - base + x e/8 + 2b and base + x e/8 + 2b + 1
 
@@ -172,17 +172,22 @@ rows, which is one row in each memory of a frame. Memory m holds row
 Y + ((m - Y) mod 4) for the block, so the four memories of a frame can have
 different slot bases in one sweep, where the block's rows cross a multiple
 of four. The sequencer works out the four bases once a block, while the
-block's geometry settles, and each sweep carries them into its engine. The
-read address of memory m is the column word plus the base of memory m. The
-add is placed ahead of the macro address registers, so a read takes as many
-cycles as before, and the 24-cycle sweep, the lanes and the two
-register-file latencies do not change. The add lengthens the path from the
-sweep engines into the twelve address registers by one 8-bit adder, whose
-second input comes from a register, and synthesis must show that the path
-still meets the clock at SS. The parser adds the base when it forms a beat's
-address, so the holding registers and the write path are unchanged. The sum
-never carries out of 8 bits, because a slot's words end below
-S x ``row_words``.
+block's geometry settles, and each sweep carries them into its engine. Each
+of the two sweep engines keeps its own four, because the sweeps that
+overlap in the engines can belong to different blocks.
+
+Slots are 256/S words apart. A row fills at most 256/S words, so a column
+word (below ``row_words``) and a slot base never have a bit in common, and
+the address is their bitwise OR: the top log2 S bits select the slot and
+the others the word in it. The read address of memory m is the column word
+ORed with the base of memory m, formed ahead of the macro address
+registers, so a read takes as many cycles as before, and the 24-cycle
+sweep, the lanes and the two register-file latencies do not change. The
+parser merges the base of a beat's row into the beat's address in the same
+way, so the holding registers and the write path are unchanged. Slots
+spaced at ``row_words`` would give the same S, but would need an 8-bit
+adder in the path from the sweep engines into the twelve address
+registers, so the wider spacing is used.
 
 Two rules keep the reads and the writes apart:
 
@@ -325,6 +330,14 @@ order: slot 3 lanes 0 to L-1, then slot 0, slot 1 and slot 2, each for lanes
 The next group is issued at t+4L at the earliest, and the array accepts
 groups back to back with no gap at group, half or block boundaries.
 
+The group's weights come from ``pw_weight``. For a group issued in cycle t,
+the weight macro of output channels 16(gL/16) to 16(gL/16)+15 is read in
+cycles t+1 to t+4L, one expanded channel a cycle in the order above, and
+the weight register takes a new word at the end of each of cycles t+2 to
+t+4L+1. It takes the weights of each channel one cycle after the operand
+register has taken that channel's operands, and it holds its value in every
+other cycle, also while configuration packets write the weight macros.
+
 Partial sums never exceed 24 bits (256 products of at most 2\ :sup:`14`),
 and ``psum_store`` keeps them as INT32. During each group the shadow
 registers take the next group's partial sums from ``psum_store`` and return
@@ -355,9 +368,7 @@ checks them with assertions and never waits.
 
 The third slice adds 1,024 flip-flops, 373 um2 as scan flip-flops
 (``SDFHx1_ASAP7_75t_L``, 0.3645 um2), and an estimated 520 um2 with its
-write selects, clock gates and the wider read select. In the fixed outline
-that takes the starting utilization from 62.6% to about 63.7%, until
-synthesis gives the figure.
+write selects, clock gates and the wider read select (see `Outline`_).
 
 The third slice is there for e = 16. Such a block has one half, so every
 fill is a block's last half, and the fill's last sweep must reserve the
@@ -453,6 +464,16 @@ the first beat of a tile behind a running tile only when that beat has
 waited one cycle at the pin register, so that a configuration header is
 never taken there. At most three tiles are in flight (one draining its
 output, one swept and one loading).
+
+With S of 2 or more the input can run more than a tile ahead of the
+sweeps. At 16 x 16 with ``w_in`` of 3 and ``h_in`` of 3 (S = 32), for
+example, a tile loads in 54 cycles and its one block takes 96. The parser
+therefore takes the first beat of a tile only while no tile waits in the
+queue and fewer than three tiles are in flight, and holds ``s_axis_tready``
+low on that beat until then. The waiting tile leaves the queue when the
+running tile's last sweep is issued, and the held beat is taken three cycles
+later at the earliest. This costs no throughput, because the rows of the
+waiting tile are already loaded.
 
 Configuration writes reach the memories only while no tile is in flight, at
 most one pointwise-weight write and one output-parameter write a cycle. The
@@ -1051,6 +1072,15 @@ commit 0efc859. Its synthesized netlist has 82,333 cells and 29,820.7 um2
 of standard cells and macros. In the same outline the floorplan script
 counts 30,175.8 um2 after the scan flip-flops replace the plain ones, a
 starting utilization of 62.6% of the L-shaped core.
+
+Release 1.1 keeps the outline. The third staging slice adds an estimated
+520 um2 and the row slots about 200 cells (26 um2 at 0.129 um2 a cell), so
+the starting utilization rises to about (30,175.8 + 520 + 26) / 48,168 =
+63.8%. The floorplan check of the project's own scripts holds the starting
+utilization at 62% within one point, so it fails above 63.0%, and it will
+fail on this estimate. The requirements' 62% fixed the outline at RTL
+freeze, and the outline cannot grow, so the check's limit for release 1.1 is
+open. The run record of this change gives the synthesized area.
 
 Regions
 ~~~~~~~
