@@ -17,7 +17,7 @@ module out_requant #(
   input  logic [2:0][$clog2(LANES)-1:0]      drain_lane,
   input  logic [2:0][2:0]                    drain_pos,
   input  logic                               drain_bank,
-  input  logic                               drain_slot,
+  input  logic [1:0]                         drain_slot,
   input  logic [3:0]                         drain_channel_base,
   input  logic                               drain_end,
   input  logic                               drain_slice_end,
@@ -27,19 +27,19 @@ module out_requant #(
 
   output logic [2:0]                         result_valid,
   output logic [2:0][7:0]                    result,
-  output logic [2:0]                         result_slot,
+  output logic [2:0][1:0]                    result_slot,
   output logic [2:0][2:0]                    result_pos,
   output logic [2:0][3:0]                    result_channel,
 
   output logic                               slice_ready,
-  output logic                               slice_ready_slot,
+  output logic [1:0]                         slice_ready_slot,
   output logic [1:0]                         slice_ready_index,
   output logic [3:0]                         slice_ready_npos,
   output logic                               slice_ready_tile_end
 );
 
   localparam int LANE_BITS = $clog2(LANES);
-  localparam int TAG_BITS  = 8;
+  localparam int TAG_BITS  = 9;
   localparam int LATENCY   = 8;
 
   // Bias and scale of two groups, one bank loading while the other drains
@@ -95,14 +95,14 @@ module out_requant #(
       .out_tag    (unit_out_tag)
     );
 
-    assign result_slot[unit]    = unit_out_tag[7];
+    assign result_slot[unit]    = unit_out_tag[8:7];
     assign result_pos[unit]     = unit_out_tag[6:4];
     assign result_channel[unit] = unit_out_tag[3:0];
   end
 
   // Announce a complete slice with its last results
   logic [LATENCY-1:0]      ready_delay;
-  logic [LATENCY-1:0][7:0] ready_info;
+  logic [LATENCY-1:0][8:0] ready_info;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -116,7 +116,7 @@ module out_requant #(
   end
 
   assign slice_ready          = ready_delay[LATENCY-1];
-  assign slice_ready_slot     = ready_info[LATENCY-1][7];
+  assign slice_ready_slot     = ready_info[LATENCY-1][8:7];
   assign slice_ready_index    = ready_info[LATENCY-1][6:5];
   assign slice_ready_npos     = ready_info[LATENCY-1][4:1];
   assign slice_ready_tile_end = ready_info[LATENCY-1][0];

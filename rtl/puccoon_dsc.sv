@@ -376,7 +376,7 @@ module puccoon_dsc #(
   logic [2:0][LANE_BITS-1:0]    drain_lane;
   logic [2:0][2:0]              drain_pos;
   logic                         drain_bank;
-  logic                         drain_slot;
+  logic [1:0]                   drain_slot;
   logic [3:0]                   drain_channel_base;
   logic                         drain_end;
   logic                         drain_slice_end;
@@ -482,11 +482,11 @@ module puccoon_dsc #(
   // Output requantizers
   logic [2:0]      result_valid;
   logic [2:0][7:0] result;
-  logic [2:0]      result_slot;
+  logic [2:0][1:0] result_slot;
   logic [2:0][2:0] result_pos;
   logic [2:0][3:0] result_channel;
   logic            slice_ready;
-  logic            slice_ready_slot;
+  logic [1:0]      slice_ready_slot;
   logic [1:0]      slice_ready_index;
   logic [3:0]      slice_ready_npos;
   logic            slice_ready_tile_end;

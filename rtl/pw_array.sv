@@ -44,7 +44,7 @@ module pw_array #(
   output logic [2:0][$clog2(LANES)-1:0]         drain_lane,
   output logic [2:0][2:0]                       drain_pos,
   output logic                                  drain_bank,
-  output logic                                  drain_slot,
+  output logic [1:0]                            drain_slot,
   output logic [3:0]                            drain_channel_base,
   output logic                                  drain_end,
   output logic                                  drain_slice_end,
@@ -68,7 +68,7 @@ module pw_array #(
     logic [GROUP_BITS-1:0] index;
     logic                  last;
     logic                  writeback;
-    logic                  slot;
+    logic [1:0]            slot;
     logic                  bank;
     logic                  slice_end;
     logic [1:0]            slice;
@@ -99,7 +99,8 @@ module pw_array #(
 
   // Decode the issued group
   logic [GROUP_BITS-1:0] half_count;
-  logic                  slot_next;
+  logic [1:0]            slot_next;
+  logic [1:0]            slot_current;
   logic                  bank_next;
   logic                  issue_last_group;
   logic                  issue_new_slice;
@@ -123,7 +124,7 @@ module pw_array #(
     issue_group.post.index     = group_index;
     issue_group.post.last      = group_last;
     issue_group.post.writeback = many_groups && !group_last;
-    issue_group.post.slot      = issue_new_slice ? slot_next : !slot_next;
+    issue_group.post.slot      = issue_new_slice ? slot_next : slot_current;
     issue_group.post.bank      = bank_next;
     issue_group.post.slice_end = group_last && (issue_last_group || issue_chunk_end);
     issue_group.post.slice     = 2'(group_index >> CHUNK_BITS);
@@ -131,15 +132,19 @@ module pw_array #(
     issue_group.post.tile_end  = group_tile_last && group_last && issue_last_group;
   end
 
+  // Open slices in the staging ring 0, 1, 2, 0, ...
   always_ff @(posedge clk) begin
     if (rst) begin
-      half_count <= '0;
-      slot_next  <= 1'b0;
-      bank_next  <= 1'b0;
+      half_count   <= '0;
+      slot_next    <= '0;
+      slot_current <= '0;
+      bank_next    <= 1'b0;
     end else if (group_issue) begin
       half_count <= issue_group.block_half;
-      if (issue_new_slice)
-        slot_next <= !slot_next;
+      if (issue_new_slice) begin
+        slot_current <= slot_next;
+        slot_next    <= (slot_next == 2'd2) ? 2'd0 : slot_next + 2'd1;
+      end
       if (group_last)
         bank_next <= !bank_next;
     end

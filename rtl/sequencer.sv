@@ -242,8 +242,8 @@ module sequencer #(
   assign array_remaining     = 10'(array_wait) + 10'(array_groups_left) * 10'(GROUP_TIME);
   assign fill_remaining      = block_fill_time;
   assign array_slices_needed = (array_groups_left != '0 && array_last) ? (slices - array_allocated) : 3'd0;
-  assign array_fixed         = (3'(slices_open) + array_slices_needed) <= 3'd2;
-  assign staging_reserved    = !fill_last || ((3'(slices_open) + array_slices_needed) <= 3'd1);
+  assign array_fixed         = (3'(slices_open) + array_slices_needed) <= 3'd3;
+  assign staging_reserved    = !fill_last || ((3'(slices_open) + array_slices_needed) <= 3'd2);
   assign swap_ready          = !pending_valid && (array_remaining <= 10'(fill_remaining)) && array_fixed &&
                                staging_reserved;
   assign sweep_go            = tile_run && geometry_valid && primed && lane_free && rows_ready &&
@@ -436,7 +436,7 @@ module sequencer #(
 
   assign start_half     = pending_valid && pending_due;
   assign next_slice     = 2'(array_group >> (4 - LANE_BITS));
-  assign slice_free     = !array_last || (3'(next_slice) < array_allocated) || (slices_open < 2'd2);
+  assign slice_free     = !array_last || (3'(next_slice) < array_allocated) || (slices_open != 2'd3);
   assign continue_half  = (array_groups_left != '0) && (array_wait == '0) && slice_free;
   assign allocate_slice = continue_half && array_last && (3'(next_slice) == array_allocated);
 

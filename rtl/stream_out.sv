@@ -11,12 +11,12 @@ module stream_out #(
 
   input  logic [2:0]           result_valid,
   input  logic [2:0][7:0]      result,
-  input  logic [2:0]           result_slot,
+  input  logic [2:0][1:0]      result_slot,
   input  logic [2:0][2:0]      result_pos,
   input  logic [2:0][3:0]      result_channel,
 
   input  logic                 slice_ready,
-  input  logic                 slice_ready_slot,
+  input  logic [1:0]           slice_ready_slot,
   input  logic [1:0]           slice_ready_index,
   input  logic [3:0]           slice_ready_npos,
   input  logic                 slice_ready_tile_end,
@@ -38,17 +38,17 @@ module stream_out #(
     return (8 * (channel % LANES) + order) % 3;
   endfunction
 
-  // Staging, two slots of 8 positions by 16 output channels
-  logic [1:0][7:0][127:0] staging;
+  // Staging, three slots of 8 positions by 16 output channels
+  logic [2:0][7:0][127:0] staging;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
     for (genvar pos = 0; pos < 8; pos++) begin : g_pos
       logic [2:0]   unit_hit;
       logic         row_clk;
       logic [127:0] row;
 
       for (genvar unit = 0; unit < 3; unit++) begin : g_unit
-        assign unit_hit[unit] = result_valid[unit] && (result_slot[unit] == slot[0]) && (result_pos[unit] == 3'(pos));
+        assign unit_hit[unit] = result_valid[unit] && (result_slot[unit] == 2'(slot)) && (result_pos[unit] == 3'(pos));
       end
 
       clock_gate u_gate (
@@ -72,13 +72,13 @@ module stream_out #(
   end
 
   // Slot state
-  logic [1:0]      slot_full;
-  logic [1:0][1:0] slot_index;
-  logic [1:0][3:0] slot_npos;
-  logic [1:0]      slot_tile_end;
+  logic [2:0]      slot_full;
+  logic [2:0][1:0] slot_index;
+  logic [2:0][3:0] slot_npos;
+  logic [2:0]      slot_tile_end;
 
   // Beat selection
-  logic       read_slot;
+  logic [1:0] read_slot;
   logic [2:0] beat;
   logic       load;
   logic       send;
@@ -92,7 +92,11 @@ module stream_out #(
   assign keep_limit = {1'b0, layer_oc} - {2'b00, slot_index[read_slot], 4'b0000};
 
   always_comb begin
-    beat_data = staging[read_slot][beat];
+    case (read_slot)
+      2'd0:    beat_data = staging[0][beat];
+      2'd1:    beat_data = staging[1][beat];
+      default: beat_data = staging[2][beat];
+    endcase
     for (int channel = 0; channel < 16; channel++) begin
       if ($signed(keep_limit) <= $signed(8'(channel)))
         beat_data[8 * channel +: 8] = 8'd0;
@@ -102,12 +106,12 @@ module stream_out #(
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_full <= '0;
-      read_slot <= 1'b0;
+      read_slot <= '0;
       beat      <= '0;
     end else begin
       if (send && beat_last) begin
         slot_full[read_slot] <= 1'b0;
-        read_slot            <= !read_slot;
+        read_slot            <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
         beat                 <= '0;
       end else if (send) begin
         beat <= beat + 1'b1;
