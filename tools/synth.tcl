@@ -7,7 +7,12 @@ set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir/reports
 puts "synth: $top, LANES = $lanes, [llength $rtl_files] RTL files, results in $out_dir"
 
-set_thread_count 8
+# Take the thread count from make, so that runs repeat at a fixed count
+set threads 8
+if {[info exists ::env(NUM_CORES)]} {
+    set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
 
 # Read the slow corner in the order given, macros last
 foreach lib $::env(SYNTH_LIBS) {
