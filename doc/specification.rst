@@ -990,6 +990,25 @@ issued into a free or matching ring slot) and the group spacing of at least
 4L cycles. Both latency paths are single-cycle paths without exceptions, and
 their worst slack in the routed timing is listed in a run record.
 
+The testbench's own macro models check activity that no port shows. They
+stand in for the macros wherever the testbench runs, on the RTL and on the
+netlists:
+
+* The partial-sum model fails a run on any read or write while the
+  testbench's layer model has one output-channel group, because
+  ``psum_store`` is then unused.
+* The pointwise weight model fails a run when two weight macros are read in
+  one cycle. Each time the testbench has drained, it compares the reads
+  since reset with e x G for every block that ran, since a block reads the
+  weights of each expanded channel once for each group.
+* The clock gate model fails a run when a gate passes a clock edge with its
+  enable low while another gate's test enable is low. Every test enable is
+  ``scan_en``, so such an edge clocks an idle unit in the functional mode.
+
+Sign-off builds the clock gate cell from the kit's Liberty view, so only
+``make bench`` and the four-state simulator's bench runs carry the third
+check.
+
 Own scripts
 ~~~~~~~~~~~
 

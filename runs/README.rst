@@ -109,6 +109,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Mutant survivors (``mutant-survivors``)
+     - sign-off bench and mutants on the RTL, 29 of 30 and 19 of 20
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full4``),
 written by ``signoff run --record``, which later runs are held to within

@@ -41,7 +41,9 @@ def macro_models(rtl_files):
         names.update(re.findall(r"\b(fakeram\w+|fakeregfile\w+|ICGx1_ASAP7_75t_L)\b", text))
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog"
     MODELS.mkdir(parents=True, exist_ok=True)
-    models = []
+
+    # Packages that the models share with the bench come first
+    models = sorted(LOCAL_MACROS.glob("*.sv"))
     for name in sorted(names):
         local = LOCAL_MACROS / f"{name}.v"
         if local.exists():

@@ -21,8 +21,11 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x256"
 
+# Own model, which counts the reads for the testbench; the package that it
+# shares with the partial-sum model and the testbench is listed here once
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v"]
 
 # The kit ships an empty stub for this macro
 [[macro]]

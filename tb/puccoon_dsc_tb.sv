@@ -252,6 +252,7 @@ module puccoon_dsc_tb;
   int           busy_held_ends   = 0;
   int           boundary_holds   = 0;
   int           last_block_hold  = 0;
+  longint       weight_reads_expected = 0;
 
   tile_record open_tile;
   tile_record pending_tiles[$];
@@ -555,6 +556,11 @@ module puccoon_dsc_tb;
       fatal($sformatf("test sequence fault: tile %0d uses %0d parameter words never loaded", tile.id, missing));
   endfunction
 
+  // Output-channel groups of a layer at four lanes
+  function automatic int output_groups(int oc);
+    return (oc + 3) / 4;
+  endfunction
+
   function automatic void model_start_tile();
     tile_record tile;
     int_queue_t sizes;
@@ -593,6 +599,9 @@ module puccoon_dsc_tb;
       tile.block_end_beat.push_back(beats);
     end
     check_loaded(tile);
+
+    // Every block reads the weights of each expanded channel once for each group
+    weight_reads_expected += longint'(sizes.size()) * layer_e * output_groups(layer_oc);
     if (tiles_started > tiles_done)
       tiles_behind++;
     tiles_started++;
@@ -1045,6 +1054,7 @@ module puccoon_dsc_tb;
         if (checks_enabled)
           note("reset asserted");
         model_reset();
+        macro_watch::armed = 1'b0;
         hold_pending       = 1'b0;
         header_wait        = 0;
         header_on_busy     = 1'b0;
@@ -1059,6 +1069,9 @@ module puccoon_dsc_tb;
         reset_sequence = 1'b0;
         reset_released = 1'b1;
         checks_enabled = 1'b1;
+        weight_reads_expected     = 0;
+        macro_watch::weight_reads = 0;
+        macro_watch::armed        = 1'b1;
         resets_seen++;
         note($sformatf("reset released after %0d low cycles", reset_edges - 2));
       end
@@ -1140,6 +1153,9 @@ module puccoon_dsc_tb;
     offer_was_valid = sample_in_valid === 1'b1;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
+
+    // Tell the partial-sum models when the layer has one group and must leave them unused
+    macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
 
     // watchdog
     if (moved || !work_pending() || reset_sequence)
@@ -1389,6 +1405,13 @@ module puccoon_dsc_tb;
       @(posedge clk);
   endtask
 
+  // Compare the weight macro reads since reset with those of the tiles that ran
+  function automatic void check_weight_reads();
+    if (macro_watch::weight_reads != weight_reads_expected)
+      fail($sformatf("pointwise weight macros read %0d times since reset, %0d expected for the blocks and groups run",
+                     macro_watch::weight_reads, weight_reads_expected));
+  endfunction
+
   task automatic wait_drained();
     int settled;
     settled = 0;
@@ -1400,6 +1423,7 @@ module puccoon_dsc_tb;
       else
         settled = 0;
     end
+    check_weight_reads();
   endtask
 
   task automatic wait_beats_sent(longint count);
@@ -2317,6 +2341,8 @@ module puccoon_dsc_tb;
     if (results_total > 0)
       $display("outputs: %0d%% saturated, %0d%% zero, %0d exact halves rounded", results_saturated * 100 / results_total,
                results_zero * 100 / results_total, exact_halves);
+    $display("pointwise weight macros read %0d times since the last reset, %0d expected", macro_watch::weight_reads,
+             weight_reads_expected);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
