@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 out=build/bench/poppy
 mkdir -p "$out/models" "$out/logs"
 
-# Correct the kit's fakeram models, which OR each write into the old word
+# List the shared packages, then the own models or the kit's with its OR-ing write corrected
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
-: > "$out/files.f"
+ls tb/macros/*.sv > "$out/files.f"
 for name in $(grep -ho 'fakeram[0-9a-z_]*\|fakeregfile[0-9a-z_]*\|ICGx1_ASAP7_75t_L' rtl/*.sv | sort -u); do
   if [ -f "tb/macros/$name.v" ]; then
     echo "tb/macros/$name.v" >> "$out/files.f"

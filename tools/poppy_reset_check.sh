@@ -20,7 +20,7 @@ done
 
 # List the macro models: own ones, else the kit's with its OR-ing write corrected
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
-: > "$out/macros.f"
+ls tb/macros/*.sv > "$out/macros.f"
 for name in $(grep -ho 'fakeram[0-9a-z_]*\|fakeregfile[0-9a-z_]*' $rtl_files | sort -u); do
   if [ -f "tb/macros/$name.v" ]; then
     echo "tb/macros/$name.v" >> "$out/macros.f"
