@@ -974,7 +974,11 @@ Runs
      - ``w_out`` of 1 to 7 with a full tile each
    * - ``+test=output_stall``
      - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
-       block's last half and at other points
+       block's last half and at other points. Then a tile of 32 x 36 with
+       ``w_in`` of 10 and ``h_in`` of 20 (S = 4), whose output is held
+       from the second beat of block 1 until the input has stopped for
+       200 cycles. Every input beat up to row Y + 4S - 1 must have been
+       taken by then, where Y is the first row of block 2.
 
 Assertions
 ~~~~~~~~~~
@@ -1008,6 +1012,10 @@ netlists:
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
 ``make bench`` and the four-state simulator's bench runs carry the third
 check.
+
+The testbench also fails a run when the first beat of a tile is taken
+while three tiles are in flight, each counted from its first accepted beat
+to its last output beat.
 
 Own scripts
 ~~~~~~~~~~~

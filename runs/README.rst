@@ -118,6 +118,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Testbench for release 1.1 (``bench-release-1.1``)
+     - bench on the RTL, 13 layers and the row-slot check missed
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full4``),
 written by ``signoff run --record``, which later runs are held to within

@@ -326,6 +326,40 @@ module puccoon_dsc_tb;
     return layer.h_in * 3 * layer.w_in * layer.e / 16;
   endfunction
 
+  // Input beats ahead of the first beat of a row above the given one, in the tile order
+  // A set sends channel group 0 of all its rows first, so the first such beat can lie inside a set.
+  function automatic int beats_up_to_row(layer_t layer, int row);
+    int_queue_t rows;
+    int first;
+    int beats;
+    int row_beats;
+    rows      = set_last_rows(layer.w_in - 2, layer.h_in - 2);
+    row_beats = 3 * layer.w_in;
+    first     = 0;
+    beats     = 0;
+    foreach (rows[k]) begin
+      if (rows[k] < first)
+        continue;
+      if (rows[k] > row) begin
+        if (row >= first)
+          beats += (row - first + 1) * row_beats;
+        return beats;
+      end
+      beats += (rows[k] - first + 1) * row_beats * layer.e / 16;
+      first = rows[k] + 1;
+    end
+    return beats;
+  endfunction
+
+  // Row slots of a line-buffer memory, the largest power of two whose rows fit in its 256 words
+  function automatic int row_slots(int e, int w_in);
+    int slots;
+    slots = 1;
+    while (slots < 32 && 2 * slots * w_in * e / 8 <= 256)
+      slots *= 2;
+    return slots;
+  endfunction
+
   function automatic int activation_index(tile_record tile, int row, int frame, int column, int channel);
     return ((row * 3 + frame) * tile.layer.w_in + column) * tile.layer.e + channel;
   endfunction
@@ -599,6 +633,9 @@ module puccoon_dsc_tb;
       tile.block_end_beat.push_back(beats);
     end
     check_loaded(tile);
+    if (tiles_started - tiles_done >= 3)
+      fail($sformatf("first beat of tile %0d taken with %0d tiles in flight, so more than three hold the block",
+                     tile.id, tiles_started - tiles_done));
 
     // Every block reads the weights of each expanded channel once for each group
     weight_reads_expected += longint'(sizes.size()) * layer_e * output_groups(layer_oc);
@@ -1554,13 +1591,13 @@ module puccoon_dsc_tb;
 
     // Compare whole cycles, so that rounding the figure never hides a cycle over the limit
     if (span > longint'(block_time) * blocks)
-      fail($sformatf("%s is %0.1f cycles per eight positions, over the block time of %0.1f (%0d x %0d, w_out %0d)",
+      fail($sformatf("%s is %0.1f cycles per eight positions, over the expected %0.1f (T x 8 / m, %0d x %0d, w_out %0d)",
                      name, exact, limit, tile.layer.e, tile.layer.oc, tile.w_out));
     else if (span < longint'(block_time) * blocks)
-      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the block time of %0.1f", name, exact,
+      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the expected %0.1f", name, exact,
                      limit - exact, limit));
     else
-      note($sformatf("%s is %0.1f cycles per eight positions, exactly the block time", name, exact));
+      note($sformatf("%s is %0.1f cycles per eight positions, exactly the expected figure", name, exact));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -2290,6 +2327,64 @@ module puccoon_dsc_tb;
     output_stall_percent = 25;
     output_burst_max     = 40;
     send_tile(layer);
+    wait_drained();
+
+    // 32 x 36 at w_in 10 has rows of 40 words and four row slots
+    output_stall_percent = 0;
+    check_row_slots(stimulus::make_layer(32, 36, 10, 20));
+  endtask
+
+  // Hold the output of block 1 until the input stops, and check how far the input ran ahead
+  // Block 1 has sent a beat, so it has read every row it needs, and the oldest block still to read a group is
+  // block 2 or a later one. Every beat up to row 4S - 1 past block 2's first row must then be taken.
+  task automatic check_row_slots(layer_t layer);
+    tile_record tile;
+    int_queue_t sizes;
+    int         slots;
+    int         first_row;
+    int         limit_row;
+    int         expected;
+    int         stalled;
+    int         waited;
+    slots = row_slots(layer.e, layer.w_in);
+    configure(layer, $sformatf("row slots, S = %0d: ", slots));
+    wait_drained();
+    send_tile(layer);
+
+    // hold from the second beat of block 1
+    while (pending_tiles.size() == 0 || pending_tiles[0].output_count < pending_tiles[0].block_end_beat[0] + 1)
+      @(posedge clk);
+    output_hold_low = 1000000;
+    tile      = pending_tiles[0];
+    sizes     = block_sizes(tile.w_out, tile.h_out);
+    first_row = (sizes[0] + sizes[1]) / tile.w_out;
+    limit_row = first_row + 4 * slots - 1;
+    expected  = beats_up_to_row(layer, limit_row);
+    note($sformatf("tile %0d block 1 held at beat %0d, input at beat %0d of %0d; rows up to %0d (%0d beats) may load",
+                   tile.id, tile.output_count, tile.input_count, tile.input_total, limit_row, expected));
+
+    // wait until the input stops for 200 cycles or the tile is in
+    stalled = 0;
+    waited  = 0;
+    while (!tile.input_closed && stalled < 200) begin
+      @(posedge clk);
+      waited++;
+      if (sample_in_valid === 1'b1 && sample_in_ready !== 1'b1)
+        stalled++;
+      else
+        stalled = 0;
+      if (waited > 40000)
+        fatal("test sequence fault: the input neither stopped nor finished its tile behind the held output");
+    end
+    if (tile.input_closed)
+      note($sformatf("whole tile %0d taken behind the held output", tile.id));
+    else
+      note($sformatf("input stopped at beat %0d of tile %0d (row %0d, channel group %0d)", tile.input_count, tile.id,
+                     tile.beat_row, tile.beat_group));
+    if (tile.input_count < expected)
+      fail($sformatf("with S = %0d the input stopped at row %0d group %0d (beat %0d) while block 1 was held, but rows up to %0d (%0d beats) replace only rows that blocks 0 and 1 have read",
+                     slots, tile.beat_row, tile.beat_group, tile.input_count, limit_row, expected));
+    output_hold_low = 0;
     wait_drained();
   endtask
 
