@@ -72,6 +72,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, type=Path, help="DEF with a built clock tree")
     parser.add_argument("--spef", type=Path, help="parasitics of the routed layout; else estimated")
     parser.add_argument("--sdc", type=Path, default=ROOT / "flow/constraints/func.sdc")
+    parser.add_argument("--clock-wire-layers", default="M4 M5",
+                        help="layers that estimated clock wires are priced on, as in the flow")
     parser.add_argument("--macros", nargs="+", required=True, help="macro masters, for LEF and Liberty")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNERS))
     parser.add_argument("--skip-ports", default="clk scan_en scan_in* scan_out*",
@@ -102,6 +104,7 @@ def main():
                            CLOCK_DEF=str(args.layout.resolve()),
                            CLOCK_SPEF=str(args.spef.resolve()) if args.spef else "",
                            CLOCK_SDC=str(args.sdc.resolve()),
+                           CLOCK_WIRE_LAYERS=args.clock_wire_layers,
                            CLOCK_LEFS=" ".join(str(lef) for lef in lefs),
                            CLOCK_LIBS=" ".join(str(lib) for lib in corner_libraries(corner, args.macros)),
                            CLOCK_SKIP_PORTS=args.skip_ports,

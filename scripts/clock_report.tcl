@@ -27,8 +27,9 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   puts "clock-report: $corner: parasitics from $::env(CLOCK_SPEF)"
 } else {
+  set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
   estimate_parasitics -placement
-  puts "clock-report: $corner: parasitics estimated from placement"
+  puts "clock-report: $corner: parasitics estimated from placement, clock wires on $::env(CLOCK_WIRE_LAYERS)"
 }
 
 # Return the ports of a list that no pattern of the skip list matches
