@@ -694,11 +694,21 @@ gave up to 45 ps of skew inside the requantizers and the pointwise weights
 upper arm, lane 3 hangs from the upper branch. On the layout of the frozen
 RTL, 50 of the 1,861 flop-to-flop paths among the 2,000 worst setup ends at
 SS still have more than 30 ps of skew, at most 34.3 ps (clock report of
-that layout). 47 of them run inside lane 3 between registers on the branch
-tree and registers behind a clock gate, whose gates hang from the branch
-root, and 3 from the pointwise weights into the array. All of them meet
-timing, and the one with the most skew has 39.9 ps of slack. Hanging the gates lower was not tried, because the paths meet
-timing with that margin.
+that layout). 47 of them run inside lane 3 from the registers of a
+parameter set gate to those of the datapath gate, which hang from the
+branch root and one level below it, and 3 from the pointwise weights into
+the array. All of them meet
+timing, and the one with the most skew has 39.9 ps of slack.
+
+The tree builder hangs each clock gate from its branch root or one level
+below it, because the tree behind a gate (two or three buffer levels) is as
+deep as the tree below the root. A gate hung from a leaf-level net would
+clock its registers a gate and two or three buffers later than their
+neighbours, and ``ICGx1_ASAP7_75t_L`` is too weak to drive a leaf cluster
+itself. Copies of each gate for every cluster of its registers, and a root
+of its own for each gated unit, both left more paths over 30 ps after
+routing (run record Clock gates on the branch of their registers), so the
+gates stay where the tree builder puts them.
 
 Floorplan
 ---------

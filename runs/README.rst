@@ -109,6 +109,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Clock gates lower in the tree, three trials not kept (``clock-gates``)
+     - GDS, tree of release 1.0 kept (flow timing)
+     - 0efc859
+     - +24.8
+     - 0
+     - +12.4
+     - \-
+     - 0
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full4``),
 written by ``signoff run --record``, which later runs are held to within
