@@ -53,16 +53,16 @@ flow-gate:
 
 # Hand-off views of the finished layout
 # The GDS, netlist and SPEF are copies. The abstract, the resolved constraints
-# and one timing model per corner come from openroad sessions on the final DEF,
-# and each carries a first line that names make handoff.
+# and a late and an early timing model per corner come from openroad sessions
+# on the final DEF, and each carries a first line that names make handoff.
 HANDOFF_DIR      ?= $(LAYOUT_ROOT)/build/handoff
 HANDOFF_WORK      = $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS   = $(LAYOUT_ROOT)/flow/scripts
 HANDOFF_CORNERS   = SS TT FF
 HANDOFF_MODES     = func shift
 HANDOFF_COPIES    = $(addprefix $(HANDOFF_DIR)/puccoon_dsc.,gds v spef)
-HANDOFF_KEPT      = puccoon_dsc.lef $(foreach corner,$(HANDOFF_CORNERS),puccoon_dsc_$(corner).lib) \
-                    $(foreach mode,$(HANDOFF_MODES),puccoon_dsc_$(mode).sdc)
+HANDOFF_MODELS    = $(foreach corner,$(HANDOFF_CORNERS),puccoon_dsc_$(corner).lib puccoon_dsc_$(corner)_early.lib)
+HANDOFF_KEPT      = puccoon_dsc.lef $(HANDOFF_MODELS) $(foreach mode,$(HANDOFF_MODES),puccoon_dsc_$(mode).sdc)
 HANDOFF_VIEWS     = $(HANDOFF_COPIES) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_KEPT))
 HANDOFF_COMMITTED = $(LAYOUT_ROOT)/handoff
 
@@ -70,7 +70,7 @@ HANDOFF_CORES    ?= 4
 
 HANDOFF_OPEN = $(LAYOUT_OPEN) NUM_CORES=$(HANDOFF_CORES) LAYOUT_SCRIPTS=$(HANDOFF_SCRIPTS) \
   HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUTPUT=$@.part
+  HANDOFF_WORK=$(HANDOFF_WORK)
 
 .PHONY: handoff-views handoff-check handoff-commit handoff-bad
 
@@ -91,7 +91,7 @@ $(HANDOFF_DIR)/puccoon_dsc.lef: $(LAYOUT_RESULTS)/6_final.def \
     $(HANDOFF_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_abstract.tcl \
-	  RUN_LOG_NAME_STEM=handoff_abstract run
+	  RUN_LOG_NAME_STEM=handoff_abstract HANDOFF_OUTPUT=$@.part run
 	mv $@.part $@
 
 # Constraints as sign-off reads them, with the port budgets' reference register named
@@ -100,18 +100,25 @@ $(HANDOFF_DIR)/puccoon_dsc_%.sdc: $(LAYOUT_ROOT)/flow/constraints/%.sdc \
     $(HANDOFF_SCRIPTS)/handoff_constraints.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_constraints.tcl \
-	  RUN_LOG_NAME_STEM=handoff_constraints_$* HANDOFF_MODE=$* HANDOFF_SDC=$< run
+	  RUN_LOG_NAME_STEM=handoff_constraints_$* HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_OUTPUT=$@.part run
 	mv $@.part $@
 
-# Timing model of one corner from the functional constraints, in which scan_en
-# is held low and so carries no arcs
-$(HANDOFF_DIR)/puccoon_dsc_%.lib: $(HANDOFF_DIR)/puccoon_dsc_func.sdc \
-    $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.spef \
+# Late and early timing models of one corner from the functional constraints,
+# in which scan_en is held low and so carries no arcs. One session writes both
+# files of a corner (a grouped target), since timing the loads is most of it.
+define HANDOFF_MODEL_RULE
+$(HANDOFF_DIR)/puccoon_dsc_$(1).lib $(HANDOFF_DIR)/puccoon_dsc_$(1)_early.lib &: \
+    $(HANDOFF_DIR)/puccoon_dsc_func.sdc $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.spef \
     $(HANDOFF_SCRIPTS)/handoff_model.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_model.tcl \
-	  RUN_LOG_NAME_STEM=handoff_model_$* HANDOFF_CORNER=$* HANDOFF_SDC=$< run
-	mv $@.part $@
+	$$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_model.tcl \
+	  RUN_LOG_NAME_STEM=handoff_model_$(1) HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_DIR)/puccoon_dsc_func.sdc \
+	  HANDOFF_OUTPUT=$(HANDOFF_DIR)/puccoon_dsc_$(1).lib.part \
+	  HANDOFF_EARLY_OUTPUT=$(HANDOFF_DIR)/puccoon_dsc_$(1)_early.lib.part run
+	mv $(HANDOFF_DIR)/puccoon_dsc_$(1)_early.lib.part $(HANDOFF_DIR)/puccoon_dsc_$(1)_early.lib
+	mv $(HANDOFF_DIR)/puccoon_dsc_$(1).lib.part $(HANDOFF_DIR)/puccoon_dsc_$(1).lib
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL_RULE,$(corner))))
 
 handoff-check:
 	$(HANDOFF_CHECK)
