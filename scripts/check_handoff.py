@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 DESIGN = "puccoon_dsc"
 CORNERS = ("SS", "TT", "FF")
+MODELS = CORNERS + tuple(f"{corner}_early" for corner in CORNERS)
 CORNER_LIBRARIES = {"SS": ("SLOW_LIB_FILES",), "TT": ("TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS"),
                     "FF": ("FAST_LIB_FILES",)}
 MODES = ("func", "shift")
@@ -25,6 +26,7 @@ SIGNAL_LAYERS = tuple(f"M{level}" for level in range(1, 8))
 SUPPLY_LAYERS = ("M9",)
 PIN_SETBACK_LIMIT = 0.1
 MODEL_TOLERANCE = (0.01, 0.5)
+WRAPPER = "handoff_top"
 FLOW_NAMES = ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS",
               "SLOW_LIB_FILES", "FAST_LIB_FILES")
 
@@ -45,6 +47,7 @@ def say(text):
 def view_paths(directory):
     paths = {suffix: directory / f"{DESIGN}.{suffix}" for suffix in ("gds", "lef", "v", "spef")}
     paths.update({corner: directory / f"{DESIGN}_{corner}.lib" for corner in CORNERS})
+    paths.update({f"{corner}_early": directory / f"{DESIGN}_{corner}_early.lib" for corner in CORNERS})
     paths.update({mode: directory / f"{DESIGN}_{mode}.sdc" for mode in MODES})
     return paths
 
@@ -273,9 +276,9 @@ def interpolate(index, values, load):
 
 
 def parse_flat(text):
-    """Figures of the flat layout: clock latency, port constraints and clock-to-output."""
+    """Figures of the flat layout: clock latency, port constraints, late and early clock-to-output."""
     sections = re.split(r"^flat: (.*)$", text, flags=re.M)
-    figures, latency, unread, feedthrough = {}, None, [], []
+    figures, early, latency, unread, feedthrough = {}, {}, None, [], []
     for title, body in zip(sections[1::2], sections[2::2]):
         words = title.split()
         if words == ["latency"]:
@@ -292,7 +295,7 @@ def parse_flat(text):
                 continue
             arrival = float(arrival.group(1))
             if direction == "to":
-                figures[(port, "rising_edge", "cell_" + edge)] = arrival
+                (figures if check == "max" else early)[(port, "rising_edge", "cell_" + edge)] = arrival
                 continue
             if "output external delay" in path:
                 feedthrough.append(port)
@@ -323,7 +326,7 @@ def parse_flat(text):
         figures[("clk", "max_clock_tree_path", "cell_fall")] = fall_max
     else:
         unread.append("clock latency")
-    return figures, unread, sorted(set(feedthrough))
+    return figures, early, unread, sorted(set(feedthrough))
 
 
 def port_loads(sdc_text):
@@ -364,8 +367,44 @@ def flow_variables(names):
     return {name: values[name].split() for name in names}
 
 
-def run_openroad(label, script, environment, log):
-    command = ["openroad", "-exit", "-no_init", "-threads", "1", str(ROOT / "flow/scripts" / script)]
+def wrapper_netlist(ports):
+    """A top that connects every signal port of the block to a port of its own."""
+    buses, order = {}, []
+    for name, direction in ports.items():
+        found = re.match(r"(\w+)\[(\d+)\]$", name)
+        base, bit = (found.group(1), int(found.group(2))) if found else (name, None)
+        if base not in buses:
+            buses[base] = (direction, [])
+            order.append(base)
+        if bit is not None:
+            buses[base][1].append(bit)
+    lines = [f"module {WRAPPER} ({', '.join(order)});"]
+    for base in order:
+        direction, bits = buses[base]
+        width = f" [{max(bits)}:{min(bits)}]" if bits else ""
+        lines.append(f"  {direction}{width} {base};")
+    connections = ",\n    ".join(f".{base}({base})" for base in order)
+    lines += [f"  {DESIGN} u_block (\n    {connections}\n  );", "endmodule", ""]
+    return "\n".join(lines)
+
+
+def parse_minmax(text):
+    """Arrivals at the outputs and constraints at the inputs from a top that reads both models."""
+    figures = {}
+    for direction, port, edge, check, value in re.findall(r"^minmax: (to|from) (\S+) (rise|fall) (max|min) (\S+)$",
+                                                            text, re.M):
+        if value == "none":
+            continue
+        if direction == "to":
+            key = (port, "rising_edge", "cell_" + edge)
+        else:
+            key = (port, "setup_rising" if check == "max" else "hold_rising", edge + "_constraint")
+        figures[(check, key)] = float(value)
+    return figures
+
+
+def run_session(label, script, environment, log, program=("openroad", "-exit", "-no_init", "-threads", "1")):
+    command = [*program, str(ROOT / "flow/scripts" / script)]
     with open(log, "w") as output:
         code = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
                               env={**os.environ, **environment}).returncode
@@ -494,7 +533,7 @@ def main():
     # Read the models and the constraints back, and time the flat layout at each corner
     layout = {name: " ".join(flow[name]) for name in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS")}
     sessions = {"liberty": ("handoff_readback.tcl",
-                            {"READBACK_LIBERTY": " ".join(str(paths[corner]) for corner in CORNERS),
+                            {"READBACK_LIBERTY": " ".join(str(paths[model]) for model in MODELS),
                              "READBACK_SDC": ""})}
     for mode in MODES:
         sessions[mode] = ("handoff_readback.tcl",
@@ -507,38 +546,53 @@ def main():
                                        "HANDOFF_DEF": str(arguments.def_file),
                                        "HANDOFF_SPEF": str(arguments.results / COPIES["spef"]), **layout,
                                        **{name: " ".join(flow[name]) for name in FLOW_NAMES[3:]}})
-    say(f"running {', '.join(sessions)} in openroad, {arguments.threads} at a time")
+    # Read each corner's late model for max and early model for min at a top, in sta
+    signal_ports = {name: direction for name, direction in ports.items() if name not in SUPPLIES}
+    wrapper = work / f"{WRAPPER}.v"
+    wrapper.write_text(wrapper_netlist(signal_ports))
+    period = re.search(r"create_clock\s.*-period\s+([\d.]+)", func)
+    for corner in CORNERS:
+        sessions[f"minmax_{corner}"] = ("handoff_minmax.tcl",
+                                        {"MINMAX_LATE": str(paths[corner]), "MINMAX_EARLY": str(paths[f"{corner}_early"]),
+                                         "MINMAX_NETLIST": str(wrapper), "MINMAX_TOP": WRAPPER,
+                                         "MINMAX_PERIOD": period.group(1) if period else "",
+                                         "MINMAX_LOADS": " ".join(f"{{{port}}} {load}" for port, load in loads.items())})
+    programs = {label: ("sta", "-no_init", "-no_splash", "-exit") if label.startswith("minmax_") else
+                ("openroad", "-exit", "-no_init", "-threads", "1") for label in sessions}
+    say(f"running {', '.join(sessions)} in openroad and sta, {arguments.threads} at a time")
     with ThreadPoolExecutor(max_workers=max(1, arguments.threads)) as pool:
-        runs = list(pool.map(lambda item: run_openroad(item[0], item[1][0], item[1][1],
-                                                       work / f"{item[0]}.log"), sessions.items()))
+        runs = list(pool.map(lambda item: run_session(item[0], item[1][0], item[1][1],
+                                                       work / f"{item[0]}.log", programs[item[0]]),
+                             sessions.items()))
     outputs = {}
     for label, code, text in runs:
-        results.check(f"openroad/{label}", code == 0, f"exit {code}, log {work}/{label}.log")
+        results.check(f"{programs[label][0]}/{label}", code == 0, f"exit {code}, log {work}/{label}.log")
         outputs[label] = text
 
     # Check each model's ports, header, corner and clock latency
-    signal_ports = {name: direction for name, direction in ports.items() if name not in SUPPLIES}
     models, latencies = {}, {}
-    for corner in CORNERS:
-        library = f"{DESIGN}_{corner}"
+    for model_name in MODELS:
+        corner = model_name.split("_")[0]
+        library = f"{DESIGN}_{model_name}"
         listed = dict(re.findall(rf"^liberty {library} (\S+) (\w+)$", outputs["liberty"], re.M))
         missing = sorted(set(ports) - set(listed))
         wrong = sorted(name for name, direction in signal_ports.items()
                        if name in listed and listed[name] != direction)
-        results.check(f"liberty/{corner}/ports", bool(listed) and not missing and not wrong,
+        results.check(f"liberty/{model_name}/ports", bool(listed) and not missing and not wrong,
                       f"{library} lists {len(listed)} ports, missing {missing[:5]}, direction differs on {wrong[:5]}")
-        model = models[corner] = parse_liberty(paths[corner])
+        model = models[model_name] = parse_liberty(paths[model_name])
         said = model["comments"]
-        results.check(f"liberty/{corner}/header",
+        results.check(f"liberty/{model_name}/header",
                       model["first"].startswith("/*") and HEADER in model["first"]
                       and f" {corner} " in said and "functional mode" in said,
                       f"first line '{model['first']}', names {corner}: {f' {corner} ' in said}, "
                       f"functional mode: {'functional mode' in said}")
         expected = kit_conditions([word for name in CORNER_LIBRARIES[corner] for word in flow[name]])
-        results.check(f"liberty/{corner}/conditions", (model["voltage"], model["temperature"]) == expected,
+        results.check(f"liberty/{model_name}/conditions", (model["voltage"], model["temperature"]) == expected,
                       f"{model['voltage']} V, {model['temperature']} C, cell libraries {expected[0]} V, "
                       f"{expected[1]} C")
-        latencies[corner] = model["arcs"].get(("clk", "max_clock_tree_path", "cell_rise"), (None, [None]))[1][0]
+        if model_name == corner:
+            latencies[corner] = model["arcs"].get(("clk", "max_clock_tree_path", "cell_rise"), (None, [None]))[1][0]
     ordered = all(latencies[corner] is not None for corner in CORNERS) and \
         latencies["SS"] > latencies["TT"] > latencies["FF"]
     results.check("liberty/corners", ordered, "clock insertion (max, rise) falls from SS to TT to FF: "
@@ -548,28 +602,68 @@ def main():
     relative, floor = MODEL_TOLERANCE
     for corner in CORNERS:
         if corner not in arguments.flat_corners:
-            say(f"model {corner}: not compared with the flat layout in this run")
+            say(f"models {corner}: not compared with the flat layout in this run")
             continue
-        model = models[corner]
-        figures, unread, feedthrough = parse_flat(outputs[f"flat_{corner}"])
-        rows, missing, unmodelled = compare_model(corner, model, figures, loads)
-        kinds = {}
-        for _, _, _, (pin, kind, table) in rows:
-            kinds[kind] = kinds.get(kind, 0) + 1
+        late, early, unread, feedthrough = parse_flat(outputs[f"flat_{corner}"])
+        for model_name, figures in ((corner, late), (f"{corner}_early", {**late, **early})):
+            rows, missing, unmodelled = compare_model(model_name, models[model_name], figures, loads)
+            kinds = {}
+            for _, _, _, (pin, kind, table) in rows:
+                kinds[kind] = kinds.get(kind, 0) + 1
+            over = [row for row in rows if row[0] > max(relative * abs(row[2]), floor)]
+            worst = max(rows, default=None)
+            worst_text = (f"worst {worst[0]:.3f} ps ({worst[1]:.3f} against {worst[2]:.3f}) at {' '.join(worst[3])}"
+                          if worst else "nothing compared")
+            say(f"model {model_name}: compared {len(rows)} figures of "
+                + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + f", {worst_text}")
+            for difference, value, flat, key in sorted(over, reverse=True)[:5]:
+                say(f"model {model_name}: {' '.join(key)} is {value:.3f} ps, flat {flat:.3f} ps")
+            results.check(f"model/{model_name}/arcs", bool(rows) and not over and not missing and not unread,
+                          f"{len(rows)} figures within {relative:.0%} or {floor} ps, {len(over)} outside, "
+                          f"{len(missing)} without a flat path {missing[:3]}, {len(unread)} reports unread {unread[:3]}")
+            results.check(f"model/{model_name}/coverage", not unmodelled and not feedthrough,
+                          f"{len(unmodelled)} flat port paths without a model arc {unmodelled[:3]}, "
+                          f"{len(feedthrough)} inputs with paths to outputs {feedthrough[:3]}")
+
+    # Hold each early model to its late one
+    for corner in CORNERS:
+        late, early = models[corner]["arcs"], models[f"{corner}_early"]["arcs"]
+        clock_to_output = {key for key in late if key[1] == "rising_edge" and key[2].startswith("cell_")}
+        later = [key for key in clock_to_output if key in early and
+                 (early[key][0] != late[key][0] or any(a > b for a, b in zip(early[key][1], late[key][1])))]
+        others = sorted(" ".join(key) for key in set(late) | set(early)
+                        if key not in clock_to_output and late.get(key) != early.get(key))
+        margins = [b - a for key in clock_to_output if key in early for a, b in zip(early[key][1], late[key][1])]
+        results.check(f"model/{corner}_early/pair",
+                      bool(margins) and not later and not others and set(early) == set(late),
+                      f"{len(clock_to_output)} clock-to-output tables, early below late by "
+                      f"{min(margins, default=0):.3f} to {max(margins, default=0):.3f} ps, "
+                      f"{len(later)} later than late {[' '.join(key) for key in later[:3]]}, "
+                      f"{len(others)} other tables differ {others[:3]}")
+
+    # Compare what the timer takes from each pair at a top with the flat layout
+    for corner in CORNERS:
+        if corner not in arguments.flat_corners:
+            say(f"models {corner}: not read at a top against the flat layout in this run")
+            continue
+        late, early, _, _ = parse_flat(outputs[f"flat_{corner}"])
+        flat = {("max", key): value for key, value in late.items() if key[1] in ("setup_rising", "rising_edge")}
+        flat.update({("min", key): value for key, value in late.items() if key[1] == "hold_rising"})
+        flat.update({("min", key): value for key, value in early.items()})
+        taken = parse_minmax(outputs[f"minmax_{corner}"])
+        rows = sorted(((abs(taken[item] - value), taken[item], value, f"{item[0]} {' '.join(item[1])}")
+                       for item, value in flat.items() if item in taken), reverse=True)
+        absent = sorted(f"{check} {' '.join(key)}" for check, key in set(flat) - set(taken))
         over = [row for row in rows if row[0] > max(relative * abs(row[2]), floor)]
-        worst = max(rows, default=None)
-        worst_text = (f"worst {worst[0]:.3f} ps ({worst[1]:.3f} against {worst[2]:.3f}) at {' '.join(worst[3])}"
-                      if worst else "nothing compared")
-        say(f"model {corner}: compared {len(rows)} figures of "
-            + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + f", {worst_text}")
-        for difference, value, flat, key in sorted(over, reverse=True)[:5]:
-            say(f"model {corner}: {' '.join(key)} is {value:.3f} ps, flat {flat:.3f} ps")
-        results.check(f"model/{corner}/arcs", bool(rows) and not over and not missing and not unread,
-                      f"{len(rows)} figures within {relative:.0%} or {floor} ps, {len(over)} outside, "
-                      f"{len(missing)} without a flat path {missing[:3]}, {len(unread)} reports unread {unread[:3]}")
-        results.check(f"model/{corner}/coverage", not unmodelled and not feedthrough,
-                      f"{len(unmodelled)} flat port paths without a model arc {unmodelled[:3]}, "
-                      f"{len(feedthrough)} inputs with paths to outputs {feedthrough[:3]}")
+        done = "minmax: done" in outputs[f"minmax_{corner}"]
+        worst = f"{rows[0][0]:.3f} ps ({rows[0][1]:.3f} against {rows[0][2]:.3f}) at {rows[0][3]}" if rows else "none"
+        say(f"models {corner} at a top: compared {len(rows)} figures, worst {worst}")
+        for difference, value, figure, name in over[:5]:
+            say(f"models {corner} at a top: {name} is {value:.3f} ps, flat {figure:.3f} ps")
+        results.check(f"minmax/{corner}", bool(rows) and not over and not absent and done,
+                      f"{len(rows)} figures read from the late model for max and the early one for min within "
+                      f"{relative:.0%} or {floor} ps of the flat layout, {len(over)} outside, "
+                      f"{len(absent)} not timed at the top {absent[:3]}")
 
     # Check the netlist's ports and the constraints read on it
     for mode in MODES:

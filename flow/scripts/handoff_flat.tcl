@@ -30,11 +30,13 @@ foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
   }
 }
 
-# Report the latest path to each output
+# Report the latest and earliest path to each output
 foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
   foreach edge {rise fall} {
-    puts "flat: to $port $edge max"
-    report_checks -${edge}_to [get_ports $port] -path_delay max -digits 4
+    foreach check {max min} {
+      puts "flat: to $port $edge $check"
+      report_checks -${edge}_to [get_ports $port] -path_delay $check -digits 4
+    }
   }
 }
 puts "flat: done"
