@@ -61,6 +61,18 @@ committed = "handoff/puccoon_dsc_FF.lib"
 built = "build/handoff/puccoon_dsc_FF.lib"
 
 [[rebuilt]]
+committed = "handoff/puccoon_dsc_SS_early.lib"
+built = "build/handoff/puccoon_dsc_SS_early.lib"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_TT_early.lib"
+built = "build/handoff/puccoon_dsc_TT_early.lib"
+
+[[rebuilt]]
+committed = "handoff/puccoon_dsc_FF_early.lib"
+built = "build/handoff/puccoon_dsc_FF_early.lib"
+
+[[rebuilt]]
 committed = "handoff/puccoon_dsc_func.sdc"
 built = "build/handoff/puccoon_dsc_func.sdc"
 
