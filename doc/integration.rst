@@ -374,15 +374,17 @@ of the final layout. It shifted a random pattern through all 16 chains for
 Hand-off files
 --------------
 
-The abstract, the three timing models and the constraints of both modes are
-committed in ``handoff/``. The GDS, the netlist and the SPEF are not
-committed, so you take them from ``build/handoff``. ``make handoff`` copies
-these three from the final layout into ``build/handoff``, builds the other
-views again beside them and checks every view against the layout. If the
-layout is older than its sources, the flow runs first. ``make handoff-commit``
-renews the committed views from the checked ones in ``build/handoff``.
-Sign-off holds the committed views equal to the built ones, and in run full4
-this check passed on all six.
+The abstract, a late and an early timing model for each corner and the
+constraints of both modes are committed in ``handoff/``. The GDS, the netlist
+and the SPEF are not committed, so you take them from ``build/handoff``.
+``make handoff`` copies these three from the final layout into
+``build/handoff``, builds the other views again beside them and checks every
+view against the layout. If the layout is older than its sources, the flow
+runs first. ``make handoff-commit`` renews the committed views from the
+checked ones in ``build/handoff``. Sign-off holds the committed views equal to
+the built ones. Run full4 held the six views of release 1.0, and sign-off's
+rebuilt check alone passed on all nine current views (run record Hand-off
+timing models).
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +404,14 @@ this check passed on all six.
        signal pins with a clear channel to their edge, supply pins on M9
    * - ``puccoon_dsc_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``handoff/``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), functional mode with ``scan_en`` at 0. Arcs include
-       the insertion delay and the 5% derates, and no clock uncertainty.
+     - late timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), for setup, functional mode with ``scan_en`` at 0. Arcs
+       include the insertion delay and the 5% derates, and no clock
+       uncertainty.
+   * - ``puccoon_dsc_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - ``handoff/``
+     - early timing models of the same corners, for hold. Clock-to-output
+       is the early arrival, and every other table equals the late model's.
    * - ``puccoon_dsc.v``
      - ``build/handoff``
      - the final netlist, with scan stitched
@@ -417,12 +424,52 @@ this check passed on all six.
        delays referenced to the clock pin of the register nearest the mean
        arrival
 
-Each model agrees with flat timing of the layout's netlist and parasitics
-within 1% or 0.5 ps on all 898 of its figures, at worst by 0.195 ps at SS
-(run record Hand-off views check). A model has one clock-to-output table,
-from the late path, so hold at the top is optimistic where it reads these
-tables. The timing models cover the functional mode only. Time the shift mode
-flat, from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
+Timing models
+-------------
+
+Read both models of a corner into the same analysis corner, the late model
+for max and the early model for min, for example at FF::
+
+   read_liberty -max handoff/puccoon_dsc_FF.lib
+   read_liberty -min handoff/puccoon_dsc_FF_early.lib
+
+Setup then takes the late model's clock-to-output and setup constraints, and
+hold takes the early model's clock-to-output and hold constraints. Check
+setup with the SS pair and hold with the FF pair, as sign-off does for the
+block. You should not time hold from a late model alone. At FF its
+clock-to-output lies 34.5 to 75.2 ps after the early path's (run record
+Hand-off timing models), so every hold check on an output would read that
+much too well.
+
+Time the clock as propagated. Under an ideal clock, OpenSTA takes the model's
+clock tree path off the block's arcs, as if the tree inside the block were
+ideal too. OpenSTA reads the clock tree path from the model read with
+``-max`` in both analyses, which is why both models of a corner carry the
+same one.
+
+The output pins have no capacitance in the models, because each
+clock-to-output table already holds the block's own wire up to the pin. Index
+a table with the load that you add outside the block.
+
+The check of ``make handoff`` compares every figure of each model with flat
+timing of the layout's netlist and parasitics at the same corner, with the
+derates and the port loads of the functional constraints (5 fF on the stream
+and status ports, 10 fF on the bottom edge). It also reads each pair at a top
+in OpenSTA, as above, and compares what the timer takes for max and min with
+the same flat figures. Every figure must agree within 1% or 0.5 ps. In run
+record Hand-off timing models all 898 figures of each model and all 1,192
+figures of each pair at the top agreed:
+
+=======  ==================  ===================  ====================
+Corner   Late model, worst   Early model, worst   Pair at a top, worst
+=======  ==================  ===================  ====================
+SS       0.195 ps            0.126 ps             0.195 ps
+TT       0.116 ps            0.115 ps             0.116 ps
+FF       0.098 ps            0.071 ps             0.098 ps
+=======  ==================  ===================  ====================
+
+The timing models cover the functional mode only. Time the shift mode flat,
+from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 
 Open items
 ----------
