@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 NOTCH_LAYER = "M5"
 MOVED_PIN = "s_axis_tdata[0]"
 SHIFTED_ARC = ("s_axis_tvalid", "setup_rising", "rise_constraint")
+LOADED_OUTPUT = ("status_busy", 15.0503)
 
 
 def move_pin(text):
@@ -52,11 +53,26 @@ def shift_arc(text):
     return text[:block.start(1)] + f"{value + 5:.5f}" + text[block.end(1):]
 
 
+def late_as_early(text):
+    """Rename the fast late model as the fast early one, so that hold reads late clock-to-output."""
+    return re.sub(r"^library \(puccoon_dsc_FF\)", "library (puccoon_dsc_FF_early)", text, count=1, flags=re.M)
+
+
+def load_output(text):
+    """Give one output of the fast early model back the wire capacitance that its tables already hold."""
+    pin, capacitance = LOADED_OUTPUT
+    block = re.search(rf'pin\("{re.escape(pin)}"\) {{\s*direction : output;\s*capacitance : ([\d.]+);', text)
+    return text[:block.start(1)] + f"{capacitance:.4f}" + text[block.end(1):]
+
+
 CASES = [
-    ("pin_off_edge", "puccoon_dsc.lef", move_pin, "lef/pin_edges", []),
-    ("notch_open", "puccoon_dsc.lef", open_notch, "lef/notch", []),
-    ("missing_corner", "puccoon_dsc_TT.lib", None, "exists/puccoon_dsc_TT.lib", []),
-    ("model_arc_off", "puccoon_dsc_SS.lib", shift_arc, "model/SS/arcs", ["SS"]),
+    ("pin_off_edge", "puccoon_dsc.lef", None, move_pin, "lef/pin_edges", []),
+    ("notch_open", "puccoon_dsc.lef", None, open_notch, "lef/notch", []),
+    ("missing_corner", "puccoon_dsc_TT.lib", None, None, "exists/puccoon_dsc_TT.lib", []),
+    ("model_arc_off", "puccoon_dsc_SS.lib", None, shift_arc, "model/SS/arcs", ["SS"]),
+    ("missing_early", "puccoon_dsc_FF_early.lib", None, None, "exists/puccoon_dsc_FF_early.lib", []),
+    ("early_is_late", "puccoon_dsc_FF_early.lib", "puccoon_dsc_FF.lib", late_as_early, "model/FF_early/arcs", ["FF"]),
+    ("early_output_loaded", "puccoon_dsc_FF_early.lib", None, load_output, "minmax/FF", ["FF"]),
 ]
 
 
@@ -70,7 +86,7 @@ def main():
     arguments = parser.parse_args()
     views = sorted(path for path in arguments.dir.iterdir() if path.is_file() and path.name.startswith("puccoon_dsc"))
     caught = 0
-    for name, view, damage, expected, corners in CASES:
+    for name, view, source, damage, expected, corners in CASES:
         copy = arguments.dir / "bad" / name
         shutil.rmtree(copy, ignore_errors=True)
         copy.mkdir(parents=True)
@@ -80,9 +96,9 @@ def main():
             if path.name != view:
                 (copy / path.name).symlink_to(path.resolve())
         if damage:
-            (copy / view).write_text(damage((arguments.dir / view).read_text()))
-        print(f"handoff-bad: {name}: {view} {'damaged' if damage else 'left out'}, expecting FAIL {expected}",
-              flush=True)
+            (copy / view).write_text(damage((arguments.dir / (source or view)).read_text()))
+        action = f"written from {source}" if source else "damaged" if damage else "left out"
+        print(f"handoff-bad: {name}: {view} {action}, expecting FAIL {expected}", flush=True)
 
         # Run the check on the copy
         command = [sys.executable, str(ROOT / "scripts/check_handoff.py"), "--dir", str(copy),
