@@ -118,6 +118,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Hand-off timing models (``handoff-models``)
+     - early models and their check
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - Testbench for release 1.1 (``bench-release-1.1``)
      - bench on the RTL, 13 layers and the row-slot check missed
      - 0efc859
