@@ -19,6 +19,7 @@ module line_buffer #(
   input  logic                    sweep_set,
   input  logic [1:0]              sweep_slot,
   input  logic                    sweep_half,
+  input  logic [3:0][7:3]         sweep_base,
 
   input  logic                    beat_load,
   input  logic [1:0]              beat_frame,
@@ -67,6 +68,7 @@ module line_buffer #(
   logic [1:0]            engine_set;
   logic [1:0][1:0]       engine_slot;
   logic [1:0]            engine_half;
+  logic [1:0][3:0][7:3]  engine_base;
 
   for (genvar e = 0; e < 2; e++) begin : g_engine
     logic              busy;
@@ -82,6 +84,7 @@ module line_buffer #(
     logic              set;
     logic [1:0]        slot;
     logic              half;
+    logic [3:0][7:3]   base;
 
     // Load a sweep and step through its positions and frames
     always_ff @(posedge clk) begin
@@ -89,7 +92,7 @@ module line_buffer #(
         busy <= 1'b0;
       end else if (sweep_issue && (engine_select == e[0])) begin
         busy <= 1'b1;
-      end else if (busy && (position == 5'sd7) && (phase == 2'd2)) begin
+      end else if (busy && (position == $signed({1'b0, npos}) - 5'sd1) && (phase == 2'd2)) begin
         busy <= 1'b0;
       end
     end
@@ -108,9 +111,13 @@ module line_buffer #(
         next_address = address + 8'(layer_words);
     end
 
+    // Start a block of fewer than eight positions late, so that its reads
+    // end, and the fill that it belongs to ends, as for eight positions.
+    // Blocks of 8 and 7 positions in turn then keep the lanes and the array
+    // in step, where an early fill would hold the next sweeps back.
     always_ff @(posedge clk) begin
       if (sweep_issue && (engine_select == e[0])) begin
-        position       <= -5'sd1;
+        position       <= $signed(5'(sweep_npos)) - 5'sd9;
         phase          <= 2'd1;
         start          <= sweep_address;
         word           <= sweep_word;
@@ -121,6 +128,7 @@ module line_buffer #(
         set            <= sweep_set;
         slot           <= sweep_slot;
         half           <= sweep_half;
+        base           <= sweep_base;
       end else if (busy) begin
         if (phase == 2'd2) begin
           phase    <= 2'd0;
@@ -177,22 +185,31 @@ module line_buffer #(
     assign engine_set[e]        = set;
     assign engine_slot[e]       = slot;
     assign engine_half[e]       = half;
+    assign engine_base[e]       = base;
   end
 
   // Merge the two engines; they never read one frame in the same cycle
-  logic [2:0]       request;
-  logic [2:0][1:0]  request_kind;
-  logic [2:0][7:0]  request_addr;
-  logic [2:0][1:0]  request_row;
-  logic [2:0][2:0]  request_byte;
+  // Each memory reads the column word ORed with its own slot base. The two
+  // share no bit, and the OR comes ahead of the engine select, so that the
+  // path into the address registers gains no carry chain.
+  logic [2:0]            request;
+  logic [2:0][1:0]       request_kind;
+  logic [2:0][3:0][7:0]  request_addr;
+  logic [2:0][1:0]       request_row;
+  logic [2:0][2:0]       request_byte;
 
   always_comb begin
     for (int f = 0; f < 3; f++) begin
       request[f]      = engine_read[0][f] || engine_read[1][f];
       request_kind[f] = engine_read[1][f] ? engine_kind[1][f] : engine_kind[0][f];
-      request_addr[f] = engine_read[1][f] ? engine_addr[1][f] : engine_addr[0][f];
       request_row[f]  = engine_read[1][f] ? engine_row[1][f]  : engine_row[0][f];
       request_byte[f] = engine_read[1][f] ? engine_byte[1][f] : engine_byte[0][f];
+      for (int m = 0; m < 4; m++) begin
+        if (engine_read[1][f])
+          request_addr[f][m] = engine_addr[1][f] | {engine_base[1][m], 3'b000};
+        else
+          request_addr[f][m] = engine_addr[0][f] | {engine_base[0][m], 3'b000};
+      end
     end
   end
 
@@ -277,7 +294,7 @@ module line_buffer #(
         if (write_go[f] && (hold_buffer[f] == 2'(m)))
           macro_addr[f][m] <= {hold_addr[f][7:1], hold_second[f]};
         else
-          macro_addr[f][m] <= request_addr[f];
+          macro_addr[f][m] <= request_addr[f][m];
       end
       if (write_go[f])
         macro_wdata[f] <= hold_second[f] ? hold_data[f][127:64] : hold_data[f][63:0];

@@ -80,6 +80,7 @@ module puccoon_dsc #(
   logic [8:0]   layer_h_in;
   logic [5:0]   layer_dw_shift;
   logic [5:0]   layer_pw_shift;
+  logic [2:0]   layer_slot_width;
 
   logic         tile_done;
   logic         tile_start;
@@ -140,6 +141,7 @@ module puccoon_dsc #(
     .layer_h_in     (layer_h_in),
     .layer_dw_shift (layer_dw_shift),
     .layer_pw_shift (layer_pw_shift),
+    .layer_slot_width (layer_slot_width),
     .lb_beat_load   (lb_beat_load),
     .lb_beat_frame  (lb_beat_frame),
     .lb_beat_buffer (lb_beat_buffer),
@@ -169,6 +171,7 @@ module puccoon_dsc #(
   logic                  sweep_set;
   logic [1:0]            sweep_slot;
   logic                  sweep_half;
+  logic [3:0][7:3]       sweep_base;
 
   logic                  param_request;
   logic [7:0]            param_base;
@@ -194,6 +197,7 @@ module puccoon_dsc #(
     .layer_oc        (layer_oc),
     .layer_w_in      (layer_w_in),
     .layer_h_in      (layer_h_in),
+    .layer_slot_width (layer_slot_width),
     .tile_start      (tile_start),
     .params_written  (params_written),
     .tile_waiting    (tile_waiting),
@@ -213,6 +217,7 @@ module puccoon_dsc #(
     .sweep_set       (sweep_set),
     .sweep_slot      (sweep_slot),
     .sweep_half      (sweep_half),
+    .sweep_base      (sweep_base),
     .param_request   (param_request),
     .param_base      (param_base),
     .param_set       (param_request_set),
@@ -256,6 +261,7 @@ module puccoon_dsc #(
     .sweep_set     (sweep_set),
     .sweep_slot    (sweep_slot),
     .sweep_half    (sweep_half),
+    .sweep_base    (sweep_base),
     .beat_load     (lb_beat_load),
     .beat_frame    (lb_beat_frame),
     .beat_buffer   (lb_beat_buffer),

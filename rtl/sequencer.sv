@@ -11,6 +11,7 @@ module sequencer #(
   input  logic [6:0]                    layer_oc,
   input  logic [7:0]                    layer_w_in,
   input  logic [8:0]                    layer_h_in,
+  input  logic [2:0]                    layer_slot_width,
 
   input  logic                          tile_start,
   input  logic                          params_written,
@@ -32,6 +33,7 @@ module sequencer #(
   output logic                          sweep_set,
   output logic [1:0]                    sweep_slot,
   output logic                          sweep_half,
+  output logic [3:0][7:3]               sweep_base,
 
   output logic                          param_request,
   output logic [7:0]                    param_base,
@@ -63,6 +65,7 @@ module sequencer #(
   logic [2:0]            slices;
   logic [7:0]            w_out;
   logic [8:0]            h_out;
+  logic [11:0]           row_window;
 
   always_ff @(posedge clk) begin
     words_per_column <= layer_e[8:3];
@@ -72,6 +75,7 @@ module sequencer #(
     slices           <= 3'((layer_oc + 7'd15) >> 4);
     w_out            <= layer_w_in - 8'd2;
     h_out            <= layer_h_in - 9'd2;
+    row_window       <= (12'd4 << layer_slot_width) - 12'd1;
   end
 
   // Queue a tile that opens while the previous one is still swept
@@ -130,7 +134,6 @@ module sequencer #(
   logic [7:0]           block_next_x;
   logic [7:0]           block_column;
   logic [11:0]          block_rows_needed;
-  logic [5:0]           block_fill_time;
 
   logic [7:0]           first_row_count;
   logic                 more_rows;
@@ -178,7 +181,24 @@ module sequencer #(
     block_column      <= 8'(block_x * words_per_column);
     block_rows_needed <= tile_base + 12'(block_y) + 12'(block_break != '0) + 12'd3;
     block_last        <= block_next_y >= h_out;
-    block_fill_time   <= 6'd16 + 6'(block_npos) * 6'd3;
+  end
+
+  // Work out the slot base of each line-buffer memory for the block
+  // Memory m holds row Y + ((m - Y) mod 4), which lies in the slot after
+  // that of row Y when m is below Y mod 4.
+  logic [11:0]          first_row;
+  logic [1:0]           first_memory;
+  logic [7:3]           first_base;
+  logic [7:3]           second_base;
+  logic [3:0][7:3]      block_base;
+
+  always_ff @(posedge clk) begin
+    first_row    <= tile_base + 12'(block_y);
+    first_memory <= first_row[1:0];
+    first_base   <= 5'(first_row[6:2] << (3'd5 - layer_slot_width));
+    second_base  <= 5'((first_row[6:2] + 5'd1) << (3'd5 - layer_slot_width));
+    for (int m = 0; m < 4; m++)
+      block_base[m] <= (2'(m) >= first_memory) ? first_base : second_base;
   end
 
   assign geometry_valid = (geometry_wait == '0);
@@ -240,7 +260,8 @@ module sequencer #(
                                (not_after(block_rows_needed, written_end) &&
                                 (4'(half_index >> GROUP_SHIFT) < written_groups));
   assign array_remaining     = 10'(array_wait) + 10'(array_groups_left) * 10'(GROUP_TIME);
-  assign fill_remaining      = block_fill_time;
+  // Every fill ends 40 cycles after its last sweep, whatever the block length
+  assign fill_remaining      = 6'd40;
   assign array_slices_needed = (array_groups_left != '0 && array_last) ? (slices - array_allocated) : 3'd0;
   assign array_fixed         = (3'(slices_open) + array_slices_needed) <= 3'd3;
   assign staging_reserved    = !fill_last || ((3'(slices_open) + array_slices_needed) <= 3'd2);
@@ -329,6 +350,7 @@ module sequencer #(
       sweep_set     <= set;
       sweep_slot    <= slot;
       sweep_half    <= fill_half;
+      sweep_base    <= block_base;
       param_base    <= block_end ? 8'd0 : channel_base + 8'(LANES);
       param_set     <= !set;
     end else if (tile_prime) begin
@@ -381,16 +403,30 @@ module sequencer #(
   assign oldest_low  = read_lag ? read_previous_row : block_row;
   assign oldest_high = read_lag ? block_row : next_block_row;
 
-  // Register the release limits; a limit one cycle old is still safe, as it only grows
+  // Register the release limits, two cycles old
+  // The rows and the half count are delayed together, so that the limits
+  // stay one consistent past state, which is safe because the limits only
+  // grow. Row R may replace row R - 4S once no block still to read it
+  // remains, so the limit lies 4S - 1 rows past the oldest such block.
+  logic [11:0]          limit_low;
+  logic [11:0]          limit_high;
+  logic [HALF_BITS-1:0] limit_half;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      limit_low    <= '0;
+      limit_high   <= '0;
+      limit_half   <= '0;
       release_low  <= 12'd3;
       release_high <= 12'd3;
       release_half <= '0;
     end else begin
-      release_low  <= oldest_low + 12'd3;
-      release_high <= oldest_high + 12'd3;
-      release_half <= 4'(read_half >> GROUP_SHIFT);
+      limit_low    <= oldest_low;
+      limit_high   <= oldest_high;
+      limit_half   <= read_half;
+      release_low  <= limit_low + row_window;
+      release_high <= limit_high + row_window;
+      release_half <= 4'(limit_half >> GROUP_SHIFT);
     end
   end
 

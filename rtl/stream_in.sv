@@ -29,6 +29,7 @@ module stream_in (
   output logic [8:0]   layer_h_in,
   output logic [5:0]   layer_dw_shift,
   output logic [5:0]   layer_pw_shift,
+  output logic [2:0]   layer_slot_width,
 
   output logic         lb_beat_load,
   output logic [1:0]   lb_beat_frame,
@@ -181,6 +182,17 @@ module stream_in (
       5'd15:   w_in_limit = 8'd8;
       default: w_in_limit = 8'd8;
     endcase
+  end
+
+  // Count the row slots, the largest S = 2**width with S x w_in <= 128 / (e/16)
+  logic [2:0] slot_width;
+
+  always_comb begin
+    slot_width = '0;
+    for (int width = 1; width <= 5; width++) begin
+      if ((13'(beat_w_in[7:0]) << width) <= 13'(w_in_limit))
+        slot_width = 3'(width);
+    end
   end
 
   assign layer_legal = (beat_e[15:9] == '0) && (beat_e[3:0] == '0) &&
@@ -513,12 +525,14 @@ module stream_in (
   // Between tiles, a tile may open behind the one still running, but a
   // configuration packet waits until every tile has drained.
   logic [11:0] row_limit;
+  logic [11:0] row_number;
   logic [11:0] row_margin;
   logic        row_busy;
   logic        next_tile_hold;
 
   assign row_limit      = (tile_group < release_half) ? release_high : release_low;
-  assign row_margin     = row_limit - (tile_base + 12'(tile_row));
+  assign row_number     = tile_base + 12'(tile_row);
+  assign row_margin     = row_limit - row_number;
   assign row_busy       = (parse_state == PARSE_IDLE) && row_margin[11];
   assign next_tile_hold = !tile_open && busy &&
                           (!in_waiting || in_user || (tiles_in_flight == 2'd3) || tile_waiting);
@@ -568,6 +582,11 @@ module stream_in (
     end
   end
 
+  // Place the beat's row in its slot, which takes the top slot-width bits of the address
+  logic [7:3] row_base;
+
+  assign row_base = 5'(row_number[6:2] << (3'd5 - layer_slot_width));
+
   // Capture on a copy of ready, so that neither tvalid nor the ready output drives the enables of the whole beat
   logic capture;
 
@@ -584,7 +603,7 @@ module stream_in (
       beat_action      <= action;
       beat_frame       <= tile_frame;
       beat_buffer      <= tile_base[1:0] + tile_row[1:0];
-      beat_addr        <= tile_addr;
+      beat_addr        <= tile_addr | {row_base, 3'b000};
       beat_packet_addr <= packet_addr;
     end
   end
@@ -597,25 +616,27 @@ module stream_in (
   // Write the layer registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      layer_e        <= '0;
-      layer_oc       <= '0;
-      layer_w_in     <= '0;
-      layer_h_in     <= '0;
-      layer_dw_shift <= '0;
-      layer_pw_shift <= '0;
-      group_last     <= '0;
-      column_last    <= '0;
-      row_count      <= '0;
+      layer_e          <= '0;
+      layer_oc         <= '0;
+      layer_w_in       <= '0;
+      layer_h_in       <= '0;
+      layer_dw_shift   <= '0;
+      layer_pw_shift   <= '0;
+      layer_slot_width <= '0;
+      group_last       <= '0;
+      column_last      <= '0;
+      row_count        <= '0;
     end else if (layer_write) begin
-      layer_e        <= in_data[8:0];
-      layer_oc       <= in_data[22:16];
-      layer_w_in     <= in_data[39:32];
-      layer_h_in     <= in_data[56:48];
-      layer_dw_shift <= in_data[69:64];
-      layer_pw_shift <= in_data[77:72];
-      group_last     <= 4'(in_data[8:4] - 5'd1);
-      column_last    <= in_data[39:32] - 8'd1;
-      row_count      <= in_data[56:48];
+      layer_e          <= in_data[8:0];
+      layer_oc         <= in_data[22:16];
+      layer_w_in       <= in_data[39:32];
+      layer_h_in       <= in_data[56:48];
+      layer_dw_shift   <= in_data[69:64];
+      layer_pw_shift   <= in_data[77:72];
+      layer_slot_width <= slot_width;
+      group_last       <= 4'(in_data[8:4] - 5'd1);
+      column_last      <= in_data[39:32] - 8'd1;
+      row_count        <= in_data[56:48];
     end
   end
 
