@@ -85,18 +85,46 @@ module stream_out #(
   logic       beat_last;
   logic [7:0] keep_limit;
   logic [127:0] beat_data;
+  logic       read_full;
+  logic [1:0] read_index;
+  logic [3:0] read_npos;
+  logic       read_tile_end;
+  logic [7:0][127:0] read_rows;
 
-  assign load       = !m_axis_tvalid || m_axis_tready;
-  assign send       = load && slot_full[read_slot];
-  assign beat_last  = ({1'b0, beat} == slot_npos[read_slot] - 4'd1);
-  assign keep_limit = {1'b0, layer_oc} - {2'b00, slot_index[read_slot], 4'b0000};
-
+  // Select the slot being sent; the ring index never reaches 3
   always_comb begin
     case (read_slot)
-      2'd0:    beat_data = staging[0][beat];
-      2'd1:    beat_data = staging[1][beat];
-      default: beat_data = staging[2][beat];
+      2'd0: begin
+        read_full     = slot_full[0];
+        read_index    = slot_index[0];
+        read_npos     = slot_npos[0];
+        read_tile_end = slot_tile_end[0];
+        read_rows     = staging[0];
+      end
+      2'd1: begin
+        read_full     = slot_full[1];
+        read_index    = slot_index[1];
+        read_npos     = slot_npos[1];
+        read_tile_end = slot_tile_end[1];
+        read_rows     = staging[1];
+      end
+      default: begin
+        read_full     = slot_full[2];
+        read_index    = slot_index[2];
+        read_npos     = slot_npos[2];
+        read_tile_end = slot_tile_end[2];
+        read_rows     = staging[2];
+      end
     endcase
+  end
+
+  assign load       = !m_axis_tvalid || m_axis_tready;
+  assign send       = load && read_full;
+  assign beat_last  = ({1'b0, beat} == read_npos - 4'd1);
+  assign keep_limit = {1'b0, layer_oc} - {2'b00, read_index, 4'b0000};
+
+  always_comb begin
+    beat_data = read_rows[beat];
     for (int channel = 0; channel < 16; channel++) begin
       if ($signed(keep_limit) <= $signed(8'(channel)))
         beat_data[8 * channel +: 8] = 8'd0;
@@ -136,7 +164,7 @@ module stream_out #(
     if (rst)
       m_axis_tvalid <= 1'b0;
     else if (load)
-      m_axis_tvalid <= slot_full[read_slot];
+      m_axis_tvalid <= read_full;
   end
 
   always_ff @(posedge clk) begin
@@ -144,7 +172,7 @@ module stream_out #(
       m_axis_tlast   <= 1'b0;
       beat_slice_end <= 1'b0;
     end else if (send) begin
-      m_axis_tlast   <= beat_last && slot_tile_end[read_slot];
+      m_axis_tlast   <= beat_last && read_tile_end;
       beat_slice_end <= beat_last;
     end
   end
