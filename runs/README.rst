@@ -109,6 +109,16 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Release 1.1 throughput, row slots and three staging slices
+       (``throughput-designs``)
+     - global and detailed placement, floorplan check FAIL (start 64.1%)
+     - 4cd896d
+     - -61.1 (ideal clocks)
+     - -8,373
+     - +4.8
+     - \-
+     - \-
+     - 12,750 (synthesis)
 
 ``signoff.csv`` holds the figures of the last passing run (``full4``),
 written by ``signoff run --record``, which later runs are held to within

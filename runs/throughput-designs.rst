@@ -202,3 +202,381 @@ The staging margin of 9 cycles that the specification works out for oc of
 33 to 36 and 49 to 52 at e = 16 was not measured, because no layer of the
 table has those channel counts at e = 16. The design was not synthesized at
 this step. Its area is given with design 2.
+
+Design 2: row slots
+-------------------
+
+Each line-buffer memory now keeps S rows of the strip, S being the largest
+power of two with S x ``w_in`` x e/8 at most 256. The parser works out log2
+S from the layer beat (``layer_slot_width``), and rule 1 releases row R up to
+4S - 1 rows past the first row of the oldest block that still reads its
+channel group. Slots lie 256/S words apart, so a slot base never shares a
+bit with a column word and is ORed into the address. The parser places each
+beat's row in its slot, the sequencer works out the bases of the four
+memories of a frame once a block, and each of the two sweep engines keeps
+its own four, because overlapping sweeps can belong to different blocks.
+The OR sits ahead of the engine select. The release limits became a
+consistent snapshot two cycles old, which takes the new variable add off
+the path from the block counters.
+
+With row slots alone, 16 x 24 and 32 x 24 at ``w_out`` of 5 still missed
+(104.0 against 102.4 and 206.4 against 204.8). Their blocks hold eight and
+seven positions in turn, and a sweep read its positions from the start of
+its 24 cycles, so lane 0 wrote the last result of a fill 16 + 3n cycles
+after the fill's last sweep. The fill of a seven-position block ended 3
+cycles before the array finished the block before it, and the sequencer
+held the last sweep back to keep the swap latency. The trace is of 16 x 24
+at ``w_out`` of 5 on the RTL with row slots alone, printed from a scratch
+copy of the run::
+
+   46794 blocked: geometry 1 primed 1 rows 1 slot 3 pending 0 array_rem 40 fill_rem 37 ...
+   46797 sweep slot 3 block_y 1 x 3 npos 7
+   46835 group 0 first 1 last 1
+   46915 group 5 first 1 last 1
+   46934 group 0 first 1 last 1
+
+The array ended the seven-position block at 46931, and the eight-position
+block after it, swept 3 cycles late, gave it its first group at 46934.
+
+A block of n positions now reads in the last 3n cycles of each sweep, so
+every fill ends 40 cycles after its last sweep, and the 3 cycles are gone.
+The reads of every sweep still end 27 cycles after its issue, as rule 1
+assumes.
+
+The trace of 16 x 24 at ``w_out`` of 4 (tile 7, S = 16) now shows the next
+rows loading while block 0 is swept, and blocks 96 cycles apart::
+
+   36038 fill start block_y 0 x 0
+   36039 first beat of row 102 taken
+   36076 first beat of row 103 taken
+   36134 fill start block_y 2 x 0
+   [36376] tile 7 block 1 out, 96 cycles after block 0
+
+Runs
+~~~~
+
+``make bench`` at RTL commits 4ca81f0 and 4cd896d passes all 12 runs with
+the same figures, and so does ``tools/poppy_bench.sh``::
+
+   test=block_cycles,seed=6                 PASS     3.3 s
+   test=workload,seed=1                     PASS     0.5 s
+       FIGURE block_cycles 1024
+       FIGURE tile_overhead 0
+   12 passed, 0 failed
+
+The locked figures are unchanged: ``block_cycles`` 1,024,
+``block_cycles_256x24`` 1,536, ``block_cycles_256x64`` 4,096 and
+``block_cycles_128x32_w4`` 1,024. Both register-file latency assertions are
+active in every run and did not fire. The four-state reset check on the RTL
+(``tools/poppy_reset_check.sh --rtl``) passes at both commits.
+
+``+test=backpressure`` sends tiles of ``h_in`` 3 to 7 back to back at S of 2
+and 4. With a probe on the RTL (a scratch copy of the run, not committed),
+the parser held the first beat of a tile 16 times because a tile was waiting
+in the queue or three were in flight, which is the case of design review
+finding U1, and every result of the run was correct.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 16 16 16 16
+
+   * - e x oc
+     - ``w_out``
+     - Release 1.0
+     - Design 1
+     - Design 2
+     - Expected
+   * - 128 x 32
+     - 1
+     - 4,096.0
+     - 4,096.0
+     - 4,096.0
+     - 4,096.0
+   * - 128 x 32
+     - 2
+     - 2,048.0
+     - 2,048.0
+     - 2,048.0
+     - 2,048.0
+   * - 128 x 32
+     - 3
+     - 1,365.3
+     - 1,365.3
+     - 1,365.3
+     - 1,365.3
+   * - 128 x 32
+     - 4
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+   * - 128 x 32
+     - 5
+     - 1,092.3
+     - 1,092.3
+     - 1,092.3
+     - 1,092.3
+   * - 128 x 32
+     - 6
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+   * - 128 x 32
+     - 7
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+   * - 128 x 32
+     - 8
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+     - 1,024.0
+   * - 16 x 24
+     - 1
+     - 576.0
+     - 576.0
+     - 384.0
+     - 384.0
+   * - 16 x 24
+     - 2
+     - 312.0
+     - 312.0
+     - 192.0
+     - 192.0
+   * - 16 x 24
+     - 3
+     - 224.0
+     - 224.0
+     - 128.0
+     - 128.0
+   * - 16 x 24
+     - 4
+     - 180.0
+     - 180.0
+     - 96.0
+     - 96.0
+   * - 16 x 24
+     - 5
+     - 182.4
+     - 182.4
+     - 102.4
+     - 102.4
+   * - 16 x 24
+     - 6
+     - 172.0
+     - 172.0
+     - 96.0
+     - 96.0
+   * - 16 x 24
+     - 7
+     - 169.7
+     - 169.7
+     - 96.0
+     - 96.0
+   * - 16 x 24
+     - 8
+     - 139.0
+     - 96.0
+     - 96.0
+     - 96.0
+   * - 64 x 24
+     - 8
+     - 384.0
+     - 384.0
+     - 384.0
+     - 384.0
+   * - 128 x 24
+     - 8
+     - 768.0
+     - 768.0
+     - 768.0
+     - 768.0
+   * - 256 x 64
+     - 6
+     - 4,096.0
+     - 4,096.0
+     - 4,096.0
+     - 4,096.0
+   * - 256 x 24
+     - 6
+     - 1,536.0
+     - 1,536.0
+     - 1,536.0
+     - 1,536.0
+   * - 32 x 24
+     - 5
+     - 214.9
+     - 214.9
+     - 204.8
+     - 204.8
+   * - 32 x 24
+     - 6
+     - 201.3
+     - 201.3
+     - 192.0
+     - 192.0
+   * - 32 x 24
+     - 7
+     - 201.1
+     - 201.1
+     - 192.0
+     - 192.0
+   * - 48 x 24
+     - 7
+     - 289.1
+     - 289.1
+     - 288.0
+     - 288.0
+   * - 16 x 64
+     - 4
+     - 267.0
+     - 256.0
+     - 256.0
+     - 256.0
+
+Every layer now takes exactly its expected figure. Nine of them still miss
+e x oc / 4 because of the block rule, as Puccoon-DSC specification, Block
+time, lists.
+
+Synthesis
+~~~~~~~~~
+
+``make NUM_CORES=4 synth`` at commit 4cd896d (4ca81f0 with the sent slot
+selected by a case, which changes no run), against the same command on the
+frozen RTL 0efc859, which gives 82,333 cells in this synthesis::
+
+   Note: [FLOW-040] 86947 cells, 21084 of them registers, area 30510.6; the clock of 741 ps is met with 2 ps to spare, by an estimate of the layout
+   Note: [FLOW-040] 82333 cells, 19877 of them registers, area 29820.7; the clock of 741 ps is met with 0 ps to spare, by an estimate of the layout
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Unit
+     - Cells, 1.0
+     - Cells, 1.1
+     - Flops, 1.0
+     - Flops, 1.1
+   * - ``stream_out``
+     - 8,486
+     - 12,279
+     - 2,200
+     - 3,233
+   * - ``sequencer``
+     - 1,415
+     - 1,630
+     - 306
+     - 399
+   * - ``line_buffer``
+     - 7,376
+     - 7,525
+     - 1,237
+     - 1,277
+   * - ``stream_in``
+     - 2,436
+     - 2,538
+     - 601
+     - 604
+   * - ``out_requant``
+     - 10,876
+     - 10,900
+     - 2,342
+     - 2,374
+   * - ``pw_array``
+     - 14,878
+     - 15,056
+     - 2,798
+     - 2,804
+   * - other units
+     - 36,866
+     - 37,019
+     - 10,393
+     - 10,393
+   * - Total
+     - 82,333
+     - 86,947
+     - 19,877
+     - 21,084
+
+The third staging slice costs 3,793 cells and 1,033 flip-flops in
+``stream_out``. The row slots cost about 470 cells in ``sequencer``,
+``line_buffer`` and ``stream_in``, most of them the registers of the bases
+and of the release snapshot. Units whose RTL did not change move by up to
+153 cells (the lanes) between the two runs. The SLVT share is 11.9%. The
+equivalence check (``make eqcheck``) proves the netlist equal to the RTL::
+
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The figures by ideal clocks are not used here, because they moved by more
+than 100 ps on the address registers between two syntheses of the same
+line-buffer RTL.
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make NUM_CORES=4 PNR_CORES=4 place`` and ``make check-floorplan`` on the
+netlist of 4cd896d, in the locked outline::
+
+   check_floorplan: FAIL start utilization: 86947 netlist cells, 30866 um2 over the L-shaped core of 48168 um2 is 64.1%
+   19 passed, 1 failed
+
+The start is 64.1% against 62.6% for release 1.0, 690 um2 more, and the
+check allows 62% within one point. Every other item of the check passes.
+
+The frozen netlist was placed by the same flow in a variant folder
+(``FLOW_VARIANT=release10``), and both placements were timed at SS in the
+functional mode with ideal clocks and placement parasitics, with the
+placement timing script and a scratch query of the registers that the
+change touches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Ends
+     - Release 1.0
+     - Release 1.1
+   * - whole design, setup WNS and TNS
+     - -45.5 ps, -3,266 ps
+     - -61.1 ps, -8,373 ps
+   * - the twelve line-buffer address registers (96 ends)
+     - +5.2 ps
+     - +8.4 ps
+   * - rule 1 release limits (28 ends)
+     - +44.9 ps
+     - +108.5 ps
+   * - parser beat address (7 ends)
+     - +474.6 ps
+     - +124.3 ps
+   * - hold WNS
+     - +4.8 ps
+     - +4.8 ps
+
+The worst address-register path starts at a sweep engine's position
+counter in both, so the slot-base OR is not on it. The five worst setup
+paths of release 1.1 lie in the output requantizers' scale multiply and the
+lanes, whose RTL did not change. The placement of the netlist of 4ca81f0
+gave -48.0 ps and -3,431 ps, so the whole-design figures move by more than
+their difference from one netlist to the next. Clock tree and routing
+close these paths in the flow, as they did for release 1.0.
+
+Not checked
+~~~~~~~~~~~
+
+* The start utilization fails the project's floorplan check (64.1% against
+  62% within one point). The outline is locked, so the check's limit for
+  release 1.1 is open.
+* The layout was not taken past placement, so the clock tree, routed
+  timing, IR drop and sign-off were not run, and the setup paths left after
+  placement (-61.1 ps) are not known to close. Mutants and coverage were
+  not run either.
+* No run checks the cycle in which the held first beat of a tile is taken
+  (U1), and no run sends back-to-back tiles at S = 32.
+* The staging margin of 9 cycles at e = 16 with oc of 33 to 36 and 49 to 52
+  was not measured.
