@@ -240,19 +240,21 @@ the flow result that covers the case.
        (Sequencer) and the interface (Input tiles, Where requests meet,
        Throughput) state it, and the two-cycle figure holds only when no
        tile waits.
-     - no run covers it yet: no run sends tiles of ``h_in`` 3 back to back
-       at S of 2 or more
+     - ``+test=backpressure`` (tiles of ``h_in`` 3 to 7 back to back at S
+       of 2 and 4, results checked; a probe on the RTL saw the first beat
+       held 16 times). No run checks the cycle in which the held beat is
+       taken, and none runs at S = 32.
    * - U2
      - The starting utilization of 63.7% was given under Output staging for
        the third slice alone. The row-slot logic adds to it, and no
        section said how the project's floorplan check, which allows 62%
        within one point, judges the result in the fixed outline.
      - low
-     - Puccoon-DSC specification, Outline, gives the combined estimate
-       (63.8%), and states that the floorplan check fails above 63.0% and
-       that its limit for this release is open. The run record of the change
-       gives the synthesized area.
-     - no run covers it yet: the floorplan check runs on the next layout
+     - Puccoon-DSC specification, Outline, gives the synthesized area and
+       the measured start of 64.1%, and states that the floorplan check
+       fails on it and that its limit for this release is open.
+     - ``make check-floorplan`` on the placed netlist of the change (fails,
+       64.1%)
    * - U3
      - The interface made ``s_axis_tready`` depend on S but defined S only
        by a reference to the specification, so it could not be verified

@@ -208,7 +208,9 @@ rule 1 the sequencer keeps the block whose reads are in progress and the
 number of its halves that are read. That block's first output row holds for
 the groups that it has still to read, and the next block's first output row
 for the rest. A half counts as read 30 cycles after its last sweep is
-issued, and its reads end 27 cycles after the issue. For rule 2 the parser
+issued, and its reads end 27 cycles after the issue. The sequencer passes
+the rows and the half count to the parser through two registers, as one
+snapshot, which is safe because the limits only grow. For rule 2 the parser
 reports the rows and groups that are written. It counts a unit (group b of
 every row, column and frame of one set) once all of its words have reached
 the macros, and takes no beat of the next unit until then.
@@ -241,7 +243,15 @@ line-buffer word c/8 at byte c mod 8, so all lanes of one sweep read the same
 word.
 
 A sweep takes 24 cycles, three for each of the block's eight positions (one
-frame a cycle), even when the block has fewer positions. In each cycle the
+frame a cycle), even when the block has fewer positions. A block of n
+positions (n below eight) leaves the first 3(8 - n) cycles of each sweep
+without a main read and reads its positions in the last 3n, so that lane 0
+writes its last result of a fill 40 cycles after the fill's last sweep is
+issued, whatever the block length. Blocks of eight and seven positions in
+turn then keep the lanes and the array in step. With the reads at the start
+of the sweep, a fill of seven positions would end 3 cycles early, and the
+sequencer would hold its last sweep back by those cycles to keep the swap
+latency. In each cycle the
 three row buffers of the current frame are read at the new column, and each
 lane keeps a 3x3 window per frame. The two halo columns that the next sweep
 starts with are read into a second window set in cycles when those macros
@@ -601,9 +611,9 @@ slice removes (see `Output staging`_).
 The table gives the figures at four lanes, as cycles per eight positions.
 Release 1.0 is the figure that ``+test=block_cycles`` of the testbench at
 commit 0a1ff1e (seed 6) printed for the frozen RTL 0efc859, to one decimal.
-Expected is T x 8 / m, which the testbench holds each layer to, and the
-last column is filled in from the same run once the RTL of this release is
-built.
+Expected is T x 8 / m, which the testbench holds each layer to, and
+Release 1.1 is the same run on the RTL of this release at commit 4cd896d.
+Every layer now takes its expected figure.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +634,7 @@ built.
      - 4,096.0
      - 4,096.0
      - 1,024
-     - to be measured
+     - 4,096.0
    * - 128 x 32
      - 2
      - 4
@@ -632,7 +642,7 @@ built.
      - 2,048.0
      - 2,048.0
      - 1,024
-     - to be measured
+     - 2,048.0
    * - 128 x 32
      - 3
      - 2
@@ -640,7 +650,7 @@ built.
      - 1,365.3
      - 1,365.3
      - 1,024
-     - to be measured
+     - 1,365.3
    * - 128 x 32
      - 4
      - 2
@@ -648,7 +658,7 @@ built.
      - 1,024.0
      - 1,024.0
      - 1,024
-     - to be measured
+     - 1,024.0
    * - 128 x 32
      - 5
      - 2
@@ -656,7 +666,7 @@ built.
      - 1,092.3
      - 1,092.3
      - 1,024
-     - to be measured
+     - 1,092.3
    * - 128 x 32
      - 6
      - 2
@@ -664,7 +674,7 @@ built.
      - 1,024.0
      - 1,024.0
      - 1,024
-     - to be measured
+     - 1,024.0
    * - 128 x 32
      - 7
      - 1
@@ -672,7 +682,7 @@ built.
      - 1,024.0
      - 1,024.0
      - 1,024
-     - to be measured
+     - 1,024.0
    * - 128 x 32
      - 8
      - 1
@@ -680,7 +690,7 @@ built.
      - 1,024.0
      - 1,024.0
      - 1,024
-     - to be measured
+     - 1,024.0
    * - 16 x 24
      - 1
      - 32
@@ -688,7 +698,7 @@ built.
      - 576.0
      - 384.0
      - 96
-     - to be measured
+     - 384.0
    * - 16 x 24
      - 2
      - 32
@@ -696,7 +706,7 @@ built.
      - 312.0
      - 192.0
      - 96
-     - to be measured
+     - 192.0
    * - 16 x 24
      - 3
      - 16
@@ -704,7 +714,7 @@ built.
      - 224.0
      - 128.0
      - 96
-     - to be measured
+     - 128.0
    * - 16 x 24
      - 4
      - 16
@@ -712,7 +722,7 @@ built.
      - 180.0
      - 96.0
      - 96
-     - to be measured
+     - 96.0
    * - 16 x 24
      - 5
      - 16
@@ -720,7 +730,7 @@ built.
      - 182.4
      - 102.4
      - 96
-     - to be measured
+     - 102.4
    * - 16 x 24
      - 6
      - 16
@@ -728,7 +738,7 @@ built.
      - 172.0
      - 96.0
      - 96
-     - to be measured
+     - 96.0
    * - 16 x 24
      - 7
      - 8
@@ -736,7 +746,7 @@ built.
      - 169.7
      - 96.0
      - 96
-     - to be measured
+     - 96.0
    * - 16 x 24
      - 8
      - 8
@@ -744,7 +754,7 @@ built.
      - 139.0
      - 96.0
      - 96
-     - to be measured
+     - 96.0
    * - 64 x 24
      - 8
      - 2
@@ -752,7 +762,7 @@ built.
      - 384.0
      - 384.0
      - 384
-     - to be measured
+     - 384.0
    * - 128 x 24
      - 8
      - 1
@@ -760,7 +770,7 @@ built.
      - 768.0
      - 768.0
      - 768
-     - to be measured
+     - 768.0
    * - 256 x 64
      - 6
      - 1
@@ -768,7 +778,7 @@ built.
      - 4,096.0
      - 4,096.0
      - 4,096
-     - to be measured
+     - 4,096.0
    * - 256 x 24
      - 6
      - 1
@@ -776,7 +786,7 @@ built.
      - 1,536.0
      - 1,536.0
      - 1,536
-     - to be measured
+     - 1,536.0
    * - 32 x 24
      - 5
      - 8
@@ -784,7 +794,7 @@ built.
      - 214.9
      - 204.8
      - 192
-     - to be measured
+     - 204.8
    * - 32 x 24
      - 6
      - 8
@@ -792,7 +802,7 @@ built.
      - 201.3
      - 192.0
      - 192
-     - to be measured
+     - 192.0
    * - 32 x 24
      - 7
      - 4
@@ -800,7 +810,7 @@ built.
      - 201.1
      - 192.0
      - 192
-     - to be measured
+     - 192.0
    * - 48 x 24
      - 7
      - 4
@@ -808,7 +818,7 @@ built.
      - 289.1
      - 288.0
      - 288
-     - to be measured
+     - 288.0
    * - 16 x 64
      - 4
      - 16
@@ -816,33 +826,44 @@ built.
      - 267.0
      - 256.0
      - 256
-     - to be measured
+     - 256.0
 
-Nine rows still miss e x oc / L with this design, all because of the block
-rule:
+Nine rows still miss e x oc / L in release 1.1. Each of them takes its
+expected figure, and each miss comes from the block rule, which only blocks
+spanning more output rows would lift. Those blocks are not built in this
+release (see below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 18 10 26 46
 
    * - Layers
      - ``w_out``
+     - Release 1.1 against e x oc / 4
      - Cause
    * - 128 x 32, 16 x 24
      - 1
-     - blocks of two positions take T (4T per eight positions), and the
-       input bound of 9e is itself above e x oc / 4
+     - 4,096.0 against 1,024, 384.0 against 96
+     - blocks of two positions take T (4T per eight positions). The input
+       bound of 9e (1,152 and 144) is itself above e x oc / 4, so lifting
+       the block rule would still leave a miss.
    * - 128 x 32, 16 x 24
-     - 2, 3
-     - blocks of four and six positions take T (2T and 4T/3)
+     - 2
+     - 2,048.0 against 1,024, 192.0 against 96
+     - blocks of four positions take T (2T)
+   * - 128 x 32, 16 x 24
+     - 3
+     - 1,365.3 against 1,024, 128.0 against 96
+     - blocks of six positions take T (4T/3)
    * - 128 x 32, 16 x 24, 32 x 24
      - 5
+     - 1,092.3 against 1,024, 102.4 against 96, 204.8 against 192
      - blocks of eight and seven positions in turn (16T/15)
 
 Blocks that span up to 4S - 2 output rows in narrow strips, up to eight
 positions, would bring the rows for ``w_out`` of 2, 3 and 5 to T and the row
-for ``w_out`` of 1 to the input bound, where S allows it. They are not part
-of this design. They need a tile order and set sizes that change with S,
+for ``w_out`` of 1 to the input bound, where S allows it. They are not built
+in release 1.1. They need a tile order and set sizes that change with S,
 which every host that drives the block would have to follow, and a sweep
 engine that handles several row breaks in one sweep, where the present one
 handles one (``sweep_break``). Narrow strips therefore keep the block rule,
@@ -1073,14 +1094,16 @@ of standard cells and macros. In the same outline the floorplan script
 counts 30,175.8 um2 after the scan flip-flops replace the plain ones, a
 starting utilization of 62.6% of the L-shaped core.
 
-Release 1.1 keeps the outline. The third staging slice adds an estimated
-520 um2 and the row slots about 200 cells (26 um2 at 0.129 um2 a cell), so
-the starting utilization rises to about (30,175.8 + 520 + 26) / 48,168 =
-63.8%. The floorplan check of the project's own scripts holds the starting
-utilization at 62% within one point, so it fails above 63.0%, and it will
-fail on this estimate. The requirements' 62% fixed the outline at RTL
-freeze, and the outline cannot grow, so the check's limit for release 1.1 is
-open. The run record of this change gives the synthesized area.
+Release 1.1 keeps the outline. Its synthesized netlist (commit 4cd896d) has
+86,947 cells and 30,510.6 um2 of standard cells and macros, against 82,333
+cells and 29,820.7 um2 for the frozen RTL in the same synthesis, and the
+third staging slice takes 3,793 of the added cells. The floorplan script
+counts 30,866 um2 after the scan flip-flops replace the plain ones, a
+starting utilization of 64.1% of the L-shaped core (run record Throughput of
+small layers and narrow strips). The floorplan check of the project's own
+scripts holds the starting utilization at 62% within one point, so it fails
+on this netlist. The requirements' 62% fixed the outline at RTL freeze, and
+the outline cannot grow, so the check's limit for release 1.1 is open.
 
 Regions
 ~~~~~~~
