@@ -1332,7 +1332,11 @@ Runs
      - ``w_out`` of 1 to 7 with a full tile each
    * - ``+test=output_stall``
      - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
-       block's last half and at other points
+       block's last half and at other points. Then a tile of 32 x 36 with
+       ``w_in`` of 10 and ``h_in`` of 20 (S = 4), whose output is held
+       from the second beat of block 1 until the input has stopped for
+       200 cycles. Every input beat up to row Y + 4S - 1 must have been
+       taken by then, where Y is the first row of block 2.
 
 Assertions
 ~~~~~~~~~~
@@ -1347,6 +1351,29 @@ The back side also asserts the staging credits (a last-half group is only
 issued into a free or matching ring slot) and the group spacing of at least
 4L cycles. Both latency paths are single-cycle paths without exceptions, and
 their worst slack in the routed timing is listed in a run record.
+
+The testbench's own macro models check activity that no port shows. They
+stand in for the macros wherever the testbench runs, on the RTL and on the
+netlists:
+
+* The partial-sum model fails a run on any read or write while the
+  testbench's layer model has one output-channel group, because
+  ``psum_store`` is then unused.
+* The pointwise weight model fails a run when two weight macros are read in
+  one cycle. Each time the testbench has drained, it compares the reads
+  since reset with e x G for every block that ran, since a block reads the
+  weights of each expanded channel once for each group.
+* The clock gate model fails a run when a gate passes a clock edge with its
+  enable low while another gate's test enable is low. Every test enable is
+  ``scan_en``, so such an edge clocks an idle unit in the functional mode.
+
+Sign-off builds the clock gate cell from the kit's Liberty view, so only
+``make bench`` and the four-state simulator's bench runs carry the third
+check.
+
+The testbench also fails a run when the first beat of a tile is taken
+while three tiles are in flight, each counted from its first accepted beat
+to its last output beat.
 
 Own scripts
 ~~~~~~~~~~~

@@ -109,6 +109,24 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Mutant survivors (``mutant-survivors``)
+     - sign-off bench and mutants on the RTL, 29 of 30 and 19 of 20
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Testbench for release 1.1 (``bench-release-1.1``)
+     - bench on the RTL, 13 layers and the row-slot check missed
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - Release 1.1 throughput, row slots and three staging slices
        (``throughput-designs``)
      - global and detailed placement, floorplan check FAIL (start 64.1%)

@@ -252,6 +252,7 @@ module puccoon_dsc_tb;
   int           busy_held_ends   = 0;
   int           boundary_holds   = 0;
   int           last_block_hold  = 0;
+  longint       weight_reads_expected = 0;
 
   tile_record open_tile;
   tile_record pending_tiles[$];
@@ -323,6 +324,40 @@ module puccoon_dsc_tb;
       if (rows[k] >= row)
         return (rows[k] + 1) * 3 * layer.w_in * layer.e / 16;
     return layer.h_in * 3 * layer.w_in * layer.e / 16;
+  endfunction
+
+  // Input beats ahead of the first beat of a row above the given one, in the tile order
+  // A set sends channel group 0 of all its rows first, so the first such beat can lie inside a set.
+  function automatic int beats_up_to_row(layer_t layer, int row);
+    int_queue_t rows;
+    int first;
+    int beats;
+    int row_beats;
+    rows      = set_last_rows(layer.w_in - 2, layer.h_in - 2);
+    row_beats = 3 * layer.w_in;
+    first     = 0;
+    beats     = 0;
+    foreach (rows[k]) begin
+      if (rows[k] < first)
+        continue;
+      if (rows[k] > row) begin
+        if (row >= first)
+          beats += (row - first + 1) * row_beats;
+        return beats;
+      end
+      beats += (rows[k] - first + 1) * row_beats * layer.e / 16;
+      first = rows[k] + 1;
+    end
+    return beats;
+  endfunction
+
+  // Row slots of a line-buffer memory, the largest power of two whose rows fit in its 256 words
+  function automatic int row_slots(int e, int w_in);
+    int slots;
+    slots = 1;
+    while (slots < 32 && 2 * slots * w_in * e / 8 <= 256)
+      slots *= 2;
+    return slots;
   endfunction
 
   function automatic int activation_index(tile_record tile, int row, int frame, int column, int channel);
@@ -555,6 +590,11 @@ module puccoon_dsc_tb;
       fatal($sformatf("test sequence fault: tile %0d uses %0d parameter words never loaded", tile.id, missing));
   endfunction
 
+  // Output-channel groups of a layer at four lanes
+  function automatic int output_groups(int oc);
+    return (oc + 3) / 4;
+  endfunction
+
   function automatic void model_start_tile();
     tile_record tile;
     int_queue_t sizes;
@@ -593,6 +633,12 @@ module puccoon_dsc_tb;
       tile.block_end_beat.push_back(beats);
     end
     check_loaded(tile);
+    if (tiles_started - tiles_done >= 3)
+      fail($sformatf("first beat of tile %0d taken with %0d tiles in flight, so more than three hold the block",
+                     tile.id, tiles_started - tiles_done));
+
+    // Every block reads the weights of each expanded channel once for each group
+    weight_reads_expected += longint'(sizes.size()) * layer_e * output_groups(layer_oc);
     if (tiles_started > tiles_done)
       tiles_behind++;
     tiles_started++;
@@ -1045,6 +1091,7 @@ module puccoon_dsc_tb;
         if (checks_enabled)
           note("reset asserted");
         model_reset();
+        macro_watch::armed = 1'b0;
         hold_pending       = 1'b0;
         header_wait        = 0;
         header_on_busy     = 1'b0;
@@ -1059,6 +1106,9 @@ module puccoon_dsc_tb;
         reset_sequence = 1'b0;
         reset_released = 1'b1;
         checks_enabled = 1'b1;
+        weight_reads_expected     = 0;
+        macro_watch::weight_reads = 0;
+        macro_watch::armed        = 1'b1;
         resets_seen++;
         note($sformatf("reset released after %0d low cycles", reset_edges - 2));
       end
@@ -1140,6 +1190,9 @@ module puccoon_dsc_tb;
     offer_was_valid = sample_in_valid === 1'b1;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
+
+    // Tell the partial-sum models when the layer has one group and must leave them unused
+    macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
 
     // watchdog
     if (moved || !work_pending() || reset_sequence)
@@ -1389,6 +1442,13 @@ module puccoon_dsc_tb;
       @(posedge clk);
   endtask
 
+  // Compare the weight macro reads since reset with those of the tiles that ran
+  function automatic void check_weight_reads();
+    if (macro_watch::weight_reads != weight_reads_expected)
+      fail($sformatf("pointwise weight macros read %0d times since reset, %0d expected for the blocks and groups run",
+                     macro_watch::weight_reads, weight_reads_expected));
+  endfunction
+
   task automatic wait_drained();
     int settled;
     settled = 0;
@@ -1400,6 +1460,7 @@ module puccoon_dsc_tb;
       else
         settled = 0;
     end
+    check_weight_reads();
   endtask
 
   task automatic wait_beats_sent(longint count);
@@ -1530,13 +1591,13 @@ module puccoon_dsc_tb;
 
     // Compare whole cycles, so that rounding the figure never hides a cycle over the limit
     if (span > longint'(block_time) * blocks)
-      fail($sformatf("%s is %0.1f cycles per eight positions, over the block time of %0.1f (%0d x %0d, w_out %0d)",
+      fail($sformatf("%s is %0.1f cycles per eight positions, over the expected %0.1f (T x 8 / m, %0d x %0d, w_out %0d)",
                      name, exact, limit, tile.layer.e, tile.layer.oc, tile.w_out));
     else if (span < longint'(block_time) * blocks)
-      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the block time of %0.1f", name, exact,
+      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the expected %0.1f", name, exact,
                      limit - exact, limit));
     else
-      note($sformatf("%s is %0.1f cycles per eight positions, exactly the block time", name, exact));
+      note($sformatf("%s is %0.1f cycles per eight positions, exactly the expected figure", name, exact));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -2267,6 +2328,64 @@ module puccoon_dsc_tb;
     output_burst_max     = 40;
     send_tile(layer);
     wait_drained();
+
+    // 32 x 36 at w_in 10 has rows of 40 words and four row slots
+    output_stall_percent = 0;
+    check_row_slots(stimulus::make_layer(32, 36, 10, 20));
+  endtask
+
+  // Hold the output of block 1 until the input stops, and check how far the input ran ahead
+  // Block 1 has sent a beat, so it has read every row it needs, and the oldest block still to read a group is
+  // block 2 or a later one. Every beat up to row 4S - 1 past block 2's first row must then be taken.
+  task automatic check_row_slots(layer_t layer);
+    tile_record tile;
+    int_queue_t sizes;
+    int         slots;
+    int         first_row;
+    int         limit_row;
+    int         expected;
+    int         stalled;
+    int         waited;
+    slots = row_slots(layer.e, layer.w_in);
+    configure(layer, $sformatf("row slots, S = %0d: ", slots));
+    wait_drained();
+    send_tile(layer);
+
+    // hold from the second beat of block 1
+    while (pending_tiles.size() == 0 || pending_tiles[0].output_count < pending_tiles[0].block_end_beat[0] + 1)
+      @(posedge clk);
+    output_hold_low = 1000000;
+    tile      = pending_tiles[0];
+    sizes     = block_sizes(tile.w_out, tile.h_out);
+    first_row = (sizes[0] + sizes[1]) / tile.w_out;
+    limit_row = first_row + 4 * slots - 1;
+    expected  = beats_up_to_row(layer, limit_row);
+    note($sformatf("tile %0d block 1 held at beat %0d, input at beat %0d of %0d; rows up to %0d (%0d beats) may load",
+                   tile.id, tile.output_count, tile.input_count, tile.input_total, limit_row, expected));
+
+    // wait until the input stops for 200 cycles or the tile is in
+    stalled = 0;
+    waited  = 0;
+    while (!tile.input_closed && stalled < 200) begin
+      @(posedge clk);
+      waited++;
+      if (sample_in_valid === 1'b1 && sample_in_ready !== 1'b1)
+        stalled++;
+      else
+        stalled = 0;
+      if (waited > 40000)
+        fatal("test sequence fault: the input neither stopped nor finished its tile behind the held output");
+    end
+    if (tile.input_closed)
+      note($sformatf("whole tile %0d taken behind the held output", tile.id));
+    else
+      note($sformatf("input stopped at beat %0d of tile %0d (row %0d, channel group %0d)", tile.input_count, tile.id,
+                     tile.beat_row, tile.beat_group));
+    if (tile.input_count < expected)
+      fail($sformatf("with S = %0d the input stopped at row %0d group %0d (beat %0d) while block 1 was held, but rows up to %0d (%0d beats) replace only rows that blocks 0 and 1 have read",
+                     slots, tile.beat_row, tile.beat_group, tile.input_count, limit_row, expected));
+    output_hold_low = 0;
+    wait_drained();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2317,6 +2436,8 @@ module puccoon_dsc_tb;
     if (results_total > 0)
       $display("outputs: %0d%% saturated, %0d%% zero, %0d exact halves rounded", results_saturated * 100 / results_total,
                results_zero * 100 / results_total, exact_halves);
+    $display("pointwise weight macros read %0d times since the last reset, %0d expected", macro_watch::weight_reads,
+             weight_reads_expected);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
