@@ -270,6 +270,16 @@ The locked figures are unchanged: ``block_cycles`` 1,024,
 active in every run and did not fire. The four-state reset check on the RTL
 (``tools/poppy_reset_check.sh --rtl``) passes at both commits.
 
+After the testbench's commit 02513c4 was merged (macro-model checks, the
+row-slot check in ``+test=output_stall`` and the three-tile check), all 12
+runs still pass in both simulators with the same figures, and sign-off's
+source checks pass on merge commit 4e46f6e::
+
+   signoff run signoff/puccoon_dsc.toml --only lock,design,bench -j 4 --out build/signoff-bench
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  bench        15 of 15 items passed, 82 s
+
 ``+test=backpressure`` sends tiles of ``h_in`` 3 to 7 back to back at S of 2
 and 4. With a probe on the RTL (a scratch copy of the run, not committed),
 the parser held the first beat of a tile 16 times because a tile was waiting
