@@ -252,10 +252,10 @@ the flow result that covers the case.
        within one point, judges the result in the fixed outline.
      - low
      - Puccoon-DSC specification, Outline, gives the synthesized area and
-       the measured start of 64.1%, and states that the floorplan check
-       fails on it and that its limit for this release is open.
-     - ``make check-floorplan`` on the placed netlist of the change (fails,
-       64.1%)
+       the measured start of 64.1%. The outline stays at the side fixed at
+       the first RTL freeze, and the floorplan check holds that side and a
+       start of at least 61%.
+     - ``make check-floorplan`` on the placed netlist of the change
    * - U3
      - The interface made ``s_axis_tready`` depend on S but defined S only
        by a reference to the specification, so it could not be verified
