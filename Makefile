@@ -51,7 +51,8 @@ signoff-timing: finish
 
 # Views for the integration of the block: GDS, abstract, timing models,
 # netlist, parasitics and constraints, in build/handoff, checked against the
-# finished layout. make handoff-commit copies the abstract, the models and the
+# finished layout and placed round a controller in the notch of a small top.
+# make handoff-commit copies the abstract, the models and the
 # constraints into handoff/. The three corners' models are built side by side,
 # four threads each.
 handoff: finish

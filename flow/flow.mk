@@ -74,6 +74,9 @@ HANDOFF_OPEN = $(LAYOUT_OPEN) NUM_CORES=$(HANDOFF_CORES) LAYOUT_SCRIPTS=$(HANDOF
 
 .PHONY: handoff-views handoff-check handoff-commit handoff-bad
 
+# The check also places the abstract in a top with a controller in the notch
+# (flow/scripts/handoff_fit.tcl). Its misses there pass only as OPEN, under the
+# row puccoon_dsc/handoff/notch_fit of signoff/pending.
 HANDOFF_CHECK = python3 $(LAYOUT_ROOT)/scripts/check_handoff.py --dir $(HANDOFF_DIR) \
   --def $(LAYOUT_RESULTS)/6_final.def --results $(LAYOUT_RESULTS) \
   --constraints $(LAYOUT_ROOT)/flow/constraints --threads $(HANDOFF_CORES)

@@ -27,15 +27,24 @@ PIN_SETBACK_LIMIT = 0.1
 MODEL_TOLERANCE = (0.01, 0.5)
 FLOW_NAMES = ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS",
               "SLOW_LIB_FILES", "FAST_LIB_FILES")
+FIT_NAMES = ("PLACE_SITE", "MAKE_TRACKS")
+FIT_ROW = f"{DESIGN}/handoff/notch_fit"
+FIT_CASES = ("committed", "cleared")
+FIT_BAND = 1.0
 
 
 class Results:
     def __init__(self):
         self.failures = 0
+        self.opened = 0
 
-    def check(self, name, passed, detail):
-        print(f"handoff-check: {'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
-        self.failures += not passed
+    def check(self, name, passed, detail, row=None):
+        """A failure under an open row of the pending list is reported as OPEN and not counted."""
+        verdict = "PASS" if passed else "OPEN" if row else "FAIL"
+        note = f" [open: {row}]" if verdict == "OPEN" else ""
+        print(f"handoff-check: {verdict} {name}: {detail}{note}", flush=True)
+        self.failures += verdict == "FAIL"
+        self.opened += verdict == "OPEN"
 
 
 def say(text):
@@ -440,6 +449,142 @@ def check_lef(results, lef, die, ports, def_shapes, layers):
                   f"on their layer up to their edge, covered {sorted(set(blocked))[:5]}")
 
 
+def pending_row(path, key):
+    """Reason of the pending list's row under key, or None."""
+    if not path.exists():
+        return None
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == key and len(words) > 1:
+            return words[1].strip()
+    return None
+
+
+def carve(rect, cut):
+    """Pieces of rect outside cut."""
+    x0, y0, x1, y1 = rect
+    cx0, cy0, cx1, cy1 = cut
+    if cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
+        return [rect]
+    pieces = []
+    if cy0 > y0:
+        pieces.append((x0, y0, x1, cy0))
+    if cy1 < y1:
+        pieces.append((x0, cy1, x1, y1))
+    bottom, top = max(y0, cy0), min(y1, cy1)
+    if cx0 > x0:
+        pieces.append((x0, bottom, cx0, top))
+    if cx1 < x1:
+        pieces.append((cx1, bottom, x1, top))
+    return pieces
+
+
+def clear_notch(text, notch, band):
+    """The abstract with its obstructions cut back from the notch and a band along its inner edges."""
+    x0, y0, x1, y1 = notch
+    cut = (x0 - band, y0 - band, x1, y1)
+    start = text.index("\n  OBS\n")
+    lines = []
+    for line in text[start:].split("\n"):
+        words = line.split()
+        if words[:1] == ["RECT"]:
+            rect = tuple(float(word) for word in words[1:5])
+            lines += [f"     RECT  {' '.join(f'{value:g}' for value in piece)} ;" for piece in carve(rect, cut)]
+        else:
+            lines.append(line)
+    return text[:start] + "\n".join(lines)
+
+
+def parse_fit(report, log):
+    """Records of a fit session, each with the messages that its log gives before it."""
+    records = {}
+    for line in report.splitlines():
+        words = line.split(None, 1)
+        if words:
+            records[words[0]] = {"text": words[1] if len(words) > 1 else "", "messages": []}
+    messages = []
+    for line in log.splitlines():
+        if line.startswith("fit: "):
+            step = line[5:].strip()
+            if step in records:
+                records[step]["messages"] = messages
+            messages = []
+        elif re.match(r"\[(ERROR|WARNING) ", line) or re.match(r"^ \S+ \(\S+\) overlaps ", line):
+            messages.append(line.strip())
+    return records
+
+
+def field(record, name):
+    found = re.search(rf"\b{name} (\S+)", record["text"]) if record else None
+    return found.group(1) if found else None
+
+
+def said(record, limit=3):
+    if not record or not record["messages"]:
+        return "no message"
+    shown = "; ".join(record["messages"][:limit])
+    return shown + (f" and {len(record['messages']) - limit} more" if len(record["messages"]) > limit else "")
+
+
+def routed_all(record):
+    """True when a routed record counts every notch net as routed."""
+    words = record["text"].split() if record else []
+    return len(words) > 2 and words[0] == words[2] and words[1] == "of"
+
+
+def check_fit(results, reports, ports, row):
+    """Placement and pin access of the block with a controller in its notch, as the NPU flow runs them."""
+    committed = parse_fit(*reports["committed"])
+    cleared = parse_fit(*reports["cleared"])
+    for label, records in (("committed", committed), ("cleared", cleared)):
+        results.check(f"fit/{label}/finished", "done" in records,
+                      f"{len(records)} records, last {list(records)[-1] if records else 'none'}")
+
+    # Notch-edge pins against the layout's ports
+    expected = sorted(name for name in ports if name not in SUPPLIES and expected_edge(name) != "bottom")
+    text = committed.get("notch_pins", {"text": ""})["text"]
+    found = sorted(braced or bare for braced, bare in
+                   re.findall(r"\{([^}]*)\}|(\S+)", text.split(" names ", 1)[1])) if " names " in text else []
+    missing = sorted(set(expected) - set(found))
+    results.check("fit/notch_pins", bool(found) and not missing and len(found) == len(expected),
+                  f"{len(found)} pins on the notch edges for {len(expected)} stream and status ports, "
+                  f"off the edges {missing[:5]}")
+
+    # Placement and route as the NPU flow runs them
+    record = committed.get("place_macro")
+    fit = {"fit/place_macro": (field(record, "status") == "0",
+                               f"controller placed in the notch by the macro placer: {said(record)}")}
+    legalized, placed = committed.get("legalize"), committed.get("check_placement_cells")
+    kept, cells = field(legalized, "in_notch"), field(legalized, "cells")
+    fit["fit/cells"] = (kept is not None and kept == cells and field(placed, "status") == "0",
+                        f"{kept} of {cells} cells stay in the notch after legalization (moved up to "
+                        f"{field(legalized, 'worst_move')} um), fixed there: {said(placed, 2)}")
+    record, routed = committed.get("routed"), committed.get("detailed_route")
+    fit["fit/pin_access"] = (field(routed, "status") == "0" and routed_all(record)
+                             and field(record, "markers") == "0",
+                             f"notch nets from the controller: {' '.join(record['text'].split()[:5]) if record else 'none'}"
+                             f", router: {said(routed)}")
+    for name, (passed, detail) in fit.items():
+        results.check(name, passed, detail, row)
+    failing = [name for name, (passed, _) in fit.items() if not passed]
+    results.check("fit/pending", row is None or failing,
+                  f"row {FIT_ROW} {'listed' if row else 'not listed'}, {len(failing)} fit checks fail under it"
+                  + ("" if row is None or failing else ", so remove the row"))
+
+    # Controller fixed in the notch, and the route with the cleared copy
+    for label, records in (("committed", committed), ("cleared", cleared)):
+        record = records.get("check_placement_controller")
+        overlap = records.get("bbox_overlap")
+        results.check(f"fit/{label}/controller_fixed", field(record, "status") == "0",
+                      f"placement check {said(record)}, bounding boxes overlap by "
+                      f"{overlap['text'].replace(' ', ' x ') if overlap else 'unknown'} um")
+    record, routed = cleared.get("routed"), cleared.get("detailed_route")
+    results.check("fit/cleared/route", field(routed, "status") == "0" and routed_all(record)
+                  and field(record, "markers") == "0" and field(record, "drc_report") == "1",
+                  f"obstructions cut back {FIT_BAND:g} um from the notch: "
+                  f"{' '.join(record['text'].split()[:5]) if record else 'none'}, router: {said(routed)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", type=Path, required=True, help="hand-off folder")
@@ -447,6 +592,7 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="flow results folder")
     parser.add_argument("--constraints", type=Path, required=True, help="folder of the committed mode SDCs")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff/pending", help="list of open misses")
     parser.add_argument("--flat-corners", nargs="*", choices=CORNERS, default=list(CORNERS),
                         help="corners at which the models are compared with the flat layout")
     arguments = parser.parse_args()
@@ -473,7 +619,7 @@ def main():
     say(f"die of {len(die)} corners, {width:g} x {height:g} um, {len(ports)} ports")
 
     # Check the abstract
-    flow = flow_variables(FLOW_NAMES)
+    flow = flow_variables(FLOW_NAMES + FIT_NAMES)
     check_lef(results, read_lef(paths["lef"]), die, ports, def_shapes,
               technology_layers(Path(flow["TECH_LEF"][0])))
 
@@ -507,6 +653,21 @@ def main():
                                        "HANDOFF_DEF": str(arguments.def_file),
                                        "HANDOFF_SPEF": str(arguments.results / COPIES["spef"]), **layout,
                                        **{name: " ".join(flow[name]) for name in FLOW_NAMES[3:]}})
+
+    # Fit the abstract, as committed and cut back from the notch, round a controller in the notch
+    notch = notch_boxes(die)
+    results.check("fit/notch", len(notch) == 1, f"{len(notch)} box(es) of the bounding box outside the die")
+    fit_work = work / "fit"
+    fit_work.mkdir(exist_ok=True)
+    cleared = fit_work / "puccoon_dsc_cleared.lef"
+    cleared.write_text(clear_notch(paths["lef"].read_text(), notch[0], FIT_BAND) if notch else "")
+    for case, lef in zip(FIT_CASES if len(notch) == 1 else (), (paths["lef"], cleared)):
+        (fit_work / f"{case}.txt").unlink(missing_ok=True)
+        sessions[f"fit_{case}"] = (
+            "handoff_fit.tcl", {"FIT_CASE": case, "FIT_LEF": str(lef), "FIT_WORK": str(fit_work / case),
+                                "FIT_NOTCH": " ".join(f"{value:g}" for value in notch[0]),
+                                "FIT_REPORT": str(fit_work / f"{case}.txt"),
+                                **{name: " ".join(flow[name]) for name in ("TECH_LEF", "SC_LEF") + FIT_NAMES}})
     say(f"running {', '.join(sessions)} in openroad, {arguments.threads} at a time")
     with ThreadPoolExecutor(max_workers=max(1, arguments.threads)) as pool:
         runs = list(pool.map(lambda item: run_openroad(item[0], item[1][0], item[1][1],
@@ -595,7 +756,14 @@ def main():
     held = re.search(r"^set_case_analysis 0 \[get_ports \{?scan_en\}?\]", func, re.M)
     results.check("sdc/func/scan_en", held is not None, "scan_en held at 0" if held else "scan_en not held")
 
-    say(f"{'PASS' if not results.failures else 'FAIL'}, {results.failures} failure(s)")
+    # Check the fit in the NPU floorplan
+    reports = {}
+    for case in FIT_CASES:
+        report = fit_work / f"{case}.txt"
+        reports[case] = (report.read_text() if report.exists() else "", outputs.get(f"fit_{case}", ""))
+    check_fit(results, reports, ports, pending_row(arguments.pending, FIT_ROW))
+
+    say(f"{'PASS' if not results.failures else 'FAIL'}, {results.failures} failure(s), {results.opened} open")
     sys.exit(1 if results.failures else 0)
 
 

@@ -53,10 +53,10 @@ def shift_arc(text):
 
 
 CASES = [
-    ("pin_off_edge", "puccoon_dsc.lef", move_pin, "lef/pin_edges", []),
-    ("notch_open", "puccoon_dsc.lef", open_notch, "lef/notch", []),
-    ("missing_corner", "puccoon_dsc_TT.lib", None, "exists/puccoon_dsc_TT.lib", []),
-    ("model_arc_off", "puccoon_dsc_SS.lib", shift_arc, "model/SS/arcs", ["SS"]),
+    ("pin_off_edge", "puccoon_dsc.lef", move_pin, ["lef/pin_edges", "fit/notch_pins"], []),
+    ("notch_open", "puccoon_dsc.lef", open_notch, ["lef/notch"], []),
+    ("missing_corner", "puccoon_dsc_TT.lib", None, ["exists/puccoon_dsc_TT.lib"], []),
+    ("model_arc_off", "puccoon_dsc_SS.lib", shift_arc, ["model/SS/arcs"], ["SS"]),
 ]
 
 
@@ -81,8 +81,8 @@ def main():
                 (copy / path.name).symlink_to(path.resolve())
         if damage:
             (copy / view).write_text(damage((arguments.dir / view).read_text()))
-        print(f"handoff-bad: {name}: {view} {'damaged' if damage else 'left out'}, expecting FAIL {expected}",
-              flush=True)
+        print(f"handoff-bad: {name}: {view} {'damaged' if damage else 'left out'}, expecting FAIL "
+              f"{', '.join(expected)}", flush=True)
 
         # Run the check on the copy
         command = [sys.executable, str(ROOT / "scripts/check_handoff.py"), "--dir", str(copy),
@@ -94,7 +94,7 @@ def main():
         failures = [line for line in run.stdout.splitlines() if " FAIL " in line or line.endswith(" failure(s)")]
         for line in failures:
             print(f"handoff-bad: {name}: {line}", flush=True)
-        found = run.returncode != 0 and any(f"FAIL {expected}:" in line for line in failures)
+        found = run.returncode != 0 and all(any(f"FAIL {key}:" in line for line in failures) for key in expected)
         caught += found
         print(f"handoff-bad: {name}: {'caught' if found else 'MISSED'} (check exit {run.returncode})", flush=True)
 
