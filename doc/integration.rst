@@ -65,11 +65,65 @@ your tracks.
 
 The abstract is the 259.20 um bounding square, because the kit's technology
 LEF has no overlap layer to describe an L, and the notch is obstructed on
-every layer. A placer or router that reads the abstract as it is will keep
-the controller out of the notch. The final layout's GDS has no shape in the
-notch, and its outline polygon (layer 235/0) is the L, so your floorplan can
-take the notch back, for example by removing its obstructions in your copy
-of the abstract.
+every layer. The final layout's GDS has no shape in the notch, and its
+outline polygon (layer 235/0) is the L. `Controller in the notch`_ gives the
+steps that put the controller there.
+
+Controller in the notch
+-----------------------
+
+The committed abstract does not fit the NPU floorplan around the controller
+without change. ``make handoff`` shows this on every build. Its check places the abstract in N in a small top with the kit's
+technology LEF, puts a controller abstract of the notch's size in the notch
+with a pin facing each of the 265 notch-edge pins, and routes each pair. With
+the committed abstract the placer and the router stop with these messages:
+
+==========================  ===================================================
+Step                        Result with the committed abstract
+==========================  ===================================================
+``place_macro`` of the      ``[ERROR MPL-0041] Couldn't place u_controller.
+controller in the notch     Found overlap with other macros: u_block.``
+Nine cells placed in the    the legalizer moves all nine out of the notch, by
+notch and legalized         up to 118.7 um
+The same cells fixed in     ``[WARNING DPL-0005] Overlap check failed (9).``,
+the notch                   each ``overlaps u_block (puccoon_dsc)``
+Detailed route of the 265   ``[ERROR DRT-0073] No access point for
+notch nets                  u_block/m_axis_tdata[0] (puccoon_dsc).``
+==========================  ===================================================
+
+The placer and the legalizer take the whole bounding square as the block's,
+so neither lets anything into the notch. The router finds no access point on
+the notch-edge pins, because the notch obstruction closes the end of each
+pin's channel and the obstructions of the L close it from above and below.
+
+These steps fit the controller, and the same check passes with them on every
+build (run record Hand-off fit):
+
+#. Make the controller a hard macro, or a block of its own, of at most
+   129.60 um by 129.60 um. Standard cells can't be kept in the notch.
+#. In your copy of the abstract, cut every obstruction back so that nothing
+   is left from (128.60, 128.60) to (259.20, 259.20) in block coordinates,
+   that is in the notch and in a 1 um band along its two edges. Keep the
+   pins and the rest of the obstructions as they are.
+#. Place the block in N with ``place_macro``.
+#. Place the controller in the notch without ``place_macro``, by setting its
+   location and the FIRM status on the instance (``setLocation`` and
+   ``setPlacementStatus FIRM`` in odb), or as a FIXED component in your DEF.
+   ``check_placement`` then passes. If your flow checks macros for
+   overlapping bounding boxes, exempt this pair, which overlaps by 129.60 um
+   by 129.60 um.
+#. Route as usual. In the check all 265 notch nets were routed with no
+   router marker.
+
+Note that the notch alone is not enough. With the obstructions cut back to the
+notch edges the router still found no access point, and with a band of
+0.6 um it left 68 end-of-line markers at the inner ends of the pins.
+
+These steps were proven with OpenROAD's placement check, which does not
+compare macros with each other. The router that the project uses for its own
+layout (see ``tools/README.rst``) checks macro overlap in ``check_placement``
+and fails the controller in the notch even when it is fixed, so under that
+tool no placement of the controller in the notch passes.
 
 Pins
 ----
@@ -441,7 +495,8 @@ Sign-off run full4 passed, and these items remain open after it.
 - The register file's read ports keep a fixed position mapping instead of
   addressing any entry. This changes nothing at the ports.
 - Two of 30 mutants and one of 20 control mutants survive in run full4.
-- The abstract is a square with the notch obstructed (see `Outline`_).
+- The abstract is a square with the notch obstructed, so it fits the NPU
+  floorplan only after the steps of `Controller in the notch`_.
 - The SRAMs have typical timing views only, estimated power and no layout,
   so the SRAM paths, the power and the drop are estimates, and the SRAM
   layout must be merged at the NPU level.
