@@ -73,23 +73,29 @@ Controller in the notch
 -----------------------
 
 The committed abstract does not fit the NPU floorplan around the controller
-without change. ``make handoff`` shows this on every build. Its check places the abstract in N in a small top with the kit's
-technology LEF, puts a controller abstract of the notch's size in the notch
-with a pin facing each of the 265 notch-edge pins, and routes each pair. With
-the committed abstract the placer and the router stop with these messages:
+without change, and ``make handoff`` shows this on every build. Its check
+places the abstract in N in a small top with the kit's technology LEF, puts a
+controller abstract of the notch's size in the notch with a pin facing each
+of the 265 notch-edge pins, and routes each pair. With the committed abstract
+the placer and the router stop with these messages:
 
-==========================  ===================================================
-Step                        Result with the committed abstract
-==========================  ===================================================
-``place_macro`` of the      ``[ERROR MPL-0041] Couldn't place u_controller.
-controller in the notch     Found overlap with other macros: u_block.``
-Nine cells placed in the    the legalizer moves all nine out of the notch, by
-notch and legalized         up to 118.7 um
-The same cells fixed in     ``[WARNING DPL-0005] Overlap check failed (9).``,
-the notch                   each ``overlaps u_block (puccoon_dsc)``
-Detailed route of the 265   ``[ERROR DRT-0073] No access point for
-notch nets                  u_block/m_axis_tdata[0] (puccoon_dsc).``
-==========================  ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Result with the committed abstract
+   * - ``place_macro`` of the controller in the notch
+     - ``[ERROR MPL-0041] Couldn't place u_controller. Found overlap with
+       other macros: u_block.``
+   * - Nine cells placed in the notch and legalized
+     - the legalizer moves all nine out of the notch, by up to 118.7 um
+   * - The same cells fixed in the notch
+     - ``[WARNING DPL-0005] Overlap check failed (9).``, each
+       ``overlaps u_block (puccoon_dsc)``
+   * - Detailed route of the 265 notch nets
+     - ``[ERROR DRT-0073] No access point for u_block/m_axis_tdata[0]
+       (puccoon_dsc).``
 
 The placer and the legalizer take the whole bounding square as the block's,
 so neither lets anything into the notch. The router finds no access point on
@@ -103,13 +109,12 @@ build (run record Hand-off fit):
    129.60 um by 129.60 um. Standard cells can't be kept in the notch.
 #. In your copy of the abstract, cut every obstruction back so that nothing
    is left from (128.60, 128.60) to (259.20, 259.20) in block coordinates,
-   that is in the notch and in a 1 um band along its two edges. Keep the
+   which covers the notch and a 1 um band along its two edges. Keep the
    pins and the rest of the obstructions as they are.
 #. Place the block in N with ``place_macro``.
 #. Place the controller in the notch without ``place_macro``, by setting its
    location and the FIRM status on the instance (``setLocation`` and
-   ``setPlacementStatus FIRM`` in odb), or as a FIXED component in your DEF.
-   ``check_placement`` then passes. If your flow checks macros for
+   ``setPlacementStatus FIRM`` in odb). ``check_placement`` then passes. If your flow checks macros for
    overlapping bounding boxes, exempt this pair, which overlaps by 129.60 um
    by 129.60 um.
 #. Route as usual. In the check all 265 notch nets were routed with no
@@ -119,7 +124,7 @@ Note that the notch alone is not enough. With the obstructions cut back to the
 notch edges the router still found no access point, and with a band of
 0.6 um it left 68 end-of-line markers at the inner ends of the pins.
 
-These steps were proven with OpenROAD's placement check, which does not
+These steps were checked with OpenROAD's placement check, which does not
 compare macros with each other. The router that the project uses for its own
 layout (see ``tools/README.rst``) checks macro overlap in ``check_placement``
 and fails the controller in the notch even when it is fixed, so under that

@@ -109,6 +109,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Hand-off fit (``handoff-fit``)
+     - hand-off check, fit FAIL
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full4``),
 written by ``signoff run --record``, which later runs are held to within
