@@ -129,15 +129,29 @@ Bad input
 ---------
 
 The moved-pin copy of ``tests/handoff_bad_copies.py`` (``s_axis_tdata[0]``
-2 um into the upper arm) was run through ``handoff_fit.tcl`` by hand. The
-session found 131 pins on the vertical notch edge instead of 132, so
-``fit/notch_pins`` fails on it. ``make handoff-bad`` now expects that
-failure beside ``lef/pin_edges``, but it was not run in this work.
+2 um into the upper arm) now must also fail ``fit/notch_pins``. That case
+alone was run, with the committed views of ``build/fitcheck`` as the good
+ones::
 
-The verdict against the pending list was tried on the same two session logs
-with a stand-in row. The three misses then read OPEN, the check counted
-0 failures, and ``fit/pending`` passed. The whole check was not run again
-with the row in place.
+   python3 tests/handoff_bad_copies.py --dir build/fitcheck \
+     --def build/flow/results/asap7/puccoon_dsc/base/6_final.def \
+     --results build/flow/results/asap7/puccoon_dsc/base \
+     --constraints flow/constraints --threads 1 --cases pin_off_edge
+
+::
+
+   handoff-bad: pin_off_edge: handoff-check: FAIL lef/pin_edges: 35 on bottom, 133 on notch_horizontal, 132 on notch_vertical, setback at most 0.096 um (limit 0.1), off their edge ['s_axis_tdata[0]']
+   handoff-bad: pin_off_edge: handoff-check: FAIL fit/notch_pins: 264 pins on the notch edges for 265 stream and status ports, off the edges ['s_axis_tdata[0]']
+   handoff-bad: pin_off_edge: caught (check exit 1)
+   handoff-bad: 1 passed, 0 failed
+
+The other three bad copies of ``make handoff-bad`` were not run in this
+work.
+
+The verdict against the pending list was tried on the session logs of the
+good run with a stand-in row. The three misses then read OPEN, the check
+counted 0 failures, and ``fit/pending`` passed. The whole check was not run
+again with the row in place.
 
 Not checked
 -----------

@@ -67,10 +67,13 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="flow results folder")
     parser.add_argument("--constraints", type=Path, required=True, help="folder of the committed mode SDCs")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--cases", nargs="+", choices=[case[0] for case in CASES],
+                        default=[case[0] for case in CASES], help="bad copies to run, all by default")
     arguments = parser.parse_args()
+    cases = [case for case in CASES if case[0] in arguments.cases]
     views = sorted(path for path in arguments.dir.iterdir() if path.is_file() and path.name.startswith("puccoon_dsc"))
     caught = 0
-    for name, view, damage, expected, corners in CASES:
+    for name, view, damage, expected, corners in cases:
         copy = arguments.dir / "bad" / name
         shutil.rmtree(copy, ignore_errors=True)
         copy.mkdir(parents=True)
@@ -98,8 +101,8 @@ def main():
         caught += found
         print(f"handoff-bad: {name}: {'caught' if found else 'MISSED'} (check exit {run.returncode})", flush=True)
 
-    print(f"handoff-bad: {caught} passed, {len(CASES) - caught} failed")
-    sys.exit(0 if caught == len(CASES) else 1)
+    print(f"handoff-bad: {caught} passed, {len(cases) - caught} failed")
+    sys.exit(0 if caught == len(cases) else 1)
 
 
 if __name__ == "__main__":
