@@ -19,21 +19,24 @@ square, and every placement step treats the notch as part of the block.
 Commands
 --------
 
-The machine had been replaced, so the layout was rebuilt first. The full
-``make handoff`` was started as well, with one thread for each model, but
-had not finished its models when this record was written. The hand-off
-check below was run on its own, on the committed abstract, models and constraints beside the
-rebuilt GDS, netlist and SPEF, without the flat timing of the models. The
-rebuilt abstract in ``build/handoff`` is byte for byte the committed one.
+The machine had been replaced, so the layout was rebuilt first. The
+hand-off check was first run on its own, on the committed abstract, models
+and constraints beside the rebuilt GDS, netlist and SPEF, without the flat
+timing of the models. The whole ``make handoff`` then finished, with one
+thread for each model, and gave the same fit lines. Its rebuilt abstract,
+models and constraints are byte for byte the committed ones, and every other
+line of its check passed (the models within 1% or 0.5 ps on all 898 figures
+at each corner). ``make handoff`` therefore ends with an error until
+``signoff/pending`` lists ``puccoon_dsc/handoff/notch_fit``.
 
 ::
 
    make NUM_CORES=4 PNR_CORES=4
-   make NUM_CORES=4 HANDOFF_CORES=1 handoff
    python3 scripts/check_handoff.py --dir build/fitcheck \
      --def build/flow/results/asap7/puccoon_dsc/base/6_final.def \
      --results build/flow/results/asap7/puccoon_dsc/base \
      --constraints flow/constraints --threads 1 --flat-corners
+   make NUM_CORES=4 HANDOFF_CORES=1 handoff
 
 ``build/fitcheck`` holds links to the six committed views and to the three
 copies in ``build/handoff``.
@@ -41,9 +44,8 @@ copies in ``build/handoff``.
 Results
 -------
 
-Every other line of the check passed. These are its fit lines.
-``signoff/pending`` has no row ``puccoon_dsc/handoff/notch_fit`` yet, so the
-three misses are FAIL::
+These are the fit lines of ``make handoff``. ``signoff/pending`` has no
+row ``puccoon_dsc/handoff/notch_fit`` yet, so the three misses are FAIL::
 
    handoff-check: PASS fit/notch_pins: 265 pins on the notch edges for 265 stream and status ports, off the edges []
    handoff-check: FAIL fit/place_macro: controller placed in the notch by the macro placer: [ERROR MPL-0041] Couldn't place u_controller. Found overlap with other macros: u_block.
@@ -160,6 +162,6 @@ Not checked
   controller, and the NPU's own floorplan, grid and rows were not used.
 * Only the notch nets were routed. Routing from the rest of the NPU to the
   bottom-edge pins was not tried.
-* The models were not compared with flat timing in this run.
-* The fit sessions took 10 s (committed abstract) and about 7 minutes
-  (cut-back copy, one thread, most of it in the detailed route).
+* The fit sessions took about 10 s (committed abstract) and 7 minutes
+  (cut-back copy, one thread, most of it in the detailed route). The whole
+  check took about 35 minutes on one thread.
