@@ -118,6 +118,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Hand-off fit (``handoff-fit``)
+     - hand-off check, fit FAIL
+     - 0efc859
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - Hand-off timing models (``handoff-models``)
      - early models and their check
      - 0efc859

@@ -66,13 +66,13 @@ def load_output(text):
 
 
 CASES = [
-    ("pin_off_edge", "puccoon_dsc.lef", None, move_pin, "lef/pin_edges", []),
-    ("notch_open", "puccoon_dsc.lef", None, open_notch, "lef/notch", []),
-    ("missing_corner", "puccoon_dsc_TT.lib", None, None, "exists/puccoon_dsc_TT.lib", []),
-    ("model_arc_off", "puccoon_dsc_SS.lib", None, shift_arc, "model/SS/arcs", ["SS"]),
-    ("missing_early", "puccoon_dsc_FF_early.lib", None, None, "exists/puccoon_dsc_FF_early.lib", []),
-    ("early_is_late", "puccoon_dsc_FF_early.lib", "puccoon_dsc_FF.lib", late_as_early, "model/FF_early/arcs", ["FF"]),
-    ("early_output_loaded", "puccoon_dsc_FF_early.lib", None, load_output, "minmax/FF", ["FF"]),
+    ("pin_off_edge", "puccoon_dsc.lef", None, move_pin, ["lef/pin_edges", "fit/notch_pins"], []),
+    ("notch_open", "puccoon_dsc.lef", None, open_notch, ["lef/notch"], []),
+    ("missing_corner", "puccoon_dsc_TT.lib", None, None, ["exists/puccoon_dsc_TT.lib"], []),
+    ("model_arc_off", "puccoon_dsc_SS.lib", None, shift_arc, ["model/SS/arcs"], ["SS"]),
+    ("missing_early", "puccoon_dsc_FF_early.lib", None, None, ["exists/puccoon_dsc_FF_early.lib"], []),
+    ("early_is_late", "puccoon_dsc_FF_early.lib", "puccoon_dsc_FF.lib", late_as_early, ["model/FF_early/arcs"], ["FF"]),
+    ("early_output_loaded", "puccoon_dsc_FF_early.lib", None, load_output, ["minmax/FF"], ["FF"]),
 ]
 
 
@@ -83,10 +83,13 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="flow results folder")
     parser.add_argument("--constraints", type=Path, required=True, help="folder of the committed mode SDCs")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--cases", nargs="+", choices=[case[0] for case in CASES],
+                        default=[case[0] for case in CASES], help="bad copies to run, all by default")
     arguments = parser.parse_args()
+    cases = [case for case in CASES if case[0] in arguments.cases]
     views = sorted(path for path in arguments.dir.iterdir() if path.is_file() and path.name.startswith("puccoon_dsc"))
     caught = 0
-    for name, view, source, damage, expected, corners in CASES:
+    for name, view, source, damage, expected, corners in cases:
         copy = arguments.dir / "bad" / name
         shutil.rmtree(copy, ignore_errors=True)
         copy.mkdir(parents=True)
@@ -98,7 +101,7 @@ def main():
         if damage:
             (copy / view).write_text(damage((arguments.dir / (source or view)).read_text()))
         action = f"written from {source}" if source else "damaged" if damage else "left out"
-        print(f"handoff-bad: {name}: {view} {action}, expecting FAIL {expected}", flush=True)
+        print(f"handoff-bad: {name}: {view} {action}, expecting FAIL {', '.join(expected)}", flush=True)
 
         # Run the check on the copy
         command = [sys.executable, str(ROOT / "scripts/check_handoff.py"), "--dir", str(copy),
@@ -110,12 +113,12 @@ def main():
         failures = [line for line in run.stdout.splitlines() if " FAIL " in line or line.endswith(" failure(s)")]
         for line in failures:
             print(f"handoff-bad: {name}: {line}", flush=True)
-        found = run.returncode != 0 and any(f"FAIL {expected}:" in line for line in failures)
+        found = run.returncode != 0 and all(any(f"FAIL {key}:" in line for line in failures) for key in expected)
         caught += found
         print(f"handoff-bad: {name}: {'caught' if found else 'MISSED'} (check exit {run.returncode})", flush=True)
 
-    print(f"handoff-bad: {caught} passed, {len(CASES) - caught} failed")
-    sys.exit(0 if caught == len(CASES) else 1)
+    print(f"handoff-bad: {caught} passed, {len(cases) - caught} failed")
+    sys.exit(0 if caught == len(cases) else 1)
 
 
 if __name__ == "__main__":
