@@ -140,6 +140,7 @@ module puccoon_dsc_tb;
 
   // Run state
   longint cycle        = 0;
+  realtime first_edge_ns = 0.0;
   longint cycle_limit  = 400000;
   int     error_count  = 0;
   int     seed         = 1;
@@ -216,6 +217,7 @@ module puccoon_dsc_tb;
     int           block_end_beat[$];
     longint       block_start_cycle[$];
     longint       block_end_cycle[$];
+    longint       first_offer_cycle;
     longint       first_input_cycle;
     longint       last_input_cycle;
     longint       last_output_cycle;
@@ -253,6 +255,8 @@ module puccoon_dsc_tb;
   int           boundary_holds   = 0;
   int           last_block_hold  = 0;
   longint       weight_reads_expected = 0;
+  int           held_by_queue    = 0;
+  int           held_by_limit    = 0;
 
   tile_record open_tile;
   tile_record pending_tiles[$];
@@ -625,6 +629,7 @@ module puccoon_dsc_tb;
     tile.output_total  = tile.w_out * tile.h_out * tile.slices;
     tile.output_count  = 0;
     tile.checked       = 0;
+    tile.first_offer_cycle = offer_cycle;
     tile.first_input_cycle = cycle;
     sizes = block_sizes(tile.w_out, tile.h_out);
     beats = 0;
@@ -1137,6 +1142,8 @@ module puccoon_dsc_tb;
   always @(posedge clk) begin
     bit moved;
     cycle++;
+    if (cycle == 1)
+      first_edge_ns = $realtime;
     moved = 1'b0;
     track_offer();
     if (checks_enabled) begin
@@ -1522,6 +1529,11 @@ module puccoon_dsc_tb;
                      reset_beat_cycle, reset_beat_delay));
   endfunction
 
+  // Testbench cycle of a rising edge at the given time
+  function automatic longint cycle_at(realtime time_ns);
+    return 1 + longint'($rtoi((time_ns - first_edge_ns) / period_ns + 0.5));
+  endfunction
+
   function automatic tile_record last_tile(int back = 0);
     return finished_tiles[finished_tiles.size() - 1 - back];
   endfunction
@@ -1762,6 +1774,101 @@ module puccoon_dsc_tb;
     last_block_hold = 0;
     if (boundary_holds == 0 || tiles_behind == 0 || busy_held_ends == 0)
       fatal("test sequence fault: no tile loaded behind a held last block");
+
+    // first beats held by the queue and the tile limit, at S = 2 and S = 32
+    check_held_first_beats(stimulus::make_layer(128, 32, 5, 3), 7);
+    check_held_first_beats(stimulus::make_layer(16, 4, 3, 3), 10);
+    check_held_first_beats(stimulus::make_layer(16, 16, 4, 3), 10);
+    check_held_first_beats(stimulus::make_layer(16, 24, 3, 3), 10);
+    if (held_by_queue == 0 || held_by_limit == 0)
+      fatal($sformatf("test sequence fault: %0d first beats timed behind the queue and %0d behind the tile limit, both needed",
+                      held_by_queue, held_by_limit));
+  endtask
+
+  // Send tiles back to back, faster than their blocks run, and time each first beat that the block holds
+  // No port shows a sweep, so the issue of a tile's last sweep is found from the weight reads. The first group of
+  // that fill is issued 40 cycles after the sweep and reads its first weight one cycle later.
+  task automatic check_held_first_beats(layer_t layer, int count);
+    tile_record tiles[$];
+    longint     last_sweep[$];
+    int         first_id;
+    int         groups;
+    int         blocks;
+    int         block_reads;
+    int         timed;
+    configure(layer, $sformatf("held first beats, S = %0d: ", row_slots(layer.e, layer.w_in)));
+    wait_drained();
+
+    // send the tiles with the weight reads logged
+    first_id = tile_serial;
+    macro_watch::weight_read_times.delete();
+    macro_watch::log_weight_reads = 1'b1;
+    repeat (count)
+      send_tile(layer);
+    wait_drained();
+    macro_watch::log_weight_reads = 1'b0;
+    foreach (finished_tiles[i])
+      if (finished_tiles[i].id >= first_id)
+        tiles.push_back(finished_tiles[i]);
+    if (tiles.size() != count)
+      fatal($sformatf("test sequence fault: %0d of %0d tiles checked", tiles.size(), count));
+
+    // find the issue of each tile's last sweep from the first weight read of its last fill
+    groups      = output_groups(layer.oc);
+    blocks      = tiles[0].block_end_beat.size();
+    block_reads = layer.e * groups;
+    if (macro_watch::weight_read_times.size() != count * blocks * block_reads)
+      fatal($sformatf("test sequence fault: %0d weight reads logged, %0d expected",
+                      macro_watch::weight_read_times.size(), count * blocks * block_reads));
+    foreach (tiles[n])
+      last_sweep.push_back(cycle_at(macro_watch::weight_read_times[(n + 1) * blocks * block_reads - 16 * groups]) - 41);
+
+    // hold each first beat to the end of its wait
+    // The beat is taken two cycles after the later of the last sweep of the tile two ahead, which empties the queue,
+    // and the last output beat of the tile three ahead. Within INPUT_SETTLE cycles of the tile before, that tile's
+    // last unit may still drain into the macros, so there only the bound is checked.
+    timed = 0;
+    for (int n = 1; n < count; n++) begin
+      longint appeared;
+      longint taken;
+      longint queue_free;
+      longint limit_free;
+      longint expected;
+      string  cause;
+      appeared   = tiles[n].first_offer_cycle;
+      taken      = tiles[n].first_input_cycle;
+      queue_free = (n >= 2) ? last_sweep[n - 2] + 2 : 0;
+      limit_free = (n >= 3) ? tiles[n - 3].last_output_cycle + 2 : 0;
+      expected   = (queue_free > limit_free) ? queue_free : limit_free;
+      if (queue_free > limit_free)
+        cause = $sformatf("queue, tile %0d last sweep at %0d", tiles[n - 2].id, last_sweep[n - 2]);
+      else if (n >= 3)
+        cause = $sformatf("tile limit, tile %0d last beat at %0d", tiles[n - 3].id, tiles[n - 3].last_output_cycle);
+      if (expected <= appeared + 2) begin
+        note($sformatf("tile %0d first beat appeared %0d, taken %0d, not held", tiles[n].id, appeared, taken));
+      end else if (expected < tiles[n - 1].last_input_cycle + INPUT_SETTLE) begin
+        if (taken < expected)
+          fail($sformatf("first beat of tile %0d taken at %0d while held (%s), %0d at the earliest", tiles[n].id,
+                         taken, cause, expected));
+        else
+          note($sformatf("tile %0d first beat appeared %0d, taken %0d, held until %0d (%s) next to the drain",
+                         tiles[n].id, appeared, taken, expected, cause));
+      end else begin
+        timed++;
+        if (queue_free > limit_free)
+          held_by_queue++;
+        else
+          held_by_limit++;
+        if (taken != expected)
+          fail($sformatf("first beat of tile %0d appeared %0d, held (%s), taken %0d, %0d expected", tiles[n].id,
+                         appeared, cause, taken, expected));
+        else
+          note($sformatf("tile %0d first beat appeared %0d, held (%s), taken %0d as expected", tiles[n].id,
+                         appeared, cause, taken));
+      end
+    end
+    if (timed == 0)
+      fatal("test sequence fault: no first beat held clear of the drain");
   endtask
 
   // Covers R2: one and two groups a half, OC = 1, 4, 5 and 8 at E = 32 and 64
@@ -1804,6 +1911,12 @@ module puccoon_dsc_tb;
     timed.push_back('{"block_cycles_32x24_w7", 32, 24, 7});
     timed.push_back('{"block_cycles_48x24_w7", 48, 24, 7});
     timed.push_back('{"block_cycles_16x64_w4", 16, 64, 4});
+
+    // Staging margin at e = 16, where the last slice has one group
+    timed.push_back('{"block_cycles_16x36", 16, 36, 8});
+    timed.push_back('{"block_cycles_16x36_w4", 16, 36, 4});
+    timed.push_back('{"block_cycles_16x52", 16, 52, 8});
+    timed.push_back('{"block_cycles_16x52_w4", 16, 52, 4});
 
     started = cycle;
     foreach (timed[i]) begin

@@ -30,6 +30,8 @@ module fakeram_256x128 (
         $error("fakeram_256x128 %m: second pointwise weight macro read in one cycle, address %0d", addr_in);
       macro_watch::last_weight_read = $realtime;
       macro_watch::weight_reads++;
+      if (macro_watch::log_weight_reads)
+        macro_watch::weight_read_times.push_back($realtime);
     end
   end
 

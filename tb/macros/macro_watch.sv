@@ -10,4 +10,8 @@ package macro_watch;
   longint weight_reads     = 0;
   realtime last_weight_read = -1.0;
 
+  // Times of the pointwise weight reads, logged while the testbench asks for them
+  bit      log_weight_reads = 1'b0;
+  realtime weight_read_times[$];
+
 endpackage
