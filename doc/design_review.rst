@@ -241,9 +241,9 @@ the flow result that covers the case.
        Throughput) state it, and the two-cycle figure holds only when no
        tile waits.
      - ``+test=backpressure`` (tiles of ``h_in`` 3 to 7 back to back at S
-       of 2 and 4, results checked; a probe on the RTL saw the first beat
-       held 16 times). No run checks the cycle in which the held beat is
-       taken, and none runs at S = 32.
+       of 2 and 4, and of ``h_in`` 3 at S = 2 and S = 32, results checked.
+       The cycle in which a held first beat is taken is checked for 25
+       beats, 11 held by the queue and 14 by the tile limit)
    * - U2
      - The starting utilization of 63.7% was given under Output staging for
        the third slice alone. The row-slot logic adds to it, and no

@@ -1295,17 +1295,27 @@ Runs
        tiles sent back to back with ``h_in`` of 3 to 8 (every value of
        ``h_in`` mod 4), e of 32 and 128 and oc of 16 and 64, with
        ``m_axis_tready`` low for 2,000 cycles from the first output beat of
-       each tile's last block
+       each tile's last block. Then tiles of ``h_in`` 3 sent back to back
+       faster than their blocks run, at S = 2 (128 x 32, ``w_in`` 5) and
+       S = 32 (16 x 4 and 16 x 24 at ``w_in`` 3, 16 x 16 at ``w_in`` 4).
+       The first beat of each tile must be taken two cycles after the later
+       of the last sweep issue of the tile two ahead and the last output
+       beat of the tile three ahead. The issue is found from the pointwise
+       weight reads, the first of which comes 41 cycles after the last
+       sweep of a fill. Where that cycle lies within 16 cycles of the
+       previous tile's last beat, whose unit may still be draining, the run
+       checks only that the beat is not taken earlier.
    * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
    * - ``+test=block_cycles``
-     - the 25 layers of the block-time table at full input rate, one tile
-       each. Prints ``FIGURE block_cycles_128x32_w4 N`` and the like (the
-       ``_w`` part is left out at ``w_out`` of 8 and for the two layers of
-       256 channels), the cycles per eight positions rounded up.
-       Fails a layer whose blocks between block 1 and the last block but one
-       take more than T cycles each on average, which is the table's
-       expected figure.
+     - the 25 layers of the block-time table, and 16 x 36 and 16 x 52 at
+       ``w_out`` of 8 and 4, whose last slice has one group, at full input
+       rate, one tile each. Prints ``FIGURE block_cycles_128x32_w4 N`` and
+       the like (the ``_w`` part is left out at ``w_out`` of 8 and for the
+       two layers of 256 channels), the cycles per eight positions rounded
+       up. Fails a layer whose blocks between block 1 and the last block but
+       one take more than T cycles each on average, which is the expected
+       figure T x 8 / m.
    * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile of ``w_out`` 8, the sets
        of rows 0 to 4 sent, then a header), and a packet after a tile's

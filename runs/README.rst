@@ -137,6 +137,15 @@ record of its own in this folder.
      - \-
      - \-
      - 12,750 (synthesis)
+   * - Held first beats and staging margin (``bench-release-1.1``)
+     - bench on the RTL, 12 of 12 runs pass in both simulators
+     - 4cd896d
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full4``),
 written by ``signoff run --record``, which later runs are held to within

@@ -1,5 +1,5 @@
-Testbench for release 1.1 on the release 1.0 RTL
-================================================
+Testbench for release 1.1
+=========================
 
 Release 1.1 adds row slots to the line buffers and a third output staging
 slice. The specification's Block time section now gives every layer of its
@@ -90,10 +90,88 @@ the tile count and the waiting tile (``tiles_in_flight == 2'd3`` and
 tiles in flight, so more than three hold the block``. On the real RTL every
 run passes it.
 
+Held first beats and the staging margin on RTL 4cd896d
+------------------------------------------------------
+
+Two checks were added once the release 1.1 RTL (4cd896d) was merged. Both
+simulators pass all 12 runs with them (``make bench`` and
+``tools/poppy_bench.sh``).
+
+``+test=backpressure`` (seed 4) now ends with tiles of ``h_in`` 3 sent back
+to back, faster than their blocks run. A tile's first beat waits while a
+tile waits in the queue or three tiles are in flight. The queue empties
+when the last sweep of the tile two ahead is issued, and the tile limit
+clears with the last output beat of the tile three ahead. The beat must be
+taken two cycles after the later of the two, as the interface's Input tiles
+section states. No port shows a sweep, so the pointwise weight model logs
+its reads, and the run places the issue 41 cycles before the first weight
+read of the tile's last fill (lane 0 ends the fill 40 cycles after its last
+sweep, and the first group reads its first weight one cycle after its
+issue). A beat whose wait ends within 16 cycles of the previous tile's last
+beat is only held to that bound, because the previous tile's last unit can
+still be draining. Every result was checked as well.
+
+================  ==  =====  ========  =============  ==========  ========
+Layer             S   Tiles  By queue  By tile limit  Bound only  Not held
+================  ==  =====  ========  =============  ==========  ========
+128 x 32, w_in 5  2   7      2         0              1           3
+16 x 4, w_in 3    32  10     8         0              0           1
+16 x 16, w_in 4   32  10     0         7              0           2
+16 x 24, w_in 3   32  10     1         7              0           1
+================  ==  =====  ========  =============  ==========  ========
+
+All 25 timed beats were taken in the expected cycle, for example::
+
+   tile 86 first beat appeared 298541, held (queue, tile 84 last sweep at 298798), taken 298800 as expected
+   tile 101 first beat appeared 303918, held (tile limit, tile 98 last beat at 303970), taken 303972 as expected
+
+``+test=block_cycles`` (seed 6) adds 16 x 36 and 16 x 52 at ``w_out`` of 8
+and 4, whose last slice has one group and where the specification's Output
+staging section puts the smallest staging margin. The same run on the
+release 1.0 RTL (0efc859, two staging slices) is given for comparison.
+
+===========  =====  ================  ================  ========
+e x oc       w_out  RTL 0efc859       RTL 4cd896d       Expected
+===========  =====  ================  ================  ========
+16 x 36      8      203.0 (missed)    144.0             144.0
+16 x 36      4      203.0 (missed)    144.0             144.0
+16 x 52      8      267.0 (missed)    208.0             208.0
+16 x 52      4      267.0 (missed)    208.0             208.0
+===========  =====  ================  ================  ========
+
+The held first beats were also run on scratch copies of the RTL that were
+not committed:
+
+* With ``tile_waiting`` taken straight from the queue flag, without its
+  register, the beat is taken one cycle early. The run failed on the 11
+  timed beats held by the queue and on the one held to its bound, for
+  example ``first beat of tile 86 appeared 298541, held (queue, tile 84
+  last sweep at 298798), taken 298799, 298800 expected``.
+* With the tile limit held one cycle longer, the run failed on all 14
+  beats held by the tile limit, for example ``first beat of tile 101
+  appeared 303918, held (tile limit, tile 98 last beat at 303970), taken
+  303973, 303972 expected``.
+* With ``tile_waiting`` taken out of the hold, the run stopped earlier, in
+  the back-to-back tiles of ``h_in`` 3 to 8, with the watchdog at cycle
+  57,256, so the new part was not reached.
+
+The specification's Sequencer section says that the held beat is taken
+three cycles after the last sweep is issued at the earliest. With the
+issue cycle that the same specification fixes elsewhere (lane 0 ends the
+fill 40 cycles after it), the RTL takes the beat two cycles after the
+issue, as the interface states. The three cycles count from the cycle in
+which the sequencer decides to issue the sweep (``sweep_go``), one cycle
+before the issue, which a scratch probe of the RTL showed. The testbench
+holds the beat to the interface's two cycles, and the Sequencer sentence
+is not changed here.
+
 Not checked
 -----------
 
-Neither new check has passed on an RTL with row slots, because none exists
-yet. The interface also states that at most one tile waits for the blocks
-of the tile before it. The testbench does not check this, because the ports
-do not show when a tile's blocks are issued.
+The size of the staging margin at e = 16 (about 9 cycles in the
+specification) is not measured. The four layers above only show that it is
+not negative at full output rate, because their blocks take T. The first
+beat that waits for the drain of the tile before it is held only to its
+lower bound. At S = 2 only e = 128 was run. The interface also states that
+at most one tile waits for the blocks of the tile before it, which the
+held-beat check covers only for the tiles that it times.
