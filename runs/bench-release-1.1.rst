@@ -139,6 +139,23 @@ e x oc       w_out  RTL 0efc859       RTL 4cd896d       Expected
 16 x 52      4      267.0 (missed)    208.0             208.0
 ===========  =====  ================  ================  ========
 
+Sign-off's lock, design, bench, coverage and mutant checks (run
+``signoff-mut11``, commit c9c705e) all passed:
+
+=====================  ===========================================
+Check                  Result
+=====================  ===========================================
+bench                  15 of 15 items
+coverage               1,293 of 1,293 lines, 484 of 484 branches
+mutants, all           29 of 30 caught, 2 others equivalent
+mutants, control       19 of 20 caught, 2 others equivalent
+=====================  ===========================================
+
+The two survivors are those of the record Mutant survivors of release 1.0,
+numbered 13 and 97 in this draw: the test enable of the accumulator clock
+gate stuck at 1 and the weight register's load (``read_d`` in
+``pw_weight``) stuck at 1.
+
 The held first beats were also run on scratch copies of the RTL that were
 not committed:
 
