@@ -393,7 +393,9 @@ of drain, 8 in the requantizers and its beats), so while the output stream
 runs, that slice is out before the reservation is due. The margin is
 smallest for oc of 33 to 36 and 49 to 52 at e = 16, whose last slice has
 one group, where the slice is out about 9 cycles early. That margin is
-worked from the RTL's pipeline depths and has not been measured.
+worked from the RTL's pipeline depths. ``+test=block_cycles`` runs 16 x 36
+and 16 x 52 at ``w_out`` of 8 and 4 at full output rate, and each takes T,
+so the margin is not negative there, but its size is not measured.
 
 Sequencer
 ---------
@@ -481,9 +483,10 @@ example, a tile loads in 54 cycles and its one block takes 96. The parser
 therefore takes the first beat of a tile only while no tile waits in the
 queue and fewer than three tiles are in flight, and holds ``s_axis_tready``
 low on that beat until then. The waiting tile leaves the queue when the
-running tile's last sweep is issued, and the held beat is taken three cycles
-later at the earliest. This costs no throughput, because the rows of the
-waiting tile are already loaded.
+running tile's last sweep is issued, and the held beat is taken two cycles
+after that issue at the earliest, as Puccoon-DSC interface (Input tiles)
+states. This costs no throughput, because the rows of the waiting tile are
+already loaded.
 
 Configuration writes reach the memories only while no tile is in flight, at
 most one pointwise-weight write and one output-parameter write a cycle. The
