@@ -1107,6 +1107,13 @@ of standard cells and macros. In the same outline the floorplan script
 counts 30,175.8 um2 after the scan flip-flops replace the plain ones, a
 starting utilization of 62.6% of the L-shaped core.
 
+The RTL was opened a second time for release 1.1, because small layers and
+narrow strips missed e x oc / 4 (16 x 24 took 139 cycles a block against
+96). It gained a third staging slice and row slots in the line buffers, and
+is frozen again at commit 4cd896d, once every layer of the Block time table
+took its expected figure in ``+test=block_cycles``. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 Release 1.1 keeps the outline. Its synthesized netlist (commit 4cd896d) has
 86,947 cells and 30,510.6 um2 of standard cells and macros, against 82,333
 cells and 29,820.7 um2 for the frozen RTL in the same synthesis, and the

@@ -173,7 +173,16 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Release 1.1 layout and whole sign-off (``closure-third``)
+     - sign-off, PASS
+     - 4cd896d
+     - +26.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - \- (68.6% of the core with taps and macros)
 
-``signoff.csv`` holds the figures of the last passing run (``full4``),
+``signoff.csv`` holds the figures of the last passing run (``full5``),
 written by ``signoff run --record``, which later runs are held to within
 2%.
