@@ -12,16 +12,15 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names its source, which is mostly sign-off run full4 or the
+Each figure names its source, which is mostly sign-off run full5 or the
 final layout. "Final layout" is the flow's routed layout
-(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of the RTL of
-commit 0efc859, with 82,313 synthesized cells and 20 SRAM macros (run full4).
-Its clock tree hangs each unit whole from one branch, and a timing ECO on the
-routed database added 110 hold buffers. Sign-off run full4 passed on that
-layout with ``SIGNOFF PASS`` (29 checks passed, 5 not applicable). The ECO was
-run once more after full4, only to keep the macros' placement fixed, and it
-added the same 110 buffers with the same worst setup and hold. Sign-off runs
-are named by their output folder under ``build/signoff``.
+(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.1,
+the RTL of commit 4cd896d, with 86,927 synthesized cells (sign-off's count
+in run full5) and 20 SRAM macros. Its clock tree hangs each unit whole from
+one branch, and a timing ECO on the routed database added 803 hold buffers.
+Sign-off run full5 passed on that layout with ``SIGNOFF PASS`` (29 checks
+passed, 5 not applicable). Sign-off runs are named by their output folder
+under ``build/signoff``.
 
 Outline
 -------
@@ -46,8 +45,9 @@ Vertex   Die                   Core
 
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
 itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
-area of run full4), and the core 48,167.7 um2. This outline was fixed at RTL
-freeze and is the one that the NPU floorplan reserves.
+area of run full5), and the core 48,167.7 um2. This outline was fixed at the
+first RTL freeze, release 1.1 keeps it, and it is the one that the NPU
+floorplan reserves.
 
 Place the block in the N orientation, with the controller in the notch. The
 input stream's pins are on the notch's vertical edge (x = 129.60) and the
@@ -73,7 +73,9 @@ Controller in the notch
 -----------------------
 
 The committed abstract does not fit the NPU floorplan around the controller
-without change, and ``make handoff`` shows this on every build. Its check
+without change, and ``make handoff`` shows this on every build. On the
+release 1.1 layout its check reports the three misses below as OPEN, because
+``signoff/pending`` lists them, and ends with 0 failures. The check
 places the abstract in N in a small top with the kit's technology LEF, puts a
 controller abstract of the notch's size in the notch with a pin facing each
 of the 265 notch-edge pins, and routes each pair. With the committed abstract
@@ -102,8 +104,9 @@ so neither lets anything into the notch. The router finds no access point on
 the notch-edge pins, because the notch obstruction closes the end of each
 pin's channel and the obstructions of the L close it from above and below.
 
-These steps fit the controller, and the same check passes with them on every
-build (run record Hand-off fit):
+These steps fit the controller. The same check passes with them on every
+build, and on the release 1.1 layout it routed all 265 notch nets with no
+marker:
 
 #. Make the controller a hard macro, or a block of its own, of at most
    129.60 um by 129.60 um. Standard cells can't be kept in the notch.
@@ -120,9 +123,11 @@ build (run record Hand-off fit):
 #. Route as usual. In the check all 265 notch nets were routed with no
    router marker.
 
-Note that the notch alone is not enough. With the obstructions cut back to the
-notch edges the router still found no access point, and with a band of
-0.6 um it left 68 end-of-line markers at the inner ends of the pins.
+Note that the notch alone is not enough. In the trials of run record
+Hand-off fit, made on the release 1.0 layout with the same pins, the router
+still found no access point with the obstructions cut back to the notch
+edges, and with a band of 0.6 um it left 68 end-of-line markers at the inner
+ends of the pins.
 
 These steps were checked with OpenROAD's placement check, which does not
 compare macros with each other. The router that the project uses for its own
@@ -136,7 +141,7 @@ Pins
 Every signal pin is a rectangle on M4 or M5, 0.024 um wide and 0.5 um deep.
 The table gives the centres of each group's pins along their edge (y on the
 notch's vertical edge, x on the horizontal edges), read from the final layout
-with::
+as sign-off run full5 exported it, with::
 
    python3 scripts/pin_table.py build/flow/results/asap7/puccoon_dsc/base/6_final.def
 
@@ -164,8 +169,8 @@ status     ``status_error``     out  notch, y 129.60   M5     253.740
 clock      ``clk``              in   bottom, y 0       M5     129.612
 reset      ``rst_n``            in   bottom, y 0       M5     122.460
 scan       ``scan_en``          in   bottom, y 0       M5     136.716
-scan       ``scan_in[15:0]``    in   bottom, y 0       M5     12.876 to 221.340
-scan       ``scan_out[15:0]``   out  bottom, y 0       M5     20.844 to 231.996
+scan       ``scan_in[15:0]``    in   bottom, y 0       M5     10.332 to 214.716
+scan       ``scan_out[15:0]``   out  bottom, y 0       M5     11.964 to 236.508
 =========  ===================  ===  ================  =====  ==================
 
 The data bits are in ascending order from the inside corner outward, about
@@ -177,7 +182,7 @@ Supplies and power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
 switches. Its pins are the stripes of the M9 mesh, as
-``scripts/pin_table.py`` reads them from the final layout:
+``scripts/pin_table.py`` reads them from the final layout of run full5:
 
 =========  =====  ===============  ==========================  ================
 Net        Layer  Stripes          Centres (x, um)             Extent (y, um)
@@ -197,11 +202,11 @@ on M9, each 1.6 um wide with 2.72 um between neighbours, at a pitch of
 8.64 um for each net.
 Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
 M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
-straps over each SRAM take its M4 supply bars up to M6. Sign-off run full4
+straps over each SRAM take its M4 supply bars up to M6. Sign-off run full5
 found no signal routed above M7.
 
 Connect your grid to every M9 stripe of both nets, spread along its length.
-Sign-off run full4 computed the block's drop with all 29 VDD and 30 VSS pin
+Sign-off run full5 computed the block's drop with all 29 VDD and 30 VSS pin
 shapes held at the ideal supply, so a stripe that you leave unconnected, or
 feed only at one end, adds drop that the figure below does not hold. The
 abstract leaves V9 and Pad open over the L, so straps on Pad with V9 down
@@ -215,27 +220,27 @@ your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
 21.0 mV) with the power of `Power`_ and ideal supplies on the block's M9
 pins.
 
-=====  =====================  ===============  =============================
-Rail   Block's drop (full4)   Left for you     Worst point in the block
-=====  =====================  ===============  =============================
-VDD    1.26% (8.81 mV)        1.74% (12.2 mV)  near ``clock_sram_14`` at
-                                               (104.2, 255.7)
-VSS    1.08% (7.58 mV)        1.92% (13.4 mV)  near ``clock_sram_3`` at
-                                               (186.9, 85.9)
-=====  =====================  ===============  =============================
+=====  =====================  ===============  ==================================
+Rail   Block's drop (full5)   Left for you     Worst point in the block
+=====  =====================  ===============  ==================================
+VDD    1.10% (7.72 mV)        1.90% (13.3 mV)  at the SRAM
+                                               ``u_psum_store.g_macro[0].u_sram``
+                                               at (164.1, 19.1)
+VSS    1.08% (7.58 mV)        1.92% (13.4 mV)  near ``clock_sram_4`` at
+                                               (158.2, 70.7)
+=====  =====================  ===============  ==================================
 
-At the power of run full4 the block draws about 262 mA, so your grid from
-its bumps to the block's M9 pins may present about 0.047 ohm on VDD and
-0.051 ohm on VSS, taken as one lumped resistance each. The block's share is
-taken at an upper estimate of its power, so the share left for you is on the
-safe side.
+At the power of run full5 the block draws about 263 mA, so your grid from
+its bumps to the block's M9 pins may present about 0.051 ohm on each rail,
+taken as one lumped resistance. The block's share is taken at an upper
+estimate of its power, so the share left for you is on the safe side.
 
 Power
 -----
 
-Sign-off run full4 gives 183.4 mW at the typical corner (0.7 V, 25 C) on the
+Sign-off run full5 gives 183.9 mW at the typical corner (0.7 V, 25 C) on the
 workload, a 128 x 32 layer at 1,024 cycles per block. Of this, 122.8 mW is
-the 20 SRAMs and 60.6 mW the standard cells. Leakage is 2.8 mW, of which
+the 20 SRAMs and 61.2 mW the standard cells. Leakage is 2.8 mW, of which
 the run's power by instance puts 2.6 mW in the SRAMs' Liberty views and
 0.26 mW in the standard cells. You should read the figure as an upper
 estimate:
@@ -248,7 +253,7 @@ estimate:
   is left out, and the SRAMs have only typical views.
 
 With the specification's SRAM figures in place of the kit's, the block draws
-about 100.1 mW (39.5 mW of SRAMs and 60.6 mW of standard cells). The grid
+about 100.7 mW (39.5 mW of SRAMs and 61.2 mW of standard cells). The grid
 share in `Static IR drop`_ is taken at the sign-off figure.
 
 Clock
@@ -256,24 +261,28 @@ Clock
 
 ``clk`` is the only clock, and there are no generated clocks or clock
 domain crossings. The functional mode runs it at 741 ps and the scan shift
-mode at 10 ns. The clock pin drives one ``BUFx16f_ASAP7_75t_L``, the first
-stage of a trunk that runs up to a hub at the inside corner and branches
-into the upper arm, the corner block and the right arm. Each unit hangs
-whole from the branch on which most of its sinks lie, so a path inside a
-unit shares its branch. The tree builder balances everything below the
+mode at 10 ns. The clock pin drives one ``BUFx8_ASAP7_75t_L``, which feeds
+a trunk of ``BUFx16f_ASAP7_75t_L`` stages that runs up to a hub at the
+inside corner and branches into the upper arm, the corner block and the
+right arm. Each unit hangs whole from the branch on which most of its sinks
+lie, so a path inside a unit shares its branch. The tree builder balances everything below the
 branches, and each SRAM has a clock buffer of its own beside its clock pins,
 so the macros are balanced with the registers.
 
 The insertion delay is the mean clock arrival at the registers' clock pins,
-midway between early and late arrival with the 5% derates:
+midway between early and late arrival with the 5% derates. In the shift
+mode every register counts as a port register, because the scan ports reach
+all of them:
 
-=======================  ==========  ==========  ==========
-Figure (full4)           SS          TT          FF
-=======================  ==========  ==========  ==========
-Mean insertion delay     330.7 ps    247.1 ps    200.8 ps
-Port registers, largest  17.8 ps     11.0 ps     7.7 ps
-distance from the mean
-=======================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========
+Figure (full5)                  SS          TT          FF
+==============================  ==========  ==========  ==========
+Mean insertion delay            362.2 ps    269.5 ps    217.5 ps
+Port registers (func, 438),     10.9 ps     9.7 ps      9.0 ps
+largest distance from the mean
+Every register (shift),         16.4 ps     10.5 ps     9.4 ps
+largest distance from the mean
+==============================  ==========  ==========  ==========
 
 Balance the block's ``clk`` pin against the controller's registers with this
 insertion delay, so that the block's registers and the controller's see the
@@ -324,16 +333,16 @@ block's registers, not from the ``clk`` pin, and the minimum delays are
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L``,
 5 fF on each stream and status port and 10 fF on each bottom-edge port. Each
-input pin drives one buffer inside the block (three for ``scan_en``). Every
+input pin drives one buffer inside the block (two for ``scan_en``). Every
 stream input goes through that buffer into a register, and every stream and
 status output comes from a register. Setup uncertainty is 22 ps and hold
 uncertainty 8 ps. Every port register is within 30 ps of the mean clock
 arrival, and the 0 ps minimum delays make the block's own hold checks rely
 on that.
 
-In sign-off run full4 the functional mode meets setup at SS with +30.1 ps
-and hold at FF with +10.4 ps, every output meets its budget at SS with at
-least +160 ps, and the shift mode meets setup at SS with +4,733 ps.
+In sign-off run full5 the functional mode meets setup at SS with +26.8 ps
+and hold at FF with +7.4 ps, every output meets its budget at SS with at
+least +172.9 ps, and the shift mode meets setup at SS with +4,712.8 ps.
 
 ``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
 late, so each input beat waits one cycle at the pins before it is taken, and
@@ -386,49 +395,54 @@ Scan
 The block has full scan in 16 chains, stitched after placement. Every
 register is in a chain, and the SRAMs are not. Each chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The registers are cut into 16 vertical
-strips of equal count, chain 0 at the left, and each chain runs up the left
-half of its strip and down the right half, so both of its ports are on the
-bottom edge below it. The order of every chain is listed in
+strips of equal count (within one), chain 0 at the left, and each chain
+runs up the left half of its strip and down the right half, so both of its
+ports are on the bottom edge below it. The order of every chain is listed in
 ``build/flow/results/asap7/puccoon_dsc/base/scan_chains.txt``, one register
 a line from ``scan_in`` to ``scan_out``.
 
 =====  =========  =======  ==================  ===================
 Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  =========  =======  ==================  ===================
-0          1,242  no       12.876              20.844
-1          1,242  no       26.316              34.620
-2          1,242  no       41.916              45.276
-3          1,243  yes      50.076              53.100
-4          1,242  no       55.836              61.164
-5          1,242  no       63.612              70.140
-6          1,243  yes      76.812              79.404
-7          1,242  no       85.980              87.516
-8          1,242  no       94.332              100.236
-9          1,243  yes      102.252             112.140
-10         1,242  no       117.900             140.700
-11         1,242  no       141.708             142.716
-12         1,243  yes      146.412             148.380
-13         1,242  no       154.140             163.116
-14         1,242  no       187.068             206.700
-15         1,243  yes      221.340             231.996
+0          1,317  yes      10.332              11.964
+1          1,318  no       27.804              31.932
+2          1,318  no       38.892              43.404
+3          1,318  no       46.044              52.908
+4          1,317  yes      54.588              63.564
+5          1,318  no       65.868              72.348
+6          1,318  no       73.788              78.012
+7          1,318  no       85.788              92.220
+8          1,317  yes      98.556              104.172
+9          1,318  no       105.612             113.628
+10         1,318  no       118.476             140.700
+11         1,318  no       141.708             142.716
+12         1,317  yes      148.476             149.484
+13         1,318  no       155.532             162.636
+14         1,318  no       191.628             194.988
+15         1,318  no       214.716             236.508
 =====  =========  =======  ==================  ===================
 
-That is 19,877 registers in all, read from the final layout's chain record,
-and run full4 counts the same number in the netlist.
-The ports are on M5 at the bottom edge. The kit's scan flip-flops have only
-an inverting output, so a chain of odd length returns its input inverted.
+That is 21,084 registers in all, read from the final layout's chain record,
+and run full5 counts the same number in the netlist. The port positions are
+those of run full5's layout. The ports are on M5 at the bottom edge. The
+kit's scan flip-flops have only an inverting output, so a chain of odd
+length returns its input inverted, and the column above follows from that
+rule.
 
 ``scan_en`` high selects shift. It also holds every clock gate open, so
 every register is clocked during shift. ``scan_en`` must be low in the
-functional mode and during capture, which runs at the functional clock. It
-drives a tree of 643 buffers in two levels in the final layout, timed for
-setup at SS and hold at FF in the shift mode, with 370 ps of input delay.
-Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on ``scan_in`` and
+functional mode and during capture, which runs at the functional clock. In
+the final layout the pin drives two buffers, the roots of a buffer tree that
+is timed for setup at SS and hold at FF in the shift mode, with 370 ps of
+input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on ``scan_in`` and
 ``scan_out``.
 
-The project's scan shift check (``make scan-shift``) passed on the netlist
-of the final layout. It shifted a random pattern through all 16 chains for
-1,371 cycles and found the order, length and inversion of each as recorded.
+The project's scan shift check (``make scan-shift``) shifts a random pattern
+through all 16 chains and compares the order, length and inversion of each
+with the chain record. Its last recorded pass is on the release 1.0 layout
+(RTL 0efc859, chains of 1,242 and 1,243 registers). No result of it on the
+release 1.1 layout is recorded, so the chains above are not yet confirmed by
+simulation.
 
 Hand-off files
 --------------
@@ -441,9 +455,8 @@ and the SPEF are not committed, so you take them from ``build/handoff``.
 view against the layout. If the layout is older than its sources, the flow
 runs first. ``make handoff-commit`` renews the committed views from the
 checked ones in ``build/handoff``. Sign-off holds the committed views equal to
-the built ones. Run full4 held the six views of release 1.0, and sign-off's
-rebuilt check alone passed on all nine current views (run record Hand-off
-timing models).
+the built ones, and run full5 found all nine views below equal to those
+rebuilt from the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -496,9 +509,9 @@ Setup then takes the late model's clock-to-output and setup constraints, and
 hold takes the early model's clock-to-output and hold constraints. Check
 setup with the SS pair and hold with the FF pair, as sign-off does for the
 block. You should not time hold from a late model alone. At FF its
-clock-to-output lies 34.5 to 75.2 ps after the early path's (run record
-Hand-off timing models), so every hold check on an output would read that
-much too well.
+clock-to-output lies 35.5 to 78.5 ps after the early path's (the check of
+``make handoff`` on the release 1.1 layout), so every hold check on an output
+would read that much too well.
 
 Time the clock as propagated. Under an ideal clock, OpenSTA takes the model's
 clock tree path off the block's arcs, as if the tree inside the block were
@@ -515,16 +528,16 @@ timing of the layout's netlist and parasitics at the same corner, with the
 derates and the port loads of the functional constraints (5 fF on the stream
 and status ports, 10 fF on the bottom edge). It also reads each pair at a top
 in OpenSTA, as above, and compares what the timer takes for max and min with
-the same flat figures. Every figure must agree within 1% or 0.5 ps. In run
-record Hand-off timing models all 898 figures of each model and all 1,192
-figures of each pair at the top agreed:
+the same flat figures. Every figure must agree within 1% or 0.5 ps. In the
+check of ``make handoff`` on the release 1.1 layout, all 898 figures of each
+model and all 1,192 figures of each pair at the top agreed:
 
 =======  ==================  ===================  ====================
 Corner   Late model, worst   Early model, worst   Pair at a top, worst
 =======  ==================  ===================  ====================
-SS       0.195 ps            0.126 ps             0.195 ps
-TT       0.116 ps            0.115 ps             0.116 ps
-FF       0.098 ps            0.071 ps             0.098 ps
+SS       0.157 ps            0.132 ps             0.157 ps
+TT       0.110 ps            0.095 ps             0.110 ps
+FF       0.094 ps            0.085 ps             0.094 ps
 =======  ==================  ===================  ====================
 
 The timing models cover the functional mode only. Time the shift mode flat,
@@ -533,26 +546,37 @@ from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 Open items
 ----------
 
-Sign-off run full4 passed, and these items remain open after it.
-``signoff/pending`` and the README list the current ones.
+Sign-off run full5 passed with these items open. ``signoff/pending`` lists
+them under the project's own keys, and the README lists them too.
 
-- Some layers miss the throughput of e x oc / 4 cycles per block: layers
-  with e = 16 and 24 or more output channels (in run full4, 16 x 24 took 139
-  cycles at ``w_out`` 8 and 180 at ``w_out`` 4 against 96, and 16 x 64 at
-  ``w_out`` 4 took 267 against 256), 32 x 24 at ``w_out`` 5 to 7 (202
-  against 192 at ``w_out`` 6), 48 x 24 at ``w_out`` 7 (290 against 288), and
-  every layer whose oc four does not divide, which takes e x ceil(oc/4).
-  Plan the NPU's schedule with the block-time table of Puccoon-DSC
-  specification, Block time.
-- The register file's read ports keep a fixed position mapping instead of
-  addressing any entry. This changes nothing at the ports.
-- Two of 30 mutants and one of 20 control mutants survive in run full4.
+- Strips with ``w_out`` of 1, 2, 3 or 5 miss e x oc / 4 cycles per eight
+  positions. A block ends at the end of its second output row and takes the
+  same time however few positions it holds (in run full5, 128 x 32 took
+  4,096, 2,048, 1,366 and 1,093 cycles against 1,024, and 32 x 24 at
+  ``w_out`` 5 took 205 against 192). Plan the NPU's schedule with the
+  block-time table of Puccoon-DSC specification, Block time.
+- The array takes e x ceil(oc/4) cycles, so a layer whose oc is not a
+  multiple of four misses e x oc / 4 (oc = 25 takes 7e against 6.25e).
+- The register file's eight read ports take any entry in the RTL, but the
+  array reads position p on port p, so synthesis keeps 32:1 read trees.
+  This is a deviation from the requirements' register file and changes
+  nothing at the ports.
 - The abstract is a square with the notch obstructed, so it fits the NPU
   floorplan only after the steps of `Controller in the notch`_.
+
+These weaknesses are known and not fixed:
+
+- One of 30 mutants and one of 20 control mutants survive in run full5. They
+  hold at 1 the test enable of the array's accumulator clock gate and the
+  weight register's load. Neither changes a port or a macro pin.
+- In the clock report of the final layout, 199 of 1,847 flop-to-flop paths
+  among the 2,000 worst setup ends have 30 to 45.5 ps of clock skew at SS,
+  against the 30 ps budget of Puccoon-DSC specification, Clocking. Every one
+  has positive setup slack.
 - The SRAMs have typical timing views only, estimated power and no layout,
   so the SRAM paths, the power and the drop are estimates, and the SRAM
   layout must be merged at the NPU level.
-- The drop was computed with ideal supplies on the M9 pins. Your bumps and
-  grid are not modelled, which is why your share is given above.
-- The chain order file is not among the hand-off views. Take it from the
-  layout results until it is.
+
+Note also that the drop was computed with ideal supplies on the M9 pins, and
+that the chain order file is not among the hand-off views, so you must take
+it from the layout results.
