@@ -439,10 +439,10 @@ input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on ``scan_in`` 
 
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
-with the chain record. Its last recorded pass is on the release 1.0 layout
-(RTL 0efc859, chains of 1,242 and 1,243 registers). No result of it on the
-release 1.1 layout is recorded, so the chains above are not yet confirmed by
-simulation.
+with the chain record. The release build of release 1.1 (``make signoff``
+in a fresh clone of commit c08dc72) passed it on the final layout: 1,446
+shift cycles through 16 chains of 1,317 and 1,318 registers, 21,084 in all,
+with no problem (run record Release runs).
 
 Hand-off files
 --------------
