@@ -1,15 +1,155 @@
-Puccoon-DSC release 1.0
-=======================
+Puccoon-DSC releases
+====================
+
+Each release is built from one commit of the repository, in a fresh clone
+with an empty build folder, by ``make signoff``, and then judged with
+``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
+runs gives both verdicts of each release as they were printed.
+
+Release 1.1
+-----------
+
+Release 1.1 of Puccoon-DSC is built from commit c08dc72, with the RTL frozen
+at commit 4cd896d. It is a functional change of release 1.0 in the same
+outline.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* Output staging holds three slices instead of two, and the line buffers
+  keep S rows a memory in a ring of row slots (S the largest power of two
+  with S x ``w_in`` x e/8 at most 256). Small layers now take e x oc / 4
+  per eight positions: 16 x 24 takes 96 cycles at ``w_out`` 8 and 4
+  (release 1.0: 139 and 180), 16 x 64 at ``w_out`` 4 takes 256 (267), 32 x
+  24 at ``w_out`` 6 and 7 takes 192 (202) and 48 x 24 at ``w_out`` 7 takes
+  288 (290). The block rule, the tile order and every port latency are
+  unchanged. The block takes the first beat of a tile only while no tile
+  waits and fewer than three are in flight (Puccoon-DSC interface, Input
+  tiles). Puccoon-DSC design review lists the findings U1 to U3 of this
+  change.
+* The block-time table of the specification covers every ``w_out`` from 1
+  to 8, and ``+test=block_cycles`` holds 29 layers to it.
+* The testbench checks, in its own macro models, that the partial-sum
+  memory is unused with one output-channel group, that the pointwise
+  weight memories are read as the specification states, and that no clock
+  gate passes an edge with its enable low in the functional mode. Sign-off
+  now catches 29 of 30 mutants.
+* Each corner has an early timing model beside the late one, and the
+  models' output pins no longer carry the block's own wire capacitance,
+  which their tables already hold. Read the late model for setup and the
+  early one for hold (Puccoon-DSC integration notes).
+* ``make handoff`` places the abstract in a small top with a controller in
+  the notch, as the NPU flow would, and reports what fails.
+* The floorplan check holds the outline to the side fixed at the first RTL
+  freeze. The release 1.1 netlist starts at 64.1% of the core in it.
+
+Status
+~~~~~~
+
+From a fresh clone of commit c08dc72, ``make signoff`` gave SIGNOFF PASS,
+with 30 checks passed and four not applicable (no frozen table, no antenna
+rules in the kit, no hardened sub-block, no project fault), and the
+project's own checks (scan shift through all 16 chains, the four-state
+reset check, the SLVT share and the clock report) passed. Its figures equal
+those of sign-off run ``full5``. The run record Release runs gives the
+verdicts as they were printed, with the state of the ``--release`` run.
+
+Closed
+~~~~~~
+
+Every target of the requirements' list is met in sign-off run ``full5``
+and in the release runs: setup at SS and hold at FF in both modes with 5%
+OCV, the port budgets, scan in 16 chains with shift at 100 MHz, the outline,
+the SLVT share, the signal and supply layers, the static drop per rail, the
+workload's 1,024 cycles per block, the locked block-time goals, both
+register-file latencies, DRC and LVS. The open row of release 1.0 for small
+layers is closed for every ``w_out`` of 4 and of 6 and more.
+
+Open
+~~~~
+
+These rows stand in ``signoff/pending`` under the project's own keys, which
+sign-off does not judge:
+
+==============================================  ==================================
+Row                                             Reason
+==============================================  ==================================
+``puccoon_dsc/throughput/narrow_strips``        strips with ``w_out`` of 1, 2, 3
+                                                or 5 miss e x oc / 4, because a
+                                                block ends at its second output
+                                                row
+``puccoon_dsc/throughput/oc_not_multiple_of_``  an oc that four does not divide
+``lanes``                                       takes e x ceil(oc/4), which no
+                                                design with eight one-byte read
+                                                ports can avoid
+``puccoon_dsc/regfile/fixed_read_ports``        the register file's read ports
+                                                keep a fixed position mapping, a
+                                                deviation from the requirements'
+                                                any-entry ports
+``puccoon_dsc/handoff/notch_fit``               the abstract is the bounding
+                                                square, so the controller does
+                                                not fit in the notch without
+                                                change
+==============================================  ==================================
+
+The README lists the weaknesses that remain beside them: two mutant
+survivors that change no port or macro pin, 199 paths with 30 to 45.5 ps
+of clock skew and positive slack, and typical-only SRAM views.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build of commit c08dc72 made these files in ``build/handoff``.
+The abstract, the six models and the constraints are also committed in
+``handoff/``, and sign-off's rebuilt check found each committed file equal
+to the rebuilt one. The clone's synthesized netlist, final DEF
+(``6_final.def``, SHA-256 ``09b08921...e73b``) and SPEF were byte for byte
+those of the build of run ``full5``.
+
+================================  ================================================================
+File                              SHA-256 of the release build
+================================  ================================================================
+``puccoon_dsc.gds``               4bbc970fbb9037013c93d947804d38f3ed4f0df9ecbc4388018b16790e0c9b86
+``puccoon_dsc.v``                 1619776e9057fedd8d5c506214b68f95e237959f42cbcce8a7c4c7edf77c71cc
+``puccoon_dsc.spef``              3944f29005a1d9e2b3b95bf848aff238b8d6f9041cbf37f24ff5be9f2c24520e
+``puccoon_dsc.lef``               e90ecf7a9ab97c7c96aeb605ea2e9186f9defa97851d483663402d52b1c43862
+``puccoon_dsc_SS.lib``            0874624b5118df5569ae2cbca492afc887e27c930224a9eb8ca196e7996b9541
+``puccoon_dsc_SS_early.lib``      d1bf06467a6f6749e034e06038dfca7a7884cbe23a45beeb3640c5702ccd1f16
+``puccoon_dsc_TT.lib``            fc4903a9df286cbe62fd35c60a0d74dbbb6e0a1eceb5fb4751b6af1bcde6cac2
+``puccoon_dsc_TT_early.lib``      3de6e2e5b1e9e74a933f382c22c868e3a267872227d6dbf98d009a0a5b68a13f
+``puccoon_dsc_FF.lib``            2d2debd223dca67f203ac93dd904c8e90456ef6f111682c7d2ca6d33b39f7eb4
+``puccoon_dsc_FF_early.lib``      38d4fe46ddb4a23f858a4378032125448751648e4451fb8ffa32404ad8895a74
+``puccoon_dsc_func.sdc``          1863c8d1ae0db22e20b58e1053f0f66484564d081231ddbdfbd730730b7be9ae
+``puccoon_dsc_shift.sdc``         dc77620ff001abdc77fba64449cecd5f5b6fec331ac93f7c7df50d104f26d8e9
+================================  ================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. ``git checkout c08dc72`` for release 1.1, or ``git checkout 717ed29``
+   for release 1.0.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS, whose headers carry the time of its build.
+
+Release 1.0
+-----------
 
 Release 1.0 of Puccoon-DSC is built from commit 717ed29, with the RTL frozen
 at commit 0efc859. The commits after 717ed29 change only documents and run
 records. The release was built once from a fresh clone with an empty build
 folder, by ``make signoff``, and then judged with ``signoff run
-signoff/puccoon_dsc.toml --release``. The run record Release 1.0 gives both
+signoff/puccoon_dsc.toml --release``. The run record Release runs (Release 1.0) gives both
 verdicts as they were printed and compares their figures with the README.
 
 Status
-------
+~~~~~~
 
 Both runs ended with SIGNOFF PASS, 30 checks passed and four not applicable
 (no frozen table, no antenna rules in the kit, no hardened sub-block, no
@@ -18,7 +158,7 @@ the four-state reset check, the SLVT share and the clock report) passed in
 the release run. The block is signed off at its targets in this release.
 
 Closed
-------
+~~~~~~
 
 Every target of the requirements' list is met in the release run: setup at
 SS and hold at FF in both modes with 5% OCV, the port budgets, scan in 16
@@ -31,7 +171,7 @@ and tiles of one layer overlap with no overhead. The README's Targets table
 gives each figure with its run.
 
 Open
-----
+~~~~
 
 These rows stand in ``signoff/pending`` under the project's own keys, which
 sign-off does not judge:
@@ -60,7 +200,7 @@ clock-to-output tables only in the timing models, and typical-only SRAM
 views.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 The release run built these files in ``build/handoff``. The abstract, the
 models and the constraints are also committed in ``handoff/``, and the
@@ -87,7 +227,7 @@ differed in 844 bytes, all of them in those date fields, and their DEF
 rebuilt layout by its DEF, netlist and SPEF.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clone of the repository at commit 717ed29, with ``build/`` an empty
 folder or a link to one:

@@ -1,5 +1,45 @@
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 was built from commit c08dc72 in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder), in two runs, one after the other.
+
+The release run, ``make signoff``, synthesized the RTL, ran the flow to the
+GDS with the timing ECO, built and checked the hand-off views (the fit check
+with its three items open), ran the whole sign-off and the project's own
+checks in 89 minutes 50 seconds. It printed::
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 3212 s
+   PASS  drc          3 of 3 items passed, 3225 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: scan-shift PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 4 passed, 0 failed
+
+Every one of the 182 figures of its report.json equals that of sign-off run
+``full5``, except the simulator's run time (14.4 against 12.7 s). The
+clone's synthesized netlist, final DEF and SPEF, the abstract and the six
+models were byte for byte those of the build of ``full5``. As in release
+1.0, the equivalence check passed with the note that 1,355 of its 65,474
+compare points (lane product registers) rest on 20,000 random cycles rather
+than a proof, in ``full5`` as well. ``make eqcheck`` and ``make
+eqcheck-layout`` proved the synthesized and the routed netlist equal to the
+RTL in CI on commit 9e12c01, which has the same RTL and flow.
+
+The second run, ``signoff run signoff/puccoon_dsc.toml --release -j 8
+--out build/signoff/release`` in the same clone, had not ended when this
+record was written, and its verdict is not recorded here yet.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 was built from commit 717ed29 in a fresh clone
 (``git clone``, ``build/`` a link to a new empty folder), in two runs, one
@@ -35,7 +75,7 @@ date fields of the library and structure headers. The six committed views
 equalled the rebuilt ones byte for byte.
 
 Not a full proof
-----------------
+~~~~~~~~~~~~~~~~
 
 In both runs the equivalence check passed with the note that 1,349 of its
 61,853 compare points (lane product registers) rest on 20,000 random cycles
