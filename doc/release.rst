@@ -11,7 +11,8 @@ Release 1.1
 
 Release 1.1 of Puccoon-DSC is built from commit c08dc72, with the RTL frozen
 at commit 4cd896d. It is a functional change of release 1.0 in the same
-outline.
+outline. The commits after c08dc72 change only documents and run records
+(the integration notes' figures, the README and these notes).
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
@@ -51,8 +52,10 @@ with 30 checks passed and four not applicable (no frozen table, no antenna
 rules in the kit, no hardened sub-block, no project fault), and the
 project's own checks (scan shift through all 16 chains, the four-state
 reset check, the SLVT share and the clock report) passed. Its figures equal
-those of sign-off run ``full5``. The run record Release runs gives the
-verdicts as they were printed, with the state of the ``--release`` run.
+those of sign-off run ``full5``. Then ``signoff run --release`` in the
+same clone gave SIGNOFF PASS with the same checks and figures. The run
+record Release runs gives both verdicts as they were printed. The block is
+signed off at its targets in this release, with the open rows below.
 
 Closed
 ~~~~~~

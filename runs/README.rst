@@ -182,6 +182,15 @@ record of its own in this folder.
      - 0
      - 0
      - \- (68.6% of the core with taps and macros)
+   * - Release 1.1 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release``, both PASS
+     - c08dc72
+     - +26.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full5``),
 written by ``signoff run --record``, which later runs are held to within

@@ -34,9 +34,18 @@ than a proof, in ``full5`` as well. ``make eqcheck`` and ``make
 eqcheck-layout`` proved the synthesized and the routed netlist equal to the
 RTL in CI on commit 9e12c01, which has the same RTL and flow.
 
-The second run, ``signoff run signoff/puccoon_dsc.toml --release -j 8
---out build/signoff/release`` in the same clone, had not ended when this
-record was written, and its verdict is not recorded here yet.
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 8 --out
+build/signoff/release`` in the same clone took 53 minutes and printed::
+
+   PASS  mutants      2 of 2 items passed, 3127 s
+   PASS  drc          3 of 3 items passed, 3161 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of ``full5`` and of the release run, except the
+simulator's run time (12.0 s), and so equal the README's Targets table.
 
 Release 1.0
 -----------
