@@ -156,9 +156,9 @@ The rows of a tile are sent in row sets, one set for each block of the tile
 ``y_last(k) + 2``, where ``y_first`` and ``y_last`` are its first and last
 output rows. Its set holds the rows that it reads and no earlier block
 reads, which are rows ``R(k-1) + 1`` to ``R(k)`` with ``R(k) = y_last(k) +
-2`` and ``R(-1) = -1``. The set of the first block is rows 0 to 2, or 0 to
-3 when that block spans two output rows. A set can be empty, for a block
-that lies in a row whose input rows came with an earlier set.
+2`` and ``R(-1) = -1``. The set of the first block is rows 0 to
+``y_last(0) + 2``. A set can be empty, for a block that lies in a row whose
+input rows came with an earlier set.
 
 Within a set the beats go in this order, the last item changing fastest:
 
@@ -170,18 +170,29 @@ Within a set the beats go in this order, the last item changing fastest:
 Sets follow each other in block order. Because the channel group changes
 slowest, the block can write group ``b`` of the next rows into the words of
 group ``b`` that the running blocks have finished reading, while they still
-read the later groups. The set sizes repeat with the block lengths:
+read the later groups. The set sizes repeat with the block lengths, which
+depend on the number of row slots S (see `Output tiles`_):
 
-=========  ==========================================
-``w_out``  Rows in the sets of blocks 0, 1, 2, ...
-=========  ==========================================
-1 to 4     4, 2, 2, 2, ...
-5          4, 1, 2, 1, 2, ...
-6          4, 1, 1, 2, 1, 1, 2, ...
-7          4, 1, 1, 1, 1, 1, 1, 2, then 1 six times and 2, ...
-8          3, 1, 1, 1, ...
-16         3, 0, 1, 0, 1, ...
-=========  ==========================================
+=========  =========================================  ====================
+``w_out``  Rows in the sets of blocks 0, 1, 2, ...    Where
+=========  =========================================  ====================
+1          10, 8, 8, ...                              S of 4 or more
+1          8, 6, 6, ...                               S = 2 (e of 176 and
+                                                      more)
+2          6, 4, 4, ...                               every layer
+3          5, 3, 2, then 3, 3, 2 in turn              S of 2 or more
+3          4, 2, 2, ...                               S = 1 (e of 208 and
+                                                      more)
+4          4, 2, 2, ...                               every layer
+5          4, 2, 1, 2, 1, then 2, 2, 1, 2, 1 in turn  S of 2 or more
+5          4, 1, 2, 1, 2, ...                         S = 1 (e of 160 and
+                                                      more)
+6          4, 1, 1, 2, 1, 1, 2, ...                   every layer
+7          4, 1, 1, 1, 1, 1, 1, 2, then 1 six times   every layer
+           and 2, ...
+8          3, 1, 1, 1, ...                            every layer
+16         3, 0, 1, 0, 1, ...                         every layer
+=========  =========================================  ====================
 
 A tile has ``h_in * 3 * w_in * e / 16`` beats, and ``s_axis_tlast`` must be
 high on its last beat, which is channel group ``e/16 - 1`` of row
@@ -256,12 +267,28 @@ Output tiles
 
 Output positions of a tile are taken in raster order (row ``y`` from 0 to
 ``h_out - 1``, column ``x`` from 0 to ``w_out - 1``) and grouped into blocks.
-A block holds the next eight positions, but ends early at the end of its
-second output row, so that it never needs more than four input rows of a
-frame. With ``w_out`` of 4 or of 6 and more, every block except the last of
-a tile has eight positions. With ``w_out`` of 1, 2 or 3 each block covers two
-whole rows, and with ``w_out`` of 5 blocks of eight and seven positions
-alternate. The last block of a tile can be shorter in every case.
+A block holds the next eight positions. It ends early only where it would
+enter more than 4S - 2 output rows, where S is the layer's number of row
+slots (see `Input tiles`_), so that it never needs more than the 4S input
+rows of a frame that the line buffers keep. The limit is two rows at S = 1,
+six rows at S = 2, and never reached within eight positions from S = 4 on.
+Every block except the last of a tile therefore has eight positions, with
+these exceptions:
+
+=========  =======================  ======================================
+``w_out``  Where                    Blocks
+=========  =======================  ======================================
+1          S = 2 (e of 176 and      six positions each
+           more)
+3          S = 1 (e of 208 and      six positions each, two whole rows
+           more)
+5          S = 1 (e of 160 and      eight and seven positions in turn
+           more)
+=========  =======================  ======================================
+
+The last block of a tile can be shorter in every case. S = 1 gives the
+blocks of releases 1.0 and 1.1, which always ended at the end of their
+second output row.
 
 Each block is sent as ``ceil(oc/16)`` slices. Slice ``s`` holds output
 channels ``16s`` to ``16s+15``, and is sent as one beat for each position of
@@ -277,16 +304,19 @@ A block takes T cycles however few positions it holds, where T is the block
 time of Puccoon-DSC specification, Block time. Eight positions of a strip
 therefore take T x 8 / m cycles in steady state, with m the mean number of
 positions in a block of that strip (see `Output tiles`_), as long as you
-send at one beat every two cycles and hold ``m_axis_tready`` high. The same
-section of the specification gives the figure for each ``w_out``, the
-layers measured, and the lower bound that the input rate sets, which at a
-``w_out`` of 1 is above the requirements' figure for any design.
+send at one beat every two cycles and hold ``m_axis_tready`` high, and as
+long as the input keeps pace. The same section of the specification gives
+the figure for each ``w_out``, the layers measured, and the time that the
+input rate sets. With ``w_out`` of 1 the input takes longer than the
+requirements' figure for any design.
 
-The row slots and the three-slice output staging of release 1.1 change no
-latency at the ports. The input and output handshakes, the two cycles
-that the first beat of a tile behind a running tile waits when no other
-tile is waiting, the timing of ``status_busy`` and ``status_error``, and
-reset all behave as this guide states them, and the tile order and set sizes are those of release 1.0.
+Release 1.2 lets blocks of narrow strips span more output rows, which
+changes the block lengths, and with them the order of the output beats and
+the input sets, wherever ``w_out`` is 1, 2, 3 or 5 and S is 2 or more. It
+changes no latency at the ports. The input and output handshakes, the two
+cycles that the first beat of a tile behind a running tile waits when no
+other tile is waiting, the timing of ``status_busy`` and ``status_error``,
+and reset all behave as this guide states them.
 
 Status
 ------

@@ -167,14 +167,19 @@ b. The tile order of Puccoon-DSC interface (Input tiles) sends the next rows
 channel group first, so that their group b can replace the dead words while
 the running block still reads the later groups.
 
-A block reads input rows Y to Y+2, or Y to Y+3 when it spans two output
-rows, which is one row in each memory of a frame. Memory m holds row
-Y + ((m - Y) mod 4) for the block, so the four memories of a frame can have
-different slot bases in one sweep, where the block's rows cross a multiple
-of four. The sequencer works out the four bases once a block, while the
-block's geometry settles, and each sweep carries them into its engine. Each
-of the two sweep engines keeps its own four, because the sweeps that
-overlap in the engines can belong to different blocks.
+A block that spans n output rows from row Y reads input rows Y to
+Y + n + 1. The window of output row R reads rows R to R + 2, one in each
+of three memories of a frame. While a sweep is in row R, memory m is set to
+the slot of row R + ((m - R) mod 4), which serves the windows of rows R and
+R + 1, so the halo columns of the next row can be read before the sweep
+enters it. The four memories of a frame can therefore have different slot
+bases in one sweep, where the rows cross a multiple of four. The sequencer
+works out the four bases for the block's first row Y while the block's
+geometry settles, and each sweep carries them into its engine. At each row
+break the engine moves the base of memory R mod 4 on by one slot, from row
+R to row R + 4, which gives the bases of row R + 1. Each of the two sweep
+engines keeps its own four, because the sweeps that overlap in the engines
+can belong to different blocks.
 
 Slots are 256/S words apart. A row fills at most 256/S words, so a column
 word (below ``row_words``) and a slot base never have a bit in common, and
@@ -217,10 +222,10 @@ the macros, and takes no beat of the next unit until then.
 
 With S = 1, row R replaces row R - 4, which the running block or the one
 before it can still read, so the next rows wait for the sweep (see `Block
-time`_). With S of 2 or more, the replaced row lies at least 4S - 3 rows
-before the first row of the block that needs row R, and the next sets load
-while earlier blocks still read. The block rule, the tile order and the set
-sizes are the same for every S.
+time`_). With S of 2 or more, the replaced row lies before the first row of the
+block that needs row R, and the next sets load while earlier blocks still
+read. How many output rows a block may span depends on S (see
+`Sequencer`_), and so do the tile order and the set sizes.
 
 The macros have one port. In each cycle the sweeps read the three row
 buffers of the current frame and halo columns of the other frames, and a
@@ -401,13 +406,16 @@ Sequencer
 ---------
 
 Blocks follow the rule in Puccoon-DSC interface, Output tiles. A block holds
-the next eight positions in raster order but ends at the end of its second
-output row, so it never needs more than four input rows of a frame. Without
-that end, a block of eight positions in a strip with ``w_out`` of 1, 2, 3 or
-5 would enter a third output row. The block lengths that the rule gives for
-each ``w_out`` are listed in that section. Row slots leave the rule as it
-is. Blocks that span more output rows would need a different tile order and
-set sizes and a sweep engine for several row breaks (see `Block time`_).
+the next eight positions in raster order and ends early only where it would
+enter more than 4S - 2 output rows, so that it never reads more than the 4S
+input rows of a frame that rule 1 lets the line buffers keep for it (see
+`Line buffers`_). That is two rows at S = 1, as in release 1.1, six at
+S = 2, and no limit within eight positions from S = 4 on. A sweep can cross
+as many row breaks as the block has. The sequencer and the parser each find
+a block's length and last row by stepping through its positions one a
+cycle, which takes at most nine cycles after the block before it moves on.
+The sequencer's walk is hidden in the 24 cycles that follow the last sweep
+of the block before, and the parser's in the beats of the set before.
 
 Nothing stalls once it has started. The sequencer issues a sweep, a group or
 a block only when the buffer downstream has room for everything that it
@@ -527,31 +535,31 @@ than it has output rows, which the steady-state figure leaves out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 28 30
+   :widths: 12 30 28 30
 
    * - ``w_out``
      - Mean block length m
      - Cycles per eight positions
      - Input bound
    * - 1
-     - 2
-     - 4T
+     - 8 from S = 4 on, 6 at S = 2
+     - T, or 4T/3 at S = 2
      - 9e
    * - 2
-     - 4
-     - 2T
+     - 8
+     - T
      - 6e
    * - 3
-     - 6
-     - 4T/3
+     - 8, or 6 at S = 1
+     - T, or 4T/3 at S = 1
      - 5e
    * - 4
      - 8
      - T
      - 4.5e
    * - 5
-     - 7.5 (8 and 7 in turn)
-     - 16T/15
+     - 8, or 7.5 at S = 1 (8 and 7 in turn)
+     - T, or 16T/15 at S = 1
      - 4.2e
    * - 6
      - 8
@@ -566,13 +574,22 @@ than it has output rows, which the steady-state figure leaves out.
      - T
      - 3.75e at 8, falling towards 3e
 
-T is at least 6e at four lanes, so the input bound lies below the block
-figure at every ``w_out``, and the block rule, not the input, sets the
-figure of a narrow strip. The input bound would matter only if blocks were
-no longer cut short by that rule. At ``w_out`` of 1 it is 9e, which is more
-than e x oc / 4 for every oc up to 32 (144 against 96 at 16 x 24, 1,152
-against 1,024 at 128 x 32), so with these input rules no design can meet
-the requirements' figure there.
+T is at least 6e at four lanes. With blocks of eight positions the input
+bound lies above T at ``w_out`` of 1 for every oc up to 32 (144 against 96
+at 16 x 24, 1,152 against 1,024 at 128 x 32), and equals T at ``w_out`` of 2
+for oc up to 24. Those strips are bound by the input, and no design with
+these input rules can meet e x oc / 4 at ``w_out`` of 1.
+
+The input takes a set as e/16 units, one for each channel group (see `Line
+buffers`_). A unit of n rows is 3n ``w_in`` beats, taken at one beat every
+two cycles, and after its last beat the parser takes no beat until the unit
+has drained into the macros. The drain adds at most D = 8 cycles to the
+unit: two cycles for the beat's two words to reach the holding register,
+two for its two writes, up to two more where a sweep reads the macro, and
+two for the parser to see the drain and take the next beat. Where the input
+binds, eight positions therefore take at most (6n ``w_in`` + D) e/16 cycles
+for a set of n rows that brings eight positions, which is 9.5e at ``w_out``
+of 1 and 6.5e at ``w_out`` of 2.
 
 The rows of the next blocks load behind the sweep (see `Line buffers`_).
 Unit b of a set with n rows is 3n ``w_in`` beats, which take u = 6n
