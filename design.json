@@ -7,6 +7,7 @@
     "rtl/sram_256x128.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_128x64_1r1w.sv",
+    "rtl/block_walker.sv",
     "rtl/stream_in.sv",
     "rtl/sequencer.sv",
     "rtl/line_buffer.sv",

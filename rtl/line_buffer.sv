@@ -13,7 +13,9 @@ module line_buffer #(
   input  logic [7:0]              sweep_address,
   input  logic [4:0]              sweep_word,
   input  logic [3:0]              sweep_npos,
-  input  logic [2:0]              sweep_break,
+  input  logic [7:0]              sweep_row_left,
+  input  logic [7:0]              row_last,
+  input  logic [7:3]              slot_step,
   input  logic [1:0]              sweep_row,
   input  logic [2:0]              sweep_byte,
   input  logic                    sweep_set,
@@ -78,7 +80,9 @@ module line_buffer #(
     logic [7:0]        start;
     logic [4:0]        word;
     logic [3:0]        npos;
-    logic [2:0]        break_position;
+    logic [7:0]        row_left;
+    logic              row_end;
+    logic              row_start;
     logic [1:0]        row;
     logic [2:0]        byte_offset;
     logic              set;
@@ -100,7 +104,7 @@ module line_buffer #(
     logic [7:0] next_address;
     logic       next_is_break;
 
-    assign next_is_break = (break_position != '0) && ((position + 5'sd1) == $signed({2'b00, break_position}));
+    assign next_is_break = (position >= 0) && row_end;
 
     always_comb begin
       if (position < 0)
@@ -122,7 +126,9 @@ module line_buffer #(
         start          <= sweep_address;
         word           <= sweep_word;
         npos           <= sweep_npos;
-        break_position <= sweep_break;
+        row_left       <= sweep_row_left;
+        row_end        <= (sweep_row_left == '0);
+        row_start      <= 1'b0;
         row            <= sweep_row;
         byte_offset    <= sweep_byte;
         set            <= sweep_set;
@@ -134,6 +140,18 @@ module line_buffer #(
           phase    <= 2'd0;
           position <= position + 5'sd1;
           address  <= next_address;
+          if (position >= 0) begin
+            row_start <= row_end;
+            if (row_end) begin
+              row_left  <= row_last;
+              row_end   <= (row_last == '0);
+              row       <= row + 2'd1;
+              base[row] <= base[row] + slot_step;
+            end else begin
+              row_left  <= row_left - 8'd1;
+              row_end   <= (row_left == 8'd1);
+            end
+          end
         end else begin
           phase <= phase + 2'd1;
         end
@@ -141,13 +159,14 @@ module line_buffer #(
     end
 
     // Request one read per frame: the main column, or a halo column ahead of a window start
-    function automatic logic window_start(input logic signed [4:0] p, input logic [2:0] brk);
-      return (p == 5'sd0) || ((brk != '0) && (p == $signed({2'b00, brk})));
-    endfunction
+    // A window starts at the block's first position and at every row break.
+    // The bases of row R also serve the halo reads of row R + 1, so the
+    // engine moves them on only when the position enters the new row.
+    logic current_start;
+    logic next_start;
 
-    function automatic logic [1:0] row_of(input logic signed [4:0] p, input logic [2:0] brk, input logic [1:0] r);
-      return ((brk != '0) && (p >= $signed({2'b00, brk}))) ? r + 2'd1 : r;
-    endfunction
+    assign current_start = (position == 5'sd0) || ((position > 0) && row_start);
+    assign next_start    = (position == -5'sd1) || next_is_break;
 
     always_comb begin
       for (int f = 0; f < 3; f++) begin
@@ -156,7 +175,7 @@ module line_buffer #(
         engine_read[e][f] = 1'b0;
         engine_kind[e][f] = KIND_MAIN;
         engine_addr[e][f] = address + {layer_words, 1'b0};
-        engine_row[e][f]  = row_of(position, break_position, row);
+        engine_row[e][f]  = row;
         engine_byte[e][f] = byte_offset;
         target            = (2'(f) > phase) ? position : position + 5'sd1;
         window_address    = (2'(f) > phase) ? address : next_address;
@@ -164,8 +183,8 @@ module line_buffer #(
           engine_read[e][f] = busy && (position >= 0) && (position < $signed({1'b0, npos}));
         end else begin
           engine_read[e][f] = busy && (target >= 0) && (target < $signed({1'b0, npos})) &&
-                              window_start(target, break_position);
-          engine_row[e][f]  = row_of(target, break_position, row);
+                              ((2'(f) > phase) ? current_start : next_start);
+          engine_row[e][f]  = ((2'(f) > phase) || !next_is_break) ? row : row + 2'd1;
           if (2'(f) == ((phase == 2'd2) ? 2'd0 : phase + 2'd1)) begin
             engine_kind[e][f] = KIND_SECOND;
             engine_addr[e][f] = window_address + 8'(layer_words);
@@ -179,7 +198,7 @@ module line_buffer #(
 
     assign engine_main[e]       = busy && (position >= 0) && (position < $signed({1'b0, npos}));
     assign engine_main_frame[e] = phase;
-    assign engine_main_start[e] = window_start(position, break_position);
+    assign engine_main_start[e] = current_start;
     assign engine_main_pos[e]   = position[2:0];
     assign engine_main_last[e]  = (slot == 2'd3) && (position == $signed({1'b0, npos}) - 5'sd1);
     assign engine_set[e]        = set;

@@ -165,7 +165,9 @@ module puccoon_dsc #(
   logic [7:0]            sweep_address;
   logic [4:0]            sweep_word;
   logic [3:0]            sweep_npos;
-  logic [2:0]            sweep_break;
+  logic [7:0]            sweep_row_left;
+  logic [7:0]            row_last;
+  logic [7:3]            slot_step;
   logic [1:0]            sweep_row;
   logic [2:0]            sweep_byte;
   logic                  sweep_set;
@@ -211,7 +213,9 @@ module puccoon_dsc #(
     .sweep_address   (sweep_address),
     .sweep_word      (sweep_word),
     .sweep_npos      (sweep_npos),
-    .sweep_break     (sweep_break),
+    .sweep_row_left  (sweep_row_left),
+    .row_last        (row_last),
+    .slot_step       (slot_step),
     .sweep_row       (sweep_row),
     .sweep_byte      (sweep_byte),
     .sweep_set       (sweep_set),
@@ -255,7 +259,9 @@ module puccoon_dsc #(
     .sweep_address (sweep_address),
     .sweep_word    (sweep_word),
     .sweep_npos    (sweep_npos),
-    .sweep_break   (sweep_break),
+    .sweep_row_left (sweep_row_left),
+    .row_last      (row_last),
+    .slot_step     (slot_step),
     .sweep_row     (sweep_row),
     .sweep_byte    (sweep_byte),
     .sweep_set     (sweep_set),

@@ -27,7 +27,9 @@ module sequencer #(
   output logic [7:0]                    sweep_address,
   output logic [4:0]                    sweep_word,
   output logic [3:0]                    sweep_npos,
-  output logic [2:0]                    sweep_break,
+  output logic [7:0]                    sweep_row_left,
+  output logic [7:0]                    row_last,
+  output logic [7:3]                    slot_step,
   output logic [1:0]                    sweep_row,
   output logic [2:0]                    sweep_byte,
   output logic                          sweep_set,
@@ -66,6 +68,7 @@ module sequencer #(
   logic [7:0]            w_out;
   logic [8:0]            h_out;
   logic [11:0]           row_window;
+  logic [3:0]            row_limit;
 
   always_ff @(posedge clk) begin
     words_per_column <= layer_e[8:3];
@@ -76,6 +79,17 @@ module sequencer #(
     w_out            <= layer_w_in - 8'd2;
     h_out            <= layer_h_in - 9'd2;
     row_window       <= (12'd4 << layer_slot_width) - 12'd1;
+    row_last         <= w_out - 8'd1;
+    slot_step        <= 5'(6'd32 >> layer_slot_width);
+  end
+
+  // Let a block span at most 4S - 2 output rows
+  always_ff @(posedge clk) begin
+    case (layer_slot_width)
+      3'd0:    row_limit <= 4'd2;
+      3'd1:    row_limit <= 4'd6;
+      default: row_limit <= 4'd15;
+    endcase
   end
 
   // Queue a tile that opens while the previous one is still swept
@@ -128,59 +142,49 @@ module sequencer #(
   logic                 geometry_valid;
   logic [1:0]           geometry_wait;
   logic [3:0]           block_npos;
-  logic [2:0]           block_break;
+  logic [7:0]           block_row_left;
   logic                 block_last;
   logic [8:0]           block_next_y;
   logic [7:0]           block_next_x;
   logic [7:0]           block_column;
   logic [11:0]          block_rows_needed;
 
-  logic [7:0]           first_row_count;
-  logic                 more_rows;
-  logic [3:0]           second_row_count;
-  logic [3:0]           geometry_npos;
-  logic [2:0]           geometry_break;
-  logic [8:0]           geometry_next_y;
-  logic [7:0]           geometry_next_x;
+  logic                 walk_start;
+  logic                 walk_done;
+  logic                 walk_settled;
+  logic [3:0]           walk_npos;
+  logic [8:0]           walk_last_y;
+  logic [7:0]           walk_next_x;
+  logic [8:0]           walk_next_y;
 
-  // Settle the geometry over three register stages after the block moves
+  // Walk the block's positions once it is under issue
+  block_walker u_walker (
+    .clk       (clk),
+    .start     (walk_start),
+    .start_x   (block_x),
+    .start_y   (block_y),
+    .w_out     (w_out),
+    .h_out     (h_out),
+    .row_limit (row_limit),
+    .done      (walk_done),
+    .npos      (walk_npos),
+    .last_y    (walk_last_y),
+    .next_x    (walk_next_x),
+    .next_y    (walk_next_y)
+  );
+
   always_ff @(posedge clk) begin
-    first_row_count <= w_out - block_x;
-    more_rows       <= (block_y + 9'd1) < h_out;
-  end
-
-  always_comb begin
-    second_row_count = 4'd8 - first_row_count[3:0];
-    if (9'(second_row_count) > 9'(w_out))
-      second_row_count = w_out[3:0];
-    geometry_npos   = first_row_count[3:0];
-    geometry_break  = '0;
-    geometry_next_y = block_y + 9'd1;
-    geometry_next_x = '0;
-    if (first_row_count >= 8'd8) begin
-      geometry_npos = 4'd8;
-      if (first_row_count != 8'd8) begin
-        geometry_next_y = block_y;
-        geometry_next_x = block_x + 8'd8;
-      end
-    end else if (more_rows) begin
-      geometry_npos  = first_row_count[3:0] + second_row_count;
-      geometry_break = first_row_count[2:0];
-      if (8'(second_row_count) == w_out)
-        geometry_next_y = block_y + 9'd2;
-      else
-        geometry_next_x = 8'(second_row_count);
-    end
+    walk_settled <= walk_done && !walk_start;
   end
 
   always_ff @(posedge clk) begin
-    block_npos   <= geometry_npos;
-    block_break  <= geometry_break;
-    block_next_y <= geometry_next_y;
-    block_next_x <= geometry_next_x;
+    block_npos        <= walk_npos;
+    block_next_y      <= walk_next_y;
+    block_next_x      <= walk_next_x;
+    block_last        <= walk_next_y >= h_out;
+    block_row_left    <= w_out - block_x - 8'd1;
     block_column      <= 8'(block_x * words_per_column);
-    block_rows_needed <= tile_base + 12'(block_y) + 12'(block_break != '0) + 12'd3;
-    block_last        <= block_next_y >= h_out;
+    block_rows_needed <= tile_base + 12'(walk_last_y) + 12'd3;
   end
 
   // Work out the slot base of each line-buffer memory for the block
@@ -201,7 +205,7 @@ module sequencer #(
       block_base[m] <= (2'(m) >= first_memory) ? first_base : second_base;
   end
 
-  assign geometry_valid = (geometry_wait == '0);
+  assign geometry_valid = (geometry_wait == '0) && walk_done && walk_settled && !walk_start;
 
   // Position of the next sweep in the block
   logic [HALF_BITS-1:0] half_index;
@@ -269,6 +273,14 @@ module sequencer #(
                                staging_reserved;
   assign sweep_go            = tile_run && geometry_valid && primed && lane_free && rows_ready &&
                                ((slot != 2'd3) || swap_ready);
+
+  // Walk each block from its first position
+  always_ff @(posedge clk) begin
+    if (rst)
+      walk_start <= 1'b1;
+    else
+      walk_start <= tile_begin || (sweep_go && block_end);
+  end
 
   // Issue sweeps and step through the tiles
   always_ff @(posedge clk) begin
@@ -343,8 +355,8 @@ module sequencer #(
     if (sweep_go) begin
       sweep_address <= block_column + 8'(channel_base[7:3]);
       sweep_word    <= channel_base[7:3];
-      sweep_npos    <= block_npos;
-      sweep_break   <= block_break;
+      sweep_npos     <= block_npos;
+      sweep_row_left <= block_row_left;
       sweep_row     <= tile_base[1:0] + block_y[1:0];
       sweep_byte    <= channel_base[2:0];
       sweep_set     <= set;

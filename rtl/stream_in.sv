@@ -417,16 +417,16 @@ module stream_in (
   // Walk the blocks to find the next row set
   // Only blocks that read a row past the current set start a new set, so
   // blocks inside a row that has already come are stepped over.
-  logic [8:0] walk_y;
+  logic       walk_start;
   logic [7:0] walk_x;
-  logic       walk_phase;
-  logic [7:0] walk_first_count;
-  logic       walk_more_rows;
-  logic       walk_spans;
+  logic [8:0] walk_y;
+  logic       walk_done;
+  logic [3:0] walk_npos;
+  logic [8:0] walk_last_y;
   logic [8:0] walk_rows_end;
-  logic [8:0] walk_next_y;
   logic [7:0] walk_next_x;
-  logic [3:0] walk_second_count;
+  logic [8:0] walk_next_y;
+  logic [3:0] block_row_limit;
 
   assign layer_write  = beat_valid && !beat_second && (beat_action == ACTION_LAYER);
   assign walk_restart = layer_written || (tile_step && tile_end);
@@ -440,48 +440,58 @@ module stream_in (
     h_out <= layer_h_in - 9'd2;
   end
 
+  // Let a block span at most 4S - 2 output rows
   always_ff @(posedge clk) begin
-    walk_first_count <= w_out - walk_x;
-    walk_more_rows   <= (walk_y + 9'd1) < h_out;
+    case (layer_slot_width)
+      3'd0:    block_row_limit <= 4'd2;
+      3'd1:    block_row_limit <= 4'd6;
+      default: block_row_limit <= 4'd15;
+    endcase
   end
 
-  always_comb begin
-    walk_spans        = (walk_first_count < 8'd8) && walk_more_rows;
-    walk_rows_end     = walk_y + 9'd3 + 9'(walk_spans);
-    walk_second_count = 4'd8 - walk_first_count[3:0];
-    if (9'(walk_second_count) > 9'(w_out))
-      walk_second_count = w_out[3:0];
-    walk_next_y = walk_y + 9'd1;
-    walk_next_x = '0;
-    if (walk_first_count > 8'd8) begin
-      walk_next_y = walk_y;
-      walk_next_x = walk_x + 8'd8;
-    end else if (walk_spans) begin
-      if (8'(walk_second_count) == w_out)
-        walk_next_y = walk_y + 9'd2;
-      else
-        walk_next_x = 8'(walk_second_count);
-    end
-  end
+  block_walker u_walker (
+    .clk       (clk),
+    .start     (walk_start),
+    .start_x   (walk_x),
+    .start_y   (walk_y),
+    .w_out     (w_out),
+    .h_out     (h_out),
+    .row_limit (block_row_limit),
+    .done      (walk_done),
+    .npos      (walk_npos),
+    .last_y    (walk_last_y),
+    .next_x    (walk_next_x),
+    .next_y    (walk_next_y)
+  );
+
+  assign walk_rows_end = walk_last_y + 9'd3;
+
+  // Start the walk again after a layer write, so that it sees the new sizes
+  logic [1:0] walk_delay;
 
   always_ff @(posedge clk) begin
     if (rst || walk_restart) begin
       walk_y     <= '0;
       walk_x     <= '0;
-      walk_phase <= 1'b0;
+      walk_delay <= 2'd3;
+      walk_start <= 1'b0;
       set_ready  <= 1'b0;
-    end else if ((tile_step && tile_set_end) || set_install) begin
-      set_ready <= 1'b0;
-    end else if (!walk_phase) begin
-      walk_phase <= 1'b1;
-    end else if (!set_ready) begin
-      if (walk_rows_end > set_end) begin
-        next_set_end <= walk_rows_end;
-        set_ready    <= 1'b1;
-      end else if (walk_next_y < h_out) begin
-        walk_y     <= walk_next_y;
-        walk_x     <= walk_next_x;
-        walk_phase <= 1'b0;
+    end else begin
+      walk_start <= 1'b0;
+      if (walk_delay != '0) begin
+        walk_delay <= walk_delay - 2'd1;
+        walk_start <= (walk_delay == 2'd1);
+      end else if ((tile_step && tile_set_end) || set_install) begin
+        set_ready <= 1'b0;
+      end else if (!set_ready && walk_done && !walk_start) begin
+        if (walk_rows_end > set_end) begin
+          next_set_end <= walk_rows_end;
+          set_ready    <= 1'b1;
+        end else if (walk_next_y < h_out) begin
+          walk_y     <= walk_next_y;
+          walk_x     <= walk_next_x;
+          walk_start <= 1'b1;
+        end
       end
     end
   end
