@@ -11,7 +11,10 @@ change that loads rows behind the sweep and lets tiles overlap. U1 to U3
 come from a review of the change that adds a third staging slice and
 line-buffer row slots, made from the requirements and the specification
 alone by working concrete cases at the limits of S, e, oc, ``w_out`` and
-``h_in``, tiles back to back, layer changes and reset. Every fix is part of
+``h_in``, tiles back to back, layer changes and reset. V1 to V7 come from a
+review of the same kind of the change that lets blocks of narrow strips
+span up to 4S - 2 output rows, which also worked the line buffers' port use
+cycle by cycle and the slot bases at every row break. Every fix is part of
 Puccoon-DSC specification, and the last column names the testbench run or
 the flow result that covers the case.
 
@@ -264,3 +267,75 @@ the flow result that covers the case.
      - The interface states the rule for S (the largest power of two with
        S x ``w_in`` x e/8 at most 256).
      - no run checks the row at which ``s_axis_tready`` falls
+   * - V1
+     - At ``w_out`` of 1 every position starts a window, so a sweep reads
+       each frame in all 24 cycles, and a memory is free for writes in only
+       three of every twelve. At 16 x 24 a cycle model of the stated read
+       schedule took 0.273 beats a cycle while the sweeps ran, against 0.5,
+       and about 188 cycles per eight positions, against the 9.5e (152)
+       that the Block time section gave.
+     - medium
+     - None to the design. Reading one new row at a break, which the lanes
+       would need a vertical window shift for, is not built. The Line
+       buffers section states the read occupancy for each ``w_out``, and
+       Block time gives the measured figures of the strips that the input
+       binds, which stay listed as misses.
+     - ``+test=block_cycles`` (16 x 24 and 128 x 32 at ``w_out`` of 1, held
+       to the stated figures)
+   * - V2
+     - ``+test=block_cycles`` held every layer to T x 8 / m, but 16 x 24 at
+       ``w_out`` of 1 and 2 and 128 x 32 at ``w_out`` of 1 are slower than
+       T by the input figure itself, so the run would fail by design.
+     - medium
+     - Block time gives each layer's expected figure once: T x 8 / m, or
+       the measured figure where the input binds.
+     - ``+test=block_cycles``
+   * - V3
+     - The look-ahead argument of Block time said that a row replaces one at
+       least 4S - 3 rows before the block that needs it. At 256 x 24 with
+       ``w_out`` of 1 (S = 2, blocks of six rows) the next set replaces
+       rows that the block just before still reads, one row before the
+       block's first row.
+     - low
+     - The distance is stated as 4S - 1 - n rows for blocks of n rows, and
+       S = 2 with ``w_out`` of 1 is judged by the conditions of S = 1.
+     - ``+test=block_cycles`` (176 x 20 at ``w_out`` of 1, S = 2)
+   * - V4
+     - Block time still said that blocks over more rows are not built and
+       that the sweep engine takes one row break, against the Sequencer
+       section and the new set tables.
+     - low
+     - The paragraph now gives the state of release 1.2 and names the
+       layers that still miss.
+     - text only
+   * - V5
+     - The interface said that at ``w_out`` of 1 the input misses the
+       requirements' figure for any design, but at 16 x 64 the figure is 256
+       and the input needs about 150.
+     - low
+     - The sentence is limited to fewer than 36 output channels.
+     - text only
+   * - V6
+     - A host that still sends the sets of release 1.1 for a narrow strip
+       (32 x 24 at ``w_out`` of 2) sends the same number of beats, so
+       ``s_axis_tlast`` falls where expected, no error is raised, and block
+       0 is computed from wrong words.
+     - low
+     - None to the design. A layer-register bit that keeps the old rule
+       would keep two block rules in the parser and the sequencer and double
+       the tile orders to verify. The interface (Throughput), the
+       integration notes and the release notes state that the host's tile
+       order must change with the block.
+     - text only
+   * - V7
+     - No named run drove a block of the full 4S - 2 rows (S = 2 with
+       ``w_out`` of 1), a sweep over three row breaks, or the blocks that
+       S = 1 still cuts short at ``w_out`` of 3 and 5.
+     - low
+     - Runs added.
+     - ``+test=block_cycles`` (176 x 20 at ``w_out`` of 1, 208 x 20 at 3
+       and 160 x 20 at 5), ``+test=narrow`` (blocks cut short at S = 1 and
+       2, and blocks of eight over several rows at S of 2 to 16),
+       ``+test=output_stall`` (the row-slot rule on a strip with six-row
+       blocks). No run crosses the wrap of the 12-bit row count with a
+       sweep over several row breaks.

@@ -307,13 +307,17 @@ positions in a block of that strip (see `Output tiles`_), as long as you
 send at one beat every two cycles and hold ``m_axis_tready`` high, and as
 long as the input keeps pace. The same section of the specification gives
 the figure for each ``w_out``, the layers measured, and the time that the
-input rate sets. With ``w_out`` of 1 the input takes longer than the
-requirements' figure for any design.
+input rate sets. With ``w_out`` of 1 and fewer than 36 output channels
+the input alone takes longer than e x oc / 4 cycles per eight positions.
 
 Release 1.2 lets blocks of narrow strips span more output rows, which
 changes the block lengths, and with them the order of the output beats and
-the input sets, wherever ``w_out`` is 1, 2, 3 or 5 and S is 2 or more. It
-changes no latency at the ports. The input and output handshakes, the two
+the input sets, wherever ``w_out`` is 1, 2, 3 or 5 and S is 2 or more. The
+block cannot tell the order of release 1.1 from the new one, because a tile
+has the same number of beats in both. A host that still sends the sets of
+release 1.1 for such a strip gets wrong results and no error, so the host's
+tile order must change with the block. Release 1.2 changes no latency at
+the ports. The input and output handshakes, the two
 cycles that the first beat of a tile behind a running tile waits when no
 other tile is waiting, the timing of ``status_busy`` and ``status_error``,
 and reset all behave as this guide states them.

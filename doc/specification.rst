@@ -231,13 +231,18 @@ The macros have one port. In each cycle the sweeps read the three row
 buffers of the current frame and halo columns of the other frames, and a
 sweep never waits. The parser hands each beat to a holding register of its
 frame, which writes the beat's two words in cycles in which the sweeps do
-not read that macro. A frame is read in at most four cycles in a row (a
-halo pair and the main read where one sweep hands over to the next) and in
-at most half the cycles of a sweep. The parser takes a beat only when the
+not read that macro. A read takes three of the frame's four memories, so a
+write can also go to the fourth while the frame is read. A sweep reads a
+frame in one cycle of every position, and in the two cycles before each
+window start. Where windows start at most every third position (``w_out``
+of 3 and more), a frame is read in at most 16 of the 24 cycles of a sweep.
+At ``w_out`` of 2 it is read in two of every three cycles, and at ``w_out``
+of 1 in every cycle, where a memory is free for writes in only three of
+every twelve cycles of a sweep. The parser takes a beat only when the
 holding register of its frame is empty, and the frame changes with every
-beat, so a holding register has at least four cycles to empty. The input
-runs at one beat every two cycles at most, and slower while the holding
-registers wait for the sweeps.
+beat. The input runs at one beat every two cycles at most, and slower while
+the holding registers wait for the sweeps, which narrow strips with small e
+show (see `Block time`_).
 
 Depthwise lanes
 ---------------
@@ -582,24 +587,28 @@ these input rules can meet e x oc / 4 at ``w_out`` of 1.
 
 The input takes a set as e/16 units, one for each channel group (see `Line
 buffers`_). A unit of n rows is 3n ``w_in`` beats, taken at one beat every
-two cycles, and after its last beat the parser takes no beat until the unit
-has drained into the macros. The drain adds at most D = 8 cycles to the
-unit: two cycles for the beat's two words to reach the holding register,
-two for its two writes, up to two more where a sweep reads the macro, and
-two for the parser to see the drain and take the next beat. Where the input
-binds, eight positions therefore take at most (6n ``w_in`` + D) e/16 cycles
-for a set of n rows that brings eight positions, which is 9.5e at ``w_out``
-of 1 and 6.5e at ``w_out`` of 2.
+two cycles at most, and after its last beat the parser takes no beat until
+the unit has drained into the macros, which costs a few cycles a unit. While
+the sweeps run, the holding registers also wait for free memories, most of
+all at ``w_out`` of 1 and 2, where a frame is read in every cycle or in two
+of three (see `Line buffers`_). Where T is close to the input bound, the
+input then sets the figure. In the table these are 16 x 24 at ``w_out`` of
+1, 2 and 3 and 128 x 32 at ``w_out`` of 1. For them the table gives the
+figure that ``+test=block_cycles`` measured, and the testbench holds each of
+them to it. Every other layer is held to T x 8 / m.
 
 The rows of the next blocks load behind the sweep (see `Line buffers`_).
 Unit b of a set with n rows is 3n ``w_in`` beats, which take u = 6n
 ``w_in`` cycles at one beat every two cycles, plus a few cycles while the
 holding registers drain. With S of 2 or more, a row replaces one that lies
-at least 4S - 3 rows before the first row of the block that needs the new
-row, so the input can run at least four rows ahead of the reads, more than
-the two rows of the largest set. The input bound lies below the block figure
-at every ``w_out``, so the input also keeps pace on average, and the reload
-is expected to stay hidden whatever H is.
+4S - 1 - n rows before the first row of the block of n output rows that
+needs it, and at least one row before. Where that distance is four rows or
+more (S of 4 and more, and S = 2 with ``w_out`` of 2 or more), the input
+can run that many rows ahead of the reads. At S = 2 with ``w_out`` of 1
+(blocks of six rows) the replaced rows are read by the block just before,
+as at S = 1, and the conditions below apply with u = 108 cycles and more,
+because every position reads a frame (at 256 x 24, T - h is 1,440 cycles
+against 16 units).
 
 With S = 1 the conditions of release 1.0 stand. The unit can start once the
 last block that reads the rows it replaces has read half b, which is
