@@ -45,6 +45,10 @@ class Layer:
     def tile_beats(self):
         return self.h_in * 3 * self.w_in * self.groups
 
+    @property
+    def slots(self):
+        return row_slots(self.e, self.w_in)
+
     def legal(self):
         return (16 <= self.e <= 256 and self.e % 16 == 0
                 and 1 <= self.oc <= 64
@@ -119,18 +123,34 @@ def layer_output(layer, params, tile):
 
 # Blocks and output beats
 
-def blocks(h_out, w_out):
+MAX_ROW_SLOTS = 32
+
+
+def row_slots(e, w_in):
+    """Row slots S of a line-buffer memory: the largest power of two with S x w_in x e/8 <= 256."""
+    slots = 1
+    while slots < MAX_ROW_SLOTS and 2 * slots * w_in * e // 8 <= 256:
+        slots *= 2
+    return slots
+
+
+def block_rows(slots):
+    """Most output rows that one block may enter, 4S - 2."""
+    return 4 * slots - 2
+
+
+def blocks(h_out, w_out, slots):
     """Output positions (y, x) of each block of a tile, in send order.
 
-    A block takes the next eight positions in raster order but stops at the
-    end of the second output row it touches.
+    A block takes the next eight positions in raster order but stops where it
+    would enter more than 4S - 2 output rows.
     """
     total = h_out * w_out
     result = []
     start = 0
     while start < total:
         first_row = start // w_out
-        end = min(start + POSITIONS_PER_BLOCK, (first_row + 2) * w_out, total)
+        end = min(start + POSITIONS_PER_BLOCK, (first_row + block_rows(slots)) * w_out, total)
         result.append([divmod(p, w_out) for p in range(start, end)])
         start = end
     return result
@@ -156,7 +176,7 @@ def unpack_bytes(word, count=16):
 def output_beats(layer, out):
     """Expected output beats (tdata, tlast) of one tile result shaped (h_out, w_out, oc)."""
     beats = []
-    for block in blocks(layer.h_out, layer.w_out):
+    for block in blocks(layer.h_out, layer.w_out, layer.slots):
         for slice_index in range(layer.slices):
             low = 16 * slice_index
             high = min(low + 16, layer.oc)
@@ -226,15 +246,20 @@ def configuration_beats(layer, params):
             + packet(TARGET_OUTPUT, 0, output_payload(params.pw_bias, params.pw_scale)))
 
 
-def row_sets(h_in, w_in):
-    """Input rows sent with each block of a tile, as one range a block.
+def row_sets(h_in, w_in, e):
+    """Input rows sent with each block of a tile, as one range a block."""
+    return block_sets(blocks(h_in - 2, w_in - 2, row_slots(e, w_in)))
+
+
+def block_sets(tile_blocks):
+    """Row set of each block in a list of blocks.
 
     Block k brings rows R(k-1) + 1 to R(k), where R(k) is its last output row
     plus 2, so each row comes with the first block that reads it.
     """
     sets = []
     loaded = -1
-    for block in blocks(h_in - 2, w_in - 2):
+    for block in tile_blocks:
         last = block[-1][0] + 2
         sets.append(range(loaded + 1, last + 1))
         loaded = max(loaded, last)
@@ -244,7 +269,7 @@ def row_sets(h_in, w_in):
 def tile_order(h_in, w_in, e):
     """(row, frame, column, group) of every beat of a tile, in send order."""
     order = []
-    for rows in row_sets(h_in, w_in):
+    for rows in row_sets(h_in, w_in, e):
         for group in range(e // 16):
             for y in rows:
                 for x in range(w_in):
@@ -481,20 +506,24 @@ def unit_cycles(rows, w_in):
     return 2 * 3 * rows * w_in
 
 
-def block_cycles(e, oc, w_in, lanes=4):
+def block_cycles(e, oc, w_in, lanes=4, slots=None):
     """Estimated steady-state cycles per block, averaged over a long tile at full input rate.
 
     The estimate follows the line-buffer rules half by half. Unit b of a set
     (channel group b of its rows) takes unit_cycles plus UNIT_DRAIN for the
     holding registers, follows the unit before it on the stream, and starts
     no earlier than READ_RELEASE cycles after the last block that reads the
-    rows it replaces has finished reading half b. Half b of a block starts
-    when the lanes are free and unit b of its set is written, and the lanes
-    end a half no earlier than the array ends the half before. The array
-    takes each half once the lanes have filled it. The lane pipeline depth is
-    not counted.
+    rows it replaces, 4S rows back, has finished reading half b. Half b of a
+    block starts when the lanes are free and unit b of its set is written,
+    and the lanes end a half no earlier than the array ends the half before.
+    The array takes each half once the lanes have filled it. The lane
+    pipeline depth is not counted. S is the layer's number of row slots
+    unless slots gives another, and it sets the block lengths as well.
     """
     w_out = w_in - 2
+    if slots is None:
+        slots = row_slots(e, w_in)
+    replaced = 4 * slots
     half_channels = 4 * lanes
     halves = e // half_channels
     lane_half = SWEEPS_PER_HALF * SWEEP_CYCLES
@@ -502,8 +531,8 @@ def block_cycles(e, oc, w_in, lanes=4):
 
     # Simulate a tile long enough for the start-up to die away
     h_in = 40 * math.lcm(POSITIONS_PER_BLOCK, w_out) // w_out + 2
-    tile_blocks = blocks(h_in - 2, w_in - 2)
-    sets = row_sets(h_in, w_in)
+    tile_blocks = blocks(h_in - 2, w_out, slots)
+    sets = block_sets(tile_blocks)
     last_reader = {}
     for index, block in enumerate(tile_blocks):
         for row in range(block[0][0], block[-1][0] + 3):
@@ -523,8 +552,8 @@ def block_cycles(e, oc, w_in, lanes=4):
             for half in range(halves):
                 start = stream_free
                 for row in rows:
-                    if row >= 4:
-                        start = max(start, read_end[last_reader[row - 4]][half] + READ_RELEASE)
+                    if row >= replaced:
+                        start = max(start, read_end[last_reader[row - replaced]][half] + READ_RELEASE)
                 stream_free = start + unit_cycles(len(rows), w_in) + UNIT_DRAIN
                 written[half] = stream_free
 
@@ -539,7 +568,8 @@ def block_cycles(e, oc, w_in, lanes=4):
         block_end.append(array_end)
 
     # Average between row-aligned blocks in the second half of the tile
-    aligned = [index for index, block in enumerate(tile_blocks) if block[0][1] == 0]
+    # The tile's last block is left out, because its set can be short.
+    aligned = [index for index, block in enumerate(tile_blocks[:-1]) if block[0][1] == 0]
     first = next(index for index in aligned if index >= len(tile_blocks) // 2)
     last = aligned[-1]
     return Fraction(block_end[last] - block_end[first], last - first)

@@ -159,17 +159,64 @@ def test_sum_widths_at_extremes():
 
 # Blocks and output beats
 
-@pytest.mark.parametrize("h_out, w_out, expected", [
-    (2, 8, [[(0, x) for x in range(8)], [(1, x) for x in range(8)]]),
-    (2, 6, [[(0, x) for x in range(6)] + [(1, 0), (1, 1)], [(1, x) for x in range(2, 6)]]),
-    (4, 5, [[(0, x) for x in range(5)] + [(1, 0), (1, 1), (1, 2)],
-            [(1, 3), (1, 4)] + [(2, x) for x in range(5)],
-            [(3, x) for x in range(5)]]),
-    (3, 3, [[(0, 0), (0, 1), (0, 2), (1, 0), (1, 1), (1, 2)], [(2, 0), (2, 1), (2, 2)]]),
-    (5, 1, [[(0, 0), (1, 0)], [(2, 0), (3, 0)], [(4, 0)]]),
+# Puccoon-DSC interface, Input tiles and Output tiles: e, w_in and S where S changes
+@pytest.mark.parametrize("e, w_in, slots", [
+    (16, 3, 32), (16, 4, 32), (16, 7, 16), (48, 3, 8), (128, 3, 4), (160, 3, 4), (176, 3, 2), (256, 3, 2),
+    (256, 4, 2), (192, 5, 2), (208, 5, 1), (144, 7, 2), (160, 7, 1), (256, 8, 1), (16, 128, 1),
 ])
-def test_blocks(h_out, w_out, expected):
-    assert model.blocks(h_out, w_out) == expected
+def test_row_slots(e, w_in, slots):
+    assert model.row_slots(e, w_in) == slots
+
+
+def column(rows, x=0):
+    return [(y, x) for y in rows]
+
+
+def raster(w_out, first, last):
+    return [divmod(p, w_out) for p in range(first, last)]
+
+
+# h_out, w_out, S and the blocks worked out from the rule by hand
+@pytest.mark.parametrize("h_out, w_out, slots, expected", [
+    (2, 8, 1, [raster(8, 0, 8), raster(8, 8, 16)]),
+    (2, 6, 1, [raster(6, 0, 8), raster(6, 8, 12)]),
+    (4, 5, 1, [raster(5, 0, 8), raster(5, 8, 15), raster(5, 15, 20)]),
+    (3, 3, 1, [raster(3, 0, 6), raster(3, 6, 9)]),
+    (5, 1, 1, [column(range(0, 2)), column(range(2, 4)), column([4])]),
+    (10, 1, 4, [column(range(0, 8)), column(range(8, 10))]),
+    (17, 1, 32, [column(range(0, 8)), column(range(8, 16)), column([16])]),
+    (14, 1, 2, [column(range(0, 6)), column(range(6, 12)), column(range(12, 14))]),
+    (6, 2, 2, [raster(2, 0, 8), raster(2, 8, 12)]),
+    (4, 3, 2, [raster(3, 0, 8), raster(3, 8, 12)]),
+    (5, 3, 1, [raster(3, 0, 6), raster(3, 6, 12), raster(3, 12, 15)]),
+    (4, 5, 2, [raster(5, 0, 8), raster(5, 8, 16), raster(5, 16, 20)]),
+    (6, 5, 1, [raster(5, 0, 8), raster(5, 8, 15), raster(5, 15, 23), raster(5, 23, 30)]),
+])
+def test_blocks(h_out, w_out, slots, expected):
+    assert model.blocks(h_out, w_out, slots) == expected
+
+
+# Puccoon-DSC interface, Output tiles: the strips whose blocks are cut short, with e that gives their S
+@pytest.mark.parametrize("w_out, e, sizes", [
+    (1, 128, [8]),
+    (1, 176, [6]),
+    (1, 256, [6]),
+    (2, 256, [8]),
+    (3, 192, [8]),
+    (3, 208, [6]),
+    (5, 144, [8]),
+    (5, 160, [8, 7]),
+    (5, 256, [8, 7]),
+    (4, 256, [8]),
+    (6, 256, [8]),
+])
+def test_block_lengths(w_out, e, sizes):
+    slots = model.row_slots(e, w_out + 2)
+    lengths = [len(block) for block in model.blocks(120, w_out, slots)[:-1]]
+    assert lengths == (sizes * len(lengths))[:len(lengths)]
+    rows = max(block[-1][0] - block[0][0] + 1 for block in model.blocks(120, w_out, slots))
+    assert rows <= 4 * slots - 2
+    print(f"blocks: w_out {w_out}, e {e}, S {slots}: lengths {lengths[:4]} ..., up to {rows} output rows")
 
 
 def test_output_beats_slices_and_zero_bytes():
@@ -228,7 +275,7 @@ def test_output_packet():
 
 
 def test_tile_beats_order():
-    # Two sets at w_out 1: rows 0 to 3 for block 0, row 4 for block 1
+    # One set at w_out 1 and S = 16: every channel group of rows 0 to 4 in turn
     y, f, x, c = np.meshgrid(range(5), range(3), range(3), range(32), indexing="ij")
     tile = 40 * y + 9 * f + 3 * x + c - 128
     beats = model.tile_beats(tile)
@@ -239,44 +286,52 @@ def test_tile_beats_order():
     assert beats[1][0] == 0x98979695_94939291_908F8E8D_8C8B8A89
     assert beats[3][0] == 0x9291908F_8E8D8C8B_8A898887_86858483
     assert beats[9][0] == 0xB7B6B5B4_B3B2B1B0_AFAEADAC_ABAAA9A8
-    assert beats[36][0] == 0x9F9E9D9C_9B9A9998_97969594_93929190
-    assert beats[72][0] == 0x2F2E2D2C_2B2A2928_27262524_23222120
+    assert beats[36][0] == 0x2F2E2D2C_2B2A2928_27262524_23222120
+    assert beats[45][0] == 0x9F9E9D9C_9B9A9998_97969594_93929190
+    assert beats[72][0] == 0x17161514_13121110_0F0E0D0C_0B0A0908
     assert beats[81][0] == 0x3F3E3D3C_3B3A3938_37363534_33323130
     assert beats[89][0] == 0x57565554_53525150_4F4E4D4C_4B4A4948
 
 
-# Puccoon-DSC interface, Input tiles: rows in the sets of blocks 0, 1, 2, ...
+# Puccoon-DSC interface, Input tiles: rows in the sets of blocks 0, 1, 2, ..., with e that gives the table's S
 SET_TABLE = {
-    1: [4] + [2] * 40,
-    2: [4] + [2] * 40,
-    3: [4] + [2] * 40,
-    4: [4] + [2] * 40,
-    5: [4] + [1, 2] * 20,
-    6: [4] + [1, 1, 2] * 12,
-    7: [4] + [1] * 6 + [2] + ([1] * 6 + [2]) * 4,
-    8: [3] + [1] * 40,
-    16: [3] + [0, 1] * 20,
+    (1, 128): [10] + [8] * 40,
+    (1, 16): [10] + [8] * 40,
+    (1, 176): [8] + [6] * 40,
+    (2, 128): [6] + [4] * 40,
+    (2, 256): [6] + [4] * 40,
+    (3, 128): [5, 3, 2] + [3, 3, 2] * 14,
+    (3, 208): [4] + [2] * 40,
+    (4, 48): [4] + [2] * 40,
+    (4, 256): [4] + [2] * 40,
+    (5, 48): [4, 2, 1, 2, 1] + [2, 2, 1, 2, 1] * 8,
+    (5, 160): [4] + [1, 2] * 20,
+    (6, 48): [4] + [1, 1, 2] * 12,
+    (6, 256): [4] + [1, 1, 2] * 12,
+    (7, 48): [4] + [1] * 6 + [2] + ([1] * 6 + [2]) * 4,
+    (8, 48): [3] + [1] * 40,
+    (16, 48): [3] + [0, 1] * 20,
 }
 
 
-@pytest.mark.parametrize("w_out", sorted(SET_TABLE))
-def test_row_sets_match_interface_table(w_out):
-    h_in = 60
-    sizes = [len(rows) for rows in model.row_sets(h_in, w_out + 2)]
-    table = SET_TABLE[w_out]
+@pytest.mark.parametrize("w_out, e", sorted(SET_TABLE))
+def test_row_sets_match_interface_table(w_out, e):
+    h_in = 250
+    sizes = [len(rows) for rows in model.row_sets(h_in, w_out + 2, e)]
+    table = SET_TABLE[w_out, e]
 
     # The last block of a tile may be shorter, so its set is left out
     compared = min(len(sizes) - 1, len(table))
     assert compared >= 20
     assert sizes[:compared] == table[:compared]
     assert sum(sizes) == h_in
-    print(f"row sets: w_out {w_out}: {sizes[:12]} ..., {len(sizes)} sets")
+    print(f"row sets: w_out {w_out}, S {model.row_slots(e, w_out + 2)}: {sizes[:12]} ..., {len(sizes)} sets")
 
 
 def interface_order(h_in, w_in, e):
     """Beat order worked out from the block rule and the set definition of the interface."""
     set_of_row = {}
-    for index, block in enumerate(model.blocks(h_in - 2, w_in - 2)):
+    for index, block in enumerate(model.blocks(h_in - 2, w_in - 2, model.row_slots(e, w_in))):
         for row in range(block[0][0], block[-1][0] + 3):
             set_of_row.setdefault(row, index)
     beats = [(y, frame, x, group) for y in range(h_in) for frame in range(3)
@@ -284,24 +339,27 @@ def interface_order(h_in, w_in, e):
     return sorted(beats, key=lambda beat: (set_of_row[beat[0]], beat[3], beat[0], beat[2], beat[1]))
 
 
+@pytest.mark.parametrize("e", [48, 176, 256])
 @pytest.mark.parametrize("w_out", range(1, 17))
 @pytest.mark.parametrize("h_in", [3, 4, 5, 6, 41])
-def test_tile_order_follows_interface(w_out, h_in):
+def test_tile_order_follows_interface(w_out, h_in, e):
     w_in = w_out + 2
-    e = 48
+    if w_in * e // 8 > 256:
+        pytest.skip("strip too wide for the line buffers")
     order = model.tile_order(h_in, w_in, e)
     assert order == interface_order(h_in, w_in, e)
     assert len(order) == h_in * 3 * w_in * e // 16
     assert order[-1] == (h_in - 1, 2, w_in - 1, e // 16 - 1)
 
     # Set k is rows R(k-1) + 1 to R(k), with R(k) the block's last output row plus 2
-    sets = model.row_sets(h_in, w_in)
+    sets = model.row_sets(h_in, w_in, e)
+    tile_blocks = model.blocks(h_in - 2, w_out, model.row_slots(e, w_in))
     bound = -1
-    for rows, block in zip(sets, model.blocks(h_in - 2, w_out), strict=True):
+    for rows, block in zip(sets, tile_blocks, strict=True):
         last = block[-1][0] + 2
         assert list(rows) == list(range(bound + 1, last + 1))
         bound = last
-    assert len(sets[0]) == (4 if model.blocks(h_in - 2, w_out)[0][-1][0] == 1 else 3)
+    assert list(sets[0]) == list(range(0, tile_blocks[0][-1][0] + 3))
 
 
 @pytest.mark.parametrize("e, w_in, h_in", [(16, 3, 3), (32, 8, 9), (48, 9, 12), (256, 8, 5), (16, 18, 6)])
@@ -457,16 +515,17 @@ BLOCK_TIME_TABLE = [
 
 @pytest.mark.parametrize("e, oc, w_in, unit, expected", BLOCK_TIME_TABLE)
 def test_block_cycles_table(e, oc, w_in, unit, expected):
-    largest = max(len(rows) for rows in model.row_sets(60, w_in)[1:-1])
+    largest = max(len(rows) for rows in model.row_sets(60, w_in, e)[1:-1])
     assert model.unit_cycles(largest, w_in) == unit
     assert model.block_cycles(e, oc, w_in) == expected
     print(f"block_cycles: {e} x {oc} at w_out {w_in - 2}: unit {unit}, block {expected}")
 
 
 def test_block_cycles_one_half_waits_for_rows():
-    # With one half a block, every block of two rows waits for the reads, the release and a whole unit
+    # With one half a block and one row slot, every block of two rows waits for the reads, the release and a whole unit
     unit = model.unit_cycles(2, 6) + model.UNIT_DRAIN
-    assert model.block_cycles(16, 24, 6) == 96 + model.READ_RELEASE + unit
+    assert model.block_cycles(16, 24, 6, slots=1) == 96 + model.READ_RELEASE + unit
+    assert model.block_cycles(16, 24, 6) == 96
     assert model.block_cycles(16, 24, 10) == 96
 
 
@@ -479,6 +538,54 @@ def test_block_cycles_lanes_wait_for_the_array():
 def test_block_cycles_two_lanes():
     assert model.block_cycles(128, 32, 10, lanes=2) == 2048
     assert model.block_cycles(128, 4, 10, lanes=2) == 1536
+
+
+# Puccoon-DSC specification, Block time: e, oc, w_out of narrow strips, where the input binds or not
+NARROW_TABLE = [
+    (128, 32, 1, True),
+    (16, 24, 1, True),
+    (176, 20, 1, True),
+    (256, 24, 1, True),
+    (128, 32, 2, False),
+    (16, 24, 2, True),
+    (128, 32, 3, False),
+    (16, 24, 3, False),
+    (208, 20, 3, False),
+    (128, 32, 5, False),
+    (16, 24, 5, False),
+    (32, 24, 5, False),
+    (160, 20, 5, False),
+]
+
+
+def position_figure(e, oc, w_out):
+    """Estimated cycles per eight positions, and the mean block length."""
+    # 240 rows hold whole periods of the block lengths of every strip here
+    slots = model.row_slots(e, w_out + 2)
+    lengths = [len(block) for block in model.blocks(240, w_out, slots)]
+    mean = Fraction(sum(lengths), len(lengths))
+    return model.block_cycles(e, oc, w_out + 2) * 8 / mean, mean
+
+
+@pytest.mark.parametrize("e, oc, w_out, input_binds", NARROW_TABLE)
+def test_narrow_strips_reach_block_time(e, oc, w_out, input_binds):
+    figure, mean = position_figure(e, oc, w_out)
+    block_time = max(24 * e // 4, e * -(-oc // 4))
+    expected = Fraction(block_time * 8) / mean
+    if not input_binds:
+        assert figure == expected
+        print(f"narrow: {e} x {oc} at w_out {w_out}: {float(figure):.1f}, T x 8 / m with m = {float(mean)}")
+        return
+
+    # Input bound of the rows alone, and with a drain of D = 8 cycles a unit
+    w_in = w_out + 2
+    rows = mean / w_out
+    lower = Fraction(3 * e * w_in, w_out)
+    upper = (6 * rows * w_in + 8) * Fraction(e, 16) * 8 / mean
+    assert expected < figure <= upper
+    assert lower <= figure
+    print(f"narrow: {e} x {oc} at w_out {w_out}: {float(figure):.1f} between the input bounds"
+          f" {float(lower):.1f} and {float(upper):.1f}, T x 8 / m {float(expected):.1f}")
 
 
 # Committed vectors
