@@ -55,6 +55,7 @@ module puccoon_dsc_tb;
   localparam int WATCHDOG_IDLE     = 20000;
   localparam int HEADER_WAIT_LIMIT = 2;
   localparam int INPUT_SETTLE      = 16;
+  localparam int INPUT_UNIT_DRAIN  = 8;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT  = 200;
 
@@ -197,6 +198,7 @@ module puccoon_dsc_tb;
     layer_t       layer;
     int           w_out;
     int           h_out;
+    int           slots;
     int           slices;
     int           input_total;
     int           input_count;
@@ -287,7 +289,8 @@ module puccoon_dsc_tb;
   endfunction
 
   // Split a tile's positions into blocks
-  function automatic int_queue_t block_sizes(int w_out, int h_out);
+  // A block takes the next eight positions and ends early only where it would enter more than 4S - 2 output rows.
+  function automatic int_queue_t block_sizes(int w_out, int h_out, int slots);
     int_queue_t sizes;
     int position;
     int total;
@@ -295,7 +298,7 @@ module puccoon_dsc_tb;
     total    = w_out * h_out;
     position = 0;
     while (position < total) begin
-      size = (position / w_out + 2) * w_out - position;
+      size = (position / w_out + 4 * slots - 2) * w_out - position;
       if (size > 8)
         size = 8;
       if (size > total - position)
@@ -307,11 +310,11 @@ module puccoon_dsc_tb;
   endfunction
 
   // Last input row of each block's row set, the block's last output row plus 2
-  function automatic int_queue_t set_last_rows(int w_out, int h_out);
+  function automatic int_queue_t set_last_rows(int w_out, int h_out, int slots);
     int_queue_t sizes;
     int_queue_t rows;
     int first;
-    sizes = block_sizes(w_out, h_out);
+    sizes = block_sizes(w_out, h_out, slots);
     first = 0;
     foreach (sizes[b]) begin
       first += sizes[b];
@@ -323,7 +326,7 @@ module puccoon_dsc_tb;
   // Input beats of the sets up to and including the one that brings the given row
   function automatic int beats_through_row(layer_t layer, int row);
     int_queue_t rows;
-    rows = set_last_rows(layer.w_in - 2, layer.h_in - 2);
+    rows = set_last_rows(layer.w_in - 2, layer.h_in - 2, row_slots(layer.e, layer.w_in));
     foreach (rows[k])
       if (rows[k] >= row)
         return (rows[k] + 1) * 3 * layer.w_in * layer.e / 16;
@@ -337,7 +340,7 @@ module puccoon_dsc_tb;
     int first;
     int beats;
     int row_beats;
-    rows      = set_last_rows(layer.w_in - 2, layer.h_in - 2);
+    rows      = set_last_rows(layer.w_in - 2, layer.h_in - 2, row_slots(layer.e, layer.w_in));
     row_beats = 3 * layer.w_in;
     first     = 0;
     beats     = 0;
@@ -418,7 +421,7 @@ module puccoon_dsc_tb;
       end
 
     // blocks, slices and beats
-    sizes = block_sizes(tile.w_out, tile.h_out);
+    sizes = block_sizes(tile.w_out, tile.h_out, tile.slots);
     first = 0;
     tile.expected.delete();
     foreach (sizes[b]) begin
@@ -614,10 +617,11 @@ module puccoon_dsc_tb;
     tile.layer.mode    = MODE_NORMAL;
     tile.w_out         = layer_w_in - 2;
     tile.h_out         = layer_h_in - 2;
+    tile.slots         = row_slots(layer_e, layer_w_in);
     tile.slices        = (layer_oc + 15) / 16;
     tile.input_total   = layer_h_in * 3 * layer_w_in * layer_e / 16;
     tile.input_count   = 0;
-    tile.set_last_row  = set_last_rows(tile.w_out, tile.h_out);
+    tile.set_last_row  = set_last_rows(tile.w_out, tile.h_out, tile.slots);
     tile.set_index     = 0;
     tile.set_first     = 0;
     tile.beat_group    = 0;
@@ -631,7 +635,7 @@ module puccoon_dsc_tb;
     tile.checked       = 0;
     tile.first_offer_cycle = offer_cycle;
     tile.first_input_cycle = cycle;
-    sizes = block_sizes(tile.w_out, tile.h_out);
+    sizes = block_sizes(tile.w_out, tile.h_out, tile.slots);
     beats = 0;
     foreach (sizes[b]) begin
       beats += sizes[b] * tile.slices;
@@ -650,8 +654,8 @@ module puccoon_dsc_tb;
     open_tile = tile;
     pending_tiles.push_back(tile);
     parse_state = PARSE_TILE;
-    note($sformatf("model: tile %0d started, %0d input beats, %0d blocks, %0d output beats",
-                   tile.id, tile.input_total, sizes.size(), tile.output_total));
+    note($sformatf("model: tile %0d started, S = %0d, %0d input beats, %0d blocks, %0d output beats",
+                   tile.id, tile.slots, tile.input_total, sizes.size(), tile.output_total));
   endfunction
 
   // Step to the next beat's place: frame, then column, row of the set, channel group, and set
@@ -762,7 +766,7 @@ module puccoon_dsc_tb;
   function automatic string beat_name(tile_record tile, int index);
     int_queue_t sizes;
     int base;
-    sizes = block_sizes(tile.w_out, tile.h_out);
+    sizes = block_sizes(tile.w_out, tile.h_out, tile.slots);
     base  = 0;
     foreach (sizes[b]) begin
       if (index < base + sizes[b] * tile.slices)
@@ -1562,15 +1566,34 @@ module puccoon_dsc_tb;
     return (lanes > array) ? lanes : array;
   endfunction
 
-  // Twice the mean number of positions a block holds in a strip of this width
-  function automatic int double_block_length(int w_out);
-    if (w_out <= 3)
+  // Twice the mean number of positions a block holds in a strip
+  // Blocks are cut short only where S = 1 and w_out is 1, 2, 3 or 5, and where S = 2 and w_out is 1.
+  function automatic int double_block_length(int w_out, int slots);
+    if (slots == 1 && w_out <= 3)
       return 4 * w_out;
-    return (w_out == 5) ? 15 : 16;
+    if (slots == 1 && w_out == 5)
+      return 15;
+    if (slots == 2 && w_out == 1)
+      return 12;
+    return 16;
   endfunction
 
-  // Steady cycles per eight positions of a tile, held to the block time of the layer
-  // A block takes T cycles however few positions it holds, so the limit is T x 8 over the mean block length.
+  // Input cycles of the row sets of blocks first to last, each unit of n rows at its bound of 6 n w_in + D cycles
+  function automatic longint input_bound_cycles(tile_record tile, int first, int last);
+    longint cycles;
+    int     rows;
+    cycles = 0;
+    for (int b = first; b <= last; b++) begin
+      rows = tile.set_last_row[b] - ((b == 0) ? -1 : tile.set_last_row[b - 1]);
+      if (rows > 0)
+        cycles += longint'(6 * rows * tile.layer.w_in + INPUT_UNIT_DRAIN) * tile.layer.e / 16;
+    end
+    return cycles;
+  endfunction
+
+  // Steady cycles per eight positions of a tile, held to the block time of the layer or to the input bound
+  // A block takes T cycles however few positions it holds, so the block limit is T x 8 over the mean block length.
+  // Where the input takes longer, the limit is the input time of the sets that bring the blocks measured.
   function automatic void check_position_figure(string name, tile_record tile);
     int_queue_t sizes;
     int         last;
@@ -1579,9 +1602,13 @@ module puccoon_dsc_tb;
     int         figure;
     int         block_time;
     longint     span;
+    longint     block_cycles;
+    longint     input_cycles;
     real        exact;
     real        limit;
-    sizes = block_sizes(tile.w_out, tile.h_out);
+    real        input_limit;
+    string      layer;
+    sizes = block_sizes(tile.w_out, tile.h_out, tile.slots);
     last  = tile.block_start_cycle.size() - 2;
     if (last < 2 || sizes.size() != tile.block_start_cycle.size())
       fatal($sformatf("test sequence fault: tile %0d has too few blocks for a steady state", tile.id));
@@ -1591,25 +1618,37 @@ module puccoon_dsc_tb;
     positions = 0;
     for (int b = 1; b < last; b++)
       positions += sizes[b];
-    if (2 * positions != blocks * double_block_length(tile.w_out))
+    if (2 * positions != blocks * double_block_length(tile.w_out, tile.slots))
       fatal($sformatf("test sequence fault: %s spans %0d blocks of %0d positions, not whole periods", name, blocks,
                       positions));
-    span       = tile.block_start_cycle[last] - tile.block_start_cycle[1];
-    exact      = $itor(span) * 8.0 / $itor(positions);
-    figure     = int'((span * 8 + positions - 1) / positions);
-    block_time = steady_block_time(tile.layer.e, tile.layer.oc);
-    limit      = $itor(block_time) * 16.0 / $itor(double_block_length(tile.w_out));
+    span         = tile.block_start_cycle[last] - tile.block_start_cycle[1];
+    exact        = $itor(span) * 8.0 / $itor(positions);
+    figure       = int'((span * 8 + positions - 1) / positions);
+    block_time   = steady_block_time(tile.layer.e, tile.layer.oc);
+    block_cycles = longint'(block_time) * blocks;
+    limit        = $itor(block_time) * 16.0 / $itor(double_block_length(tile.w_out, tile.slots));
+    input_cycles = input_bound_cycles(tile, 2, last);
+    input_limit  = $itor(input_cycles) * 8.0 / $itor(positions);
+    layer        = $sformatf("%0d x %0d, w_out %0d, S = %0d", tile.layer.e, tile.layer.oc, tile.w_out, tile.slots);
     $display("FIGURE %s %0d", name, figure);
 
     // Compare whole cycles, so that rounding the figure never hides a cycle over the limit
-    if (span > longint'(block_time) * blocks)
-      fail($sformatf("%s is %0.1f cycles per eight positions, over the expected %0.1f (T x 8 / m, %0d x %0d, w_out %0d)",
-                     name, exact, limit, tile.layer.e, tile.layer.oc, tile.w_out));
-    else if (span < longint'(block_time) * blocks)
-      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the expected %0.1f", name, exact,
-                     limit - exact, limit));
-    else
-      note($sformatf("%s is %0.1f cycles per eight positions, exactly the expected figure", name, exact));
+    if (input_cycles > block_cycles) begin
+      if (span > input_cycles)
+        fail($sformatf("%s is %0.1f cycles per eight positions, over the input bound %0.1f (T x 8 / m is %0.1f, %s)",
+                       name, exact, input_limit, limit, layer));
+      else
+        note($sformatf("%s is %0.1f cycles per eight positions, within the input bound %0.1f (T x 8 / m is %0.1f, %s)",
+                       name, exact, input_limit, limit, layer));
+    end else if (span > block_cycles) begin
+      fail($sformatf("%s is %0.1f cycles per eight positions, over the expected %0.1f (T x 8 / m, %s)", name, exact,
+                     limit, layer));
+    end else if (span < block_cycles) begin
+      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the expected %0.1f (%s)", name, exact,
+                     limit - exact, limit, layer));
+    end else begin
+      note($sformatf("%s is %0.1f cycles per eight positions, exactly the expected figure (%s)", name, exact, layer));
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1889,11 +1928,25 @@ module puccoon_dsc_tb;
     wait_drained();
   endtask
 
-  // Covers R6 and R7: the layers of the block-time table at full input rate, each held to its block time
+  // Input rows of a timed tile, for six blocks or more and whole periods of block lengths from block 1 to the last but one
+  function automatic int timed_rows(int w_out, int slots);
+    int rows[9] = '{0, 14, 14, 14, 14, 12, 10, 13, 8};
+    if (w_out == 1 && slots >= 4)
+      return 50;
+    if (w_out == 1 && slots == 2)
+      return 38;
+    if (w_out == 2 && slots >= 2)
+      return 26;
+    if (w_out == 3 && slots >= 2)
+      return 18;
+    return rows[w_out];
+  endfunction
+
+  // Covers R6 and R7: the layers of the block-time table at full input rate, each held to its block time, or to
+  // the input bound where that is longer
   // Each tile spans whole periods of its row sets and block lengths between block 1 and its last block but one.
   task automatic run_block_cycles();
     timed_layer_t timed[$];
-    int           rows_in[9] = '{0, 14, 14, 14, 14, 12, 10, 13, 8};
     longint       started;
     cycle_limit = 400000;
 
@@ -1912,6 +1965,11 @@ module puccoon_dsc_tb;
     timed.push_back('{"block_cycles_48x24_w7", 48, 24, 7});
     timed.push_back('{"block_cycles_16x64_w4", 16, 64, 4});
 
+    // Narrow strips whose blocks are cut short by the row slots, with two slices so that the beat order shows the cut
+    timed.push_back('{"block_cycles_176x20_w1", 176, 20, 1});
+    timed.push_back('{"block_cycles_208x20_w3", 208, 20, 3});
+    timed.push_back('{"block_cycles_160x20_w5", 160, 20, 5});
+
     // Staging margin at e = 16, where the last slice has one group
     timed.push_back('{"block_cycles_16x36", 16, 36, 8});
     timed.push_back('{"block_cycles_16x36_w4", 16, 36, 4});
@@ -1921,7 +1979,8 @@ module puccoon_dsc_tb;
     started = cycle;
     foreach (timed[i]) begin
       layer_t layer;
-      layer = stimulus::make_layer(timed[i].e, timed[i].oc, timed[i].w_out + 2, rows_in[timed[i].w_out]);
+      layer = stimulus::make_layer(timed[i].e, timed[i].oc, timed[i].w_out + 2,
+                                   timed_rows(timed[i].w_out, row_slots(timed[i].e, timed[i].w_out + 2)));
       configure(layer, "block time ");
       send_tile(layer);
       wait_drained();
@@ -2391,25 +2450,32 @@ module puccoon_dsc_tb;
       fatal("test sequence fault: no tile checked after the two-cycle resets");
   endtask
 
-  // Blocks of narrow strips end at the end of their second output row
+  // Narrow strips, whose blocks span up to 4S - 2 output rows, at several row-slot counts
   task automatic run_narrow();
     layer_t layers[$];
-    cycle_limit = 100000;
+    cycle_limit = 200000;
     output_stall_percent = 5;
     output_burst_max     = 4;
-    layers.push_back(stimulus::make_layer(32, 8, 3, 9));
-    layers.push_back(stimulus::make_layer(64, 20, 4, 8));
-    layers.push_back(stimulus::make_layer(48, 33, 5, 7, MODE_SMALL));
+    layers.push_back(stimulus::make_layer(32, 8, 3, 21));
+    layers.push_back(stimulus::make_layer(64, 20, 4, 11));
+    layers.push_back(stimulus::make_layer(48, 33, 5, 9, MODE_SMALL));
     layers.push_back(stimulus::make_layer(64, 12, 6, 9));
     layers.push_back(stimulus::make_layer(32, 17, 7, 10));
     layers.push_back(stimulus::make_layer(48, 24, 8, 9));
     layers.push_back(stimulus::make_layer(32, 24, 9, 10, MODE_SMALL));
-    layers.push_back(stimulus::make_layer(128, 4, 3, 6));
+    layers.push_back(stimulus::make_layer(128, 20, 3, 14));
+    layers.push_back(stimulus::make_layer(128, 24, 5, 8));
+
+    // Blocks cut short by one or two row slots: six, six, and eight and seven positions
+    layers.push_back(stimulus::make_layer(176, 20, 3, 16));
+    layers.push_back(stimulus::make_layer(208, 18, 5, 8));
+    layers.push_back(stimulus::make_layer(160, 17, 7, 7));
 
     // Give one small-value layer a depthwise shift of 7, so negative exact halves also round at bit 6
     layers[6].dw_shift = 7;
     foreach (layers[i]) begin
-      configure(layers[i], $sformatf("narrow w_out=%0d: ", layers[i].w_in - 2));
+      configure(layers[i], $sformatf("narrow w_out=%0d, S = %0d: ", layers[i].w_in - 2,
+                                     row_slots(layers[i].e, layers[i].w_in)));
       send_tile(layers[i]);
       send_tile(layers[i]);
     end
@@ -2445,6 +2511,9 @@ module puccoon_dsc_tb;
     // 32 x 36 at w_in 10 has rows of 40 words and four row slots
     output_stall_percent = 0;
     check_row_slots(stimulus::make_layer(32, 36, 10, 20));
+
+    // 176 x 20 at w_in 3 has two row slots and blocks of six output rows
+    check_row_slots(stimulus::make_layer(176, 20, 3, 30));
   endtask
 
   // Hold the output of block 1 until the input stops, and check how far the input ran ahead
@@ -2469,7 +2538,7 @@ module puccoon_dsc_tb;
       @(posedge clk);
     output_hold_low = 1000000;
     tile      = pending_tiles[0];
-    sizes     = block_sizes(tile.w_out, tile.h_out);
+    sizes     = block_sizes(tile.w_out, tile.h_out, tile.slots);
     first_row = (sizes[0] + sizes[1]) / tile.w_out;
     limit_row = first_row + 4 * slots - 1;
     expected  = beats_up_to_row(layer, limit_row);
