@@ -191,6 +191,16 @@ record of its own in this folder.
      - 0
      - 0
      - \-
+   * - Testbench for release 1.2 (``bench-release-1.2``)
+     - bench on the RTL, 11 of 12 runs pass in both simulators,
+       ``block_cycles`` over the input bound on five narrow layers
+     - 13a1785
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full5``),
 written by ``signoff run --record``, which later runs are held to within
