@@ -1345,14 +1345,18 @@ Runs
    * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
    * - ``+test=block_cycles``
-     - the 25 layers of the block-time table, and 16 x 36 and 16 x 52 at
-       ``w_out`` of 8 and 4, whose last slice has one group, at full input
-       rate, one tile each. Prints ``FIGURE block_cycles_128x32_w4 N`` and
-       the like (the ``_w`` part is left out at ``w_out`` of 8 and for the
-       two layers of 256 channels), the cycles per eight positions rounded
-       up. Fails a layer whose blocks between block 1 and the last block but
-       one take more than T cycles each on average, which is the expected
-       figure T x 8 / m.
+     - the 25 layers of the block-time table, three strips whose blocks
+       the row slots cut short (176 x 20 at ``w_out`` of 1 with S = 2,
+       208 x 20 at 3 and 160 x 20 at 5 with S = 1), and 16 x 36 and 16 x 52
+       at ``w_out`` of 8 and 4, whose last slice has one group, at full
+       input rate, one tile each. Prints ``FIGURE block_cycles_128x32_w4 N``
+       and the like (the ``_w`` part is left out at ``w_out`` of 8 and for
+       the two layers of 256 channels), the cycles per eight positions
+       rounded up. Fails a layer whose blocks between block 1 and the last
+       block but one take more than T cycles each on average, which is the
+       expected figure T x 8 / m. Where the input bound of the sets of
+       blocks 2 to the last but one, (6 n ``w_in`` + D) e/16 cycles for a
+       set of n rows, is longer, it fails a layer over that bound instead.
    * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile of ``w_out`` 8, the sets
        of rows 0 to 4 sent, then a header), and a packet after a tile's
@@ -1376,14 +1380,18 @@ Runs
        while tiles overlap. Checks the ports stay low during reset and the
        next layer runs correctly.
    * - ``+test=narrow``
-     - ``w_out`` of 1 to 7 with a full tile each
+     - ``w_out`` of 1 to 7, two tiles each, with blocks of eight over
+       several output rows at S of 2 to 16, and blocks cut short at S = 2
+       (``w_out`` of 1) and S = 1 (``w_out`` of 3 and 5)
    * - ``+test=output_stall``
      - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
        block's last half and at other points. Then a tile of 32 x 36 with
        ``w_in`` of 10 and ``h_in`` of 20 (S = 4), whose output is held
        from the second beat of block 1 until the input has stopped for
        200 cycles. Every input beat up to row Y + 4S - 1 must have been
-       taken by then, where Y is the first row of block 2.
+       taken by then, where Y is the first row of block 2. The same is
+       done with 176 x 20 at ``w_in`` of 3 and ``h_in`` of 30 (S = 2),
+       whose blocks span six output rows.
 
 Assertions
 ~~~~~~~~~~
