@@ -638,265 +638,289 @@ At e = 16 a block also waited for staging in release 1.0, which the third
 slice removes (see `Output staging`_).
 
 The table gives the figures at four lanes, as cycles per eight positions.
-Release 1.0 is the figure that ``+test=block_cycles`` of the testbench at
-commit 0a1ff1e (seed 6) printed for the frozen RTL 0efc859, to one decimal.
-Expected is T x 8 / m, which the testbench holds each layer to, and
-Release 1.1 is the same run on the RTL of this release at commit 4cd896d.
-Every layer now takes its expected figure.
+Release 1.1 is the figure that ``+test=block_cycles`` printed for the RTL of
+release 1.1 (commit 4cd896d), to one decimal, and Release 1.2 the same run of
+the testbench at commit 7618008 on the RTL of this release (commit 13a1785).
+Expected is T x 8 / m, except for the five strips that the input binds
+(marked), where it is the figure of release 1.2, and the testbench holds
+every layer to its expected figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 9 7 11 15 15 13 18
+   :widths: 12 8 6 9 11 14 16 14
 
    * - e x oc
      - w_out
      - S
      - T
-     - Release 1.0
-     - Expected
      - e x oc / L
      - Release 1.1
+     - Expected
+     - Release 1.2
    * - 128 x 32
      - 1
      - 4
      - 1,024
-     - 4,096.0
-     - 4,096.0
      - 1,024
      - 4,096.0
+     - 1,600.0 (input)
+     - 1,600.0
    * - 128 x 32
      - 2
      - 4
      - 1,024
-     - 2,048.0
-     - 2,048.0
      - 1,024
      - 2,048.0
+     - 1,024.0
+     - 1,024.0
    * - 128 x 32
      - 3
      - 2
      - 1,024
-     - 1,365.3
-     - 1,365.3
      - 1,024
      - 1,365.3
+     - 1,024.0
+     - 1,024.0
    * - 128 x 32
      - 4
      - 2
      - 1,024
-     - 1,024.0
-     - 1,024.0
      - 1,024
+     - 1,024.0
+     - 1,024.0
      - 1,024.0
    * - 128 x 32
      - 5
      - 2
      - 1,024
-     - 1,092.3
-     - 1,092.3
      - 1,024
      - 1,092.3
+     - 1,024.0
+     - 1,024.0
    * - 128 x 32
      - 6
      - 2
      - 1,024
-     - 1,024.0
-     - 1,024.0
      - 1,024
+     - 1,024.0
+     - 1,024.0
      - 1,024.0
    * - 128 x 32
      - 7
      - 1
      - 1,024
-     - 1,024.0
-     - 1,024.0
      - 1,024
+     - 1,024.0
+     - 1,024.0
      - 1,024.0
    * - 128 x 32
      - 8
      - 1
      - 1,024
-     - 1,024.0
-     - 1,024.0
      - 1,024
+     - 1,024.0
+     - 1,024.0
      - 1,024.0
    * - 16 x 24
      - 1
      - 32
      - 96
-     - 576.0
-     - 384.0
      - 96
      - 384.0
+     - 200.0 (input)
+     - 200.0
    * - 16 x 24
      - 2
      - 32
      - 96
-     - 312.0
-     - 192.0
      - 96
      - 192.0
+     - 119.0 (input)
+     - 119.0
    * - 16 x 24
      - 3
      - 16
      - 96
-     - 224.0
-     - 128.0
      - 96
      - 128.0
+     - 107.0 (input)
+     - 107.0
    * - 16 x 24
      - 4
      - 16
      - 96
-     - 180.0
-     - 96.0
      - 96
+     - 96.0
+     - 96.0
      - 96.0
    * - 16 x 24
      - 5
      - 16
      - 96
-     - 182.4
-     - 102.4
      - 96
      - 102.4
+     - 96.0
+     - 96.0
    * - 16 x 24
      - 6
      - 16
      - 96
-     - 172.0
-     - 96.0
      - 96
+     - 96.0
+     - 96.0
      - 96.0
    * - 16 x 24
      - 7
      - 8
      - 96
-     - 169.7
-     - 96.0
      - 96
+     - 96.0
+     - 96.0
      - 96.0
    * - 16 x 24
      - 8
      - 8
      - 96
-     - 139.0
-     - 96.0
      - 96
+     - 96.0
+     - 96.0
      - 96.0
    * - 64 x 24
      - 8
      - 2
      - 384
-     - 384.0
-     - 384.0
      - 384
+     - 384.0
+     - 384.0
      - 384.0
    * - 128 x 24
      - 8
      - 1
      - 768
-     - 768.0
-     - 768.0
      - 768
+     - 768.0
+     - 768.0
      - 768.0
    * - 256 x 64
      - 6
      - 1
      - 4,096
-     - 4,096.0
-     - 4,096.0
      - 4,096
+     - 4,096.0
+     - 4,096.0
      - 4,096.0
    * - 256 x 24
      - 6
      - 1
      - 1,536
-     - 1,536.0
-     - 1,536.0
      - 1,536
+     - 1,536.0
+     - 1,536.0
      - 1,536.0
    * - 32 x 24
      - 5
      - 8
      - 192
-     - 214.9
-     - 204.8
      - 192
      - 204.8
+     - 192.0
+     - 192.0
    * - 32 x 24
      - 6
      - 8
      - 192
-     - 201.3
-     - 192.0
      - 192
+     - 192.0
+     - 192.0
      - 192.0
    * - 32 x 24
      - 7
      - 4
      - 192
-     - 201.1
-     - 192.0
      - 192
+     - 192.0
+     - 192.0
      - 192.0
    * - 48 x 24
      - 7
      - 4
      - 288
-     - 289.1
-     - 288.0
      - 288
+     - 288.0
+     - 288.0
      - 288.0
    * - 16 x 64
      - 4
      - 16
      - 256
-     - 267.0
-     - 256.0
      - 256
      - 256.0
+     - 256.0
+     - 256.0
+   * - 176 x 20
+     - 1
+     - 2
+     - 1,056
+     - 880
+     - not run
+     - 2,146.7 (input)
+     - 2,146.7
+   * - 208 x 20
+     - 3
+     - 1
+     - 1,248
+     - 1,040
+     - not run
+     - 1,664.0
+     - 1,664.0
+   * - 160 x 20
+     - 5
+     - 1
+     - 960
+     - 800
+     - not run
+     - 1,024.0
+     - 1,024.0
 
-Nine rows still miss e x oc / L in release 1.1. Each of them takes its
-expected figure, and each miss comes from the block rule, which only blocks
-spanning more output rows would lift. Those blocks are not built in this
-release (see below).
+Every layer takes its expected figure. The three layers with 20 output
+channels lie below the 24 from which the requirements set e x oc / 4, and
+time the blocks that S = 1 and S = 2 cut short. Four rows still miss
+e x oc / L.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 26 46
+   :widths: 20 10 26 44
 
    * - Layers
      - ``w_out``
-     - Release 1.1 against e x oc / 4
+     - Release 1.2 against e x oc / 4
      - Cause
    * - 128 x 32, 16 x 24
      - 1
-     - 4,096.0 against 1,024, 384.0 against 96
-     - blocks of two positions take T (4T per eight positions). The input
-       bound of 9e (1,152 and 144) is itself above e x oc / 4, so lifting
-       the block rule would still leave a miss.
-   * - 128 x 32, 16 x 24
-     - 2
-     - 2,048.0 against 1,024, 192.0 against 96
-     - blocks of four positions take T (2T)
-   * - 128 x 32, 16 x 24
-     - 3
-     - 1,365.3 against 1,024, 128.0 against 96
-     - blocks of six positions take T (4T/3)
-   * - 128 x 32, 16 x 24, 32 x 24
-     - 5
-     - 1,092.3 against 1,024, 102.4 against 96, 204.8 against 192
-     - blocks of eight and seven positions in turn (16T/15)
+     - 1,600.0 against 1,024, 200.0 against 96
+     - the input. Its bound of 9e (1,152 and 144) is above e x oc / 4 for
+       oc below 36, and the holding registers wait for free memories while
+       every position of a sweep reads the frame (see `Line buffers`_).
+   * - 16 x 24
+     - 2, 3
+     - 119.0 and 107.0 against 96
+     - the input. T is 6e, the lanes' time, so the input bound (6e and 5e)
+       leaves no room for the unit drains and the writes that wait for the
+       sweeps. With larger T the same strips meet it (128 x 32).
 
-Blocks that span up to 4S - 2 output rows in narrow strips, up to eight
-positions, would bring the rows for ``w_out`` of 2, 3 and 5 to T and the row
-for ``w_out`` of 1 to the input bound, where S allows it. They are not built
-in release 1.1. They need a tile order and set sizes that change with S,
-which every host that drives the block would have to follow, and a sweep
-engine that handles several row breaks in one sweep, where the present one
-handles one (``sweep_break``). Narrow strips therefore keep the block rule,
-and the tile order and set sizes of Puccoon-DSC interface stay as they are.
+Blocks that S cuts short also miss e x oc / 4 wherever oc is 24 or more:
+``w_out`` of 1 at e of 176 and more (S = 2, blocks of six positions, 4T/3),
+``w_out`` of 3 at e of 208 and more (S = 1, 4T/3) and ``w_out`` of 5 at e of
+160 and more (S = 1, 16T/15). A longer block would read more input rows than
+the 4S that each frame's memories hold. The table times these blocks at 20
+output channels only.
+
+Release 1.1 kept every block within two output rows, so the strips with
+``w_out`` of 1, 2, 3 and 5 took T per block of two to seven positions
+(4,096.0, 2,048.0, 1,365.3 and 1,092.3 at 128 x 32). Reading only the new
+row at a row break, which would free the line buffers at ``w_out`` of 1 and
+2, would need a vertical shift of the lanes' windows and a one-memory read
+pattern, and is not built.
 
 Output channel counts that L does not divide also miss e x oc / L, and no
 design within the requirements can avoid it. The array takes one expanded
