@@ -590,3 +590,145 @@ Not checked
   (U1), and no run sends back-to-back tiles at S = 32.
 * The staging margin of 9 cycles at e = 16 with oc of 33 to 36 and 49 to 52
   was not measured.
+
+Design 3: blocks over more output rows
+--------------------------------------
+
+Designs 1 and 2 left strips with ``w_out`` of 1, 2, 3 and 5 at T per block
+of two to seven positions, because a block ended at the end of its second
+output row. With row slots a frame's memories hold 4S input rows, so a block
+of eight positions can span up to 4S - 2 output rows. Design 3 lets it. A
+block walker steps through the next block's positions one a cycle, in the
+sequencer after the block before it moves on and in the parser to find the
+row sets. Each sweep engine keeps the number of positions left in the row,
+starts a window at every row break, and at each break moves the slot base of
+the memory that held the row it leaves on by one slot. ``sweep_break`` is
+gone. The lanes needed no change, because their halo columns already load a
+new window at any position. The change is RTL commit 13a1785, with the
+specification and the interface at e59a3de and later.
+
+The run is ``+test=block_cycles`` of the testbench at commit 7618008 on RTL
+13a1785. Every output beat of the twelve runs matches the model. The
+figures, in cycles per eight positions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 6 17 17 17
+
+   * - e x oc
+     - ``w_out``
+     - S
+     - Design 2 (release 1.1)
+     - Design 3
+     - e x oc / 4
+   * - 128 x 32
+     - 1
+     - 4
+     - 4,096.0
+     - 1,600.0
+     - 1,024
+   * - 128 x 32
+     - 2
+     - 4
+     - 2,048.0
+     - 1,024.0
+     - 1,024
+   * - 128 x 32
+     - 3
+     - 2
+     - 1,365.3
+     - 1,024.0
+     - 1,024
+   * - 128 x 32
+     - 5
+     - 2
+     - 1,092.3
+     - 1,024.0
+     - 1,024
+   * - 16 x 24
+     - 1
+     - 32
+     - 384.0
+     - 200.0
+     - 96
+   * - 16 x 24
+     - 2
+     - 32
+     - 192.0
+     - 119.0
+     - 96
+   * - 16 x 24
+     - 3
+     - 16
+     - 128.0
+     - 107.0
+     - 96
+   * - 16 x 24
+     - 5
+     - 16
+     - 102.4
+     - 96.0
+     - 96
+   * - 32 x 24
+     - 5
+     - 8
+     - 204.8
+     - 192.0
+     - 192
+
+Every other layer of the table keeps its figure of release 1.1, and the
+locked figures stay at 1,024, 1,536, 4,096 and 1,024.
+
+Cause of the remaining misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four rows that still miss are bound by the input. A trace of 16 x 24 at
+``w_out`` of 1 (a scratch copy of the parser and the sequencer with
+printouts, not committed) shows the parser held by a full holding register
+in most cycles of each sweep::
+
+   TRACE 339000 sweep y=0 x=0 npos=8 half=0 slot=0
+   TRACE 343000 hold ... drain=0 holdfull=1 rowbusy=0 row=10 limit=127 set=10..18 grp=0
+   TRACE 357000 sweep y=0 x=0 npos=8 half=0 slot=1
+   TRACE 362000 hold ... drain=0 holdfull=1 rowbusy=0 row=11 limit=127 set=10..18 grp=0
+
+At ``w_out`` of 1 every position starts a window, so each frame is read in
+every cycle of a sweep, two halo reads and the main read a position. A read
+takes three of the four memories, and the parser's row goes to one memory,
+which is free in three cycles of every twelve. A group of eight rows (72
+beats) then took 194 cycles instead of 144, which the testbench's own log of
+beats and memory accesses confirms. At ``w_out`` of 2 and 3 the frames are
+read in two of three cycles and in more than half of them, and at 16 x 24 T
+is the lanes' 6e, so the input, with its bound of 6e and 5e and a drain of
+about six cycles a unit, sets the figure. The review of the design had
+predicted the starved writes (design review finding V1) from the read
+schedule alone.
+
+A design that reads only the new row at a row break would leave the frames
+idle in most cycles. It needs a vertical shift of every lane's window and a
+read of three columns from one memory, which is a change of the lanes and of
+the line-buffer data path and is not built. This was the third design, so
+the four rows stay listed in ``signoff/pending`` with these figures.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make NUM_CORES=8`` at RTL 13a1785 in the locked outline::
+
+   Note: [FLOW-040] 88023 cells, 21185 of them registers, area 30610.2; the clock of 741 ps is met with 0 ps to spare, by an estimate of the layout
+   check_floorplan: PASS start utilization: 88023 netlist cells, 30965 um2 over the L-shaped core of 48168 um2 is 64.3%, at least 61% in the frozen outline
+   ECO: before: worst setup 21.3 ps, worst hold 12.5 ps (slow and fast corners)
+
+The walkers and the engines' row counters add 1,076 cells and 101
+registers to release 1.1, and the start rises from 64.1% to 64.3%. Global
+routing ended with one overflowing track, and detailed routing with no
+marker. Sign-off's timing checks on this layout (``--only
+slack,corners,electrical,...``) passed.
+
+Not checked
+~~~~~~~~~~~
+
+* The 12-bit row count's wrap during a sweep over several row breaks is not
+  driven by any run.
+* The write starvation was measured at e of 16, 128 and 176 only. Strips
+  with T near 6e and ``w_out`` of 2 or 3 at other e were not timed.
