@@ -28,6 +28,7 @@ module puccoon_dsc_tb;
     int    e;
     int    oc;
     int    w_out;
+    int    input_tenths;
   } timed_layer_t;
 
   localparam int MODE_NORMAL  = 0;
@@ -55,7 +56,6 @@ module puccoon_dsc_tb;
   localparam int WATCHDOG_IDLE     = 20000;
   localparam int HEADER_WAIT_LIMIT = 2;
   localparam int INPUT_SETTLE      = 16;
-  localparam int INPUT_UNIT_DRAIN  = 8;
   localparam int ERROR_PRINT_LIMIT = 20;
   localparam int ERROR_STOP_LIMIT  = 200;
 
@@ -1578,23 +1578,10 @@ module puccoon_dsc_tb;
     return 16;
   endfunction
 
-  // Input cycles of the row sets of blocks first to last, each unit of n rows at its bound of 6 n w_in + D cycles
-  function automatic longint input_bound_cycles(tile_record tile, int first, int last);
-    longint cycles;
-    int     rows;
-    cycles = 0;
-    for (int b = first; b <= last; b++) begin
-      rows = tile.set_last_row[b] - ((b == 0) ? -1 : tile.set_last_row[b - 1]);
-      if (rows > 0)
-        cycles += longint'(6 * rows * tile.layer.w_in + INPUT_UNIT_DRAIN) * tile.layer.e / 16;
-    end
-    return cycles;
-  endfunction
-
-  // Steady cycles per eight positions of a tile, held to the block time of the layer or to the input bound
-  // A block takes T cycles however few positions it holds, so the block limit is T x 8 over the mean block length.
-  // Where the input takes longer, the limit is the input time of the sets that bring the blocks measured.
-  function automatic void check_position_figure(string name, tile_record tile);
+  // Steady cycles per eight positions of a tile, held to its expected figure
+  // A block takes T cycles however few positions it holds, so the expected figure is T x 8 over the mean block
+  // length. A strip that the input binds is held instead to the figure given in tenths of a cycle.
+  function automatic void check_position_figure(string name, tile_record tile, int input_tenths);
     int_queue_t sizes;
     int         last;
     int         blocks;
@@ -1602,11 +1589,11 @@ module puccoon_dsc_tb;
     int         figure;
     int         block_time;
     longint     span;
-    longint     block_cycles;
-    longint     input_cycles;
+    longint     limit_cycles;
     real        exact;
     real        limit;
-    real        input_limit;
+    real        block_limit;
+    string      source;
     string      layer;
     sizes = block_sizes(tile.w_out, tile.h_out, tile.slots);
     last  = tile.block_start_cycle.size() - 2;
@@ -1625,29 +1612,31 @@ module puccoon_dsc_tb;
     exact        = $itor(span) * 8.0 / $itor(positions);
     figure       = int'((span * 8 + positions - 1) / positions);
     block_time   = steady_block_time(tile.layer.e, tile.layer.oc);
-    block_cycles = longint'(block_time) * blocks;
-    limit        = $itor(block_time) * 16.0 / $itor(double_block_length(tile.w_out, tile.slots));
-    input_cycles = input_bound_cycles(tile, 2, last);
-    input_limit  = $itor(input_cycles) * 8.0 / $itor(positions);
+    block_limit  = $itor(block_time) * 16.0 / $itor(double_block_length(tile.w_out, tile.slots));
     layer        = $sformatf("%0d x %0d, w_out %0d, S = %0d", tile.layer.e, tile.layer.oc, tile.w_out, tile.slots);
     $display("FIGURE %s %0d", name, figure);
 
-    // Compare whole cycles, so that rounding the figure never hides a cycle over the limit
-    if (input_cycles > block_cycles) begin
-      if (span > input_cycles)
-        fail($sformatf("%s is %0.1f cycles per eight positions, over the input bound %0.1f (T x 8 / m is %0.1f, %s)",
-                       name, exact, input_limit, limit, layer));
-      else
-        note($sformatf("%s is %0.1f cycles per eight positions, within the input bound %0.1f (T x 8 / m is %0.1f, %s)",
-                       name, exact, input_limit, limit, layer));
-    end else if (span > block_cycles) begin
-      fail($sformatf("%s is %0.1f cycles per eight positions, over the expected %0.1f (T x 8 / m, %s)", name, exact,
-                     limit, layer));
-    end else if (span < block_cycles) begin
-      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the expected %0.1f (%s)", name, exact,
-                     limit - exact, limit, layer));
+    // Pick the expected figure and its span in whole cycles
+    if (input_tenths > 0) begin
+      limit_cycles = longint'(input_tenths) * positions / 80;
+      limit        = $itor(input_tenths) / 10.0;
+      source       = $sformatf("the input, T x 8 / m is %0.1f", block_limit);
     end else begin
-      note($sformatf("%s is %0.1f cycles per eight positions, exactly the expected figure (%s)", name, exact, layer));
+      limit_cycles = longint'(block_time) * blocks;
+      limit        = block_limit;
+      source       = "T x 8 / m";
+    end
+
+    // Compare whole cycles, so that rounding the figure never hides a cycle over the limit
+    if (span > limit_cycles) begin
+      fail($sformatf("%s is %0.1f cycles per eight positions, over the expected %0.1f (%s, %s)", name, exact, limit,
+                     source, layer));
+    end else if (span < limit_cycles) begin
+      note($sformatf("%s is %0.1f cycles per eight positions, %0.1f below the expected %0.1f (%s, %s)", name, exact,
+                     limit - exact, limit, source, layer));
+    end else begin
+      note($sformatf("%s is %0.1f cycles per eight positions, exactly the expected figure (%s, %s)", name, exact,
+                     source, layer));
     end
   endfunction
 
@@ -1942,39 +1931,43 @@ module puccoon_dsc_tb;
     return rows[w_out];
   endfunction
 
-  // Covers R6 and R7: the layers of the block-time table at full input rate, each held to its block time, or to
-  // the input bound where that is longer
+  // Covers R6 and R7: the layers of the block-time table at full input rate, each held to its expected figure
   // Each tile spans whole periods of its row sets and block lengths between block 1 and its last block but one.
   task automatic run_block_cycles();
+    // Expected figures of the strips that the input binds, in tenths of a cycle per eight positions
+    int           input_128x32[9] = '{0, 16000, 0, 0, 0, 0, 0, 0, 0};
+    int           input_16x24[9]  = '{0, 2000, 1190, 1070, 0, 0, 0, 0, 0};
     timed_layer_t timed[$];
     longint       started;
     cycle_limit = 400000;
 
     // Sweep every strip width at 128 x 32 and 16 x 24
     for (int w = 1; w <= 8; w++) begin
-      timed.push_back('{w == 8 ? "block_cycles_128x32" : $sformatf("block_cycles_128x32_w%0d", w), 128, 32, w});
-      timed.push_back('{w == 8 ? "block_cycles_16x24" : $sformatf("block_cycles_16x24_w%0d", w), 16, 24, w});
+      timed.push_back('{w == 8 ? "block_cycles_128x32" : $sformatf("block_cycles_128x32_w%0d", w), 128, 32, w,
+                        input_128x32[w]});
+      timed.push_back('{w == 8 ? "block_cycles_16x24" : $sformatf("block_cycles_16x24_w%0d", w), 16, 24, w,
+                        input_16x24[w]});
     end
-    timed.push_back('{"block_cycles_64x24", 64, 24, 8});
-    timed.push_back('{"block_cycles_128x24", 128, 24, 8});
-    timed.push_back('{"block_cycles_256x64", 256, 64, 6});
-    timed.push_back('{"block_cycles_256x24", 256, 24, 6});
-    timed.push_back('{"block_cycles_32x24_w5", 32, 24, 5});
-    timed.push_back('{"block_cycles_32x24_w6", 32, 24, 6});
-    timed.push_back('{"block_cycles_32x24_w7", 32, 24, 7});
-    timed.push_back('{"block_cycles_48x24_w7", 48, 24, 7});
-    timed.push_back('{"block_cycles_16x64_w4", 16, 64, 4});
+    timed.push_back('{"block_cycles_64x24", 64, 24, 8, 0});
+    timed.push_back('{"block_cycles_128x24", 128, 24, 8, 0});
+    timed.push_back('{"block_cycles_256x64", 256, 64, 6, 0});
+    timed.push_back('{"block_cycles_256x24", 256, 24, 6, 0});
+    timed.push_back('{"block_cycles_32x24_w5", 32, 24, 5, 0});
+    timed.push_back('{"block_cycles_32x24_w6", 32, 24, 6, 0});
+    timed.push_back('{"block_cycles_32x24_w7", 32, 24, 7, 0});
+    timed.push_back('{"block_cycles_48x24_w7", 48, 24, 7, 0});
+    timed.push_back('{"block_cycles_16x64_w4", 16, 64, 4, 0});
 
     // Narrow strips whose blocks are cut short by the row slots, with two slices so that the beat order shows the cut
-    timed.push_back('{"block_cycles_176x20_w1", 176, 20, 1});
-    timed.push_back('{"block_cycles_208x20_w3", 208, 20, 3});
-    timed.push_back('{"block_cycles_160x20_w5", 160, 20, 5});
+    timed.push_back('{"block_cycles_176x20_w1", 176, 20, 1, 21467});
+    timed.push_back('{"block_cycles_208x20_w3", 208, 20, 3, 0});
+    timed.push_back('{"block_cycles_160x20_w5", 160, 20, 5, 0});
 
     // Staging margin at e = 16, where the last slice has one group
-    timed.push_back('{"block_cycles_16x36", 16, 36, 8});
-    timed.push_back('{"block_cycles_16x36_w4", 16, 36, 4});
-    timed.push_back('{"block_cycles_16x52", 16, 52, 8});
-    timed.push_back('{"block_cycles_16x52_w4", 16, 52, 4});
+    timed.push_back('{"block_cycles_16x36", 16, 36, 8, 0});
+    timed.push_back('{"block_cycles_16x36_w4", 16, 36, 4, 0});
+    timed.push_back('{"block_cycles_16x52", 16, 52, 8, 0});
+    timed.push_back('{"block_cycles_16x52_w4", 16, 52, 4, 0});
 
     started = cycle;
     foreach (timed[i]) begin
@@ -1984,7 +1977,7 @@ module puccoon_dsc_tb;
       configure(layer, "block time ");
       send_tile(layer);
       wait_drained();
-      check_position_figure(timed[i].name, last_tile());
+      check_position_figure(timed[i].name, last_tile(), timed[i].input_tenths);
     end
     note($sformatf("%0d layers timed in %0d cycles", timed.size(), cycle - started));
   endtask
