@@ -1378,18 +1378,18 @@ Runs
    * - ``+test=partial_sums``
      - oc of 1, 4, 5 and 8 at e of 32 and 64
    * - ``+test=block_cycles``
-     - the 25 layers of the block-time table, three strips whose blocks
-       the row slots cut short (176 x 20 at ``w_out`` of 1 with S = 2,
-       208 x 20 at 3 and 160 x 20 at 5 with S = 1), and 16 x 36 and 16 x 52
-       at ``w_out`` of 8 and 4, whose last slice has one group, at full
-       input rate, one tile each. Prints ``FIGURE block_cycles_128x32_w4 N``
-       and the like (the ``_w`` part is left out at ``w_out`` of 8 and for
-       the two layers of 256 channels), the cycles per eight positions
-       rounded up. Fails a layer whose blocks between block 1 and the last
-       block but one take more than T cycles each on average, which is the
-       expected figure T x 8 / m. Where the input bound of the sets of
-       blocks 2 to the last but one, (6 n ``w_in`` + D) e/16 cycles for a
-       set of n rows, is longer, it fails a layer over that bound instead.
+     - the 28 layers of the Block time table, among them the three strips
+       whose blocks the row slots cut short, and 16 x 36 and 16 x 52 at
+       ``w_out`` of 8 and 4, whose last slice has one group, at full input
+       rate, one tile each. Prints ``FIGURE block_cycles_128x32_w4 N`` and
+       the like (the ``_w`` part is left out at ``w_out`` of 8 and for the
+       two layers of 256 channels), the cycles per eight positions rounded
+       up. Fails a layer whose span from block 1 to the last block but one
+       is longer than its expected figure times the positions of those
+       blocks over eight, in whole cycles. The expected figure is the
+       table's, which is the stated figure on the five strips that the
+       input binds and T x 8 / m on every other layer. The four layers of
+       e = 16 with oc of 36 and 52 are held to T x 8 / m.
    * - ``+test=config_between``
      - a packet inside an open tile (an 8-row tile of ``w_out`` 8, the sets
        of rows 0 to 4 sent, then a header), and a packet after a tile's
