@@ -192,8 +192,8 @@ record of its own in this folder.
      - 0
      - \-
    * - Testbench for release 1.2 (``bench-release-1.2``)
-     - bench on the RTL, 11 of 12 runs pass in both simulators,
-       ``block_cycles`` over the input bound on five narrow layers
+     - bench on the RTL, 12 of 12 runs pass in both simulators,
+       ``block_cycles`` at the expected figure on every layer
      - 13a1785
      - \-
      - \-
