@@ -1161,8 +1161,14 @@ The RTL was opened a second time for release 1.1, because small layers and
 narrow strips missed e x oc / 4 (16 x 24 took 139 cycles a block against
 96). It gained a third staging slice and row slots in the line buffers, and
 is frozen again at commit 4cd896d, once every layer of the Block time table
-took its expected figure in ``+test=block_cycles``. Later RTL changes need a
-reason from a report, a review or a failing test.
+took its expected figure in ``+test=block_cycles``.
+
+For release 1.2 the RTL was opened a third time, because strips with
+``w_out`` of 1, 2, 3 and 5 still took T per block of two to seven
+positions. Blocks now span up to 4S - 2 output rows, and the RTL is frozen
+again at commit 13a1785, once every layer of the Block time table took its
+expected figure. Later RTL changes need a reason from a report, a review or
+a failing test.
 
 Release 1.1 keeps the outline. Its synthesized netlist (commit 4cd896d) has
 86,947 cells and 30,510.6 um2 of standard cells and macros, against 82,333
@@ -1174,6 +1180,12 @@ small layers and narrow strips). The requirements' 62% fixed the outline at
 the first RTL freeze, and later RTL is built in that outline, so the
 utilization can only rise above 62%. The floorplan check holds the side to
 the frozen 259.20 um and the starting utilization to at least 61%.
+
+Release 1.2 keeps the outline too. Its synthesized netlist (commit 13a1785)
+has 88,023 cells and 30,610.2 um2, and the block walkers and the sweep
+engines' row counters add 1,076 cells to release 1.1. The floorplan script
+counts 30,965 um2, a starting utilization of 64.3% (run record Throughput
+of small layers and narrow strips, Design 3).
 
 Regions
 ~~~~~~~
