@@ -202,6 +202,25 @@ record of its own in this folder.
      - \-
      - \-
 
-``signoff.csv`` holds the figures of the last passing run (``full5``),
+   * - Design 3, blocks over more rows (``throughput-designs``)
+     - GDS, sign-off's timing checks
+     - 13a1785
+     - +21.4 (flow)
+     - 0
+     - +13.5 (flow)
+     - 1
+     - 0
+     - \-
+   * - Release 1.2 layout and whole sign-off (``closure-fourth``)
+     - sign-off, PASS
+     - 13a1785
+     - +24.7
+     - 0
+     - +12.2
+     - 1
+     - 0
+     - \- (68.8% of the core with taps and macros)
+
+``signoff.csv`` holds the figures of the last passing run (``full6``),
 written by ``signoff run --record``, which later runs are held to within
 2%.

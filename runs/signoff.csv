@@ -2,19 +2,20 @@ name,figure,value
 puccoon_dsc,bench_block_cycles,1024
 puccoon_dsc,bench_block_cycles_128x24,768
 puccoon_dsc,bench_block_cycles_128x32,1024
-puccoon_dsc,bench_block_cycles_128x32_w1,4096
-puccoon_dsc,bench_block_cycles_128x32_w2,2048
-puccoon_dsc,bench_block_cycles_128x32_w3,1366
+puccoon_dsc,bench_block_cycles_128x32_w1,1600
+puccoon_dsc,bench_block_cycles_128x32_w2,1024
+puccoon_dsc,bench_block_cycles_128x32_w3,1024
 puccoon_dsc,bench_block_cycles_128x32_w4,1024
-puccoon_dsc,bench_block_cycles_128x32_w5,1093
+puccoon_dsc,bench_block_cycles_128x32_w5,1024
 puccoon_dsc,bench_block_cycles_128x32_w6,1024
 puccoon_dsc,bench_block_cycles_128x32_w7,1024
+puccoon_dsc,bench_block_cycles_160x20_w5,1024
 puccoon_dsc,bench_block_cycles_16x24,96
-puccoon_dsc,bench_block_cycles_16x24_w1,384
-puccoon_dsc,bench_block_cycles_16x24_w2,192
-puccoon_dsc,bench_block_cycles_16x24_w3,128
+puccoon_dsc,bench_block_cycles_16x24_w1,200
+puccoon_dsc,bench_block_cycles_16x24_w2,119
+puccoon_dsc,bench_block_cycles_16x24_w3,107
 puccoon_dsc,bench_block_cycles_16x24_w4,96
-puccoon_dsc,bench_block_cycles_16x24_w5,103
+puccoon_dsc,bench_block_cycles_16x24_w5,96
 puccoon_dsc,bench_block_cycles_16x24_w6,96
 puccoon_dsc,bench_block_cycles_16x24_w7,96
 puccoon_dsc,bench_block_cycles_16x36,144
@@ -22,9 +23,11 @@ puccoon_dsc,bench_block_cycles_16x36_w4,144
 puccoon_dsc,bench_block_cycles_16x52,208
 puccoon_dsc,bench_block_cycles_16x52_w4,208
 puccoon_dsc,bench_block_cycles_16x64_w4,256
+puccoon_dsc,bench_block_cycles_176x20_w1,2147
+puccoon_dsc,bench_block_cycles_208x20_w3,1664
 puccoon_dsc,bench_block_cycles_256x24,1536
 puccoon_dsc,bench_block_cycles_256x64,4096
-puccoon_dsc,bench_block_cycles_32x24_w5,205
+puccoon_dsc,bench_block_cycles_32x24_w5,192
 puccoon_dsc,bench_block_cycles_32x24_w6,192
 puccoon_dsc,bench_block_cycles_32x24_w7,192
 puccoon_dsc,bench_block_cycles_48x24_w7,288
@@ -33,15 +36,15 @@ puccoon_dsc,bench_cycles,20848
 puccoon_dsc,bench_tile_overhead,0
 puccoon_dsc,bench_workload_end_ns,15445
 puccoon_dsc,bench_workload_start_ns,1199
-puccoon_dsc,cell_area_um2,17095.6
+puccoon_dsc,cell_area_um2,17113.5
 puccoon_dsc,core_area_um2,64963.8
 puccoon_dsc,die_area_um2,67184.6
 puccoon_dsc,excepted_endpoints,0
 puccoon_dsc,exceptions,1
-puccoon_dsc,hold_slack_ns,0.007447
+puccoon_dsc,hold_slack_ns,0.01224
 puccoon_dsc,period_ns,0.741
-puccoon_dsc,power_mw,183.931
-puccoon_dsc,setup_slack_ns,0.026759
-puccoon_dsc,synth_cells,86927
-puccoon_dsc,timed_endpoints,109770
-puccoon_dsc,wire_length_um,709556
+puccoon_dsc,power_mw,184.117
+puccoon_dsc,setup_slack_ns,0.024661
+puccoon_dsc,synth_cells,88003
+puccoon_dsc,timed_endpoints,110271
+puccoon_dsc,wire_length_um,724508
