@@ -12,15 +12,18 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names its source, which is mostly sign-off run full5 or the
-final layout. "Final layout" is the flow's routed layout
-(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.1,
-the RTL of commit 4cd896d, with 86,927 synthesized cells (sign-off's count
-in run full5) and 20 SRAM macros. Its clock tree hangs each unit whole from
-one branch, and a timing ECO on the routed database added 803 hold buffers.
-Sign-off run full5 passed on that layout with ``SIGNOFF PASS`` (29 checks
-passed, 5 not applicable). Sign-off runs are named by their output folder
-under ``build/signoff``.
+Each figure names its source, which is mostly a sign-off run or the final
+layout. "Final layout" is the flow's routed layout
+(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.2,
+the RTL of commit 13a1785, with 88,023 cells from the flow's synthesis and 20
+SRAM macros, rebuilt in the outline of release 1.1 (run record Fourth
+closure). Its clock tree hangs each unit whole from one branch, and a timing
+ECO on the routed database added 1,215 hold buffers. The figures that name
+sign-off run full5 are still those of release 1.1 (RTL 4cd896d), because no
+whole sign-off run of the release 1.2 layout has finished yet. Run full5
+passed on the release 1.1 layout with ``SIGNOFF PASS`` (29 checks passed, 5
+not applicable). Sign-off runs are named by their output folder under
+``build/signoff``.
 
 Outline
 -------
@@ -46,8 +49,8 @@ Vertex   Die                   Core
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
 itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
 area of run full5), and the core 48,167.7 um2. This outline was fixed at the
-first RTL freeze, release 1.1 keeps it, and it is the one that the NPU
-floorplan reserves.
+first RTL freeze, releases 1.1 and 1.2 keep it, and it is the one that the
+NPU floorplan reserves.
 
 Place the block in the N orientation, with the controller in the notch. The
 input stream's pins are on the notch's vertical edge (x = 129.60) and the
@@ -74,7 +77,7 @@ Controller in the notch
 
 The committed abstract does not fit the NPU floorplan around the controller
 without change, and ``make handoff`` shows this on every build. On the
-release 1.1 layout its check reports the three misses below as OPEN, because
+release 1.2 layout its check reports the three misses below as OPEN, because
 ``signoff/pending`` lists them, and ends with 0 failures. The check
 places the abstract in N in a small top with the kit's technology LEF, puts a
 controller abstract of the notch's size in the notch with a pin facing each
@@ -105,7 +108,7 @@ the notch-edge pins, because the notch obstruction closes the end of each
 pin's channel and the obstructions of the L close it from above and below.
 
 These steps fit the controller. The same check passes with them on every
-build, and on the release 1.1 layout it routed all 265 notch nets with no
+build, and on the release 1.2 layout it routed all 265 notch nets with no
 marker:
 
 #. Make the controller a hard macro, or a block of its own, of at most
@@ -141,7 +144,7 @@ Pins
 Every signal pin is a rectangle on M4 or M5, 0.024 um wide and 0.5 um deep.
 The table gives the centres of each group's pins along their edge (y on the
 notch's vertical edge, x on the horizontal edges), read from the final layout
-as sign-off run full5 exported it, with::
+with::
 
    python3 scripts/pin_table.py build/flow/results/asap7/puccoon_dsc/base/6_final.def
 
@@ -169,8 +172,8 @@ status     ``status_error``     out  notch, y 129.60   M5     253.740
 clock      ``clk``              in   bottom, y 0       M5     129.612
 reset      ``rst_n``            in   bottom, y 0       M5     122.460
 scan       ``scan_en``          in   bottom, y 0       M5     136.716
-scan       ``scan_in[15:0]``    in   bottom, y 0       M5     10.332 to 214.716
-scan       ``scan_out[15:0]``   out  bottom, y 0       M5     11.964 to 236.508
+scan       ``scan_in[15:0]``    in   bottom, y 0       M5     6.204 to 221.148
+scan       ``scan_out[15:0]``   out  bottom, y 0       M5     17.196 to 234.684
 =========  ===================  ===  ================  =====  ==================
 
 The data bits are in ascending order from the inside corner outward, about
@@ -182,7 +185,7 @@ Supplies and power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains or
 switches. Its pins are the stripes of the M9 mesh, as
-``scripts/pin_table.py`` reads them from the final layout of run full5:
+``scripts/pin_table.py`` reads them from the final layout:
 
 =========  =====  ===============  ==========================  ================
 Net        Layer  Stripes          Centres (x, um)             Extent (y, um)
@@ -261,11 +264,11 @@ Clock
 
 ``clk`` is the only clock, and there are no generated clocks or clock
 domain crossings. The functional mode runs it at 741 ps and the scan shift
-mode at 10 ns. The clock pin drives one ``BUFx8_ASAP7_75t_L``, which feeds
-a trunk of ``BUFx16f_ASAP7_75t_L`` stages that runs up to a hub at the
-inside corner and branches into the upper arm, the corner block and the
-right arm. Each unit hangs whole from the branch on which most of its sinks
-lie, so a path inside a unit shares its branch. The tree builder balances everything below the
+mode at 10 ns. The clock pin drives one ``BUFx16f_ASAP7_75t_L``, the first
+stage of a trunk that runs up to a hub at the inside corner and branches
+into the upper arm, the corner block and the right arm. Each unit hangs
+whole from the branch on which most of its sinks lie, so a path inside a
+unit shares its branch. The tree builder balances everything below the
 branches, and each SRAM has a clock buffer of its own beside its clock pins,
 so the macros are balanced with the registers.
 
@@ -404,27 +407,28 @@ a line from ``scan_in`` to ``scan_out``.
 =====  =========  =======  ==================  ===================
 Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  =========  =======  ==================  ===================
-0          1,317  yes      10.332              11.964
-1          1,318  no       27.804              31.932
-2          1,318  no       38.892              43.404
-3          1,318  no       46.044              52.908
-4          1,317  yes      54.588              63.564
-5          1,318  no       65.868              72.348
-6          1,318  no       73.788              78.012
-7          1,318  no       85.788              92.220
-8          1,317  yes      98.556              104.172
-9          1,318  no       105.612             113.628
-10         1,318  no       118.476             140.700
-11         1,318  no       141.708             142.716
-12         1,317  yes      148.476             149.484
-13         1,318  no       155.532             162.636
-14         1,318  no       191.628             194.988
-15         1,318  no       214.716             236.508
+0          1,324  no       6.204               17.196
+1          1,324  no       24.012              33.372
+2          1,324  no       40.764              43.260
+3          1,324  no       50.172              51.180
+4          1,324  no       56.556              62.124
+5          1,324  no       63.612              70.668
+6          1,324  no       74.076              77.100
+7          1,324  no       82.668              89.004
+8          1,324  no       98.220              99.324
+9          1,324  no       108.972             114.300
+10         1,324  no       116.700             118.476
+11         1,324  no       140.700             141.708
+12         1,324  no       146.652             154.716
+13         1,324  no       156.300             163.452
+14         1,324  no       187.452             195.180
+15         1,325  yes      221.148             234.684
 =====  =========  =======  ==================  ===================
 
-That is 21,084 registers in all, read from the final layout's chain record,
-and run full5 counts the same number in the netlist. The port positions are
-those of run full5's layout. The ports are on M5 at the bottom edge. The
+That is 21,185 registers in all, read from the final layout's chain record,
+and the flow's synthesis of 13a1785 gives the same number (run record Fourth
+closure). The port positions are read from the final layout with
+``scripts/pin_table.py``. The ports are on M5 at the bottom edge. The
 kit's scan flip-flops have only an inverting output, so a chain of odd
 length returns its input inverted, and the column above follows from that
 rule.
@@ -439,10 +443,11 @@ input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on ``scan_in`` 
 
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
-with the chain record. The release build of release 1.1 (``make signoff``
-in a fresh clone of commit c08dc72) passed it on the final layout: 1,446
-shift cycles through 16 chains of 1,317 and 1,318 registers, 21,084 in all,
-with no problem (run record Release runs).
+with the chain record. It has not been run on the release 1.2 layout, so
+the chains above are not yet confirmed by simulation. Its last pass is on
+the release 1.1 layout, in the release build of commit c08dc72: 1,446 shift
+cycles through 16 chains of 1,317 and 1,318 registers, with no problem (run
+record Release runs).
 
 Hand-off files
 --------------
@@ -455,8 +460,8 @@ and the SPEF are not committed, so you take them from ``build/handoff``.
 view against the layout. If the layout is older than its sources, the flow
 runs first. ``make handoff-commit`` renews the committed views from the
 checked ones in ``build/handoff``. Sign-off holds the committed views equal to
-the built ones, and run full5 found all nine views below equal to those
-rebuilt from the final layout.
+the built ones, and sign-off run full6 found all nine views below equal to
+those rebuilt from the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +514,8 @@ Setup then takes the late model's clock-to-output and setup constraints, and
 hold takes the early model's clock-to-output and hold constraints. Check
 setup with the SS pair and hold with the FF pair, as sign-off does for the
 block. You should not time hold from a late model alone. At FF its
-clock-to-output lies 35.5 to 78.5 ps after the early path's (the check of
-``make handoff`` on the release 1.1 layout), so every hold check on an output
+clock-to-output lies 34.6 to 77.0 ps after the early path's (the check of
+``make handoff`` on the release 1.2 layout), so every hold check on an output
 would read that much too well.
 
 Time the clock as propagated. Under an ideal clock, OpenSTA takes the model's
@@ -529,15 +534,15 @@ derates and the port loads of the functional constraints (5 fF on the stream
 and status ports, 10 fF on the bottom edge). It also reads each pair at a top
 in OpenSTA, as above, and compares what the timer takes for max and min with
 the same flat figures. Every figure must agree within 1% or 0.5 ps. In the
-check of ``make handoff`` on the release 1.1 layout, all 898 figures of each
+check of ``make handoff`` on the release 1.2 layout, all 898 figures of each
 model and all 1,192 figures of each pair at the top agreed:
 
 =======  ==================  ===================  ====================
 Corner   Late model, worst   Early model, worst   Pair at a top, worst
 =======  ==================  ===================  ====================
-SS       0.157 ps            0.132 ps             0.157 ps
-TT       0.110 ps            0.095 ps             0.110 ps
-FF       0.094 ps            0.085 ps             0.094 ps
+SS       0.150 ps            0.123 ps             0.150 ps
+TT       0.119 ps            0.090 ps             0.119 ps
+FF       0.083 ps            0.075 ps             0.083 ps
 =======  ==================  ===================  ====================
 
 The timing models cover the functional mode only. Time the shift mode flat,
@@ -569,10 +574,11 @@ These weaknesses are known and not fixed:
 - One of 30 mutants and one of 20 control mutants survive in run full5. They
   hold at 1 the test enable of the array's accumulator clock gate and the
   weight register's load. Neither changes a port or a macro pin.
-- In the clock report of the final layout, 199 of 1,847 flop-to-flop paths
-  among the 2,000 worst setup ends have 30 to 45.5 ps of clock skew at SS,
-  against the 30 ps budget of Puccoon-DSC specification, Clocking. Every one
-  has positive setup slack.
+- In the clock report of the final layout (``make clock-report``), 46 of
+  1,858 flop-to-flop paths among the 2,000 worst setup ends have 30 to
+  38.5 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
+  specification, Clocking. Most of each figure is the 5% derate below a
+  branch root, and every one of these paths has positive setup slack.
 - The SRAMs have typical timing views only, estimated power and no layout,
   so the SRAM paths, the power and the drop are estimates, and the SRAM
   layout must be merged at the NPU level.
