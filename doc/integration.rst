@@ -351,6 +351,23 @@ least +172.9 ps, and the shift mode meets setup at SS with +4,712.8 ps.
 late, so each input beat waits one cycle at the pins before it is taken, and
 the input stream takes at most one beat every two cycles.
 
+Tile order
+----------
+
+Release 1.2 changes the order of the beats within a tile for narrow strips,
+so the host's side of both streams must change together with the block.
+Where ``w_out`` is 1, 2, 3 or 5 and the layer has two or more row slots (S),
+a block takes the next eight positions and can span up to 4S - 2 output
+rows, while in release 1.1 it ended at the end of its second output row. The
+input row sets that you send and the order of the output beats that you
+receive follow the new block lengths (Puccoon-DSC interface, Input tiles and
+Output tiles). Every other strip, and every strip with S = 1, keeps the
+order of release 1.1.
+
+A tile has the same number of beats in both orders, so the block cannot
+detect a host that still sends the order of release 1.1. It takes such a
+tile, leaves ``status_error`` low and sends wrong results.
+
 Reset
 -----
 
