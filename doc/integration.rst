@@ -568,15 +568,24 @@ from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 Open items
 ----------
 
-Sign-off run full5 passed with these items open. ``signoff/pending`` lists
-them under the project's own keys, and the README lists them too.
+These items are open on release 1.2, and ``signoff/pending`` lists them
+under the project's own keys.
 
-- Strips with ``w_out`` of 1, 2, 3 or 5 miss e x oc / 4 cycles per eight
-  positions. A block ends at the end of its second output row and takes the
-  same time however few positions it holds (in run full5, 128 x 32 took
-  4,096, 2,048, 1,366 and 1,093 cycles against 1,024, and 32 x 24 at
-  ``w_out`` 5 took 205 against 192). Plan the NPU's schedule with the
-  block-time table of Puccoon-DSC specification, Block time.
+- Strips that the input binds miss e x oc / 4 cycles per eight positions
+  after three designs. In ``+test=block_cycles`` on RTL 13a1785, 128 x 32
+  takes 1,600.0 cycles at ``w_out`` 1 against 1,024, and 16 x 24 takes
+  200.0, 119.0 and 107.0 at ``w_out`` 1, 2 and 3 against 96 (run record
+  Throughput of small layers and narrow strips, Design 3). The input alone
+  needs 9e, 6e and 5e cycles per eight positions at ``w_out`` 1, 2 and 3.
+  That is more than the T of 8e at 128 x 32, and at 16 x 24 (T = 6e) it
+  leaves no room for the drains of the input units and for the line-buffer
+  writes that wait while the sweeps read the frames. Strips whose blocks the
+  row slots cut short also miss where oc is 24 or more, because a longer
+  block would need more than the 4S input rows that a frame keeps: ``w_out``
+  1 at e of 176 and more takes 4T/3, ``w_out`` 3 at e of 208 and more takes
+  4T/3, and ``w_out`` 5 at e of 160 and more takes 16T/15. Plan the NPU's
+  schedule with the block-time table of Puccoon-DSC specification, Block
+  time.
 - The array takes e x ceil(oc/4) cycles, so a layer whose oc is not a
   multiple of four misses e x oc / 4 (oc = 25 takes 7e against 6.25e).
 - The register file's eight read ports take any entry in the RTL, but the
