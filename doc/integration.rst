@@ -12,18 +12,16 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names its source, which is mostly a sign-off run or the final
-layout. "Final layout" is the flow's routed layout
+Each figure names its source, which is mostly sign-off run full6 or the
+final layout. "Final layout" is the flow's routed layout
 (``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.2,
-the RTL of commit 13a1785, with 88,023 cells from the flow's synthesis and 20
-SRAM macros, rebuilt in the outline of release 1.1 (run record Fourth
-closure). Its clock tree hangs each unit whole from one branch, and a timing
-ECO on the routed database added 1,215 hold buffers. The figures that name
-sign-off run full5 are still those of release 1.1 (RTL 4cd896d), because no
-whole sign-off run of the release 1.2 layout has finished yet. Run full5
-passed on the release 1.1 layout with ``SIGNOFF PASS`` (29 checks passed, 5
-not applicable). Sign-off runs are named by their output folder under
-``build/signoff``.
+the RTL of commit 13a1785, with 88,003 synthesized cells (sign-off's count
+in run full6) and 20 SRAM macros, rebuilt in the outline of release 1.1 (run
+record Fourth closure). Its clock tree hangs each unit whole from one
+branch, and a timing ECO on the routed database added 1,215 hold buffers.
+Sign-off run full6 passed on that layout with ``SIGNOFF PASS`` (29 checks
+passed, 5 not applicable). Sign-off runs are named by their output folder
+under ``build/signoff``.
 
 Outline
 -------
@@ -48,7 +46,7 @@ Vertex   Die                   Core
 
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
 itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
-area of run full5), and the core 48,167.7 um2. This outline was fixed at the
+area of run full6), and the core 48,167.7 um2. This outline was fixed at the
 first RTL freeze, releases 1.1 and 1.2 keep it, and it is the one that the
 NPU floorplan reserves.
 
@@ -205,11 +203,11 @@ on M9, each 1.6 um wide with 2.72 um between neighbours, at a pitch of
 8.64 um for each net.
 Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
 M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
-straps over each SRAM take its M4 supply bars up to M6. Sign-off run full5
+straps over each SRAM take its M4 supply bars up to M6. Sign-off run full6
 found no signal routed above M7.
 
 Connect your grid to every M9 stripe of both nets, spread along its length.
-Sign-off run full5 computed the block's drop with all 29 VDD and 30 VSS pin
+Sign-off run full6 computed the block's drop with all 29 VDD and 30 VSS pin
 shapes held at the ideal supply, so a stripe that you leave unconnected, or
 feed only at one end, adds drop that the figure below does not hold. The
 abstract leaves V9 and Pad open over the L, so straps on Pad with V9 down
@@ -224,28 +222,29 @@ your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
 pins.
 
 =====  =====================  ===============  ==================================
-Rail   Block's drop (full5)   Left for you     Worst point in the block
+Rail   Block's drop (full6)   Left for you     Worst point in the block
 =====  =====================  ===============  ==================================
-VDD    1.10% (7.72 mV)        1.90% (13.3 mV)  at the SRAM
+VDD    1.10% (7.73 mV)        1.90% (13.3 mV)  at the SRAM
                                                ``u_psum_store.g_macro[0].u_sram``
                                                at (164.1, 19.1)
-VSS    1.08% (7.58 mV)        1.92% (13.4 mV)  near ``clock_sram_4`` at
-                                               (158.2, 70.7)
+VSS    1.07% (7.47 mV)        1.93% (13.5 mV)  near ``clock_sram_3`` at
+                                               (187.1, 85.9)
 =====  =====================  ===============  ==================================
 
-At the power of run full5 the block draws about 263 mA, so your grid from
-its bumps to the block's M9 pins may present about 0.051 ohm on each rail,
-taken as one lumped resistance. The block's share is taken at an upper
-estimate of its power, so the share left for you is on the safe side.
+At the power of run full6 the block draws about 263 mA, so your grid from
+its bumps to the block's M9 pins may present about 0.050 ohm on VDD and
+0.051 ohm on VSS, each taken as one lumped resistance. The block's share is
+taken at an upper estimate of its power, so the share left for you is on the
+safe side.
 
 Power
 -----
 
-Sign-off run full5 gives 183.9 mW at the typical corner (0.7 V, 25 C) on the
+Sign-off run full6 gives 184.1 mW at the typical corner (0.7 V, 25 C) on the
 workload, a 128 x 32 layer at 1,024 cycles per block. Of this, 122.8 mW is
-the 20 SRAMs and 61.2 mW the standard cells. Leakage is 2.8 mW, of which
+the 20 SRAMs and 61.3 mW the standard cells. Leakage is 2.8 mW, of which
 the run's power by instance puts 2.6 mW in the SRAMs' Liberty views and
-0.26 mW in the standard cells. You should read the figure as an upper
+0.21 mW in the standard cells. You should read the figure as an upper
 estimate:
 
 - The SRAM power is the kit's Liberty power of each macro (83.3 mW in all)
@@ -256,7 +255,7 @@ estimate:
   is left out, and the SRAMs have only typical views.
 
 With the specification's SRAM figures in place of the kit's, the block draws
-about 100.7 mW (39.5 mW of SRAMs and 61.2 mW of standard cells). The grid
+about 100.8 mW (39.5 mW of SRAMs and 61.3 mW of standard cells). The grid
 share in `Static IR drop`_ is taken at the sign-off figure.
 
 Clock
@@ -278,12 +277,12 @@ mode every register counts as a port register, because the scan ports reach
 all of them:
 
 ==============================  ==========  ==========  ==========
-Figure (full5)                  SS          TT          FF
+Figure (full6)                  SS          TT          FF
 ==============================  ==========  ==========  ==========
-Mean insertion delay            362.2 ps    269.5 ps    217.5 ps
-Port registers (func, 438),     10.9 ps     9.7 ps      9.0 ps
+Mean insertion delay            327.2 ps    243.4 ps    196.9 ps
+Port registers (func, 440),     15.6 ps     12.3 ps     10.6 ps
 largest distance from the mean
-Every register (shift),         16.4 ps     10.5 ps     9.4 ps
+Every register (shift),         16.7 ps     13.1 ps     11.0 ps
 largest distance from the mean
 ==============================  ==========  ==========  ==========
 
@@ -343,9 +342,9 @@ uncertainty 8 ps. Every port register is within 30 ps of the mean clock
 arrival, and the 0 ps minimum delays make the block's own hold checks rely
 on that.
 
-In sign-off run full5 the functional mode meets setup at SS with +26.8 ps
-and hold at FF with +7.4 ps, every output meets its budget at SS with at
-least +172.9 ps, and the shift mode meets setup at SS with +4,712.8 ps.
+In sign-off run full6 the functional mode meets setup at SS with +24.7 ps
+and hold at FF with +12.2 ps, every output meets its budget at SS with at
+least +143.4 ps, and the shift mode meets setup at SS with +4,730.3 ps.
 
 ``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
 late, so each input beat waits one cycle at the pins before it is taken, and
@@ -443,20 +442,19 @@ Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  =========  =======  ==================  ===================
 
 That is 21,185 registers in all, read from the final layout's chain record,
-and the flow's synthesis of 13a1785 gives the same number (run record Fourth
-closure). The port positions are read from the final layout with
-``scripts/pin_table.py``. The ports are on M5 at the bottom edge. The
-kit's scan flip-flops have only an inverting output, so a chain of odd
-length returns its input inverted, and the column above follows from that
-rule.
+and run full6 counts the same number in the netlist. The port positions are
+read from the final layout with ``scripts/pin_table.py``. The ports are on
+M5 at the bottom edge. The kit's scan flip-flops have only an inverting
+output, so a chain of odd length returns its input inverted, and the column
+above follows from that rule.
 
 ``scan_en`` high selects shift. It also holds every clock gate open, so
 every register is clocked during shift. ``scan_en`` must be low in the
 functional mode and during capture, which runs at the functional clock. In
 the final layout the pin drives two buffers, the roots of a buffer tree that
 is timed for setup at SS and hold at FF in the shift mode, with 370 ps of
-input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on ``scan_in`` and
-``scan_out``.
+input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on
+``scan_in`` and ``scan_out``.
 
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
@@ -568,24 +566,24 @@ from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 Open items
 ----------
 
-These items are open on release 1.2, and ``signoff/pending`` lists them
-under the project's own keys.
+Sign-off run full6 passed with these items open, and ``signoff/pending``
+lists them under the project's own keys.
 
 - Strips that the input binds miss e x oc / 4 cycles per eight positions
   after three designs. In ``+test=block_cycles`` on RTL 13a1785, 128 x 32
   takes 1,600.0 cycles at ``w_out`` 1 against 1,024, and 16 x 24 takes
   200.0, 119.0 and 107.0 at ``w_out`` 1, 2 and 3 against 96 (run record
-  Throughput of small layers and narrow strips, Design 3). The input alone
-  needs 9e, 6e and 5e cycles per eight positions at ``w_out`` 1, 2 and 3.
-  That is more than the T of 8e at 128 x 32, and at 16 x 24 (T = 6e) it
-  leaves no room for the drains of the input units and for the line-buffer
-  writes that wait while the sweeps read the frames. Strips whose blocks the
-  row slots cut short also miss where oc is 24 or more, because a longer
-  block would need more than the 4S input rows that a frame keeps: ``w_out``
-  1 at e of 176 and more takes 4T/3, ``w_out`` 3 at e of 208 and more takes
-  4T/3, and ``w_out`` 5 at e of 160 and more takes 16T/15. Plan the NPU's
-  schedule with the block-time table of Puccoon-DSC specification, Block
-  time.
+  Throughput of small layers and narrow strips, Design 3, and the same whole
+  cycles in run full6). The input alone needs 9e, 6e and 5e cycles per eight
+  positions at ``w_out`` 1, 2 and 3. That is more than the T of 8e at
+  128 x 32, and at 16 x 24 (T = 6e) it leaves no room for the drains of the
+  input units and for the line-buffer writes that wait while the sweeps read
+  the frames. Strips whose blocks the row slots cut short also miss where oc
+  is 24 or more, because a longer block would need more than the 4S input
+  rows that a frame keeps: ``w_out`` 1 at e of 176 and more takes 4T/3,
+  ``w_out`` 3 at e of 208 and more takes 4T/3, and ``w_out`` 5 at e of 160
+  and more takes 16T/15. Plan the NPU's schedule with the block-time table
+  of Puccoon-DSC specification, Block time.
 - The array takes e x ceil(oc/4) cycles, so a layer whose oc is not a
   multiple of four misses e x oc / 4 (oc = 25 takes 7e against 6.25e).
 - The register file's eight read ports take any entry in the RTL, but the
@@ -597,7 +595,7 @@ under the project's own keys.
 
 These weaknesses are known and not fixed:
 
-- One of 30 mutants and one of 20 control mutants survive in run full5. They
+- One of 30 mutants and one of 20 control mutants survive in run full6. They
   hold at 1 the test enable of the array's accumulator clock gate and the
   weight register's load. Neither changes a port or a macro pin.
 - In the clock report of the final layout (``make clock-report``), 46 of
