@@ -458,11 +458,9 @@ input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on
 
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
-with the chain record. It has not been run on the release 1.2 layout, so
-the chains above are not yet confirmed by simulation. Its last pass is on
-the release 1.1 layout, in the release build of commit c08dc72: 1,446 shift
-cycles through 16 chains of 1,317 and 1,318 registers, with no problem (run
-record Release runs).
+with the chain record. On the release 1.2 layout (``make own-checks``
+after run full6) it simulated 1,453 shift cycles through 16 chains of 1,324
+and 1,325 registers, 21,185 in all, with no problem.
 
 Hand-off files
 --------------
