@@ -6,6 +6,138 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.2
+-----------
+
+Release 1.2 of Puccoon-DSC is built from commit e80821c, with the RTL frozen
+at commit 13a1785. It is a functional change of release 1.1 in the same
+outline. The commits after e80821c change only documents and run records.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* A block of a narrow strip holds the next eight positions and ends early
+  only where it would span more than 4S - 2 output rows (S row slots per
+  line-buffer memory). The sweep engines cross every row break and move one
+  slot base at each, and a block walker in the sequencer and the parser
+  finds each block's length. Strips with ``w_out`` of 2, 3 and 5 now take
+  e x oc / 4 wherever the input keeps pace: 128 x 32 takes 1,024 cycles per
+  eight positions at ``w_out`` 2, 3 and 5 (release 1.1: 2,048, 1,365 and
+  1,092), and 16 x 24 and 32 x 24 at ``w_out`` 5 take 96 and 192 (102 and
+  205).
+* The block lengths, and with them the order of the output beats and the
+  input row sets, change for strips with ``w_out`` of 1, 2, 3 and 5 where S
+  is 2 or more. The host's tile order must change with the block, because
+  the block cannot tell the old order from the new (Puccoon-DSC interface,
+  Input tiles, Output tiles and Throughput). No latency at the ports
+  changes.
+* ``+test=block_cycles`` holds 32 layers to the specification's expected
+  figures, three of them strips whose blocks S = 1 and S = 2 cut short.
+  Puccoon-DSC design review lists the findings V1 to V7 of this change.
+* The layout was rebuilt in the same outline with the flow of release 1.1.
+  It starts at 64.3% of the core, and 46 flop-to-flop paths have more than
+  30 ps of clock skew, against 199 in release 1.1.
+
+Status
+~~~~~~
+
+From a fresh clone of commit e80821c, ``make signoff`` gave SIGNOFF PASS,
+with 30 checks passed and four not applicable (no frozen table, no antenna
+rules in the kit, no hardened sub-block, no project fault), and the
+project's own checks (scan shift through all 16 chains, the four-state
+reset check, the SLVT share and the clock report) passed. Its figures equal
+those of sign-off run ``full6``. Then ``signoff run --release`` in the
+same clone gave SIGNOFF PASS with the same checks and figures. The run record Release runs gives both
+verdicts as they were printed. The block is signed off at its targets in
+this release, with the open rows below.
+
+Closed
+~~~~~~
+
+Every target of the requirements' list is met in sign-off run ``full6``
+and in the release runs: setup at SS and hold at FF in both modes with 5%
+OCV, the port budgets, scan in 16 chains with shift at 100 MHz, the outline,
+the SLVT share, the signal and supply layers, the static drop per rail, the
+workload's 1,024 cycles per block, the locked block-time goals, both
+register-file latencies, DRC and LVS. Strips with ``w_out`` of 2, 3 and 5
+reach e x oc / 4 at 128 x 32.
+
+Open
+~~~~
+
+These rows stand in ``signoff/pending`` under the project's own keys, which
+sign-off does not judge:
+
+==============================================  ==================================
+Row                                             Reason
+==============================================  ==================================
+``puccoon_dsc/throughput/narrow_strips``        after three designs, strips that
+                                                the input binds (``w_out`` 1, and
+                                                16 x 24 at 2 and 3) and strips
+                                                whose blocks the row slots cut
+                                                short miss e x oc / 4
+``puccoon_dsc/throughput/oc_not_multiple_of_``  an oc that four does not divide
+``lanes``                                       takes e x ceil(oc/4), which no
+                                                design with eight one-byte read
+                                                ports can avoid
+``puccoon_dsc/regfile/fixed_read_ports``        the register file's read ports
+                                                keep a fixed position mapping, a
+                                                deviation from the requirements'
+                                                any-entry ports
+``puccoon_dsc/handoff/notch_fit``               the abstract is the bounding
+                                                square, so the controller does
+                                                not fit in the notch without
+                                                change
+==============================================  ==================================
+
+The README lists the weaknesses that remain beside them: two mutant
+survivors that change no port or macro pin, 46 paths with 30 to 38.5 ps of
+clock skew and positive slack, a host order that the block cannot check,
+no run across the row count's wrap with a sweep over several row breaks,
+and typical-only SRAM views.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build of commit e80821c made these files in ``build/handoff``.
+The abstract, the six models and the constraints are also committed in
+``handoff/``, and sign-off's rebuilt check found each committed file equal
+to the rebuilt one. The clone's synthesized netlist, final DEF
+(``6_final.def``, SHA-256 ``40030b0c...024e``) and SPEF were byte for byte
+those of the build of run ``full6``.
+
+================================  ================================================================
+File                              SHA-256 of the release build
+================================  ================================================================
+``puccoon_dsc.gds``               6b337b3265ab7a948f8c74d013d8c1d1034ecb2aa2cc461912db4e222196247b
+``puccoon_dsc.v``                 e6ea450b6af6520d231cf22f67a9abd2204a859d4b4894922d2eb544c5492687
+``puccoon_dsc.spef``              3ee4a8a2e82f743ec16d9d5b6ff1c7f90604b389b1016d3b9c1fca9fa0cefb2b
+``puccoon_dsc.lef``               02461e3180ff29d5dec078deff74dd4b6bebef29336044304fd564499e8576b1
+``puccoon_dsc_SS.lib``            97d4074a0b934f613e07ff64ba45162ef908009718063c12cd8e4c97005e6420
+``puccoon_dsc_SS_early.lib``      c16196c17f824df4c09e034f69a2ec0629c651bcef6a6455483391cd9e809df0
+``puccoon_dsc_TT.lib``            427b7d9a258ce569e1ecc0448754e020f2433b9fd3e57a15ad81e4cee2872615
+``puccoon_dsc_TT_early.lib``      d398d00479eb2f00228ad76d08813d3d5fa45fa8f6e0daafbaab566e13bf6d59
+``puccoon_dsc_FF.lib``            202121d38ff480ff79090e52dd896fa75d0eaa801505846025e2449226856714
+``puccoon_dsc_FF_early.lib``      250f3213a3a0e2ea32be7cb4f2a0ec0cdca2259fd9f98c965056d77246801950
+``puccoon_dsc_func.sdc``          c51ea122a680ece16b0422c33a71ab3203c018db4cce7a7928d28143ca4884a9
+``puccoon_dsc_shift.sdc``         a0684df54870fd03221e524510439173777255337b4d5b8cf7f3d4f9aaa8beff
+================================  ================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. ``git checkout e80821c`` for release 1.2, ``git checkout c08dc72`` for
+   release 1.1, or ``git checkout 717ed29`` for release 1.0.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS, whose headers carry the time of its build.
+
 Release 1.1
 -----------
 

@@ -220,6 +220,15 @@ record of its own in this folder.
      - 1
      - 0
      - \- (68.8% of the core with taps and macros)
+   * - Release 1.2 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release``, both PASS
+     - e80821c
+     - +24.7
+     - 0
+     - +12.2
+     - 1
+     - 0
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full6``),
 written by ``signoff run --record``, which later runs are held to within

@@ -1,6 +1,52 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 was built from commit e80821c in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder), in two runs, one after the other.
+
+The release run, ``make signoff``, synthesized the RTL, ran the flow to the
+GDS with the timing ECO, built and checked the hand-off views (the fit check
+with its three items open), ran the whole sign-off and the project's own
+checks in 83 minutes 48 seconds. It printed::
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 2926 s
+   PASS  drc          3 of 3 items passed, 2990 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: scan-shift PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 4 passed, 0 failed
+
+Every one of the 191 figures of its report.json equals that of sign-off run
+``full6``, except the simulator's run time (15.2 against 16.0 s). The
+clone's synthesized netlist, final DEF and SPEF, the abstract and the six
+models were byte for byte those of the build of ``full6``. The equivalence
+check passed with the note that 1,347 of its 65,777 compare points rest on
+20,000 random cycles rather than a proof, in ``full6`` as well. ``make
+eqcheck`` and ``make eqcheck-layout`` proved the synthesized and the routed
+netlist equal to the RTL in CI on commit e80821c (``bash .ci/run``: 9
+passed, 0 failed, in 18 minutes).
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 12 --out
+build/signoff/release`` in the same clone took 37 minutes and printed::
+
+   PASS  mutants      2 of 2 items passed, 2054 s
+   PASS  drc          3 of 3 items passed, 2177 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of ``full6`` and of the release run, except the
+simulator's run time (15.4 s), and so equal the README's Targets table.
+
 Release 1.1
 -----------
 
