@@ -51,6 +51,11 @@ export FLOORPLAN_MARGIN       = 2.16
 export FLOORPLAN_SIDE         = 259.20
 export FOOTPRINT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export NOTCH_PIN_SETBACK      = 0.096
+export NOTCH_PIN_LENGTH       = 1.8
+export NOTCH_CLEAR_BAND       = 1.5
+# Space beside each notch pin in the band: the kit's spacing to wide metal,
+# which the band's blockages count as
+export NOTCH_PIN_LANE         = 0.072
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Macros
