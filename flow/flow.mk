@@ -89,7 +89,7 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/puccoon_dsc.%: $(LAYOUT_RESULTS)/6_final.%
 	cp $< $@.part
 	mv $@.part $@
 
-# Abstract with the notch obstructed on every layer and the pins kept clear
+# Abstract with the notch free, the metal near it as drawn and the pins kept clear
 $(HANDOFF_DIR)/puccoon_dsc.lef: $(LAYOUT_RESULTS)/6_final.def \
     $(HANDOFF_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)

@@ -29,10 +29,10 @@ MODEL_TOLERANCE = (0.01, 0.5)
 WRAPPER = "handoff_top"
 FLOW_NAMES = ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS",
               "SLOW_LIB_FILES", "FAST_LIB_FILES")
-FIT_NAMES = ("PLACE_SITE", "MAKE_TRACKS")
+FIT_NAMES = ("PLACE_SITE", "MAKE_TRACKS", "NOTCH_CLEAR_BAND")
 FIT_ROW = f"{DESIGN}/handoff/notch_fit"
-FIT_CASES = ("committed", "cleared")
-FIT_BAND = 1.0
+FIT_CASES = ("committed",)
+BAND_LAYERS = SIGNAL_LAYERS + tuple(f"V{level}" for level in range(1, 7))
 
 
 class Results:
@@ -124,21 +124,6 @@ def notch_boxes(polygon):
             if not inside(polygon, (x0 + x1) / 2, (y0 + y1) / 2):
                 boxes.append((x0, y0, x1, y1))
     return boxes
-
-
-def covered(box, rects):
-    """True when the union of rects covers box entirely."""
-    x0, y0, x1, y1 = box
-    clipped = [(max(a, x0), max(b, y0), min(c, x1), min(d, y1)) for a, b, c, d in rects
-               if a < x1 and c > x0 and b < y1 and d > y0]
-    xs = sorted({x0, x1} | {r[0] for r in clipped} | {r[2] for r in clipped})
-    ys = sorted({y0, y1} | {r[1] for r in clipped} | {r[3] for r in clipped})
-    for left, right in zip(xs, xs[1:]):
-        for bottom, top in zip(ys, ys[1:]):
-            x, y = (left + right) / 2, (bottom + top) / 2
-            if not any(a <= x <= c and b <= y <= d for a, b, c, d in clipped):
-                return False
-    return True
 
 
 def overlapping(box, rects):
@@ -420,7 +405,7 @@ def run_session(label, script, environment, log, program=("openroad", "-exit", "
     return label, code, Path(log).read_text()
 
 
-def check_lef(results, lef, die, ports, def_shapes, layers):
+def check_lef(results, lef, die, ports, def_shapes, layers, band):
     width = max(x for x, _ in die) - min(x for x, _ in die)
     height = max(y for _, y in die) - min(y for _, y in die)
     results.check("lef/header", HEADER in lef["first"] and lef["first"].startswith("#"),
@@ -434,15 +419,26 @@ def check_lef(results, lef, die, ports, def_shapes, layers):
     results.check("lef/pins", not missing and not extra and len(lef["pins"]) == len(ports),
                   f"{len(lef['pins'])} pins for {len(ports)} ports, missing {missing[:5]}, extra {extra[:5]}")
 
-    # Notch on every layer
+    # Notch free on every layer
     notch = notch_boxes(die)
-    open_layers = [layer for layer in layers
-                   if not all(covered(box, lef["obstructions"].get(layer, [])) for box in notch)]
+    closed = sorted(layer for layer in layers
+                    if any(overlapping(box, lef["obstructions"].get(layer, [])) for box in notch))
     area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in notch)
     boxes = ", ".join(f"({x0:g} {y0:g} {x1:g} {y1:g})" for x0, y0, x1, y1 in notch)
-    results.check("lef/notch", bool(notch) and not open_layers,
-                  f"notch {boxes} of {area:g} um2 obstructed on {len(layers) - len(open_layers)} "
-                  f"of {len(layers)} technology layers, open on {open_layers}")
+    results.check("lef/notch", len(notch) == 1 and not closed,
+                  f"notch {boxes} of {area:g} um2 free on {len(layers) - len(closed)} "
+                  f"of {len(layers)} technology layers, obstructed on {closed}")
+
+    # Band along the notch edges clear of other metal
+    strips = []
+    if len(notch) == 1:
+        x0, y0, x1, y1 = notch[0]
+        strips = [(x0 - band, y0 - band, x0, y1), (x0, y0 - band, x1, y0)]
+    crowded = sorted(layer for layer in BAND_LAYERS
+                     if any(overlapping(strip, lef["obstructions"].get(layer, [])) for strip in strips))
+    results.check("lef/notch_band", bool(strips) and not crowded,
+                  f"band of {band:g} um along the notch edges holds pins alone on {len(BAND_LAYERS) - len(crowded)} "
+                  f"of {len(BAND_LAYERS)} signal and via layers, obstructed on {crowded}")
 
     # Pin layers
     signal = {name: pin for name, pin in lef["pins"].items() if name not in SUPPLIES}
@@ -499,41 +495,6 @@ def pending_row(path, key):
     return None
 
 
-def carve(rect, cut):
-    """Pieces of rect outside cut."""
-    x0, y0, x1, y1 = rect
-    cx0, cy0, cx1, cy1 = cut
-    if cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
-        return [rect]
-    pieces = []
-    if cy0 > y0:
-        pieces.append((x0, y0, x1, cy0))
-    if cy1 < y1:
-        pieces.append((x0, cy1, x1, y1))
-    bottom, top = max(y0, cy0), min(y1, cy1)
-    if cx0 > x0:
-        pieces.append((x0, bottom, cx0, top))
-    if cx1 < x1:
-        pieces.append((cx1, bottom, x1, top))
-    return pieces
-
-
-def clear_notch(text, notch, band):
-    """The abstract with its obstructions cut back from the notch and a band along its inner edges."""
-    x0, y0, x1, y1 = notch
-    cut = (x0 - band, y0 - band, x1, y1)
-    start = text.index("\n  OBS\n")
-    lines = []
-    for line in text[start:].split("\n"):
-        words = line.split()
-        if words[:1] == ["RECT"]:
-            rect = tuple(float(word) for word in words[1:5])
-            lines += [f"     RECT  {' '.join(f'{value:g}' for value in piece)} ;" for piece in carve(rect, cut)]
-        else:
-            lines.append(line)
-    return text[:start] + "\n".join(lines)
-
-
 def parse_fit(report, log):
     """Records of a fit session, each with the messages that its log gives before it."""
     records = {}
@@ -574,10 +535,8 @@ def routed_all(record):
 def check_fit(results, reports, ports, row):
     """Placement and pin access of the block with a controller in its notch, as the NPU flow runs them."""
     committed = parse_fit(*reports["committed"])
-    cleared = parse_fit(*reports["cleared"])
-    for label, records in (("committed", committed), ("cleared", cleared)):
-        results.check(f"fit/{label}/finished", "done" in records,
-                      f"{len(records)} records, last {list(records)[-1] if records else 'none'}")
+    results.check("fit/committed/finished", "done" in committed,
+                  f"{len(committed)} records, last {list(committed)[-1] if committed else 'none'}")
 
     # Notch-edge pins against the layout's ports
     expected = sorted(name for name in ports if name not in SUPPLIES and expected_edge(name) != "bottom")
@@ -610,18 +569,12 @@ def check_fit(results, reports, ports, row):
                   f"row {FIT_ROW} {'listed' if row else 'not listed'}, {len(failing)} fit checks fail under it"
                   + ("" if row is None or failing else ", so remove the row"))
 
-    # Controller fixed in the notch, and the route with the cleared copy
-    for label, records in (("committed", committed), ("cleared", cleared)):
-        record = records.get("check_placement_controller")
-        overlap = records.get("bbox_overlap")
-        results.check(f"fit/{label}/controller_fixed", field(record, "status") == "0",
-                      f"placement check {said(record)}, bounding boxes overlap by "
-                      f"{overlap['text'].replace(' ', ' x ') if overlap else 'unknown'} um")
-    record, routed = cleared.get("routed"), cleared.get("detailed_route")
-    results.check("fit/cleared/route", field(routed, "status") == "0" and routed_all(record)
-                  and field(record, "markers") == "0" and field(record, "drc_report") == "1",
-                  f"obstructions cut back {FIT_BAND:g} um from the notch: "
-                  f"{' '.join(record['text'].split()[:5]) if record else 'none'}, router: {said(routed)}")
+    # Controller fixed in the notch
+    record = committed.get("check_placement_controller")
+    overlap = committed.get("bbox_overlap")
+    results.check("fit/committed/controller_fixed", field(record, "status") == "0",
+                  f"placement check {said(record)}, bounding boxes overlap by "
+                  f"{overlap['text'].replace(' ', ' x ') if overlap else 'unknown'} um")
 
 
 def main():
@@ -660,7 +613,7 @@ def main():
     # Check the abstract
     flow = flow_variables(FLOW_NAMES + FIT_NAMES)
     check_lef(results, read_lef(paths["lef"]), die, ports, def_shapes,
-              technology_layers(Path(flow["TECH_LEF"][0])))
+              technology_layers(Path(flow["TECH_LEF"][0])), float(flow["NOTCH_CLEAR_BAND"][0]))
 
     # Check the constraints' headers
     for mode in MODES:
@@ -704,14 +657,12 @@ def main():
                                          "MINMAX_PERIOD": period.group(1) if period else "",
                                          "MINMAX_LOADS": " ".join(f"{{{port}}} {load}" for port, load in loads.items())})
 
-    # Fit the abstract, as committed and cut back from the notch, round a controller in the notch
+    # Fit the abstract round a controller in the notch
     notch = notch_boxes(die)
     results.check("fit/notch", len(notch) == 1, f"{len(notch)} box(es) of the bounding box outside the die")
     fit_work = work / "fit"
     fit_work.mkdir(exist_ok=True)
-    cleared = fit_work / "puccoon_dsc_cleared.lef"
-    cleared.write_text(clear_notch(paths["lef"].read_text(), notch[0], FIT_BAND) if notch else "")
-    for case, lef in zip(FIT_CASES if len(notch) == 1 else (), (paths["lef"], cleared)):
+    for case, lef in zip(FIT_CASES if len(notch) == 1 else (), (paths["lef"],)):
         (fit_work / f"{case}.txt").unlink(missing_ok=True)
         sessions[f"fit_{case}"] = (
             "handoff_fit.tcl", {"FIT_CASE": case, "FIT_LEF": str(lef), "FIT_WORK": str(fit_work / case),

@@ -25,23 +25,25 @@ def move_pin(text):
     return text.replace(block.group(0), moved)
 
 
-def open_notch(text):
-    """Drop every obstruction on one layer that reaches into the notch."""
+def add_obstruction(text, rect):
+    """Add one obstruction on the notch layer."""
+    start = text.index("\n  OBS\n") + len("\n  OBS\n")
+    line = f"    LAYER {NOTCH_LAYER} ;\n     RECT  {' '.join(f'{value:g}' for value in rect)} ;\n"
+    return text[:start] + line + text[start:]
+
+
+def close_notch(text):
+    """Obstruct the notch on one layer, as an abstract of the bounding square would."""
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", text, re.M)
     half = float(size.group(1)) / 2
-    start = text.index("\n  OBS\n")
-    head, obstructions = text[:start], text[start:].split("\n")
-    kept, layer = [], None
-    for line in obstructions:
-        words = line.split()
-        if words[:1] == ["LAYER"]:
-            layer = words[1]
-        elif words[:1] == ["RECT"] and layer == NOTCH_LAYER:
-            x0, y0, x1, y1 = (float(word) for word in words[1:5])
-            if x1 > half and y1 > half:
-                continue
-        kept.append(line)
-    return head + "\n".join(kept)
+    return add_obstruction(text, (half, half, 2 * half, 2 * half))
+
+
+def wire_in_band(text):
+    """Put a short wire of another net in the band, 0.5 um inside the notch's horizontal edge."""
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", text, re.M)
+    half = float(size.group(1)) / 2
+    return add_obstruction(text, (half + 1, half - 0.524, half + 3, half - 0.5))
 
 
 def shift_arc(text):
@@ -67,7 +69,8 @@ def load_output(text):
 
 CASES = [
     ("pin_off_edge", "puccoon_dsc.lef", None, move_pin, ["lef/pin_edges", "fit/notch_pins"], []),
-    ("notch_open", "puccoon_dsc.lef", None, open_notch, ["lef/notch"], []),
+    ("notch_closed", "puccoon_dsc.lef", None, close_notch, ["lef/notch"], []),
+    ("band_wire", "puccoon_dsc.lef", None, wire_in_band, ["lef/notch_band"], []),
     ("missing_corner", "puccoon_dsc_TT.lib", None, None, ["exists/puccoon_dsc_TT.lib"], []),
     ("model_arc_off", "puccoon_dsc_SS.lib", None, shift_arc, ["model/SS/arcs"], ["SS"]),
     ("missing_early", "puccoon_dsc_FF_early.lib", None, None, ["exists/puccoon_dsc_FF_early.lib"], []),

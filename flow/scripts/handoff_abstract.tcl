@@ -12,7 +12,7 @@ write_abstract_lef $frame
 
 # Find the notch
 # The kit's technology LEF has no overlap layer to draw the L with, so the
-# macro is the bounding square and the notch is obstructed on every layer.
+# macro is the bounding square and the notch is left without obstructions.
 set source [open $::env(HANDOFF_DEF)]
 while {[gets $source line] >= 0 && ![string match DIEAREA* $line]} {}
 close $source
@@ -46,12 +46,151 @@ if {![llength $notch]} {
   error "Hand-off: the die area has no notch"
 }
 
+# Set the band along the notch edges
+# write_abstract_lef merges and widens the shapes, which there closed the
+# notch pins' way out at the top. Within the band the abstract shows the metal
+# of the signal layers as drawn. The band ends inside the core margin, so it
+# holds wires and pins alone.
+if {[llength $notch] != 1} {
+  error "Hand-off: the notch is [llength $notch] boxes, not one"
+}
+lassign [lindex $notch 0] nx0 ny0 nx1 ny1
+set band_width [expr {round(($::env(NOTCH_CLEAR_BAND) + 0.5) * $dbu)}]
+if {$band_width >= round($::env(FLOORPLAN_MARGIN) * $dbu)} {
+  error "Hand-off: a band of [expr {double($band_width) / $dbu}] um reaches the core"
+}
+set bands [list [list [expr {$nx0 - $band_width}] [expr {$ny0 - $band_width}] $nx0 $ny1] \
+  [list $nx0 [expr {$ny0 - $band_width}] $nx1 $ny0]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach rect $bands {
+    lassign $rect x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      error "Hand-off: instance [$inst getName] lies in the band along the notch"
+    }
+  }
+}
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set exact_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+    lappend exact_layers [$layer getName]
+  } elseif {[$layer getType] eq "CUT" && [$layer getUpperLayer] ne "NULL"
+            && [[$layer getUpperLayer] getRoutingLevel] <= $top_level} {
+    lappend exact_layers [$layer getName]
+  }
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set x0 [expr {max($ax0, $bx0)}]
+  set y0 [expr {max($ay0, $by0)}]
+  set x1 [expr {min($ax1, $bx1)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return ""
+  }
+  list $x0 $y0 $x1 $y1
+}
+
+# List the routed shapes of a net by layer
+set ::path_iterator [odb::dbWirePathItr]
+set ::path [odb::dbWirePath]
+set ::path_shape [odb::dbWirePathShape]
+proc net_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+      while {[$::path_iterator getNextShape $::path_shape]} {
+        set shape [$::path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          foreach box [[$shape getTechVia] getBoxes] {
+            dict lappend shapes [[$box getTechLayer] getName] \
+              [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          dict lappend shapes [[$shape getTechLayer] getName] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Take the metal in the band as drawn
+set exact {}
+set drawn 0
+lassign [lindex $bands 0] reach_x0 reach_y0
+proc keep_drawn {layer rect} {
+  global exact drawn bands exact_layers reach_x0 reach_y0
+  if {[lindex $rect 2] <= $reach_x0 || [lindex $rect 3] <= $reach_y0 || $layer ni $exact_layers} {
+    return
+  }
+  foreach band $bands {
+    set piece [overlap $rect $band]
+    if {$piece ne ""} {
+      dict lappend exact $layer $piece
+      incr drawn
+    }
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+      while {[$::path_iterator getNextShape $::path_shape]} {
+        set shape [$::path_shape cget -shape]
+        if {[$shape xMax] <= $reach_x0 || [$shape yMax] <= $reach_y0} {
+          continue
+        }
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          foreach box [[$shape getTechVia] getBoxes] {
+            keep_drawn [[$box getTechLayer] getName] \
+              [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        } else {
+          keep_drawn [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $reach_x0 || [$box yMax] <= $reach_y0} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          keep_drawn [[$part getTechLayer] getName] \
+            [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      } else {
+        keep_drawn [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
 # Find each signal pin's way out
 # A pin reaches to the nearest outline edge, or stops short of a notch edge by
 # the pin setback, and the obstruction abstract covers it with the bloat of its
 # neighbours. The pin and its way out are kept clear on the pin's layer, with
 # the layer's spacing on either side.
 set corridors {}
+set own_ends {}
+set own_pieces 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -70,9 +209,11 @@ foreach bterm [$block getBTerms] {
         if {$ex0 == $ex1 && $y0 >= min($ey0, $ey1) && $y1 <= max($ey0, $ey1)} {
           set gap [expr {$ex0 >= $x1 ? $ex0 - $x1 : ($ex0 <= $x0 ? $x0 - $ex0 : "")}]
           set reach [expr {$ex0 >= $x1 ? [list $x0 $y0 $ex0 $y1] : [list $ex0 $y0 $x1 $y1]}]
+          set outward [expr {$ex0 >= $x1}]
         } elseif {$ey0 == $ey1 && $x0 >= min($ex0, $ex1) && $x1 <= max($ex0, $ex1)} {
           set gap [expr {$ey0 >= $y1 ? $ey0 - $y1 : ($ey0 <= $y0 ? $y0 - $ey0 : "")}]
           set reach [expr {$ey0 >= $y1 ? [list $x0 $y0 $x1 $ey0] : [list $x0 $ey0 $x1 $y1]}]
+          set outward [expr {$ey0 >= $y1}]
         } else {
           continue
         }
@@ -80,6 +221,7 @@ foreach bterm [$block getBTerms] {
           set best $gap
           set corridor $reach
           set vertical [expr {$ex0 == $ex1}]
+          set edge_high $outward
         }
       }
       if {$best eq ""} {
@@ -93,6 +235,28 @@ foreach bterm [$block getBTerms] {
         set corridor [list [expr {$cx0 - $spacing}] $cy0 [expr {$cx1 + $spacing}] $cy1]
       }
       dict lappend corridors [$layer getName] $corridor
+
+      # Keep the pin's inner end clear of its own wire
+      # The wire that leaves a pin belongs to the pin's net. As an obstruction
+      # against the pin's inner end it made the NPU's router report end-of-line
+      # keep-out markers at every notch pin, so the abstract leaves out the
+      # pin's own metal for two spacings beyond that end.
+      set end_gap [expr {2 * $spacing}]
+      if {$vertical} {
+        set end [expr {$edge_high ? [list [expr {$x0 - $end_gap}] $y0 $x0 $y1] : [list $x1 $y0 [expr {$x1 + $end_gap}] $y1]}]
+      } else {
+        set end [expr {$edge_high ? [list $x0 [expr {$y0 - $end_gap}] $x1 $y0] : [list $x0 $y1 $x1 [expr {$y1 + $end_gap}]]}]
+      }
+      set shapes [net_shapes [$bterm getNet]]
+      if {[dict exists $shapes [$layer getName]]} {
+        foreach rect [dict get $shapes [$layer getName]] {
+          set piece [overlap $rect $end]
+          if {$piece ne ""} {
+            dict lappend own_ends [$layer getName] $piece
+            incr own_pieces
+          }
+        }
+      }
     }
   }
 }
@@ -118,7 +282,7 @@ foreach line [split [string range $text [expr {$start + 7}] $stop] \n] {
   }
 }
 
-# Clear the pins and their ways out
+# Carve one rectangle out of another
 proc carve {rect cut} {
   lassign $rect x0 y0 x1 y1
   lassign $cut cx0 cy0 cx1 cy1
@@ -142,24 +306,39 @@ proc carve {rect cut} {
   }
   return $pieces
 }
-set cleared 0
-dict for {name cuts} $corridors {
-  if {![dict exists $obstructions $name]} {
-    continue
-  }
-  set rects [dict get $obstructions $name]
+proc carve_all {rects cuts} {
   foreach cut $cuts {
     set rects [concat {*}[lmap rect $rects { carve $rect $cut }]]
-    incr cleared
   }
-  dict set obstructions $name $rects
+  return $rects
 }
 
-# Obstruct the notch on every layer
-foreach layer [$tech getLayers] {
-  foreach box $notch {
-    dict lappend obstructions [$layer getName] $box
+# Replace the band's obstructions with the drawn metal
+foreach layer $exact_layers {
+  set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+  set rects [carve_all $rects $bands]
+  if {[dict exists $exact $layer]} {
+    set rects [concat $rects [dict get $exact $layer]]
   }
+  dict set obstructions $layer $rects
+}
+
+# Clear the notch, the pins and their ways out
+# write_abstract_lef obstructs everything outside the die, the notch too.
+set cleared 0
+dict for {layer rects} $obstructions {
+  set rects [carve_all $rects $notch]
+  foreach table [list $corridors $own_ends] {
+    if {[dict exists $table $layer]} {
+      set rects [carve_all $rects [dict get $table $layer]]
+      incr cleared [llength [dict get $table $layer]]
+    }
+  }
+  dict set obstructions $layer [lmap rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$x1 <= $x0 || $y1 <= $y0} { continue }
+    set rect
+  }]
 }
 
 # Write the abstract
@@ -172,21 +351,27 @@ proc microns {value} {
   }
   return $text
 }
-lassign [lindex $notch 0] nx0 ny0 nx1 ny1
+proc rect_text {rect} {
+  join [lmap value $rect { microns $value }]
+}
 set sink [open $::env(HANDOFF_OUTPUT) w]
 puts $sink "# Generated by make handoff from the finished layout, copied to handoff/ by make handoff-commit"
 puts $sink "# puccoon_dsc is an L: the [microns [expr {[lindex $xs end] - [lindex $xs 0]}]] um square\
-without [microns $nx0] [microns $ny0] [microns $nx1] [microns $ny1], which is obstructed on every layer"
+without [microns $nx0] [microns $ny0] [microns $nx1] [microns $ny1], which holds no obstruction"
 puts -nonewline $sink [string range $text 0 $start]
 puts $sink "  OBS"
 dict for {name rects} $obstructions {
+  if {![llength $rects]} {
+    continue
+  }
   puts $sink "    LAYER $name ;"
   foreach rect $rects {
-    puts $sink "     RECT  [join [lmap value $rect { microns $value }]] ;"
+    puts $sink "     RECT  [rect_text $rect] ;"
   }
 }
 puts -nonewline $sink [string range $text [expr {$stop + 1}] end]
 close $sink
-puts "Hand-off: cleared [dict size $corridors] layers around $cleared pin shapes,\
-notch of [llength $notch] box(es) on [llength [$tech getLayers]] layers"
+puts "Hand-off: $drawn drawn shapes in the [microns $band_width] um band along the notch on\
+[llength $exact_layers] layers, $own_pieces pieces of the pins' own wire left out at their inner ends"
+puts "Hand-off: cleared the notch and $cleared pin shapes and ways out on [dict size $obstructions] layers"
 puts "Hand-off: wrote $::env(HANDOFF_OUTPUT)"
