@@ -1139,7 +1139,8 @@ is a whole number of 0.27 um rows (469), S is 253.26 um, each arm is
 synthesized area by the same arithmetic. The die adds the floorplan's margin
 around the core, and the outline is drawn as a polygon die. If a flow step
 cannot take a polygon, the notch is covered by placement and routing
-blockages, and the abstract still shows the L.
+blockages. The abstract is the bounding square, since the kit's technology
+has no layer for an L, and it leaves the notch free of obstructions.
 
 The outline was fixed when the RTL was first frozen, at commit 480c404.
 That netlist held 29,558.5 um2 of standard cells and macros, and at 62% over
@@ -1288,6 +1289,12 @@ output stream (``m_axis_*``),       notch, horizontal edge (y = S/2, right
 ``scan_in``, ``scan_out``           the middle, on M5
 supplies ``VDD``, ``VSS``           M9
 ==================================  ======================================
+
+The notch-edge pins are 1.8 um deep. They cross a band 1.5 um wide along
+both notch edges, which routing blockages keep free of every other wire on
+M1 to M7, so that the NPU's router reaches each pin from the notch. Each
+pin keeps a lane of 0.072 um on either side on its own layer, the kit's
+spacing to wide metal, for its own net.
 
 Power grid and layers
 ~~~~~~~~~~~~~~~~~~~~~
