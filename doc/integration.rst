@@ -65,22 +65,23 @@ holds whole rows, sites and tracks, and every signal pin then lies on one of
 your tracks.
 
 The abstract is the 259.20 um bounding square, because the kit's technology
-LEF has no overlap layer to describe an L, and the notch is obstructed on
-every layer. The final layout's GDS has no shape in the notch, and its
+LEF has no overlap layer to describe an L. The notch holds no obstruction,
+and within 2 um of its two edges the abstract shows the block's metal on M1
+to M7 as drawn. The layout keeps a band 1.5 um wide along those edges free
+of every wire except the pins, so the NPU's router can reach each pin from
+the notch. The final layout's GDS has no shape in the notch, and its
 outline polygon (layer 235/0) is the L. `Controller in the notch`_ gives the
 steps that put the controller there.
 
 Controller in the notch
 -----------------------
 
-The committed abstract does not fit the NPU floorplan around the controller
-without change, and ``make handoff`` shows this on every build. On the
-release 1.2 layout its check reports the three misses below as OPEN, because
-``signoff/pending`` lists them, and ends with 0 failures. The check
-places the abstract in N in a small top with the kit's technology LEF, puts a
-controller abstract of the notch's size in the notch with a pin facing each
-of the 265 notch-edge pins, and routes each pair. With the committed abstract
-the placer and the router stop with these messages:
+The committed abstract takes a controller in the notch without an edit, as
+long as the controller is placed in the notch as a fixed macro. The check of
+``make handoff`` shows this on every build. It places the abstract in N in a
+small top with the kit's technology LEF, puts a controller abstract of the
+notch's size in the notch with a pin facing each of the 265 notch-edge pins,
+and routes each pair. On the release 1.3 layout it gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -88,47 +89,36 @@ the placer and the router stop with these messages:
 
    * - Step
      - Result with the committed abstract
+   * - Controller fixed in the notch
+     - ``check_placement`` passes
+   * - Global and detailed route of the 265 notch nets
+     - 265 of 265 routed, no router marker
    * - ``place_macro`` of the controller in the notch
      - ``[ERROR MPL-0041] Couldn't place u_controller. Found overlap with
        other macros: u_block.``
    * - Nine cells placed in the notch and legalized
-     - the legalizer moves all nine out of the notch, by up to 118.7 um
-   * - The same cells fixed in the notch
-     - ``[WARNING DPL-0005] Overlap check failed (9).``, each
-       ``overlaps u_block (puccoon_dsc)``
-   * - Detailed route of the 265 notch nets
-     - ``[ERROR DRT-0073] No access point for u_block/m_axis_tdata[0]
-       (puccoon_dsc).``
+     - the legalizer moves all nine out of the notch
 
 The placer and the legalizer take the whole bounding square as the block's,
-so neither lets anything into the notch. The router finds no access point on
-the notch-edge pins, because the notch obstruction closes the end of each
-pin's channel and the obstructions of the L close it from above and below.
-
-These steps fit the controller. The same check passes with them on every
-build, and on the release 1.2 layout it routed all 265 notch nets with no
-marker:
+so neither lets a standard cell or a placed macro into the notch. These two
+misses stay open in the block's list of misses. Follow these steps:
 
 #. Make the controller a hard macro, or a block of its own, of at most
    129.60 um by 129.60 um. Standard cells can't be kept in the notch.
-#. In your copy of the abstract, cut every obstruction back so that nothing
-   is left from (128.60, 128.60) to (259.20, 259.20) in block coordinates,
-   which covers the notch and a 1 um band along its two edges. Keep the
-   pins and the rest of the obstructions as they are.
 #. Place the block in N with ``place_macro``.
 #. Place the controller in the notch without ``place_macro``, by setting its
    location and the FIRM status on the instance (``setLocation`` and
-   ``setPlacementStatus FIRM`` in odb). ``check_placement`` then passes. If your flow checks macros for
-   overlapping bounding boxes, exempt this pair, which overlaps by 129.60 um
-   by 129.60 um.
-#. Route as usual. In the check all 265 notch nets were routed with no
-   router marker.
+   ``setPlacementStatus FIRM`` in odb). ``check_placement`` then passes. If
+   your flow checks macros for overlapping bounding boxes, exempt this pair,
+   which overlaps by 129.60 um by 129.60 um.
+#. Route as usual.
 
-Note that the notch alone is not enough. In the trials of run record
-Hand-off fit, made on the release 1.0 layout with the same pins, the router
-still found no access point with the obstructions cut back to the notch
-edges, and with a band of 0.6 um it left 68 end-of-line markers at the inner
-ends of the pins.
+Don't cut the abstract's obstructions back from the notch. Up to release
+1.2 these notes asked you to clear a 1 um band along the notch edges in
+your copy of the abstract. On those layouts the band held wires of the block
+on M2 to M7 (such as an M7 wire 0.42 um from the vertical edge over 54 um),
+which your router could not see in such a copy. Run record Notch band gives
+the counts and the change.
 
 These steps were checked with OpenROAD's placement check, which does not
 compare macros with each other. The router that the project uses for its own
@@ -139,7 +129,9 @@ tool no placement of the controller in the notch passes.
 Pins
 ----
 
-Every signal pin is a rectangle on M4 or M5, 0.024 um wide and 0.5 um deep.
+Every signal pin is a rectangle on M4 or M5, 0.024 um wide. The pins on
+the bottom edge are 0.5 um deep and those on the notch edges 1.8 um deep, so
+that they cross the clear band.
 The table gives the centres of each group's pins along their edge (y on the
 notch's vertical edge, x on the horizontal edges), read from the final layout
 with::
@@ -490,8 +482,9 @@ those rebuilt from the final layout.
        level.
    * - ``puccoon_dsc.lef``
      - ``handoff/``
-     - abstract: the bounding square, the notch obstructed on every layer,
-       signal pins with a clear channel to their edge, supply pins on M9
+     - abstract: the bounding square with the notch free, the metal within
+       2 um of the notch edges as drawn, signal pins with a clear channel to
+       their edge, supply pins on M9
    * - ``puccoon_dsc_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``handoff/``
      - late timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
@@ -588,8 +581,9 @@ lists them under the project's own keys.
   array reads position p on port p, so synthesis keeps 32:1 read trees.
   This is a deviation from the requirements' register file and changes
   nothing at the ports.
-- The abstract is a square with the notch obstructed, so it fits the NPU
-  floorplan only after the steps of `Controller in the notch`_.
+- The abstract is a square, so a controller fits in the notch only as a
+  fixed macro (`Controller in the notch`_). The macro placer and the
+  legalizer keep anything else out of it.
 
 These weaknesses are known and not fixed:
 

@@ -229,7 +229,25 @@ record of its own in this folder.
      - 1
      - 0
      - \-
+   * - Notch band, layout and fit check (``notch-band``)
+     - GDS, ``make handoff``
+     - 13a1785
+     - +20.5 (flow)
+     - 0
+     - +13.1 (flow)
+     - 6
+     - 0 (530 with lanes of 0.048 um)
+     - \-
+   * - Layout with the notch band and whole sign-off (``closure-fifth``)
+     - sign-off, PASS
+     - 13a1785
+     - +22.9
+     - 0
+     - +12.5
+     - 6
+     - 0
+     - 17,013.6 (68.8% of the core with taps and macros)
 
-``signoff.csv`` holds the figures of the last passing run (``full6``),
+``signoff.csv`` holds the figures of the last passing run (``full7``),
 written by ``signoff run --record``, which later runs are held to within
 2%.
