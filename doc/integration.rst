@@ -12,16 +12,17 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names its source, which is mostly sign-off run full6 or the
+Each figure names its source, which is mostly sign-off run full7 or the
 final layout. "Final layout" is the flow's routed layout
-(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.2,
+(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.3,
 the RTL of commit 13a1785, with 88,003 synthesized cells (sign-off's count
-in run full6) and 20 SRAM macros, rebuilt in the outline of release 1.1 (run
-record Fourth closure). Its clock tree hangs each unit whole from one
-branch, and a timing ECO on the routed database added 1,215 hold buffers.
-Sign-off run full6 passed on that layout with ``SIGNOFF PASS`` (29 checks
-passed, 5 not applicable). Sign-off runs are named by their output folder
-under ``build/signoff``.
+in run full7) and 20 SRAM macros. It was rebuilt in the outline of release
+1.1 with a clear band along the notch edges (run records Notch band and
+Fifth closure). Its clock tree hangs each unit whole from one branch, and a
+timing ECO on the routed database added 624 hold buffers. Sign-off run full7
+passed on that layout with ``SIGNOFF PASS`` (29 checks passed, 5 not
+applicable). Sign-off runs are named as in the run records, and run full7
+wrote its reports to ``build/signoff/puccoon_dsc``.
 
 Outline
 -------
@@ -46,8 +47,8 @@ Vertex   Die                   Core
 
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
 itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
-area of run full6), and the core 48,167.7 um2. This outline was fixed at the
-first RTL freeze, releases 1.1 and 1.2 keep it, and it is the one that the
+area of run full7), and the core 48,167.7 um2. This outline was fixed at the
+first RTL freeze, releases 1.1 to 1.3 keep it, and it is the one that the
 NPU floorplan reserves.
 
 Place the block in the N orientation, with the controller in the notch. The
@@ -162,8 +163,8 @@ status     ``status_error``     out  notch, y 129.60   M5     253.740
 clock      ``clk``              in   bottom, y 0       M5     129.612
 reset      ``rst_n``            in   bottom, y 0       M5     122.460
 scan       ``scan_en``          in   bottom, y 0       M5     136.716
-scan       ``scan_in[15:0]``    in   bottom, y 0       M5     6.204 to 221.148
-scan       ``scan_out[15:0]``   out  bottom, y 0       M5     17.196 to 234.684
+scan       ``scan_in[15:0]``    in   bottom, y 0       M5     6.012 to 228.060
+scan       ``scan_out[15:0]``   out  bottom, y 0       M5     16.092 to 234.396
 =========  ===================  ===  ================  =====  ==================
 
 The data bits are in ascending order from the inside corner outward, about
@@ -195,11 +196,11 @@ on M9, each 1.6 um wide with 2.72 um between neighbours, at a pitch of
 8.64 um for each net.
 Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
 M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
-straps over each SRAM take its M4 supply bars up to M6. Sign-off run full6
+straps over each SRAM take its M4 supply bars up to M6. Sign-off run full7
 found no signal routed above M7.
 
 Connect your grid to every M9 stripe of both nets, spread along its length.
-Sign-off run full6 computed the block's drop with all 29 VDD and 30 VSS pin
+Sign-off run full7 computed the block's drop with all 29 VDD and 30 VSS pin
 shapes held at the ideal supply, so a stripe that you leave unconnected, or
 feed only at one end, adds drop that the figure below does not hold. The
 abstract leaves V9 and Pad open over the L, so straps on Pad with V9 down
@@ -214,29 +215,28 @@ your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
 pins.
 
 =====  =====================  ===============  ==================================
-Rail   Block's drop (full6)   Left for you     Worst point in the block
+Rail   Block's drop (full7)   Left for you     Worst point in the block
 =====  =====================  ===============  ==================================
-VDD    1.10% (7.73 mV)        1.90% (13.3 mV)  at the SRAM
-                                               ``u_psum_store.g_macro[0].u_sram``
-                                               at (164.1, 19.1)
-VSS    1.07% (7.47 mV)        1.93% (13.5 mV)  near ``clock_sram_3`` at
-                                               (187.1, 85.9)
+VDD    1.15% (8.04 mV)        1.85% (13.0 mV)  near ``clock_sram_17`` at
+                                               (25.3, 255.7)
+VSS    1.12% (7.85 mV)        1.88% (13.1 mV)  near ``clock_sram_4`` at
+                                               (158.2, 70.2)
 =====  =====================  ===============  ==================================
 
-At the power of run full6 the block draws about 263 mA, so your grid from
-its bumps to the block's M9 pins may present about 0.050 ohm on VDD and
-0.051 ohm on VSS, each taken as one lumped resistance. The block's share is
+At the power of run full7 the block draws about 264 mA, so your grid from
+its bumps to the block's M9 pins may present about 0.049 ohm on VDD and
+0.050 ohm on VSS, each taken as one lumped resistance. The block's share is
 taken at an upper estimate of its power, so the share left for you is on the
 safe side.
 
 Power
 -----
 
-Sign-off run full6 gives 184.1 mW at the typical corner (0.7 V, 25 C) on the
+Sign-off run full7 gives 185.0 mW at the typical corner (0.7 V, 25 C) on the
 workload, a 128 x 32 layer at 1,024 cycles per block. Of this, 122.8 mW is
-the 20 SRAMs and 61.3 mW the standard cells. Leakage is 2.8 mW, of which
+the 20 SRAMs and 62.2 mW the standard cells. Leakage is 2.8 mW, of which
 the run's power by instance puts 2.6 mW in the SRAMs' Liberty views and
-0.21 mW in the standard cells. You should read the figure as an upper
+0.26 mW in the standard cells. You should read the figure as an upper
 estimate:
 
 - The SRAM power is the kit's Liberty power of each macro (83.3 mW in all)
@@ -247,7 +247,7 @@ estimate:
   is left out, and the SRAMs have only typical views.
 
 With the specification's SRAM figures in place of the kit's, the block draws
-about 100.8 mW (39.5 mW of SRAMs and 61.3 mW of standard cells). The grid
+about 101.7 mW (39.5 mW of SRAMs and 62.2 mW of standard cells). The grid
 share in `Static IR drop`_ is taken at the sign-off figure.
 
 Clock
@@ -269,12 +269,12 @@ mode every register counts as a port register, because the scan ports reach
 all of them:
 
 ==============================  ==========  ==========  ==========
-Figure (full6)                  SS          TT          FF
+Figure (full7)                  SS          TT          FF
 ==============================  ==========  ==========  ==========
-Mean insertion delay            327.2 ps    243.4 ps    196.9 ps
-Port registers (func, 440),     15.6 ps     12.3 ps     10.6 ps
+Mean insertion delay            327.3 ps    244.7 ps    198.7 ps
+Port registers (func, 440),     14.5 ps     9.6 ps      9.0 ps
 largest distance from the mean
-Every register (shift),         16.7 ps     13.1 ps     11.0 ps
+Every register (shift),         14.5 ps     11.7 ps     11.0 ps
 largest distance from the mean
 ==============================  ==========  ==========  ==========
 
@@ -334,9 +334,9 @@ uncertainty 8 ps. Every port register is within 30 ps of the mean clock
 arrival, and the 0 ps minimum delays make the block's own hold checks rely
 on that.
 
-In sign-off run full6 the functional mode meets setup at SS with +24.7 ps
-and hold at FF with +12.2 ps, every output meets its budget at SS with at
-least +143.4 ps, and the shift mode meets setup at SS with +4,730.3 ps.
+In sign-off run full7 the functional mode meets setup at SS with +22.9 ps
+and hold at FF with +12.5 ps, every output meets its budget at SS with at
+least +162.3 ps, and the shift mode meets setup at SS with +4,737.7 ps.
 
 ``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
 late, so each input beat waits one cycle at the pins before it is taken, and
@@ -415,26 +415,26 @@ a line from ``scan_in`` to ``scan_out``.
 =====  =========  =======  ==================  ===================
 Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  =========  =======  ==================  ===================
-0          1,324  no       6.204               17.196
-1          1,324  no       24.012              33.372
-2          1,324  no       40.764              43.260
-3          1,324  no       50.172              51.180
-4          1,324  no       56.556              62.124
-5          1,324  no       63.612              70.668
-6          1,324  no       74.076              77.100
-7          1,324  no       82.668              89.004
-8          1,324  no       98.220              99.324
-9          1,324  no       108.972             114.300
-10         1,324  no       116.700             118.476
+0          1,324  no       6.012               16.092
+1          1,324  no       25.740              32.172
+2          1,324  no       41.004              42.876
+3          1,324  no       48.396              51.756
+4          1,324  no       58.620              61.596
+5          1,324  no       63.996              70.812
+6          1,324  no       74.076              79.500
+7          1,324  no       87.036              91.260
+8          1,324  no       93.660              100.524
+9          1,324  no       108.444             111.900
+10         1,324  no       117.324             118.476
 11         1,324  no       140.700             141.708
-12         1,324  no       146.652             154.716
-13         1,324  no       156.300             163.452
-14         1,324  no       187.452             195.180
-15         1,325  yes      221.148             234.684
+12         1,324  no       142.764             151.500
+13         1,324  no       155.436             163.308
+14         1,324  no       186.828             194.316
+15         1,325  yes      228.060             234.396
 =====  =========  =======  ==================  ===================
 
 That is 21,185 registers in all, read from the final layout's chain record,
-and run full6 counts the same number in the netlist. The port positions are
+and run full7 counts the same number in the netlist. The port positions are
 read from the final layout with ``scripts/pin_table.py``. The ports are on
 M5 at the bottom edge. The kit's scan flip-flops have only an inverting
 output, so a chain of odd length returns its input inverted, and the column
@@ -450,9 +450,9 @@ input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on
 
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
-with the chain record. On the release 1.2 layout (``make own-checks``
-after run full6) it simulated 1,453 shift cycles through 16 chains of 1,324
-and 1,325 registers, 21,185 in all, with no problem.
+with the chain record. On the release 1.3 layout (``make own-checks`` on
+the layout of run full7) it simulated 1,453 shift cycles through 16 chains
+of 1,324 and 1,325 registers, 21,185 in all, with no problem.
 
 Hand-off files
 --------------
@@ -465,7 +465,7 @@ and the SPEF are not committed, so you take them from ``build/handoff``.
 view against the layout. If the layout is older than its sources, the flow
 runs first. ``make handoff-commit`` renews the committed views from the
 checked ones in ``build/handoff``. Sign-off holds the committed views equal to
-the built ones, and sign-off run full6 found all nine views below equal to
+the built ones, and sign-off run full7 found all nine views below equal to
 those rebuilt from the final layout.
 
 .. list-table::
@@ -520,8 +520,8 @@ Setup then takes the late model's clock-to-output and setup constraints, and
 hold takes the early model's clock-to-output and hold constraints. Check
 setup with the SS pair and hold with the FF pair, as sign-off does for the
 block. You should not time hold from a late model alone. At FF its
-clock-to-output lies 34.6 to 77.0 ps after the early path's (the check of
-``make handoff`` on the release 1.2 layout), so every hold check on an output
+clock-to-output lies 33.4 to 76.2 ps after the early path's (the check of
+``make handoff`` on the release 1.3 layout), so every hold check on an output
 would read that much too well.
 
 Time the clock as propagated. Under an ideal clock, OpenSTA takes the model's
@@ -540,15 +540,15 @@ derates and the port loads of the functional constraints (5 fF on the stream
 and status ports, 10 fF on the bottom edge). It also reads each pair at a top
 in OpenSTA, as above, and compares what the timer takes for max and min with
 the same flat figures. Every figure must agree within 1% or 0.5 ps. In the
-check of ``make handoff`` on the release 1.2 layout, all 898 figures of each
+check of ``make handoff`` on the release 1.3 layout, all 898 figures of each
 model and all 1,192 figures of each pair at the top agreed:
 
 =======  ==================  ===================  ====================
 Corner   Late model, worst   Early model, worst   Pair at a top, worst
 =======  ==================  ===================  ====================
-SS       0.150 ps            0.123 ps             0.150 ps
-TT       0.119 ps            0.090 ps             0.119 ps
-FF       0.083 ps            0.075 ps             0.083 ps
+SS       0.194 ps            0.135 ps             0.194 ps
+TT       0.094 ps            0.084 ps             0.094 ps
+FF       0.077 ps            0.070 ps             0.077 ps
 =======  ==================  ===================  ====================
 
 The timing models cover the functional mode only. Time the shift mode flat,
@@ -557,7 +557,7 @@ from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 Open items
 ----------
 
-Sign-off run full6 passed with these items open, and ``signoff/pending``
+Sign-off run full7 passed with these items open, and ``signoff/pending``
 lists them under the project's own keys.
 
 - Strips that the input binds miss e x oc / 4 cycles per eight positions
@@ -565,7 +565,7 @@ lists them under the project's own keys.
   takes 1,600.0 cycles at ``w_out`` 1 against 1,024, and 16 x 24 takes
   200.0, 119.0 and 107.0 at ``w_out`` 1, 2 and 3 against 96 (run record
   Throughput of small layers and narrow strips, Design 3, and the same whole
-  cycles in run full6). The input alone needs 9e, 6e and 5e cycles per eight
+  cycles in run full7). The input alone needs 9e, 6e and 5e cycles per eight
   positions at ``w_out`` 1, 2 and 3. That is more than the T of 8e at
   128 x 32, and at 16 x 24 (T = 6e) it leaves no room for the drains of the
   input units and for the line-buffer writes that wait while the sweeps read
@@ -587,12 +587,12 @@ lists them under the project's own keys.
 
 These weaknesses are known and not fixed:
 
-- One of 30 mutants and one of 20 control mutants survive in run full6. They
+- One of 30 mutants and one of 20 control mutants survive in run full7. They
   hold at 1 the test enable of the array's accumulator clock gate and the
   weight register's load. Neither changes a port or a macro pin.
-- In the clock report of the final layout (``make clock-report``), 46 of
-  1,858 flop-to-flop paths among the 2,000 worst setup ends have 30 to
-  38.5 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
+- In the clock report of the final layout (``make clock-report``), 20 of
+  1,805 flop-to-flop paths among the 2,000 worst setup ends have 30 to
+  35.8 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
   specification, Clocking. Most of each figure is the 5% derate below a
   branch root, and every one of these paths has positive setup slack.
 - The SRAMs have typical timing views only, estimated power and no layout,
