@@ -137,6 +137,11 @@ Not checked
 
 * The controller was a bare abstract with pins, as before, and only the
   notch nets were routed.
+* The abstract leaves out a pin's own wire beyond its inner end on the
+  pin's layer only. The block's own via there stays an obstruction, and the
+  router that the project uses for its own layout, run by hand on the same
+  fit, dropped vias onto six of them and left six cut-short markers on V5
+  (``tools/README.rst``).
 * The trials above changed more than one thing at a time. They were made to
   find the causes, and the change was judged only by the fit check on the
   rebuilt layout.
