@@ -6,6 +6,142 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.3
+-----------
+
+Release 1.3 of Puccoon-DSC is built from commit 693e836, with the RTL frozen
+at commit 13a1785 as in release 1.2. It is a layout and hand-off change of
+release 1.2 in the same outline, and the block's behaviour at its ports does
+not change. The commits after 693e836 change only documents and run
+records.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* Routing blockages keep a band 1.5 um wide along both notch edges free of
+  every wire on M1 to M7 but the pins. The notch-edge pins are 1.8 um deep
+  instead of 0.5 um and cross the band, each with a lane of 0.072 um on
+  either side for its own net. Their positions along the edges do not
+  change.
+* The abstract leaves the notch free of obstructions, shows the metal of M1
+  to M7 within 2 um of the notch edges as drawn, and leaves out each pin's
+  own wire for 0.048 um beyond its inner end. A controller fixed in the
+  notch passes the placement check, and the fit check routes all 265 notch
+  nets from it with no marker. In release 1.2 the router found no access
+  point on the committed abstract.
+* The integration notes no longer ask you to cut the abstract back from the
+  notch. On the layouts of releases 1.0 to 1.2 that band held wires of the
+  block, up to 0.05 um from the notch edges, which such a copy hides.
+* The hand-off check asks a free notch and a band that holds pins alone,
+  and routes the committed abstract only.
+* The layout was rebuilt in the same outline. Sign-off run ``full7`` gave
+  setup +22.9 ps, hold +12.5 ps and a drop of 1.15%, and 20 flop-to-flop
+  paths have more than 30 ps of clock skew, against 46 in release 1.2.
+
+Status
+~~~~~~
+
+From a fresh clone of commit 693e836, ``make signoff`` gave SIGNOFF PASS,
+with 30 checks passed and four not applicable (no frozen table, no antenna
+rules in the kit, no hardened sub-block, no project fault), and the
+project's own checks (scan shift through all 16 chains, the four-state
+reset check, the SLVT share and the clock report) passed. Its figures equal
+those of sign-off run ``full7``. Then ``signoff run --release`` in the same
+clone gave SIGNOFF PASS with the same checks and figures. The run record
+Release runs gives both verdicts as they were printed. The block is signed
+off at its targets in this release, with the open rows below.
+
+Closed
+~~~~~~
+
+Every target of the requirements' list is met in sign-off run ``full7``
+and in the release runs: setup at SS and hold at FF in both modes with 5%
+OCV, the port budgets, scan in 16 chains with shift at 100 MHz, the outline,
+the SLVT share, the signal and supply layers, the static drop per rail, the
+workload's 1,024 cycles per block, the locked block-time goals, both
+register-file latencies, DRC and LVS. The notch-edge pins can be reached
+from a controller in the notch on the committed abstract.
+
+Open
+~~~~
+
+These rows stand in ``signoff/pending`` under the project's own keys, which
+sign-off does not judge:
+
+==============================================  ==================================
+Row                                             Reason
+==============================================  ==================================
+``puccoon_dsc/throughput/narrow_strips``        after three designs, strips that
+                                                the input binds (``w_out`` 1, and
+                                                16 x 24 at 2 and 3) and strips
+                                                whose blocks the row slots cut
+                                                short miss e x oc / 4
+``puccoon_dsc/throughput/oc_not_multiple_of_``  an oc that four does not divide
+``lanes``                                       takes e x ceil(oc/4), which no
+                                                design with eight one-byte read
+                                                ports can avoid
+``puccoon_dsc/regfile/fixed_read_ports``        the register file's read ports
+                                                keep a fixed position mapping, a
+                                                deviation from the requirements'
+                                                any-entry ports
+``puccoon_dsc/handoff/notch_fit``               the abstract is the bounding
+                                                square, so the macro placer and
+                                                the legalizer keep the
+                                                controller and cells out of the
+                                                notch; it fits only as a fixed
+                                                macro
+==============================================  ==================================
+
+The README lists the weaknesses that remain beside them: two mutant
+survivors that change no port or macro pin, 20 paths with 30 to 35.8 ps of
+clock skew and positive slack, a host order that the block cannot check,
+no run across the row count's wrap with a sweep over several row breaks,
+typical-only SRAM views, and six cut-short markers that the project's own
+router leaves on the fit.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build of commit 693e836 made these files in ``build/handoff``.
+The abstract, the six models and the constraints are also committed in
+``handoff/``, and sign-off's rebuilt check found each committed file equal
+to the rebuilt one. The clone's synthesized netlist, final DEF
+(``6_final.def``, SHA-256 ``b39fab5e...ce11``) and SPEF were byte for byte
+those of the build of run ``full7``.
+
+================================  ================================================================
+File                              SHA-256 of the release build
+================================  ================================================================
+``puccoon_dsc.gds``               9fb2af12f0f18c8570f83a25546d354c3709f87896a567a7f4e7eaf39a88b401
+``puccoon_dsc.v``                 c75aab92da4a9374cce7bd295b3aa675003a476a290851b13a432211ce472d99
+``puccoon_dsc.spef``              c0b860530b1c76c049b921c2371dba7f792fd6bb2a83db1022992b38b9d472e7
+``puccoon_dsc.lef``               ce957e8cf89c84744c025433748b8f5ffd1305c4b08ff91c984062b977ba98bd
+``puccoon_dsc_SS.lib``            462bd8eac55241cc18ed7b17d69865b2c896adbc04db91fbd5fade063e670bc6
+``puccoon_dsc_SS_early.lib``      02d66279ae47362707c7894bb8fa7ea3db365b2fdd47660934055d4924245b0b
+``puccoon_dsc_TT.lib``            fad77e2015c870ba538135a6f88f532c895e17846abf36e734a4e53da4f6caea
+``puccoon_dsc_TT_early.lib``      8456b99d0d9669e1b784d1dc6681694071753413990713941c47ce28742c63d7
+``puccoon_dsc_FF.lib``            fe1e5dc83397ea550f8a2d6d47317ac18c4404d35845afce152766002560f01b
+``puccoon_dsc_FF_early.lib``      516fa95b479405421c5c53ab0cb11ad7a205f438d1420fb5a34f5a240c240678
+``puccoon_dsc_func.sdc``          fc7d93d04da5855cb90b6a325cb890b851bbd755692bbf27b58cef926b3a25a9
+``puccoon_dsc_shift.sdc``         a1a457d75017018d45b4fe80c6d378347e67d4aa3f8a0e76a1769465bc88c277
+================================  ================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. ``git checkout 693e836`` for release 1.3, ``git checkout e80821c`` for
+   release 1.2, ``git checkout c08dc72`` for release 1.1, or ``git checkout
+   717ed29`` for release 1.0.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS, whose headers carry the time of its build.
+
 Release 1.2
 -----------
 

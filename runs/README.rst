@@ -247,6 +247,15 @@ record of its own in this folder.
      - 6
      - 0
      - 17,013.6 (68.8% of the core with taps and macros)
+   * - Release 1.3 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release``, both PASS
+     - 693e836
+     - +22.9
+     - 0
+     - +12.5
+     - 6
+     - 0
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full7``),
 written by ``signoff run --record``, which later runs are held to within
