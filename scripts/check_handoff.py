@@ -31,7 +31,7 @@ FLOW_NAMES = ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TC_NLDM_LIB_FILES", "ADD
               "SLOW_LIB_FILES", "FAST_LIB_FILES")
 FIT_NAMES = ("PLACE_SITE", "MAKE_TRACKS", "NOTCH_CLEAR_BAND")
 FIT_ROW = f"{DESIGN}/handoff/notch_fit"
-FIT_CASES = ("committed",)
+FIT_CASES = ("kit", "overlap")
 BAND_LAYERS = SIGNAL_LAYERS + tuple(f"V{level}" for level in range(1, 7))
 
 
@@ -149,20 +149,20 @@ def read_lef(path):
                 shapes.append((layer, tuple(round(float(word), 4) for word in words[1:5])))
         pins[found.group(1)] = {"direction": direction.group(1).lower() if direction else None,
                                 "shapes": shapes}
-    obstructions = {}
-    polygons = 0
+    obstructions, polygons = {}, {}
     block = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", text, re.M | re.S)
     if block:
         layer = None
-        for line in block.group(1).splitlines():
-            words = line.split()
+        for statement in block.group(1).split(";"):
+            words = statement.split()
             if words[:1] == ["LAYER"]:
                 layer = words[1]
                 obstructions.setdefault(layer, [])
             elif words[:1] == ["RECT"]:
                 obstructions[layer].append(tuple(float(word) for word in words[1:5]))
             elif words[:1] == ["POLYGON"]:
-                polygons += 1
+                values = [float(word) for word in words[1:]]
+                polygons.setdefault(layer, []).append(list(zip(values[::2], values[1::2])))
     return {"macro": macro.group(1) if macro else None,
             "size": (float(size.group(1)), float(size.group(2))) if size else None,
             "pins": pins, "obstructions": obstructions, "polygons": polygons,
@@ -172,6 +172,14 @@ def read_lef(path):
 def technology_layers(tech_lef):
     text = tech_lef.read_text()
     return [name for name, _ in re.findall(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S)]
+
+
+def same_cycle(points, outline):
+    """True when a polygon has the outline's corners in the same cyclic order, either way round."""
+    if len(points) != len(outline):
+        return False
+    turns = [outline[start:] + outline[:start] for start in range(len(outline))]
+    return any(points == turn or points[::-1] == turn for turn in turns)
 
 
 def pin_edges(die):
@@ -429,6 +437,15 @@ def check_lef(results, lef, die, ports, def_shapes, layers, band):
                   f"notch {boxes} of {area:g} um2 free on {len(layers) - len(closed)} "
                   f"of {len(layers)} technology layers, obstructed on {closed}")
 
+    # The L on the overlap layer
+    outline = [(round(x, 3), round(y, 3)) for x, y in die]
+    drawn = [[(round(x, 3), round(y, 3)) for x, y in polygon] for polygon in lef["polygons"].get("OVERLAP", [])]
+    rects = lef["obstructions"].get("OVERLAP", [])
+    same = len(drawn) == 1 and same_cycle(drawn[0], outline)
+    results.check("lef/overlap", same and not rects,
+                  f"{len(drawn)} polygon(s) and {len(rects)} rectangle(s) on the overlap layer, "
+                  f"{'equal to' if same else 'not'} the die outline of {len(outline)} corners")
+
     # Band along the notch edges clear of other metal
     strips = []
     if len(notch) == 1:
@@ -534,47 +551,62 @@ def routed_all(record):
 
 def check_fit(results, reports, ports, row):
     """Placement and pin access of the block with a controller in its notch, as the NPU flow runs them."""
-    committed = parse_fit(*reports["committed"])
-    results.check("fit/committed/finished", "done" in committed,
-                  f"{len(committed)} records, last {list(committed)[-1] if committed else 'none'}")
+    fit = {}
+    for case in FIT_CASES:
+        records = parse_fit(*reports[case])
+        results.check(f"fit/{case}/finished", "done" in records,
+                      f"{len(records)} records, last {list(records)[-1] if records else 'none'}")
 
-    # Notch-edge pins against the layout's ports
-    expected = sorted(name for name in ports if name not in SUPPLIES and expected_edge(name) != "bottom")
-    text = committed.get("notch_pins", {"text": ""})["text"]
-    found = sorted(braced or bare for braced, bare in
-                   re.findall(r"\{([^}]*)\}|(\S+)", text.split(" names ", 1)[1])) if " names " in text else []
-    missing = sorted(set(expected) - set(found))
-    results.check("fit/notch_pins", bool(found) and not missing and len(found) == len(expected),
-                  f"{len(found)} pins on the notch edges for {len(expected)} stream and status ports, "
-                  f"off the edges {missing[:5]}")
+        # Notch-edge pins against the layout's ports
+        expected = sorted(name for name in ports if name not in SUPPLIES and expected_edge(name) != "bottom")
+        text = records.get("notch_pins", {"text": ""})["text"]
+        found = sorted(braced or bare for braced, bare in
+                       re.findall(r"\{([^}]*)\}|(\S+)", text.split(" names ", 1)[1])) if " names " in text else []
+        missing = sorted(set(expected) - set(found))
+        results.check(f"fit/{case}/notch_pins", bool(found) and not missing and len(found) == len(expected),
+                      f"{len(found)} pins on the notch edges for {len(expected)} stream and status ports, "
+                      f"off the edges {missing[:5]}")
 
-    # Placement and route as the NPU flow runs them
-    record = committed.get("place_macro")
-    fit = {"fit/place_macro": (field(record, "status") == "0",
-                               f"controller placed in the notch by the macro placer: {said(record)}")}
-    legalized, placed = committed.get("legalize"), committed.get("check_placement_cells")
-    kept, cells = field(legalized, "in_notch"), field(legalized, "cells")
-    fit["fit/cells"] = (kept is not None and kept == cells and field(placed, "status") == "0",
-                        f"{kept} of {cells} cells stay in the notch after legalization (moved up to "
-                        f"{field(legalized, 'worst_move')} um), fixed there: {said(placed, 2)}")
-    record, routed = committed.get("routed"), committed.get("detailed_route")
-    fit["fit/pin_access"] = (field(routed, "status") == "0" and routed_all(record)
-                             and field(record, "markers") == "0",
-                             f"notch nets from the controller: {' '.join(record['text'].split()[:5]) if record else 'none'}"
-                             f", router: {said(routed)}")
+        # The abstract's L as the case reads it
+        # Without the overlap layer the L is dropped, with it the L is kept.
+        record = records.get("overlap_shapes")
+        shapes = record["text"] if record else None
+        lef_record = records.get("lef")
+        wanted = (shapes == "0") if case == "kit" else (shapes not in (None, "0"))
+        results.check(f"fit/{case}/overlap_shapes", wanted,
+                      f"{shapes} overlap shapes read, while reading the abstract: {said(lef_record, 2)}")
+
+        # Controller placed and fixed in the notch
+        record = records.get("place_macro")
+        results.check(f"fit/{case}/place_macro", field(record, "status") == "0",
+                      f"controller placed in the notch by the macro placer: {said(record)}")
+        record = records.get("check_placement_controller")
+        overlap = records.get("bbox_overlap")
+        results.check(f"fit/{case}/controller_fixed", field(record, "status") == "0",
+                      f"placement check {said(record)}, bounding boxes overlap by "
+                      f"{overlap['text'].replace(' ', ' x ') if overlap else 'unknown'} um")
+
+        # Cells legalized in the notch
+        # Only these may stand open under the pending row.
+        legalized, placed = records.get("legalize"), records.get("check_placement_cells")
+        kept, cells = field(legalized, "in_notch"), field(legalized, "cells")
+        fit[f"fit/{case}/cells"] = (kept is not None and kept == cells and field(placed, "status") == "0",
+                                    f"{kept} of {cells} cells stay in the notch after legalization (moved up to "
+                                    f"{field(legalized, 'worst_move')} um), fixed there: {said(placed, 2)}")
+
+        # Notch nets routed from the controller
+        record, routed = records.get("routed"), records.get("detailed_route")
+        results.check(f"fit/{case}/pin_access",
+                      field(routed, "status") == "0" and routed_all(record) and field(record, "markers") == "0"
+                      and field(record, "drc_report") == "1",
+                      f"notch nets from the controller: {' '.join(record['text'].split()[:5]) if record else 'none'}"
+                      f", marker report written {field(record, 'drc_report') == '1'}, router: {said(routed)}")
     for name, (passed, detail) in fit.items():
         results.check(name, passed, detail, row)
     failing = [name for name, (passed, _) in fit.items() if not passed]
     results.check("fit/pending", row is None or failing,
                   f"row {FIT_ROW} {'listed' if row else 'not listed'}, {len(failing)} fit checks fail under it"
                   + ("" if row is None or failing else ", so remove the row"))
-
-    # Controller fixed in the notch
-    record = committed.get("check_placement_controller")
-    overlap = committed.get("bbox_overlap")
-    results.check("fit/committed/controller_fixed", field(record, "status") == "0",
-                  f"placement check {said(record)}, bounding boxes overlap by "
-                  f"{overlap['text'].replace(' ', ' x ') if overlap else 'unknown'} um")
 
 
 def main():
@@ -662,10 +694,10 @@ def main():
     results.check("fit/notch", len(notch) == 1, f"{len(notch)} box(es) of the bounding box outside the die")
     fit_work = work / "fit"
     fit_work.mkdir(exist_ok=True)
-    for case, lef in zip(FIT_CASES if len(notch) == 1 else (), (paths["lef"],)):
+    for case in FIT_CASES if len(notch) == 1 else ():
         (fit_work / f"{case}.txt").unlink(missing_ok=True)
         sessions[f"fit_{case}"] = (
-            "handoff_fit.tcl", {"FIT_CASE": case, "FIT_LEF": str(lef), "FIT_WORK": str(fit_work / case),
+            "handoff_fit.tcl", {"FIT_CASE": case, "FIT_LEF": str(paths["lef"]), "FIT_WORK": str(fit_work / case),
                                 "FIT_NOTCH": " ".join(f"{value:g}" for value in notch[0]),
                                 "FIT_REPORT": str(fit_work / f"{case}.txt"),
                                 **{name: " ".join(flow[name]) for name in ("TECH_LEF", "SC_LEF") + FIT_NAMES}})

@@ -46,6 +46,14 @@ def wire_in_band(text):
     return add_obstruction(text, (half + 1, half - 0.524, half + 3, half - 0.5))
 
 
+def square_overlap(text):
+    """Draw the bounding square on the overlap layer in place of the L."""
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", text, re.M)
+    width, height = size.group(1), size.group(2)
+    return re.sub(r"(LAYER OVERLAP ;\s*POLYGON)\s[^;]*;",
+                  lambda found: f"{found.group(1)}  0 0 0 {height} {width} {height} {width} 0 ;", text, count=1)
+
+
 def shift_arc(text):
     """Make one setup constraint of the slow model 5 ps later than the layout's."""
     pin, kind, table = SHIFTED_ARC
@@ -68,9 +76,11 @@ def load_output(text):
 
 
 CASES = [
-    ("pin_off_edge", "puccoon_dsc.lef", None, move_pin, ["lef/pin_edges", "fit/notch_pins"], []),
+    ("pin_off_edge", "puccoon_dsc.lef", None, move_pin,
+     ["lef/pin_edges", "fit/kit/notch_pins", "fit/overlap/notch_pins"], []),
     ("notch_closed", "puccoon_dsc.lef", None, close_notch, ["lef/notch"], []),
     ("band_wire", "puccoon_dsc.lef", None, wire_in_band, ["lef/notch_band"], []),
+    ("overlap_square", "puccoon_dsc.lef", None, square_overlap, ["lef/overlap"], []),
     ("missing_corner", "puccoon_dsc_TT.lib", None, None, ["exists/puccoon_dsc_TT.lib"], []),
     ("model_arc_off", "puccoon_dsc_SS.lib", None, shift_arc, ["model/SS/arcs"], ["SS"]),
     ("missing_early", "puccoon_dsc_FF_early.lib", None, None, ["exists/puccoon_dsc_FF_early.lib"], []),

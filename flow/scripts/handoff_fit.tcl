@@ -19,8 +19,15 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
-read_lef $::env(FIT_LEF)
 set db [ord::get_db]
+
+# Declare the overlap layer
+# The kit's technology LEF has it commented out. In the kit case the
+# abstract's L is dropped with a warning and the macro is its bounding square.
+if {$case eq "overlap"} {
+  odb::dbTechLayer_create [$db getTech] OVERLAP OVERLAP
+}
+read_lef $::env(FIT_LEF)
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set block_master [$db findMaster puccoon_dsc]
 if {$block_master eq "NULL"} {
@@ -28,6 +35,13 @@ if {$block_master eq "NULL"} {
 }
 record lef $::env(FIT_LEF)
 record case $case
+set overlap_shapes 0
+foreach box [$block_master getObstructions] {
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "OVERLAP"} {
+    incr overlap_shapes
+  }
+}
+record overlap_shapes $overlap_shapes
 
 proc microns {value} {
   global dbu
@@ -121,73 +135,74 @@ set block_inst [$top findInst u_block]
 set controller_x [expr {$margin + $notch_x0}]
 set controller_y [expr {$margin + $notch_y0}]
 
-if {$case eq "committed"} {
-  # Place the controller as the NPU flow does
-  set status [catch {
-    place_macro -macro_name u_controller -orientation R0 \
-      -location [list [microns $controller_x] [microns $controller_y]]
-  } message]
-  record place_macro status $status message [flatten $message]
+# Place the controller as the NPU flow does
+# The macro placer compares bounding boxes, which always overlap for a macro
+# in the notch of an L, so the controller is placed with -allow_overlap and
+# legality is left to the placement checks below.
+set status [catch {
+  place_macro -macro_name u_controller -orientation R0 -allow_overlap \
+    -location [list [microns $controller_x] [microns $controller_y]]
+} message]
+record place_macro status $status message [flatten $message]
 
-  # Place cells in the notch and legalize them
-  # Nine buffers stand for the controller's port registers. The controller is
-  # taken out meanwhile, so that the placement check sees only the cells. Rows
-  # are cut under the block as the NPU flow cuts them, then made again in the
-  # notch.
-  set controller_master [[$top findInst u_controller] getMaster]
-  odb::dbInst_destroy [$top findInst u_controller]
-  cut_rows
-  set site [[lindex [$top getRows] 0] getSite]
-  set row_height [$site getHeight]
-  set site_width [$site getWidth]
-  for {set row 0} {$row < $notch_height / $row_height} {incr row} {
-    odb::dbRow_create $top notch_row_$row $site $controller_x [expr {$controller_y + $row * $row_height}] \
-      [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL [expr {$notch_width / $site_width}] $site_width
-  }
-  set buffer [$db findMaster BUFx2_ASAP7_75t_L]
-  set probes {}
-  foreach fx {0.1 0.5 0.9} {
-    foreach fy {0.1 0.5 0.9} {
-      set x [expr {$controller_x + round($fx * $notch_width / $site_width) * $site_width}]
-      set y [expr {$controller_y + round($fy * $notch_height / $row_height) * $row_height}]
-      set probe [odb::dbInst_create $top $buffer u_probe_[llength $probes]]
-      $probe setLocation $x $y
-      $probe setPlacementStatus PLACED
-      lappend probes [list $probe $x $y]
-    }
-  }
-  set status [catch {detailed_placement} message]
-  set kept 0
-  set moved 0
-  foreach entry $probes {
-    lassign $entry probe x y
-    lassign [$probe getLocation] px py
-    if {$px >= $controller_x && $py >= $controller_y &&
-        $px < $controller_x + $notch_width && $py < $controller_y + $notch_height} {
-      incr kept
-    }
-    set moved [expr {max($moved, abs($px - $x) + abs($py - $y))}]
-  }
-  record legalize status $status cells [llength $probes] in_notch $kept worst_move [microns $moved]
-
-  # Fix the cells where they were put
-  foreach entry $probes {
-    lassign $entry probe x y
-    $probe setLocation $x $y
-    $probe setPlacementStatus FIRM
-  }
-  set status [catch {check_placement -verbose -report_file_name $work/cells_placement.rpt} message]
-  record check_placement_cells status $status message [flatten $message]
-  foreach entry $probes {
-    odb::dbInst_destroy [lindex $entry 0]
-  }
-  foreach row [$top getRows] {
-    if {[string match notch_row_* [$row getName]]} {
-      odb::dbRow_destroy $row
-    }
-  }
-  odb::dbInst_create $top $controller_master u_controller
+# Place cells in the notch and legalize them
+# Nine buffers stand for the controller's port registers. The controller is
+# taken out meanwhile, so that the placement check sees only the cells. Rows
+# are cut under the block as the NPU flow cuts them, then made again in the
+# notch.
+set controller_master [[$top findInst u_controller] getMaster]
+odb::dbInst_destroy [$top findInst u_controller]
+cut_rows
+set site [[lindex [$top getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+for {set row 0} {$row < $notch_height / $row_height} {incr row} {
+  odb::dbRow_create $top notch_row_$row $site $controller_x [expr {$controller_y + $row * $row_height}] \
+    [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL [expr {$notch_width / $site_width}] $site_width
 }
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set probes {}
+foreach fx {0.1 0.5 0.9} {
+  foreach fy {0.1 0.5 0.9} {
+    set x [expr {$controller_x + round($fx * $notch_width / $site_width) * $site_width}]
+    set y [expr {$controller_y + round($fy * $notch_height / $row_height) * $row_height}]
+    set probe [odb::dbInst_create $top $buffer u_probe_[llength $probes]]
+    $probe setLocation $x $y
+    $probe setPlacementStatus PLACED
+    lappend probes [list $probe $x $y]
+  }
+}
+set status [catch {detailed_placement} message]
+set kept 0
+set moved 0
+foreach entry $probes {
+  lassign $entry probe x y
+  lassign [$probe getLocation] px py
+  if {$px >= $controller_x && $py >= $controller_y &&
+      $px < $controller_x + $notch_width && $py < $controller_y + $notch_height} {
+    incr kept
+  }
+  set moved [expr {max($moved, abs($px - $x) + abs($py - $y))}]
+}
+record legalize status $status cells [llength $probes] in_notch $kept worst_move [microns $moved]
+
+# Fix the cells where they were put
+foreach entry $probes {
+  lassign $entry probe x y
+  $probe setLocation $x $y
+  $probe setPlacementStatus FIRM
+}
+set status [catch {check_placement -verbose -report_file_name $work/cells_placement.rpt} message]
+record check_placement_cells status $status message [flatten $message]
+foreach entry $probes {
+  odb::dbInst_destroy [lindex $entry 0]
+}
+foreach row [$top getRows] {
+  if {[string match notch_row_* [$row getName]]} {
+    odb::dbRow_destroy $row
+  }
+}
+odb::dbInst_create $top $controller_master u_controller
 
 # Fix the controller in the notch
 set controller [$top findInst u_controller]
