@@ -65,53 +65,69 @@ and tracks start the same way, put the origin on a multiple of 2.16 um, which
 holds whole rows, sites and tracks, and every signal pin then lies on one of
 your tracks.
 
-The abstract is the 259.20 um bounding square, because the kit's technology
-LEF has no overlap layer to describe an L. The notch holds no obstruction,
-and within 2 um of its two edges the abstract shows the block's metal on M1
-to M7 as drawn. The layout keeps a band 1.5 um wide along those edges free
-of every wire except the pins, so the NPU's router can reach each pin from
-the notch. The final layout's GDS has no shape in the notch, and its
-outline polygon (layer 235/0) is the L. `Controller in the notch`_ gives the
-steps that put the controller there.
+The abstract is the 259.20 um bounding square, because a LEF macro is a
+rectangle, and it draws the L again as a polygon on the overlap layer. The
+notch holds no obstruction, and within 2 um of its two edges the abstract
+shows the block's metal on M1 to M7 as drawn. The layout keeps a band 1.5 um
+wide along those edges free of every wire except the pins, so the NPU's
+router can reach each pin from the notch. The final layout's GDS has no
+shape in the notch, and its outline polygon (layer 235/0) is the L.
+`Controller in the notch`_ gives the steps that put the controller there.
 
 Controller in the notch
 -----------------------
 
-The committed abstract takes a controller in the notch without an edit, as
-long as the controller is placed in the notch as a fixed macro. The check of
-``make handoff`` shows this on every build. It places the abstract in N in a
-small top with the kit's technology LEF, puts a controller abstract of the
-notch's size in the notch with a pin facing each of the 265 notch-edge pins,
-and routes each pair. On the release 1.3 layout it gave these results:
+The kit's technology LEF has its overlap layer commented out (``LAYER
+OVERLAP``, ``TYPE OVERLAP``). Declare that layer in your flow before you read
+the abstract. Your placer, legalizer and placement check then take the block
+as the L, and the notch is free for the controller and for standard cells.
+In OpenROAD one command declares it::
+
+   odb::dbTechLayer_create [[ord::get_db] getTech] OVERLAP OVERLAP
+
+A run-time copy of the technology LEF with those three lines uncommented
+serves as well. If you read the technology LEF as installed, the reader
+warns once about the abstract's polygon (``[WARNING ODB-0176] error:
+undefined layer (OVERLAP) referenced``), drops it and takes the bounding
+square. The controller then still fits as a macro, but no standard cell can
+be legalized in the notch.
+
+The check of ``make handoff`` shows both cases on every build. It places the
+abstract in N in a small top, puts a controller abstract of the notch's size
+in the notch with a pin facing each of the 265 notch-edge pins, legalizes
+nine buffers spread over the notch, and routes each pin pair. On the release
+1.3 layout it gave these results:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 30 30
 
    * - Step
-     - Result with the committed abstract
-   * - Controller fixed in the notch
-     - ``check_placement`` passes
+     - Overlap layer declared
+     - Technology LEF as installed
+   * - ``place_macro -allow_overlap`` of the controller in the notch
+     - placed
+     - placed
+   * - Controller fixed in the notch, ``check_placement``
+     - passes
+     - passes
+   * - Nine cells in the notch, legalized, then ``check_placement``
+     - all nine stay, check passes
+     - all nine are moved out (up to 118.7 um), nine overlaps when fixed
    * - Global and detailed route of the 265 notch nets
      - 265 of 265 routed, no router marker
-   * - ``place_macro`` of the controller in the notch
-     - ``[ERROR MPL-0041] Couldn't place u_controller. Found overlap with
-       other macros: u_block.``
-   * - Nine cells placed in the notch and legalized
-     - the legalizer moves all nine out of the notch
+     - 265 of 265 routed, no router marker
 
-The placer and the legalizer take the whole bounding square as the block's,
-so neither lets a standard cell or a placed macro into the notch. These two
-misses stay open in the block's list of misses. Follow these steps:
+Follow these steps:
 
-#. Make the controller a hard macro, or a block of its own, of at most
-   129.60 um by 129.60 um. Standard cells can't be kept in the notch.
+#. Declare the overlap layer, then read the abstract.
 #. Place the block in N with ``place_macro``.
-#. Place the controller in the notch without ``place_macro``, by setting its
-   location and the FIRM status on the instance (``setLocation`` and
-   ``setPlacementStatus FIRM`` in odb). ``check_placement`` then passes. If
-   your flow checks macros for overlapping bounding boxes, exempt this pair,
-   which overlaps by 129.60 um by 129.60 um.
+#. Place the controller in the notch with ``place_macro -allow_overlap``.
+   The macro placer compares bounding boxes, which always overlap for a
+   macro in the notch of an L, so ``check_placement`` is the check that
+   counts.
+#. Place and legalize the rest as usual. Cells of the controller may stand
+   in the notch.
 #. Route as usual.
 
 Don't cut the abstract's obstructions back from the notch. Up to release
@@ -119,13 +135,17 @@ Don't cut the abstract's obstructions back from the notch. Up to release
 your copy of the abstract. On those layouts the band held wires of the block
 on M2 to M7 (such as an M7 wire 0.42 um from the vertical edge over 54 um),
 which your router could not see in such a copy. Run record Notch band gives
-the counts and the change.
+the counts and the change, and run record Notch overlap the trials behind
+the steps above.
 
-These steps were checked with OpenROAD's placement check, which does not
-compare macros with each other. The router that the project uses for its own
-layout (see ``tools/README.rst``) checks macro overlap in ``check_placement``
-and fails the controller in the notch even when it is fixed, so under that
-tool no placement of the controller in the notch passes.
+These steps were checked with OpenROAD's placer, legalizer, placement check
+and router. The router that the project uses for its own layout (see Tools,
+Hand-off fit) gives other results. With the overlap layer declared, its
+placement check passes the controller and fixed cells in the notch, but its
+legalizer takes the bounding square and moves every cell out of the notch,
+and its route of the notch nets leaves six cut-short markers on V5. With the
+technology LEF as installed, its placement check fails the controller in
+the notch even when it is fixed.
 
 Pins
 ----
@@ -482,9 +502,10 @@ those rebuilt from the final layout.
        level.
    * - ``puccoon_dsc.lef``
      - ``handoff/``
-     - abstract: the bounding square with the notch free, the metal within
-       2 um of the notch edges as drawn, signal pins with a clear channel to
-       their edge, supply pins on M9
+     - abstract: the bounding square with the notch free and the L as a
+       polygon on the overlap layer, the metal within 2 um of the notch
+       edges as drawn, signal pins with a clear channel to their edge,
+       supply pins on M9
    * - ``puccoon_dsc_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``handoff/``
      - late timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
@@ -581,9 +602,12 @@ lists them under the project's own keys.
   array reads position p on port p, so synthesis keeps 32:1 read trees.
   This is a deviation from the requirements' register file and changes
   nothing at the ports.
-- The abstract is a square, so a controller fits in the notch only as a
-  fixed macro (`Controller in the notch`_). The macro placer and the
-  legalizer keep anything else out of it.
+- With the kit's technology LEF as installed, which has its overlap layer
+  commented out, the abstract is taken as the bounding square, so the
+  controller fits in the notch only as a macro and no standard cell can be
+  legalized there. Declare the layer to avoid this (`Controller in the
+  notch`_). Under the router that the project uses for its own layout the
+  legalizer keeps no cell in the notch even then.
 
 These weaknesses are known and not fixed:
 

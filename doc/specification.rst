@@ -1139,8 +1139,10 @@ is a whole number of 0.27 um rows (469), S is 253.26 um, each arm is
 synthesized area by the same arithmetic. The die adds the floorplan's margin
 around the core, and the outline is drawn as a polygon die. If a flow step
 cannot take a polygon, the notch is covered by placement and routing
-blockages. The abstract is the bounding square, since the kit's technology
-has no layer for an L, and it leaves the notch free of obstructions.
+blockages. The abstract is the bounding square, since a LEF macro is a
+rectangle. It leaves the notch free of obstructions and draws the L as a
+polygon on the overlap layer, which the kit's technology LEF has commented
+out, so a flow must declare that layer to take the block as the L.
 
 The outline was fixed when the RTL was first frozen, at commit 480c404.
 That netlist held 29,558.5 um2 of standard cells and macros, and at 62% over

@@ -247,6 +247,15 @@ record of its own in this folder.
      - 6
      - 0
      - 17,013.6 (68.8% of the core with taps and macros)
+   * - Overlap layer in the abstract, fit check (``notch-overlap``)
+     - ``make handoff`` on the release 1.3 layout
+     - 13a1785
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 on the fit's 265 notch nets
+     - \-
    * - Release 1.3 from a fresh clone (``release``)
      - ``make signoff`` and ``--release``, both PASS
      - 693e836

@@ -123,7 +123,7 @@ four copies of the committed abstract:
 
 The 1 um band was taken into the check and into the integration notes. The
 same script was also run by hand under the router that the flow uses for its
-own layout, and ``tools/README.rst`` gives what it reported. Its placement
+own layout, and the tools guide (Tools, Hand-off fit) gives what it reported. Its placement
 check fails the controller fixed in the notch, so under that tool no
 placement passes.
 

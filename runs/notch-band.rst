@@ -141,7 +141,7 @@ Not checked
   pin's layer only. The block's own via there stays an obstruction, and the
   router that the project uses for its own layout, run by hand on the same
   fit, dropped vias onto six of them and left six cut-short markers on V5
-  (``tools/README.rst``).
+  (Tools, Hand-off fit).
 * The trials above changed more than one thing at a time. They were made to
   find the causes, and the change was judged only by the fit check on the
   rebuilt layout.

@@ -2,7 +2,7 @@ First floorplan and placement
 =============================
 
 This run took the first full-size netlist of Puccoon-DSC (86,995 cells, 18,867
-flops, 20 macros, from the synthesis recorded in ``synth-first.rst``) through
+flops, 20 macros, from the synthesis recorded in run record First synthesis) through
 the floorplan and placement stages. It fixed the outline, the power grid
 density and the place of the notch ports, and it was followed by a trial of
 the stock clock-tree and routing stages to see what the floorplan leaves for

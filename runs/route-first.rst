@@ -13,7 +13,7 @@ Netlist     RTL commit   Cells    Flops              Used for
 23:59       ``6b515ae``  80,726   19,256             the final layout
 ==========  ===========  =======  =================  ====================
 
-The 23:24 netlist is the one recorded in ``synth-first.rst``, and a new
+The 23:24 netlist is the one recorded in run record First synthesis, and a new
 synthesis at ``03ac6f9`` gave it again byte for byte. The 23:59 one has the
 lanes' shift masks, the sequencer's block geometry and the line buffers'
 read indexes registered a cycle earlier. The stream inputs still pass logic
