@@ -24,6 +24,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC)
 PNR_KEEP = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
+# laypnr writes the hand-off abstract. The constraints and the timing models
+# stay on openroad: laypnr names the slow library in every set_driving_cell,
+# and its timing model frame has two-dimensional tables that the model script
+# does not read (Tools, Hand-off views).
+HANDOFF_ABSTRACT_EXE = $(LAYPNR)
+
 .PHONY: pnr-synth floorplan place place-timing cts route eco finish cts-timing route-timing pnr-clean
 
 $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC)
