@@ -68,6 +68,9 @@ HANDOFF_COMMITTED = $(LAYOUT_ROOT)/handoff
 
 HANDOFF_CORES    ?= 4
 
+# The abstract may come from another OpenROAD build than the other views
+HANDOFF_ABSTRACT_EXE ?= $(shell command -v openroad)
+
 HANDOFF_OPEN = $(LAYOUT_OPEN) NUM_CORES=$(HANDOFF_CORES) LAYOUT_SCRIPTS=$(HANDOFF_SCRIPTS) \
   HANDOFF_DEF=$(LAYOUT_RESULTS)/6_final.def HANDOFF_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
   HANDOFF_WORK=$(HANDOFF_WORK)
@@ -93,7 +96,7 @@ $(HANDOFF_COPIES): $(HANDOFF_DIR)/puccoon_dsc.%: $(LAYOUT_RESULTS)/6_final.%
 $(HANDOFF_DIR)/puccoon_dsc.lef: $(LAYOUT_RESULTS)/6_final.def \
     $(HANDOFF_SCRIPTS)/handoff_abstract.tcl $(HANDOFF_SCRIPTS)/handoff_layout.tcl
 	mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_OPEN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_abstract.tcl \
+	$(HANDOFF_OPEN) OPENROAD_EXE=$(HANDOFF_ABSTRACT_EXE) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/handoff_abstract.tcl \
 	  RUN_LOG_NAME_STEM=handoff_abstract HANDOFF_OUTPUT=$@.part run
 	mv $@.part $@
 

@@ -26,13 +26,15 @@ SIGNAL_LAYERS = tuple(f"M{level}" for level in range(1, 8))
 SUPPLY_LAYERS = ("M9",)
 PIN_SETBACK_LIMIT = 0.1
 MODEL_TOLERANCE = (0.01, 0.5)
+CAPACITANCE_FLOOR = 0.01
 WRAPPER = "handoff_top"
 FLOW_NAMES = ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "TC_NLDM_LIB_FILES", "ADDITIONAL_LIBS",
               "SLOW_LIB_FILES", "FAST_LIB_FILES")
 FIT_NAMES = ("PLACE_SITE", "MAKE_TRACKS", "NOTCH_CLEAR_BAND")
 FIT_ROW = f"{DESIGN}/handoff/notch_fit"
 FIT_CASES = ("kit", "overlap")
-BAND_LAYERS = SIGNAL_LAYERS + tuple(f"V{level}" for level in range(1, 7))
+CUT_LAYERS = tuple(f"V{level}" for level in range(1, 7))
+BAND_LAYERS = SIGNAL_LAYERS + CUT_LAYERS
 
 
 class Results:
@@ -228,12 +230,16 @@ def parse_liberty(path):
     comments = re.findall(r"/\*(.*?)\*/", text.split("library", 1)[0], re.S)
     voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)\s*;", text, re.M)
     temperature = re.search(r"^\s*nom_temperature\s*:\s*([\d.]+)\s*;", text, re.M)
-    arcs = {}
+    arcs, capacitances = {}, {}
     pin, kind, table, index = None, None, None, None
     for line in text.splitlines():
         found = re.match(r'\s*pin\("([^"]+)"\)', line)
         if found:
             pin, kind, table = found.group(1), None, None
+            continue
+        found = re.match(r"\s*capacitance\s*:\s*([-\d.]+)\s*;", line)
+        if found and pin and kind is None:
+            capacitances[pin] = float(found.group(1))
             continue
         found = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
         if found:
@@ -253,7 +259,8 @@ def parse_liberty(path):
             table, index = found.group(1), None
     return {"first": text.splitlines()[0] if text else "", "comments": " ".join(comments),
             "voltage": float(voltage.group(1)) if voltage else None,
-            "temperature": float(temperature.group(1)) if temperature else None, "arcs": arcs}
+            "temperature": float(temperature.group(1)) if temperature else None, "arcs": arcs,
+            "capacitances": capacitances}
 
 
 def kit_conditions(libraries):
@@ -458,12 +465,15 @@ def check_lef(results, lef, die, ports, def_shapes, layers, band):
                   f"of {len(BAND_LAYERS)} signal and via layers, obstructed on {crowded}")
 
     # Pin layers
-    signal = {name: pin for name, pin in lef["pins"].items() if name not in SUPPLIES}
+    # A notch pin's port also holds the cuts of its own net that touch it.
+    signal = {name: {**pin, "shapes": [shape for shape in pin["shapes"] if shape[0] not in CUT_LAYERS],
+                     "cuts": [shape for shape in pin["shapes"] if shape[0] in CUT_LAYERS]}
+              for name, pin in lef["pins"].items() if name not in SUPPLIES}
     wrong = sorted(name for name, pin in signal.items()
                    if not pin["shapes"] or any(layer not in SIGNAL_LAYERS for layer, _ in pin["shapes"]))
     used = sorted({layer for pin in signal.values() for layer, _ in pin["shapes"]})
     results.check("lef/signal_layers", not wrong,
-                  f"{len(signal)} signal pins on {used}, allowed M1 to M7, off them {wrong[:5]}")
+                  f"{len(signal)} signal pins on {used}, allowed M1 to M7 and their cuts, off them {wrong[:5]}")
     supplies = {name: lef["pins"].get(name, {"shapes": []})["shapes"] for name in SUPPLIES}
     supply_layers = sorted({layer for shapes in supplies.values() for layer, _ in shapes})
     results.check("lef/supply_layers", all(supplies.values()) and supply_layers == list(SUPPLY_LAYERS),
@@ -476,6 +486,35 @@ def check_lef(results, lef, die, ports, def_shapes, layers, band):
     results.check("lef/pin_shapes", not moved,
                   f"{len(signal) - len(moved)} of {len(signal)} signal pins have the final DEF's shapes, "
                   f"differ on {moved[:5]}")
+
+    # Cuts in the ports
+    # Each must touch its pin's metal from the cut layer next to it, lie
+    # within the pin's width, sit in the band along the notch, and no longer
+    # stand among the obstructions.
+    bands = []
+    if len(notch) == 1:
+        x0, y0, x1, y1 = notch[0]
+        reach = band + 0.5
+        bands = [(x0 - reach, y0 - reach, x0, y1), (x0, y0 - reach, x1, y0)]
+    loose = []
+    cut_count = 0
+    for name, pin in sorted(signal.items()):
+        for cut_layer, (cx0, cy0, cx1, cy1) in pin["cuts"]:
+            cut_count += 1
+            level = int(cut_layer[1:])
+            held = False
+            for layer, (px0, py0, px1, py1) in pin["shapes"]:
+                touching = cx0 <= px1 and cx1 >= px0 and cy0 <= py1 and cy1 >= py0
+                across = (py0 <= cy0 and cy1 <= py1) if px1 - px0 > py1 - py0 else (px0 <= cx0 and cx1 <= px1)
+                held = held or (touching and across and int(layer[1:]) in (level, level + 1))
+            in_band = bool(overlapping((cx0, cy0, cx1, cy1), bands))
+            covered = overlapping((cx0 + 1e-4, cy0 + 1e-4, cx1 - 1e-4, cy1 - 1e-4),
+                                  lef["obstructions"].get(cut_layer, []))
+            if not (held and in_band and not covered):
+                loose.append(name)
+    results.check("lef/pin_cuts", not loose,
+                  f"{cut_count} cuts in {sum(1 for pin in signal.values() if pin['cuts'])} pin ports, "
+                  f"not touching their pin across its width in the band or still obstructed on {sorted(set(loose))[:5]}")
 
     # Pin edges and their way out
     edges = pin_edges(die)
@@ -768,6 +807,27 @@ def main():
             results.check(f"model/{model_name}/coverage", not unmodelled and not feedthrough,
                           f"{len(unmodelled)} flat port paths without a model arc {unmodelled[:3]}, "
                           f"{len(feedthrough)} inputs with paths to outputs {feedthrough[:3]}")
+
+    # Compare each input's capacitance with the flat layout's wire and pins
+    for corner in CORNERS:
+        if corner not in arguments.flat_corners:
+            say(f"models {corner}: input capacitance not compared in this run")
+            continue
+        flat = {port: float(value) - loads.get(port, 0.0) for port, value in
+                re.findall(r"^flat: capacitance (\S+) ([-\d.]+)$", outputs[f"flat_{corner}"], re.M)}
+        inputs = sorted(name for name, direction in signal_ports.items() if direction == "input")
+        for model_name in (corner, f"{corner}_early"):
+            listed = models[model_name]["capacitances"]
+            rows = sorted(((abs(listed[port] - flat[port]), port) for port in inputs
+                           if port in listed and port in flat), reverse=True)
+            absent = [port for port in inputs if port not in listed or port not in flat]
+            over = [row for row in rows if row[0] > max(relative * flat[row[1]], CAPACITANCE_FLOOR)]
+            worst = f"{rows[0][0]:.4f} fF at {rows[0][1]} ({listed[rows[0][1]]:.4f} against {flat[rows[0][1]]:.4f})" \
+                if rows else "none"
+            results.check(f"model/{model_name}/capacitance", bool(rows) and not over and not absent,
+                          f"{len(rows)} input capacitances within {relative:.0%} or {CAPACITANCE_FLOOR} fF of the "
+                          f"flat wire and pins, {len(over)} outside {[row[1] for row in over[:3]]}, worst {worst}, "
+                          f"{len(absent)} unread {absent[:3]}")
 
     # Hold each early model to its late one
     for corner in CORNERS:

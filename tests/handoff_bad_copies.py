@@ -13,6 +13,7 @@ NOTCH_LAYER = "M5"
 MOVED_PIN = "s_axis_tdata[0]"
 SHIFTED_ARC = ("s_axis_tvalid", "setup_rising", "rise_constraint")
 LOADED_OUTPUT = ("status_busy", 15.0503)
+LOADED_INPUT = "m_axis_tready"
 
 
 def move_pin(text):
@@ -54,6 +55,15 @@ def square_overlap(text):
                   lambda found: f"{found.group(1)}  0 0 0 {height} {width} {height} {width} 0 ;", text, count=1)
 
 
+def loose_cut(text):
+    """Move the first cut found in a pin's port 1 um away from its pin."""
+    block = re.search(r"^  PIN \S+\n(?:(?!^  END ).)*?^      LAYER V\d ;\n        (RECT\s+(\S+) (\S+) (\S+) (\S+) ;)",
+                      text, re.M | re.S)
+    x0, y0, x1, y1 = (float(block.group(index)) for index in range(2, 6))
+    moved = f"RECT  {x0 - 1:g} {y0 - 1:g} {x1 - 1:g} {y1 - 1:g} ;"
+    return text[:block.start(1)] + moved + text[block.end(1):]
+
+
 def shift_arc(text):
     """Make one setup constraint of the slow model 5 ps later than the layout's."""
     pin, kind, table = SHIFTED_ARC
@@ -61,6 +71,13 @@ def shift_arc(text):
                       text, re.S)
     value = float(block.group(1))
     return text[:block.start(1)] + f"{value + 5:.5f}" + text[block.end(1):]
+
+
+def load_input(text):
+    """Count the constraints' 5 fF load into one input's capacitance in the slow model."""
+    block = re.search(rf'pin\("{re.escape(LOADED_INPUT)}"\) {{\s*direction : input;\s*capacitance : ([\d.]+);', text)
+    value = float(block.group(1))
+    return text[:block.start(1)] + f"{value + 5:.4f}" + text[block.end(1):]
 
 
 def late_as_early(text):
@@ -81,10 +98,12 @@ CASES = [
     ("notch_closed", "puccoon_dsc.lef", None, close_notch, ["lef/notch"], []),
     ("band_wire", "puccoon_dsc.lef", None, wire_in_band, ["lef/notch_band"], []),
     ("overlap_square", "puccoon_dsc.lef", None, square_overlap, ["lef/overlap"], []),
+    ("loose_cut", "puccoon_dsc.lef", None, loose_cut, ["lef/pin_cuts"], []),
     ("missing_corner", "puccoon_dsc_TT.lib", None, None, ["exists/puccoon_dsc_TT.lib"], []),
     ("model_arc_off", "puccoon_dsc_SS.lib", None, shift_arc, ["model/SS/arcs"], ["SS"]),
     ("missing_early", "puccoon_dsc_FF_early.lib", None, None, ["exists/puccoon_dsc_FF_early.lib"], []),
     ("early_is_late", "puccoon_dsc_FF_early.lib", "puccoon_dsc_FF.lib", late_as_early, ["model/FF_early/arcs"], ["FF"]),
+    ("input_loaded", "puccoon_dsc_SS.lib", None, load_input, ["model/SS/capacitance"], ["SS"]),
     ("early_output_loaded", "puccoon_dsc_FF_early.lib", None, load_output, ["minmax/FF"], ["FF"]),
 ]
 

@@ -39,4 +39,11 @@ foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
     }
   }
 }
+# Report the capacitance on each input net
+# The figure holds the constraints' port load, which the check takes off.
+set scene [sta::cmd_scene]
+foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
+  set net [get_nets $port]
+  puts "flat: capacitance $port [format %.4f [expr {[$net capacitance $scene max] * 1e15}]]"
+}
 puts "flat: done"

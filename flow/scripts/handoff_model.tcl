@@ -28,6 +28,11 @@ puts "Hand-off: dropped [expr {[llength $lines] - [llength $kept]}] driver lines
 # A port load that the SDC sets is timed wrongly until the SPEF is read again,
 # so the SPEF comes last.
 read_sdc $model_sdc
+
+# Take the loads off the inputs
+# write_timing_model adds an input's set_load to its pin capacitance, which a
+# top would then count on top of its own wire and pins.
+set_load 0 [all_inputs]
 read_spef $::env(HANDOFF_SPEF)
 
 # Report the slack the model is taken at
