@@ -142,10 +142,10 @@ These steps were checked with OpenROAD's placer, legalizer, placement check
 and router. The router that the project uses for its own layout (see Tools,
 Hand-off fit) gives other results. With the overlap layer declared, its
 placement check passes the controller and fixed cells in the notch, but its
-legalizer takes the bounding square and moves every cell out of the notch,
-and its route of the notch nets leaves six cut-short markers on V5. With the
-technology LEF as installed, its placement check fails the controller in
-the notch even when it is fixed.
+legalizer takes the bounding square and moves every cell out of the notch.
+Its route of the notch nets leaves no marker. With the technology LEF as
+installed, its placement check fails the controller in the notch even when
+it is fixed.
 
 Pins
 ----
@@ -553,7 +553,11 @@ same one.
 
 The output pins have no capacitance in the models, because each
 clock-to-output table already holds the block's own wire up to the pin. Index
-a table with the load that you add outside the block.
+a table with the load that you add outside the block. An input pin's
+capacitance is the block's own wire and pins on that net, without the port
+load of the block's constraints. Up to release 1.3 the models' input
+capacitances held that load as well, 5 fF too much on the stream inputs and
+10 fF on the bottom edge.
 
 The check of ``make handoff`` compares every figure of each model with flat
 timing of the layout's netlist and parasitics at the same corner, with the

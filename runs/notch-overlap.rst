@@ -150,9 +150,10 @@ Not checked
 * With the technology LEF as installed, the legalizer still keeps no cell in
   the notch, and the pending row stays for that case.
 * The tool that places and routes the project's own layout legalizes no
-  cell in the notch with the layer declared either, and its route of the
-  notch nets leaves six cut-short markers on V5 (Tools, Hand-off fit). That
-  tool was not put into the check.
+  cell in the notch with the layer declared either, and on this abstract its
+  route of the notch nets left six cut-short markers on V5 (Tools, Hand-off
+  fit, and run record Notch pin cuts and input capacitance for their fix).
+  That tool was not put into the check.
 * The controller was a bare abstract with pins, not the NPU's real
   controller, and only the notch nets were routed.
 * The trials were made on scratch copies by hand and are not part of the
