@@ -6,6 +6,143 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.4
+-----------
+
+Release 1.4 of Puccoon-DSC is built from commit d5f06de, with the RTL frozen
+at commit 13a1785 and the layout of release 1.3. It changes only the
+hand-off abstract, the input capacitances of the timing models and the
+hand-off check. The commits after d5f06de change only documents and run
+records.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* The abstract draws the L as a polygon on the overlap layer, which the
+  kit's technology LEF has commented out. In a flow that declares the layer,
+  the controller is placed in the notch with ``place_macro -allow_overlap``,
+  cells are legalized there, the placement check passes and all 265 notch
+  nets route with no marker. With the technology LEF as installed, the
+  polygon is dropped with a warning and no cell can be legalized in the
+  notch (integration notes, Controller in the notch).
+* Each notch pin's port holds the cuts of its own net that touch the pin
+  (183 cuts), which the abstract of release 1.3 kept as obstructions. The
+  layout tool's route check had flagged six of them as shorts against the
+  notch nets.
+* The models' input pin capacitances are the block's own wire and pins.
+  Those of release 1.3 held the constraints' port load as well, 5 fF on the
+  stream inputs and 10 fF on the bottom edge. No delay or constraint
+  changes.
+* The abstract is written by the layout tool, with the same shapes as
+  before.
+* The hand-off check runs the fit with the technology LEF as installed and
+  with the overlap layer declared, and gains ``lef/overlap``,
+  ``lef/pin_cuts`` and ``model/CORNER/capacitance``, each caught on a bad
+  copy.
+
+Status
+~~~~~~
+
+From a fresh clone of commit d5f06de, ``make signoff`` gave SIGNOFF PASS,
+with 30 checks passed and four not applicable (no frozen table, no antenna
+rules in the kit, no hardened sub-block, no project fault), and the
+project's own checks (scan shift through all 16 chains, the four-state
+reset check, the SLVT share and the clock report) passed. Its figures equal
+those of sign-off run ``full7``. Then ``signoff run --release`` in the same
+clone gave SIGNOFF PASS with the same checks and figures. The run record
+Release runs gives both verdicts as they were printed. The block is signed
+off at its targets in this release, with the open rows below.
+
+Closed
+~~~~~~
+
+Every target of the requirements' list is met in sign-off run ``full7``
+and in the release runs, as in release 1.3. In a flow that declares the
+overlap layer, the controller and standard cells fit in the notch and the
+notch nets route with no marker, under openroad's placer, legalizer and
+router.
+
+Open
+~~~~
+
+These rows stand in ``signoff/pending`` under the project's own keys, which
+sign-off does not judge:
+
+==============================================  ==================================
+Row                                             Reason
+==============================================  ==================================
+``puccoon_dsc/throughput/narrow_strips``        after three designs, strips that
+                                                the input binds (``w_out`` 1, and
+                                                16 x 24 at 2 and 3) and strips
+                                                whose blocks the row slots cut
+                                                short miss e x oc / 4
+``puccoon_dsc/throughput/oc_not_multiple_of_``  an oc that four does not divide
+``lanes``                                       takes e x ceil(oc/4), which no
+                                                design with eight one-byte read
+                                                ports can avoid
+``puccoon_dsc/regfile/fixed_read_ports``        the register file's read ports
+                                                keep a fixed position mapping, a
+                                                deviation from the requirements'
+                                                any-entry ports
+``puccoon_dsc/handoff/notch_fit``               with the kit's technology LEF as
+                                                installed, the overlap layer is
+                                                undeclared, the L is dropped and
+                                                no cell can be legalized in the
+                                                notch; the layout tool's
+                                                legalizer keeps no cell there
+                                                even with the layer declared
+==============================================  ==================================
+
+The README lists the weaknesses that remain beside them: two mutant
+survivors that change no port or macro pin, 20 paths with 30 to 35.8 ps of
+clock skew and positive slack, a host order that the block cannot check,
+no run across the row count's wrap with a sweep over several row breaks,
+typical-only SRAM views, and own via metal that the abstract hides for up
+to 0.035 um beyond 31 notch pins' inner ends.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build of commit d5f06de made these files in ``build/handoff``.
+The abstract, the six models and the constraints are also committed in
+``handoff/``, and sign-off's rebuilt check found each committed file equal
+to the rebuilt one. The clone's synthesized netlist, final DEF
+(``6_final.def``, SHA-256 ``b39fab5e...ce11``), netlist and SPEF were byte
+for byte those of the build of run ``full7`` and of release 1.3.
+
+================================  ================================================================
+File                              SHA-256 of the release build
+================================  ================================================================
+``puccoon_dsc.gds``               899d6761c96018f783338167f80ac758b40dddf039ccae9be9145562946fdc83
+``puccoon_dsc.v``                 c75aab92da4a9374cce7bd295b3aa675003a476a290851b13a432211ce472d99
+``puccoon_dsc.spef``              c0b860530b1c76c049b921c2371dba7f792fd6bb2a83db1022992b38b9d472e7
+``puccoon_dsc.lef``               e7e62d6c8044c415f84cdb487871561eb4ad29b451d6fd3b9cc29e0ff526a11c
+``puccoon_dsc_SS.lib``            cf117b3b070e8a081bbc01aaed19237d24efa213aa9c714f747ebda7eba66184
+``puccoon_dsc_SS_early.lib``      5ebfb539340783db8e48b132b522ed5565fae13bf8e33141344a2e2d7136af90
+``puccoon_dsc_TT.lib``            f160edf0159d96d027ca1fcb5ce4c9f3512290e49c2943acba058920e2684a72
+``puccoon_dsc_TT_early.lib``      b98fe84f7cfb60e2b33f172d78eb0b2b469bd22253c06975243c05199a8f7f20
+``puccoon_dsc_FF.lib``            00cdd4ad365392050f15f38c30ce1c6db837f1b6e61c6d5ec0a1e2677400bdc0
+``puccoon_dsc_FF_early.lib``      ff58768af0c60adfdae406c8b8f5b3979ee7d2b226127a155d48bf89eb220099
+``puccoon_dsc_func.sdc``          fc7d93d04da5855cb90b6a325cb890b851bbd755692bbf27b58cef926b3a25a9
+``puccoon_dsc_shift.sdc``         a1a457d75017018d45b4fe80c6d378347e67d4aa3f8a0e76a1769465bc88c277
+================================  ================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. ``git checkout d5f06de`` for release 1.4, ``git checkout 693e836`` for
+   release 1.3, ``git checkout e80821c`` for release 1.2, ``git checkout
+   c08dc72`` for release 1.1, or ``git checkout 717ed29`` for release 1.0.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS, whose headers carry the time of its build.
+
 Release 1.3
 -----------
 

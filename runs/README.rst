@@ -265,6 +265,24 @@ record of its own in this folder.
      - 6
      - 0
      - \-
+   * - Notch pin cuts and input capacitance (``handoff-pins``)
+     - ``make handoff`` on the release 1.3 layout
+     - 13a1785
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 on the fit's 265 notch nets, also in the layout tool (6 before)
+     - \-
+   * - Release 1.4 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release``, both PASS
+     - d5f06de
+     - +22.9
+     - 0
+     - +12.5
+     - 6
+     - 0
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full7``),
 written by ``signoff run --record``, which later runs are held to within

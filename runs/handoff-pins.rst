@@ -44,8 +44,12 @@ before it reads the parasitics. Without driving cells, the inputs' loads
 change no delay or constraint of the models.
 
 The check gains ``model/CORNER/capacitance``: the flat session reports each
-input net's capacitance (wire and pins, with the inputs' loads at zero) and
-every input of both models of a corner must lie within 1% or 0.01 fF of it.
+input net's capacitance, the check takes the constraints' port load off it,
+and every input of both models of a corner must lie within 1% or 0.01 fF of
+the rest. Its first form set the inputs' loads to zero in the flat session
+after the parasitics had been read. The timer still counted the loads, and
+the check failed 150 inputs of all six new models by 5 or 10 fF, so the
+check now subtracts the load instead.
 
 Abstract in the layout tool
 ---------------------------
@@ -63,7 +67,23 @@ Results
 -------
 
 ``make handoff`` on the release 1.3 layout (final DEF byte for byte that of
-the release run):
+the release run) renewed the abstract and the six models, and its check
+(``make handoff-check`` at commit 57c93b6) passed with 0 failures and the one
+open fit item of run record Notch overlap. Only the input capacitances of
+the models changed. 150 of the 151 inputs lost 5 or 10 fF, and ``clk``, which
+the constraints give no load, kept 14.807 fF at SS::
+
+   handoff-check: PASS lef/pin_cuts: 183 cuts in 183 pin ports, not touching their pin across its width in the band or still obstructed on []
+   handoff-check: PASS model/SS/capacitance: 151 input capacitances within 1% or 0.01 fF of the flat wire and pins, 0 outside [], worst 0.0000 fF at s_axis_tdata[99] (15.9674 against 15.9674), 0 unread []
+   handoff-check: PASS model/FF/capacitance: 151 input capacitances within 1% or 0.01 fF of the flat wire and pins, 0 outside [], worst 0.0000 fF at scan_in[15] (11.7112 against 11.7112), 0 unread []
+   handoff-check: model SS: compared 898 figures of 298 hold_rising, 2 max_clock_tree_path, 2 min_clock_tree_path, 298 rising_edge, 298 setup_rising, worst 0.194 ps (518.011 against 517.817) at status_error rising_edge cell_fall
+   handoff-check: PASS fit/overlap/pin_access: notch nets from the controller: 265 of 265 markers 0, marker report written True, router: no message
+   handoff-check: PASS, 0 failure(s), 1 open
+
+The fit session was then run by hand under the layout tool on the committed
+abstract, one thread, with the overlap layer declared by a run-time copy of
+the technology LEF and with the technology LEF as installed. Both routed
+265 of 265 nets with no marker.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +104,19 @@ the release run):
    * - ``m_axis_tready`` capacitance at SS
      - 13.958 fF
      - 8.958 fF
+
+Bad input
+---------
+
+All eleven bad copies of ``make handoff-bad`` were run on the new views, one
+case a run (``--cases``, one thread), and each was caught. The two new ones
+failed as intended::
+
+   handoff-bad: loose_cut: handoff-check: FAIL lef/pin_cuts: 183 cuts in 183 pin ports, not touching their pin across its width in the band or still obstructed on ['m_axis_tdata[0]']
+   handoff-bad: input_loaded: handoff-check: FAIL model/SS/capacitance: 151 input capacitances within 1% or 0.01 fF of the flat wire and pins, 1 outside ['m_axis_tready'], worst 5.0000 fF at m_axis_tready (13.9580 against 8.9580), 0 unread []
+
+``loose_cut`` moves a cut 1 um down and left, off its pin and its track, so
+the fit sessions also stopped there (``MPL-0005``).
 
 Not checked
 -----------

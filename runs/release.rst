@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 was built from commit d5f06de in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder), in two runs, one after the other.
+
+The release run, ``make signoff``, synthesized the RTL, ran the flow to the
+GDS with the timing ECO, built and checked the hand-off views (the fit check
+with its one item open), ran the whole sign-off and the project's own
+checks in 94 minutes 28 seconds, beside a CI run for part of that time. It
+printed::
+
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 3163 s
+   PASS  drc          3 of 3 items passed, 3353 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+   own-checks: scan-shift PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 4 passed, 0 failed
+
+Its hand-off check printed::
+
+   handoff-check: OPEN fit/kit/cells: 0 of 9 cells stay in the notch after legalization (moved up to 118.692 um), ...
+   handoff-check: PASS, 0 failure(s), 1 open
+
+Every one of the 191 figures of its report.json equals that of sign-off run
+``full7``, except the simulator's run time (14.8 against 13.8 s). The
+clone's synthesized netlist, final DEF, routed netlist and SPEF were byte
+for byte those of the build of ``full7``, and its abstract, six models and
+two constraint files those committed in ``handoff/``. CI (``bash .ci/run``
+with an empty ``HOME``) passed on commit d5f06de: 9 passed, 0 failed, in
+24 minutes, beside the release run.
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 13 --out
+build/signoff/release`` in the same clone took 37 minutes and printed::
+
+   PASS  mutants      2 of 2 items passed, 2042 s
+   PASS  drc          3 of 3 items passed, 2201 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of ``full7`` and of the release run, except the
+simulator's run time (16.0 s), and so equal the README's Targets table.
+
 Release 1.3
 -----------
 
