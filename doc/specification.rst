@@ -70,7 +70,8 @@ The cell counts are estimates for four lanes until the first synthesis.
      -
      - 94,700
 
-Each SRAM type sits behind its own wrapper, and every clock gate behind one
+Each SRAM type sits behind its own wrapper, which also holds the macro's
+clock gate (one for each port of a 1R1W macro). Every clock gate is one
 wrapper around ``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``. The
 block has no synchronizers, because it has one clock and its reset is a timed
 synchronous input.
@@ -120,7 +121,8 @@ on them is an estimate (see `SRAM paths`_).
      - output bias and scale
      - one output channel
 
-Both clocks of each 1R1W macro are tied to ``clk``. Its read data is valid in
+Each clock of a 1R1W macro comes from ``clk`` through its own clock gate
+(see `Clock and enable activity`_). Its read data is valid in
 the cycle after the read enable, and a read and a write of one address in the
 same cycle return the old word. The single-port macros also return the old
 word when a word is read and written at once.
@@ -304,7 +306,8 @@ position p. Two latencies are fixed:
   operand register two cycles after it leaves the lane's requantizer output
   register. The limit is three cycles.
 
-Each register-file row ({half, pos}) has its own clock gate.
+Each register-file row ({half, lane}, the 32 entries that one lane writes
+in one half) has its own clock gate.
 
 The read ports' mapping is fixed by the data flow. A lane writes the result
 of the block's position p into entries whose pos field is p, whichever
@@ -353,17 +356,19 @@ groups back to back with no gap at group, half or block boundaries.
 The group's weights come from ``pw_weight``. For a group issued in cycle t,
 the weight macro of output channels 16(gL/16) to 16(gL/16)+15 is read in
 cycles t+1 to t+4L, one expanded channel a cycle in the order above, and
-the weight register takes a new word at the end of each of cycles t+2 to
-t+4L+1. It takes the weights of each channel one cycle after the operand
-register has taken that channel's operands, and it holds its value in every
-other cycle, also while configuration packets write the weight macros.
+the weight register takes the weights of each channel one cycle after the
+operand register has taken that channel's operands. When the weight
+register loads and when it holds is stated in `Clock and enable
+activity`_.
 
 Partial sums never exceed 24 bits (256 products of at most 2\ :sup:`14`),
-and ``psum_store`` keeps them as INT32. During each group the shadow
-registers take the next group's partial sums from ``psum_store`` and return
-the previous group's. A block's first half starts from zero. With one group
-the sums stay in the accumulators across the halves and ``psum_store`` is
-unused. With two groups a word is always written before it is read again.
+and ``psum_store`` keeps them as INT32. A block's first half starts from
+zero. With one group the sums stay in the accumulators across the halves.
+With two groups the accumulators and the shadow registers exchange the two
+groups' sums at the end of each group, so ``psum_store`` is unused with one
+or two groups. With three or more, during each group the shadow registers
+take the next group's partial sums from ``psum_store`` and return the
+previous group's, and a word is always written before it is read again.
 
 In the last half of a block the finished sums go to three output
 requantizers (32-bit bias, then 16-bit scale, rounding and saturation). Three
@@ -1075,15 +1080,18 @@ to the corner and branches into the upper arm (line buffers and
 ``stream_in``), the corner block (``dw_param``, lanes, register file and
 sequencer) and the right arm (array, ``psum_store``, pointwise weights,
 requantizers and ``stream_out``). The register file, with the densest
-clock load, is nearest the branch point. SRAM clock pins are leaves of the
-same tree as the registers, because every SRAM input and output register
-sits beside its macro.
+clock load, is nearest the branch point. SRAM clock pins, each behind its
+own clock gate, are leaves of the same tree as the registers, because every
+SRAM input and output register sits beside its macro.
 
-Clock gates cover the register-file rows, the lanes' tap and window
-registers, and the array when it is idle. The gate's test enable is
-``scan_en``, so every flip-flop is clocked in the shift mode. The tree must
-keep the clock slew at register clock pins within 60 ps at the typical
-corner and the skew inside the 30 ps of the cycle budget.
+Clock gates cover each lane's datapath and its two parameter sets, the
+register-file rows, the array's operand, late operand, product,
+accumulator and shadow registers, the output staging rows and the SRAM
+clock pins. `Clock and enable activity`_ states when each of them runs. The
+gates' test enable is ``scan_en``, so every flip-flop and every SRAM clock
+pin is clocked in the shift mode. The tree must keep the clock slew at
+register clock pins within 60 ps at the typical corner and the skew inside
+the 30 ps of the cycle budget.
 
 Each unit hangs whole from the branch on which most of its sinks lie. A
 path whose two registers hang from different branches shares only the
@@ -1336,16 +1344,319 @@ Sign-off does not use these figures in place of the macros' own power. It
 takes each SRAM's power from the kit's Liberty view at the typical corner
 with the workload's activity, and then adds the figure of the table to each
 instance. The kit's views charge 1.345 pJ on every clock edge, whether the
-macro is enabled or not, and every SRAM clock toggles in every cycle, so
-each SRAM clock pin costs 3.63 mW at 741 ps, and each 1R1W macro has two.
-In the last whole sign-off run before this change to the line buffers, the
-SRAMs came to 83.1 mW from Liberty plus the table's 39.5 mW, 122.6 mW in
-all, and the block to 173.9 mW, about 248 mA at 0.7 V. You should read the
-sign-off figures as an upper estimate. With the table's SRAM figures and
-the 51.3 mW that sign-off gives the standard cells, the block draws about
-90.8 mW. The drop is judged at the full sign-off power, which allows a
-lumped grid resistance of about 0.085 ohm on each rail. The run records
-give the figures of each run.
+macro is enabled or not, so a clock pin that toggles in every cycle costs
+3.63 mW at 741 ps. Up to release 1.4 every SRAM clock toggled in every
+cycle, and the 22 clock pins (two on each 1R1W macro) cost 79.9 mW. In
+sign-off run ``full2`` (run record First whole sign-off) the SRAMs came to
+83.1 mW from Liberty plus the table's 39.5 mW, 122.6 mW in all, and the
+block to 173.9 mW, about 248 mA at 0.7 V. With the table's SRAM figures and
+the 51.3 mW that sign-off gave the standard cells in that run, the block
+drew about 90.8 mW. In run ``full7`` of release 1.4 the SRAMs' Liberty
+power was 83.3 mW and the block's figure 185.0 mW (Puccoon-DSC integration
+notes, Power).
+
+From this release each SRAM clock pin sits behind a clock gate that passes
+an edge only in the cycles in which that port is enabled (see `Clock and
+enable activity`_), so the clock-edge power of a pin falls with its enable
+duty. You should still read the sign-off figures as an upper estimate. The
+drop is judged at the full sign-off power. At the 248 mA of run ``full2``
+that allowed a lumped grid resistance of about 0.085 ohm on each rail, and
+at the 155 mW of the workload target below (about 221 mA) it allows about
+0.095 ohm. The run records give the figures of each run.
+
+Power targets
+~~~~~~~~~~~~~
+
+This release keeps the clock and the function of release 1.4 and gates the
+SRAM clocks to draw less power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Target
+     - Figure
+     - Measured by
+   * - Power at the workload (``+test=workload``), typical corner
+     - at most 155 mW
+     - sign-off's power figure, which adds the per-instance SRAM figures of
+       the table above to the macros' Liberty power
+   * - Power in idle (clock running at 741 ps, reset done, no tile in
+       flight, no beat offered)
+     - given in run record Power breakdown (see `Idle activity`_)
+     - the project's own power breakdown, with an idle stimulus on the
+       layout's netlist
+
+The enable duty of each SRAM at the workload is measured in run record
+Power breakdown. The gates do not change when a macro is enabled, so the
+duties of release 1.4 hold for this release.
+
+Clock and enable activity
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate's latch takes the enable while ``clk`` is low, so with
+``scan_en`` low the gate passes the rising edge that ends each cycle in
+which its enable is high, and no other. A register behind a gate is clocked
+in a cycle when it receives the edge at the end of that cycle. An SRAM
+gate's enable is the macro's registered enable (``ce``, or ``read_en`` and
+``write_en`` of a 1R1W macro), so a macro receives an edge in exactly the
+cycles of its accesses. The rules below count an access in the cycle in
+which that registered enable is high, and an issue in the cycle in which
+``sweep_issue`` or ``group_issue`` is high, as `Pointwise array`_ does. A
+group is issued in cycle t, the sequencer requests a parameter set in cycle
+r (``param_request``), and G is the layer's number of output-channel groups.
+
+A group's successor is the next group of its block, group g+1 of the same
+half or group 0 of the next half. The successor starts from stored partial
+sums when G is 3 or more and it lies in a half other than the block's
+first. These are the groups during which the array fetches partial sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - SRAM
+     - Clock runs and macro is enabled
+   * - Line-buffer memory m of frame f (``fakeram_256x64``, 12)
+     - In each cycle in which a sweep reads frame f and memory m holds one
+       of the window's three rows, which is one cycle of every position and
+       the two cycles before each window start (see `Line buffers`_), and in
+       each of the two cycles in which the frame's holding register writes
+       a beat's words into memory m. A memory is never read and written in
+       the same cycle.
+   * - Depthwise parameters (``fakeram7_256x256``, 1)
+     - Read in cycles r+11 to r+10+L after each request, the channel of
+       lane k in cycle r+11+k. Each sweep issue requests the taps of the
+       next sweep's channels, and the first tile after new depthwise
+       parameters requests set 0 once when it primes. Written once for
+       each channel of a depthwise-parameter packet, two cycles after its
+       second beat is transferred.
+   * - Pointwise weights (``fakeram_256x128``, 4)
+     - Macro m is read in cycles t+1 to t+4L of each group g with gL/16 =
+       m, and in no other cycle, so a macro whose output channels all lie at
+       or above oc is never read. Written once for each pointwise-weight
+       payload beat that addresses it (address a with a mod 4 = m), two
+       cycles after the beat is transferred. The other three macros are not
+       clocked for that beat.
+   * - Partial sums, read port (``fakeregfile_128x64``, 2)
+     - Both macros in cycles t+6 to t+2L+5 of each group whose successor
+       starts from stored partial sums, and in no other cycle. Never with
+       one or two groups.
+   * - Partial sums, write port (``fakeregfile_128x64``, 2)
+     - Both macros in cycles t+4L+6 to t+6L+5 of each group outside the
+       block's last half when G is 3 or more, and in no other cycle. Never
+       with one or two groups.
+   * - Output parameters (``fakeram7_128x64``, 1)
+     - Read in cycles t+2 to t+L+1 of each group of a block's last half,
+       one output channel a cycle. Written twice for each
+       output-parameter payload beat, two and three cycles after the beat
+       is transferred.
+
+The gated registers follow the same convention. The flip-flop counts are
+those of the synthesized netlist of release 1.4, and the SRAM gates add no
+flip-flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 38 28
+
+   * - Registers (gate)
+     - Flip-flops
+     - Clock runs
+     - Loads
+   * - Lane datapath (``u_datapath_gate``)
+     - 957 in each lane
+     - In each cycle in which the lane's feed carries a main or halo read
+       of a sweep, and in the 16 cycles after each such cycle. Lane k's
+       feed is lane 0's, k cycles later.
+     - Window and halo registers on the reads of their frame, the frame
+       accumulator on each frame sum, and the operand, product, adder,
+       scale, shift and result registers on every edge.
+   * - Lane parameter set s (``u_set_gate``)
+     - 2 x 256 in each lane
+     - In cycle r+13+k of lane k for each request whose set is s. A sweep
+       issue requests the set that the sweep does not use.
+     - The whole set (27 taps, bias and scale of one channel).
+   * - Register-file row {half, lane} (``u_gate`` in ``reg_file``)
+     - 8 x 256
+     - In each cycle in which that lane writes a result into that half,
+       once for each position of each of its sweeps.
+     - Only the entry {pos, slot} that is written.
+   * - Array operand (``u_operand_gate``)
+     - 64
+     - Cycles t+1 to t+4L, the register-file reads.
+     - Every edge.
+   * - Late operand (``u_late_gate``)
+     - 64
+     - Cycles t+2 to t+4L+1.
+     - Every edge.
+   * - Products (``u_product_gate``)
+     - 512
+     - Cycles t+3 to t+4L+2.
+     - Every edge.
+   * - Accumulators (``u_acc_gate``)
+     - 1,024
+     - Cycles t+4 to t+4L+3, the group's products, and t+4L+4, the group's
+       end.
+     - Every edge.
+   * - Shadow word w of each partial-sum macro (``u_shadow_gate``, 2L
+       words a macro)
+     - 16 x 64
+     - In cycle t+4L+4, and in cycle t+8+w of each group whose successor
+       starts from stored partial sums.
+     - The group's finished sums at t+4L+4, and word w of the successor's
+       partial sums from ``psum_store`` at t+8+w.
+   * - Staging row {slot, position} (``u_gate`` in ``stream_out``)
+     - 24 x 128
+     - In each cycle in which a requantizer delivers a result of that
+       position into that slot, 8 cycles after the drain step that sends
+       the sum. That is L cycles for each last-half group whose slice
+       takes the slot.
+     - Only the byte of the delivered output channel.
+
+The other 7,501 of the 21,185 flip-flops have an ungated clock, which runs
+in every cycle.
+In the table, "every cycle" means that the registers load on every edge
+whether or not their value changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Flip-flops
+     - Loads
+   * - Top level
+     - 15
+     - ``rst_pin_q`` and the unit reset registers, every cycle.
+   * - ``stream_in``
+     - 636
+     - The pin register (``in_data``, ``in_user``, ``in_last``) takes the
+       input pins every cycle, whether or not ``s_axis_tvalid`` is high, and
+       the header fields load from it in every cycle between packets. The
+       handshake registers and the walker's layer sizes load every cycle,
+       the beat registers on each accepted beat, the tile counters on each
+       activation beat and the layer registers on a legal layer-register
+       beat. The block walker steps one position a cycle until it has found
+       the next row set, after reset, after a layer-register write and
+       after the last beat of each set.
+   * - ``sequencer``
+     - 454
+     - Layer figures, the block geometry and the release limits every
+       cycle. Counters, the block walker and the sweep and group
+       descriptors at issues and while they count.
+   * - ``line_buffer``
+     - 1,291
+     - Macro enables and addresses, read-context delays, row and byte
+       selects and the lanes' feed (``column``) every cycle. The sweep
+       engines at their sweep's issue and while busy, the holding registers
+       on each beat, the write data on each write.
+   * - ``dw_param``
+     - 556
+     - Request delay, macro enable and address and the lane-load pipeline
+       every cycle. The base and set on each request, the write data on
+       each write, and the parameter word when a lane's channel returns
+       from the macro.
+   * - ``dw_lane``
+     - 1,310 in four lanes
+     - The feed delays of lanes 1 to L-1, the sample valids and tags, the
+       activity counter of the datapath gate and the decoded
+       ``layer_dw_shift``, every cycle.
+   * - ``pw_array``
+     - 116
+     - The layer's group count, the valids and tags beside the gated
+       registers and the fetch delays every cycle. Group descriptors and
+       counters at issue, while a group runs and at its end.
+   * - ``pw_weight``
+     - 183
+     - Macro enables, address, write data and read select every cycle. The
+       weight register as stated below.
+   * - ``psum_store``
+     - 273
+     - Enables, addresses and write data every cycle. The read register at
+       the end of the cycle after each read.
+   * - ``out_param``
+     - 132
+     - Enables, address, write data and tags every cycle. The data register
+       at the end of the cycle after each read.
+   * - ``out_requant``
+     - 2,374
+     - The three requantizers are free-running pipelines, every cycle. The
+       bias and scale banks take L words for each last-half group as they
+       return from ``out_param``, and the decoded ``layer_pw_shift`` loads
+       every cycle.
+   * - ``stream_out``
+     - 161
+     - The output register on each beat sent, ``m_axis_tvalid`` while the
+       output register is empty or taken, the slot state when a slice is
+       ready and on each beat sent, and ``slice_sent`` every cycle.
+
+The pointwise weight register (``weight`` in ``pw_weight``, 8L flip-flops)
+has an ungated clock and a load enable. It loads once for each expanded
+channel of a group, at the end of the cycle after the group's weight macro
+reads that channel, which is cycles t+2 to t+4L+1 for a group issued in
+cycle t. It holds in every other cycle, also while configuration packets
+write the weight macros. The weight macros are read once for each expanded
+channel of each group of every block, e x G reads a block, and in no other
+cycle.
+
+Every enable of a clock gate, the SRAM gates included, is a register that
+its unit's reset clears or is decoded from such registers. From the third
+rising edge after ``rst_n`` is first sampled low (that edge counted as the
+first), every enable is low, so no gated clock passes a later edge while
+reset lasts. After reset each gate stays closed until its unit's first
+work, and each SRAM clock stays stopped until the macro's first access.
+Before the first reset the enable registers hold arbitrary values, so a
+macro can be clocked, and written, until reset acts. The ungated registers
+are clocked during reset as in every other cycle.
+
+While ``scan_en`` is high every gate passes every edge, so every flip-flop
+and every SRAM clock pin is clocked in each shift cycle. The SRAMs are not
+in a chain, but their enable, address and data registers are. A macro
+therefore takes an access in each shift cycle in which its enable register
+holds a one, and a write where its write enable also holds a one, so a
+shift can change any memory word. You must load the configuration again
+after scan, as after every reset. Capture runs with ``scan_en`` low, where
+every gate follows its enable.
+
+Idle activity
+~~~~~~~~~~~~~
+
+The block is idle after reset while no tile is in flight (``status_busy``
+low) and no beat is offered at the input (``s_axis_tvalid`` low). In idle
+the enable of every clock gate is low, so no gated register is clocked and
+no SRAM clock pin toggles. The gates open again only for work that a beat
+at the input starts (a tile, or a configuration packet that writes a
+memory), or when ``scan_en`` rises. ``m_axis_tready`` changes no register
+while ``m_axis_tvalid`` is low.
+
+The clock still runs to the 7,501 flip-flops with an ungated clock and to
+the clock pins of all 86 clock gates (64 on registers and 22 on SRAM
+ports), whose latches see every edge. The ungated registers load their own
+values again, because their inputs come from registers that hold, with
+these exceptions:
+
+* The input stream's pin register (130 flip-flops) takes
+  ``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast`` in every cycle,
+  and the header fields (23), the pointwise weights' write data (128) and
+  the output parameters' write data (64) load from it in every cycle. They
+  toggle when the source changes those pins while ``s_axis_tvalid`` is low,
+  and the write data then also reach the data pins of the weight and
+  output-parameter macros.
+* ``rst_pin_q`` follows ``rst_n``.
+* The input parser's block walker steps through the blocks of the strip's
+  first output row and one block more, about ten cycles a block, after
+  reset and after a layer-register write. After reset the layer registers
+  are zero, so ``w_out`` wraps to 254 and the walk takes about 320 cycles.
+  After a tile's last beat the walk ends while the tile's blocks still
+  run.
+
+With steady input pins and the walker stopped, no register changes its
+value in idle, and the idle power is that of the clock tree, the clock pins
+of the ungated registers and of the gates, and leakage.
+
+Idle figure (pending). The idle power that run record Power breakdown
+measures is entered here once that record gives it.
 
 Verification
 ------------

@@ -82,13 +82,12 @@ next product. ``read_d`` lies after the macros, so their pins do not
 change either. No port or macro model can see this mutant, and it stays a
 survivor.
 
-The specification does not yet say when the weight register loads. The
-rule proposed for the Pointwise array section is that the weight register
-loads once for each expanded channel of a group, in the cycle after the
-weight macro of the group returns that channel's word, and holds in every
-other cycle, so that the weight macro is read once for each expanded
-channel of each group of every block and in no other cycle. The testbench
-checks the part that the macros show:
+The specification states when the weight register loads, in Clock and
+enable activity (Power and IR drop). It loads once for each expanded
+channel of a group, at the end of the cycle after the group's weight macro
+reads that channel, and holds in every other cycle, and the weight macros
+are read once for each expanded channel of each group of every block and in
+no other cycle. The testbench checks the part that the macros show:
 
 * The pointwise weight macro model, now the project's own, fails a run when
   two weight macros are read in one cycle.
