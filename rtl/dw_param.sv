@@ -4,6 +4,7 @@ module dw_param #(
   parameter int LANES = 4
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              rst,
   input  logic              checks_on,
 
@@ -78,6 +79,7 @@ module dw_param #(
 
   sram_256x256 u_sram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (macro_ce),
     .we    (macro_we),
     .addr  (macro_addr),

@@ -4,6 +4,7 @@ module line_buffer #(
   parameter int LANES = 4
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    rst,
   input  logic                    checks_on,
 
@@ -324,6 +325,7 @@ module line_buffer #(
     for (genvar m = 0; m < 4; m++) begin : g_row
       sram_256x64 u_sram (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (macro_ce[f][m]),
         .we    (macro_we[f][m]),
         .addr  (macro_addr[f][m]),

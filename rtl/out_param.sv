@@ -4,6 +4,7 @@ module out_param #(
   parameter int TAG_BITS = 3
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst,
 
   input  logic                op_wr_en,
@@ -50,6 +51,7 @@ module out_param #(
 
   sram_128x64 u_sram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (enable_q),
     .we    (write_q),
     .addr  ({1'b0, addr_q}),

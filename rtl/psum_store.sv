@@ -2,6 +2,7 @@
 
 module psum_store (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic            rst,
 
   input  logic            read,
@@ -42,6 +43,7 @@ module psum_store (
   for (genvar macro = 0; macro < 2; macro++) begin : g_macro
     sram_128x64_1r1w u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .read_en    (read_q),
       .read_addr  (read_addr_q),
       .read_data  (rdata[macro]),

@@ -252,6 +252,7 @@ module puccoon_dsc #(
     .LANES (LANES)
   ) u_line_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst           (rst_line_buffer),
     .checks_on     (checks_on),
     .layer_words   (layer_e[8:3]),
@@ -296,6 +297,7 @@ module puccoon_dsc #(
     .LANES (LANES)
   ) u_dw_param (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst_dw_param),
     .checks_on    (checks_on),
     .wr_en        (dw_wr_en),
@@ -447,6 +449,7 @@ module puccoon_dsc #(
     .LANES (LANES)
   ) u_pw_weight (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst_pw_weight),
     .pw_wr_en     (pw_wr_en),
     .pw_wr_macro  (pw_wr_macro),
@@ -461,6 +464,7 @@ module puccoon_dsc #(
   // Partial sums
   psum_store u_psum_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst_psum_store),
     .read       (psum_read),
     .read_addr  (psum_read_addr),
@@ -479,6 +483,7 @@ module puccoon_dsc #(
     .TAG_BITS (LANE_BITS + 1)
   ) u_out_param (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst        (rst_out_param),
     .op_wr_en   (op_wr_en),
     .op_wr_addr (op_wr_addr),

@@ -4,6 +4,7 @@ module pw_weight #(
   parameter int LANES = 4
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst,
 
   input  logic                        pw_wr_en,
@@ -58,6 +59,7 @@ module pw_weight #(
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     sram_256x128 u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (enable_q[macro]),
       .we    (write_q),
       .addr  (addr_q),

@@ -2,6 +2,7 @@
 
 module sram_256x256 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,8 +10,19 @@ module sram_256x256 (
   output logic [255:0] rdata
 );
 
+  // Clock the macro only in its access cycles, since its view charges every
+  // clock edge in full whether or not it is enabled
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
