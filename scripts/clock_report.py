@@ -110,6 +110,7 @@ def main():
                            CLOCK_SKIP_PORTS=args.skip_ports,
                            CLOCK_OUT=str((args.out / f"arrival_{corner}.tsv").resolve()),
                            CLOCK_PATHS=str(args.paths),
+                           CLOCK_GATES_OUT=str((args.out / f"gates_{corner}.tsv").resolve()),
                            CLOCK_PATHS_OUT=str((args.out / f"paths_{corner}.tsv").resolve()))
         command = ["openroad", "-exit", "-no_init", "-threads", str(threads),
                    str(ROOT / "scripts/clock_report.tcl")]
@@ -186,6 +187,36 @@ def main():
                       f"skew {skew:.1f} ps, of which arrival {built:+.1f} and derate {skew - built:.1f}")
         else:
             print(f"{corner:<6} no flop-to-flop paths among the {args.paths} worst setup endpoints")
+
+        # Report each SRAM clock pin against the registers of its unit, with its gate
+        gates_table = args.out / f"gates_{corner}.tsv"
+        if not gates_table.exists():
+            failures.append(f"{corner}: no clock gate table at {gates_table}")
+        else:
+            gates = {}
+            for line in gates_table.read_text().splitlines()[1:]:
+                gate, net, driver, driver_master, depth = line.split("\t")
+                gates[gate] = {"net": net, "driver": driver, "master": driver_master, "depth": int(depth)}
+            unit_flops = {}
+            for row in rows:
+                if kind(row["master"]) == "flop":
+                    unit_flops.setdefault(unit(row["pin"]), []).append(row["arrival"])
+            print(f"{corner:<6} SRAM clock pins against the mean of their unit's registers (ps), "
+                  "with the gate, the cells above it and its driver")
+            for row in rows:
+                if kind(row["master"]) != "sram":
+                    continue
+                wrapper = row["pin"].rsplit(".u_macro/", 1)[0]
+                port = row["pin"].rsplit("/", 1)[1]
+                gate_name = {"rclk": "u_read_gate", "wclk": "u_write_gate"}.get(port, "u_clock_gate")
+                gate = gates.get(f"{wrapper}.{gate_name}.u_cell")
+                registers = unit_flops.get(unit(row["pin"]))
+                if gate is None or not registers:
+                    failures.append(f"{corner}: {row['pin']} has no clock gate or no registers in its unit")
+                    continue
+                mean_unit = sum(registers) / len(registers)
+                print(f"         {row['pin']:<56} {row['arrival']:>7.1f} {row['arrival'] - mean_unit:>+7.1f}  "
+                      f"depth {gate['depth']}, {gate['driver']} ({gate['master']})")
 
         # Check the registers on port paths against the mean of all flops
         flops = [row["arrival"] for row in rows if kind(row["master"]) == "flop"]

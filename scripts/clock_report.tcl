@@ -144,6 +144,46 @@ foreach path_end $paths {
 }
 close $table
 
+# Write where each clock gate hangs: the net at its clock pin, that net's
+# driver and the number of cells between the clock port and the gate
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set table [open $::env(CLOCK_GATES_OUT) w]
+puts $table "gate\tnet\tdriver\tdriver_master\tdepth"
+foreach instance [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  set inst [sta::sta_to_db_inst $instance]
+  set net [[$inst findITerm CLK] getNet]
+  set driver [clock_driver $net]
+  set depth 0
+  set above $driver
+  while {$above ne "" && $depth < 64} {
+    incr depth
+    set input ""
+    foreach iterm [[$above getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set above [clock_driver $input]
+  }
+  set driver_name [expr {$driver eq "" ? "-" : [[$driver getInst] getName]}]
+  set driver_master [expr {$driver eq "" ? "-" : [[[$driver getInst] getMaster] getName]}]
+  puts $table [format "%s\t%s\t%s\t%s\t%d" [get_full_name $instance] [$net getName] $driver_name \
+    $driver_master $depth]
+}
+close $table
+
 # Count the loads on the clock port net, which are thousands without a tree
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 puts "clock-report: $corner: clock port net [$clock_net getName] has [llength [$clock_net getITerms]] loads"
