@@ -14,9 +14,16 @@ alone by working concrete cases at the limits of S, e, oc, ``w_out`` and
 ``h_in``, tiles back to back, layer changes and reset. V1 to V7 come from a
 review of the same kind of the change that lets blocks of narrow strips
 span up to 4S - 2 output rows, which also worked the line buffers' port use
-cycle by cycle and the slot bases at every row break. Every fix is part of
-Puccoon-DSC specification, and the last column names the testbench run or
-the flow result that covers the case.
+cycle by cycle and the slot bases at every row break. W1 to W11 come from a
+review of the clock and enable activity rules that came with the gated SRAM
+clocks, made from the requirements, the specification and the interface
+alone, which worked each rule cycle by cycle through configuration packets,
+reset, scan, idle and back-to-back groups. Each of its cases was then
+checked against the RTL. None showed a fault in the design, so those fixes
+are to the text, and W8 names a gap in the testbench. Every fix is part of
+Puccoon-DSC specification, or of Puccoon-DSC interface where the host must
+act, and the last column names the testbench run or the flow result that
+covers the case, or says that none does.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +346,176 @@ the flow result that covers the case.
        ``+test=output_stall`` (the row-slot rule on a strip with six-row
        blocks). No run crosses the wrap of the 12-bit row count with a
        sweep over several row breaks.
+   * - W1
+     - An 8-row tile is open with rows 0 to 4 sent when a legal
+       pointwise-weight header (address 0, length 4) arrives. The write rule
+       clocked weight macro a mod 4 for every payload beat, while the open
+       tile reads weight macro 0 in cycles t+1 to t+16, so one single-port
+       macro would be read and written in one cycle. The depthwise and
+       layer-register rules had the same gap.
+     - medium
+     - None to the design, which drops a packet inside an open tile
+       through its ``s_axis_tlast`` with no write. The specification
+       defines a written payload beat (within the length of a legal header
+       taken while no tile is in flight), and every write rule and the
+       layer-register row count only those.
+     - ``+test=config_between`` (a pointwise and an output-parameter
+       packet of random words inside open tiles, then a tile of the same
+       layer with no new load, whose results would show any write),
+       ``+test=illegal_config`` (packets dropped after illegal headers). No
+       run sends a depthwise or layer-register packet inside an open tile.
+   * - W2
+     - An output-parameter packet at one beat a cycle, beat A in cycle c
+       and B in c+1, writes A's channels in c+2 and c+3 and B's in c+3 and
+       c+4, two writes in one cycle on ``fakeram7_128x64``. The second word
+       is said to come from the pin register, which no longer holds A by
+       then. Neither document limited the rate of configuration beats.
+     - medium
+     - None to the design. ``s_axis_tready`` is low in the cycle after
+       every transfer, so B comes in c+2 at the earliest and is written in
+       c+4 and c+5, and the second word comes from the beat register. The
+       Sequencer and Clock and enable activity sections and the
+       interface's Input tiles state both.
+     - ``+test=workload`` and ``+test=config_between``, which offer their
+       configuration packets back to back and check every output channel,
+       whose bias and scale come from both words of an output-parameter
+       beat
+   * - W3
+     - The last payload beat of a pointwise-weight packet is transferred in
+       cycle c and ``s_axis_tvalid`` falls in c+1. With ``status_busy`` low
+       the block counted as idle from c+1, yet the weight macro's gate is
+       open in c+2, and the output-parameter macro's in c+2 and c+3, against
+       the rule that every gate enable is low in idle.
+     - medium
+     - None to the design. Idle begins four cycles after the last beat
+       transferred at the input (Idle activity), and a measurement of idle
+       power starts after the input parser's walk has ended, with the input
+       pins steady.
+     - not covered. No run looks at the gate enables after a packet, and
+       the idle run of run record Power breakdown sends no packet.
+   * - W4
+     - After scan shift every control register holds pattern values. A
+       pattern that leaves a tile count above zero keeps ``status_busy``
+       high, so the first header of the reload waits with ``s_axis_tready``
+       low for good, and enable registers that hold ones clock and write
+       the macros at the first functional edges.
+     - medium
+     - None to the design. After scan you must reset the block, with
+       ``rst_n`` low for at least two edges, and then load all four
+       targets (Clock and enable activity, and the interface's Reset).
+     - ``+test=reset_min`` (resets of two cycles from random register
+       states, as a shift leaves them, and the next layer checked). No run
+       follows a shift with functional traffic.
+   * - W5
+     - The line-buffer rule gave only counts (one cycle of every position
+       and the two cycles before each window start) and put the halo reads
+       in cycles when the macros are idle, so no cycle-by-cycle check could
+       be written from it.
+     - medium
+     - The Line buffers section gives the schedule of the RTL. Frame f is
+       read for position i in cycle s+4+3(8-n)+3i+f and in the two cycles
+       before that for each window start (position 0 and every later
+       position in column 0), each read enables the memories of rows R to
+       R+2, and each beat is written as exactly two words into memory
+       R mod 4 of its frame, the first three cycles after its transfer at
+       the earliest.
+     - not covered by a committed check. The SRAM clock gate check (run
+       record SRAM clock gates) fails a macro clock edge outside an access
+       but not an access outside the schedule, and the results of
+       ``+test=narrow`` and ``+test=block_cycles`` (``w_out`` of 1 to 8)
+       show a missing read but not an extra one. The schedule was compared
+       once with every line-buffer enable of the twelve runs of the run
+       list by a check kept outside the repository.
+   * - W6
+     - The Clocking section hung each gate from its branch root or one
+       level below because the tree behind a gate is as deep as the tree
+       below the root, which does not hold for the 22 SRAM gates, each
+       driving one macro clock pin. From a root the macro clock would
+       arrive early, from a leaf net one gate late, which costs hold at FF
+       on address and data. The slew rule named register clock pins at the
+       typical corner only.
+     - medium
+     - The Clocking section states that the tree builder places the SRAM
+       gates and gives the arrivals on the routed layout of the gated RTL.
+       The SRAM clock pins arrive at 314.3 to 341.1 ps at SS against the
+       registers' 323.4 to 355.8 ps (mean 338.5) and at 187.0 to 201.5 ps
+       at FF against 191.1 to 214.2 ps (mean 203.4). SRAM paths keep their
+       margins and are timed at both corners. Flop-to-flop skew is at most
+       31.7 ps at SS, with 61 paths over 30 ps, all with positive slack. The
+       slew limit now names SRAM clock pins too. It stays at the typical
+       corner, because the requirements ask for the slow corner only where
+       the constraints limit the clock-path slew, which they do not. The
+       Memories section now says that every SRAM clock pin is gated.
+     - the project's clock report (SRAM, register and gate arrival and
+       flop-to-flop skew at SS and FF) and sign-off's timing and clock
+       checks. No check reads the slew at SRAM clock pins. On the same
+       layout it was read once as at most 21.0 ps at TT (28.5 ps at SS),
+       against 29.8 ps (41.4 ps) at the register clock pins.
+   * - W7
+     - The staging-row rule tied each delivery to a drain step that had no
+       cycle, and its L cycles for each last-half group hold only if the
+       three sums of a step belong to different positions.
+     - low
+     - None to the design. The Pointwise array section gives drain step i
+       in cycle t+4L+5+i and the drain order (the group's output channels in
+       turn, positions 0, 1, 4, 5, 2, 3, 6 and 7 of each, three sums a
+       step), so the sums of a step always belong to different positions,
+       and the staging rule gives each delivery in cycle t+4L+13+i.
+     - every run's output check, which shows a result in the wrong row or
+       byte. No check counts the cycles in which a staging row is clocked.
+   * - W8
+     - The partial-sum model fails a run only while the layer has one
+       group, though ``psum_store`` is unused with two as well. A copy of
+       the RTL that writes ``psum_store`` once per group with G = 2 passed
+       ``+test=partial_sums`` (oc of 5 to 8) with 144 stray writes.
+     - low
+     - None to the design, which leaves ``psum_store`` unused with two
+       groups. The verification section states that the locked model checks
+       only the one-group case. A check for G of 2 and of the t+6 and
+       t+4L+6 windows from G = 3 on needs a new bound check, since the
+       testbench is locked.
+     - not covered. The locked model checks one group only, and nothing
+       else checks two groups. The SRAM clock gate check (run record SRAM
+       clock gates) passes a stray access, whose enable is high.
+   * - W9
+     - The idle target had no figure, so no measurement could fail it.
+       Idle activity gave the parser's walk as about ten cycles a block and
+       about 320 cycles after reset, against the nine cycles a block of the
+       Sequencer section (33 x 9 = 297).
+     - low
+     - The idle figure is entered from run record Power breakdown once it
+       is measured. The walk figures come from the RTL. The walk of one
+       block takes nine cycles, the parser's walk from block to block ten,
+       because each walk starts in the cycle after the one before has
+       ended. After reset the parser walks 32 blocks, in the 324 cycles
+       after reset ends. The old figure of about 320 was close, and the
+       review's 297 cycles (33 blocks of nine) too low.
+     - run record Power breakdown (idle run) for the figure, once entered,
+       and not covered until then. No run checks the length of the walk.
+   * - W10
+     - A macro could be clocked and written until reset acts, but reset
+       acts from the second edge and a gate still passes the third. An
+       output-parameter beat transferred at the first edge at which
+       ``rst_n`` is sampled low is written once, at the third edge, against
+       the rule that each beat is written twice.
+     - low
+     - None to the design. Clock and enable activity says up to and
+       including the third edge, and states the exception at reset. A beat
+       of the first edge gets only the write of the third (channel 2a of
+       an output-parameter beat), and beats of the second and third edges
+       are not written.
+     - ``+test=reset_min`` (resets of two cycles in each cycle of one
+       configuration packet, then a reload and the next layer checked). No
+       run checks the writes around a reset.
+   * - W11
+     - Two last-half groups are issued at t and t+16. Group t+16 reads
+       ``out_param`` in t+18 to t+21, and its words reach the banks in
+       about t+20 to t+23 while group t drains in t+21 to t+31, so a single
+       bank of L words would be overwritten during group t's drain.
+     - low
+     - None to the design, which has two banks that alternate from one
+       last-half group to the next. The Pointwise array section states
+       them, their load cycles (the end of t+4 to t+L+3) and that a bank is
+       loaded again from t+8L+4 on, after its group's drain.
+     - ``+test=workload`` (last-half groups back to back at oc of 32, every
+       output checked)

@@ -198,8 +198,9 @@ A tile has ``h_in * 3 * w_in * e / 16`` beats, and ``s_axis_tlast`` must be
 high on its last beat, which is channel group ``e/16 - 1`` of row
 ``h_in - 1``, column ``w_in - 1``, frame t+1. You supply halo and zero
 padding yourself, so every beat is used as sent. The block accepts at most
-one activation beat every two cycles, because each beat is written as two
-words into one line-buffer memory.
+one beat every two cycles, of any kind, because ``s_axis_tready`` is low in
+the cycle after every transfer. Each activation beat is written as two words
+into one line-buffer memory.
 
 The line buffers hold the last 4S input rows of each frame, where S is the
 layer's number of row slots, the largest power of two for which S x
@@ -417,3 +418,7 @@ ended, ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
 ``status_error`` are low, so no port takes a transfer while the logic behind
 it is in reset. After reset you must send the four configuration packets
 again before the next tile.
+
+A scan shift leaves pattern values in every register, and it can write any
+memory word. After scan you must reset the block, with ``rst_n`` low for at
+least two edges, and then send the four configuration packets again.

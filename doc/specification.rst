@@ -121,8 +121,9 @@ on them is an estimate (see `SRAM paths`_).
      - output bias and scale
      - one output channel
 
-Each clock of a 1R1W macro comes from ``clk`` through its own clock gate
-(see `Clock and enable activity`_). Its read data is valid in
+Every SRAM clock pin comes from ``clk`` through its own clock gate, the one
+pin of each single-port macro and both pins of each 1R1W macro, 22 gates in
+all (see `Clock and enable activity`_). A 1R1W macro's read data is valid in
 the cycle after the read enable, and a read and a write of one address in the
 same cycle return the old word. The single-port macros also return the old
 word when a word is read and written at once.
@@ -229,22 +230,51 @@ block that needs row R, and the next sets load while earlier blocks still
 read. How many output rows a block may span depends on S (see
 `Sequencer`_), and so do the tile order and the set sizes.
 
-The macros have one port. In each cycle the sweeps read the three row
-buffers of the current frame and halo columns of the other frames, and a
-sweep never waits. The parser hands each beat to a holding register of its
-frame, which writes the beat's two words in cycles in which the sweeps do
-not read that macro. A read takes three of the frame's four memories, so a
-write can also go to the fourth while the frame is read. A sweep reads a
-frame in one cycle of every position, and in the two cycles before each
-window start. Where windows start at most every third position (``w_out``
-of 3 and more), a frame is read in at most 16 of the 24 cycles of a sweep.
-At ``w_out`` of 2 it is read in two of every three cycles, and at ``w_out``
-of 1 in every cycle, where a memory is free for writes in only three of
-every twelve cycles of a sweep. The parser takes a beat only when the
-holding register of its frame is empty, and the frame changes with every
-beat. The input runs at one beat every two cycles at most, and slower while
-the holding registers wait for the sweeps, which narrow strips with small e
-show (see `Block time`_).
+The macros have one port. A sweep never waits, so its reads follow a fixed
+schedule and the writes take the cycles around it. A sweep reads each frame
+once for every position at the position's new column (the main read), and
+reads the two other columns of a window ahead of each window start (the
+halo reads). A window starts at the block's first position and at each later
+position in column 0, where the sweep enters the next output row. For a
+sweep issued in cycle s whose block has n positions, frame f is read in the
+cycles below, where a read counts in the cycle in which the macro's
+registered enable is high, as in `Clock and enable activity`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Read of frame f
+     - Cycle
+   * - main read of position i (0 to n - 1)
+     - s + 4 + 3(8 - n) + 3i + f
+   * - halo reads of a window that starts at position i
+     - the two cycles before the main read of position i
+
+A frame is therefore read in n + 2w cycles of a sweep with w window starts,
+and every read of a sweep lies in cycles s + 2 + 3(8 - n) to s + 27. Each
+read, main or halo, enables the three memories that hold input rows R,
+R + 1 and R + 2 of the output row R that it serves, which are memories
+R mod 4 to (R + 2) mod 4 with rows counted on across tiles, and leaves
+memory (R + 3) mod 4 free. The halo reads ahead of a row break serve the
+next row. The two sweep engines never read one frame in the same cycle.
+
+The parser hands each beat to a holding register of its frame. The register
+writes the beat into memory R mod 4 of that frame, where R is the beat's
+input row, as exactly two words, the lower half into the even word of the
+beat's address and then the upper half into the odd word. Each word takes a
+cycle in which the sweeps do not read that memory, the first three cycles
+after the beat is transferred at the earliest. A write can therefore go to
+the free memory while the frame is read, and no memory is read and written
+in the same cycle. Where windows start at most every third position
+(``w_out`` of 3 and more), a frame is read in at most 16 of the 24 cycles of
+a sweep. At ``w_out`` of 2 it is read in two of every three cycles, and at
+``w_out`` of 1 in every cycle, where a memory is free for writes in only
+three of every twelve cycles of a sweep. The parser takes a beat only when
+the holding register of its frame is empty, and the frame changes with
+every beat. The input runs at one beat every two cycles at most, and
+slower while the holding registers wait for the sweeps, which narrow strips
+with small e show (see `Block time`_).
 
 Depthwise lanes
 ---------------
@@ -266,9 +296,10 @@ sequencer would hold its last sweep back by those cycles to keep the swap
 latency. In each cycle the
 three row buffers of the current frame are read at the new column, and each
 lane keeps a 3x3 window per frame. The two halo columns that the next sweep
-starts with are read into a second window set in cycles when those macros
-are idle, so sweeps of one lane run back to back. Lane k receives the shared
-read data and switches tap sets k cycles after lane 0. Each lane has two tap
+starts with are read into a second window set as the sweep before it
+ends, in the cycles that `Line buffers`_ gives, so sweeps of one lane run
+back to back. Lane k receives the shared read data and switches tap sets k
+cycles after lane 0. Each lane has two tap
 sets, and the next channel's taps are read from ``dw_param`` during the
 current sweep, one lane a cycle.
 
@@ -375,6 +406,23 @@ requantizers (32-bit bias, then 16-bit scale, rounding and saturation). Three
 are needed so that a group's 8 x L sums leave the shadow within 11 cycles,
 in time for the shadow to take the next group's partial sums.
 
+The drain of a group issued in cycle t takes the 11 cycles t+4L+5 to
+t+4L+15, drain step i in cycle t+4L+5+i. The shadow sends the sums of the
+group's output channels one channel after another, gL first, and the
+positions of each channel in the order 0, 1, 4, 5, 2, 3, 6, 7, in which the
+fetched words replace them. Step i sends sums 3i, 3i+1 and 3i+2 of that
+sequence to requantizers 0, 1 and 2 (the last step only two sums), so the
+sums of one step always belong to different positions. Each result reaches
+staging 8 cycles after its step.
+
+The requantizers keep the bias and scale of two groups in two banks of L
+words, which alternate from one last-half group to the next. The words of a
+last-half group issued in cycle t are read from ``out_param`` in cycles t+2
+to t+L+1 and load the group's bank at the end of cycles t+4 to t+L+3, and
+the group's drain reads that bank. The next last-half group, issued at t+4L
+at the earliest, loads the other bank, and the one after it loads this bank
+again from cycle t+8L+4 on, after the drain has ended.
+
 Output staging
 --------------
 
@@ -423,9 +471,14 @@ input rows of a frame that rule 1 lets the line buffers keep for it (see
 S = 2, and no limit within eight positions from S = 4 on. A sweep can cross
 as many row breaks as the block has. The sequencer and the parser each find
 a block's length and last row by stepping through its positions one a
-cycle, which takes at most nine cycles after the block before it moves on.
-The sequencer's walk is hidden in the 24 cycles that follow the last sweep
-of the block before, and the parser's in the beats of the set before.
+cycle.
+The walk of one block takes at most nine cycles, one to start and one for
+each of up to eight positions. The sequencer walks a block once the last
+sweep of the block before it is issued, hidden in the 24 cycles that
+follow. The parser walks on from block to block until it reaches a block
+that needs new input rows, ten cycles a block because each walk starts in
+the cycle after the one before has ended, hidden in the beats of the set
+before.
 
 Nothing stalls once it has started. The sequencer issues a sweep, a group or
 a block only when the buffer downstream has room for everything that it
@@ -506,10 +559,14 @@ after that issue at the earliest, as Puccoon-DSC interface (Input tiles)
 states. This costs no throughput, because the rows of the waiting tile are
 already loaded.
 
-Configuration writes reach the memories only while no tile is in flight, at
-most one pointwise-weight write and one output-parameter write a cycle. The
-layer registers (``layer_oc``, ``layer_pw_shift`` and the others) are stable
-while any tile is in flight.
+The input takes at most one beat every two cycles, whatever its kind,
+because ``s_axis_tready`` is low in the cycle after every transfer.
+Configuration writes reach the memories only while no tile is in flight. A
+pointwise-weight or depthwise-parameter write takes one cycle and an
+output-parameter beat two consecutive cycles, so the writes of one beat end
+before those of the next begin, and no macro is written twice in one cycle.
+The layer registers (``layer_oc``, ``layer_pw_shift`` and the others) are
+stable while any tile is in flight.
 
 Block time
 ----------
@@ -1080,9 +1137,9 @@ to the corner and branches into the upper arm (line buffers and
 ``stream_in``), the corner block (``dw_param``, lanes, register file and
 sequencer) and the right arm (array, ``psum_store``, pointwise weights,
 requantizers and ``stream_out``). The register file, with the densest
-clock load, is nearest the branch point. SRAM clock pins, each behind its
-own clock gate, are leaves of the same tree as the registers, because every
-SRAM input and output register sits beside its macro.
+clock load, is nearest the branch point. Each SRAM clock pin has a clock
+gate of its own, which drives only that pin, and every SRAM input and output
+register sits beside its macro.
 
 Clock gates cover each lane's datapath and its two parameter sets, the
 register-file rows, the array's operand, late operand, product,
@@ -1090,8 +1147,8 @@ accumulator and shadow registers, the output staging rows and the SRAM
 clock pins. `Clock and enable activity`_ states when each of them runs. The
 gates' test enable is ``scan_en``, so every flip-flop and every SRAM clock
 pin is clocked in the shift mode. The tree must keep the clock slew at
-register clock pins within 60 ps at the typical corner and the skew inside
-the 30 ps of the cycle budget.
+register and SRAM clock pins within 60 ps at the typical corner and the skew
+inside the 30 ps of the cycle budget.
 
 Each unit hangs whole from the branch on which most of its sinks lie. A
 path whose two registers hang from different branches shares only the
@@ -1107,15 +1164,39 @@ branch root and one level below it, and 3 from the pointwise weights into
 the array. All of them meet
 timing, and the one with the most skew has 39.9 ps of slack.
 
-The tree builder hangs each clock gate from its branch root or one level
-below it, because the tree behind a gate (two or three buffer levels) is as
-deep as the tree below the root. A gate hung from a leaf-level net would
-clock its registers a gate and two or three buffers later than their
-neighbours, and ``ICGx1_ASAP7_75t_L`` is too weak to drive a leaf cluster
-itself. Copies of each gate for every cluster of its registers, and a root
-of its own for each gated unit, both left more paths over 30 ps after
-routing (run record Clock gates on the branch of their registers), so the
-gates stay where the tree builder puts them.
+The tree builder hangs each register clock gate from its branch root or one
+level below it, because the tree behind such a gate (two or three buffer
+levels) is as deep as the tree below the root. A gate hung from a
+leaf-level net would clock its registers a gate and two or three buffers
+later than their neighbours, and ``ICGx1_ASAP7_75t_L`` is too weak to
+drive a leaf cluster itself. Copies of each gate for every cluster of its
+registers, and a root of its own for each gated unit, both left more paths
+over 30 ps after routing (run record Clock gates on the branch of their
+registers), so the gates stay where the tree builder puts them.
+
+An SRAM gate drives one macro clock pin and has no tree behind it, so the
+level at which it hangs sets how early the macro's clock arrives. The tree
+builder places the 22 SRAM gates, and the layout shows where their clocks
+arrive. On the routed layout of the RTL with gated SRAM clocks, the
+project's clock report gave these arrivals, midway between early and late,
+in ps:
+
+======  ====================  =======================  =============
+Corner  SRAM clock pins (22)  Register clock pins      Register mean
+======  ====================  =======================  =============
+SS      314.3 to 341.1        323.4 to 355.8           338.5
+FF      187.0 to 201.5        191.1 to 214.2           203.4
+======  ====================  =======================  =============
+
+Every SRAM clock therefore arrives between 24.2 ps before and 2.6 ps after
+the register mean at SS and between 16.4 and 1.9 ps before it at FF, and
+never after the latest register. The SRAM paths have no skew limit of their
+own. Their margins in `SRAM paths`_ already subtract the 30 ps of the cycle
+budget and leave hundreds of picoseconds, and every SRAM path is timed for
+setup at SS and for hold at FF. On the same layout the flop-to-flop paths
+among the 2,000 worst setup endpoints have at most 31.7 ps of skew at SS, 61
+of them more than 30 ps, and all of them have positive slack (clock report
+of that layout).
 
 Floorplan
 ---------
@@ -1381,9 +1462,9 @@ SRAM clocks to draw less power.
      - at most 155 mW
      - sign-off's power figure, which adds the per-instance SRAM figures of
        the table above to the macros' Liberty power
-   * - Power in idle (clock running at 741 ps, reset done, no tile in
-       flight, no beat offered)
-     - given in run record Power breakdown (see `Idle activity`_)
+   * - Power in idle (clock running at 741 ps, the block idle as
+       `Idle activity`_ defines it, walk ended, input pins steady)
+     - given in run record Power breakdown once measured
      - the project's own power breakdown, with an idle stimulus on the
        layout's netlist
 
@@ -1406,6 +1487,15 @@ which that registered enable is high, and an issue in the cycle in which
 group is issued in cycle t, the sequencer requests a parameter set in cycle
 r (``param_request``), and G is the layer's number of output-channel groups.
 
+A configuration write comes only from a written payload beat, which is a
+payload beat within the length of a legal header that was taken while no
+tile was in flight. The header itself, the beats of a packet inside an open
+tile, which are consumed without effect, and the beats dropped after an
+illegal header or a missing ``s_axis_tlast`` clock no macro (Puccoon-DSC
+interface, Where requests meet). Below, c is the cycle in which a beat is
+transferred, and the next beat is transferred in cycle c+2 at the earliest
+(see `Sequencer`_).
+
 A group's successor is the next group of its block, group g+1 of the same
 half or group 0 of the next half. The successor starts from stored partial
 sums when G is 3 or more and it lies in a half other than the block's
@@ -1418,25 +1508,24 @@ first. These are the groups during which the array fetches partial sums.
    * - SRAM
      - Clock runs and macro is enabled
    * - Line-buffer memory m of frame f (``fakeram_256x64``, 12)
-     - In each cycle in which a sweep reads frame f and memory m holds one
-       of the window's three rows, which is one cycle of every position and
-       the two cycles before each window start (see `Line buffers`_), and in
-       each of the two cycles in which the frame's holding register writes
-       a beat's words into memory m. A memory is never read and written in
-       the same cycle.
+     - In each read cycle of frame f that `Line buffers`_ gives in which
+       memory m is one of the three that the read enables, and in each of
+       the two cycles in which the frame's holding register writes a beat's
+       words into memory m (a beat of input row R with R mod 4 = m). A
+       memory is never read and written in the same cycle.
    * - Depthwise parameters (``fakeram7_256x256``, 1)
      - Read in cycles r+11 to r+10+L after each request, the channel of
        lane k in cycle r+11+k. Each sweep issue requests the taps of the
        next sweep's channels, and the first tile after new depthwise
        parameters requests set 0 once when it primes. Written once for
-       each channel of a depthwise-parameter packet, two cycles after its
-       second beat is transferred.
+       each channel whose two beats are written payload beats, in cycle c+2
+       for a second beat transferred in cycle c.
    * - Pointwise weights (``fakeram_256x128``, 4)
      - Macro m is read in cycles t+1 to t+4L of each group g with gL/16 =
        m, and in no other cycle, so a macro whose output channels all lie at
-       or above oc is never read. Written once for each pointwise-weight
-       payload beat that addresses it (address a with a mod 4 = m), two
-       cycles after the beat is transferred. The other three macros are not
+       or above oc is never read. Written once for each written payload
+       beat that addresses it (address a with a mod 4 = m), in cycle c+2 for
+       a beat transferred in cycle c. The other three macros are not
        clocked for that beat.
    * - Partial sums, read port (``fakeregfile_128x64``, 2)
      - Both macros in cycles t+6 to t+2L+5 of each group whose successor
@@ -1449,8 +1538,11 @@ first. These are the groups during which the array fetches partial sums.
    * - Output parameters (``fakeram7_128x64``, 1)
      - Read in cycles t+2 to t+L+1 of each group of a block's last half,
        one output channel a cycle. Written twice for each
-       output-parameter payload beat, two and three cycles after the beat
-       is transferred.
+       written payload beat at address a transferred in cycle c, output
+       channel 2a in cycle c+2 and 2a+1 in cycle c+3. The first word comes
+       from the input's pin register and the second from the beat register,
+       which keeps the beat's upper half because the pin register can hold
+       the next beat by then.
 
 The gated registers follow the same convention. The flip-flop counts are
 those of the synthesized netlist of release 1.4, and the SRAM gates add no
@@ -1509,9 +1601,10 @@ flip-flop.
    * - Staging row {slot, position} (``u_gate`` in ``stream_out``)
      - 24 x 128
      - In each cycle in which a requantizer delivers a result of that
-       position into that slot, 8 cycles after the drain step that sends
-       the sum. That is L cycles for each last-half group whose slice
-       takes the slot.
+       position into that slot. Drain step i of a last-half group issued in
+       cycle t delivers in cycle t+4L+13+i (see `Pointwise array`_), and
+       the sums of one step belong to different positions, so each row
+       of the group's slot is clocked in L cycles for the group.
      - Only the byte of the delivered output channel.
 
 The other 7,501 of the 21,185 flip-flops have an ungated clock, which runs
@@ -1536,10 +1629,10 @@ whether or not their value changes.
        the header fields load from it in every cycle between packets. The
        handshake registers and the walker's layer sizes load every cycle,
        the beat registers on each accepted beat, the tile counters on each
-       activation beat and the layer registers on a legal layer-register
-       beat. The block walker steps one position a cycle until it has found
-       the next row set, after reset, after a layer-register write and
-       after the last beat of each set.
+       activation beat and the layer registers on a written layer-register
+       payload beat whose values are legal. The block walker steps one
+       position a cycle until it has found the next row set, after reset,
+       after a layer-register write and after the last beat of each set.
    * - ``sequencer``
      - 454
      - Layer figures, the block geometry and the release limits every
@@ -1577,14 +1670,17 @@ whether or not their value changes.
        the end of the cycle after each read.
    * - ``out_param``
      - 132
-     - Enables, address, write data and tags every cycle. The data register
-       at the end of the cycle after each read.
+     - Enables, address, write data and tags every cycle. The write data
+       load from the input's pin register, except in the second cycle after
+       each transferred beat, when they load the beat register's upper
+       half. The data register at the end of the cycle after each read.
    * - ``out_requant``
      - 2,374
-     - The three requantizers are free-running pipelines, every cycle. The
-       bias and scale banks take L words for each last-half group as they
-       return from ``out_param``, and the decoded ``layer_pw_shift`` loads
-       every cycle.
+     - The three requantizers are free-running pipelines, every cycle. Each
+       of the two bias and scale banks takes the L words of every second
+       last-half group as they return from ``out_param``, at the end of
+       cycles t+4 to t+L+3 (see `Pointwise array`_), and the decoded
+       ``layer_pw_shift`` loads every cycle.
    * - ``stream_out``
      - 161
      - The output register on each beat sent, ``m_axis_tvalid`` while the
@@ -1601,30 +1697,50 @@ channel of each group of every block, e x G reads a block, and in no other
 cycle.
 
 Every enable of a clock gate, the SRAM gates included, is a register that
-its unit's reset clears or is decoded from such registers. From the third
-rising edge after ``rst_n`` is first sampled low (that edge counted as the
-first), every enable is low, so no gated clock passes a later edge while
-reset lasts. After reset each gate stays closed until its unit's first
-work, and each SRAM clock stays stopped until the macro's first access.
-Before the first reset the enable registers hold arbitrary values, so a
-macro can be clocked, and written, until reset acts. The ungated registers
+its unit's reset clears or is decoded from such registers. The unit resets
+clear the enables at the third rising edge after ``rst_n`` is first sampled
+low (that edge counted as the first). A gate can still pass that edge, with
+the enable of the cycle before, but no later edge while reset lasts. After
+reset each gate stays closed until its unit's first work, and each SRAM
+clock stays stopped until the macro's first access. The ungated registers
 are clocked during reset as in every other cycle.
+
+A macro can therefore be clocked, and written, up to and including the
+third edge, with the enables of normal work or, before the first reset,
+with arbitrary ones. The write rules above hold at a reset with one
+exception. A payload beat transferred at the first edge at which ``rst_n``
+is sampled low gets only the write of the third edge, which for an
+output-parameter beat is the word of channel 2a alone, and payload beats
+transferred at the second and third edges are not written. What these
+writes leave in the memories does not matter, because you must load the
+configuration again after every reset.
 
 While ``scan_en`` is high every gate passes every edge, so every flip-flop
 and every SRAM clock pin is clocked in each shift cycle. The SRAMs are not
 in a chain, but their enable, address and data registers are. A macro
 therefore takes an access in each shift cycle in which its enable register
 holds a one, and a write where its write enable also holds a one, so a
-shift can change any memory word. You must load the configuration again
-after scan, as after every reset. Capture runs with ``scan_en`` low, where
+shift can change any memory word. Capture runs with ``scan_en`` low, where
 every gate follows its enable.
+
+A shift also leaves pattern values in every control register. A tile count
+that no output beat will clear, for example, keeps ``status_busy`` high and
+holds the next header for good, and enable registers that hold ones clock
+and write the macros at the first functional edges. After scan you must
+therefore reset the block, with ``rst_n`` low for at least two edges, and
+then load all four configuration targets again.
 
 Idle activity
 ~~~~~~~~~~~~~
 
-The block is idle after reset while no tile is in flight (``status_busy``
-low) and no beat is offered at the input (``s_axis_tvalid`` low). In idle
-the enable of every clock gate is low, so no gated register is clocked and
+The block is idle once reset has ended, no tile is in flight
+(``status_busy`` low), no beat is offered at the input (``s_axis_tvalid``
+low) and at least four cycles have passed since the last beat was
+transferred at the input. The last write of a configuration packet reaches
+its macro up to three cycles after its beat (the second word of an
+output-parameter beat, in cycle c+3), so a gate can still be open in those
+cycles with ``status_busy`` and ``s_axis_tvalid`` low. In idle the enable
+of every clock gate is low, so no gated register is clocked and
 no SRAM clock pin toggles. The gates open again only for work that a beat
 at the input starts (a tile, or a configuration packet that writes a
 memory), or when ``scan_en`` rises. ``m_axis_tready`` changes no register
@@ -1644,16 +1760,21 @@ these exceptions:
   and the write data then also reach the data pins of the weight and
   output-parameter macros.
 * ``rst_pin_q`` follows ``rst_n``.
-* The input parser's block walker steps through the blocks of the strip's
-  first output row and one block more, about ten cycles a block, after
-  reset and after a layer-register write. After reset the layer registers
-  are zero, so ``w_out`` wraps to 254 and the walk takes about 320 cycles.
+* The input parser's block walker steps from block to block after reset
+  and after a layer-register write, ten cycles a block of eight positions,
+  until it reaches the first block of the second row set (see
+  `Sequencer`_). After reset the layer registers are zero, so ``w_out``
+  wraps to 254 and the walk covers the 32 blocks that start in the first
+  output row, in the 324 cycles after reset ends. After a
+  layer-register write for a strip with ``w_out`` of 8 it takes 25 cycles.
   After a tile's last beat the walk ends while the tile's blocks still
   run.
 
 With steady input pins and the walker stopped, no register changes its
 value in idle, and the idle power is that of the clock tree, the clock pins
-of the ungated registers and of the gates, and leakage.
+of the ungated registers and of the gates, and leakage. A measurement of
+idle power must therefore start after the walk has ended and hold the input
+pins steady.
 
 Idle figure (pending). The idle power that run record Power breakdown
 measures is entered here once that record gives it.
@@ -1778,7 +1899,9 @@ netlists:
 
 * The partial-sum model fails a run on any read or write while the
   testbench's layer model has one output-channel group, because
-  ``psum_store`` is then unused.
+  ``psum_store`` is then unused. It is unused with two groups as well, but
+  no check covers that case. A stray write with two groups changes no
+  result, so ``+test=partial_sums`` passes it.
 * The pointwise weight model fails a run when two weight macros are read in
   one cycle. Each time the testbench has drained, it compares the reads
   since reset with e x G for every block that ran, since a block reads the
