@@ -42,7 +42,7 @@ def macro_models(rtl_files):
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog"
     MODELS.mkdir(parents=True, exist_ok=True)
 
-    # Packages that the models share with the bench come first
+    # Shared packages and the checks bound into the macros come first
     models = sorted(LOCAL_MACROS.glob("*.sv"))
     for name in sorted(names):
         local = LOCAL_MACROS / f"{name}.v"
@@ -105,7 +105,7 @@ def run_one(plusargs, period_ns):
     figures = [line for line in lines if line.startswith("FIGURE ") and not line.startswith("FIGURE cycles")]
     reason = ""
     if failed:
-        errors = [line for line in lines if line.startswith(("ERROR", "%Error"))]
+        errors = [line for line in lines if line.startswith("ERROR") or "%Error" in line]
         reason = errors[0] if errors else (lines[-1] if lines else "no output")
     return name, not failed, seconds, figures, reason, log
 

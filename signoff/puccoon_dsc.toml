@@ -22,10 +22,11 @@ name = "fakeram_256x64"
 name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench; the package that it
-# shares with the partial-sum model and the testbench is listed here once
+# shares with the partial-sum model and the testbench, and the clock gate
+# check that is bound into all five macros, are listed here once
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v"]
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -37,6 +38,31 @@ model = ["tb/macros/fakeram7_128x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# SRAM clock gates held open, which only the clock gate check can see
+[[fault]]
+patch = "tests/faults/sram_256x64_gate_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_256x256_gate_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_256x128_gate_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_128x64_gate_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_128x64_1r1w_read_gate_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -45,6 +71,11 @@ reason = "scan flops replace plain flops after the floorplan and the 16 chains a
 
 [power]
 workload = "test=workload,seed=1"
+
+# Power target of the specification at the workload, typical corner
+[[goal]]
+figure = "power_mw"
+max = 155
 
 # Hand-off views, renewed by make handoff-commit
 [[rebuilt]]
