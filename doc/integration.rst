@@ -234,41 +234,49 @@ your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
 21.0 mV) with the power of `Power`_ and ideal supplies on the block's M9
 pins.
 
-=====  =====================  ===============  ==================================
-Rail   Block's drop (full7)   Left for you     Worst point in the block
-=====  =====================  ===============  ==================================
-VDD    1.15% (8.04 mV)        1.85% (13.0 mV)  near ``clock_sram_17`` at
-                                               (25.3, 255.7)
-VSS    1.12% (7.85 mV)        1.88% (13.1 mV)  near ``clock_sram_4`` at
-                                               (158.2, 70.2)
-=====  =====================  ===============  ==================================
+=====  =====================  ===============
+Rail   Block's drop (full8)   Left for you
+=====  =====================  ===============
+VDD    0.83% (5.78 mV)        2.17% (15.2 mV)
+=====  =====================  ===============
 
-At the power of run full7 the block draws about 264 mA, so your grid from
-its bumps to the block's M9 pins may present about 0.049 ohm on VDD and
-0.050 ohm on VSS, each taken as one lumped resistance. The block's share is
-taken at an upper estimate of its power, so the share left for you is on the
-safe side.
+Sign-off run full8 reports its worst drop over both rails as the figure
+above. At the power of that run the block draws about 177 mA, so your grid
+from its bumps to the block's M9 pins may present about 0.086 ohm on each
+rail, taken as one lumped resistance. The block's share is taken at an upper
+estimate of its power, so the share left for you is on the safe side.
 
 Power
 -----
 
-Sign-off run full7 gives 185.0 mW at the typical corner (0.7 V, 25 C) on the
-workload, a 128 x 32 layer at 1,024 cycles per block. Of this, 122.8 mW is
-the 20 SRAMs and 62.2 mW the standard cells. Leakage is 2.8 mW, of which
-the run's power by instance puts 2.6 mW in the SRAMs' Liberty views and
-0.26 mW in the standard cells. You should read the figure as an upper
-estimate:
+Sign-off run full8 gives 124.0 mW at the typical corner (0.7 V, 25 C) on
+the workload, a 128 x 32 layer at 1,024 cycles per block, against the
+specification's target of at most 155 mW and 185.0 mW in release 1.4. Of
+this, 63.2 mW is the 20 SRAMs and 60.8 mW the standard cells. Leakage is
+2.8 mW, most of it in the SRAMs' Liberty views. You should read the figure
+as an upper estimate:
 
-- The SRAM power is the kit's Liberty power of each macro (83.3 mW in all)
+- The SRAM power is the kit's Liberty power of each macro (23.7 mW in all)
   plus the per-instance figures of Puccoon-DSC specification, Power and IR
-  drop (39.5 mW for all 20). The kit's views charge 1.345 pJ on every clock
-  edge, enabled or not, which is 3.63 mW for each SRAM clock pin at 741 ps.
+  drop (39.5 mW for all 20).
 - The activity comes from a simulation without cell delays, so glitch power
   is left out, and the SRAMs have only typical views.
 
-With the specification's SRAM figures in place of the kit's, the block draws
-about 101.7 mW (39.5 mW of SRAMs and 62.2 mW of standard cells). The grid
-share in `Static IR drop`_ is taken at the sign-off figure.
+Every SRAM clock pin sits behind a clock gate that passes an edge only in
+the macro's access cycles (Puccoon-DSC specification, Clock and enable
+activity). The kit's views charge 1.345 pJ on every clock edge, enabled or
+not, which is 3.63 mW for a clock pin that toggles in every cycle at
+741 ps, so the gates cut the SRAMs' Liberty power from 83.3 mW to 23.7 mW.
+That saving rests on the kit's views. Macros that charge less for a
+disabled edge would save less, and the standard cells' power (60.8 mW
+against 62.2 mW in release 1.4) changed little.
+
+With the specification's SRAM figures in place of the kit's, the block
+draws about 100.3 mW (39.5 mW of SRAMs and 60.8 mW of standard cells). In
+idle (clock running, reset done, no tile in flight) the SRAM clocks and
+every gated register stop, and the figure is given in run record Power
+breakdown. The grid share in `Static IR drop`_ is taken at the sign-off
+figure.
 
 Clock
 -----
@@ -280,8 +288,12 @@ stage of a trunk that runs up to a hub at the inside corner and branches
 into the upper arm, the corner block and the right arm. Each unit hangs
 whole from the branch on which most of its sinks lie, so a path inside a
 unit shares its branch. The tree builder balances everything below the
-branches, and each SRAM has a clock buffer of its own beside its clock pins,
-so the macros are balanced with the registers.
+branches. Each SRAM clock pin has its own clock gate, enabled in the
+macro's access cycles and hung from a leaf buffer of its unit's branch, so
+the macros are balanced with their registers. In run full8 the SRAM clock
+pins arrive between 27.8 ps before and 3.4 ps after the mean of their
+unit's registers at SS. The gates' test enable is ``scan_en``, so in the
+shift mode every SRAM is clocked in every cycle.
 
 The insertion delay is the mean clock arrival at the registers' clock pins,
 midway between early and late arrival with the 5% derates. In the shift
@@ -289,12 +301,12 @@ mode every register counts as a port register, because the scan ports reach
 all of them:
 
 ==============================  ==========  ==========  ==========
-Figure (full7)                  SS          TT          FF
+Figure (full8)                  SS          TT          FF
 ==============================  ==========  ==========  ==========
-Mean insertion delay            327.3 ps    244.7 ps    198.7 ps
-Port registers (func, 440),     14.5 ps     9.6 ps      9.0 ps
+Mean insertion delay            340.4 ps    253.7 ps    205.5 ps
+Port registers (func, 440),     17.4 ps     13.5 ps     11.0 ps
 largest distance from the mean
-Every register (shift),         14.5 ps     11.7 ps     11.0 ps
+Every register (shift),         17.4 ps     13.5 ps     12.6 ps
 largest distance from the mean
 ==============================  ==========  ==========  ==========
 
