@@ -1279,6 +1279,16 @@ engines' row counters add 1,076 cells to release 1.1. The floorplan script
 counts 30,965 um2, a starting utilization of 64.3% (run record Throughput
 of small layers and narrow strips, Design 3).
 
+For release 1.5 the RTL was opened a fifth time, because the block drew
+185.0 mW at the workload and the SRAM clock pins, which toggled in every
+cycle, were the largest part of it (run record Power breakdown). The change
+puts a clock gate on each SRAM clock pin and nothing else, and the RTL is
+frozen again at commit a1db112, once the testbench passed unchanged, the
+review of the activity rules found no fault in the design and sign-off run
+full8 met every target at 124.0 mW (run record SRAM clock gates). Its
+netlist has 88,197 cells and 30,610.3 um2 in the same synthesis, and the
+floorplan script counts the same start of 64.3% of the L-shaped core.
+
 Regions
 ~~~~~~~
 
