@@ -283,7 +283,17 @@ record of its own in this folder.
      - 6
      - 0
      - \-
+   * - SRAM clock gates, layout and whole sign-off ``full8``
+       (``sram-clock-gates``)
+     - sign-off, PASS, 124.0 mW at the workload
+     - a1db112
+     - +27.4
+     - 0
+     - +13.0
+     - 2
+     - 0
+     - 17,240
 
-``signoff.csv`` holds the figures of the last passing run (``full7``),
+``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
 2%.

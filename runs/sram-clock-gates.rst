@@ -1,6 +1,196 @@
 SRAM clock gates
 ================
 
+In sign-off run ``full7`` (release 1.4) the block drew 185.0 mW at the
+workload, and 83.3 mW of it was the SRAMs' Liberty power. The kit's views
+charge 1.345 pJ on every clock edge, enabled or not, and every one of the
+22 SRAM clock pins toggled in every cycle, while the specification's access
+pattern leaves most macros idle in most cycles. This design puts a clock
+gate on each SRAM clock pin, so that a macro is clocked only in its access
+cycles. It is the first of the candidates, because the clock pins were the
+largest single cause, and it alone met the target, so no other design was
+built.
+
+Design
+------
+
+Each SRAM wrapper (``rtl/sram_*.sv``) now clocks its macro through the
+project's ``clock_gate`` wrapper round ``ICGx1_ASAP7_75t_L``. The enable is
+the macro's own registered enable (``ce``, or ``read_en`` and ``write_en``
+of the partial-sum macros), which every memory unit already drove from a
+register, and the test enable is ``scan_en``, which now reaches the five
+memory units. No enable, address or data path changed, so the macros see
+the same accesses in the same cycles (Puccoon-DSC specification, Clock and
+enable activity). The RTL change is commit a1db112. ``make bench`` passed
+its 12 runs on it, with every block-time figure unchanged.
+
+Layout
+------
+
+``make NUM_CORES=8`` took the gated RTL from synthesis to the GDS in 4
+minutes 41 seconds, in the outline of the first freeze with every setting
+of release 1.4. Synthesis gave 88,197 cells (88,003 in ``full7``), and the
+placed design 115,929 standard cells. Global routing ended with 2
+overflowing tracks on 2 edges, and the router left no marker. The timing
+ECO found no end below either margin and added 1,411 hold buffers on ends
+that met hold narrowly::
+
+   ECO: before: worst setup 22.3 ps, worst hold 11.2 ps (slow and fast corners)
+   ECO: 1411 cells added, 0 resized, old wires removed from 0 nets
+   ECO: after: worst setup 22.3 ps, worst hold 13.4 ps (slow and fast corners)
+
+``make check-floorplan`` passed with the start of 64.3% of the L-shaped
+core, 16 chains of 1,324 to 1,325 flops, and ``make vt-share`` gave 8.62%
+SLVT cells.
+
+Sign-off's ``power``, ``slack``, ``clocks`` and ``electrical`` checks on this
+layout (``signoff run ... --only power,slack,clocks,electrical``) passed
+and gave 124.0 mW, so the layout was signed off in whole as run ``full8``
+(``signoff run signoff/puccoon_dsc.toml -j 10 --record``) in 49 minutes::
+
+   PASS  power        3 of 3 items passed, 2307 s
+   PASS  mutants      2 of 2 items passed, 2519 s
+   PASS  ir           2 of 2 items passed, 2560 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 291 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, record
+
+The goal on ``power_mw`` (at most 155) was judged in that run. The
+equivalence check of the RTL passed with the note that 1,352 of its 65,799
+compare points rest on 20,000 random cycles rather than a proof (1,346 of
+65,777 in ``full7``). The mutant survivors are the two of earlier releases.
+The project's own checks (``make own-checks``) passed all four.
+
+Power
+-----
+
+Sign-off's power at the workload, typical corner, by SRAM group (the
+Liberty power of each instance from the power check's table, without the
+specification's per-instance figures, which are added unchanged):
+
+===========================  =====  ==============  ==============
+Macros                       Count  ``full7`` (mW)  ``full8`` (mW)
+===========================  =====  ==============  ==============
+Line buffers                 12     45.76           13.02
+Depthwise parameters         1      3.81            0.59
+Pointwise weights            4      15.14           3.93
+Partial sums (two clocks)    2      14.81           5.91
+Output parameters            1      3.76            0.24
+SRAMs, Liberty               20     83.28           23.69
+Per-instance figures         20     39.50           39.50
+Standard cells                      62.19           60.79
+Block (``power_mw``)                184.98          123.98
+===========================  =====  ==============  ==============
+
+The SRAM saving, 59.6 mW, rests on the kit's views, which charge a
+disabled macro's clock edge in full. Macros whose edges cost less when
+disabled would save less. The 22 new clock gates draw 0.034 mW with their
+output nets. The standard cells drew 1.4 mW less than in ``full7``; that
+layout was placed from a different netlist, and the change was not traced
+to its cells. Leakage is 2.79 mW (2.84), clock power 10.46 mW (10.81), and
+the static drop 0.83% (5.78 mV) against 1.15%.
+
+Clock tree
+----------
+
+The tree builder hangs each SRAM gate from a leaf buffer of the branch of
+its unit, 8 or 9 cells below the clock port, as the clock report now shows
+(``make clock-report``). The SRAM clock pins arrive at 314.3 to 341.1 ps at
+SS, against 323.4 to 355.8 ps (mean 338.5) at the registers, and against
+the registers of their own unit they arrive between 27.8 ps early (the
+pointwise weights) and 3.4 ps late (the second partial-sum macro)::
+
+   slow   sram       22    314.3    341.1    323.6     26.8
+   slow   gate       86    208.6    283.4    245.4     74.7
+   slow   SRAM clock pins against the mean of their unit's registers (ps), with the gate, the cells above it and its driver
+            u_line_buffer.g_frame[2].g_row[1].u_sram.u_macro/clk       315.6   -18.1  depth 8, clkbuf_leaf_0_clock_upper_root_y (BUFx12f_ASAP7_75t_L)
+            u_pw_weight.g_macro[1].u_sram.u_macro/clk                  314.3   -27.8  depth 8, clkbuf_leaf_10_clock_right_root_y (BUFx12f_ASAP7_75t_L)
+            u_psum_store.g_macro[1].u_sram.u_macro/rclk                341.1    +3.4  depth 9, clkbuf_leaf_11_clock_right_root_y (BUFx8_ASAP7_75t_L)
+
+Flop-to-flop skew among the 2,000 worst setup ends is at most 31.7 ps at
+SS, with 61 paths over the specification's 30 ps budget (20, at most
+35.8 ps, in ``full7``), all with at least 98.5 ps of slack. They split at
+the right arm's and the corner's branch roots, inside the requantizers, the
+array and lane 1, and most of each figure is the 5% derate below the
+split::
+
+   slow   skew of 1892 flop-to-flop paths among the 2000 worst setup endpoints: largest +31.7 ps, 61 above the 30 ps target
+             23 split at clock_right_root, u_out_requant -> u_out_requant: skew 30.9 ps, of which arrival +4.4 and derate 26.5
+             20 split at clock_right_root, u_pw_array -> u_pw_array: skew 30.2 ps, of which arrival +2.3 and derate 27.8
+             18 split at clock_corner_root, g_lane[1] -> g_lane[1]: skew 30.8 ps, of which arrival +4.0 and derate 26.8
+   fast   skew of 1110 flop-to-flop paths among the 2000 worst setup endpoints: largest +22.7 ps, 0 above the 30 ps target
+   slow   408 port registers, furthest 17.3 ps from the flop mean 338.5 ps (limit 30 ps), 0 outside
+
+Worst paths by unit
+-------------------
+
+The ten worst setup ends at SS and hold ends at FF in the functional mode,
+from the flow's timing of the final layout (``make route-timing``).
+Sign-off's figures of the same layout are +27.4 ps and +13.0 ps. Every
+setup end lies in the scale product of lanes 1 and 2, and the hold ends
+are spread over the units.
+
+=========  =================  =====================================================
+Slack      Unit               End register
+=========  =================  =====================================================
+**Setup**
++22.3 ps   lane 1             ``scaled_high[23]``
++23.3 ps   lane 1             ``scaled_high[19]``
++23.4 ps   lane 1             ``scaled_high[25]``
++23.7 ps   lane 1             ``scaled_high[22]``
++24.0 ps   lane 1             ``scaled_low[23]``
++24.5 ps   lane 2             ``scaled_high[23]``
++24.9 ps   lane 1             ``scaled_low[32]``
++25.0 ps   lane 1             ``scaled_high[21]``
++25.1 ps   lane 1             ``scaled_high[29]``
++25.2 ps   lane 1             ``scaled_low[29]``
+**Hold**
++13.4 ps   ``sequencer``      ``limit_high[7]``
++13.6 ps   ``sequencer``      ``limit_high[2]``
++13.7 ps   ``out_requant``    requantizer 1 ``low_sum[6]``
++13.9 ps   ``out_requant``    requantizer 2 ``scale_1[14]``
++13.9 ps   ``pw_array``       ``read_group[6]``
++14.0 ps   ``pw_array``       ``product[379]``
++14.1 ps   lane 1             ``half_bit[22]``
++14.1 ps   ``pw_array``       ``product[72]``
++14.2 ps   lane 0             ``halo_old[19]``
++14.2 ps   lane 2             ``level_three[16]``
+=========  =================  =====================================================
+
+Figures
+-------
+
+=====================================  ===================  ===================
+Figure                                 ``full7`` (1.4)      ``full8``
+=====================================  ===================  ===================
+Power at the workload (TT)             185.0 mW             124.0 mW
+SRAMs' Liberty power                   83.3 mW              23.7 mW
+Setup at SS, func                      +22.9 ps             +27.4 ps
+Setup at SS, shift                     +4,737.7 ps          +4,742.7 ps
+Hold at FF                             +12.5 ps             +13.0 ps
+Hold at SS                             +29.8 ps             +33.0 ps
+Port registers from the mean (SS)      14.5 ps              17.4 ps
+Static drop, VDD                       1.15% (8.04 mV)      0.83% (5.78 mV)
+Synthesized cells (sign-off)           88,003               88,177
+Placed standard cells                  113,001              115,929
+SLVT share of cells                    14.69%               8.62%
+Timing-ECO hold buffers                624                  1,411
+Clock-skew paths over 30 ps at SS      20 (at most 35.8)    61 (at most 31.7)
+Mutants caught, all and control        29/30, 19/20         29/30, 19/20
+Lines and branches covered             100%, 100%           100%, 100%
+=====================================  ===================  ===================
+
+Not checked
+-----------
+
+* The idle figure and the split of the standard-cell power by unit come
+  from the project's own power breakdown (run record Power breakdown), not
+  from sign-off.
+* The SRAM views are typical only, so the SRAM power, the SRAM paths and
+  the drop are estimates.
+* The hold buffers of the ECO rose from 624 to 1,411 and the SLVT share fell
+  with the new placement. Neither cause was looked into.
+
 Gating checks
 -------------
 
