@@ -12,16 +12,17 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names its source, which is mostly sign-off run full7 or the
+Each figure names its source, which is mostly sign-off run full8 or the
 final layout. "Final layout" is the flow's routed layout
-(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of release 1.3,
-the RTL of commit 13a1785, with 88,003 synthesized cells (sign-off's count
-in run full7) and 20 SRAM macros. It was rebuilt in the outline of release
-1.1 with a clear band along the notch edges (run records Notch band and
-Fifth closure). Its clock tree hangs each unit whole from one branch, and a
-timing ECO on the routed database added 624 hold buffers. Sign-off run full7
-passed on that layout with ``SIGNOFF PASS`` (29 checks passed, 5 not
-applicable). Sign-off runs are named as in the run records, and run full7
+(``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of the RTL of
+commit a1db112, whose SRAM clocks are gated, with 88,177 synthesized cells
+(sign-off's count in run full8) and 20 SRAM macros. It was rebuilt in the
+outline of release 1.1 with a clear band along the notch edges and the
+other settings of release 1.4 (run records Notch band and SRAM clock
+gates). Its clock tree hangs each unit whole from one branch, and a timing
+ECO on the routed database added 1,411 hold buffers. Sign-off run full8
+passed on that layout with ``SIGNOFF PASS`` (30 checks passed, 4 not
+applicable). Sign-off runs are named as in the run records, and run full8
 wrote its reports to ``build/signoff/puccoon_dsc``.
 
 Outline
@@ -47,7 +48,7 @@ Vertex   Die                   Core
 
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
 itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
-area of run full7), and the core 48,167.7 um2. This outline was fixed at the
+area of run full8), and the core 48,167.7 um2. This outline was fixed at the
 first RTL freeze, releases 1.1 to 1.3 keep it, and it is the one that the
 NPU floorplan reserves.
 
@@ -95,8 +96,8 @@ be legalized in the notch.
 The check of ``make handoff`` shows both cases on every build. It places the
 abstract in N in a small top, puts a controller abstract of the notch's size
 in the notch with a pin facing each of the 265 notch-edge pins, legalizes
-nine buffers spread over the notch, and routes each pin pair. On the release
-1.3 layout it gave these results:
+nine buffers spread over the notch, and routes each pin pair. On the layout
+of run full8 it gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +184,8 @@ status     ``status_error``     out  notch, y 129.60   M5     253.740
 clock      ``clk``              in   bottom, y 0       M5     129.612
 reset      ``rst_n``            in   bottom, y 0       M5     122.460
 scan       ``scan_en``          in   bottom, y 0       M5     136.716
-scan       ``scan_in[15:0]``    in   bottom, y 0       M5     6.012 to 228.060
-scan       ``scan_out[15:0]``   out  bottom, y 0       M5     16.092 to 234.396
+scan       ``scan_in[15:0]``    in   bottom, y 0       M5     10.524 to 217.740
+scan       ``scan_out[15:0]``   out  bottom, y 0       M5     13.452 to 234.540
 =========  ===================  ===  ================  =====  ==================
 
 The data bits are in ascending order from the inside corner outward, about
@@ -216,11 +217,11 @@ on M9, each 1.6 um wide with 2.72 um between neighbours, at a pitch of
 8.64 um for each net.
 Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
 M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
-straps over each SRAM take its M4 supply bars up to M6. Sign-off run full7
+straps over each SRAM take its M4 supply bars up to M6. Sign-off run full8
 found no signal routed above M7.
 
 Connect your grid to every M9 stripe of both nets, spread along its length.
-Sign-off run full7 computed the block's drop with all 29 VDD and 30 VSS pin
+Sign-off run full8 computed the block's drop with all 29 VDD and 30 VSS pin
 shapes held at the ideal supply, so a stripe that you leave unconnected, or
 feed only at one end, adds drop that the figure below does not hold. The
 abstract leaves V9 and Pad open over the L, so straps on Pad with V9 down
@@ -237,14 +238,16 @@ pins.
 =====  =====================  ===============
 Rail   Block's drop (full8)   Left for you
 =====  =====================  ===============
-VDD    0.83% (5.78 mV)        2.17% (15.2 mV)
+VDD    0.68% (4.79 mV)        2.32% (16.2 mV)
+VSS    0.83% (5.78 mV)        2.17% (15.2 mV)
 =====  =====================  ===============
 
-Sign-off run full8 reports its worst drop over both rails as the figure
-above. At the power of that run the block draws about 177 mA, so your grid
-from its bumps to the block's M9 pins may present about 0.086 ohm on each
-rail, taken as one lumped resistance. The block's share is taken at an upper
-estimate of its power, so the share left for you is on the safe side.
+Sign-off run full8 gives the drop of each rail, and its summary figure of
+0.83% is that of VSS. At the power of that run the block draws about
+177 mA, so your grid from its bumps to the block's M9 pins may present
+about 0.086 ohm on each rail, taken as one lumped resistance and set by the
+share left on VSS. The block's share is taken at an upper estimate of its
+power, so the share left for you is on the safe side.
 
 Power
 -----
@@ -359,16 +362,15 @@ block's registers, not from the ``clk`` pin, and the minimum delays are
 
 The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L``,
 5 fF on each stream and status port and 10 fF on each bottom-edge port. Each
-input pin drives one buffer inside the block (two for ``scan_en``). Every
-stream input goes through that buffer into a register, and every stream and
-status output comes from a register. Setup uncertainty is 22 ps and hold
-uncertainty 8 ps. Every port register is within 30 ps of the mean clock
-arrival, and the 0 ps minimum delays make the block's own hold checks rely
-on that.
+input pin drives one buffer inside the block. Every stream input goes
+through that buffer into a register, and every stream and status output
+comes from a register. Setup uncertainty is 22 ps and hold uncertainty
+8 ps. Every port register is within 30 ps of the mean clock arrival, and
+the 0 ps minimum delays make the block's own hold checks rely on that.
 
-In sign-off run full7 the functional mode meets setup at SS with +22.9 ps
-and hold at FF with +12.5 ps, every output meets its budget at SS with at
-least +162.3 ps, and the shift mode meets setup at SS with +4,737.7 ps.
+In sign-off run full8 the functional mode meets setup at SS with +27.4 ps
+and hold at FF with +13.0 ps, every output meets its budget at SS with at
+least +148.7 ps, and the shift mode meets setup at SS with +4,742.7 ps.
 
 ``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
 late, so each input beat waits one cycle at the pins before it is taken, and
@@ -447,26 +449,26 @@ a line from ``scan_in`` to ``scan_out``.
 =====  =========  =======  ==================  ===================
 Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  =========  =======  ==================  ===================
-0          1,324  no       6.012               16.092
-1          1,324  no       25.740              32.172
-2          1,324  no       41.004              42.876
-3          1,324  no       48.396              51.756
-4          1,324  no       58.620              61.596
-5          1,324  no       63.996              70.812
-6          1,324  no       74.076              79.500
-7          1,324  no       87.036              91.260
-8          1,324  no       93.660              100.524
-9          1,324  no       108.444             111.900
-10         1,324  no       117.324             118.476
-11         1,324  no       140.700             141.708
-12         1,324  no       142.764             151.500
-13         1,324  no       155.436             163.308
-14         1,324  no       186.828             194.316
-15         1,325  yes      228.060             234.396
+0          1,324  no       10.524              13.452
+1          1,324  no       25.548              36.924
+2          1,324  no       41.388              45.660
+3          1,324  no       46.716              54.588
+4          1,324  no       56.172              59.964
+5          1,324  no       66.204              72.492
+6          1,324  no       73.500              80.268
+7          1,324  no       85.548              88.092
+8          1,324  no       97.692              99.228
+9          1,324  no       105.228             112.476
+10         1,324  no       118.476             140.700
+11         1,324  no       141.708             142.716
+12         1,324  no       143.724             153.132
+13         1,324  no       156.204             162.492
+14         1,324  no       186.828             200.316
+15         1,325  yes      217.740             234.540
 =====  =========  =======  ==================  ===================
 
 That is 21,185 registers in all, read from the final layout's chain record,
-and run full7 counts the same number in the netlist. The port positions are
+and run full8 counts the same number in the netlist. The port positions are
 read from the final layout with ``scripts/pin_table.py``. The ports are on
 M5 at the bottom edge. The kit's scan flip-flops have only an inverting
 output, so a chain of odd length returns its input inverted, and the column
@@ -475,15 +477,15 @@ above follows from that rule.
 ``scan_en`` high selects shift. It also holds every clock gate open, so
 every register is clocked during shift. ``scan_en`` must be low in the
 functional mode and during capture, which runs at the functional clock. In
-the final layout the pin drives two buffers, the roots of a buffer tree that
+the final layout the pin drives one buffer, the root of a buffer tree that
 is timed for setup at SS and hold at FF in the shift mode, with 370 ps of
 input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on
 ``scan_in`` and ``scan_out``.
 
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
-with the chain record. On the release 1.3 layout (``make own-checks`` on
-the layout of run full7) it simulated 1,453 shift cycles through 16 chains
+with the chain record. On the final layout (``make own-checks`` on the
+layout of run full8) it simulated 1,453 shift cycles through 16 chains
 of 1,324 and 1,325 registers, 21,185 in all, with no problem.
 
 Hand-off files
@@ -497,7 +499,7 @@ and the SPEF are not committed, so you take them from ``build/handoff``.
 view against the layout. If the layout is older than its sources, the flow
 runs first. ``make handoff-commit`` renews the committed views from the
 checked ones in ``build/handoff``. Sign-off holds the committed views equal to
-the built ones, and sign-off run full7 found all nine views below equal to
+the built ones, and sign-off run full8 found all nine views below equal to
 those rebuilt from the final layout.
 
 .. list-table::
@@ -553,8 +555,8 @@ Setup then takes the late model's clock-to-output and setup constraints, and
 hold takes the early model's clock-to-output and hold constraints. Check
 setup with the SS pair and hold with the FF pair, as sign-off does for the
 block. You should not time hold from a late model alone. At FF its
-clock-to-output lies 33.4 to 76.2 ps after the early path's (the check of
-``make handoff`` on the release 1.3 layout), so every hold check on an output
+clock-to-output lies 34.0 to 79.3 ps after the early path's (the check of
+``make handoff`` on the layout of run full8), so every hold check on an output
 would read that much too well.
 
 Time the clock as propagated. Under an ideal clock, OpenSTA takes the model's
@@ -577,15 +579,15 @@ derates and the port loads of the functional constraints (5 fF on the stream
 and status ports, 10 fF on the bottom edge). It also reads each pair at a top
 in OpenSTA, as above, and compares what the timer takes for max and min with
 the same flat figures. Every figure must agree within 1% or 0.5 ps. In the
-check of ``make handoff`` on the release 1.3 layout, all 898 figures of each
-model and all 1,192 figures of each pair at the top agreed:
+check of ``make handoff`` on the layout of run full8, all 898 figures of
+each model and all 1,192 figures of each pair at the top agreed:
 
 =======  ==================  ===================  ====================
 Corner   Late model, worst   Early model, worst   Pair at a top, worst
 =======  ==================  ===================  ====================
-SS       0.194 ps            0.135 ps             0.194 ps
-TT       0.094 ps            0.084 ps             0.094 ps
-FF       0.077 ps            0.070 ps             0.077 ps
+SS       0.204 ps            0.123 ps             0.204 ps
+TT       0.201 ps            0.222 ps             0.222 ps
+FF       0.186 ps            0.167 ps             0.186 ps
 =======  ==================  ===================  ====================
 
 The timing models cover the functional mode only. Time the shift mode flat,
@@ -594,7 +596,7 @@ from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 Open items
 ----------
 
-Sign-off run full7 passed with these items open, and ``signoff/pending``
+Sign-off run full8 passed with these items open, and ``signoff/pending``
 lists them under the project's own keys.
 
 - Strips that the input binds miss e x oc / 4 cycles per eight positions
@@ -602,7 +604,7 @@ lists them under the project's own keys.
   takes 1,600.0 cycles at ``w_out`` 1 against 1,024, and 16 x 24 takes
   200.0, 119.0 and 107.0 at ``w_out`` 1, 2 and 3 against 96 (run record
   Throughput of small layers and narrow strips, Design 3, and the same whole
-  cycles in run full7). The input alone needs 9e, 6e and 5e cycles per eight
+  cycles in run full8). The input alone needs 9e, 6e and 5e cycles per eight
   positions at ``w_out`` 1, 2 and 3. That is more than the T of 8e at
   128 x 32, and at 16 x 24 (T = 6e) it leaves no room for the drains of the
   input units and for the line-buffer writes that wait while the sweeps read
@@ -627,14 +629,15 @@ lists them under the project's own keys.
 
 These weaknesses are known and not fixed:
 
-- One of 30 mutants and one of 20 control mutants survive in run full7. They
+- One of 30 mutants and one of 20 control mutants survive in run full8. They
   hold at 1 the test enable of the array's accumulator clock gate and the
   weight register's load. Neither changes a port or a macro pin.
-- In the clock report of the final layout (``make clock-report``), 20 of
-  1,805 flop-to-flop paths among the 2,000 worst setup ends have 30 to
-  35.8 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
+- In the clock report of the final layout (``make clock-report``), 61 of
+  1,892 flop-to-flop paths among the 2,000 worst setup ends have 30 to
+  31.7 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
   specification, Clocking. Most of each figure is the 5% derate below a
-  branch root, and every one of these paths has positive setup slack.
+  branch root, and every one of these paths has positive setup slack, at
+  least 22.5 ps.
 - The SRAMs have typical timing views only, estimated power and no layout,
   so the SRAM paths, the power and the drop are estimates, and the SRAM
   layout must be merged at the NPU level.

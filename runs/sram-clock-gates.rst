@@ -88,7 +88,7 @@ disabled would save less. The 22 new clock gates draw 0.034 mW with their
 output nets. The standard cells drew 1.4 mW less than in ``full7``; that
 layout was placed from a different netlist, and the change was not traced
 to its cells. Leakage is 2.79 mW (2.84), clock power 10.46 mW (10.81), and
-the static drop 0.83% (5.78 mV) against 1.15%.
+the worst static drop 0.83% (5.78 mV, on VSS) against 1.15% (on VDD).
 
 Clock tree
 ----------
@@ -109,7 +109,7 @@ pointwise weights) and 3.4 ps late (the second partial-sum macro)::
 
 Flop-to-flop skew among the 2,000 worst setup ends is at most 31.7 ps at
 SS, with 61 paths over the specification's 30 ps budget (20, at most
-35.8 ps, in ``full7``), all with at least 98.5 ps of slack. They split at
+35.8 ps, in ``full7``), all with at least 22.5 ps of slack. They split at
 the right arm's and the corner's branch roots, inside the requantizers, the
 array and lane 1, and most of each figure is the 5% derate below the
 split::
@@ -170,7 +170,8 @@ Setup at SS, shift                     +4,737.7 ps          +4,742.7 ps
 Hold at FF                             +12.5 ps             +13.0 ps
 Hold at SS                             +29.8 ps             +33.0 ps
 Port registers from the mean (SS)      14.5 ps              17.4 ps
-Static drop, VDD                       1.15% (8.04 mV)      0.83% (5.78 mV)
+Static drop, VDD                       1.15% (8.04 mV)      0.68% (4.79 mV)
+Static drop, VSS                       1.12% (7.85 mV)      0.83% (5.78 mV)
 Synthesized cells (sign-off)           88,003               88,177
 Placed standard cells                  113,001              115,929
 SLVT share of cells                    14.69%               8.62%
