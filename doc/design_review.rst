@@ -20,7 +20,7 @@ clocks, made from the requirements, the specification and the interface
 alone, which worked each rule cycle by cycle through configuration packets,
 reset, scan, idle and back-to-back groups. Each of its cases was then
 checked against the RTL. None showed a fault in the design, so those fixes
-are to the text, and W8 found a gap in the testbench, which a new check closes. Every fix is part of
+are to the text, and W8 names a gap in the testbench. Every fix is part of
 Puccoon-DSC specification, or of Puccoon-DSC interface where the host must
 act, and the last column names the testbench run or the flow result that
 covers the case, or says that none does.
@@ -474,13 +474,13 @@ covers the case, or says that none does.
        only the one-group case. A check for G of 2 and of the t+6 and
        t+4L+6 windows from G = 3 on needs a new bound check, since the
        testbench is locked.
-     - the partial-sum group check, bound into the top and both
-       partial-sum macros, in every bench run on the RTL and both
-       netlists. The fault ``psum_write_two_groups`` (write-back with two
-       groups) fails ``+test=partial_sums``, ``+test=extremes`` and
-       ``+test=narrow`` with the check's line on the RTL (run record SRAM
-       clock gates, Partial sums with two groups). The t+6 and t+4L+6
-       windows from G = 3 on are not covered.
+     - not covered. The locked model checks one group only, and nothing
+       else checks two groups. The SRAM clock gate check (run record SRAM
+       clock gates) passes a stray access, whose enable is high. A bound
+       check for two groups caught a planted write-back, but was taken out,
+       because with it compiled the simulator's builds of the locked
+       testbench crashed at a null check in some checkout folders (run
+       record SRAM clock gates, Partial sums with two groups).
    * - W9
      - The idle target had no figure, so no measurement could fail it.
        Idle activity gave the parser's walk as about ten cycles a block and

@@ -1909,12 +1909,9 @@ netlists:
 
 * The partial-sum model fails a run on any read or write while the
   testbench's layer model has one output-channel group, because
-  ``psum_store`` is then unused. It is unused with two groups as well. A
-  stray access with two groups changes no result, so a second check, bound
-  into the partial-sum macros, fails a run on any read or write while the
-  layer last configured at the input ports has oc of 8 or less. It follows
-  the configuration packets and tiles at the ports alone, so it also runs
-  on the netlists.
+  ``psum_store`` is then unused. It is unused with two groups as well, but
+  no check covers that case. A stray write with two groups changes no
+  result, so ``+test=partial_sums`` passes it.
 * Every SRAM port's clock check fails a run on a rising macro clock with
   that port's enable low, once reset has acted (see `Clock and enable
   activity`_).

@@ -326,134 +326,40 @@ Partial sums with two groups
 groups (Puccoon-DSC specification, Pointwise array). The locked
 partial-sum model flags an access only while ``macro_watch::psum_unused``
 is set, which the testbench sets for one group alone, so a write-back with
-two groups passed every run (design review finding W8). The new check in
-``tb/macros/psum_group_check.sv`` covers two groups without a change to a
-locked file. It has two modules, each bound by name:
+two groups passed every run (design review finding W8). A check for two
+groups was written and then taken out again, and W8 stays uncovered.
 
-=======================  ========================  =========================================================
-Module                   Bound into                Function
-=======================  ========================  =========================================================
-``layer_monitor``        ``puccoon_dsc``           follows the packets and tiles on the input stream's ports
-                                                   and sets ``layer_watch::at_most_two_groups``
-``psum_access_check``    ``fakeregfile_128x64``    fails the run when ``ren_in`` or ``wen_in`` is high at
-                                                   the rising edge of its port clock while that flag and
-                                                   ``macro_watch::armed`` are set
-=======================  ========================  =========================================================
+The check had two modules, bound by name. A monitor bound into
+``puccoon_dsc`` followed the packets and tiles on the input stream's ports
+and kept the output-channel count of the last complete legal layer packet,
+and a checker bound into ``fakeregfile_128x64`` failed a run on a read or
+write while that count was 8 or less. Both read only the block's ports and
+the macros' pins. On the RTL of commit a1db112 it stayed silent in the 12
+bench runs and in sign-off's gate-level runs (24 of 24). A planted fault
+that wrote ``psum_store`` back at two groups failed ``+test=partial_sums``,
+``+test=extremes`` and ``+test=narrow`` with its line::
 
-Both read only the block's ports and the macros' pins, so they attach to
-the RTL and to both netlists alike. The file is listed after
-``sram_clock_check.sv`` in the model entry of ``fakeram_256x128``, and
-``make bench`` compiles it with the other ``.sv`` files in ``tb/macros``.
-The check's line names the port, the address, the time, the layer's oc
-and the instance.
+   wen_in high at wclk, address 0, at 9506.659 ns with oc 5 (at most two groups) in puccoon_dsc_tb.dut.u_psum_store.g_macro[0].u_sram.u_macro.u_psum_access_check
 
-The monitor samples the ports in mid-cycle, as the testbench does, and
-decodes every transferred beat by the rules of Puccoon-DSC interface. It
-keeps the four configured flags, the parser state and the layer registers
-last written by a complete legal layer packet, and it counts the
-h_in x 3 x w_in x e/16 beats of a tile, so that a packet inside an open
-tile is consumed without effect. The flag changes only at these events:
+and sign-off's fault check caught it (7 of 7 faults).
 
-=========================================================  ==============================================
-Event                                                      Flag
-=========================================================  ==============================================
-first beat of a tile, all four targets configured          set when oc is 8 or less (G of 1 or 2)
-any header outside an open tile, legal or not              cleared
-``rst_n`` sampled low                                      cleared, with the layer and the configured flags
-header that ``status_busy`` contradicts                    cleared until the next reset, and the run fails
-=========================================================  ==============================================
+With the check in the model list, sign-off's own builds of the testbench
+failed in some checkout folders. CI in one clone failed its coverage check,
+and CI in a second clone its mutant check's run with no mutant, each on
+``+test=reset_traffic``::
 
-The flag is set at a tile's first beat and not at the layer write. A
-header is taken only after every earlier tile has drained, so the last
-access of the old layer lies before it, and the new layer's first access
-comes after the first fill of its first tile. No access is due while the
-flag is low between the two. At a reset the macros can take accesses of
-normal work up to the third edge, so the flag falls at the first low
-sample of ``rst_n``.
+   %Error: tb/puccoon_dsc_tb.sv:2274: Null pointer dereferenced
 
-A header outside an open tile must be taken with ``status_busy`` low, and
-one inside an open tile with it high. If either is not so, the monitor no
-longer follows the block, and it fails the run with a line that begins
-``layer monitor lost the layer``, so that a lost model cannot pass
-silently.
+Line 2274 of the locked testbench waits with ``while (open_tile == null ||
+open_tile.set_index < 3 || ...)``, which relies on the second operand not
+being evaluated while ``open_tile`` is null. In the failing builds the
+simulator's generated C++ joins the first two operands with a bitwise
+``|``, so the null check of the second one fires, while every other build
+of the same sources keeps ``||``. The same build of the same commit passed
+in other folders (coverage in six of seven folders tried), and the release
+clone's mutant build failed the same way. Without the new file, the builds
+of commit 8352abe in both failing folders kept ``||`` and passed. The
+cause lies in the simulator and the locked testbench, and neither can be
+changed here, so the check was taken out to keep sign-off's runs stable.
+The fault patch went with it.
 
-Results
-~~~~~~~
-
-On the working tree (RTL of commit a1db112), no run printed the check's
-line:
-
-=========================================================  ========================================
-Run                                                        Result
-=========================================================  ========================================
-``make bench`` (on a copy of the working tree)             12 passed, 0 failed
-``signoff run ... --only design,bench -j 4``               design 14 of 14, bench 15 of 15 passed
-``signoff run ... --only gatesim -j 4``                    24 of 24 passed, 966 s
-Four-state bench (its script in ``tools``), on a copy      12 passed, 0 failed
-Four-state reset check (``reset-x``), RTL, on a copy       passed
-=========================================================  ========================================
-
-The gate-level runs used the synthesized and the final netlist that the
-build folder held (they were not rebuilt for this run), from three random
-starts and from all ones, and compiled the check into both. On each
-netlist the check was switched on in the same four runs as on the RTL
-(16 of the 48 run logs), and no log shows the check's line or the
-monitor's.
-
-The flag was set in four runs. ``+test=partial_sums`` set it for each of
-its eight layers (oc of 1 and 4 with one group, 5 and 8 with two),
-``+test=extremes`` six times (twice with two groups), ``+test=narrow``
-once (oc 8) and ``+test=backpressure`` once (one group). The other eight
-runs load no layer with oc of 8 or less, so the check is idle there. In a
-scratch copy that printed each layer write and each tile, the monitor's
-layers (e, oc, w_in and h_in in order) and its tile count equaled the
-testbench's own model in all 12 runs, ``+test=illegal_config``,
-``+test=config_between`` and both reset runs included.
-
-The fault ``tests/faults/psum_write_two_groups.patch`` widens the
-write-back condition in ``pw_array`` from three or more groups to two or
-more (``many_groups`` becomes ``!single_group``). With two groups the sums
-of each group outside the block's last half are then written to
-``psum_store``. Nothing reads them back, so every result is unchanged.
-With the patch, ``make bench`` on a copy failed 3 of 12 runs, and without
-it passed 12 of 12. The four-state bench on the same copy failed the same
-three runs with the same lines, on both macros (``+test=partial_sums`` at
-9484.429 ns there).
-
-The first lines of ``make bench`` were:
-
-===========================  =====================================================================
-Run                          First check line
-===========================  =====================================================================
-``+test=partial_sums``       ``wen_in high at wclk, address 0, at 9506.659 ns with oc 5 (at most
-                             two groups) in
-                             puccoon_dsc_tb.dut.u_psum_store.g_macro[0].u_sram.u_macro.u_psum_access_check``
-``+test=extremes``           ``wen_in high at wclk, address 0, at 21962.869 ns with oc 8 ...``
-``+test=narrow``             ``wen_in high at wclk, address 0, at 581.314 ns with oc 8 ...``
-===========================  =====================================================================
-
-The fault is a ``[[fault]]`` with ``fails = "bench"``. With ``signoff run
-signoff/puccoon_dsc.toml --only faults -j 4`` the clean copy passed its
-bench, and the new fault failed the same three runs with the same lines:
-
-.. code-block:: text
-
-   PASS  faults       7 of 7 items passed, 452 s
-
-In a scratch copy whose parser took a header while ``status_busy`` was
-high, ``+test=partial_sums`` and ``+test=config_between`` failed with
-``layer monitor lost the layer at 1337.134 ns: header taken with
-status_busy high`` (and at 1122.244 ns), so the monitor's own check was
-seen to fail. That copy was not kept as a fault.
-
-What the check does not see
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* Accesses from a header or a reset until the next tile's first beat, and
-  accesses in the wrong cycles from G = 3 on (the t+6 and t+4L+6 windows of
-  Clock and enable activity).
-* Runs that load no layer with oc of 8 or less, which are eight of the 12.
-* The monitor takes four lanes, as the specification does, and does not
-  read the design's ``LANES``.
-* The fault was run on the RTL only. No netlist was synthesized from a
-  patched copy, so the check was not seen to fail at gate level.

@@ -22,13 +22,11 @@ name = "fakeram_256x64"
 name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench; the package that it
-# shares with the partial-sum model and the testbench, the clock gate check
-# that is bound into all five macros, and the partial-sum group check bound
-# into the top and the partial-sum macros, are listed here once
+# shares with the partial-sum model and the testbench, and the clock gate
+# check that is bound into all five macros, are listed here once
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
-         "tb/macros/psum_group_check.sv"]
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -63,11 +61,6 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
-fails = "bench"
-
-# Partial sums written back with two groups, which only the group check sees
-[[fault]]
-patch = "tests/faults/psum_write_two_groups.patch"
 fails = "bench"
 
 [[inserted]]
