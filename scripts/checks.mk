@@ -20,7 +20,7 @@ CHECKS_NETLIST  = $(CHECKS_DIR)/netlist/puccoon_dsc.v
 
 include $(CHECKS_ROOT)/tools/checks_sim.mk
 
-.PHONY: own-checks scan-shift reset-x vt-share clock-report unit-picture
+.PHONY: own-checks scan-shift reset-x vt-share clock-report unit-picture power-breakdown
 
 # Run all four and report each
 own-checks:
@@ -66,3 +66,21 @@ UNIT_PICTURE_LEFS = $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asa
 unit-picture:
 	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/unit_picture.py --def $(UNIT_PICTURE_DEF) --lef $(UNIT_PICTURE_LEFS) \
 	  --out $(CHECKS_ROOT)/doc/placement.png
+
+# Power at the workload and in idle, by unit and kind. For an earlier stage,
+# give POWER_DEF=.../4_cts.def with its netlist (written by the netlist rule
+# above) and POWER_SPEF= to estimate the parasitics from placement.
+POWER_DEF     ?= $(CHECKS_RESULTS)/6_final.def
+POWER_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+POWER_SPEF    ?= $(CHECKS_RESULTS)/6_final.spef
+POWER_OUT     ?= $(CHECKS_ROOT)/build/power-breakdown
+POWER_SAIF    ?=
+POWER_SAIF_SCOPE ?= power_workload_tb/bench/dut
+POWER_IDLE_CYCLES ?= 10000
+
+power-breakdown:
+	python3 $(CHECKS_ROOT)/scripts/power_breakdown.py --layout $(POWER_DEF) --netlist $(POWER_NETLIST) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --macros $(CHECKS_MACROS) --simulator "$(POWER_SIMULATOR)" \
+	  $(if $(POWER_SAIF),--workload-saif $(POWER_SAIF) --workload-scope $(POWER_SAIF_SCOPE)) \
+	  --idle-cycles $(POWER_IDLE_CYCLES) \
+	  --threads 4 --out $(POWER_OUT)
