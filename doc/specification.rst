@@ -1474,7 +1474,10 @@ SRAM clocks to draw less power.
        the table above to the macros' Liberty power
    * - Power in idle (clock running at 741 ps, the block idle as
        `Idle activity`_ defines it, walk ended, input pins steady)
-     - given in run record Power breakdown once measured
+     - measured and reported, with no limit. 22.2 mW from the Liberty
+       views on the layout of sign-off run full8, against 102.6 mW for
+       release 1.4 (run record Power breakdown, script runs pb-full8 and
+       pb-full7)
      - the project's own power breakdown, with an idle stimulus on the
        layout's netlist
 
@@ -1786,8 +1789,14 @@ of the ungated registers and of the gates, and leakage. A measurement of
 idle power must therefore start after the walk has ended and hold the input
 pins steady.
 
-Idle figure (pending). The idle power that run record Power breakdown
-measures is entered here once that record gives it.
+The power breakdown measured 22.2 mW in idle on the layout of sign-off
+run full8 (script run pb-full8), of which 6.5 mW is the ungated clock tree,
+12.8 mW the clock pins of the ungated registers and 2.9 mW leakage, and
+the SRAM clock pins draw nothing. Release 1.4 drew 102.6 mW in idle, 79.9 mW
+of it in the SRAM clock pins. That run's window starts at reset, so it also
+holds the parser's walk of about 324 cycles, 3% of its 10,000 idle cycles.
+No per-instance SRAM figure is added in idle, because the table above
+gives them at the workload.
 
 Verification
 ------------

@@ -283,6 +283,15 @@ record of its own in this folder.
      - 6
      - 0
      - \-
+   * - Power breakdown of ``full7`` and its placement (``power-breakdown``)
+     - own power script, 146.7 mW without the SRAM figures, 102.6 mW idle
+     - 13a1785
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - SRAM clock gates, layout and whole sign-off ``full8``
        (``sram-clock-gates``)
      - sign-off, PASS, 124.0 mW at the workload
@@ -293,6 +302,15 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Power breakdown of ``full8`` (``power-breakdown``)
+     - own power script, 85.7 mW without the SRAM figures, 22.2 mW idle
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within

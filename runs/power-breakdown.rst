@@ -1,5 +1,5 @@
-Power breakdown of full7
-========================
+Power breakdown
+===============
 
 At the workload, more than half of the block's Liberty power is spent in
 the clock pins of its 20 SRAM macros. The kit's views charge every edge at
@@ -356,6 +356,59 @@ The timer stopped before ``report_power`` and make exited with 2::
 
    power-breakdown: workload: pin activity by origin: saif 345762 propagated 94300 clock 8499 input 139
    power-breakdown: FAIL workload: the timer session failed (power-breakdown: workload: only 78.5% of 440201 pins got activity from the simulation), ...
+
+Gated layout (full8)
+--------------------
+
+Script run ``pb-full8`` took the layout of sign-off run ``full8`` (RTL
+a1db112, each SRAM clock pin behind a clock gate; run record SRAM clock
+gates) with the same command and defaults (``make power-breakdown``) in 27
+minutes. It gave 85.747 mW at the workload, against 146.686 mW in
+``pb-full7``, and 22.224 mW in idle, against 102.639 mW. With the
+specification's 39.5 mW of per-instance SRAM figures the workload comes to
+125.2 mW, against sign-off's 124.0 mW for the same layout, the same gap of
+about 1.2 mW as in ``full7``.
+
+=================  ===============  ===============  ===============  ===============
+Kind (mW)          Workload, full7  Workload, full8  Idle, full7      Idle, full8
+=================  ===============  ===============  ===============  ===============
+SRAM clock pins    79.865           20.487           79.865           0.008
+SRAM accesses      0.865            0.659            0.000            0.000
+Clock tree         11.058           10.717           6.991            6.511
+Registers          24.816           24.717           12.770           12.787
+Combinational      27.248           26.378           0.014            0.014
+Leakage            2.834            2.788            3.000            2.904
+Total              146.686          85.747           102.639          22.224
+=================  ===============  ===============  ===============  ===============
+
+Each SRAM clock pin now toggles in exactly the cycles of its enable, so its
+clock share equals its enable duty, and the enable duties are those of
+``full7``: line buffers 23.0% or 27.6%, depthwise parameters 11.7%,
+pointwise weights 44.8% (macros 0 and 1) and 0.6% (macros 2 and 3),
+partial sums 38.7% on each port, output parameters 3.1%. The line buffers
+fall from 43.563 mW of clock-pin power to 11.035 mW, the pointwise weights
+from 14.521 to 3.299, the partial sums from 14.521 to 5.617, the depthwise
+parameters from 3.630 to 0.424 and the output parameters from 3.630 to
+0.112. The 24 clock buffers that drive SRAM clock pins alone draw 0.149 mW
+instead of 0.611 mW. The 22 new gates cover no flop, so the 64 register
+gates still hold 13,684 of the 21,185 flops (64.6%) and pass 35.6% of
+their edges at the workload.
+
+The SRAM saving, 59.4 mW in this breakdown, rests on the kit's views,
+which charge a disabled macro's clock edge in full. The standard cells
+drew 1.4 mW less (the clock tree 0.34 mW, combinational logic 0.87 mW),
+and that part was not traced to a cause beyond the new placement.
+
+In idle no SRAM clock pin toggles after reset (0.008 mW over the whole run,
+from the edges before reset acts), and the idle block draws 22.224 mW,
+22% of the 102.639 mW of ``full7``. What still toggles is the ungated part
+of the clock tree (6.511 mW) and the clock pins of the 7,501 ungated flops
+(12.787 mW), as in ``full7``, and leakage is 2.904 mW. The idle run's
+window starts at time 0, so it holds the 4 reset cycles and the parser's
+walk after reset (about 324 cycles, 3% of the run), which the
+specification's Idle activity section leaves out of idle. The walk's logic
+is part of ``u_stream_in``, whose whole idle figure is 1.095 mW, so the
+walk moves the idle figure by less than that.
 
 Placed stage
 ------------
