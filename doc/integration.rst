@@ -277,8 +277,9 @@ against 62.2 mW in release 1.4) changed little.
 With the specification's SRAM figures in place of the kit's, the block
 draws about 100.3 mW (39.5 mW of SRAMs and 60.8 mW of standard cells). In
 idle (clock running, reset done, no tile in flight) the SRAM clocks and
-every gated register stop, and the figure is given in run record Power
-breakdown. The grid share in `Static IR drop`_ is taken at the sign-off
+every gated register stop. The project's power breakdown gives 22.2 mW
+from the Liberty views in idle on the layout of run full8, against
+102.6 mW for release 1.4 (run record Power breakdown). The grid share in `Static IR drop`_ is taken at the sign-off
 figure.
 
 Clock
