@@ -24,6 +24,39 @@ the same accesses in the same cycles (Puccoon-DSC specification, Clock and
 enable activity). The RTL change is commit a1db112. ``make bench`` passed
 its 12 runs on it, with every block-time figure unchanged.
 
+Placement estimate
+------------------
+
+The project's power breakdown (``make power-breakdown``, run record Power
+breakdown) was run on the placed layout of the gated RTL with parasitics
+estimated from placement, as script run ``pb-place8``, and compared with
+``pb-place7`` on the placed layout of release 1.4. The placed layouts have
+no clock tree, so the clock is ideal and the clock tree kind holds only the
+gates. The figures leave out the specification's per-instance SRAM
+figures, which do not change::
+
+   make power-breakdown POWER_DEF=.../3_place.def POWER_NETLIST=.../3_place.v POWER_SPEF= POWER_OUT=build/power-place8
+
+=================  ==============  ==============
+Kind (mW)          ``pb-place7``   ``pb-place8``
+=================  ==============  ==============
+SRAM clock pins    79.865          20.487
+SRAM accesses      0.883           0.668
+Clock gates        0.507           0.622
+Registers          19.667          19.541
+Combinational      24.029          23.777
+Leakage            2.747           2.752
+Total              127.697         67.848
+=================  ==============  ==============
+
+The change saves 59.8 mW at placement. 59.4 mW of it is the SRAM clock
+pins, a saving that rests on the kit's views, which charge a disabled
+macro's clock edge in full, and the standard cells save 0.4 mW, of which
+the 22 new gates cost 0.115 mW. In idle the placed estimate falls from
+95.7 mW to 15.9 mW. These placement runs were made after the layout had
+been routed, because the flow takes the design from synthesis to the GDS
+in under five minutes. The routed figures follow.
+
 Layout
 ------
 
