@@ -426,6 +426,11 @@ idle. The layout has no clock tree yet, so the
 clock port drives 7,587 pins, the clock is ideal, and the clock tree kind
 holds only the gates (0.507 mW).
 
+Script run ``pb-place8`` took the placed layout of the gated RTL (commit
+a1db112) in the same way, in 24 minutes, and gave 67.848 mW at the
+workload and 15.853 mW in idle (run record SRAM clock gates, Placement
+estimate).
+
 Not run
 -------
 
