@@ -6,6 +6,157 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.5
+-----------
+
+Release 1.5 of Puccoon-DSC is built from commit 153c6ce, with the RTL frozen
+at commit a1db112. It gates each SRAM clock pin to the macro's access
+cycles and lowers the power at the workload, with the same function, clock,
+outline and ports as release 1.4. The testbench of release 1.4 is unchanged.
+The commits after 153c6ce change only documents, run records and the
+project's power breakdown, which sign-off does not run.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* Each SRAM wrapper clocks its macro through a clock gate enabled by the
+  macro's registered enable, one gate on each port of the partial-sum
+  macros, with ``scan_en`` as the test enable. A macro is clocked only in
+  its access cycles, and in every cycle of scan shift. No access changes.
+* Sign-off's power at the workload is 124.0 mW (sign-off run ``full8``),
+  against 185.0 mW in release 1.4 and the specification's target of at most
+  155 mW, which sign-off now judges as a goal. The SRAMs' Liberty power fell
+  from 83.3 mW to 23.7 mW. That saving rests on the kit's views, which
+  charge a disabled macro's clock edge in full.
+* The specification gives an activity rule for every SRAM port and register
+  bank, the pointwise weight register's load cycles, the power targets and
+  what toggles in idle. A review of those rules from the requirements and
+  the specification alone found no fault in the design, and its eleven
+  findings are in Puccoon-DSC design review (W1 to W11).
+* A check bound into the macro models fails a run on a macro clock edge
+  with that port's enable low, in every simulation that sign-off runs. Six
+  planted faults, each holding one gate open, are caught by sign-off's fault
+  check.
+* The layout was rebuilt in the same outline. Sign-off run ``full8`` gave
+  setup +27.4 ps at SS, hold +13.0 ps at FF and a worst drop of 0.83%, and
+  61 flop-to-flop paths have 30 to 31.7 ps of clock skew, all with positive
+  slack (20 paths of up to 35.8 ps in release 1.4).
+* The hand-off abstract, the six timing models and both constraint files
+  were renewed from the new layout. The ports, pins and outline do not
+  change.
+* ``make power-breakdown`` gives the power by unit and kind, each SRAM's
+  enable duty and the idle power of a layout (run record Power breakdown).
+
+Status
+~~~~~~
+
+From a fresh clone of commit 153c6ce, ``make signoff`` ran the flow, built
+and checked the hand-off views and ran the whole sign-off. 30 checks passed
+and three were not applicable (no frozen table, no antenna rules in the
+kit, no hardened sub-block), and its figures equal those of sign-off run
+``full8``. The fault check alone failed, because the disk filled while it
+copied the project, so the call ended with SIGNOFF FAIL before the own
+checks. After old build folders were deleted, the fault check (6 of 6
+faults caught) and the project's own checks (scan shift through all 16
+chains, the four-state reset check, the SLVT share and the clock report)
+passed in the same clone. Then ``signoff run --release`` in the same clone
+gave SIGNOFF PASS with 31 checks passed, the fault check among them, and the same figures. The run record Release runs gives every verdict as it was
+printed.
+
+Closed
+~~~~~~
+
+Every target of the requirements' list is met in sign-off run ``full8``
+and in the release runs, as in release 1.4, and the power at the workload
+is 124.0 mW against the specification's 155 mW, which sign-off judges as a
+goal. Slack stays above +10 ps at SS (+27.4 ps), the port registers lie
+within 17.4 ps of the mean arrival, scan keeps its 16 chains with every
+gate's test enable on ``scan_en``, the SLVT share is 8.62%, the worst drop
+0.83%, the die 67,184.64 um2, and every figure of the Block time table and
+the locked block-time goals is unchanged. The idle power is measured at
+22.2 mW (run record Power breakdown).
+
+Open
+~~~~
+
+These rows stand in ``signoff/pending`` under the project's own keys, which
+sign-off does not judge, unchanged from release 1.4:
+
+==============================================  ==================================
+Row                                             Reason
+==============================================  ==================================
+``puccoon_dsc/throughput/narrow_strips``        after three designs, strips that
+                                                the input binds (``w_out`` 1, and
+                                                16 x 24 at 2 and 3) and strips
+                                                whose blocks the row slots cut
+                                                short miss e x oc / 4
+``puccoon_dsc/throughput/oc_not_multiple_of_``  an oc that four does not divide
+``lanes``                                       takes e x ceil(oc/4), which no
+                                                design with eight one-byte read
+                                                ports can avoid
+``puccoon_dsc/regfile/fixed_read_ports``        the register file's read ports
+                                                keep a fixed position mapping, a
+                                                deviation from the requirements'
+                                                any-entry ports
+``puccoon_dsc/handoff/notch_fit``               with the kit's technology LEF as
+                                                installed, the overlap layer is
+                                                undeclared, the L is dropped and
+                                                no cell can be legalized in the
+                                                notch; the layout tool's
+                                                legalizer keeps no cell there
+                                                even with the layer declared
+==============================================  ==================================
+
+The README lists the weaknesses that remain beside them. New in this
+release are 61 paths with 30 to 31.7 ps of clock skew and positive slack
+(20 of up to 35.8 ps in release 1.4), no check of partial-sum accesses with
+two groups (design review finding W8), and the testbench's reliance on a
+short-circuit at one wait, which some simulator builds break.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build of commit 153c6ce made these files in ``build/handoff``.
+The abstract, the six models and the constraints are also committed in
+``handoff/``, and each rebuilt file is byte for byte the committed one. The
+clone's synthesized netlist, final DEF (``6_final.def``, SHA-256
+``f8573734...fe45``), netlist and SPEF were byte for byte those of the
+build of run ``full8``.
+
+================================  ================================================================
+File                              SHA-256 of the release build
+================================  ================================================================
+``puccoon_dsc.gds``               3fd0caa90be0175d944eb275f5f7d68bc3784b92502ad9ea4d08515369e53ddf
+``puccoon_dsc.v``                 949c3b061c7bf057c5a6329b4ce21894e792dd50edf659be5bde819e8298853e
+``puccoon_dsc.spef``              3ceb9cb3991acdf6903a65da2f41d505cc362c363677bc081e3bd0d17e4de09b
+``puccoon_dsc.lef``               f1307e31e9dd3d2e98e8fb0b1c6f0137ddc69939b5ccfb602482cd2528ceab01
+``puccoon_dsc_SS.lib``            2982bff45842bb3552e53ef67d5d42a58160edd80b857352e5e2f2f34a7b785d
+``puccoon_dsc_SS_early.lib``      8b15a643ee7ce01bba067a41b57566c05bcf731f47a87e2168ce8839c990e59f
+``puccoon_dsc_TT.lib``            56bd4c3195eafdacb1131ac8ce112d7235b7fdf1ecebe9af9eff7330c6e2dda9
+``puccoon_dsc_TT_early.lib``      6ceb57fe3462a857c35e09808e192a11eacd316ff53f68f28ce3b47f6914f1ac
+``puccoon_dsc_FF.lib``            2e7256d4ecf7551fd115b3843324bffe80b01c9d4eedcf231daccaadbfe247ec
+``puccoon_dsc_FF_early.lib``      4d2a003894f24e7434bbdd86280027f32658c3591addd286e5cd1a1b40d26303
+``puccoon_dsc_func.sdc``          8de83aed9da4c4171d18b35fabe186c9a8e420fc0e2b79f0267ccb4ee81272f9
+``puccoon_dsc_shift.sdc``         dd5b5df5c475babfcb9741a3592301c66c5351998bb421981643c0a9038d132c
+================================  ================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. ``git checkout 153c6ce`` for release 1.5, ``git checkout d5f06de`` for
+   release 1.4, ``git checkout 693e836`` for release 1.3, ``git checkout
+   e80821c`` for release 1.2, ``git checkout c08dc72`` for release 1.1, or
+   ``git checkout 717ed29`` for release 1.0.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS, whose headers carry the time of its build.
+
 Release 1.4
 -----------
 

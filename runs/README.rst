@@ -311,6 +311,16 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Release 1.5 from a fresh clone (``release``)
+     - ``--release`` PASS; ``make signoff`` FAIL on a full disk in the
+       fault check, which passed when run again
+     - 153c6ce
+     - +27.4
+     - 0
+     - +13.0
+     - 2
+     - 0
+     - 17,240
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within

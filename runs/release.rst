@@ -1,6 +1,73 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 was built from commit 153c6ce in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder). A first clone of commit 125a6aa,
+which still compiled the partial-sum check for two groups, was stopped
+when sign-off's mutant build of the testbench there showed the null pointer
+fault of run record SRAM clock gates (Partial sums with two groups).
+
+The release run, ``make signoff``, synthesized the RTL, ran the flow to the
+GDS with the timing ECO, built and checked the hand-off views (the fit check
+with its one item open) and ran the whole sign-off in 88 minutes 37
+seconds, beside CI and the power breakdown for part of that time. Every
+check passed but the fault check, which failed because the disk filled
+while it wrote its six copies of the project (``OSError: [Errno 28] No
+space left on device``, the disk at 99%). It printed::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  power        3 of 3 items passed, 2043 s
+   PASS  mutants      2 of 2 items passed, 3000 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR faults       0 of 1 items passed, 52 s
+           error run: signoff itself failed (FileNotFoundError(2, 'No such file or directory')); see .../faults.traceback
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF FAIL puccoon_dsc (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Its hand-off check printed::
+
+   handoff-check: OPEN fit/kit/cells: 0 of 9 cells stay in the notch after legalization (moved up to 118.692 um), ...
+   handoff-check: PASS, 0 failure(s), 1 open
+
+make stopped there, so the project's own checks did not run in that call.
+Build folders of earlier releases were deleted, which left 66 GB free, and
+in the same clone the fault check (``signoff run signoff/puccoon_dsc.toml
+--only faults -j 2 --out build/signoff/faults-rerun``) and the own checks
+(``make own-checks``) were run again beside the release run below::
+
+   PASS  faults       6 of 6 items passed, 600 s
+   own-checks: scan-shift PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 4 passed, 0 failed
+
+Every one of the 191 figures of the make run's report.json equals that of
+sign-off run ``full8``, except the simulator's run time (14.5 against
+16.5 s). The clone's synthesized netlist, final DEF, routed netlist and SPEF
+were byte for byte those of the build of ``full8``, and its abstract, six
+models and two constraint files those committed in ``handoff/``. CI
+(``bash .ci/run`` with an empty ``HOME``) passed on commit 153c6ce: 9
+passed, 0 failed, in 23 minutes. On commit 125a6aa, CI in two other clones
+had failed on the same null pointer fault.
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 12 --out
+build/signoff/release`` in the same clone took 36 minutes and printed::
+
+   PASS  mutants      2 of 2 items passed, 1796 s
+   PASS  drc          3 of 3 items passed, 1926 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 208 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of ``full8`` and of the make run, except the
+simulator's run time (15.6 s), and so equal the README's Targets table,
+with 124.0 mW at the workload against the goal of 155 mW.
+
 Release 1.4
 -----------
 
