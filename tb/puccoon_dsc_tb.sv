@@ -679,8 +679,11 @@ module puccoon_dsc_tb;
     tile.set_first  = tile.set_last_row[tile.set_index] + 1;
 
     // Sets of blocks whose rows came earlier are empty
-    while (tile.set_index < tile.set_last_row.size() - 1 && tile.set_last_row[tile.set_index] < tile.set_first)
+    while (tile.set_index < tile.set_last_row.size() - 1) begin
+      if (tile.set_last_row[tile.set_index] >= tile.set_first)
+        break;
       tile.set_index++;
+    end
     tile.beat_row = tile.set_first;
   endfunction
 
@@ -806,6 +809,10 @@ module puccoon_dsc_tb;
 
   function automatic void model_output(logic [127:0] data, logic last);
     tile_record tile;
+    int started;
+    int first_beat;
+    int block;
+    string gap;
     tile = null;
     foreach (pending_tiles[i])
       if (pending_tiles[i].output_count < pending_tiles[i].output_total) begin
@@ -818,28 +825,37 @@ module puccoon_dsc_tb;
     end
     tile.received.push_back({last, data});
     tile.output_count++;
-    if (tile.block_start_cycle.size() < tile.block_end_beat.size() &&
-        tile.output_count == (tile.block_start_cycle.size() == 0 ? 1 :
-                              tile.block_end_beat[tile.block_start_cycle.size() - 1] + 1)) begin
-      tile.block_start_cycle.push_back(cycle);
+    // record the cycle of each block's first beat
+    started = tile.block_start_cycle.size();
+    if (started < tile.block_end_beat.size()) begin
+      first_beat = 1;
+      if (started > 0)
+        first_beat = tile.block_end_beat[started - 1] + 1;
+      if (tile.output_count == first_beat) begin
+        tile.block_start_cycle.push_back(cycle);
 
-      // hold the rest of the tile's last block while the next tile loads behind it
-      if (last_block_hold > 0 && tile.block_start_cycle.size() == tile.block_end_beat.size()) begin
-        output_hold_low = last_block_hold;
-        boundary_holds++;
-        note($sformatf("tile %0d last block: m_axis_tready low for %0d cycles after beat %0d, %0d tiles open behind it",
-                       tile.id, last_block_hold, tile.output_count - 1, tiles_started - tiles_done - 1));
+        // hold the rest of the tile's last block while the next tile loads behind it
+        if (last_block_hold > 0 && tile.block_start_cycle.size() == tile.block_end_beat.size()) begin
+          output_hold_low = last_block_hold;
+          boundary_holds++;
+          note($sformatf("tile %0d last block: m_axis_tready low for %0d cycles after beat %0d, %0d tiles open behind it",
+                         tile.id, last_block_hold, tile.output_count - 1, tiles_started - tiles_done - 1));
+        end
       end
     end
-    if (tile.block_end_cycle.size() < tile.block_end_beat.size() &&
-        tile.output_count == tile.block_end_beat[tile.block_end_cycle.size()]) begin
-      int block;
-      block = tile.block_end_cycle.size();
-      tile.block_end_cycle.push_back(cycle);
-      if (block < 8 || block % 16 == 0 || block == tile.block_end_beat.size() - 1)
-        note($sformatf("tile %0d block %0d out%s", tile.id, block,
-                       block == 0 ? "" : $sformatf(", %0d cycles after block %0d", cycle -
-                                                   tile.block_end_cycle[block - 1], block - 1)));
+
+    // record the cycle of each block's last beat
+    block = tile.block_end_cycle.size();
+    if (block < tile.block_end_beat.size()) begin
+      if (tile.output_count == tile.block_end_beat[block]) begin
+        tile.block_end_cycle.push_back(cycle);
+        if (block < 8 || block % 16 == 0 || block == tile.block_end_beat.size() - 1) begin
+          gap = "";
+          if (block > 0)
+            gap = $sformatf(", %0d cycles after block %0d", cycle - tile.block_end_cycle[block - 1], block - 1);
+          note($sformatf("tile %0d block %0d out%s", tile.id, block, gap));
+        end
+      end
     end
     if (tile.output_count == tile.output_total) begin
       tile.last_output_cycle = cycle;
@@ -1479,6 +1495,47 @@ module puccoon_dsc_tb;
       @(posedge clk);
   endtask
 
+  // The open tile is the given one and has taken at least the given input beats
+  // Every read of a tile stays behind its own test in a statement of its own, because some builds of the simulator
+  // evaluate both sides of || and && when they look free of side effects, and so read a null handle.
+  function automatic bit open_tile_at(int id, int beats);
+    if (open_tile == null)
+      return 1'b0;
+    if (open_tile.id != id)
+      return 1'b0;
+    return open_tile.input_count >= beats;
+  endfunction
+
+  // The open tile has reached the given set and channel group
+  function automatic bit open_tile_in_set(int set_index, int beat_group);
+    if (open_tile == null)
+      return 1'b0;
+    if (open_tile.set_index < set_index)
+      return 1'b0;
+    return open_tile.beat_group >= beat_group;
+  endfunction
+
+  // Output beats of the oldest tile in flight, -1 with none
+  function automatic int oldest_output_count();
+    if (pending_tiles.size() == 0)
+      return -1;
+    return pending_tiles[0].output_count;
+  endfunction
+
+  // The oldest tile in flight has started the output of every block
+  function automatic bit oldest_blocks_started();
+    if (pending_tiles.size() == 0)
+      return 1'b0;
+    return pending_tiles[0].block_start_cycle.size() >= pending_tiles[0].block_end_beat.size();
+  endfunction
+
+  // The oldest tile in flight has put out its first block and at least one beat more
+  function automatic bit oldest_past_first_block();
+    if (pending_tiles.size() == 0)
+      return 1'b0;
+    return pending_tiles[0].output_count >= pending_tiles[0].block_end_beat[0] + 1;
+  endfunction
+
   // Hold rst_n low for the given number of rising edges
   task automatic start_reset(int low_cycles);
     note($sformatf("rst_n low for %0d cycles", low_cycles));
@@ -1513,7 +1570,7 @@ module puccoon_dsc_tb;
     int set_beats;
     tile_record previous;
     set_beats = beats_through_row(layer, 0);
-    while (open_tile == null || open_tile.id != previous_id + 1 || open_tile.input_count < set_beats / 2)
+    while (!open_tile_at(previous_id + 1, set_beats / 2))
       @(posedge clk);
     previous = pending_tiles[0];
     if (previous.id != previous_id || open_tile.input_count >= set_beats ||
@@ -1865,8 +1922,12 @@ module puccoon_dsc_tb;
       string  cause;
       appeared   = tiles[n].first_offer_cycle;
       taken      = tiles[n].first_input_cycle;
-      queue_free = (n >= 2) ? last_sweep[n - 2] + 2 : 0;
-      limit_free = (n >= 3) ? tiles[n - 3].last_output_cycle + 2 : 0;
+      queue_free = 0;
+      if (n >= 2)
+        queue_free = last_sweep[n - 2] + 2;
+      limit_free = 0;
+      if (n >= 3)
+        limit_free = tiles[n - 3].last_output_cycle + 2;
       expected   = (queue_free > limit_free) ? queue_free : limit_free;
       if (queue_free > limit_free)
         cause = $sformatf("queue, tile %0d last sweep at %0d", tiles[n - 2].id, last_sweep[n - 2]);
@@ -1991,6 +2052,7 @@ module puccoon_dsc_tb;
     longint header_before;
     int split;
     int timed_before;
+    bit drained_first;
     cycle_limit = 80000;
     first  = stimulus::make_layer(32, 20, 10, 8);
     second = stimulus::make_layer(48, 56, 8, 5);
@@ -2005,7 +2067,10 @@ module puccoon_dsc_tb;
     header_before = last_header_cycle;
     while (last_header_cycle == header_before)
       @(posedge clk);
-    if (finished_tiles.size() == 0 || last_tile().last_output_cycle >= last_header_cycle)
+    drained_first = 1'b0;
+    if (finished_tiles.size() > 0)
+      drained_first = last_tile().last_output_cycle < last_header_cycle;
+    if (!drained_first)
       fail("the packet behind the tile was accepted before the tile drained");
     else
       note($sformatf("packet behind tile %0d accepted at cycle %0d, %0d cycles after its last output beat",
@@ -2015,8 +2080,7 @@ module puccoon_dsc_tb;
 
     // next tile offered behind a tile whose last block is out and held
     send_tile(first);
-    while (pending_tiles.size() == 0 ||
-           pending_tiles[0].block_start_cycle.size() < pending_tiles[0].block_end_beat.size())
+    while (!oldest_blocks_started())
       @(posedge clk);
     output_hold_low = 400;
     wait_cycles(INPUT_SETTLE + 4);
@@ -2235,6 +2299,7 @@ module puccoon_dsc_tb;
     layer_t overlap;
     int first_id;
     int checked_before;
+    bit last_layer_checked;
     cycle_limit = 80000;
     layer   = stimulus::make_layer(32, 36, 10, 10);
     other   = stimulus::make_layer(64, 12, 8, 5);
@@ -2247,7 +2312,7 @@ module puccoon_dsc_tb;
     first_id = tile_serial;
     send_tile(layer);
     send_tile(layer);
-    while (open_tile == null || open_tile.id != first_id + 1 || open_tile.input_count < 3 * 3 * layer.w_in * layer.e / 16 + 30)
+    while (!open_tile_at(first_id + 1, 3 * 3 * layer.w_in * layer.e / 16 + 30))
       @(posedge clk);
     output_hold_low = 1000000;
     while (sample_out_valid !== 1'b1)
@@ -2271,7 +2336,7 @@ module puccoon_dsc_tb;
     wait_drained();
     send_tile(two_row);
     send_tile(two_row);
-    while (open_tile == null || open_tile.set_index < 3 || open_tile.beat_group < two_row.e / 32)
+    while (!open_tile_in_set(3, two_row.e / 32))
       @(posedge clk);
     note($sformatf("tile %0d open at beat %0d, set %0d group %0d row %0d, %0d output beats out", open_tile.id,
                    open_tile.input_count, open_tile.set_index, open_tile.beat_group, open_tile.beat_row,
@@ -2330,7 +2395,10 @@ module puccoon_dsc_tb;
     wait_drained();
     expect_no_model_error("configuration after reset");
     expect_header_after_reset();
-    if (tiles_checked == 0 || last_tile().layer.e != other.e)
+    last_layer_checked = 1'b0;
+    if (tiles_checked > 0)
+      last_layer_checked = last_tile().layer.e == other.e;
+    if (!last_layer_checked)
       fatal("test sequence fault: no tile checked after the resets");
   endtask
 
@@ -2344,6 +2412,8 @@ module puccoon_dsc_tb;
     int first_id;
     int checked_before;
     int headers_before;
+    int slice_beats;
+    bit last_layer_checked;
     cycle_limit = 80000;
     layer     = stimulus::make_layer(48, 20, 8, 6);
     overlap   = stimulus::make_layer(32, 16, 6, 8);
@@ -2357,7 +2427,7 @@ module puccoon_dsc_tb;
     output_burst_max     = 8;
     send_tile(layer);
     send_tile(layer);
-    while (open_tile == null || open_tile.id != tile_serial - 1 || open_tile.input_count < 40)
+    while (!open_tile_at(tile_serial - 1, 40))
       @(posedge clk);
     source_queue.delete();
     apply_reset(2);
@@ -2426,8 +2496,10 @@ module puccoon_dsc_tb;
       while (sample_out_valid !== 1'b1)
         @(posedge clk);
       wait_cycles(offset);
-      note($sformatf("reset %0d cycles into the slice, %0d of its 8 beats taken", offset,
-                     pending_tiles.size() > 0 ? pending_tiles[0].output_count : 8));
+      slice_beats = 8;
+      if (pending_tiles.size() > 0)
+        slice_beats = pending_tiles[0].output_count;
+      note($sformatf("reset %0d cycles into the slice, %0d of its 8 beats taken", offset, slice_beats));
       apply_reset(2);
       wait_drained();
     end
@@ -2439,7 +2511,10 @@ module puccoon_dsc_tb;
     send_tile(one_block);
     wait_drained();
     expect_header_after_reset();
-    if (tiles_checked == 0 || last_tile().layer.e != one_block.e)
+    last_layer_checked = 1'b0;
+    if (tiles_checked > 0)
+      last_layer_checked = last_tile().layer.e == one_block.e;
+    if (!last_layer_checked)
       fatal("test sequence fault: no tile checked after the two-cycle resets");
   endtask
 
@@ -2490,7 +2565,7 @@ module puccoon_dsc_tb;
     stall_at[0] = 8 * 3 + 1;
     stall_at[1] = 8 * 3 * 2 + 8 + int'($urandom_range(7));
     foreach (stall_at[i]) begin
-      while (pending_tiles.size() == 0 || pending_tiles[0].output_count < stall_at[i])
+      while (oldest_output_count() < stall_at[i])
         @(posedge clk);
       note($sformatf("m_axis_tready low for 1000 cycles after beat %0d", stall_at[i]));
       output_hold_low = 1000;
@@ -2527,7 +2602,7 @@ module puccoon_dsc_tb;
     send_tile(layer);
 
     // hold from the second beat of block 1
-    while (pending_tiles.size() == 0 || pending_tiles[0].output_count < pending_tiles[0].block_end_beat[0] + 1)
+    while (!oldest_past_first_block())
       @(posedge clk);
     output_hold_low = 1000000;
     tile      = pending_tiles[0];
