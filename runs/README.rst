@@ -321,6 +321,16 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Testbench evaluation order (``testbench-evaluation-order``)
+     - sign-off bench PASS; mutants PASS (29 of 30, 19 of 20) in the
+       clone of 125a6aa that had failed at line 2274
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
