@@ -1091,6 +1091,7 @@ module puccoon_dsc_tb;
   // This is one cycle later than other beats, because the block must first see in its pin register that the beat is not a header.
   function automatic void check_tile_first_beat();
     longint delay;
+    int behind_id;
     if (!offer_behind)
       return;
     delay = cycle - offer_cycle;
@@ -1099,12 +1100,15 @@ module puccoon_dsc_tb;
                      tile_serial, delay));
     end else if (offer_rows_free) begin
       follow_beats_timed++;
+      behind_id = -1;
+      if (pending_tiles.size() > 0)
+        behind_id = pending_tiles[0].id;
       if (delay != 2)
         fail($sformatf("first beat of tile %0d offered at cycle %0d behind tile %0d, whose last block is out, taken %0d cycles after it appeared, 2 expected",
-                       tile_serial, offer_cycle, pending_tiles[0].id, delay));
+                       tile_serial, offer_cycle, behind_id, delay));
       else
         note($sformatf("first beat of tile %0d behind tile %0d taken two cycles after it appeared", tile_serial,
-                       pending_tiles[0].id));
+                       behind_id));
     end
   endfunction
 
@@ -1572,6 +1576,10 @@ module puccoon_dsc_tb;
     set_beats = beats_through_row(layer, 0);
     while (!open_tile_at(previous_id + 1, set_beats / 2))
       @(posedge clk);
+    if (pending_tiles.size() == 0) begin
+      fatal("test sequence fault: no tile in flight before the next tile's first set");
+      return;
+    end
     previous = pending_tiles[0];
     if (previous.id != previous_id || open_tile.input_count >= set_beats ||
         previous.block_start_cycle.size() >= previous.block_end_beat.size())
@@ -2318,8 +2326,14 @@ module puccoon_dsc_tb;
     while (sample_out_valid !== 1'b1)
       @(posedge clk);
     wait_cycles(20);
-    if (open_tile == null)
+    if (open_tile == null) begin
       fatal("test sequence fault: reset point is not inside a tile");
+      return;
+    end
+    if (pending_tiles.size() == 0) begin
+      fatal("test sequence fault: no tile holds its outputs at the reset point");
+      return;
+    end
     note($sformatf("tile %0d open at beat %0d, tile %0d holding its outputs at beat %0d", open_tile.id,
                    open_tile.input_count, pending_tiles[0].id, pending_tiles[0].output_count));
 
