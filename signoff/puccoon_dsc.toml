@@ -21,12 +21,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x256"
 
-# Own model, which counts the reads for the testbench; the package that it
-# shares with the partial-sum model and the testbench, and the clock gate
-# check that is bound into all five macros, are listed here once
+# Own model, which counts the reads for the testbench. The package that it
+# shares with the partial-sum model and the testbench, and the bound checks
+# (SRAM clocks in all five macros, test enables in every clock gate cell)
+# are listed here once
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv"]
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
+         "tb/macros/scan_enable_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -61,6 +63,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
+fails = "bench"
+
+# Test enable of the accumulator gate held high, which no port or macro
+# pin shows
+[[fault]]
+patch = "tests/faults/acc_gate_test_enable_on.patch"
 fails = "bench"
 
 [[inserted]]

@@ -86,6 +86,7 @@ module puccoon_dsc_tb;
   wire          m_axis_tlast;
   wire          m_axis_tvalid;
   logic         m_axis_tready = 1'b0;
+  logic         scan_en       = 1'b0;
   wire          status_busy;
   wire          status_error;
   wire  [15:0]  scan_out;
@@ -93,7 +94,7 @@ module puccoon_dsc_tb;
   puccoon_dsc dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .s_axis_tdata  (s_axis_tdata),
@@ -108,6 +109,11 @@ module puccoon_dsc_tb;
     .status_busy   (status_busy),
     .status_error  (status_error)
   );
+
+  // Publish scan_en to the clock gate check, which compares it with every gate's test enable
+  initial scan_watch::published = 1'b1;
+
+  always_comb scan_watch::scan_en = scan_en;
 
   // Sample every port in mid-cycle
   // The bench drives at the rising edge and reads these samples there, so it never races the design.
