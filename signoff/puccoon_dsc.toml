@@ -23,12 +23,12 @@ name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench. The package that it
 # shares with the partial-sum model and the testbench, and the bound checks
-# (SRAM clocks in all five macros, test enables in every clock gate cell)
-# are listed here once
+# (SRAM clocks in all five macros, test enables in every clock gate cell,
+# weight register loads in the RTL's pw_weight) are listed here once
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
-         "tb/macros/scan_enable_check.sv"]
+         "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -69,6 +69,11 @@ fails = "bench"
 # pin shows
 [[fault]]
 patch = "tests/faults/acc_gate_test_enable_on.patch"
+fails = "bench"
+
+# Weight register loaded in every cycle, which no port or macro pin shows
+[[fault]]
+patch = "tests/faults/weight_load_on.patch"
 fails = "bench"
 
 [[inserted]]
