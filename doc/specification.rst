@@ -1933,8 +1933,24 @@ netlists:
   ``scan_en``, so such an edge clocks an idle unit in the functional mode.
 
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
-``make bench`` and the four-state simulator's bench runs carry the third
-check.
+``make bench`` and the four-state simulator's bench runs carry the clock
+gate model's check. Two further checks are bound into modules:
+
+* A check bound into every clock gate cell (``ICGx1_ASAP7_75t_L``) fails a
+  run when the cell's test enable (``SE``) differs from ``scan_en`` in
+  mid-cycle, from the first rising edge on. The testbench publishes the
+  level that it drives on ``scan_en``. The check is present whichever model
+  stands for the cell, so it runs on the RTL, on the netlists and in
+  sign-off's mutant check.
+* A check bound into ``pw_weight`` fails a run when the weight register
+  loads at an edge other than the end of a cycle that follows a weight
+  macro read, or holds at such an edge (see `Clock and enable
+  activity`_). It tells a load from a hold by the register's value, so a
+  load of an equal value passes, and it judges an edge only when the unit
+  reset was low in that cycle and in the one before. Only the RTL has this
+  module, so the netlists and the mutant check run without it. No port or
+  macro pin can show a stray load, because the product register takes the
+  weights only in the cycle after a due load.
 
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat
