@@ -17,7 +17,7 @@ module weight_load_check #(
 
   localparam int BITS = LANES * 8;
 
-  // State of the edge before, which is judged at this edge
+  // Hold each edge's state until the next edge judges it
   bit              reset_seen = 1'b0;
   bit              reset_last = 1'b1;
   bit              judge      = 1'b0;
