@@ -110,7 +110,8 @@ record of its own in this folder.
      - \-
      - \-
    * - Mutant survivors (``mutant-survivors``)
-     - sign-off bench and mutants on the RTL, 29 of 30 and 19 of 20
+     - sign-off bench and mutants on the RTL, 29 of 30 and 19 of 20, then
+       30 of 30 and 19 of 20 with the test enable check
      - 0efc859
      - \-
      - \-
