@@ -20,12 +20,12 @@ CHECKS_NETLIST  = $(CHECKS_DIR)/netlist/puccoon_dsc.v
 
 include $(CHECKS_ROOT)/tools/checks_sim.mk
 
-.PHONY: own-checks scan-shift reset-x vt-share clock-report unit-picture power-breakdown
+.PHONY: own-checks scan-shift scan-reload reset-x vt-share clock-report unit-picture power-breakdown
 
-# Run all four and report each
+# Run all five and report each
 own-checks:
 	@passed=0; failed=0; \
-	for check in scan-shift reset-x vt-share clock-report; do \
+	for check in scan-shift scan-reload reset-x vt-share clock-report; do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
 	    passed=$$((passed + 1)); echo "own-checks: $$check PASS"; \
 	  else \
@@ -46,6 +46,13 @@ $(CHECKS_NETLIST): $(CHECKS_DEF) $(CHECKS_ROOT)/scripts/layout_netlist.tcl
 scan-shift: $(CHECKS_NETLIST)
 	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
 	  --simulator "$(CHECKS_SIMULATOR)" --out $(CHECKS_DIR)/scan_shift
+
+# Shift random patterns, reset, reload and run one layer of tests/cases
+SCAN_RELOAD_CASE ?= layer_32x8
+
+scan-reload: $(CHECKS_NETLIST)
+	python3 $(CHECKS_ROOT)/scripts/scan_reload.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	  --case $(SCAN_RELOAD_CASE) --simulator "$(CHECKS_SIMULATOR)" --out $(CHECKS_DIR)/scan_reload
 
 reset-x: $(CHECKS_NETLIST)
 	$(CHECKS_RESET_X) --rtl --netlist $(CHECKS_NETLIST)
