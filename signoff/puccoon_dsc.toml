@@ -63,6 +63,15 @@ fails = "bench"
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
 fails = "bench"
 
+# A tile count bit that reset no longer clears, planted in the copy's layout
+# netlist, where the scan reload check leaves a one in it before the reset
+[[fault]]
+name = "tile_count_held"
+build = "python3 tests/faults/tile_count_held.py"
+command = "make scan-reload"
+says = "scan-reload: FAIL: ports not low in the cycle after the third edge of reset"
+needs = ["build/checks/netlist/puccoon_dsc.v", "build/flow/results/asap7/puccoon_dsc/base/scan_chains.txt"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
