@@ -16,7 +16,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci model-test bench signoff-ci early signoff signoff-timing handoff
+.PHONY: all ci model-test script-test bench signoff-ci early signoff signoff-timing handoff
 
 .DEFAULT_GOAL := all
 
@@ -26,6 +26,11 @@ all: finish
 model-test:
 	@echo "model-test: reference model self-test"
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# Unit tests of the own scripts
+script-test:
+	@echo "script-test: cell model reader"
+	python3 -m pytest -q -p no:cacheprovider tests/test_cell_models.py
 
 # Testbench on the RTL
 bench:
@@ -58,5 +63,5 @@ signoff-timing: finish
 handoff: finish
 	$(MAKE) --no-print-directory -j 3 handoff-views
 
-ci: model-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck eqcheck-layout
+ci: model-test script-test signoff-ci finish route-timing flow-gate early check-floorplan eqcheck eqcheck-layout
 	@echo "ci: $(words $^) passed, 0 failed"

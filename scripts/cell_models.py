@@ -42,18 +42,30 @@ def write_kit_models(out_dir, own_models=()):
     return written
 
 
+DIRECTION = re.compile(r"\b(input|output|inout)\b((?:(?!\b(?:input|output|inout)\b)[^;)])*)")
+NET_TYPES = re.compile(r"\b(reg|wire|logic|bit|var|tri|integer|signed|unsigned)\b")
+
+
 def module_ports(paths):
-    """Return {module: (inputs, outputs)} from Verilog model files."""
+    """Return {module: (inputs, outputs)} from Verilog model files.
+
+    Ports may be declared in the module's body or in an ANSI port list. A
+    declaration runs to the next direction keyword, so that each port of an
+    ANSI list takes its own direction, and an inout port counts as an input.
+    """
     ports = {}
     for path in paths:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
         for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
-            body = match.group(2)
+            # Drop ranges, which may hold parentheses, and the arguments of tasks and functions
+            body = re.sub(r"\[[^\]]*\]", " ", match.group(2))
+            body = re.sub(r"\b(task|function)\b.*?\bend(task|function)\b", " ", body, flags=re.S)
             inputs, outputs = set(), set()
-            for direction, names in re.findall(r"\b(input|output)\b([^;)]*)", body):
-                names = re.sub(r"\b(reg|wire|logic)\b|\[[^\]]*\]", " ", names)
-                found = {name for name in re.findall(r"\b([A-Za-z_]\w*)\b", names)}
-                (inputs if direction == "input" else outputs).update(found)
+            for direction, declaration in DIRECTION.findall(body):
+                for item in NET_TYPES.sub(" ", declaration).split(","):
+                    names = re.findall(r"\b([A-Za-z_]\w*)\b", item.split("=")[0])
+                    if names:
+                        (outputs if direction == "output" else inputs).add(names[-1])
             ports[match.group(1)] = (inputs, outputs)
     return ports
 
