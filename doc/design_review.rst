@@ -404,8 +404,10 @@ covers the case, or says that none does.
        ``rst_n`` low for at least two edges, and then load all four
        targets (Clock and enable activity, and the interface's Reset).
      - ``+test=reset_min`` (resets of two cycles from random register
-       states, as a shift leaves them, and the next layer checked). No run
-       follows a shift with functional traffic.
+       states, as a shift leaves them, and the next layer checked), and
+       ``make scan-reload`` (a random shift through all 16 chains of the
+       layout netlist, a reset of two edges, the four targets reloaded and
+       one layer checked)
    * - W5
      - The line-buffer rule gave only counts (one cycle of every position
        and the two cycles before each window start) and put the halo reads

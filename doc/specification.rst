@@ -1958,6 +1958,9 @@ macro orientation and channels    N, FN, S or FS, pin edge facing logic,
 routing layers                    signals on M1 to M7
 scan shift                        a pattern through every chain, with its
                                   inversion
+scan shift, reset and reload      every output beat of one layer as
+                                  expected after a shift and a reset of
+                                  two edges
 four-state reset                  no control output unknown after reset
 ================================  =========================================
 
@@ -1968,3 +1971,14 @@ checks that ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
 first sampled low (that edge counted as the first) and stay known after
 reset ends. ``m_axis_tdata`` and
 ``m_axis_tlast`` are only defined while ``m_axis_tvalid`` is high.
+
+The reload check runs the layout netlist in the same simulator. It shifts
+random patterns through all chains for the longest chain plus 128 cycles,
+with random values on the functional inputs, then lowers ``scan_en``, holds
+``rst_n`` low for two edges and sends the four configuration packets and
+two tiles of a committed test case. It also fails when ``status_busy`` or
+``status_error`` differs from what Puccoon-DSC interface states for the
+transfers so far, or when ``s_axis_tready``, ``m_axis_tvalid``,
+``status_busy`` or ``status_error`` is high in the cycle after the third
+reset edge. The SRAM clock checks of the macro models (see `Assertions`_)
+act from the fourth edge on.
