@@ -321,6 +321,15 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Scan reload on the layout of ``full8`` (``scan-reload``)
+     - own scan reload check PASS, its planted fault caught
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
