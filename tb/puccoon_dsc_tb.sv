@@ -241,6 +241,7 @@ module puccoon_dsc_tb;
   int           tiles_done       = 0;
   int           tile_serial      = 0;
   longint       last_activation_cycle = -10;
+  longint       last_input_cycle      = -10;
   longint       last_header_cycle     = -1;
   int           headers_accepted = 0;
   int           packets_complete = 0;
@@ -687,8 +688,6 @@ module puccoon_dsc_tb;
   function automatic void model_tile_beat(logic [127:0] data, logic last);
     tile_record tile;
     tile = open_tile;
-    if (cycle - last_activation_cycle < 2)
-      fail("two activation beats accepted in consecutive cycles");
     last_activation_cycle = cycle;
     for (int j = 0; j < 16; j++)
       tile.activations[activation_index(tile, tile.beat_row, tile.beat_frame, tile.beat_column,
@@ -1170,6 +1169,10 @@ module puccoon_dsc_tb;
           check_header_wait();
           if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
             moved = 1'b1;
+            if (cycle - last_input_cycle < 2)
+              fail($sformatf("input beats taken in consecutive cycles, %s beat after a beat at cycle %0d",
+                             sample_in_user === 1'b1 ? "configuration" : "activation", last_input_cycle));
+            last_input_cycle = cycle;
             if (reset_beat_pending) begin
               reset_beat_delay   = cycle - reset_beat_cycle;
               reset_beat_pending = 1'b0;
