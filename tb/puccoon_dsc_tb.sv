@@ -992,7 +992,7 @@ module puccoon_dsc_tb;
     bit busy_expected;
     bit error_wrong;
     busy_expected = tiles_started > tiles_done;
-    if ((sample_busy === 1'b1) != busy_expected) begin
+    if (sample_busy !== logic'(busy_expected)) begin
       if (!busy_mismatch)
         fail($sformatf("status_busy is %b, expected %0b (tiles started %0d, drained %0d)", sample_busy,
                        busy_expected, tiles_started, tiles_done));
@@ -1000,7 +1000,7 @@ module puccoon_dsc_tb;
     end else begin
       busy_mismatch = 1'b0;
     end
-    error_wrong = (sample_error === 1'b1) ? !error_allowed : error_required;
+    error_wrong = (sample_error === 1'b1) ? !error_allowed : (sample_error !== 1'b0 || error_required);
     if (error_wrong) begin
       if (!error_mismatch)
         fail($sformatf("status_error is %b, expected %0b", sample_error, error_required));

@@ -22,13 +22,13 @@ module fakeregfile_128x64 (
 
   // Flag a write while the layer has one output-channel group, whose sums stay in the accumulators
   always @(posedge wclk) begin
-    if (wen_in === 1'b1 && macro_watch::psum_unused)
+    if (wen_in !== 1'b0 && macro_watch::psum_unused)
       $error("fakeregfile_128x64 %m: write to address %0d while the layer has one pointwise group", waddr_in);
   end
 
   // Flag a read in the same case
   always @(posedge rclk) begin
-    if (ren_in === 1'b1 && macro_watch::psum_unused)
+    if (ren_in !== 1'b0 && macro_watch::psum_unused)
       $error("fakeregfile_128x64 %m: read of address %0d while the layer has one pointwise group", raddr_in);
   end
 
