@@ -895,7 +895,14 @@ module puccoon_dsc_tb;
   longint beats_sent        = 0;
   int     input_gap_percent = 0;
 
-  always @(posedge clk) begin
+  // Step the drivers once every process of the rising edge has run
+  // Tests and the monitor queue beats and set holds at that edge, so the drivers see them in any process order.
+  bit drive_step = 1'b0;
+
+  always @(posedge clk)
+    drive_step <= !drive_step;
+
+  always @(drive_step) begin
     if (source_presenting && sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
       source_presenting = 1'b0;
       beats_sent++;
@@ -924,7 +931,7 @@ module puccoon_dsc_tb;
   // Output sink
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  always @(drive_step) begin
     if (output_hold_low > 0) begin
       output_hold_low--;
       m_axis_tready <= 1'b0;
@@ -946,7 +953,7 @@ module puccoon_dsc_tb;
   // Tests set reset_hold; only this block drives rst_n, so its edges line up with the design's sampling.
   int reset_hold = 0;
 
-  always @(posedge clk) begin
+  always @(drive_step) begin
     if (reset_hold > 0) begin
       reset_hold--;
       rst_n <= 1'b0;
@@ -1099,7 +1106,6 @@ module puccoon_dsc_tb;
         if (checks_enabled)
           note("reset asserted");
         model_reset();
-        macro_watch::armed = 1'b0;
         hold_pending       = 1'b0;
         header_wait        = 0;
         header_on_busy     = 1'b0;
@@ -1116,7 +1122,6 @@ module puccoon_dsc_tb;
         checks_enabled = 1'b1;
         weight_reads_expected     = 0;
         macro_watch::weight_reads = 0;
-        macro_watch::armed        = 1'b1;
         resets_seen++;
         note($sformatf("reset released after %0d low cycles", reset_edges - 2));
       end
@@ -1141,6 +1146,17 @@ module puccoon_dsc_tb;
                                   pending_tiles[i].output_count, pending_tiles[i].output_total)};
     return report;
   endfunction
+
+  // Publish the macro flags in mid-cycle, ahead of the edge that reads them
+  // A write at that edge would race the checks. The checks are disarmed from the first edge that samples rst_n low to
+  // the edge that ends reset, and the partial-sum models see the layer in force in the cycle that the edge ends.
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1)
+      macro_watch::armed = 1'b0;
+    else if (reset_sequence && reset_high_run == 1)
+      macro_watch::armed = 1'b1;
+    macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
+  end
 
   always @(posedge clk) begin
     bit moved;
@@ -1204,9 +1220,6 @@ module puccoon_dsc_tb;
     offer_was_valid = sample_in_valid === 1'b1;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
-
-    // Tell the partial-sum models when the layer has one group and must leave them unused
-    macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
 
     // watchdog
     if (moved || !work_pending() || reset_sequence)
