@@ -1216,6 +1216,9 @@ module puccoon_dsc_tb;
           check_quiet();
         default: ;
       endcase
+    end else if (reset_phase == PHASE_QUIET) begin
+      // Check the ports in the first reset too, which starts from arbitrary register contents
+      check_quiet();
     end
     offer_was_valid = sample_in_valid === 1'b1;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
