@@ -896,11 +896,12 @@ module puccoon_dsc_tb;
   int     input_gap_percent = 0;
 
   // Step the drivers once every process of the rising edge has run
-  // Tests and the monitor queue beats and set holds at that edge, so the drivers see them in any process order.
-  bit drive_step = 1'b0;
+  // Tests and the monitor queue beats and set holds at that edge, so the drivers see them in any process order. The
+  // event is triggered nonblocking, because a simulator may run a process waiting on a plain variable at time 0.
+  event drive_step;
 
   always @(posedge clk)
-    drive_step <= !drive_step;
+    ->> drive_step;
 
   always @(drive_step) begin
     if (source_presenting && sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
