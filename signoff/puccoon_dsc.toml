@@ -22,11 +22,13 @@ name = "fakeram_256x64"
 name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench; the package that it
-# shares with the partial-sum model and the testbench, and the clock gate
-# check that is bound into all five macros, are listed here once
+# shares with the partial-sum model and the testbench, the clock gate check
+# that is bound into all five macros, and the reset check that is bound into
+# every clock gate cell, are listed here once
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv"]
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
+         "tb/macros/clock_gate_reset_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -61,6 +63,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
+fails = "bench"
+
+# A lane's datapath gate held open into reset, which only the clock gate
+# reset check can see
+[[fault]]
+patch = "tests/faults/lane_gate_reset.patch"
 fails = "bench"
 
 [[inserted]]

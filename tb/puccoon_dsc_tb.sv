@@ -1157,6 +1157,10 @@ module puccoon_dsc_tb;
     else if (reset_sequence && reset_high_run == 1)
       macro_watch::armed = 1'b1;
     macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
+
+    // Wake the clock gate checks in each cycle of reset after the third edge, where every enable must be low
+    if (reset_phase == PHASE_QUIET)
+      -> reset_watch::gates_closed;
   end
 
   always @(posedge clk) begin
