@@ -1903,9 +1903,14 @@ Assertions
 
 The top level carries one assertion for each latency of the register file
 (see `Register file`_), active in every run. The first checks every write
-against every read port that addresses the entry in the next cycle and in
-the write's own cycle. The second checks every lane at every swap against
-the limit of three cycles.
+against every read port that addresses the entry in the next cycle. The
+second checks every lane at every swap against the limit of three cycles.
+A check that the testbench binds into the register file covers the write's
+own cycle. A port that addresses an entry in the cycle in which a lane
+writes it must return the old byte, where the testbench knows that byte
+from an earlier write or read. The register file is a module of its own in
+the RTL only, so ``make bench`` and sign-off's RTL bench carry this check,
+and the netlist runs do not.
 
 The back side also asserts the staging credits (a last-half group is only
 issued into a free or matching ring slot) and the group spacing of at least

@@ -23,12 +23,13 @@ name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench; the package that it
 # shares with the partial-sum model and the testbench, the clock gate check
-# that is bound into all five macros, and the reset check that is bound into
-# every clock gate cell, are listed here once
+# that is bound into all five macros, the reset check that is bound into
+# every clock gate cell, and the read check that is bound into the register
+# file, are listed here once
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
-         "tb/macros/clock_gate_reset_check.sv"]
+         "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -69,6 +70,11 @@ fails = "bench"
 # reset check can see
 [[fault]]
 patch = "tests/faults/lane_gate_reset.patch"
+fails = "bench"
+
+# A register-file read that returns the new byte in the write's own cycle
+[[fault]]
+patch = "tests/faults/reg_file_bypass.patch"
 fails = "bench"
 
 [[inserted]]
