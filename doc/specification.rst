@@ -1938,8 +1938,11 @@ netlists:
   ``scan_en``, so such an edge clocks an idle unit in the functional mode.
 
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
-``make bench`` and the four-state simulator's bench runs carry the third
-check.
+* The clock gate reset check fails a run when a gate's enable is not low in
+  a cycle that follows the third rising edge after ``rst_n`` is first
+  sampled low, while reset lasts (see `Clock and enable activity`_).
+``make bench`` and the four-state simulator's bench runs carry the fourth
+check. The reset check is bound into the cell, so every build carries it.
 
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat
