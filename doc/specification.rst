@@ -1877,8 +1877,10 @@ Runs
      - reset in mid-tile while a set loads behind the sweep, in mid-packet
        (at payload beat 100 of a 256-beat weight packet), and while the
        next tile's first set loads behind the previous tile, with the
-       source still sending, and a transfer on each stream in the first
-       cycle after reset ends
+       source still sending. A beat is offered and ``m_axis_tready`` is
+       high in the first cycle after reset ends. ``s_axis_tready`` is low
+       in that cycle, so the beat must be taken one cycle later, and no
+       output beat may come, because reset empties the output staging.
    * - ``+test=reset_min``
      - reset of exactly 2 cycles from random start states, including each
        cycle of one configuration packet and one output slice and a reset
@@ -1936,11 +1938,11 @@ netlists:
 * The clock gate model fails a run when a gate passes a clock edge with its
   enable low while another gate's test enable is low. Every test enable is
   ``scan_en``, so such an edge clocks an idle unit in the functional mode.
-
-Sign-off builds the clock gate cell from the kit's Liberty view, so only
 * The clock gate reset check fails a run when a gate's enable is not low in
   a cycle that follows the third rising edge after ``rst_n`` is first
   sampled low, while reset lasts (see `Clock and enable activity`_).
+
+Sign-off builds the clock gate cell from the kit's Liberty view, so only
 ``make bench`` and the four-state simulator's bench runs carry the fourth
 check. The reset check is bound into the cell, so every build carries it.
 

@@ -1194,10 +1194,15 @@ module puccoon_dsc_tb;
               fail($sformatf("input beats taken in consecutive cycles, %s beat after a beat at cycle %0d",
                              sample_in_user === 1'b1 ? "configuration" : "activation", last_input_cycle));
             last_input_cycle = cycle;
+            // s_axis_tready is low in the first cycle after reset, so a beat offered then is taken in the next
             if (reset_beat_pending) begin
               reset_beat_delay   = cycle - reset_beat_cycle;
               reset_beat_pending = 1'b0;
-              note($sformatf("beat offered in the first cycle after reset taken %0d cycles later", reset_beat_delay));
+              if (reset_beat_delay != 1)
+                fail($sformatf("%s offered in the first cycle after reset, cycle %0d, taken %0d cycles later, 1 expected",
+                               beat_kind(reset_beat_header), reset_beat_cycle, reset_beat_delay));
+              else
+                note($sformatf("beat offered in the first cycle after reset taken %0d cycles later", reset_beat_delay));
             end
             if (parse_state == PARSE_IDLE && sample_in_user === 1'b1 && header_on_busy) begin
               headers_after_busy++;
@@ -1548,13 +1553,10 @@ module puccoon_dsc_tb;
                    previous.block_end_beat.size()));
   endtask
 
-  // The beat that waited through reset is a header, taken as on an idle block
+  // The beat that waited through reset is a header, whose delay the monitor checks
   function automatic void expect_header_after_reset();
-    if (!first_cycle_input_offered || !reset_beat_header)
+    if (!first_cycle_input_offered || !reset_beat_header || reset_beat_delay < 0)
       fatal("test sequence fault: no header offered in the first cycle after reset");
-    if (reset_beat_delay != 1)
-      fail($sformatf("header offered in the first cycle after reset, cycle %0d, taken %0d cycles later, 1 expected",
-                     reset_beat_cycle, reset_beat_delay));
   endfunction
 
   // Testbench cycle of a rising edge at the given time
