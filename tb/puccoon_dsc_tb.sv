@@ -1899,7 +1899,18 @@ module puccoon_dsc_tb;
       else if (n >= 3)
         cause = $sformatf("tile limit, tile %0d last beat at %0d", tiles[n - 3].id, tiles[n - 3].last_output_cycle);
       if (expected <= appeared + 2) begin
-        note($sformatf("tile %0d first beat appeared %0d, taken %0d, not held", tiles[n].id, appeared, taken));
+        // Next to the drain the cycle follows the line-buffer writes of the tile before, which wait for cycles
+        // free of sweep reads that no port shows.
+        if (appeared + 2 < tiles[n - 1].last_input_cycle + INPUT_SETTLE)
+          note($sformatf("tile %0d first beat appeared %0d, behind the last beat of tile %0d at %0d, taken %0d, not held; no bound beyond the two cycles checked at the transfer, because the writes of tile %0d's last unit set the cycle",
+                         tiles[n].id, appeared, tiles[n - 1].id, tiles[n - 1].last_input_cycle, taken,
+                         tiles[n - 1].id));
+        else if (taken != appeared + 2)
+          fail($sformatf("first beat of tile %0d appeared %0d, not held and clear of the drain, taken %0d, %0d expected",
+                         tiles[n].id, appeared, taken, appeared + 2));
+        else
+          note($sformatf("tile %0d first beat appeared %0d, not held, taken %0d as expected", tiles[n].id, appeared,
+                         taken));
       end else if (expected < tiles[n - 1].last_input_cycle + INPUT_SETTLE) begin
         if (taken < expected)
           fail($sformatf("first beat of tile %0d taken at %0d while held (%s), %0d at the earliest", tiles[n].id,
