@@ -77,6 +77,12 @@ fails = "bench"
 patch = "tests/faults/reg_file_bypass.patch"
 fails = "bench"
 
+# A layer header at address 1 taken as legal, which shows only through
+# status_error once each illegal packet follows its own reset
+[[fault]]
+patch = "tests/faults/layer_header_address.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2107,7 +2107,8 @@ module puccoon_dsc_tb;
     layer = stimulus::make_layer(16, 20, 10, 4);
 
     // wrong signature, reserved bits, target and range faults are dropped
-    for (int fault = 0; fault < 5; fault++) begin
+    // Each fault follows its own reset, so that status_error must rise for every one of them.
+    for (int fault = 0; fault < 11; fault++) begin
       apply_reset(3);
       configure(layer, $sformatf("header fault %0d: ", fault));
       wait_drained();
@@ -2132,17 +2133,21 @@ module puccoon_dsc_tb;
           beats[0].data[19:16] = 4'($urandom_range(15, 4));
           push_beats(beats);
         end
-        default: begin
-          push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 1020, 8, layer.mode));
-          push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 3, 2, layer.mode));
-          push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 4, 3, layer.mode));
-          push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 30, 4, layer.mode));
+        4: push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 1020, 8, layer.mode));
+        5: push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 3, 2, layer.mode));
+        6: push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 4, 3, layer.mode));
+        7: push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 30, 4, layer.mode));
+        8: begin
           beats = stimulus::parameter_packet(TARGET_OUTPUT, 0, 2, layer.mode);
           beats[0].data[63:48] = '0;
           push_beats(beats);
+        end
+        9: begin
           beats = stimulus::layer_packet(layer);
           beats[0].data[47:32] = 16'd1;
           push_beats(beats);
+        end
+        default: begin
           beats = stimulus::layer_packet(layer);
           beats[0].data[63:48] = 16'd2;
           beats[1].last = 1'b0;
@@ -2159,22 +2164,22 @@ module puccoon_dsc_tb;
       wait_drained();
     end
 
-    // illegal layer values leave the layer unconfigured
-    apply_reset(3);
-    configure(layer, "layer values: ");
+    // illegal layer values leave the layer unconfigured, each after its own reset
     begin
       int values[10][4] = '{'{8, 20, 10, 4}, '{24, 20, 10, 4}, '{272, 20, 8, 4}, '{16, 0, 10, 4},
                             '{16, 65, 10, 4}, '{16, 20, 2, 4}, '{64, 20, 33, 4}, '{16, 20, 10, 2},
                             '{16, 20, 10, 257}, '{0, 20, 10, 4}};
       foreach (values[i]) begin
+        apply_reset(3);
+        configure(layer, $sformatf("layer value %0d: ", i));
         beats = stimulus::layer_packet(layer);
         beats[1].data = stimulus::layer_word(values[i][0], values[i][1], values[i][2], values[i][3], 24, 24);
         push_beats(beats);
         send_tile(layer);
+        wait_drained();
+        expect_model_error($sformatf("illegal layer value %0d", i));
       end
     end
-    wait_drained();
-    expect_model_error("illegal layer values");
     if (dropped_tiles != 10)
       fatal("test sequence fault: the tiles behind illegal layer values were not all dropped");
     push_beats(stimulus::layer_packet(layer));
@@ -2249,17 +2254,21 @@ module puccoon_dsc_tb;
 
     // misplaced tlast: the beat count decides where the tile ends
     apply_reset(3);
-    configure(layer, "misplaced tlast: ");
+    configure(layer, "early tlast: ");
     checked_before = tiles_checked;
     beats = stimulus::tile_beats(layer);
     beats[beats.size() / 2].last = 1'b1;
     push_beats(beats);
+    wait_drained();
+    expect_model_error("early tlast");
+    apply_reset(3);
+    configure(layer, "missing tlast: ");
     beats = stimulus::tile_beats(layer);
     beats[beats.size() - 1].last = 1'b0;
     push_beats(beats);
     send_tile(layer);
     wait_drained();
-    expect_model_error("misplaced tlast");
+    expect_model_error("missing tlast");
     if (tiles_checked != checked_before + 3)
       fatal("test sequence fault: the tiles with misplaced tlast were not all counted");
   endtask
