@@ -1912,7 +1912,7 @@ own cycle. A port that addresses an entry in the cycle in which a lane
 writes it must return the old byte, where the testbench knows that byte
 from an earlier write or read. The register file is a module of its own in
 the RTL only, so ``make bench`` and sign-off's RTL bench carry this check,
-and the netlist runs do not.
+and the netlist and mutant runs do not.
 
 The back side also asserts the staging credits (a last-half group is only
 issued into a free or matching ring slot) and the group spacing of at least

@@ -321,6 +321,15 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Testbench review fixes (``testbench-review-fixes``)
+     - bench on the RTL, 12 of 12 runs pass, three planted faults caught
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
