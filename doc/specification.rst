@@ -1877,8 +1877,10 @@ Runs
      - reset in mid-tile while a set loads behind the sweep, in mid-packet
        (at payload beat 100 of a 256-beat weight packet), and while the
        next tile's first set loads behind the previous tile, with the
-       source still sending, and a transfer on each stream in the first
-       cycle after reset ends
+       source still sending. A beat is offered and ``m_axis_tready`` is
+       high in the first cycle after reset ends. ``s_axis_tready`` is low
+       in that cycle, so the beat must be taken one cycle later, and no
+       output beat may come, because reset empties the output staging.
    * - ``+test=reset_min``
      - reset of exactly 2 cycles from random start states, including each
        cycle of one configuration packet and one output slice and a reset
@@ -1903,9 +1905,14 @@ Assertions
 
 The top level carries one assertion for each latency of the register file
 (see `Register file`_), active in every run. The first checks every write
-against every read port that addresses the entry in the next cycle and in
-the write's own cycle. The second checks every lane at every swap against
-the limit of three cycles.
+against every read port that addresses the entry in the next cycle. The
+second checks every lane at every swap against the limit of three cycles.
+A check that the testbench binds into the register file covers the write's
+own cycle. A port that addresses an entry in the cycle in which a lane
+writes it must return the old byte, where the testbench knows that byte
+from an earlier write or read. The register file is a module of its own in
+the RTL only, so ``make bench`` and sign-off's RTL bench carry this check,
+and the netlist and mutant runs do not.
 
 The back side also asserts the staging credits (a last-half group is only
 issued into a free or matching ring slot) and the group spacing of at least
@@ -1931,10 +1938,14 @@ netlists:
 * The clock gate model fails a run when a gate passes a clock edge with its
   enable low while another gate's test enable is low. Every test enable is
   ``scan_en``, so such an edge clocks an idle unit in the functional mode.
+* The clock gate reset check fails a run when a gate's enable is not low in
+  a cycle that follows the third rising edge after ``rst_n`` is first
+  sampled low, while reset lasts (see `Clock and enable activity`_).
 
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
 ``make bench`` and the four-state simulator's bench runs carry the clock
-gate model's check. Two further checks are bound into modules:
+gate model's check. The clock gate reset check is bound into the cell, so
+every build carries it. Two further checks are bound into modules:
 
 * A check bound into every clock gate cell (``ICGx1_ASAP7_75t_L``) fails a
   run when the cell's test enable (``SE``) differs from ``scan_en`` in

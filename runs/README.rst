@@ -341,6 +341,15 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Testbench review fixes (``testbench-review-fixes``)
+     - bench on the RTL, 12 of 12 runs pass, three planted faults caught
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within

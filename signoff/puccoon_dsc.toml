@@ -23,12 +23,14 @@ name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench. The package that it
 # shares with the partial-sum model and the testbench, and the bound checks
-# (SRAM clocks in all five macros, test enables in every clock gate cell,
-# weight register loads in the RTL's pw_weight) are listed here once
+# (SRAM clocks in all five macros, test enables and the reset phase in every
+# clock gate cell, weight register loads in the RTL's pw_weight, and
+# own-cycle reads in the RTL's register file) are listed here once
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
-         "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv"]
+         "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
+         "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -84,6 +86,23 @@ build = "python3 tests/faults/tile_count_held.py"
 command = "make scan-reload"
 says = "scan-reload: FAIL: ports not low in the cycle after the third edge of reset"
 needs = ["build/checks/netlist/puccoon_dsc.v", "build/flow/results/asap7/puccoon_dsc/base/scan_chains.txt"]
+
+# A lane's datapath gate held open into reset, which only the clock gate
+# reset check can see
+[[fault]]
+patch = "tests/faults/lane_gate_reset.patch"
+fails = "bench"
+
+# A register-file read that returns the new byte in the write's own cycle
+[[fault]]
+patch = "tests/faults/reg_file_bypass.patch"
+fails = "bench"
+
+# A layer header at address 1 taken as legal, which shows only through
+# status_error once each illegal packet follows its own reset
+[[fault]]
+patch = "tests/faults/layer_header_address.patch"
+fails = "bench"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -247,6 +247,7 @@ module puccoon_dsc_tb;
   int           tiles_done       = 0;
   int           tile_serial      = 0;
   longint       last_activation_cycle = -10;
+  longint       last_input_cycle      = -10;
   longint       last_header_cycle     = -1;
   int           headers_accepted = 0;
   int           packets_complete = 0;
@@ -696,8 +697,6 @@ module puccoon_dsc_tb;
   function automatic void model_tile_beat(logic [127:0] data, logic last);
     tile_record tile;
     tile = open_tile;
-    if (cycle - last_activation_cycle < 2)
-      fail("two activation beats accepted in consecutive cycles");
     last_activation_cycle = cycle;
     for (int j = 0; j < 16; j++)
       tile.activations[activation_index(tile, tile.beat_row, tile.beat_frame, tile.beat_column,
@@ -918,7 +917,15 @@ module puccoon_dsc_tb;
   longint beats_sent        = 0;
   int     input_gap_percent = 0;
 
-  always @(posedge clk) begin
+  // Step the drivers once every process of the rising edge has run
+  // Tests and the monitor queue beats and set holds at that edge, so the drivers see them in any process order. The
+  // event is triggered nonblocking, because a simulator may run a process waiting on a plain variable at time 0.
+  event drive_step;
+
+  always @(posedge clk)
+    ->> drive_step;
+
+  always @(drive_step) begin
     if (source_presenting && sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
       source_presenting = 1'b0;
       beats_sent++;
@@ -947,7 +954,7 @@ module puccoon_dsc_tb;
   // Output sink
   // ---------------------------------------------------------------------------
 
-  always @(posedge clk) begin
+  always @(drive_step) begin
     if (output_hold_low > 0) begin
       output_hold_low--;
       m_axis_tready <= 1'b0;
@@ -969,7 +976,7 @@ module puccoon_dsc_tb;
   // Tests set reset_hold; only this block drives rst_n, so its edges line up with the design's sampling.
   int reset_hold = 0;
 
-  always @(posedge clk) begin
+  always @(drive_step) begin
     if (reset_hold > 0) begin
       reset_hold--;
       rst_n <= 1'b0;
@@ -1015,7 +1022,7 @@ module puccoon_dsc_tb;
     bit busy_expected;
     bit error_wrong;
     busy_expected = tiles_started > tiles_done;
-    if ((sample_busy === 1'b1) != busy_expected) begin
+    if (sample_busy !== logic'(busy_expected)) begin
       if (!busy_mismatch)
         fail($sformatf("status_busy is %b, expected %0b (tiles started %0d, drained %0d)", sample_busy,
                        busy_expected, tiles_started, tiles_done));
@@ -1023,7 +1030,7 @@ module puccoon_dsc_tb;
     end else begin
       busy_mismatch = 1'b0;
     end
-    error_wrong = (sample_error === 1'b1) ? !error_allowed : error_required;
+    error_wrong = (sample_error === 1'b1) ? !error_allowed : (sample_error !== 1'b0 || error_required);
     if (error_wrong) begin
       if (!error_mismatch)
         fail($sformatf("status_error is %b, expected %0b", sample_error, error_required));
@@ -1126,7 +1133,6 @@ module puccoon_dsc_tb;
         if (checks_enabled)
           note("reset asserted");
         model_reset();
-        macro_watch::armed = 1'b0;
         hold_pending       = 1'b0;
         header_wait        = 0;
         header_on_busy     = 1'b0;
@@ -1143,7 +1149,6 @@ module puccoon_dsc_tb;
         checks_enabled = 1'b1;
         weight_reads_expected     = 0;
         macro_watch::weight_reads = 0;
-        macro_watch::armed        = 1'b1;
         resets_seen++;
         note($sformatf("reset released after %0d low cycles", reset_edges - 2));
       end
@@ -1168,6 +1173,21 @@ module puccoon_dsc_tb;
                                   pending_tiles[i].output_count, pending_tiles[i].output_total)};
     return report;
   endfunction
+
+  // Publish the macro flags in mid-cycle, ahead of the edge that reads them
+  // A write at that edge would race the checks. The checks are disarmed from the first edge that samples rst_n low to
+  // the edge that ends reset, and the partial-sum models see the layer in force in the cycle that the edge ends.
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1)
+      macro_watch::armed = 1'b0;
+    else if (reset_sequence && reset_high_run == 1)
+      macro_watch::armed = 1'b1;
+    macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
+
+    // Wake the clock gate checks in each cycle of reset after the third edge, where every enable must be low
+    if (reset_phase == PHASE_QUIET)
+      -> reset_watch::gates_closed;
+  end
 
   always @(posedge clk) begin
     bit moved;
@@ -1196,10 +1216,19 @@ module puccoon_dsc_tb;
           check_header_wait();
           if (sample_in_valid === 1'b1 && sample_in_ready === 1'b1) begin
             moved = 1'b1;
+            if (cycle - last_input_cycle < 2)
+              fail($sformatf("input beats taken in consecutive cycles, %s beat after a beat at cycle %0d",
+                             sample_in_user === 1'b1 ? "configuration" : "activation", last_input_cycle));
+            last_input_cycle = cycle;
+            // s_axis_tready is low in the first cycle after reset, so a beat offered then is taken in the next
             if (reset_beat_pending) begin
               reset_beat_delay   = cycle - reset_beat_cycle;
               reset_beat_pending = 1'b0;
-              note($sformatf("beat offered in the first cycle after reset taken %0d cycles later", reset_beat_delay));
+              if (reset_beat_delay != 1)
+                fail($sformatf("%s offered in the first cycle after reset, cycle %0d, taken %0d cycles later, 1 expected",
+                               beat_kind(reset_beat_header), reset_beat_cycle, reset_beat_delay));
+              else
+                note($sformatf("beat offered in the first cycle after reset taken %0d cycles later", reset_beat_delay));
             end
             if (parse_state == PARSE_IDLE && sample_in_user === 1'b1 && header_on_busy) begin
               headers_after_busy++;
@@ -1223,13 +1252,13 @@ module puccoon_dsc_tb;
           check_quiet();
         default: ;
       endcase
+    end else if (reset_phase == PHASE_QUIET) begin
+      // Check the ports in the first reset too, which starts from arbitrary register contents
+      check_quiet();
     end
     offer_was_valid = sample_in_valid === 1'b1;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
-
-    // Tell the partial-sum models when the layer has one group and must leave them unused
-    macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
 
     // watchdog
     if (moved || !work_pending() || reset_sequence)
@@ -1595,13 +1624,10 @@ module puccoon_dsc_tb;
                    previous.block_end_beat.size()));
   endtask
 
-  // The beat that waited through reset is a header, taken as on an idle block
+  // The beat that waited through reset is a header, whose delay the monitor checks
   function automatic void expect_header_after_reset();
-    if (!first_cycle_input_offered || !reset_beat_header)
+    if (!first_cycle_input_offered || !reset_beat_header || reset_beat_delay < 0)
       fatal("test sequence fault: no header offered in the first cycle after reset");
-    if (reset_beat_delay != 1)
-      fail($sformatf("header offered in the first cycle after reset, cycle %0d, taken %0d cycles later, 1 expected",
-                     reset_beat_cycle, reset_beat_delay));
   endfunction
 
   // Testbench cycle of a rising edge at the given time
@@ -1948,7 +1974,18 @@ module puccoon_dsc_tb;
       else if (n >= 3)
         cause = $sformatf("tile limit, tile %0d last beat at %0d", tiles[n - 3].id, tiles[n - 3].last_output_cycle);
       if (expected <= appeared + 2) begin
-        note($sformatf("tile %0d first beat appeared %0d, taken %0d, not held", tiles[n].id, appeared, taken));
+        // Next to the drain the cycle follows the line-buffer writes of the tile before, which wait for cycles
+        // free of sweep reads that no port shows.
+        if (appeared + 2 < tiles[n - 1].last_input_cycle + INPUT_SETTLE)
+          note($sformatf("tile %0d first beat appeared %0d, behind the last beat of tile %0d at %0d, taken %0d, not held; no bound beyond the two cycles checked at the transfer, because the writes of tile %0d's last unit set the cycle",
+                         tiles[n].id, appeared, tiles[n - 1].id, tiles[n - 1].last_input_cycle, taken,
+                         tiles[n - 1].id));
+        else if (taken != appeared + 2)
+          fail($sformatf("first beat of tile %0d appeared %0d, not held and clear of the drain, taken %0d, %0d expected",
+                         tiles[n].id, appeared, taken, appeared + 2));
+        else
+          note($sformatf("tile %0d first beat appeared %0d, not held, taken %0d as expected", tiles[n].id, appeared,
+                         taken));
       end else if (expected < tiles[n - 1].last_input_cycle + INPUT_SETTLE) begin
         if (taken < expected)
           fail($sformatf("first beat of tile %0d taken at %0d while held (%s), %0d at the earliest", tiles[n].id,
@@ -2148,7 +2185,8 @@ module puccoon_dsc_tb;
     layer = stimulus::make_layer(16, 20, 10, 4);
 
     // wrong signature, reserved bits, target and range faults are dropped
-    for (int fault = 0; fault < 5; fault++) begin
+    // Each fault follows its own reset, so that status_error must rise for every one of them.
+    for (int fault = 0; fault < 11; fault++) begin
       apply_reset(3);
       configure(layer, $sformatf("header fault %0d: ", fault));
       wait_drained();
@@ -2173,17 +2211,21 @@ module puccoon_dsc_tb;
           beats[0].data[19:16] = 4'($urandom_range(15, 4));
           push_beats(beats);
         end
-        default: begin
-          push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 1020, 8, layer.mode));
-          push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 3, 2, layer.mode));
-          push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 4, 3, layer.mode));
-          push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 30, 4, layer.mode));
+        4: push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 1020, 8, layer.mode));
+        5: push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 3, 2, layer.mode));
+        6: push_beats(stimulus::parameter_packet(TARGET_DEPTHWISE, 4, 3, layer.mode));
+        7: push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 30, 4, layer.mode));
+        8: begin
           beats = stimulus::parameter_packet(TARGET_OUTPUT, 0, 2, layer.mode);
           beats[0].data[63:48] = '0;
           push_beats(beats);
+        end
+        9: begin
           beats = stimulus::layer_packet(layer);
           beats[0].data[47:32] = 16'd1;
           push_beats(beats);
+        end
+        default: begin
           beats = stimulus::layer_packet(layer);
           beats[0].data[63:48] = 16'd2;
           beats[1].last = 1'b0;
@@ -2200,22 +2242,22 @@ module puccoon_dsc_tb;
       wait_drained();
     end
 
-    // illegal layer values leave the layer unconfigured
-    apply_reset(3);
-    configure(layer, "layer values: ");
+    // illegal layer values leave the layer unconfigured, each after its own reset
     begin
       int values[10][4] = '{'{8, 20, 10, 4}, '{24, 20, 10, 4}, '{272, 20, 8, 4}, '{16, 0, 10, 4},
                             '{16, 65, 10, 4}, '{16, 20, 2, 4}, '{64, 20, 33, 4}, '{16, 20, 10, 2},
                             '{16, 20, 10, 257}, '{0, 20, 10, 4}};
       foreach (values[i]) begin
+        apply_reset(3);
+        configure(layer, $sformatf("layer value %0d: ", i));
         beats = stimulus::layer_packet(layer);
         beats[1].data = stimulus::layer_word(values[i][0], values[i][1], values[i][2], values[i][3], 24, 24);
         push_beats(beats);
         send_tile(layer);
+        wait_drained();
+        expect_model_error($sformatf("illegal layer value %0d", i));
       end
     end
-    wait_drained();
-    expect_model_error("illegal layer values");
     if (dropped_tiles != 10)
       fatal("test sequence fault: the tiles behind illegal layer values were not all dropped");
     push_beats(stimulus::layer_packet(layer));
@@ -2290,17 +2332,21 @@ module puccoon_dsc_tb;
 
     // misplaced tlast: the beat count decides where the tile ends
     apply_reset(3);
-    configure(layer, "misplaced tlast: ");
+    configure(layer, "early tlast: ");
     checked_before = tiles_checked;
     beats = stimulus::tile_beats(layer);
     beats[beats.size() / 2].last = 1'b1;
     push_beats(beats);
+    wait_drained();
+    expect_model_error("early tlast");
+    apply_reset(3);
+    configure(layer, "missing tlast: ");
     beats = stimulus::tile_beats(layer);
     beats[beats.size() - 1].last = 1'b0;
     push_beats(beats);
     send_tile(layer);
     wait_drained();
-    expect_model_error("misplaced tlast");
+    expect_model_error("missing tlast");
     if (tiles_checked != checked_before + 3)
       fatal("test sequence fault: the tiles with misplaced tlast were not all counted");
   endtask
