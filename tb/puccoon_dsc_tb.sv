@@ -636,6 +636,7 @@ module puccoon_dsc_tb;
     tile.first_offer_cycle = offer_cycle;
     tile.first_input_cycle = cycle;
     sizes = block_sizes(tile.w_out, tile.h_out, tile.slots);
+    line_buffer_schedule::tile_start(tile.id, layer_e, layer_w_in, layer_h_in, tile.slots, sizes);
     beats = 0;
     foreach (sizes[b]) begin
       beats += sizes[b] * tile.slices;
@@ -693,6 +694,7 @@ module puccoon_dsc_tb;
     for (int j = 0; j < 16; j++)
       tile.activations[activation_index(tile, tile.beat_row, tile.beat_frame, tile.beat_column,
                                         16 * tile.beat_group + j)] = byte'(data[8 * j +: 8]);
+    line_buffer_schedule::beat(tile.beat_frame, tile.beat_row, tile.beat_column, tile.beat_group, data);
     tile.input_count++;
     next_beat_place(tile);
     if (tile.input_count == tile.input_total) begin
