@@ -65,6 +65,16 @@ fails = "bench"
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
 fails = "bench"
 
+# Line-buffer reads outside the schedule and missing from it, which the
+# schedule check sees; the extra read changes no result
+[[fault]]
+patch = "tests/faults/line_buffer_halo_fourth_memory.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_buffer_halo_read_dropped.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
