@@ -2273,8 +2273,13 @@ module puccoon_dsc_tb;
     wait_drained();
     send_tile(two_row);
     send_tile(two_row);
-    while (open_tile == null || open_tile.set_index < 3 || open_tile.beat_group < two_row.e / 32)
+    // Test the handle in a statement of its own, because some simulator builds drop the short-circuit here
+    forever begin
+      if (open_tile != null)
+        if (open_tile.set_index >= 3 && open_tile.beat_group >= two_row.e / 32)
+          break;
       @(posedge clk);
+    end
     note($sformatf("tile %0d open at beat %0d, set %0d group %0d row %0d, %0d output beats out", open_tile.id,
                    open_tile.input_count, open_tile.set_index, open_tile.beat_group, open_tile.beat_row,
                    open_tile.output_count));
