@@ -419,13 +419,11 @@ covers the case, or says that none does.
        R+2, and each beat is written as exactly two words into memory
        R mod 4 of its frame, the first three cycles after its transfer at
        the earliest.
-     - not covered by a committed check. The SRAM clock gate check (run
-       record SRAM clock gates) fails a macro clock edge outside an access
-       but not an access outside the schedule, and the results of
-       ``+test=narrow`` and ``+test=block_cycles`` (``w_out`` of 1 to 8)
-       show a missing read but not an extra one. The schedule was compared
-       once with every line-buffer enable of the twelve runs of the run
-       list by a check kept outside the repository.
+     - the line-buffer schedule check (Puccoon-DSC specification,
+       Assertions, and run record Line-buffer schedule check), which
+       compares every access of the twelve memories with the schedule in
+       every cycle of the twelve bench runs and sign-off's coverage runs. The netlist and mutant runs
+       do not carry it, because it takes the sweep issue from the RTL.
    * - W6
      - The Clocking section hung each gate from its branch root or one
        level below because the tree behind a gate is as deep as the tree

@@ -1936,6 +1936,19 @@ Sign-off builds the clock gate cell from the kit's Liberty view, so only
 ``make bench`` and the four-state simulator's bench runs carry the third
 check.
 
+A schedule check bound into ``line_buffer`` compares the accesses of the
+twelve line-buffer memories with the schedule of `Line buffers`_ in every
+cycle. It takes each sweep's issue cycle from ``sweep_issue``, and the
+block's positions and rows and each beat's frame, row, column and channel
+group from the testbench's model. It fails a run on a read that the
+schedule does not give, a scheduled read that is missing, two sweeps that
+read one frame in the same cycle, and a write to the wrong memory, word or
+half or earlier than three cycles after its beat, and on a beat or a sweep
+still outstanding when the run ends. ``sweep_issue`` is not a port signal,
+so the check is present only where the RTL is simulated (``make bench``,
+the four-state simulator's bench runs and sign-off's bench and coverage
+runs), and not in the netlist and mutant runs.
+
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat
 to its last output beat.
