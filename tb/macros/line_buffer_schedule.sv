@@ -37,7 +37,6 @@ package line_buffer_schedule;
   int row_count     = 0;
   int open_tile     = 0;
   int open_e        = 0;
-  int open_w_in     = 0;
   int open_slots    = 1;
   int open_row_base = 0;
 
@@ -58,7 +57,6 @@ package line_buffer_schedule;
       return;
     open_tile     = tile;
     open_e        = e;
-    open_w_in     = w_in;
     open_slots    = slots;
     open_row_base = row_count;
     first = 0;
@@ -154,7 +152,7 @@ module line_buffer_schedule_check #(
 
   // Output row served by a position of a block, counted on across tiles
   function automatic int served_row(block_t block, int position);
-    return block.row_base + (block.first + position) / block.w_out;
+    return (block.row_base + (block.first + position) / block.w_out) % 4096;
   endfunction
 
   function automatic bit window_start(block_t block, int position);
