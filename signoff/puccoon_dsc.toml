@@ -25,12 +25,14 @@ name = "fakeram7_256x256"
 # shares with the partial-sum model and the testbench, and the bound checks
 # (SRAM clocks in all five macros, test enables and the reset phase in every
 # clock gate cell, weight register loads in the RTL's pw_weight, and
-# own-cycle reads in the RTL's register file) are listed here once
+# own-cycle reads in the RTL's register file, and the line-buffer schedule in
+# the RTL's line buffers) are listed here once
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
          "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
-         "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv"]
+         "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv",
+         "tb/macros/line_buffer_schedule.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -102,6 +104,16 @@ fails = "bench"
 # status_error once each illegal packet follows its own reset
 [[fault]]
 patch = "tests/faults/layer_header_address.patch"
+fails = "bench"
+
+# Line-buffer reads outside the schedule and missing from it, which the
+# schedule check sees; the extra read changes no result
+[[fault]]
+patch = "tests/faults/line_buffer_halo_fourth_memory.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/line_buffer_halo_read_dropped.patch"
 fails = "bench"
 
 [[inserted]]
