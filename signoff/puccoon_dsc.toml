@@ -22,11 +22,13 @@ name = "fakeram_256x64"
 name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench; the package that it
-# shares with the partial-sum model and the testbench, and the clock gate
-# check that is bound into all five macros, are listed here once
+# shares with the partial-sum model and the testbench, the clock gate check
+# that is bound into all five macros, and the idle check that is bound into
+# them and into the clock gate cell, are listed here once
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv"]
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
+         "tb/macros/idle_gate_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]

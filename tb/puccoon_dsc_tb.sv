@@ -1219,6 +1219,38 @@ module puccoon_dsc_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Idle state for the clock gate checks bound into the gate cells and macros
+  // ---------------------------------------------------------------------------
+
+  localparam int IDLE_AFTER_BEAT = 4;
+  localparam int CLOCK_GATES     = 86;
+  localparam int SRAM_CLOCK_PINS = 22;
+
+  longint cycles_since_beat   = IDLE_AFTER_BEAT;
+  longint last_beat_spacing   = 0;
+  longint idle_entry_delay    = 0;
+  longint idle_cycles_watched = 0;
+
+  // Mark the cycle idle from the ports, in mid-cycle
+  // The bound checks read the flag at the next rising edge, so it has settled half a cycle before they look.
+  always @(negedge clk) begin
+    bit idle_now;
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      last_beat_spacing = cycles_since_beat + 1;
+      cycles_since_beat = 0;
+    end else begin
+      cycles_since_beat++;
+    end
+    idle_now = checks_enabled && !reset_sequence && rst_n === 1'b1 && status_busy === 1'b0 &&
+               s_axis_tvalid === 1'b0 && cycles_since_beat >= IDLE_AFTER_BEAT;
+    if (idle_now && !macro_watch::idle)
+      idle_entry_delay = cycles_since_beat;
+    if (idle_now)
+      idle_cycles_watched++;
+    macro_watch::idle = idle_now;
+  end
+
+  // ---------------------------------------------------------------------------
   // Stimulus: values, packets and tiles
   // ---------------------------------------------------------------------------
 
@@ -2613,6 +2645,13 @@ module puccoon_dsc_tb;
                results_zero * 100 / results_total, exact_halves);
     $display("pointwise weight macros read %0d times since the last reset, %0d expected", macro_watch::weight_reads,
              weight_reads_expected);
+    $display("idle check: %0d clock gates and %0d SRAM clock pins watched in %0d idle cycles, %0d found active",
+             macro_watch::idle_gates, macro_watch::idle_clock_pins, idle_cycles_watched, macro_watch::idle_faults);
+    if (macro_watch::idle_gates != CLOCK_GATES || macro_watch::idle_clock_pins != SRAM_CLOCK_PINS)
+      fail($sformatf("idle check bound to %0d clock gates and %0d SRAM clock pins, %0d and %0d expected",
+                     macro_watch::idle_gates, macro_watch::idle_clock_pins, CLOCK_GATES, SRAM_CLOCK_PINS));
+    if (macro_watch::idle_faults != 0)
+      fail($sformatf("%0d clock gate enables or SRAM clock edges in idle cycles", macro_watch::idle_faults));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
