@@ -1869,6 +1869,9 @@ Runs
        ``status_error``, the next layer, that the header is taken in the
        cycle after ``status_busy`` falls, and that the first beat of a tile
        behind a fully swept tile is taken two cycles after it appears.
+       Ends with 40 idle cycles after the last tile and after a short
+       packet of each of the four targets, whose last beat comes two cycles
+       after the one before, so that idle begins four cycles after it.
    * - ``+test=illegal_config``
      - wrong signature, non-zero reserved bits, illegal target, address or
        length outside the target, illegal layer values, truncated packet,

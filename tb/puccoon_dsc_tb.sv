@@ -1222,9 +1222,11 @@ module puccoon_dsc_tb;
   // Idle state for the clock gate checks bound into the gate cells and macros
   // ---------------------------------------------------------------------------
 
-  localparam int IDLE_AFTER_BEAT = 4;
-  localparam int CLOCK_GATES     = 86;
-  localparam int SRAM_CLOCK_PINS = 22;
+  localparam int IDLE_AFTER_BEAT   = 4;
+  localparam int IDLE_WATCH_CYCLES = 40;
+  localparam int IDLE_WAIT_LIMIT   = 1000;
+  localparam int CLOCK_GATES       = 86;
+  localparam int SRAM_CLOCK_PINS   = 22;
 
   longint cycles_since_beat   = IDLE_AFTER_BEAT;
   longint last_beat_spacing   = 0;
@@ -1483,6 +1485,38 @@ module puccoon_dsc_tb;
   task automatic wait_sent();
     while (!source_idle())
       @(posedge clk);
+  endtask
+
+  // Wait for idle, then stay in it for the given number of cycles
+  task automatic watch_idle(string what, int count);
+    int seen;
+    int waited;
+    seen   = 0;
+    waited = 0;
+    while (seen < count) begin
+      @(posedge clk);
+      if (macro_watch::idle)
+        seen++;
+      else if (seen > 0)
+        fatal($sformatf("test sequence fault: idle after %s ended after %0d cycles", what, seen));
+      else if (++waited > IDLE_WAIT_LIMIT)
+        fatal($sformatf("test sequence fault: no idle within %0d cycles after %s", IDLE_WAIT_LIMIT, what));
+    end
+    note($sformatf("idle after %s from %0d cycles after the last input beat, %0d cycles watched", what,
+                   idle_entry_delay, count));
+  endtask
+
+  // Send a packet to the idle block at full rate, then watch the gates in the idle cycles after its last beat
+  task automatic packet_then_idle(beat_queue_t packet, string what);
+    push_beats(packet);
+    wait_sent();
+    if (last_beat_spacing != 2)
+      fatal($sformatf("test sequence fault: the last beat of the %s packet came %0d cycles after the one before, 2 expected",
+                      what, last_beat_spacing));
+    watch_idle({"the ", what, " packet"}, IDLE_WATCH_CYCLES);
+    if (idle_entry_delay != IDLE_AFTER_BEAT)
+      fatal($sformatf("test sequence fault: idle began %0d cycles after the %s packet's last beat, %0d expected",
+                      idle_entry_delay, what, IDLE_AFTER_BEAT));
   endtask
 
   // Compare the weight macro reads since reset with those of the tiles that ran
@@ -2014,7 +2048,8 @@ module puccoon_dsc_tb;
     note($sformatf("%0d layers timed in %0d cycles", timed.size(), cycle - started));
   endtask
 
-  // Covers R4: a packet between tiles waits for the drain, a packet inside a tile has no effect
+  // Covers R4: a packet between tiles waits for the drain, a packet inside a tile has no effect,
+  // and every clock gate stays closed in idle after a tile and after each kind of packet
   task automatic run_config_between();
     layer_t first;
     layer_t second;
@@ -2090,6 +2125,15 @@ module puccoon_dsc_tb;
       push_beats(stimulus::parameter_packet(TARGET_POINTWISE, 4 * c, 3, second.mode));
     send_tile(second);
     wait_drained();
+
+    // Idle after the tile and after a short packet of each target, with every clock gate closed
+    // Each packet's last beat comes two cycles after the one before, so its last writes fall just ahead of idle.
+    watch_idle("the last tile", IDLE_WATCH_CYCLES);
+    packet_then_idle(stimulus::layer_packet(second), "layer-register");
+    packet_then_idle(stimulus::parameter_packet(TARGET_DEPTHWISE, 2 * second.e - 4, 4, second.mode), "depthwise");
+    packet_then_idle(stimulus::parameter_packet(TARGET_POINTWISE, 4 * second.e - 4, 4, second.mode),
+                     "pointwise-weight");
+    packet_then_idle(stimulus::parameter_packet(TARGET_OUTPUT, 28, 4, second.mode), "output-parameter");
   endtask
 
   // Covers R5: illegal headers, cut and overlong packets, early activations, misplaced tlast
