@@ -65,6 +65,17 @@ fails = "bench"
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
 fails = "bench"
 
+# A gate still open at the start of idle, which only the idle check sees, and
+# the idle check one cycle early, which the last write of an
+# output-parameter beat breaks on the real design
+[[fault]]
+patch = "tests/faults/out_param_enable_after_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_one_cycle_early.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
