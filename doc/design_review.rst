@@ -391,8 +391,10 @@ covers the case, or says that none does.
        transferred at the input (Idle activity), and a measurement of idle
        power starts after the input parser's walk has ended, with the input
        pins steady.
-     - not covered. No run looks at the gate enables after a packet, and
-       the idle run of run record Power breakdown sends no packet.
+     - The idle check (specification, Assertions) in every run, and
+       ``+test=config_between``, which idles for 40 cycles after a tile and
+       after a packet of each target sent at full rate. Counted from c+3,
+       the check fails on the output-parameter gate.
    * - W4
      - After scan shift every control register holds pattern values. A
        pattern that leaves a tile count above zero keeps ``status_busy``

@@ -1936,8 +1936,17 @@ netlists:
   ``scan_en``, so such an edge clocks an idle unit in the functional mode.
 
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
-``make bench`` and the four-state simulator's bench runs carry the third
-check.
+``make bench`` and the four-state simulator's bench runs carry the clock
+gate model's check.
+
+The idle check fails a run when the enable of any clock gate is not low, or
+any SRAM clock pin rises, in a cycle in which the block is idle (see `Idle
+activity`_). The testbench decides idle from the ports in mid-cycle. The
+check is bound into the clock gate cell and the macro models, so it is
+present in every build, and it samples each enable in mid-cycle, as the
+gate's latch does, and judges it at the rising edge that ends the cycle. A
+run also fails when the check is bound to other than 86 gates and 22 SRAM
+clock pins.
 
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat
