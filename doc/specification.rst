@@ -1942,11 +1942,12 @@ gate model's check.
 The idle check fails a run when the enable of any clock gate is not low, or
 any SRAM clock pin rises, in a cycle in which the block is idle (see `Idle
 activity`_). The testbench decides idle from the ports in mid-cycle. The
-check is bound into the clock gate cell and the macro models, so it is
-present in every build, and it samples each enable in mid-cycle, as the
-gate's latch does, and judges it at the rising edge that ends the cycle. A
-run also fails when the check is bound to other than 86 gates and 22 SRAM
-clock pins.
+check is bound into the clock gate cell and the macro models. It samples
+each enable in mid-cycle, as the gate's latch does, and judges it at the
+rising edge that ends the cycle. Sign-off's gate-level runs fold the cell
+into the netlist, so there only the 22 SRAM clock pins are watched. A run
+fails when the check is bound to other than 22 SRAM clock pins, or to a
+number of gates other than 86 or none.
 
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat
