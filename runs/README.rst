@@ -321,6 +321,16 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Clock gate enables in idle (``idle-gate-check``)
+     - sign-off bench and gate-level runs PASS with the idle check, which
+       fails on its two planted faults
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
