@@ -1869,6 +1869,9 @@ Runs
        ``status_error``, the next layer, that the header is taken in the
        cycle after ``status_busy`` falls, and that the first beat of a tile
        behind a fully swept tile is taken two cycles after it appears.
+       Ends with 40 idle cycles after the last tile and after a short
+       packet of each of the four targets, whose last beat comes two cycles
+       after the one before, so that idle begins four cycles after it.
    * - ``+test=illegal_config``
      - wrong signature, non-zero reserved bits, illegal target, address or
        length outside the target, illegal layer values, truncated packet,
@@ -1944,15 +1947,18 @@ netlists:
 
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
 ``make bench`` and the four-state simulator's bench runs carry the clock
-gate model's check. The clock gate reset check is bound into the cell, so
-every build carries it. Two further checks are bound into modules:
+gate model's check. Sign-off's gate-level runs fold every kit cell into
+the netlist, so the checks bound into the clock gate cell are present in
+the RTL runs and the mutant check, but not in the gate-level runs. The
+clock gate reset check is bound into the cell. Two further checks are
+bound into modules:
 
 * A check bound into every clock gate cell (``ICGx1_ASAP7_75t_L``) fails a
   run when the cell's test enable (``SE``) differs from ``scan_en`` in
   mid-cycle, from the first rising edge on. The testbench publishes the
   level that it drives on ``scan_en``. The check is present whichever model
-  stands for the cell, so it runs on the RTL, on the netlists and in
-  sign-off's mutant check.
+  stands for the cell, so it runs on the RTL and in sign-off's mutant
+  check.
 * A check bound into ``pw_weight`` fails a run when the weight register
   loads at an edge other than the end of a cycle that follows a weight
   macro read, or holds at such an edge (see `Clock and enable
@@ -1975,6 +1981,16 @@ still outstanding when the run ends. ``sweep_issue`` is not a port signal,
 so the check is present only where the RTL is simulated (``make bench``,
 the four-state simulator's bench runs and sign-off's bench and coverage
 runs), and not in the netlist and mutant runs.
+
+The idle check fails a run when the enable of any clock gate is not low, or
+any SRAM clock pin rises, in a cycle in which the block is idle (see `Idle
+activity`_). The testbench decides idle from the ports in mid-cycle. The
+check is bound into the clock gate cell and the macro models. It samples
+each enable in mid-cycle, as the gate's latch does, and judges it at the
+rising edge that ends the cycle. Sign-off's gate-level runs fold the cell
+into the netlist, so there only the 22 SRAM clock pins are watched. A run
+fails when the check is bound to other than 22 SRAM clock pins, or to a
+number of gates other than 86 or none.
 
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat

@@ -22,15 +22,15 @@ name = "fakeram_256x64"
 name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench. The package that it
-# shares with the partial-sum model and the testbench, and the bound checks
-# (SRAM clocks in all five macros, test enables and the reset phase in every
-# clock gate cell, weight register loads in the RTL's pw_weight, and
-# own-cycle reads in the RTL's register file, and the line-buffer schedule in
-# the RTL's line buffers) are listed here once
+# shares with the partial-sum model and the testbench, and the bound checks,
+# are listed here once: SRAM clocks in all five macros, idle activity in the
+# macros and every clock gate cell, test enables and the reset phase in every
+# clock gate cell, and in the RTL alone the weight register's loads, the
+# register file's own-cycle reads and the line-buffer schedule
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
-         "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
+         "tb/macros/idle_gate_check.sv", "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
          "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv",
          "tb/macros/line_buffer_schedule.sv"]
 
@@ -114,6 +114,17 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/line_buffer_halo_read_dropped.patch"
+fails = "bench"
+
+# A gate still open at the start of idle, which only the idle check sees, and
+# the idle check one cycle early, which the last write of an
+# output-parameter beat breaks on the real design
+[[fault]]
+patch = "tests/faults/out_param_enable_after_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_one_cycle_early.patch"
 fails = "bench"
 
 [[inserted]]
