@@ -344,8 +344,8 @@ covers the case, or says that none does.
        and 160 x 20 at 5), ``+test=narrow`` (blocks cut short at S = 1 and
        2, and blocks of eight over several rows at S of 2 to 16),
        ``+test=output_stall`` (the row-slot rule on a strip with six-row
-       blocks). No run crosses the wrap of the 12-bit row count with a
-       sweep over several row breaks.
+       blocks), and ``+test=narrow`` again for a block of eight output rows
+       at S = 32 whose sweeps cross the wrap of the 12-bit row count.
    * - W1
      - An 8-row tile is open with rows 0 to 4 sent when a legal
        pointwise-weight header (address 0, length 4) arrives. The write rule

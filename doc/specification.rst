@@ -1887,7 +1887,11 @@ Runs
    * - ``+test=narrow``
      - ``w_out`` of 1 to 7, two tiles each, with blocks of eight over
        several output rows at S of 2 to 16, and blocks cut short at S = 2
-       (``w_out`` of 1) and S = 1 (``w_out`` of 3 and 5)
+       (``w_out`` of 1) and S = 1 (``w_out`` of 3 and 5). Then tiles of
+       16 x 16 at ``w_in`` 3 (S = 32) take the input row count past 4,095.
+       Their height is chosen so that one block reads rows 4,092 to 4,101
+       and its sweeps cross row breaks on both sides of the wrap, with whole
+       blocks before and after it in its tile.
    * - ``+test=output_stall``
      - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
        block's last half and at other points. Then a tile of 32 x 36 with

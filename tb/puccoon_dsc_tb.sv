@@ -2443,10 +2443,11 @@ module puccoon_dsc_tb;
       fatal("test sequence fault: no tile checked after the two-cycle resets");
   endtask
 
-  // Narrow strips, whose blocks span up to 4S - 2 output rows, at several row-slot counts
+  // Narrow strips, whose blocks span up to 4S - 2 output rows, at several row-slot counts, then the row count
+  // taken past its 12-bit wrap
   task automatic run_narrow();
     layer_t layers[$];
-    cycle_limit = 200000;
+    cycle_limit = 300000;
     output_stall_percent = 5;
     output_burst_max     = 4;
     layers.push_back(stimulus::make_layer(32, 8, 3, 21));
@@ -2473,6 +2474,66 @@ module puccoon_dsc_tb;
       send_tile(layers[i]);
     end
     wait_drained();
+    check_row_wrap();
+  endtask
+
+  // Run a block of eight output rows across the wrap of the 12-bit input row count
+  // Rows count on from tile to tile since reset, so tall tiles of the cheapest layer (e = 16, w_in = 3, S = 32,
+  // about 25 cycles a row) bring the count to the wrap. Their height puts row 4,096 five rows into a block of the
+  // last tile, so that the block's sweeps cross row breaks on both sides of it, with whole blocks before and after.
+  task automatic check_row_wrap();
+    localparam int WRAP = 4096;
+    layer_t layer;
+    int     rows;
+    int     height;
+    int     offset;
+    int     tiles;
+    int     wrap_tile;
+    int     wrap_row;
+    longint started;
+    if (resets_seen != 1 || pending_tiles.size() != 0)
+      fatal("test sequence fault: the row count since reset is not known");
+
+    // count the rows since reset
+    rows = 0;
+    foreach (finished_tiles[i])
+      rows += finished_tiles[i].layer.h_in;
+
+    // pick the height that leaves the fewest rows after the wrap
+    height = 0;
+    offset = 0;
+    for (int h = 256; h >= 64; h--) begin
+      int o;
+      o = (WRAP - rows) % h;
+      if (o % 8 == 4 && o >= 12 && o + 14 <= h && (height == 0 || h - o < height - offset)) begin
+        height = h;
+        offset = o;
+      end
+    end
+    if (height == 0)
+      fatal($sformatf("test sequence fault: no tile height puts the wrap inside a block after %0d rows", rows));
+    tiles     = (WRAP - rows) / height + 1;
+    wrap_tile = tile_serial + tiles - 1;
+    wrap_row  = rows + (tiles - 1) * height;
+    layer     = stimulus::make_layer(16, 16, 3, height);
+    configure(layer, "row wrap: ");
+    note($sformatf("row wrap: %0d rows since reset, %0d tiles of %0d rows, tile %0d starts at row %0d", rows, tiles,
+                   height, wrap_tile, wrap_row));
+    note($sformatf("row wrap: block %0d of tile %0d has output rows %0d to %0d and reads input rows %0d to %0d",
+                   offset / 8, wrap_tile, WRAP - 4, WRAP + 3, WRAP - 4, WRAP + 5));
+
+    // send every tile at once and check all of their outputs
+    started = cycle;
+    repeat (tiles)
+      send_tile(layer);
+    wait_drained();
+    if (finished_tiles.size() == 0)
+      fatal("test sequence fault: no tile checked after the row wrap");
+    if (last_tile().id != wrap_tile)
+      fatal($sformatf("test sequence fault: tile %0d checked last, tile %0d takes the count past the wrap",
+                      last_tile().id, wrap_tile));
+    note($sformatf("row wrap: %0d tiles checked, the count ends at row %0d (%0d after the wrap), %0d cycles", tiles,
+                   wrap_row + height, wrap_row + height - WRAP, cycle - started));
   endtask
 
   // Covers R1 and R3: a long output stall at 36 output channels, mid-block, then random stalls
