@@ -63,6 +63,15 @@ fails = "bench"
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
 fails = "bench"
 
+# Row numbers compared as plain numbers, which only the run across the 12-bit wrap of the row count can see
+[[fault]]
+patch = "tests/faults/sweep_row_check_plain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/input_row_limit_plain.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
