@@ -497,8 +497,10 @@ class StreamModel:
 
 SWEEP_CYCLES = 24
 SWEEPS_PER_HALF = 4
-UNIT_DRAIN = 4
-READ_RELEASE = 6
+FILL_TO_GROUP = 40
+HALF_RELEASE = 33
+FIRST_WRITE = 3
+WRITTEN_TO_ISSUE = 2
 
 
 def unit_cycles(rows, w_in):
@@ -506,70 +508,168 @@ def unit_cycles(rows, w_in):
     return 2 * 3 * rows * w_in
 
 
+def sweep_reads(issue, block):
+    """(cycle, frame, output row) of every line-buffer read of a sweep issued in the given cycle.
+
+    A read counts in the cycle in which the macro's registered enable is high.
+    The main read of position i of a block of n comes in cycle
+    issue + 4 + 3(8 - n) + 3i + f, and a window that starts there (the block's
+    first position, or a position in column 0) adds two halo reads in the two
+    cycles before it.
+    """
+    first = issue + 4 + 3 * (POSITIONS_PER_BLOCK - len(block))
+    for index, (y, x) in enumerate(block):
+        window = index == 0 or x == 0
+        for frame in range(3):
+            cycle = first + 3 * index + frame
+            yield cycle, frame, y
+            if window:
+                yield cycle - 1, frame, y
+                yield cycle - 2, frame, y
+
+
+class TileTiming:
+    """Cycle times of one tile at full input rate under the design's line-buffer rules.
+
+    The input takes the beats in tile order. A beat is taken two cycles after
+    the one before at the earliest, and not before the cycle after its frame's
+    holding register has written its previous beat. A beat of row R and
+    channel group b also waits while R lies more than 4S - 1 rows past the
+    first row of the oldest block that still has to read group b, where a half
+    counts as read for the input HALF_RELEASE cycles after its last sweep is
+    issued. That is the sequencer's count of 30 from the cycle before the
+    issue, then one cycle each for the count register, the two release
+    registers and the input's ready register. The holding register writes the
+    beat's two words into memory R mod 4 of its frame in the first two cycles,
+    from FIRST_WRITE cycles after the beat on, in which no read of the frame
+    enables that memory. A read for output row y enables every memory but
+    (y + 3) mod 4. A unit (one channel group of a set) is written in the cycle
+    of its last word, and both the next unit's first beat and the sweeps that
+    need the unit come WRITTEN_TO_ISSUE cycles later at the earliest.
+
+    The sweeps of a half are issued at least SWEEP_CYCLES apart once their
+    group is written. The array starts a half FILL_TO_GROUP cycles after its
+    last sweep, and the next half's last sweep goes once that start has
+    passed and the array has at most FILL_TO_GROUP cycles left, so at least
+    FILL_TO_GROUP + 1 cycles and the array's time for a half,
+    4L x ceil(oc/L), after the last sweep before.
+
+    The model leaves out the block walks, which the sweeps hide, the start
+    of the tile and the output staging, whose port is taken as never held.
+    Rows are counted from 0, and the block after the tile's last one starts
+    at row h_in.
+    """
+
+    def __init__(self, e, oc, w_in, h_in, lanes=4, slots=None):
+        self.w_in = w_in
+        self.slots = row_slots(e, w_in) if slots is None else slots
+        self.groups = e // 16
+        self.halves = e // (4 * lanes)
+        self.group_halves = self.halves // self.groups
+        self.array_half = 4 * lanes * -(-oc // lanes)
+        self.blocks = blocks(h_in - 2, w_in - 2, self.slots)
+        self.first_rows = [block[0][0] for block in self.blocks] + [h_in]
+        self.reads = ({}, {}, {})
+        self.last_sweeps = [[None] * self.halves for _ in self.blocks]
+        self.lanes_free = 0
+        self.array_free = 0
+        self.oldest = 0
+        self.halves_read = 0
+        self.next_beat = 0
+        self.hold_free = [0, 0, 0]
+
+    def run(self):
+        """Issue cycle of the last sweep of each block."""
+        written = [0] * self.groups
+        for index, rows in enumerate(block_sets(self.blocks)):
+            for group in range(self.groups):
+                if rows:
+                    written[group] = self.load_unit(rows, group)
+                for half in range(group * self.group_halves, (group + 1) * self.group_halves):
+                    self.issue_half(index, half, written[group])
+        return [times[-1] for times in self.last_sweeps]
+
+    def load_unit(self, rows, group):
+        """Take one unit of beats and return the cycle in which its last word is written."""
+        beat = self.next_beat
+        for row in rows:
+            for _column in range(self.w_in):
+                for frame in range(3):
+                    beat = self.row_free(row, group, max(beat, self.hold_free[frame]))
+                    first = self.write_cycle(frame, row % 4, beat + FIRST_WRITE)
+                    second = self.write_cycle(frame, row % 4, first + 1)
+                    self.hold_free[frame] = second + 1
+                    beat += 2
+        written = max(self.hold_free) - 1
+        self.next_beat = written + WRITTEN_TO_ISSUE
+        return written
+
+    def write_cycle(self, frame, memory, cycle):
+        """First cycle from the given one in which the frame's reads leave the memory free."""
+        reads = self.reads[frame]
+        while reads.get(cycle, memory) != memory:
+            cycle += 1
+        return cycle
+
+    def oldest_at(self, cycle):
+        """The oldest block that still reads and the number of its halves read, as the input sees them.
+
+        Halves are read in order and the input asks in rising cycles, so both counts only move on.
+        """
+        while True:
+            times = self.last_sweeps[self.oldest]
+            while (self.halves_read < self.halves and times[self.halves_read] is not None
+                   and times[self.halves_read] + HALF_RELEASE <= cycle):
+                self.halves_read += 1
+            if self.halves_read < self.halves or self.oldest == len(self.blocks) - 1:
+                return self.oldest, self.halves_read
+            self.oldest += 1
+            self.halves_read = 0
+
+    def row_free(self, row, group, cycle):
+        """First cycle from the given one in which rule 1 lets a beat of the row and group in."""
+        while True:
+            block, halves_read = self.oldest_at(cycle)
+            later = halves_read // self.group_halves > group
+            if row <= self.first_rows[block + 1 if later else block] + 4 * self.slots - 1:
+                return cycle
+            times = self.last_sweeps[block]
+            if halves_read == self.halves or times[halves_read] is None:
+                raise RuntimeError(f"row {row} waits for a half of block {block} that is never swept")
+            cycle = times[halves_read] + HALF_RELEASE
+
+    def issue_half(self, index, half, written):
+        issue = max(written + WRITTEN_TO_ISSUE, self.lanes_free)
+        for slot in range(SWEEPS_PER_HALF):
+            if slot == SWEEPS_PER_HALF - 1:
+                issue = max(issue, self.array_free)
+            for cycle, frame, row in sweep_reads(issue, self.blocks[index]):
+                assert cycle not in self.reads[frame], "two sweeps read one frame in one cycle"
+                self.reads[frame][cycle] = (row + 3) % 4
+            last = issue
+            issue += SWEEP_CYCLES
+        self.lanes_free = issue
+        self.array_free = last + max(FILL_TO_GROUP + 1, self.array_half)
+        self.last_sweeps[index][half] = last
+
+
 def block_cycles(e, oc, w_in, lanes=4, slots=None):
     """Estimated steady-state cycles per block, averaged over a long tile at full input rate.
 
-    The estimate follows the line-buffer rules half by half. Unit b of a set
-    (channel group b of its rows) takes unit_cycles plus UNIT_DRAIN for the
-    holding registers, follows the unit before it on the stream, and starts
-    no earlier than READ_RELEASE cycles after the last block that reads the
-    rows it replaces, 4S rows back, has finished reading half b. Half b of a
-    block starts when the lanes are free and unit b of its set is written,
-    and the lanes end a half no earlier than the array ends the half before.
-    The array takes each half once the lanes have filled it. The lane
-    pipeline depth is not counted. S is the layer's number of row slots
-    unless slots gives another, and it sets the block lengths as well.
+    The tile runs under the rules of TileTiming, and each block is timed by
+    the issue of its last sweep. S is the layer's number of row slots unless
+    slots gives another, and it sets the block lengths as well.
     """
     w_out = w_in - 2
-    if slots is None:
-        slots = row_slots(e, w_in)
-    replaced = 4 * slots
-    half_channels = 4 * lanes
-    halves = e // half_channels
-    lane_half = SWEEPS_PER_HALF * SWEEP_CYCLES
-    array_half = half_channels * -(-oc // lanes)
 
     # Simulate a tile long enough for the start-up to die away
-    h_in = 40 * math.lcm(POSITIONS_PER_BLOCK, w_out) // w_out + 2
-    tile_blocks = blocks(h_in - 2, w_out, slots)
-    sets = block_sets(tile_blocks)
-    last_reader = {}
-    for index, block in enumerate(tile_blocks):
-        for row in range(block[0][0], block[-1][0] + 3):
-            last_reader[row] = index
-
-    stream_free = 0
-    written = [0] * halves
-    read_end = []
-    lane_free = 0
-    array_end = 0
-    block_end = []
-    for index, block in enumerate(tile_blocks):
-
-        # Load the block's row set group by group
-        rows = sets[index]
-        if rows:
-            for half in range(halves):
-                start = stream_free
-                for row in rows:
-                    if row >= replaced:
-                        start = max(start, read_end[last_reader[row - replaced]][half] + READ_RELEASE)
-                stream_free = start + unit_cycles(len(rows), w_in) + UNIT_DRAIN
-                written[half] = stream_free
-
-        # Fill and project the block half by half
-        ends = []
-        for half in range(halves):
-            start = max(lane_free, written[half])
-            lane_free = max(start + lane_half, array_end)
-            ends.append(lane_free)
-            array_end = max(array_end, lane_free) + array_half
-        read_end.append(ends)
-        block_end.append(array_end)
+    h_in = 16 * math.lcm(POSITIONS_PER_BLOCK, w_out) // w_out + 2
+    timing = TileTiming(e, oc, w_in, h_in, lanes, slots)
+    times = timing.run()
 
     # Average between row-aligned blocks in the second half of the tile
     # The tile's last block is left out, because its set can be short.
-    aligned = [index for index, block in enumerate(tile_blocks[:-1]) if block[0][1] == 0]
-    first = next(index for index in aligned if index >= len(tile_blocks) // 2)
+    aligned = [index for index, block in enumerate(timing.blocks[:-1]) if block[0][1] == 0]
+    first = next(index for index in aligned if index >= len(timing.blocks) // 2)
     last = aligned[-1]
-    return Fraction(block_end[last] - block_end[first], last - first)
+    return Fraction(times[last] - times[first], last - first)

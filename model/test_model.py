@@ -522,9 +522,13 @@ def test_block_cycles_table(e, oc, w_in, unit, expected):
 
 
 def test_block_cycles_one_half_waits_for_rows():
-    # With one half a block and one row slot, every block of two rows waits for the reads, the release and a whole unit
-    unit = model.unit_cycles(2, 6) + model.UNIT_DRAIN
-    assert model.block_cycles(16, 24, 6, slots=1) == 96 + model.READ_RELEASE + unit
+    # With one half a block and one row slot, each set of two rows replaces rows that the block before reads. Its
+    # unit of 36 beats starts when that block's half counts as read, its last beat writes two words with no sweep
+    # in the way, and the four sweeps of the next block follow the unit.
+    unit = model.unit_cycles(2, 6) - 2
+    last_beat = model.FIRST_WRITE + 1 + model.WRITTEN_TO_ISSUE
+    sweeps = (model.SWEEPS_PER_HALF - 1) * model.SWEEP_CYCLES
+    assert model.block_cycles(16, 24, 6, slots=1) == model.HALF_RELEASE + unit + last_beat + sweeps
     assert model.block_cycles(16, 24, 6) == 96
     assert model.block_cycles(16, 24, 10) == 96
 
@@ -540,21 +544,42 @@ def test_block_cycles_two_lanes():
     assert model.block_cycles(128, 4, 10, lanes=2) == 1536
 
 
-# Puccoon-DSC specification, Block time: e, oc, w_out of narrow strips, where the input binds or not
-NARROW_TABLE = [
-    (128, 32, 1, True),
-    (16, 24, 1, True),
-    (176, 20, 1, True),
-    (256, 24, 1, True),
-    (128, 32, 2, False),
-    (16, 24, 2, True),
-    (128, 32, 3, False),
-    (16, 24, 3, False),
-    (208, 20, 3, False),
-    (128, 32, 5, False),
-    (16, 24, 5, False),
-    (32, 24, 5, False),
-    (160, 20, 5, False),
+# Puccoon-DSC specification, Block time: every layer of the table with its expected figure in cycles per eight
+# positions, which +test=block_cycles measures on the RTL, and whether the input binds it. The four layers of
+# e = 16 with oc of 36 and 52 are the ones that the run adds to the table.
+BLOCK_TIME_FIGURES = [
+    (128, 32, 1, "1600.0", True),
+    (128, 32, 2, "1024.0", False),
+    (128, 32, 3, "1024.0", False),
+    (128, 32, 4, "1024.0", False),
+    (128, 32, 5, "1024.0", False),
+    (128, 32, 6, "1024.0", False),
+    (128, 32, 7, "1024.0", False),
+    (128, 32, 8, "1024.0", False),
+    (16, 24, 1, "200.0", True),
+    (16, 24, 2, "119.0", True),
+    (16, 24, 3, "107.0", True),
+    (16, 24, 4, "96.0", False),
+    (16, 24, 5, "96.0", False),
+    (16, 24, 6, "96.0", False),
+    (16, 24, 7, "96.0", False),
+    (16, 24, 8, "96.0", False),
+    (64, 24, 8, "384.0", False),
+    (128, 24, 8, "768.0", False),
+    (256, 64, 6, "4096.0", False),
+    (256, 24, 6, "1536.0", False),
+    (32, 24, 5, "192.0", False),
+    (32, 24, 6, "192.0", False),
+    (32, 24, 7, "192.0", False),
+    (48, 24, 7, "288.0", False),
+    (16, 64, 4, "256.0", False),
+    (176, 20, 1, "2146.7", True),
+    (208, 20, 3, "1664.0", False),
+    (160, 20, 5, "1024.0", False),
+    (16, 36, 8, "144.0", False),
+    (16, 36, 4, "144.0", False),
+    (16, 52, 8, "208.0", False),
+    (16, 52, 4, "208.0", False),
 ]
 
 
@@ -567,25 +592,36 @@ def position_figure(e, oc, w_out):
     return model.block_cycles(e, oc, w_out + 2) * 8 / mean, mean
 
 
-@pytest.mark.parametrize("e, oc, w_out, input_binds", NARROW_TABLE)
-def test_narrow_strips_reach_block_time(e, oc, w_out, input_binds):
-    figure, mean = position_figure(e, oc, w_out)
-    block_time = max(24 * e // 4, e * -(-oc // 4))
-    expected = Fraction(block_time * 8) / mean
+def lane_figure(e, oc, mean):
+    """T x 8 / m at four lanes."""
+    return Fraction(max(24 * e // 4, e * -(-oc // 4)) * 8) / mean
+
+
+@pytest.mark.parametrize("e, oc, w_out, figure, input_binds", BLOCK_TIME_FIGURES)
+def test_block_time_table(e, oc, w_out, figure, input_binds):
+    # The estimate must give the table's figure to its one decimal, with no tolerance
+    estimate, mean = position_figure(e, oc, w_out)
+    expected = lane_figure(e, oc, mean)
+    assert f"{float(estimate):.1f}" == figure
     if not input_binds:
-        assert figure == expected
-        print(f"narrow: {e} x {oc} at w_out {w_out}: {float(figure):.1f}, T x 8 / m with m = {float(mean)}")
+        assert estimate == expected
+        print(f"block time: {e} x {oc} at w_out {w_out}: {float(estimate):.1f}, T x 8 / m with m = {float(mean)}")
         return
 
-    # Input bound of the rows alone, and with a drain of D = 8 cycles a unit
-    w_in = w_out + 2
-    rows = mean / w_out
-    lower = Fraction(3 * e * w_in, w_out)
-    upper = (6 * rows * w_in + 8) * Fraction(e, 16) * 8 / mean
-    assert expected < figure <= upper
-    assert lower <= figure
-    print(f"narrow: {e} x {oc} at w_out {w_out}: {float(figure):.1f} between the input bounds"
-          f" {float(lower):.1f} and {float(upper):.1f}, T x 8 / m {float(expected):.1f}")
+    # Where the input binds, the figure lies above T x 8 / m and above the input's own bound
+    bound = Fraction(3 * e * (w_out + 2), w_out)
+    assert estimate > expected and estimate >= bound
+    print(f"block time: {e} x {oc} at w_out {w_out}: {float(estimate):.1f} as measured, T x 8 / m"
+          f" {float(expected):.1f}, input bound {float(bound):.1f}")
+
+
+def test_input_binds_a_strip_outside_the_table():
+    # 256 x 24 at w_out 1 has S = 2 and blocks of six rows, whose sets wait for the block before
+    estimate, mean = position_figure(256, 24, 1)
+    assert mean == 6
+    assert estimate > lane_figure(256, 24, mean)
+    assert estimate >= Fraction(3 * 256 * 3, 1)
+    print(f"block time: 256 x 24 at w_out 1: {float(estimate):.1f}, T x 8 / m {float(lane_figure(256, 24, mean)):.1f}")
 
 
 # Committed vectors
