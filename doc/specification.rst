@@ -1803,7 +1803,10 @@ Verification
 
 A Python reference model comes first. It reads configuration packets and
 input tiles and produces the output beats, bit-exact in every
-requantization. The self-checking testbench is written from this
+requantization. It also estimates the steady block time of a strip, cycle
+by cycle from the rules of `Line buffers`_ and `Sequencer`_, and its
+self-test holds the estimate to every figure of the `Block time`_ table.
+The self-checking testbench is written from this
 specification and Puccoon-DSC interface by an engineer other than the RTL's
 author, and checks every output beat against its own model. A watchdog
 fails a run when ``status_busy`` is high and no output beat has been
