@@ -72,6 +72,13 @@ fails = "bench"
 patch = "tests/faults/input_row_limit_plain.patch"
 fails = "bench"
 
+# The model's block-time estimate without the holding registers' wait for the sweep reads
+[[fault]]
+name = "model_write_no_wait"
+patch = "tests/faults/model_write_no_wait.patch"
+command = "make model-test"
+says = "FAILED model/test_model.py::test_block_time_table"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
