@@ -321,6 +321,17 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Run across the row count's wrap, model block time (``row-wrap``)
+     - bench on the RTL, 12 of 12 runs pass, two planted wrap faults
+       caught; model estimate equal to the Block time table, and a planted
+       model fault caught
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
