@@ -1803,7 +1803,10 @@ Verification
 
 A Python reference model comes first. It reads configuration packets and
 input tiles and produces the output beats, bit-exact in every
-requantization. The self-checking testbench is written from this
+requantization. It also estimates the steady block time of a strip, cycle
+by cycle from the rules of `Line buffers`_ and `Sequencer`_, and its
+self-test holds the estimate to every figure of the `Block time`_ table.
+The self-checking testbench is written from this
 specification and Puccoon-DSC interface by an engineer other than the RTL's
 author, and checks every output beat against its own model. A watchdog
 fails a run when ``status_busy`` is high and no output beat has been
@@ -1892,7 +1895,11 @@ Runs
    * - ``+test=narrow``
      - ``w_out`` of 1 to 7, two tiles each, with blocks of eight over
        several output rows at S of 2 to 16, and blocks cut short at S = 2
-       (``w_out`` of 1) and S = 1 (``w_out`` of 3 and 5)
+       (``w_out`` of 1) and S = 1 (``w_out`` of 3 and 5). Then tiles of
+       16 x 16 at ``w_in`` 3 (S = 32) take the input row count past 4,095.
+       Their height is chosen so that one block reads rows 4,092 to 4,101
+       and its sweeps cross row breaks on both sides of the wrap, with whole
+       blocks before and after it in its tile.
    * - ``+test=output_stall``
      - oc of 36 with ``m_axis_tready`` low for 1,000 cycles during a
        block's last half and at other points. Then a tile of 32 x 36 with

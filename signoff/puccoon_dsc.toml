@@ -127,6 +127,24 @@ fails = "bench"
 patch = "tests/faults/idle_one_cycle_early.patch"
 fails = "bench"
 
+# Row numbers compared as plain numbers, which only the run across the
+# 12-bit wrap of the row count can see
+[[fault]]
+patch = "tests/faults/sweep_row_check_plain.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/input_row_limit_plain.patch"
+fails = "bench"
+
+# The model's block-time estimate without the holding registers' wait for
+# the sweep reads
+[[fault]]
+name = "model_write_no_wait"
+patch = "tests/faults/model_write_no_wait.patch"
+command = "make model-test"
+says = "FAILED model/test_model.py::test_block_time_table"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
