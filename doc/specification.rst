@@ -215,7 +215,7 @@ stays below 140 rows, far from the 2,048 at which its sign would turn. For
 rule 1 the sequencer keeps the block whose reads are in progress and the
 number of its halves that are read. That block's first output row holds for
 the groups that it has still to read, and the next block's first output row
-for the rest. A half counts as read 30 cycles after its last sweep is
+for the rest. A half counts as read 29 cycles after its last sweep is
 issued, and its reads end 27 cycles after the issue. The sequencer passes
 the rows and the half count to the parser through two registers, as one
 snapshot, which is safe because the limits only grow. For rule 2 the parser
