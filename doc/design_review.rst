@@ -20,10 +20,17 @@ clocks, made from the requirements, the specification and the interface
 alone, which worked each rule cycle by cycle through configuration packets,
 reset, scan, idle and back-to-back groups. Each of its cases was then
 checked against the RTL. None showed a fault in the design, so those fixes
-are to the text, and W8 names a gap in the testbench. Every fix is part of
-Puccoon-DSC specification, or of Puccoon-DSC interface where the host must
-act, and the last column names the testbench run or the flow result that
-covers the case, or says that none does.
+are to the text, and W8 names a gap in the testbench. X1 to X12 come from
+a review of the testbench alone, made from the specification and the
+interface by working each rule of Clock and enable activity, the interface's
+error cases and reset, and each run and check of the verification plan
+against the testbench's code, and by looking for reliance on evaluation
+order, unknown values and races at the clock edge. Each of its cases was
+shown with a scratch build where it could be, and its fixes are to the
+testbench. Every other fix is part of Puccoon-DSC specification, or of
+Puccoon-DSC interface where the host must act. The last column names the
+testbench run, check or flow result that covers the case, or says that none
+does.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +532,113 @@ covers the case, or says that none does.
        loaded again from t+8L+4 on, after its group's drain.
      - ``+test=workload`` (last-half groups back to back at oc of 32, every
        output checked)
+   * - X1
+     - Eight waits of the testbench test a tile handle for null, or a queue
+       for size, in the same expression that reads it (``reset_traffic``,
+       ``reset_min``, ``config_between``, ``output_stall`` and the overlap
+       wait). A build that evaluates both operands of ``||`` stops every one
+       of them with a null pointer error, as sign-off's mutant build did at
+       one of them in a clone of the commit with the two-group check.
+     - high
+     - Every read of a tile or a queue element is behind its own test in a
+       statement of its own (run record Testbench evaluation order).
+     - the mutant check in the clone that had failed, and sign-off's bench,
+       coverage and mutant builds in three fresh clones (run record Release
+       runs)
+   * - X2
+     - An SRAM or register clock gate held open by its own enable passes
+       every run, because the SRAM clock check fails only an edge with the
+       enable low. With ``ce`` of the output-parameter macro, of the twelve
+       line-buffer macros and of the depthwise-parameter macro forced high,
+       and the array's late-operand and product gates always enabled, all
+       twelve runs passed.
+     - high
+     - The idle check fails a run on any gate enable in idle, the clock gate
+       reset check on any gate enable during reset after the third edge, and
+       the line-buffer schedule and partial-sum checks on any access outside
+       their schedules.
+     - the idle, reset, line-buffer and partial-sum checks with their
+       planted faults. A gate opened for extra cycles only while the block
+       works, outside the line buffers and the partial-sum store, is still
+       not seen.
+   * - X3
+     - The clock gate model fires only when one gate's test enable is high
+       while another's is low. ``scan_en`` is held low, so it cannot see an
+       enable fault, and sign-off builds the cell from Liberty, so only
+       ``make bench`` carries it.
+     - medium
+     - A check bound into every clock gate cell compares ``SE`` with
+       ``scan_en`` in every build. Enable faults are left to the idle and
+       reset checks.
+     - fault ``acc_gate_test_enable_on``, and sign-off's mutant check, which
+       now catches the accumulator gate's test enable stuck at 1
+   * - X4
+     - After the first illegal event of a reset window ``status_error``
+       stays expected high, so later events are not judged. In the seven
+       packets of one case, a layer header at address 1 taken as legal
+       would pass.
+     - medium
+     - Each illegal header, layer value and misplaced ``s_axis_tlast``
+       follows its own reset and a full configuration.
+     - ``+test=illegal_config``, fault ``layer_header_address``
+   * - X5
+     - The first reset, the only one from random register contents, had no
+       check of the ports during reset.
+     - medium
+     - The ports are checked from the third edge of every reset, the first
+       included.
+     - every run. No fault has been shown failing it.
+   * - X6
+     - The register file's latency assertion checks a read in the cycle
+       after a write, not the old byte in the write's own cycle, which
+       `Register file` requires.
+     - medium
+     - A check bound into the register file in the RTL compares a read in
+       the write's own cycle with the old byte.
+     - fault ``reg_file_bypass`` (RTL builds only). The array's reads never
+       meet a write of the same entry, so the check sees only the reads
+       through the address held between groups.
+   * - X7
+     - ``+test=backpressure`` prints the first beats of tiles that neither
+       the queue nor the tile limit holds, taken 5 to 7 cycles after they
+       appear, and checks no bound for them.
+     - medium
+     - None. Such a beat waits for the previous tile's line-buffer writes,
+       which wait for sweep reads that no port shows, so the specification
+       gives no bound. The printed line says so.
+     - not covered
+   * - X8
+     - One transfer every two cycles was checked for activation beats only,
+       so two configuration beats in consecutive cycles would pass.
+     - low
+     - Every beat kind is held to the rule.
+     - every run. Shown failing on a scratch fault only.
+   * - X9
+     - ``status_busy`` and ``status_error`` unknown where 0 is expected, and
+       an unknown partial-sum enable, passed in the four-state runs.
+     - low
+     - The checks fail on unknown values.
+     - the four-state simulator's bench runs (12 of 12 pass)
+   * - X10
+     - Holds, queued beats and the macro flags were written at the same edge
+       at which other processes read them, so their cycle depended on the
+       simulator's process order.
+     - low
+     - The drivers step after every other process of the edge, and the
+       flags are published in mid-cycle.
+     - every run, with the cycle counts of every run but
+       ``+test=illegal_config`` unchanged
+   * - X11
+     - The first-beat check read the oldest tile's number without testing
+       that a tile was in flight.
+     - low
+     - The read has its own test.
+     - not reached by any run
+   * - X12
+     - The row of ``+test=reset_traffic`` named a transfer on each stream in
+       the first cycle after reset ends, but ``s_axis_tready`` is low in
+       that cycle (Puccoon-DSC interface, Reset).
+     - low
+     - The run offers a beat in that cycle and checks that it is taken one
+       cycle later, and the row says so.
+     - ``+test=reset_traffic``
