@@ -1202,8 +1202,10 @@ module puccoon_dsc_tb;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
 
-    // Tell the partial-sum models when the layer has one group and must leave them unused
+    // Tell the partial-sum checks the layer of the tiles in flight
     macro_watch::psum_unused = configured[TARGET_LAYER] && output_groups(layer_oc) == 1;
+    macro_watch::layer_e     = configured[TARGET_LAYER] ? layer_e : 0;
+    macro_watch::layer_oc    = configured[TARGET_LAYER] ? layer_oc : 0;
 
     // watchdog
     if (moved || !work_pending() || reset_sequence)

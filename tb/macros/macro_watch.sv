@@ -5,6 +5,8 @@ package macro_watch;
   // Set by the testbench: reset has acted, and the layer state of its own model
   bit armed       = 1'b0;
   bit psum_unused = 1'b0;
+  int layer_e     = 0;
+  int layer_oc    = 0;
 
   // Pointwise weight reads, counted by the macro models
   longint weight_reads     = 0;
