@@ -22,11 +22,13 @@ name = "fakeram_256x64"
 name = "fakeram7_256x256"
 
 # Own model, which counts the reads for the testbench; the package that it
-# shares with the partial-sum model and the testbench, and the clock gate
-# check that is bound into all five macros, are listed here once
+# shares with the partial-sum model and the testbench, the clock gate check
+# that is bound into all five macros, and the partial-sum window check, bound
+# into the weight and partial-sum macros and the top, are listed here once
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv"]
+model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
+         "tb/macros/psum_window_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -61,6 +63,20 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/sram_128x64_1r1w_write_gate_on.patch"
+fails = "bench"
+
+# Partial-sum accesses outside their windows or missing in them, which change
+# no result and which only the window check sees
+[[fault]]
+patch = "tests/faults/psum_write_two_groups.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/psum_read_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/psum_write_unused_lanes.patch"
 fails = "bench"
 
 [[inserted]]
