@@ -161,7 +161,7 @@ module psum_window_check #(
     if (macro_watch::layer_oc != shown_oc || macro_watch::layer_e != shown_e) begin
       shown_oc = macro_watch::layer_oc;
       shown_e  = macro_watch::layer_e;
-      $display("psum window check: first block of oc %0d and e %0d (G = %0d, H = %0d, %0d groups) issued its last group in cycle %0d, with %0d read and %0d write cycles on both macros and no other access",
+      $display("partial-sum window check: first block of oc %0d and e %0d (G = %0d, H = %0d, %0d groups) issued its last group in cycle %0d, with %0d read and %0d write cycles on both macros and no other access",
                shown_oc, shown_e, groups, halves, block_groups, cycle - 1, block_reads, block_writes);
     end
     block_groups = 0;
@@ -237,12 +237,10 @@ module psum_window_check #(
 
   // Compare one port with the windows of the live groups
   function automatic void check_port(bit write, int macros);
-    string  port;
-    int     first;
-    int     last;
-    int     expected;
-    int     owner;
-    port     = write ? "write" : "read";
+    int first;
+    int last;
+    int expected;
+    int owner;
     first    = write ? WRITE_FIRST : READ_FIRST;
     last     = write ? WRITE_LAST : READ_LAST;
     expected = 0;
@@ -266,10 +264,11 @@ module psum_window_check #(
     end
     if (owner >= 0)
       $error("partial-sum %s port enabled on %0d of %0d macros in cycle t+%0d of %s, %0d expected in cycles t+%0d to t+%0d, at %0.3f ns in %m",
-             port, macros, MACROS, cycle - live[owner].issue, describe(live[owner]), MACROS, first, last, edge_time);
+             write ? "write" : "read", macros, MACROS, cycle - live[owner].issue, describe(live[owner]), MACROS, first,
+             last, edge_time);
     else
       $error("partial-sum %s port enabled on %0d of %0d macros in cycle %0d, outside every %s window (%s), at %0.3f ns in %m",
-             port, macros, MACROS, cycle, port, place_in_groups(), edge_time);
+             write ? "write" : "read", macros, MACROS, cycle, write ? "write" : "read", place_in_groups(), edge_time);
   endfunction
 
   // Judge the edge in mid-cycle, once every probe has seen it
