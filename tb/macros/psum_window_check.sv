@@ -237,10 +237,11 @@ module psum_window_check #(
 
   // Compare one port with the windows of the live groups
   function automatic void check_port(bit write, int macros);
-    int first;
-    int last;
-    int expected;
-    int owner;
+    int    first;
+    int    last;
+    int    expected;
+    int    owner;
+    string port;
     first    = write ? WRITE_FIRST : READ_FIRST;
     last     = write ? WRITE_LAST : READ_LAST;
     expected = 0;
@@ -262,13 +263,15 @@ module psum_window_check #(
       end
       return;
     end
+
+    // Name the port in a string, because the simulator pads the literal "read" to the width of "write"
+    port = write ? "write" : "read";
     if (owner >= 0)
       $error("partial-sum %s port enabled on %0d of %0d macros in cycle t+%0d of %s, %0d expected in cycles t+%0d to t+%0d, at %0.3f ns in %m",
-             write ? "write" : "read", macros, MACROS, cycle - live[owner].issue, describe(live[owner]), MACROS, first,
-             last, edge_time);
+             port, macros, MACROS, cycle - live[owner].issue, describe(live[owner]), MACROS, first, last, edge_time);
     else
       $error("partial-sum %s port enabled on %0d of %0d macros in cycle %0d, outside every %s window (%s), at %0.3f ns in %m",
-             write ? "write" : "read", macros, MACROS, cycle, write ? "write" : "read", place_in_groups(), edge_time);
+             port, macros, MACROS, cycle, port, place_in_groups(), edge_time);
   endfunction
 
   // Judge the edge in mid-cycle, once every probe has seen it
