@@ -25,12 +25,14 @@ name = "fakeram7_256x256"
 # shares with the partial-sum model and the testbench, and the bound checks,
 # are listed here once: SRAM clocks in all five macros, idle activity in the
 # macros and every clock gate cell, test enables and the reset phase in every
-# clock gate cell, and in the RTL alone the weight register's loads, the
+# clock gate cell, partial-sum windows in the weight and partial-sum macros
+# and the top, and in the RTL alone the weight register's loads, the
 # register file's own-cycle reads and the line-buffer schedule
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
-         "tb/macros/idle_gate_check.sv", "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
+         "tb/macros/idle_gate_check.sv", "tb/macros/psum_window_check.sv",
+         "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
          "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv",
          "tb/macros/line_buffer_schedule.sv"]
 
@@ -144,6 +146,21 @@ name = "model_write_no_wait"
 patch = "tests/faults/model_write_no_wait.patch"
 command = "make model-test"
 says = "FAILED model/test_model.py::test_block_time_table"
+
+
+# Partial-sum accesses outside their windows or missing in them, which change
+# no result and which only the window check sees
+[[fault]]
+patch = "tests/faults/psum_write_two_groups.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/psum_read_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/psum_write_unused_lanes.patch"
+fails = "bench"
 
 [[inserted]]
 hold = { scan_en = 0 }

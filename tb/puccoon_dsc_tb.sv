@@ -1262,6 +1262,10 @@ module puccoon_dsc_tb;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
     track_reset();
 
+    // Tell the partial-sum window check the layer of the tiles in flight
+    macro_watch::layer_e  = configured[TARGET_LAYER] ? layer_e : 0;
+    macro_watch::layer_oc = configured[TARGET_LAYER] ? layer_oc : 0;
+
     // watchdog
     if (moved || !work_pending() || reset_sequence)
       idle_cycles = 0;
