@@ -128,6 +128,7 @@ module scan_reload_tb;
   int           tiles_finished = 0;
   int           packet_beat    = 0;
   int           packet_target  = 0;
+  int           layer_e        = 0;
   int           layer_oc       = 0;
   int           idle_cycles    = 0;
   int           mismatches     = 0;
@@ -148,15 +149,19 @@ module scan_reload_tb;
       if (packet_beat == 0) begin
         packet_target = int'(beat[19:16]);
       end else if (packet_target == TARGET_LAYER) begin
+        layer_e  = int'(beat[15:0]);
         layer_oc = int'(beat[31:16]);
       end
       packet_beat++;
       if (last) begin
         $display("SCAN-RELOAD cycle %0d: configuration packet for target %0d taken, %0d payload beats", cycle,
                  packet_target, packet_beat - 1);
-        // Tell the partial-sum model that one output group leaves it unused
-        if (packet_target == TARGET_LAYER)
-          macro_watch::psum_unused = layer_oc <= 16;
+        // Tell the partial-sum checks the layer, which leaves the store unused with one or two output groups
+        if (packet_target == TARGET_LAYER) begin
+          macro_watch::psum_unused = layer_oc <= 8;
+          macro_watch::layer_e     = layer_e;
+          macro_watch::layer_oc    = layer_oc;
+        end
         packet_beat = 0;
       end
     end else begin
@@ -228,6 +233,8 @@ module scan_reload_tb;
     void'($urandom(seed));
     macro_watch::armed       = 1'b0;
     macro_watch::psum_unused = 1'b0;
+    macro_watch::layer_e     = 0;
+    macro_watch::layer_oc    = 0;
 
     // Shift random patterns into every chain, with random functional inputs
     $display("SCAN-RELOAD shift: %0d cycles of 10 ns with scan_en high, seed %0d", shift_cycles, seed);
