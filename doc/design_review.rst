@@ -20,10 +20,11 @@ clocks, made from the requirements, the specification and the interface
 alone, which worked each rule cycle by cycle through configuration packets,
 reset, scan, idle and back-to-back groups. Each of its cases was then
 checked against the RTL. None showed a fault in the design, so those fixes
-are to the text, and W8 names a gap in the testbench. Every fix is part of
-Puccoon-DSC specification, or of Puccoon-DSC interface where the host must
-act, and the last column names the testbench run or the flow result that
-covers the case, or says that none does.
+are to the text, and W8 named a gap in the testbench, which a bound check
+now closes. Every fix is part of Puccoon-DSC specification, or of
+Puccoon-DSC interface where the host must act, and the last column names
+the testbench run or the flow result that covers the case, or says that
+none does.
 
 .. list-table::
    :header-rows: 1
@@ -470,17 +471,13 @@ covers the case, or says that none does.
        ``+test=partial_sums`` (oc of 5 to 8) with 144 stray writes.
      - low
      - None to the design, which leaves ``psum_store`` unused with two
-       groups. The verification section states that the locked model checks
-       only the one-group case. A check for G of 2 and of the t+6 and
-       t+4L+6 windows from G = 3 on needs a new bound check, since the
-       testbench is locked.
-     - not covered. The locked model checks one group only, and nothing
-       else checks two groups. The SRAM clock gate check (run record SRAM
-       clock gates) passes a stray access, whose enable is high. A bound
-       check for two groups caught a planted write-back, but was taken out,
-       because with it compiled the simulator's builds of the locked
-       testbench crashed at a null check in some checkout folders (run
-       record SRAM clock gates, Partial sums with two groups).
+       groups. A bound check holds both ports to the t+6 and t+4L+6
+       windows for every G (specification, Verification, Assertions).
+     - the partial-sum window check, in every bench run on the RTL and the
+       netlists. Planted faults with a write-back at two groups, the fetch
+       one cycle late and a write-back without the lanes at or above oc
+       fail with its line and pass every output check (run record
+       Partial-sum window check).
    * - W9
      - The idle target had no figure, so no measurement could fail it.
        Idle activity gave the parser's walk as about ten cycles a block and

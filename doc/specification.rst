@@ -1918,9 +1918,17 @@ netlists:
 
 * The partial-sum model fails a run on any read or write while the
   testbench's layer model has one output-channel group, because
-  ``psum_store`` is then unused. It is unused with two groups as well, but
-  no check covers that case. A stray write with two groups changes no
-  result, so ``+test=partial_sums`` passes it.
+  ``psum_store`` is then unused.
+* The partial-sum window check holds both ports of both partial-sum macros
+  to their windows in `Clock and enable activity`_, for every G. It fails a
+  run on an access outside the windows, which covers any access with one or
+  two groups, and on a window cycle in which either macro is not enabled.
+  It takes each group's t from the first of its 4L pointwise weight reads
+  and counts the groups and halves of each block from reset with the e and
+  oc of the testbench's layer model. It also fails a run when a group's
+  weight reads stop early or leave the group's half, because its count
+  would then be wrong. An access out of its window often changes no
+  result, so the output checks can pass it.
 * Every SRAM port's clock check fails a run on a rising macro clock with
   that port's enable low, once reset has acted (see `Clock and enable
   activity`_).
