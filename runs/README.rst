@@ -321,6 +321,17 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Partial-sum window check (``partial-sum-check``)
+     - bench on the RTL and both netlists, 12 of 12 runs, three planted
+       faults caught; mutant check stopped by the testbench's null pointer
+       error
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
