@@ -382,6 +382,16 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Line-buffer schedule check (``line-buffer-schedule-check``)
+     - sign-off bench, coverage and gate-level runs PASS with the check,
+       which fails on its two planted faults
+     - a1db112
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ``signoff.csv`` holds the figures of the last passing run (``full8``),
 written by ``signoff run --record``, which later runs are held to within
