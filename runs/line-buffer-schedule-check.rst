@@ -106,7 +106,7 @@ For example::
    [72961] line-buffer schedule: tile 23 swept, 203976 memory reads and 40596 word writes matched since reset, words written 3 to 13 cycles after their beat
 
 The four-state simulator ran the same twelve runs on the RTL with the
-check (``tools/poppy_bench.sh``'s file list, one thread) and printed
+check (the file list of the four-state bench script in ``tools/``, one thread) and printed
 ``BENCH PASS`` in each, with the same tile lines as above.
 
 No access of the RTL departed from the specification's schedule. In every

@@ -186,7 +186,7 @@ before the new check prints, and ``+test=reset_min`` on the new check::
    [1000] %Error: scan_enable_check.sv:27: Assertion failed in ... u_acc_gate.u_cell.u_scan_check:
    ... test enable SE is 1 while scan_en is 0, at 0.741 ns
 
-The four-state bench (``tools/poppy_bench.sh reset_min`` on the copy) printed
+The four-state bench (the bench script in ``tools/``, run on ``reset_min`` in the copy) printed
 both checks' lines.
 
 Weight register load check
@@ -278,9 +278,9 @@ Other runs
      - 15 of 15 items passed, 143 s
    * - ``signoff run ... --only faults -j 2`` (``build/signoff-faults``)
      - 8 of 8 caught, the clean bench 15 of 15
-   * - ``tools/poppy_bench.sh`` (four-state bench)
+   * - four-state bench (script in ``tools/``)
      - 12 passed, 0 failed
-   * - ``tools/poppy_reset_check.sh --rtl``
+   * - four-state reset check on the RTL (script in ``tools/``)
      - PASS
 
 No scenario was added, so the run times change only by the two checks.

@@ -116,7 +116,7 @@ Four-state simulator
 --------------------
 
 The 12 runs were also made in the four-state simulator, with the file list
-that ``tools/poppy_bench.sh`` builds and two threads instead of four, from
+that the four-state bench script in ``tools/`` builds, and two threads instead of four, from
 a copy of that script in ``/tmp``. All 12 ended with ``BENCH PASS``, exit
 status 0 and no error line, and each printed as many first-block lines as
 in ``make bench``. This simulator does not stop at the check's first error,
