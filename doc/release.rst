@@ -6,6 +6,174 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.6
+-----------
+
+Release 1.6 of Puccoon-DSC is built from commit cfb730b, with the RTL frozen
+at commit a1db112 and the layout of release 1.5. It changes the testbench,
+its checks and the reference model, and no part of the design. The commits
+after cfb730b change only documents and run records.
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+* The testbench reads a member of a tile, or an element of a queue, only
+  in a statement that follows its own test. Some of the simulator's builds
+  had joined a null test with a bitwise or at one wait of
+  ``+test=reset_traffic`` and stopped the run with a null pointer error.
+  The fault was reproduced with sign-off's mutant check in a clone of the
+  commit where it was first seen, and passed there with the new testbench
+  (run record Testbench evaluation order).
+* New checks, each bound into the macro models, the clock gate cell or an
+  RTL unit and each seen to fail on a planted fault that sign-off's fault
+  check now plants in every run (22 faults in all):
+
+  - partial-sum accesses held to their read and write windows for every
+    number of output-channel groups (design review W8);
+  - every clock gate enable and SRAM clock pin low in idle, with a run that
+    idles after a tile and after a packet of each target (W3);
+  - the line-buffer schedule, every read and write of the twelve memories
+    in every cycle, on the RTL (W5);
+  - every clock gate's test enable equal to ``scan_en``, which catches the
+    accumulator gate's test enable stuck at 1, a survivor of release 1.5;
+  - the weight register's load cycles, on the RTL;
+  - every clock gate enable low in reset after the third edge;
+  - a register-file read in the write's own cycle returning the old byte.
+
+* ``make scan-reload``, one of the project's own checks, shifts random
+  patterns through all 16 chains of the layout's netlist, resets the block
+  for two edges, reloads all four targets and checks one layer (W4).
+* A fresh review of the testbench alone found X1 to X12 (Puccoon-DSC design
+  review). Among the fixes, each illegal event of ``+test=illegal_config``
+  follows its own reset, every beat kind is held to one transfer in two
+  cycles, the ports are checked during the first reset, the checks fail on
+  unknown status values, and the drivers step after every other process of
+  the clock edge.
+* ``+test=narrow`` takes the row count past its 12-bit wrap with a block
+  that sweeps over three row breaks on each side of it, and two planted
+  faults that compare rows as plain numbers fail only that run.
+* The reference model's block-time estimate follows the design on the
+  strips that the input binds, and its self-test holds every figure of the
+  Block time table.
+* ``scripts/cell_models.py`` reads ANSI port lists, shown by a unit test
+  that ``make ci`` runs.
+* Specification, Line buffers: a half counts as read 29 cycles after its
+  last sweep is issued, as the RTL does, not 30.
+
+Status
+~~~~~~
+
+From a fresh clone of commit cfb730b, ``make signoff`` gave SIGNOFF PASS,
+with 31 checks passed and three not applicable (no frozen table, no antenna
+rules in the kit, no hardened sub-block), and the project's five own checks
+passed, the scan reload among them. Then ``signoff run --release`` in the
+same clone gave SIGNOFF PASS with the same checks. Every figure of the
+layout, its timing, power and drop equals that of sign-off run ``full8``,
+and so does every block-time figure of the bench. The run record Release
+runs gives the verdicts as they were printed. The block is signed off at its
+targets in this release, with the open rows below.
+
+Closed
+~~~~~~
+
+* The testbench reads no member of a handle or element of a queue in the
+  expression that tests it, and its builds passed in three fresh clones.
+* Design review findings W3, W4, W5 and W8 each have a check or run that
+  fails on a planted fault, and sign-off's fault check catches all 22
+  planted faults.
+* The accumulator gate's test enable stuck at 1 is caught by sign-off's
+  mutant check (30 of 30 over all modules, 19 of 20 in control logic).
+* A bench run crosses the wrap of the 12-bit row count, the reference
+  model's block time follows the design on the strips that the input binds,
+  and the port reader of the cell models reads ANSI port lists.
+* Findings X1 to X6 and X8 to X12 of the review of the testbench are fixed.
+
+Open
+~~~~
+
+These rows stand in ``signoff/pending`` under the project's own keys, which
+sign-off does not judge, unchanged from release 1.5:
+
+==============================================  ==================================
+Row                                             Reason
+==============================================  ==================================
+``puccoon_dsc/throughput/narrow_strips``        after three designs, strips that
+                                                the input binds (``w_out`` 1, and
+                                                16 x 24 at 2 and 3) and strips
+                                                whose blocks the row slots cut
+                                                short miss e x oc / 4
+``puccoon_dsc/throughput/oc_not_multiple_of_``  an oc that four does not divide
+``lanes``                                       takes e x ceil(oc/4), which no
+                                                design with eight one-byte read
+                                                ports can avoid
+``puccoon_dsc/regfile/fixed_read_ports``        the register file's read ports
+                                                keep a fixed position mapping, a
+                                                deviation from the requirements'
+                                                any-entry ports
+``puccoon_dsc/handoff/notch_fit``               with the kit's technology LEF as
+                                                installed, the overlap layer is
+                                                undeclared, the L is dropped and
+                                                no cell can be legalized in the
+                                                notch; the layout tool's
+                                                legalizer keeps no cell there
+                                                even with the layer declared
+==============================================  ==================================
+
+The README lists the weaknesses that remain beside them. New in this
+release: the weight register's load stuck on still survives the mutant
+check, whose flattened build cannot carry the check bound into
+``pw_weight``; sign-off's gate-level runs carry none of the checks bound
+into the clock gate cell or into RTL units; no bound applies to the first
+beat of a tile that neither the queue nor the tile limit holds (X7); and
+the scan reload runs one layer from one seed, with no delays.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build of commit cfb730b made these files in ``build/handoff``.
+Every file but the GDS, whose headers carry the time of its build, is byte
+for byte that of release 1.5. The abstract, the six models and the
+constraints are also committed in ``handoff/``, and each rebuilt file is
+byte for byte the committed one. The final DEF (``6_final.def``, SHA-256
+``f8573734...fe45``) is that of release 1.5.
+
+================================  ================================================================
+File                              SHA-256 of the release build
+================================  ================================================================
+``puccoon_dsc.gds``               3e547f82b651214d0c4eeace0a855e0d4542e167a112bff6156b132c8d1d3aed
+``puccoon_dsc.v``                 949c3b061c7bf057c5a6329b4ce21894e792dd50edf659be5bde819e8298853e
+``puccoon_dsc.spef``              3ceb9cb3991acdf6903a65da2f41d505cc362c363677bc081e3bd0d17e4de09b
+``puccoon_dsc.lef``               f1307e31e9dd3d2e98e8fb0b1c6f0137ddc69939b5ccfb602482cd2528ceab01
+``puccoon_dsc_SS.lib``            2982bff45842bb3552e53ef67d5d42a58160edd80b857352e5e2f2f34a7b785d
+``puccoon_dsc_SS_early.lib``      8b15a643ee7ce01bba067a41b57566c05bcf731f47a87e2168ce8839c990e59f
+``puccoon_dsc_TT.lib``            56bd4c3195eafdacb1131ac8ce112d7235b7fdf1ecebe9af9eff7330c6e2dda9
+``puccoon_dsc_TT_early.lib``      6ceb57fe3462a857c35e09808e192a11eacd316ff53f68f28ce3b47f6914f1ac
+``puccoon_dsc_FF.lib``            2e7256d4ecf7551fd115b3843324bffe80b01c9d4eedcf231daccaadbfe247ec
+``puccoon_dsc_FF_early.lib``      4d2a003894f24e7434bbdd86280027f32658c3591addd286e5cd1a1b40d26303
+``puccoon_dsc_func.sdc``          8de83aed9da4c4171d18b35fabe186c9a8e420fc0e2b79f0267ccb4ee81272f9
+``puccoon_dsc_shift.sdc``         dd5b5df5c475babfcb9741a3592301c66c5351998bb421981643c0a9038d132c
+================================  ================================================================
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. ``git checkout cfb730b`` for release 1.6, ``git checkout 153c6ce`` for
+   release 1.5, ``git checkout d5f06de`` for release 1.4, ``git checkout
+   693e836`` for release 1.3, ``git checkout e80821c`` for release 1.2,
+   ``git checkout c08dc72`` for release 1.1, or ``git checkout 717ed29``
+   for release 1.0.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks. The fault check copies the project for each
+   planted fault. The release run of 1.6 started with 75 GB free on the
+   disk and did not run short.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS.
+
 Release 1.5
 -----------
 

@@ -1,6 +1,79 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+Release 1.6 was built from commit cfb730b in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder). The disk had 75 GB free when the
+release run started and 79 GB when the release check started
+(``df -h /``), against the 26 GB of a build and one copy of the project at a
+time for each of the 22 planted faults.
+
+The release run, ``make signoff NUM_CORES=12``, synthesized the RTL, ran the
+flow to the GDS with the timing ECO, built and checked the hand-off views
+(the fit check with its one item open), wrote the layout's netlist, ran the
+whole sign-off and then the project's own checks, in 84 minutes 24 seconds,
+beside CI and a run of sign-off's bench, coverage and mutant checks in two
+other clones for part of that time. It printed::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 209 s
+   PASS  coverage     3 of 3 items passed, 211 s
+   PASS  gatesim      24 of 24 items passed, 1648 s
+   PASS  mutants      2 of 2 items passed, 2018 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 475 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: scan-shift PASS
+   own-checks: scan-reload PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 5 passed, 0 failed
+
+Its hand-off check printed::
+
+   handoff-check: PASS, 0 failure(s), 1 open
+
+Of the 191 figures of the run's report.json, 188 equal those of sign-off
+run ``full8``. The three that differ are the simulator's run time (25.2
+against 16.5 s), the shortest bench run (17,234 against 14,070 cycles,
+because ``+test=illegal_config`` now resets before each illegal event and
+``+test=config_between`` idles after each packet kind) and the share of
+mutants caught over all modules (100% against 96.7%, 30 of 30 with the
+test enable check). The clone's synthesized netlist, final DEF, routed
+netlist and SPEF were byte for byte those of the build of ``full8``, and
+its abstract, six models and two constraint files those committed in
+``handoff/``.
+
+Sign-off's bench, coverage and mutant builds, with every new check compiled
+in, passed in three fresh clones of commit cfb730b at three folders: the
+release clone above, a clone that ran ``signoff run
+signoff/puccoon_dsc.toml --only lock,design,bench,coverage,mutants -j 3``
+(bench 15 of 15, coverage 3 of 3, mutants 30 of 30 and 19 of 20), and the
+CI clone below. None stopped with a null pointer error.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on commit cfb730b in a
+third clone: ``ci: 10 passed, 0 failed``, in 22 minutes 53 seconds.
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 14 --out
+build/signoff/release`` in the release clone took 40 minutes 49 seconds and
+printed::
+
+   PASS  gatesim      24 of 24 items passed, 1400 s
+   PASS  mutants      2 of 2 items passed, 1821 s
+   PASS  drc          3 of 3 items passed, 1897 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 535 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of the make run, except the simulator's run time
+(27.0 s), and so equal the README's Targets table, with 124.0 mW at the
+workload against the goal of 155 mW.
+
 Release 1.5
 -----------
 
