@@ -1878,7 +1878,10 @@ Runs
    * - ``+test=illegal_config``
      - wrong signature, non-zero reserved bits, illegal target, address or
        length outside the target, illegal layer values, truncated packet,
-       missing ``s_axis_tlast``, activation beat while unconfigured
+       missing ``s_axis_tlast``, activation beat while unconfigured. Each
+       illegal header, layer value and misplaced ``s_axis_tlast`` follows
+       its own reset and a full configuration, so that each must raise
+       ``status_error`` itself.
    * - ``+test=reset_traffic``
      - reset in mid-tile while a set loads behind the sweep, in mid-packet
        (at payload beat 100 of a 256-beat weight packet), and while the
