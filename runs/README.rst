@@ -392,7 +392,19 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Release 1.6 from a fresh clone, and whole sign-off ``full9``
+       (``release``)
+     - ``make signoff`` and ``--release`` PASS, faults 22 of 22; ``full9``
+       PASS with ``--record``
+     - cfb730b
+     - +27.4
+     - 0
+     - +13.0
+     - 2
+     - 0
+     - 17,240
 
-``signoff.csv`` holds the figures of the last passing run (``full8``),
+``signoff.csv`` holds the figures of the last passing run (``full9``,
+whose recorded figures equal those of ``full8``),
 written by ``signoff run --record``, which later runs are held to within
 2%.

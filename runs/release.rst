@@ -74,6 +74,19 @@ Its figures equal those of the make run, except the simulator's run time
 (27.0 s), and so equal the README's Targets table, with 124.0 mW at the
 workload against the goal of 155 mW.
 
+The whole sign-off run of this release, ``full9``, ran with ``--record``
+on the build of ``full8`` in the main checkout, whose layout files are the
+same, after the release check (``signoff run signoff/puccoon_dsc.toml
+--record -j 14 --out build/signoff/full9``, 46 minutes). It printed::
+
+   PASS  mutants      2 of 2 items passed, 1779 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 700 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, record
+
+It wrote the same figures into ``signoff.csv`` as ``full8`` had, so the
+file did not change.
+
 Release 1.5
 -----------
 
