@@ -65,7 +65,7 @@ Command (output folder)                                Result
 ``python3 scripts/run_bench.py --jobs 2``              12 passed, 0 failed
 (``build/bench``)
 the twelve runs in the four-state simulator, two       12 of 12 BENCH PASS
-threads (in the four-state bench folder under ``build/bench``)
+threads (``build/bench``)
 ``signoff run ... --only bench -j 2``                  PASS, 15 of 15
 (``build/signoff-bench``)
 ``signoff run ... --only gatesim -j 2``                PASS, 24 of 24,

@@ -101,15 +101,15 @@ Each fault was built in a scratch copy of the branch and of the base
 commit d3e95c7 (``python3 scripts/run_bench.py --jobs 2``). Each passes
 the old bench and fails the new one.
 
-=============================  ====================  =======================
-Fault (``tests/faults``)       Bench at d3e95c7      Bench on this branch
-=============================  ====================  =======================
-``lane_gate_reset.patch``      12 of 12 pass         ``reset_traffic`` and
-                                                     ``reset_min`` fail
-``reg_file_bypass.patch``      12 of 12 pass         12 of 12 fail
-``layer_header_address.patch`` ``illegal_config``    ``illegal_config``
-                               passes                fails
-=============================  ====================  =======================
+==================================  ====================  =======================
+Fault (``tests/faults``)            Bench at d3e95c7      Bench on this branch
+==================================  ====================  =======================
+``lane_gate_reset.patch``           12 of 12 pass         ``reset_traffic`` and
+                                                          ``reset_min`` fail
+``reg_file_bypass.patch``           12 of 12 pass         12 of 12 fail
+``layer_header_address.patch``      ``illegal_config``    ``illegal_config``
+                                    passes                fails
+==================================  ====================  =======================
 
 The first failing lines::
 
