@@ -30,7 +30,7 @@ PNR_KEEP = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 # does not read (Tools, Hand-off views).
 HANDOFF_ABSTRACT_EXE = $(LAYPNR)
 
-.PHONY: pnr-synth floorplan place place-timing cts route eco finish cts-timing route-timing pnr-clean
+.PHONY: pnr-synth floorplan place place-timing cts route eco finish cts-timing route-timing timing-classes pnr-clean
 
 $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC)
 	$(PNR_FLOW) synth
@@ -110,6 +110,18 @@ route-timing:
 	$(call stage_timing,6_final,shift,slow)
 	$(call stage_timing,6_final,shift,fast)
 	$(call stage_timing,6_final,func,typical)
+
+# Setup ends of a stage by unit and path class at the slow corner, with the
+# worst path to every end within 100 ps of failing
+TIMING_CLASSES_STAGE ?= 4_cts
+TIMING_CLASSES_DIR    = $(PNR_ROOT)/build/timing-classes/$(TIMING_CLASSES_STAGE)
+
+timing-classes:
+	$(PNR_FLOW) $(PNR_KEEP) RUN_SCRIPT=$(PNR_ROOT)/flow/scripts/timing_classes.tcl \
+	  RUN_LOG_NAME_STEM=$(TIMING_CLASSES_STAGE)_classes TIMING_STAGE=$(TIMING_CLASSES_STAGE) \
+	  TIMING_OUT=$(TIMING_CLASSES_DIR) TIMING_SLACK_MAX=100 TIMING_SDC=$(PNR_SDC) run
+	python3 $(PNR_ROOT)/scripts/timing_classes.py --endpoints $(TIMING_CLASSES_DIR)/endpoints.txt \
+	  --paths $(TIMING_CLASSES_DIR)/paths.json --bound 100 --out $(TIMING_CLASSES_DIR)/classes.txt
 
 pnr-clean:
 	rm -rf $(PNR_ROOT)/build/flow/results $(PNR_ROOT)/build/flow/logs \

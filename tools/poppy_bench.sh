@@ -20,7 +20,8 @@ done
 ls rtl/*.sv >> "$out/files.f"
 echo tb/puccoon_dsc_tb.sv >> "$out/files.f"
 
-# Run each entry of the run list
+# Run each entry of the run list at the clock period of the design description
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 passed=0
 failed=0
 while read -r plusargs; do
@@ -35,7 +36,7 @@ while read -r plusargs; do
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   poppy sim -f "$out/files.f" --top puccoon_dsc_tb --seed "${seed:-1}" --threads 4 \
-    $plusargs +period_ns=0.741 > "$log" 2>&1
+    $plusargs +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
