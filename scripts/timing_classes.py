@@ -73,6 +73,38 @@ def classify(start, end, start_cell, end_cell):
     return "other datapath"
 
 
+def read_signoff_slacks(path):
+    """Read sign-off's setup slack of every endpoint, with its startpoint, from its timing table, in ps."""
+    rows = []
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 7 and fields[:3] == ["slack", "max", "setup"]:
+            start, end = fields[6], fields[5]
+            if re.search(r"/(SI|SE)$", end):
+                continue
+            macro = "fake" if "u_macro/" in start else ""
+            end_macro = "fake" if "u_macro/" in end else ""
+            rows.append({"start": start, "end": end, "slack": float(fields[4]) * 1e3,
+                         "class": classify(start, end, macro, end_macro),
+                         "unit": unit_of(end if "/" in end else start)})
+    return rows
+
+
+def signoff_summary(path):
+    """Return the worst sign-off slack of each class and unit."""
+    rows = read_signoff_slacks(path)
+    if not rows:
+        sys.exit(f"timing classes: no setup slack read from {path}")
+    lines = [f"sign-off setup slack by class ({len(rows)} endpoints of {path})"]
+    lines.append(f"{'class':32} {'ends':>6} {'<0':>6} {'<20':>6} {'worst':>7}")
+    for name in CLASSES:
+        group = [row for row in rows if row["class"] == name]
+        if group:
+            lines.append(f"{name:32} {len(group):6} {sum(1 for r in group if r['slack'] < 0):6} "
+                         f"{sum(1 for r in group if r['slack'] < 20):6} {min(r['slack'] for r in group):7.1f}")
+    return lines
+
+
 def read_endpoints(path):
     """Read the slack of every endpoint from a report in the end format, in ns."""
     slacks = {}
@@ -95,13 +127,22 @@ def wire_delay(points):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--endpoints", required=True)
-    parser.add_argument("--paths", required=True)
+    parser.add_argument("--endpoints")
+    parser.add_argument("--paths")
     parser.add_argument("--worst", type=int, default=25)
     parser.add_argument("--bound", type=float, default=100.0, help="slack bound of the listed paths, ps")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--signoff-table", help="sign-off's timing table of a mode and corner (sta.tsv)")
     args = parser.parse_args()
 
+    if args.signoff_table:
+        text = "\n".join(signoff_summary(args.signoff_table))
+        open(args.out, "w").write(text + "\n")
+        print(text)
+        return
+
+    if not args.endpoints or not args.paths:
+        sys.exit("timing classes: give --endpoints and --paths, or --signoff-table")
     print(f"timing classes: reading {args.endpoints} and {args.paths}")
     slacks = read_endpoints(args.endpoints)
     if not slacks:
