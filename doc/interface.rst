@@ -14,7 +14,7 @@ Ports
 =================  ====  =====  =============================================
 Port               Dir   Width  Function
 =================  ====  =====  =============================================
-``clk``            in    1      clock, 741 ps
+``clk``            in    1      clock, 667 ps (1.50 GHz)
 ``rst_n``          in    1      synchronous reset, active low
 ``scan_en``        in    1      scan shift enable, low in functional mode
 ``scan_in``        in    16     scan chain inputs

@@ -5,7 +5,7 @@ Puccoon-DSC computes one fused depthwise-separable 3-D convolution layer. A
 3x3x3 depthwise kernel runs on every expanded channel, its INT8 result is
 projected by a pointwise layer onto at most 64 output channels, and only the
 projected INT8 result leaves the block. The block is one flat ASAP7 macro,
-``puccoon_dsc``, with one clock (``clk``, 741 ps) and one synchronous reset
+``puccoon_dsc``, with one clock (``clk``, 667 ps) and one synchronous reset
 (``rst_n``). Its size is set by the parameter ``LANES`` (written L below),
 which is 4 in this specification. A layer has e expanded channels and oc
 output channels, and a column strip has ``w_in`` input and ``w_out`` output
@@ -1003,30 +1003,42 @@ blocks took 6,936 cycles instead of 6,144.
 Timing
 ------
 
-The clock is met at the slow corner (SS, 0.63 V, 100 C) with 5% early and
-late derates on cells and nets, and hold is met at the fast corner as well.
+The clock period is 667 ps (1.50 GHz). Releases 1.0 to 1.6 ran at 741 ps
+(1.35 GHz), which stays the longest period that the limits allow, and
+`Speed grade of 667 ps`_ gives what the shorter period changed. The clock
+is met at the slow corner (SS, 0.63 V, 100 C) with 5% early and late
+derates on cells and nets, and hold is met at the fast corner as well.
 Setup uncertainty is 22 ps and hold uncertainty 8 ps. A flip-flop to
 flip-flop path has this budget:
 
 =========================================================  ========
 Item                                                       ps
 =========================================================  ========
-Clock period                                               741
+Clock period                                               667
 Setup uncertainty                                          -22
 Skew and derate of the unshared clock branches             -30
-Setup of the capturing flip-flop                           -20
-Left for clock-to-Q, logic and wire                        669
-The same before the 5% late derate (669 / 1.05)            637
-Clock-to-Q of ``DFFHQNx1_ASAP7_75t_L`` (LVT, SS)           -70
-Logic and wire                                             567
+Setup of the capturing ``SDFHx1_ASAP7_75t_L`` (LVT, SS)    -29
+Left for clock-to-Q, logic and wire                        586
+The same before the 5% late derate (586 / 1.05)            558
+Clock-to-Q of ``SDFHx1_ASAP7_75t_L`` (LVT, SS)             -73
+Logic and wire                                             485
 =========================================================  ========
 
-Clock-to-Q and setup are read from the kit's SS Liberty at 20 ps of clock
-slew and a few femtofarads of load. A loaded two-input gate takes about
-25 ps at SS in LVT, so a stage holds about 22 gate levels. That is enough
-for one 8x8 multiply (about 400 ps) or one add of up to 24 bits (about
-300 ps) with room for the wire, and a stage must never hold more. The 25x16
-scale multiply of the lanes therefore takes two stages.
+Every register of the layout is a scan flip-flop. Its clock-to-Q and setup
+are read from the layout's SS timing at about 20 ps of clock slew, setup
+with the slow data slew of an adder output. A loaded two-input gate takes about
+25 ps at SS in LVT and about 18 ps in SLVT, so a stage holds about 20 gate
+levels in LVT and more where SLVT cells take the critical gates. That is
+enough for one 8x8 multiply (about 400 ps) or one add of up to 24 bits
+(about 300 ps) with room for the wire, and a stage must never hold more.
+The 25x16 scale multiply of the lanes therefore takes two stages.
+
+The deepest stages of the 667 ps layout hold 493 to 511 ps of logic and
+wire before the derate, more than the 485 ps of the table. They meet
+timing because both of their registers hang from the same branch, and
+clock reconvergence pessimism removal gives back 24 to 44 ps of the 30 ps
+that the table sets aside for skew and derate. A stage that spans two
+branches has no such credit and must keep to the table.
 
 SRAM paths
 ~~~~~~~~~~
@@ -1035,9 +1047,13 @@ The macros have only typical views, which sign-off derates by 10%. Their
 clock-to-Q of 218 ps becomes 240 ps, and setup is 50 ps. Every SRAM input
 (address, data and enables) is registered right before the macro, and every
 SRAM output is registered before it is used. A macro output then has
-669 - 240 = 429 ps (about 409 ps after the derate) for the wire and one
-select level into its register. A macro input has about 540 ps for the wire
-from its register. These margins cover the error of the estimated views.
+586 - 240 = 346 ps (about 330 ps after the derate) for the wire and one
+select level into its register. A macro input has about 460 ps for the wire
+from its register. On the 667 ps layout the worst SRAM read, a line-buffer
+output into the column register, keeps 93.8 ps at SS, and the worst SRAM
+input 219.3 ps. The read margin covers a macro whose real clock-to-Q at SS
+is up to 333.8 ps, 1.53 times its typical figure, while the standard cells
+of the layout are about 1.32 times slower at SS than at the typical corner.
 
 Ports
 ~~~~~
@@ -1060,16 +1076,16 @@ model. The stream and status ports carry 5 fF, the bottom-edge ports 10 fF.
        ``s_axis_tvalid``, ``m_axis_tready``
      - func
      - 260 in
-     - 741 - 260 - 22 = 459 ps to the first register, with its setup
+     - 667 - 260 - 22 = 385 ps to the first register, with its setup
    * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tlast``,
        ``m_axis_tvalid``, ``status_busy``, ``status_error``
      - func
      - 300 out
-     - 741 - 300 - 22 = 419 ps from the clock to the pin
+     - 667 - 300 - 22 = 345 ps from the clock to the pin
    * - ``rst_n``
      - func
      - 370 in
-     - 741 - 370 - 22 = 349 ps to the pin register
+     - 667 - 370 - 22 = 275 ps to the pin register
    * - ``rst_n``, ``scan_en``, stream and status ports
      - shift
      - 370
@@ -1079,11 +1095,23 @@ model. The stream and status ports carry 5 fF, the bottom-edge ports 10 fF.
      - 5,000
      - 10,000 - 5,000 - 22 = 4,978 ps
 
+The last column is the budget before the rest of the clock. The driver
+model takes about 27 ps of an input's budget, the capturing register may be
+clocked up to 30 ps before the mean, the 5% derates on the 340 ps of clock
+insertion at SS part the two clocks by a few tens of picoseconds more, and
+the register's setup comes last. On ``s_axis_tvalid`` into
+``u_stream_in.tile_row`` of the 667 ps layout the pin arrives 664.6 ps after
+the edge and the register is clocked at 319.7 ps, which leaves about 274 ps
+from the pin to the register's input.
+
 The data, ``tuser`` and ``tlast`` inputs of the input stream go straight
 into a register at the pin, and every output of either stream and every
 status output comes straight from a register. ``s_axis_tvalid`` passes one
 or two gates into the registers that decide ``s_axis_tready`` and capture
-the beat. ``m_axis_tready`` only drives the hold enable of the output
+the beat. It also enables the tile counters of ``stream_in`` (``tile_row``,
+``tile_base`` and ``tile_addr``) through about ten gate levels, which makes
+them the deepest input paths, with 43.2 ps of slack at SS in sign-off run
+full10. ``m_axis_tready`` only drives the hold enable of the output
 register and the staging read, through a buffer tree. The clock arrival at
 every port register must be within 30 ps of the mean, and the 0 ps minimum
 delays make their hold checks depend on it.
@@ -1101,6 +1129,94 @@ functional clock with ``scan_en`` low, so the functional mode covers it.
 the shift mode it is free to switch, with input delays of 0 to 370 ps, so
 its buffer tree to every scan flip-flop and clock gate is timed for setup at
 the slow corner and for hold at the fast corner.
+
+Speed grade of 667 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The 667 ps grade keeps every limit of the 741 ps one except the period: the
+same corners, derates and uncertainties, the same absolute port delays, the
+same outline, layers, scan chains, macros, SLVT cap and drop limit, the
+same block times in cycles and the same two fixed latencies.
+
+The RTL of release 1.6 was synthesized at 667 ps, placed, given its clock
+tree and repaired by the flow of release 1.6 (run record Where the time goes
+at 667 ps). Every endpoint then met setup at SS by the placement estimate,
+the worst with 10.2 ps, and 134 of the 23,348 endpoints had less than 20 ps.
+The deepest stages are those that the budget above was drawn for. The
+table gives the worst slack of each class after the clock tree, with the
+placement estimate, and in sign-off's timing of the routed layout (run
+full10), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path class
+     - Placed
+     - Routed
+     - Wire share, placed
+   * - Lanes' multipliers and adder tree
+     - 14.6
+     - 17.5
+     - 0.5%
+   * - Requantizers' scale products
+     - 11.8
+     - 18.4
+     - 1.0%
+   * - Lanes' scale product (``scaled_low``, ``scaled_high``)
+     - 10.2
+     - 19.7
+     - 0.6%
+   * - Line-buffer addresses and other control
+     - 16.1
+     - 24.6
+     - 2.6%
+   * - Pointwise products and accumulators
+     - 19.7
+     - 27.3
+     - 2.5%
+   * - Register-file read trees to the operand register
+     - 60.4
+     - 42.7
+     - 4.6%
+   * - Port paths
+     - 21.0
+     - 43.2
+     - 9.7%
+   * - SRAM read to register
+     - 77.3
+     - 93.8
+     - 18.7%
+   * - Register to SRAM
+     - more than 100
+     - 219.3
+     - \-
+
+The wire share is the delay of the nets over that of the whole data path,
+counted from the launching register's output, over the paths within 100 ps
+of failing.
+
+Each unit therefore keeps its pipeline. No stage is added, so the lane
+latency, the line-buffer schedule from each sweep issue, the partial-sum
+windows from each weight read, tile overlap, the buffer swap (the last
+result in the operand register 2 cycles after its requantizer), the
+register file's next-cycle read, the reset length of two edges and the
+scan chains are those of the sections above. The time was found in the
+gates, not the pipeline. Timing repair put more SLVT cells on the deepest
+stages (13.6% of the cells against 8.6% at 741 ps) and upsized others,
+which is why the cell count grew.
+
+The floorplan is unchanged, because every class keeps its slack after
+routing. The register-file read trees are the only class that lost slack
+from placement to routing, since the load of their long wires slows their
+gates by more than the net delays show. They keep 42.7 ps, so the register
+file stays at the bottom edge of the corner block, where the placer puts
+it. The SRAM reads and the input ports, which carry the largest wire
+shares, keep 93.8 ps and 43.2 ps.
+
+If a later grade needs more, the scale selections of the lanes are the
+first to move. A lane's scale and bias can be taken from its parameter set
+one stage before their use, which adds registers but no cycle of latency.
 
 Reset
 -----
@@ -1192,7 +1308,7 @@ Every SRAM clock therefore arrives between 24.2 ps before and 2.6 ps after
 the register mean at SS and between 16.4 and 1.9 ps before it at FF, and
 never after the latest register. The SRAM paths have no skew limit of their
 own. Their margins in `SRAM paths`_ already subtract the 30 ps of the cycle
-budget and leave hundreds of picoseconds, and every SRAM path is timed for
+budget, and every SRAM path is timed for
 setup at SS and for hold at FF. On the same layout the flop-to-flop paths
 among the 2,000 worst setup endpoints have at most 31.7 ps of skew at SS, 61
 of them more than 30 ps, and all of them have positive slack (clock report
