@@ -28,7 +28,14 @@ error cases and reset, and each run and check of the verification plan
 against the testbench's code, and by looking for reliance on evaluation
 order, unknown values and races at the clock edge. Each of its cases was
 shown with a scratch build where it could be, and its fixes are to the
-testbench. Every other fix is part of Puccoon-DSC specification, or of
+testbench. Y1 to Y5 come from a review of the 667 ps speed grade, made from
+the requirements, the specification with its plan for the grade, and the
+timing reports of the release 1.6 RTL placed and routed at 667 ps. It worked
+a tile at the workload, a two-row block, a narrow strip, back-pressure on
+each stream, configuration between tiles, reset in mid-traffic, scan shift
+then capture, the register file's write-then-read across a group and the
+swap at the end of a buffer, and recomputed the budgets. None of its cases
+failed on the layout, so its fixes are to the text. Every other fix is part of Puccoon-DSC specification, or of
 Puccoon-DSC interface where the host must act. The last column names the
 testbench run, check or flow result that covers the case, or says that none
 does.
@@ -639,3 +646,55 @@ does.
      - The run offers a beat in that cycle and checks that it is taken one
        cycle later, and the row says so.
      - ``+test=reset_traffic``
+   * - Y1
+     - Input port budget. The budget gave 667 - 260 - 22 = 385 ps to the
+       first register, but on ``s_axis_tvalid`` to ``u_stream_in.tile_row[5]``
+       the pin arrives at 664.6 ps (378.0 ps reference clock late, 260 ps,
+       26.6 ps driver model) and the register is clocked at 319.7 ps early,
+       which leaves about 274 ps from pin to D. ``s_axis_tvalid`` also
+       reaches the tile counters through about ten gate levels, not one or
+       two gates.
+     - medium
+     - Text. Timing, Ports counts the driver model, the port registers'
+       clock spread, the derates and setup, and names the tile counters as
+       the deepest input paths. The RTL is unchanged, since the path meets.
+     - sign-off slack at SS on the 667 ps layout, +43.2 ps on that path
+   * - Y2
+     - SRAM read margins. The text said the SRAM paths leave hundreds of
+       picoseconds. The worst read, a line-buffer ``rd_out`` into
+       ``column``, keeps 93.8 ps at SS, and it fails if the macro's real SS
+       clock-to-Q exceeds 333.8 ps, 1.53 times its typical figure, while
+       the standard cells are about 1.32 times slower at SS than at
+       typical.
+     - low
+     - Text. Timing, SRAM paths and Clocking give the measured margins and
+       the clock-to-Q at which a read fails, and the SRAM clock arrivals are
+       measured again on the 667 ps layout.
+     - sign-off slack at SS (the SRAM paths are marked as estimates)
+   * - Y3
+     - Floorplan argument. The plan said wire is at most 3% of every
+       datapath class, but the register-file read trees had 4.6% at
+       placement and were the only class that lost slack in routing (60.4 to
+       38.8 ps, ``read_lane[1]`` to ``operand[33]``). Net delay leaves out
+       the gate delay that wire load adds.
+     - low
+     - Text. The floorplan decision rests on the routed slack of each class.
+     - ``make timing-classes`` on the routed stage
+   * - Y4
+     - Register figures of the budget. The table used a plain flip-flop
+       (70 ps clock-to-Q, 20 ps setup), but every register of the layout is
+       a scan flip-flop, with about 73 ps and up to 29 ps. The deepest
+       stages hold 493 to 511 ps before the derate, more than the table
+       allows, and meet because clock reconvergence pessimism removal gives
+       back 24 to 44 ps.
+     - low
+     - Text. The table uses ``SDFHx1_ASAP7_75t_L`` and states that the
+       deepest stages count on the shared clock path.
+     - sign-off slack at SS
+   * - Y5
+     - Power at 667 ps. The power text was still written for 741 ps, and
+       power and drop had not been measured at 667 ps. Scaling run full8's
+       dynamic power by 741/667 gives about 133 mW.
+     - low
+     - Text, and sign-off's power and drop checks on the 667 ps layout.
+     - sign-off power and drop of the whole run at 667 ps
