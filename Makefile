@@ -32,9 +32,9 @@ script-test:
 	@echo "script-test: cell model reader"
 	python3 -m pytest -q -p no:cacheprovider tests/test_cell_models.py
 
-# Testbench on the RTL
+# Testbench on the RTL, at the design's period or at BENCH_PERIOD_NS
 bench:
-	python3 scripts/run_bench.py
+	python3 scripts/run_bench.py $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS))
 
 # Sign-off checks that need only the sources
 signoff-ci:

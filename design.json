@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.741,
-      "target_ns": 0.741
+      "period_ns": 0.667,
+      "target_ns": 0.667
     }
   ],
   "reset": {

@@ -779,7 +779,7 @@ def main():
     parser.add_argument("--workload-saif", type=Path, help="SAIF file to take instead of simulating the workload")
     parser.add_argument("--workload-scope", default="power_workload_tb/bench/dut")
     parser.add_argument("--idle-cycles", type=int, default=10000, help="idle cycles after reset; 0 for no idle run")
-    parser.add_argument("--period-ns", type=float, default=0.741)
+    parser.add_argument("--period-ns", type=float, default=0.667)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", type=Path, default=ROOT / "build/power-breakdown")
     args = parser.parse_args()

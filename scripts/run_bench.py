@@ -17,7 +17,7 @@ BENCH_TOP = "puccoon_dsc_tb"
 BENCH_FILE = ROOT / "tb" / "puccoon_dsc_tb.sv"
 RUNS_FILE = ROOT / "tb" / "runs.txt"
 LOCAL_MACROS = ROOT / "tb" / "macros"
-DEFAULT_PERIOD_NS = 0.741
+DEFAULT_PERIOD_NS = 0.667
 RUN_TIMEOUT_S = 300
 
 # The kit's fakeram models OR each write into the old word, so the copies write the word as given.
@@ -115,9 +115,13 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="run the bench built before")
     parser.add_argument("--only", action="append", default=[], help="run the entries whose name contains this")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs (at most 4)")
+    parser.add_argument("--period-ns", type=float, help="clock period of the runs, in place of the design's")
     options = parser.parse_args()
 
     rtl_files, period_ns = design_files()
+    if options.period_ns:
+        period_ns = options.period_ns
+    print(f"bench: clock period {period_ns} ns", flush=True)
     if not options.no_build:
         build(rtl_files, macro_models(rtl_files), min(options.jobs, 4))
 

@@ -176,6 +176,12 @@ workload = "test=workload,seed=1"
 figure = "power_mw"
 max = 155
 
+# Speed grade of the specification, 1.50 GHz, within the longest period that
+# the limits allow
+[[goal]]
+figure = "period_ns"
+max = 0.667
+
 # Hand-off views, renewed by make handoff-commit
 [[rebuilt]]
 committed = "handoff/puccoon_dsc.lef"

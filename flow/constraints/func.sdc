@@ -1,7 +1,7 @@
 # Puccoon-DSC functional mode
 
 # Clock
-create_clock -name clk -period 741 [get_ports clk]
+create_clock -name clk -period 667 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -11,7 +11,7 @@ read_sdc $::env(FUNC_SDC_FILE)
 
 # Leave scan_en out of setup repair
 # The flow leaves scan_en free so that the shift paths get hold repair. Its
-# setup at 741 ps binds nothing, since sign-off holds it low in the functional
+# setup at 667 ps binds nothing, since sign-off holds it low in the functional
 # mode and times it against the 10 ns shift clock.
 set_false_path -setup -from [get_ports scan_en]
 
