@@ -73,12 +73,13 @@ def classify(start, end, start_cell, end_cell):
     return "other datapath"
 
 
-def read_signoff_slacks(path):
-    """Read sign-off's setup slack of every endpoint, with its startpoint, from its timing table, in ps."""
+def read_signoff_slacks(path, check="setup"):
+    """Read sign-off's slack of every endpoint for a check, with its startpoint, from its timing table, in ps."""
     rows = []
+    kinds = {"setup": ("max", "setup"), "hold": ("min", "hold")}[check]
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) == 7 and fields[:3] == ["slack", "max", "setup"]:
+        if len(fields) == 7 and tuple(fields[1:3]) == kinds and fields[0] == "slack":
             start, end = fields[6], fields[5]
             if re.search(r"/(SI|SE)$", end):
                 continue
@@ -90,18 +91,22 @@ def read_signoff_slacks(path):
     return rows
 
 
-def signoff_summary(path):
-    """Return the worst sign-off slack of each class and unit."""
-    rows = read_signoff_slacks(path)
+def signoff_summary(path, check, worst):
+    """Return the worst sign-off slack of each class, and the worst ends with their units."""
+    rows = read_signoff_slacks(path, check)
     if not rows:
-        sys.exit(f"timing classes: no setup slack read from {path}")
-    lines = [f"sign-off setup slack by class ({len(rows)} endpoints of {path})"]
+        sys.exit(f"timing classes: no {check} slack read from {path}")
+    lines = [f"sign-off {check} slack by class ({len(rows)} endpoints of {path})"]
     lines.append(f"{'class':32} {'ends':>6} {'<0':>6} {'<20':>6} {'worst':>7}")
     for name in CLASSES:
         group = [row for row in rows if row["class"] == name]
         if group:
             lines.append(f"{name:32} {len(group):6} {sum(1 for r in group if r['slack'] < 0):6} "
                          f"{sum(1 for r in group if r['slack'] < 20):6} {min(r['slack'] for r in group):7.1f}")
+    lines.append("")
+    lines.append(f"worst {worst} ends (slack in ps, unit, class)")
+    for row in sorted(rows, key=lambda r: r["slack"])[:worst]:
+        lines.append(f"  {row['slack']:7.1f} {row['unit']:14} {row['class']:30} {row['start']} -> {row['end']}")
     return lines
 
 
@@ -133,10 +138,11 @@ def main():
     parser.add_argument("--bound", type=float, default=100.0, help="slack bound of the listed paths, ps")
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff-table", help="sign-off's timing table of a mode and corner (sta.tsv)")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup", help="check read from that table")
     args = parser.parse_args()
 
     if args.signoff_table:
-        text = "\n".join(signoff_summary(args.signoff_table))
+        text = "\n".join(signoff_summary(args.signoff_table, args.check, args.worst))
         open(args.out, "w").write(text + "\n")
         print(text)
         return
