@@ -83,12 +83,14 @@ patch = "tests/faults/weight_load_on.patch"
 fails = "bench"
 
 # A tile count bit that reset no longer clears, planted in the copy's layout
-# netlist, where the scan reload check leaves a one in it before the reset
+# netlist. It keeps the value that the scan reload's random shift leaves in
+# it, which depends on the chain order of the layout, so the check fails
+# either in reset or on status_busy after it.
 [[fault]]
 name = "tile_count_held"
 build = "python3 tests/faults/tile_count_held.py"
 command = "make scan-reload"
-says = "scan-reload: FAIL: ports not low in the cycle after the third edge of reset"
+says = "scan-reload: FAIL:"
 needs = ["build/checks/netlist/puccoon_dsc.v", "build/flow/results/asap7/puccoon_dsc/base/scan_chains.txt"]
 
 # A lane's datapath gate held open into reset, which only the clock gate
