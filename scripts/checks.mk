@@ -84,10 +84,13 @@ POWER_OUT     ?= $(CHECKS_ROOT)/build/power-breakdown
 POWER_SAIF    ?=
 POWER_SAIF_SCOPE ?= power_workload_tb/bench/dut
 POWER_IDLE_CYCLES ?= 10000
+POWER_PERIOD_NS ?=
+POWER_SDC ?=
 
 power-breakdown:
 	python3 $(CHECKS_ROOT)/scripts/power_breakdown.py --layout $(POWER_DEF) --netlist $(POWER_NETLIST) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --macros $(CHECKS_MACROS) --simulator "$(POWER_SIMULATOR)" \
 	  $(if $(POWER_SAIF),--workload-saif $(POWER_SAIF) --workload-scope $(POWER_SAIF_SCOPE)) \
-	  --idle-cycles $(POWER_IDLE_CYCLES) \
+	  --idle-cycles $(POWER_IDLE_CYCLES) $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS)) \
+	  $(if $(POWER_SDC),--sdc $(POWER_SDC)) \
 	  --threads 4 --out $(POWER_OUT)

@@ -191,16 +191,14 @@ def port_directions(paths):
     return ports
 
 
-def bench_packages():
-    """Return the shared packages of the macro models, leaving out other testbench files."""
-    packages = []
-    for path in sorted((ROOT / "tb" / "macros").glob("*.sv")):
-        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
-        if re.search(r"^\s*(module|bind|interface|program)\b", text, re.M):
-            say(f"left out {path.relative_to(ROOT)}, which holds more than packages")
-            continue
-        packages.append(path)
-    return packages
+def bench_packages(out):
+    """Return the shared packages and bound checks of the macro models, as the testbench expects them."""
+    # The testbench fails a run in which the idle check has no clock gate or
+    # SRAM clock pin to watch, so the checks are compiled in too. Those bound
+    # into RTL units find no instance in the netlist and stay out.
+    files = sorted((ROOT / "tb" / "macros").glob("*.sv"))
+    say(f"compiled with {len(files)} packages and checks of tb/macros")
+    return files
 
 
 def write_models(masters, out):
@@ -220,7 +218,7 @@ def write_models(masters, out):
         copy = out / f"{name}.v"
         copy.write_text(text.replace(run_bench.ORED_WRITE, run_bench.PLAIN_WRITE))
         macros.append(copy)
-    return bench_packages() + [gate_model] + cells + macros
+    return bench_packages(out) + [gate_model] + cells + macros
 
 
 def simulate(args, activity, models, out):
