@@ -403,8 +403,31 @@ record of its own in this folder.
      - 2
      - 0
      - 17,240
+   * - Where the time goes at 667 ps (``speed-grade-timing``)
+     - release 1.6 RTL at 667 ps through the clock tree, then routed;
+       sign-off's slack, electrical and clocks checks PASS
+     - a1db112, constraints at 667 ps
+     - +10.2 (placement estimate); +17.5 routed
+     - 0
+     - +12.7
+     - 2
+     - 0
+     - 17,378
+   * - Speed grade closure, whole sign-off ``full10``
+       (``speed-grade-closure``)
+     - ``full10`` FAIL on one planted fault's expected message only, then
+       the fault check PASS, 22 of 22, with the message corrected
+     - 24f36c0
+     - +17.5
+     - 0
+     - +12.7
+     - 2
+     - 0
+     - 17,378
 
-``signoff.csv`` holds the figures of the last passing run (``full9``,
-whose recorded figures equal those of ``full8``),
+``signoff.csv`` holds the figures of run ``full10`` at 667 ps, written by
+``signoff run --record`` although that run failed on the fault check alone
+(run record Speed grade closure). Before it, it held those of ``full9``,
+whose recorded figures equal those of ``full8``,
 written by ``signoff run --record``, which later runs are held to within
 2%.
