@@ -1214,6 +1214,10 @@ file stays at the bottom edge of the corner block, where the placer puts
 it. The SRAM reads and the input ports, which carry the largest wire
 shares, keep 93.8 ps and 43.2 ps.
 
+Power rises with the clock rate. At 667 ps sign-off gives 133.7 mW at the
+workload (124.0 mW at 741 ps in run full8), within the target of 155 mW in
+`Power targets`_, and a static drop of 0.96% on VSS against 3%.
+
 If a later grade needs more, the scale selections of the lanes are the
 first to move. A lane's scale and bias can be taken from its parameter set
 one stage before their use, which adds registers but no cycle of latency.
@@ -1293,26 +1297,29 @@ registers), so the gates stay where the tree builder puts them.
 An SRAM gate drives one macro clock pin and has no tree behind it, so the
 level at which it hangs sets how early the macro's clock arrives. The tree
 builder places the 22 SRAM gates, and the layout shows where their clocks
-arrive. On the routed layout of the RTL with gated SRAM clocks, the
+arrive. On the routed layout at 667 ps (sign-off run full10), the
 project's clock report gave these arrivals, midway between early and late,
 in ps:
 
 ======  ====================  =======================  =============
 Corner  SRAM clock pins (22)  Register clock pins      Register mean
 ======  ====================  =======================  =============
-SS      314.3 to 341.1        323.4 to 355.8           338.5
-FF      187.0 to 201.5        191.1 to 214.2           203.4
+SS      323.8 to 341.5        320.3 to 363.6           336.5
+FF      198.6 to 212.6        197.3 to 223.0           208.3
 ======  ====================  =======================  =============
 
-Every SRAM clock therefore arrives between 24.2 ps before and 2.6 ps after
-the register mean at SS and between 16.4 and 1.9 ps before it at FF, and
-never after the latest register. The SRAM paths have no skew limit of their
-own. Their margins in `SRAM paths`_ already subtract the 30 ps of the cycle
-budget, and every SRAM path is timed for
-setup at SS and for hold at FF. On the same layout the flop-to-flop paths
-among the 2,000 worst setup endpoints have at most 31.7 ps of skew at SS, 61
-of them more than 30 ps, and all of them have positive slack (clock report
-of that layout).
+Every SRAM clock therefore arrives between 12.7 ps before and 5.0 ps after
+the register mean at SS and between 9.7 ps before and 4.3 ps after it at
+FF, and never after the latest register. The SRAM paths have no skew limit
+of their own. Their margins in `SRAM paths`_ already subtract the 30 ps of
+the cycle budget, and every SRAM path is timed for setup at SS and for hold
+at FF. On the same layout the flop-to-flop paths among the 2,000 worst
+setup endpoints have at most 52.1 ps of skew at SS, 265 of them more than
+30 ps, and all of them have at least 20.4 ps of setup slack (clock report
+of that layout). Most of that skew is the 5% derates on the two unshared
+halves of the right arm's tree below its root, between the pointwise
+weights and the array. At 741 ps 61 paths were over 30 ps, at most
+31.7 ps, because fewer of these paths were among the 2,000 worst.
 
 Floorplan
 ---------
@@ -1404,6 +1411,14 @@ review of the activity rules found no fault in the design and sign-off run
 full8 met every target at 124.0 mW (run record SRAM clock gates). Its
 netlist has 88,197 cells and 30,610.3 um2 in the same synthesis, and the
 floorplan script counts the same start of 64.3% of the L-shaped core.
+
+For release 1.7 the clock moved to 667 ps and the RTL was not opened. The
+timing report of the release 1.6 RTL at 667 ps showed every endpoint
+meeting setup after placement and the clock tree, with wire a small share
+of every deep path (run record Where the time goes at 667 ps), so the RTL
+stays frozen at commit a1db112. Synthesized at 667 ps its netlist has
+89,985 cells, and the floorplan script counts 31,204 um2, a start of 64.8%
+of the same L-shaped core.
 
 Regions
 ~~~~~~~
@@ -1574,8 +1589,9 @@ at the 155 mW of the workload target below (about 221 mA) it allows about
 Power targets
 ~~~~~~~~~~~~~
 
-This release keeps the clock and the function of release 1.4 and gates the
-SRAM clocks to draw less power.
+The SRAM clocks are gated from release 1.5, and the targets below hold at
+the 667 ps clock of release 1.7. Dynamic power grows with the clock rate,
+so the same layout draws about a tenth more at 667 ps than at 741 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1588,12 +1604,13 @@ SRAM clocks to draw less power.
      - at most 155 mW
      - sign-off's power figure, which adds the per-instance SRAM figures of
        the table above to the macros' Liberty power
-   * - Power in idle (clock running at 741 ps, the block idle as
+   * - Power in idle (clock running at 667 ps, the block idle as
        `Idle activity`_ defines it, walk ended, input pins steady)
-     - measured and reported, with no limit. 22.2 mW from the Liberty
-       views on the layout of sign-off run full8, against 102.6 mW for
-       release 1.4 (run record Power breakdown, script runs pb-full8 and
-       pb-full7)
+     - measured and reported, with no limit. 24.5 mW from the Liberty
+       views on the layout of sign-off run full10 (22.4 mW on the same
+       layout at 741 ps), against 22.2 mW at 741 ps on the layout of run
+       full8 and 102.6 mW for release 1.4 (run records Speed grade closure
+       and Power breakdown)
      - the project's own power breakdown, with an idle stimulus on the
        layout's netlist
 
@@ -1908,7 +1925,9 @@ pins steady.
 The power breakdown measured 22.2 mW in idle on the layout of sign-off
 run full8 (script run pb-full8), of which 6.5 mW is the ungated clock tree,
 12.8 mW the clock pins of the ungated registers and 2.9 mW leakage, and
-the SRAM clock pins draw nothing. Release 1.4 drew 102.6 mW in idle, 79.9 mW
+the SRAM clock pins draw nothing. On the 667 ps layout of run full10 it
+measured 24.5 mW at 667 ps, of which 7.3 mW is the clock tree, 14.3 mW the
+registers and 3.0 mW leakage. Release 1.4 drew 102.6 mW in idle, 79.9 mW
 of it in the SRAM clock pins. That run's window starts at reset, so it also
 holds the parser's walk of about 324 cycles, 3% of its 10,000 idle cycles.
 No per-instance SRAM figure is added in idle, because the table above
