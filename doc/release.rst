@@ -6,6 +6,117 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.7
+-----------
+
+Release 1.7 of Puccoon-DSC is the 667 ps (1.50 GHz) speed grade of the
+block. It is built from the commit that run record Release runs names,
+with the RTL still frozen at commit a1db112, and is laid out again at the
+new period with the flow of release 1.6. The testbench of release 1.6 is unchanged. The same layout also
+meets every timing check at 741 ps.
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+* The functional clock is 667 ps in the constraints and the design
+  description, and a sign-off goal holds ``period_ns`` at 0.667 at most.
+  The specification's limits still allow 741 ps as the longest period.
+* The RTL is unchanged. The release 1.6 RTL, synthesized, placed and given
+  its clock tree at 667 ps, met setup at every endpoint after placement
+  (run record Where the time goes at 667 ps), so no stage was added and the
+  floorplan stayed. Timing repair closed the period with more SLVT cells
+  (13.63% of the cells, 8.62% before) and upsized gates.
+* The specification gives the budget at 667 ps, the placed and routed slack
+  of each path class, and the plan (Puccoon-DSC specification, Speed grade
+  of 667 ps). A fresh review of that plan found Y1 to Y5, all fixed in the
+  text (Puccoon-DSC design review).
+* The hand-off views are rebuilt from the 667 ps layout, and the
+  integration notes give its clock, power and drop and its figures at
+  741 ps.
+* ``make timing-classes`` reports a stage's setup ends by unit and path
+  class, and reads sign-off's timing tables too. ``make bench`` takes
+  ``BENCH_PERIOD_NS`` for runs at another period, and the four-state bench
+  takes the period of the design description.
+* The power breakdown compiles the testbench's checks with the netlist,
+  which the testbench of release 1.6 needs, and takes ``POWER_PERIOD_NS``.
+
+Status
+~~~~~~
+
+Sign-off judges the block at 667 ps, with the goal on ``period_ns`` and
+every limit of the specification. Whole sign-off run ``full10`` on the
+667 ps layout gave +17.5 ps of setup at SS, +12.7 ps of hold at FF,
+133.7 mW at the workload and 0.96% of static drop, and passed every check
+but the fault check. One planted fault's entry expected the failure message
+that only the chain order of the release 1.6 layout gives. The entry now
+expects the check's failure line alone, and the fault check then passed 22
+of 22 on the same layout (run record Speed grade closure). The release runs
+from a fresh clone, ``make signoff`` and then ``signoff run --release``,
+are recorded with their verdicts in run record Release runs. Every
+block-time figure of the bench is that of release 1.6.
+
+Closed:
+
+* The 667 ps grade, with every other limit held: port budgets and port
+  registers within 28.1 ps of the mean, 16 scan chains, 13.63% SLVT, the
+  same outline and layers, the block-time goals, both fixed latencies,
+  mutants 30 of 30 and 19 of 20, and coverage of 100% of lines and
+  branches.
+* The timing report at 667 ps before any RTL, the plan, its review (Y1 to
+  Y5) and the design, each in a run record or the specification.
+
+Open: the rows of ``signoff/pending`` of release 1.6, unchanged
+(``narrow_strips``, ``oc_not_multiple_of_lanes``, ``fixed_read_ports``
+and ``notch_fit``). The README's weaknesses now count 265 flop-to-flop
+paths over the 30 ps skew budget, at most 52.1 ps, against 61 at 741 ps,
+all with positive slack.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The build of the 667 ps layout made these files in ``build/handoff``. The
+abstract, the six models and the constraints are also committed in
+``handoff/``, and sign-off holds each rebuilt file equal to the committed
+one. The final DEF (``6_final.def``) has SHA-256 ``aa8fd50f...6e7c``.
+
+================================  ================================================================
+File                              SHA-256
+================================  ================================================================
+``puccoon_dsc.v``                 0240910589687f3581580639d4d1d1a8c205511ec9cde099abd13ea5d8c193b8
+``puccoon_dsc.spef``              516578968085c6e4bd0c74e5996817d2cae7a6b2cd35edc5594fed5c157945b7
+``puccoon_dsc.lef``               e23d232e176a5c4a8dd6aec309e041962b29ce993b338a249fe9bd9ebe4a50d7
+``puccoon_dsc_SS.lib``            b8d8b8fa56a665bf852b7d0620bee1a109800d60088ea0f3d6968101d239b85a
+``puccoon_dsc_SS_early.lib``      dd7901142a91b848d3fc60bbdaca83756bfda76a2b58ef83bcc12726ef3a6940
+``puccoon_dsc_TT.lib``            6f3e821a129da4138c0386a528e590cb47e54b02b442e1250dd11b63f06b34f8
+``puccoon_dsc_TT_early.lib``      1af62abca8b58c5c22b4bcfe4e2e91035682f4db54e69934f0e9618c2d22c572
+``puccoon_dsc_FF.lib``            0461955119ae4190b371b14bd55044bf1a5c2d4a209d3fadce57d0161a8965d9
+``puccoon_dsc_FF_early.lib``      63a13ec6b89af458e3c7a63bf6e11004bfa1fdae3d4fa141ea3a92947dec6578
+``puccoon_dsc_func.sdc``          1297b35d976a7ab47559adf20c87a8f067750605a4a8046e59d6f62658a89949
+``puccoon_dsc_shift.sdc``         bc3c69f8b958e24cc81df6b9ab733cabdc94140c0d66a43add9283d84462ee7d
+================================  ================================================================
+
+The GDS carries the time of its build in its headers, so its checksum
+changes with every build.
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one:
+
+#. Check out the release's commit: for release 1.7 the one that run record
+   Release runs names, ``cfb730b`` for release 1.6, ``153c6ce`` for 1.5,
+   ``d5f06de`` for 1.4, ``693e836`` for 1.3, ``e80821c`` for 1.2,
+   ``c08dc72`` for 1.1 or ``717ed29`` for 1.0. Release 1.6 builds the
+   741 ps layout and release 1.7 the 667 ps one.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks. The fault check copies the project for each
+   planted fault, so keep about 60 GB free.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS.
+
 Release 1.6
 -----------
 
