@@ -1202,14 +1202,15 @@ windows from each weight read, tile overlap, the buffer swap (the last
 result in the operand register 2 cycles after its requantizer), the
 register file's next-cycle read, the reset length of two edges and the
 scan chains are those of the sections above. The time was found in the
-gates, not the pipeline. Timing repair put more SLVT cells on the deepest
-stages (13.6% of the cells against 8.6% at 741 ps) and upsized others,
-which is why the cell count grew.
+gates, not the pipeline. Synthesis mapped the deepest stages for speed
+(89,985 cells against 88,197 at 741 ps), and timing repair put more SLVT
+cells on them (13.6% of the cells against 8.6% at 741 ps) and upsized
+others.
 
 The floorplan is unchanged, because every class keeps its slack after
 routing. The register-file read trees are the only class that lost slack
-from placement to routing, since the load of their long wires slows their
-gates by more than the net delays show. They keep 42.7 ps, so the register
+from placement to routing, since the load of their long wires slows the
+gates that drive them, which the net delays alone do not show. They keep 42.7 ps, so the register
 file stays at the bottom edge of the corner block, where the placer puts
 it. The SRAM reads and the input ports, which carry the largest wire
 shares, keep 93.8 ps and 43.2 ps.
