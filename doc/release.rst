@@ -10,9 +10,10 @@ Release 1.7
 -----------
 
 Release 1.7 of Puccoon-DSC is the 667 ps (1.50 GHz) speed grade of the
-block. It is built from the commit that run record Release runs names,
-with the RTL still frozen at commit a1db112, and is laid out again at the
-new period with the flow of release 1.6. The testbench of release 1.6 is unchanged. The same layout also
+block. It is built from commit b488bae, with the RTL still frozen at
+commit a1db112, and is laid out again at the new period with the flow of
+release 1.6. The commits after b488bae change only documents and run
+records. The testbench of release 1.6 is unchanged. The same layout also
 meets every timing check at 741 ps.
 
 Changes since 1.6
@@ -52,8 +53,11 @@ that only the chain order of the release 1.6 layout gives. The entry now
 expects the check's failure line alone, and the fault check then passed 22
 of 22 on the same layout (run record Speed grade closure). The release runs
 from a fresh clone, ``make signoff`` and then ``signoff run --release``,
-are recorded with their verdicts in run record Release runs. Every
-block-time figure of the bench is that of release 1.6.
+each gave SIGNOFF PASS with 31 checks passed, and the project's five own
+checks passed. Their verdicts are in run record Release runs. Every figure
+of the release run but the simulator's run time equals that of ``full10``,
+and every block-time figure of the bench is that of release 1.6. The block
+is signed off at 667 ps in this release, with the open rows below.
 
 Closed:
 
@@ -74,7 +78,8 @@ all with positive slack.
 Hand-off files
 ~~~~~~~~~~~~~~
 
-The build of the 667 ps layout made these files in ``build/handoff``. The
+The release build of commit b488bae made these files in
+``build/handoff``, byte for byte those of the build of ``full10``. The
 abstract, the six models and the constraints are also committed in
 ``handoff/``, and sign-off holds each rebuilt file equal to the committed
 one. The final DEF (``6_final.def``) has SHA-256 ``aa8fd50f...6e7c``.
@@ -104,8 +109,8 @@ Rebuilding
 Each release is rebuilt from its own commit. From a clone of the
 repository, with ``build/`` an empty folder or a link to one:
 
-#. Check out the release's commit: for release 1.7 the one that run record
-   Release runs names, ``cfb730b`` for release 1.6, ``153c6ce`` for 1.5,
+#. Check out the release's commit: ``b488bae`` for release 1.7,
+   ``cfb730b`` for release 1.6, ``153c6ce`` for 1.5,
    ``d5f06de`` for 1.4, ``693e836`` for 1.3, ``e80821c`` for 1.2,
    ``c08dc72`` for 1.1 or ``717ed29`` for 1.0. Release 1.6 builds the
    741 ps layout and release 1.7 the 667 ps one.

@@ -424,6 +424,16 @@ record of its own in this folder.
      - 2
      - 0
      - 17,378
+   * - Release 1.7 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release`` PASS, faults 22 of 22, record
+       51 of 51 against ``full10``
+     - b488bae
+     - +17.5
+     - 0
+     - +12.7
+     - 2
+     - 0
+     - 17,378
 
 ``signoff.csv`` holds the figures of run ``full10`` at 667 ps, written by
 ``signoff run --record`` although that run failed on the fault check alone

@@ -1,6 +1,75 @@
 Release runs
 ============
 
+Release 1.7
+-----------
+
+Release 1.7 was built from commit b488bae in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder). The disk had 94 GB free when the
+release run started and 77 GB when the release check started (``df -h
+/``).
+
+The release run, ``make signoff NUM_CORES=12``, synthesized the RTL at
+667 ps, ran the flow to the GDS with the timing ECO, built and checked the
+hand-off views (the fit check with its one item open), wrote the layout's
+netlist, ran the whole sign-off and then the project's own checks, in 88
+minutes 57 seconds, beside the CI run below for its first 23 minutes. It
+printed::
+
+   handoff-check: PASS, 0 failure(s), 1 open
+   PASS  rebuilt      9 of 9 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 272 s
+   PASS  coverage     3 of 3 items passed, 282 s
+   PASS  slack        36 of 36 items passed, 552 s
+   PASS  power        3 of 3 items passed, 1355 s
+   PASS  gatesim      24 of 24 items passed, 1539 s
+   PASS  mutants      2 of 2 items passed, 2092 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 559 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: scan-shift PASS
+   own-checks: scan-reload PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 5 passed, 0 failed
+
+Of the 191 figures of the run's report.json, 190 equal those of sign-off
+run ``full10``, among them ``period_ns`` 0.667, setup +17.5 ps at SS, hold
++12.7 ps at FF and 133.7 mW. The one that differs is the simulator's run
+time (27.4 against 26.8 s). The clone's synthesized netlist, final DEF,
+routed netlist and SPEF are byte for byte those of the build of
+``full10``, and its abstract, six models and two constraint files those
+committed in ``handoff/``.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on commit b488bae in a
+second clone: ``ci: 10 passed, 0 failed``, in 22 minutes 34 seconds.
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 14 --out
+build/signoff/release`` in the release clone took 40 minutes 38 seconds and
+printed::
+
+   PASS  gatesim      24 of 24 items passed, 1354 s
+   PASS  mutants      2 of 2 items passed, 1679 s
+   PASS  drc          3 of 3 items passed, 1958 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 463 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of the make run, except the simulator's run time
+(28.6 s), and so equal the README's Targets table, with ``period_ns``
+0.667 against its goal of 0.667 and 133.7 mW against the goal of 155 mW.
+
+The whole sign-off run of this release with ``--record`` is ``full10``, in
+the main checkout on the same layout, before the release commit. It failed
+on one planted fault's expected message alone, which was then corrected
+(run record Speed grade closure). No whole run with ``--record`` was
+repeated after that correction, so the release runs above are this
+release's passing whole runs, and ``signoff.csv`` holds the figures of
+``full10``, which the release runs' record check matched 51 of 51.
+
 Release 1.6
 -----------
 
