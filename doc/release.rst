@@ -51,7 +51,9 @@ every limit of the specification. Whole sign-off run ``full10`` on the
 but the fault check. One planted fault's entry expected the failure message
 that only the chain order of the release 1.6 layout gives. The entry now
 expects the check's failure line alone, and the fault check then passed 22
-of 22 on the same layout (run record Speed grade closure). The release runs
+of 22 on the same layout (run record Speed grade closure), and whole run
+``full11`` with ``--record`` gave SIGNOFF PASS with the same figures. The
+release runs
 from a fresh clone, ``make signoff`` and then ``signoff run --release``,
 each gave SIGNOFF PASS with 31 checks passed, and the project's five own
 checks passed. Their verdicts are in run record Release runs. Every figure

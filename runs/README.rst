@@ -424,9 +424,10 @@ record of its own in this folder.
      - 2
      - 0
      - 17,378
-   * - Release 1.7 from a fresh clone (``release``)
+   * - Release 1.7 from a fresh clone, and whole sign-off ``full11``
+       (``release``)
      - ``make signoff`` and ``--release`` PASS, faults 22 of 22, record
-       51 of 51 against ``full10``
+       51 of 51 against ``full10``; ``full11`` PASS with ``--record``
      - b488bae
      - +17.5
      - 0

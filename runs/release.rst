@@ -62,13 +62,20 @@ Its figures equal those of the make run, except the simulator's run time
 (28.6 s), and so equal the README's Targets table, with ``period_ns``
 0.667 against its goal of 0.667 and 133.7 mW against the goal of 155 mW.
 
-The whole sign-off run of this release with ``--record`` is ``full10``, in
-the main checkout on the same layout, before the release commit. It failed
-on one planted fault's expected message alone, which was then corrected
-(run record Speed grade closure). No whole run with ``--record`` was
-repeated after that correction, so the release runs above are this
-release's passing whole runs, and ``signoff.csv`` holds the figures of
-``full10``, which the release runs' record check matched 51 of 51.
+The first whole sign-off run of this release with ``--record``,
+``full10``, failed on one planted fault's expected message alone, which was
+then corrected (run record Speed grade closure). After the release check,
+``full11`` ran with ``--record`` on the same layout in the main checkout
+(``signoff run signoff/puccoon_dsc.toml --record -j 14 --out
+build/signoff/full11``, 43 minutes) and printed::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 624 s
+   SIGNOFF PASS puccoon_dsc: 30 passed; not applicable: frozen, antenna, levels, record
+
+It wrote the same figures into ``signoff.csv`` as ``full10`` had, but the
+simulator's run time, which the file does not hold, so the file did not
+change.
 
 Release 1.6
 -----------
