@@ -1042,6 +1042,13 @@ module puccoon_dsc_tb;
     end
   endfunction
 
+  // Reset acts from the second edge that samples rst_n low, so neither stream may complete a transfer at the third
+  function automatic void check_reset_handshake();
+    if (sample_in_ready !== 1'b0 || sample_out_valid !== 1'b0)
+      fail($sformatf("third edge of reset: s_axis_tready %b m_axis_tvalid %b, while the units behind the ports are in reset",
+                     sample_in_ready, sample_out_valid));
+  endfunction
+
   function automatic void check_quiet();
     if (sample_in_ready !== 1'b0 || sample_out_valid !== 1'b0 || sample_busy !== 1'b0 || sample_error !== 1'b0) begin
       if (quiet_faults < 4)
@@ -1252,11 +1259,15 @@ module puccoon_dsc_tb;
         end
         PHASE_QUIET:
           check_quiet();
-        default: ;
+        default:
+          if (reset_edges == 2)
+            check_reset_handshake();
       endcase
     end else if (reset_phase == PHASE_QUIET) begin
       // Check the ports in the first reset too, which starts from arbitrary register contents
       check_quiet();
+    end else if (reset_phase == PHASE_LOST && reset_edges == 2) begin
+      check_reset_handshake();
     end
     offer_was_valid = sample_in_valid === 1'b1;
     offer_was_taken = sample_in_valid === 1'b1 && sample_in_ready === 1'b1;
@@ -2664,6 +2675,34 @@ module puccoon_dsc_tb;
       last_layer_checked = last_tile().layer.e == one_block.e;
     if (!last_layer_checked)
       fatal("test sequence fault: no tile checked after the two-cycle resets");
+    check_reset_glitch();
+  endtask
+
+  // Resets with a single high edge inside them and a packet at the pins, which end only at the second high edge
+  task automatic check_reset_glitch();
+    layer_t layer;
+    input_gap_percent    = 0;
+    output_stall_percent = 0;
+    layer = stimulus::make_layer(32, 64, 6, 4);
+    configure(layer, "before resets with a high edge inside them: ");
+    send_tile(layer);
+    wait_drained();
+
+    // Hold rst_n low for two or three edges, high for one and low for two
+    for (int glitch = 0; glitch < 4; glitch++) begin
+      @(posedge clk);
+      push_beats(stimulus::parameter_packet(TARGET_OUTPUT, 8, 2, layer.mode));
+      reset_hold = 2 + glitch % 2;
+      repeat (3 + glitch % 2)
+        @(posedge clk);
+      reset_hold = 2;
+      wait_reset_end();
+      note($sformatf("reset of %0d edges with a single high edge inside it ended", reset_edges));
+      push_beat('0, 1'b1, 1'b1);
+      configure(layer, "after a reset with a high edge inside it: ");
+      send_tile(layer);
+      wait_drained();
+    end
   endtask
 
   // Narrow strips, whose blocks span up to 4S - 2 output rows, at several row-slot counts, then the row count
