@@ -99,7 +99,7 @@ module stream_in (
   logic        beat_second;
   logic [2:0]  beat_action;
 
-  assign transfer = s_axis_tvalid && ready;
+  assign transfer = s_axis_tvalid && s_axis_tready;
 
   // Register the beat at the pins
   // tready rises only once the beat is in this register, so the whole decode
@@ -559,7 +559,10 @@ module stream_in (
       ready <= s_axis_tvalid && !transfer && !hold_input;
   end
 
-  assign s_axis_tready = ready;
+  // Close the port while the unit is in reset
+  // The ready register can load in the cycle before the unit reset rises, so
+  // the reset gates it here and no beat is taken by a unit in reset.
+  assign s_axis_tready = ready && !rst;
   assign status_busy   = busy;
   assign status_error  = error;
 

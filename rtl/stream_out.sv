@@ -82,6 +82,7 @@ module stream_out #(
   logic [2:0] beat;
   logic       load;
   logic       send;
+  logic       out_valid;
   logic       beat_last;
   logic [7:0] keep_limit;
   logic [127:0] beat_data;
@@ -118,7 +119,7 @@ module stream_out #(
     endcase
   end
 
-  assign load       = !m_axis_tvalid || m_axis_tready;
+  assign load       = !out_valid || m_axis_tready;
   assign send       = load && read_full;
   assign beat_last  = ({1'b0, beat} == read_npos - 4'd1);
   assign keep_limit = {1'b0, layer_oc} - {2'b00, read_index, 4'b0000};
@@ -162,10 +163,15 @@ module stream_out #(
 
   always_ff @(posedge clk) begin
     if (rst)
-      m_axis_tvalid <= 1'b0;
+      out_valid <= 1'b0;
     else if (load)
-      m_axis_tvalid <= read_full;
+      out_valid <= read_full;
   end
+
+  // Close the port while the unit is in reset
+  // The valid register can load in the cycle before the unit reset rises, so
+  // the reset gates it here and the sink takes no beat from a unit in reset.
+  assign m_axis_tvalid = out_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
