@@ -378,7 +378,8 @@ The block was closed with every input driven by a ``BUFx4_ASAP7_75t_L``,
 5 fF on each stream and status port and 10 fF on each bottom-edge port. Each
 input pin drives one buffer inside the block. Every stream input goes
 through that buffer into a register, and every stream and status output
-comes from a register. Setup uncertainty is 22 ps and hold uncertainty
+comes from a register, ``s_axis_tready`` and ``m_axis_tvalid`` through one
+gate with their unit's reset register. Setup uncertainty is 22 ps and hold uncertainty
 8 ps. Every port register is within 30 ps of the mean clock arrival, and
 the 0 ps minimum delays make the block's own hold checks rely on that.
 
@@ -414,40 +415,42 @@ Reset
 ``rst_n`` is a synchronous, active-low input with no synchronizer. Its
 assertion and its release are both timed against ``clk``, so drive it from a
 register on ``clk``. It is registered at the pin and again in one reset
-register for each unit. Reset takes effect at the second rising edge at which
-``rst_n`` is sampled low and ends at the second rising edge at which it is
-sampled high again. Hold ``rst_n`` low for at least 2 consecutive rising
-edges.
-
-A beat that is transferred on either stream in the two cycles after
-``rst_n`` is first sampled low is lost. The outputs then behave as follows:
+register for each unit. Hold ``rst_n`` low for at least 2 consecutive rising
+edges. Puccoon-DSC interface, Reset, counts the edges of a reset, gives the
+edges at which it acts and ends and the edges at which either stream can
+still complete a transfer, and says what becomes of such a beat. The outputs
+behave as follows:
 
 ===================  ===========================  ============================
 Output               During reset                 After reset
 ===================  ===========================  ============================
-``s_axis_tready``    low                          rises in the cycle after a
-                                                  beat appears at the pins
-``m_axis_tvalid``    low                          low until a tile's first
-                                                  result
+``s_axis_tready``    low from the cycle that the  rises in the cycle after a
+                     second edge starts           beat appears at the pins,
+                                                  where a beat held at the
+                                                  pins through reset counts
+                                                  as appearing in the first
+                                                  cycle after it
+``m_axis_tvalid``    low from the cycle that the  low until a tile's first
+                     second edge starts           result
 ``m_axis_tdata``,    undefined                    valid only while
 ``m_axis_tlast``                                  ``m_axis_tvalid`` is high
-``status_busy``      low                          rises in the cycle after a
-                                                  tile's first activation
+``status_busy``      low from the cycle that the  rises in the cycle after a
+                     third edge starts            tile's first activation
                                                   beat is accepted
-``status_error``     low                          low until an error event
+``status_error``     low from the cycle that the  low until an error event
+                     third edge starts
 ``scan_out``         follows the last register    the same
                      of its chain, with no
                      meaning in the functional
                      mode
 ===================  ===========================  ============================
 
-"During reset" runs from the third rising edge after ``rst_n`` is first
-sampled low until reset ends. Reset clears every control state, the four
-configured flags, the layer registers and ``status_error``, but not the
-memories or the datapath registers. After reset you must send the four
-configuration packets again before the next tile. An activation beat that
-comes before them is dropped, with the beats up to the next
-``s_axis_tlast``, and sets ``status_error``.
+Reset clears every control state, the four configured flags, the layer
+registers and ``status_error``, but not the memories or the datapath
+registers. After reset you must load every word that the next layer uses
+again. An activation beat that comes while a target is unconfigured is
+dropped, with the beats up to the next ``s_axis_tlast``, and sets
+``status_error``.
 
 Scan
 ----

@@ -33,8 +33,9 @@ Port               Dir   Width  Function
 ``status_error``   out   1      sticky error flag, cleared only by reset
 =================  ====  =====  =============================================
 
-A beat is transferred in a cycle in which both ``tvalid`` and ``tready`` are
-high at the rising edge of ``clk``. Both streams follow the AXI4-Stream rules:
+A beat is transferred at a rising edge of ``clk`` at which both ``tvalid``
+and ``tready`` are high, and the cycle after a transfer is the cycle that
+this edge starts. Both streams follow the AXI4-Stream rules:
 a source that has raised ``tvalid`` holds the beat until it is taken, and
 the block never waits for ``tready`` before it raises ``m_axis_tvalid``.
 
@@ -139,7 +140,7 @@ Configured state
 ~~~~~~~~~~~~~~~~
 
 Each of the four targets has a configured flag. A complete, legal packet sets
-its target's flag. Reset clears all four. The block processes activation
+its target's flag. Reset clears all four (see `Reset`_). The block processes activation
 beats only while all four flags are set. The block does not track which
 addresses a packet covered, so you must load every channel that a layer uses.
 
@@ -217,9 +218,13 @@ The next tile of the same layer can follow a tile's last beat at once. Its
 rows load behind the last blocks of the tile before it, and its blocks
 follow those blocks with no gap, so tiles of one layer stream like one long
 tile. The first beat of a tile that follows a running tile is taken two
-cycles after it appears at the pins, one cycle later than other beats,
-because the block must first see in its pin register that it is an
-activation beat and not a configuration header.
+cycles after it appears at the pins, and not before the sixth edge after the
+last beat of the tile before, later while sweeps delay the line-buffer
+writes. Two cycles is one more than other beats wait, because the block must
+first see in its pin register that it is an activation beat and not a
+configuration header. The sixth edge is set by the last unit of the tile
+before, which must drain into the macros before the parser takes another
+beat (Puccoon-DSC specification, Line buffers and Block time).
 
 With S of 2 or more the input can run a whole tile ahead of the blocks. The
 block holds at most three tiles, each from its first accepted beat to its
@@ -318,10 +323,10 @@ block cannot tell the order of release 1.1 from the new one, because a tile
 has the same number of beats in both. A host that still sends the sets of
 release 1.1 for such a strip gets wrong results and no error, so the host's
 tile order must change with the block. Release 1.2 changes no latency at
-the ports. The input and output handshakes, the two
-cycles that the first beat of a tile behind a running tile waits when no
-other tile is waiting, the timing of ``status_busy`` and ``status_error``,
-and reset all behave as this guide states them.
+the ports. The input and output handshakes, the wait of the first beat of a
+tile behind a running tile (see `Input tiles`_), the timing of
+``status_busy`` and ``status_error``, and reset all behave as this guide
+states them.
 
 Status
 ------
@@ -338,25 +343,30 @@ Where requests meet
 ====================================  =====================================
 Case                                  Outcome
 ====================================  =====================================
-Configuration packet with no tile     accepted at once
-open and every output drained
+Configuration packet with no tile     accepted, each beat is taken in the
+open and every output drained         cycle after it appears, a dropped
+                                      one too
 Configuration packet after a tile's   ``s_axis_tready`` stays low on the
-last beat, results still pending      header until ``status_busy`` falls;
-                                      no weight changes under a running
-                                      tile
+last beat, results still pending      header (a header that fails the
+                                      check too) until ``status_busy``
+                                      falls; no weight changes under a
+                                      running tile
 Activation beat after a tile's last   taken as the first beat of the next
-beat, results still pending           tile, two cycles after it appears,
-                                      or after a tile that waits behind
-                                      the running one has started (see
-                                      `Input tiles`_); that tile runs
-                                      behind the other
+beat, results still pending           tile, two cycles after it appears
+                                      and not before the sixth edge after
+                                      the tile's last beat, or after a
+                                      tile that waits behind the running
+                                      one has started (see `Input
+                                      tiles`_); that tile runs behind the
+                                      other
 Configuration packet inside an open   consumed through its ``tlast``
 tile (before the tile's last beat)    without effect, *error*; the tile
                                       goes on with its next activation beat
 Header with a wrong signature,        the beat and all beats up to and
 non-zero reserved bits, an illegal    including the next ``s_axis_tlast``
-target, or an address or length       are dropped, *error*
-outside the target
+target, or an address or length       (the beat's own, if it has one) are
+outside the target                    dropped, *error*; the configured
+                                      flags and the memories are unchanged
 Layer register beat with an illegal   not written, *error*, the layer
 value                                 registers are marked unconfigured
 Packet cut short by ``s_axis_tlast``  the payload beats already taken are
@@ -402,23 +412,31 @@ pattern of stalls.
 Reset
 -----
 
-``rst_n`` is registered at the pin and again in replicated reset registers,
-so reset acts from the second rising edge at which ``rst_n`` is sampled low
-and ends at the second edge at which it is sampled high again. ``rst_n`` must
-stay low for at least 2 consecutive rising edges.
+``rst_n`` is registered at the pin and again in replicated reset registers.
+The edges of a reset are counted from the first rising edge at which
+``rst_n`` is sampled low, which is its first edge. Reset acts from the second
+edge and ends at the second of two consecutive edges at which ``rst_n`` is
+sampled high, so a single high sample inside a reset does not end it.
+``rst_n`` must stay low for at least 2 consecutive edges.
 
 Reset clears every control state, the four configured flags, the layer
 registers and ``status_error``. It does not clear the memories or the
-datapath registers, whose contents are unused until new data has been
-written. Reset also empties the output staging and starts the input row
-count again at zero, so no row or result of a tile in flight survives it.
-A beat that is transferred on either stream in the two cycles after
-``rst_n`` is first sampled low is lost. From then on, and until reset has
-ended, ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
-``status_error`` are low, so no port takes a transfer while the logic behind
-it is in reset. After reset you must send the four configuration packets
-again before the next tile.
+datapath registers. Reset also empties the output staging and starts the
+input row count again at zero, so no row or result of a tile in flight
+survives it. After reset you must load every word that the next layer uses
+again.
+
+A transfer can still complete on either stream at the first and second edges
+of a reset. An input beat taken at those edges is dropped, although a
+configuration payload beat taken at the first edge can still write part of
+its words. An output beat taken at those edges is a correct result of its
+tile, and the later beats of that tile are never sent. From the cycle that
+the second edge starts until reset ends, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and ``status_busy`` and ``status_error`` from the
+cycle that the third edge starts. Neither stream completes a transfer from the third edge
+until reset ends, so no port takes a transfer while the logic behind it is
+in reset.
 
 A scan shift leaves pattern values in every register, and it can write any
 memory word. After scan you must reset the block, with ``rst_n`` low for at
-least two edges, and then send the four configuration packets again.
+least two edges, and then load every word that the next layer uses again.

@@ -81,7 +81,9 @@ takes its channel from the same word and one read serves all lanes. The
 legal values are therefore 2 and 4. L is set at the first synthesis to the
 legal value whose cell count is nearest 85,000. Four lanes are expected. If
 the count moves L to 2, the throughput target becomes e x oc / 2 and the
-design is reviewed again.
+design is reviewed again. At two lanes the input binds 16 x 24 at ``w_out``
+of 1, which misses e x oc / 2, and every other layer of the block-time
+table takes T x 8 / m (see `Block time`_).
 
 Memories
 --------
@@ -970,12 +972,26 @@ e x oc / L.
        leaves no room for the unit drains and the writes that wait for the
        sweeps. With larger T the same strips meet it (128 x 32).
 
-Blocks that S cuts short also miss e x oc / 4 wherever oc is 24 or more:
-``w_out`` of 1 at e of 176 and more (S = 2, blocks of six positions, 4T/3),
-``w_out`` of 3 at e of 208 and more (S = 1, 4T/3) and ``w_out`` of 5 at e of
-160 and more (S = 1, 16T/15). A longer block would read more input rows than
-the 4S that each frame's memories hold. The table times these blocks at 20
-output channels only.
+Strips whose blocks S cuts short also miss e x oc / 4 wherever oc is 24 or
+more. At ``w_out`` of 1 and e of 176 and more (S = 2, blocks of six
+positions) the input binds, as for 176 x 20 in the table. 176 x 24 takes
+2,146.7 cycles per eight positions against 1,056, more than the 4T/3 = 1,408
+of its blocks, because every sweep position reads the frame and the holding
+registers wait for free memories. At ``w_out`` of 3 and e of 208 and more
+(S = 1) and at ``w_out`` of 5 and e of 160 and more (S = 1) the blocks set
+the figure, 4T/3 and 16T/15. 208 x 24 takes 1,664.0 and 160 x 24 takes
+1,024.0. A longer block would read more input rows than the 4S that each
+frame's memories hold. The table and ``+test=block_cycles`` time these
+blocks at 20 output channels, and the three figures at 24 come from a copy
+of that run with those layers added (run record Block time at two lanes and
+of cut strips).
+
+At two lanes every layer of the table takes T x 8 / m but one. 16 x 24 at
+``w_out`` of 1 takes 251.0 cycles per eight positions against e x oc / 2 =
+192, because of the input, as at four lanes. The strips that the input binds
+at four lanes meet T x 8 / m at two lanes, where T is twice as long (2,048.0
+at 128 x 32 with ``w_out`` of 1, 192.0 at 16 x 24 with ``w_out`` of 2 and 3).
+These figures come from the same copy of the run, built at two lanes.
 
 Release 1.1 kept every block within two output rows, so the strips with
 ``w_out`` of 1, 2, 3 and 5 took T per block of two to seven positions
@@ -1105,8 +1121,10 @@ the edge and the register is clocked at 319.7 ps, which leaves about 274 ps
 from the pin to the register's input.
 
 The data, ``tuser`` and ``tlast`` inputs of the input stream go straight
-into a register at the pin, and every output of either stream and every
-status output comes straight from a register. ``s_axis_tvalid`` passes one
+into a register at the pin. Every output of either stream and every status
+output comes from a register, straight except for ``s_axis_tready`` and
+``m_axis_tvalid``, which each pass one gate with their unit's reset register
+(see `Reset`_). ``s_axis_tvalid`` passes one
 or two gates into the registers that decide ``s_axis_tready`` and capture
 the beat. It also enables the tile counters of ``stream_in`` (``tile_row``,
 ``tile_base`` and ``tile_addr``) through about ten gate levels, which makes
@@ -1230,22 +1248,32 @@ Reset
 replicated reset registers, at least one for each unit, each giving that
 unit an active-high synchronous reset. Reset clears every control state
 (valids, counters, state machines, flags, configured flags and layer
-registers). It does not clear the memories or the datapath registers, whose
-contents are unused until new data has been written.
+registers). It does not clear the memories or the datapath registers, so
+after reset you must load every word that the next layer uses again.
 
-Reset takes effect at the second rising edge at which ``rst_n`` is sampled
-low, and ``rst_n`` must stay low for at least 2 consecutive edges, as
-Puccoon-DSC interface states in Reset. Two edges are enough. The first
-loads ``rst_pin_q``, the second loads the unit reset registers, and these
-clear every control register together at the next edge. No pipeline has to
-drain and no other clock has to be reached. While reset acts, ``s_axis_tready``,
-``m_axis_tvalid``, ``status_busy`` and ``status_error`` are low, so no port
-accepts a transfer while the logic behind it is in reset.
+Reset takes effect at the second edge of a reset, and ``rst_n`` must stay
+low for at least 2 consecutive edges, as Puccoon-DSC interface states in
+Reset, which also counts the edges. Two edges are enough. The first loads
+``rst_pin_q``, the second loads the unit reset registers, and these clear
+every control register together at the third. No pipeline has to drain and
+no other clock has to be reached.
+
+``s_axis_tready`` is the ready register of ``stream_in`` and
+``m_axis_tvalid`` the valid register of ``stream_out``, each gated by its
+unit's reset register. Either register can load in the cycle before that
+reset rises, and without the gate each stream could complete a transfer at
+the third edge, into a unit already in reset. Both outputs are therefore low
+from the cycle that the second edge starts until reset ends, and
+``status_busy`` and ``status_error`` from the cycle that the third edge
+starts, so no port accepts
+a transfer while the logic behind it is in reset. A single high sample of
+``rst_n`` inside a reset lets the unit resets fall for one cycle. The ready
+and valid registers were cleared at the edge before, so no transfer
+completes in that cycle, and the reset goes on.
 
 The block has one clock domain and one reset, so a reset of that domain is
 the reset of the whole block. There is no partial reset and no crossing
-whose order a reset could upset. After reset you must load all four
-configuration targets again.
+whose order a reset could upset.
 
 Clocking
 --------
@@ -1845,8 +1873,8 @@ cycle.
 
 Every enable of a clock gate, the SRAM gates included, is a register that
 its unit's reset clears or is decoded from such registers. The unit resets
-clear the enables at the third rising edge after ``rst_n`` is first sampled
-low (that edge counted as the first). A gate can still pass that edge, with
+clear the enables at the third edge of a reset (Puccoon-DSC interface,
+Reset, counts the edges). A gate can still pass that edge, with
 the enable of the cycle before, but no later edge while reset lasts. After
 reset each gate stays closed until its unit's first work, and each SRAM
 clock stays stopped until the macro's first access. The ungated registers
@@ -1855,12 +1883,12 @@ are clocked during reset as in every other cycle.
 A macro can therefore be clocked, and written, up to and including the
 third edge, with the enables of normal work or, before the first reset,
 with arbitrary ones. The write rules above hold at a reset with one
-exception. A payload beat transferred at the first edge at which ``rst_n``
-is sampled low gets only the write of the third edge, which for an
-output-parameter beat is the word of channel 2a alone, and payload beats
-transferred at the second and third edges are not written. What these
-writes leave in the memories does not matter, because you must load the
-configuration again after every reset.
+exception. A payload beat transferred at the first edge of a reset gets
+only the write of the third edge, which for an output-parameter beat is the
+word of channel 2a alone, and a payload beat transferred at the second edge
+is not written. No beat is transferred from the third edge until reset
+ends. What these writes leave in the memories does not matter, because
+after every reset you must load every word that the next layer uses again.
 
 While ``scan_en`` is high every gate passes every edge, so every flip-flop
 and every SRAM clock pin is clocked in each shift cycle. The SRAMs are not
@@ -1948,6 +1976,8 @@ author, and checks every output beat against its own model. A watchdog
 fails a run when ``status_busy`` is high and no output beat has been
 transferred for 20,000 cycles, counting only cycles in which
 ``m_axis_tready`` is high and the testbench is not holding back input.
+Every run also fails when ``s_axis_tready`` or ``m_axis_tvalid`` is high at
+the third edge of a reset, the first reset included.
 
 Runs
 ~~~~
@@ -2029,8 +2059,9 @@ Runs
    * - ``+test=reset_min``
      - reset of exactly 2 cycles from random start states, including each
        cycle of one configuration packet and one output slice and a reset
-       while tiles overlap. Checks the ports stay low during reset and the
-       next layer runs correctly.
+       while tiles overlap, then four resets with a single high edge inside
+       them and a packet waiting at the pins. Checks the ports stay low
+       during reset and the next layer runs correctly.
    * - ``+test=narrow``
      - ``w_out`` of 1 to 7, two tiles each, with blocks of eight over
        several output rows at S of 2 to 16, and blocks cut short at S = 2
@@ -2096,8 +2127,8 @@ netlists:
   enable low while another gate's test enable is low. Every test enable is
   ``scan_en``, so such an edge clocks an idle unit in the functional mode.
 * The clock gate reset check fails a run when a gate's enable is not low in
-  a cycle that follows the third rising edge after ``rst_n`` is first
-  sampled low, while reset lasts (see `Clock and enable activity`_).
+  a cycle of a reset after its third edge (see `Clock and enable
+  activity`_).
 
 Sign-off builds the clock gate cell from the kit's Liberty view, so only
 ``make bench`` and the four-state simulator's bench runs carry the clock
@@ -2177,9 +2208,8 @@ four-state reset                  no control output unknown after reset
 The block is flat, so no timing across a hierarchy is needed. The four-state
 check runs the simulator with every datapath register and memory unknown. It
 checks that ``s_axis_tready``, ``m_axis_tvalid``, ``status_busy`` and
-``status_error`` are known from the third rising edge after ``rst_n`` is
-first sampled low (that edge counted as the first) and stay known after
-reset ends. ``m_axis_tdata`` and
+``status_error`` are known from the third edge of a reset and stay known
+after reset ends. ``m_axis_tdata`` and
 ``m_axis_tlast`` are only defined while ``m_axis_tvalid`` is high.
 
 The reload check runs the layout netlist in the same simulator. It shifts
@@ -2190,5 +2220,5 @@ two tiles of a committed test case. It also fails when ``status_busy`` or
 ``status_error`` differs from what Puccoon-DSC interface states for the
 transfers so far, or when ``s_axis_tready``, ``m_axis_tvalid``,
 ``status_busy`` or ``status_error`` is high in the cycle after the third
-reset edge. The SRAM clock checks of the macro models (see `Assertions`_)
+edge of the reset. The SRAM clock checks of the macro models (see `Assertions`_)
 act from the fourth edge on.
