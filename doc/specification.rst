@@ -1970,12 +1970,12 @@ input tiles and produces the output beats, bit-exact in every
 requantization. It also estimates the steady block time of a strip, cycle
 by cycle from the rules of `Line buffers`_ and `Sequencer`_, and its
 self-test holds the estimate to every figure of the `Block time`_ table.
-The self-checking testbench is written from this
-specification and Puccoon-DSC interface by an engineer other than the RTL's
-author, and checks every output beat against its own model. A watchdog
-fails a run when ``status_busy`` is high and no output beat has been
-transferred for 20,000 cycles, counting only cycles in which
-``m_axis_tready`` is high and the testbench is not holding back input.
+The self-checking testbench is written from this specification and
+Puccoon-DSC interface, not from the RTL, and checks every output beat
+against its own model. A watchdog fails a run when ``status_busy`` is high
+and no output beat has been transferred for 20,000 cycles, counting only
+cycles in which ``m_axis_tready`` is high and the testbench is not holding
+back input.
 Every run also fails when ``s_axis_tready`` or ``m_axis_tvalid`` is high at
 the third edge of a reset, the first reset included.
 
