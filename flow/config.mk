@@ -107,7 +107,8 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 export CTS_CLUSTER_SIZE       = 32
 export CTS_CLUSTER_DIAMETER   = 40
 # Input registers that end the worst input paths may be clocked up to 25 ps
-# after the mean arrival, under the 30 ps that sign-off allows port registers.
+# after the mean arrival, under the 30 ps that the specification allows port
+# registers.
 export PORT_SKEW_BUFFER       = BUFx2_ASAP7_75t_L
 export PORT_SKEW_STEP         = 20
 export PORT_SKEW_LIMIT        = 25

@@ -77,11 +77,19 @@ puts "Timing after the tree, before repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
 # Clock the late input registers later
-# A register that takes an input over a path short of the setup margin, and
-# whose own paths have time to spare, gets one buffer more in front of its
-# clock pin, if that keeps it within the limit from the mean arrival that
-# sign-off sets for port registers. Arrival is the slow corner's late one.
+# A register that still takes an input over a path short of the setup margin
+# after repair, and whose own paths have time to spare, gets one buffer more in
+# front of its clock pin, if that keeps it within the limit from the mean
+# arrival that the specification sets for port registers. Arrival is the slow
+# corner's late one. The step follows repair, because a later clock on a
+# register whose path repair meets anyway only brings hold buffers, which take
+# back the setup time.
 set mean [expr {$sum(all) / $count(all)}]
 set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
 set late [dict create]
@@ -108,12 +116,14 @@ dict for {net pins} $late {
   puts "Clock: [llength $pins] input registers on $net clocked one buffer later"
   incr index
 }
-estimate_parasitics -placement
 
-# Repair setup and hold at both corners
-repair_timing_helper
-detailed_placement
-estimate_parasitics -placement
+# Repair the hold that the later clocks ask
+if {$index > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -hold
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 puts "Timing after the tree and repair:"
 report_worst_slack -max -digits 1
