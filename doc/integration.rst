@@ -12,21 +12,21 @@ the notch. This guide gives what you need to place the block, connect it and
 close timing around it. The behaviour at the ports is defined in Puccoon-DSC
 interface.
 
-Each figure names its source, which is mostly sign-off run full10 or the
+Each figure names its source, which is mostly sign-off run full12 or the
 final layout. "Final layout" is the flow's routed layout
 (``build/flow/results/asap7/puccoon_dsc/base/6_final.def``) of the RTL of
-commit a1db112, whose SRAM clocks are gated, laid out at 667 ps with
-89,965 synthesized cells (sign-off's count in run full10) and 20 SRAM
-macros. It keeps the outline of release 1.1 with a clear band along the
-notch edges and the other settings of release 1.4 (run records Notch band,
-SRAM clock gates and Speed grade closure). Its clock tree hangs each unit
-whole from one branch, and a timing ECO on the routed database added 898
-hold buffers. Sign-off run full10 on that layout passed every check but the
-fault check, one of whose planted faults expected a message that only the
-chain order of the layout of release 1.6 gives. With that corrected the
-fault check passed (22 of 22), and the release runs from a fresh clone gave
-``SIGNOFF PASS`` (run record Release runs). Sign-off runs are named as in
-the run records.
+commit 8bd663b, whose SRAM clocks are gated and whose handshake outputs are
+closed while their units are in reset, laid out at 667 ps with 90,408
+synthesized cells (sign-off's count in run full12) and 20 SRAM macros. It
+keeps the outline of release 1.1 with a clear band along the notch edges
+and the other settings of release 1.4 (run records Notch band, SRAM clock
+gates, Speed grade closure and Reset entry). Its clock tree hangs each unit
+whole from one branch, and a timing ECO on the routed database added 1,345
+hold buffers. Sign-off run full12 on that layout passed every check but the
+fault check, where the machine lacked the test package of one fault's
+command. With the package installed the fault check passed (22 of 22), and
+the release runs from a fresh clone gave ``SIGNOFF PASS`` (run record
+Release runs). Sign-off runs are named as in the run records.
 
 Outline
 -------
@@ -51,7 +51,7 @@ Vertex   Die                   Core
 
 The notch is the square from (129.60, 129.60) to (259.20, 259.20). The L
 itself covers 50,388.48 um2 of the bounding square's 67,184.64 um2 (the die
-area of run full10), and the core 48,167.7 um2. This outline was fixed at the
+area of run full12), and the core 48,167.7 um2. This outline was fixed at the
 first RTL freeze, releases 1.1 to 1.3 keep it, and it is the one that the
 NPU floorplan reserves.
 
@@ -100,7 +100,7 @@ The check of ``make handoff`` shows both cases on every build. It places the
 abstract in N in a small top, puts a controller abstract of the notch's size
 in the notch with a pin facing each of the 265 notch-edge pins, legalizes
 nine buffers spread over the notch, and routes each pin pair. On the layout
-of run full10 it gave these results:
+of run full12 it gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +187,8 @@ status     ``status_error``     out  notch, y 129.60   M5     253.740
 clock      ``clk``              in   bottom, y 0       M5     129.612
 reset      ``rst_n``            in   bottom, y 0       M5     122.460
 scan       ``scan_en``          in   bottom, y 0       M5     136.716
-scan       ``scan_in[15:0]``    in   bottom, y 0       M5     10.524 to 217.740
-scan       ``scan_out[15:0]``   out  bottom, y 0       M5     13.452 to 234.540
+scan       ``scan_in[15:0]``    in   bottom, y 0       M5     6.876 to 226.188
+scan       ``scan_out[15:0]``   out  bottom, y 0       M5     19.116 to 235.116
 =========  ===================  ===  ================  =====  ==================
 
 The data bits are in ascending order from the inside corner outward, about
@@ -220,11 +220,11 @@ on M9, each 1.6 um wide with 2.72 um between neighbours, at a pitch of
 8.64 um for each net.
 Below it, straps on M7 (0.544 um, 10.8 um pitch), M6 (0.288 um, 5.4 um) and
 M5 (0.12 um, 5.4 um) reach the M1 and M2 rails of the rows, and dense M5
-straps over each SRAM take its M4 supply bars up to M6. Sign-off run full10
+straps over each SRAM take its M4 supply bars up to M6. Sign-off run full12
 found no signal routed above M7.
 
 Connect your grid to every M9 stripe of both nets, spread along its length.
-Sign-off run full10 computed the block's drop with all 29 VDD and 30 VSS pin
+Sign-off run full12 computed the block's drop with all 29 VDD and 30 VSS pin
 shapes held at the ideal supply, so a stripe that you leave unconnected, or
 feed only at one end, adds drop that the figure below does not hold. The
 abstract leaves V9 and Pad open over the L, so straps on Pad with V9 down
@@ -239,16 +239,16 @@ your grid add. Sign-off takes the drop at the typical corner (0.7 V, so 3% is
 pins.
 
 ======  ======================  ===============
-Rail    Block's drop (full10)   Left for you
+Rail    Block's drop (full12)   Left for you
 ======  ======================  ===============
-VDD     0.74% (5.19 mV)         2.26% (15.8 mV)
-VSS     0.96% (6.71 mV)         2.04% (14.3 mV)
+VDD     0.68% (4.77 mV)         2.32% (16.2 mV)
+VSS     1.16% (8.09 mV)         1.84% (12.9 mV)
 ======  ======================  ===============
 
-Sign-off run full10 gives the drop of each rail at 667 ps, and its summary
-figure of 0.96% is that of VSS (0.83% at 741 ps in run full8). At the power
-of that run the block draws about 191 mA, so your grid from its bumps to
-the block's M9 pins may present about 0.075 ohm on each rail, taken as one
+Sign-off run full12 gives the drop of each rail at 667 ps, and its summary
+figure of 1.16% is that of VSS (0.83% at 741 ps in run full8). At the power
+of that run the block draws about 193 mA, so your grid from its bumps to
+the block's M9 pins may present about 0.067 ohm on each rail, taken as one
 lumped resistance and set by the share left on VSS. The block's share is
 taken at an upper estimate of its power, so the share left for you is on
 the safe side. At 741 ps the block draws less power (see `Power`_), so its
@@ -257,11 +257,11 @@ own drop is smaller than this figure.
 Power
 -----
 
-Sign-off run full10 gives 133.7 mW at the typical corner (0.7 V, 25 C) on
+Sign-off run full12 gives 134.8 mW at the typical corner (0.7 V, 25 C) on
 the workload at 667 ps, a 128 x 32 layer at 1,024 cycles per block, against
 the specification's target of at most 155 mW and 124.0 mW at 741 ps in run
-full8. Of this, 65.5 mW is the 20 SRAMs and 68.2 mW the standard cells.
-Leakage is 2.8 mW, most of it in the SRAMs' Liberty views. You should read
+full8. Of this, 65.5 mW is the 20 SRAMs and 69.3 mW the standard cells.
+Leakage is 2.9 mW, most of it in the SRAMs' Liberty views. You should read
 the figure as an upper estimate:
 
 - The SRAM power is the kit's Liberty power of each macro plus the
@@ -279,11 +279,11 @@ disabled edge would save less.
 
 The project's power breakdown (``make power-breakdown``) takes the same
 layout with the Liberty views alone and the flow's parasitics. It gives
-95.7 mW at the workload at 667 ps and 86.4 mW at 741 ps, and in idle (clock
+96.8 mW at the workload at 667 ps and 87.4 mW at 741 ps, and in idle (clock
 running, reset done, no tile in flight, the SRAM clocks and every gated
-register stopped) 24.5 mW at 667 ps and 22.4 mW at 741 ps (run record Speed
-grade closure). With the specification's 39.5 mW of SRAM figures added as
-sign-off adds them, the block draws about 126 mW at the workload at 741 ps,
+register stopped) 24.4 mW at 667 ps and 22.3 mW at 741 ps (run record Reset
+entry). With the specification's 39.5 mW of SRAM figures added as
+sign-off adds them, the block draws about 125 mW at the workload at 741 ps,
 an estimate from the breakdown, not a sign-off figure. The grid share in
 `Static IR drop`_ is taken at the sign-off figure.
 
@@ -296,8 +296,8 @@ scan shift mode at 10 ns. The block also runs at 741 ps, the period of
 releases 1.0 to 1.6: every setup check is single-cycle on the one clock and
 the port delays are absolute, so each setup slack is 74 ps larger there,
 and no hold check depends on the period. Sign-off's slack check of the
-final layout at 741 ps gave +91.5 ps of setup at SS and +12.7 ps of hold at
-FF (run record Speed grade closure). The clock pin drives one ``BUFx16f_ASAP7_75t_L``, the first
+final layout at 741 ps gave +93.9 ps of setup at SS and +13.5 ps of hold at
+FF (run record Reset entry). The clock pin drives one ``BUFx16f_ASAP7_75t_L``, the first
 stage of a trunk that runs up to a hub at the inside corner and branches
 into the upper arm, the corner block and the right arm. Each unit hangs
 whole from the branch on which most of its sinks lie, so a path inside a
@@ -305,8 +305,8 @@ unit shares its branch. The tree builder balances everything below the
 branches. Each SRAM clock pin has its own clock gate, enabled in the
 macro's access cycles and hung from a leaf buffer of its unit's branch, so
 the macros are balanced with their registers. On the final layout the SRAM
-clock pins arrive between 323.8 and 341.5 ps at SS, against a register
-mean of 336.5 ps (``make clock-report``). The gates' test enable is ``scan_en``, so in the
+clock pins arrive between 319.8 and 344.1 ps at SS, against a register
+mean of 336.9 ps (``make clock-report``). The gates' test enable is ``scan_en``, so in the
 shift mode every SRAM is clocked in every cycle.
 
 The insertion delay is the mean clock arrival at the registers' clock pins,
@@ -315,17 +315,17 @@ mode every register counts as a port register, because the scan ports reach
 all of them:
 
 ==============================  ==========  ==========  ==========
-Figure (full10)                 SS          TT          FF
+Figure (full12)                 SS          TT          FF
 ==============================  ==========  ==========  ==========
-Mean insertion delay            337.0 ps    255.0 ps    209.2 ps
-Port registers (func),          28.1 ps     see below   see below
+Mean insertion delay            340.2 ps    254.4 ps    207.0 ps
+Port registers (func),          12.9 ps     7.0 ps      7.2 ps
 largest distance from the mean
 ==============================  ==========  ==========  ==========
 
-Sign-off gives the distance of the port registers as one figure, the
-largest at any corner, so the SS column holds it. The project's clock
-report gives 27.1 ps at SS and 14.7 ps at FF for the 408 registers on the
-functional port paths, against the 30 ps limit.
+The project's clock report gives 12.3 ps at SS and 6.2 ps at FF for the 410
+registers on the functional port paths, against the 30 ps limit, with
+arrivals taken midway between early and late (register means of 336.9 ps
+and 204.0 ps).
 
 Balance the block's ``clk`` pin against the controller's registers with this
 insertion delay, so that the block's registers and the controller's see the
@@ -383,10 +383,10 @@ gate with their unit's reset register. Setup uncertainty is 22 ps and hold uncer
 8 ps. Every port register is within 30 ps of the mean clock arrival, and
 the 0 ps minimum delays make the block's own hold checks rely on that.
 
-In sign-off run full10 the functional mode meets setup at SS with +17.5 ps
-and hold at FF with +12.7 ps, and the shift mode meets setup at SS with
-+4,728.5 ps. The deepest input paths run from ``s_axis_tvalid`` to the tile
-counters of ``stream_in``, with +43.2 ps at SS.
+In sign-off run full12 the functional mode meets setup at SS with +19.9 ps
+and hold at FF with +13.5 ps, and the shift mode meets setup at SS with
++4,722.9 ps. The deepest input paths run from ``s_axis_tvalid`` to the
+block walker and tile counters of ``stream_in``, with +23.3 ps at SS.
 
 ``s_axis_tready`` comes from a register that sees ``s_axis_tvalid`` a cycle
 late, so each input beat waits one cycle at the pins before it is taken, and
@@ -467,26 +467,26 @@ a line from ``scan_in`` to ``scan_out``.
 =====  =========  =======  ==================  ===================
 Chain  Registers  Inverts  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  =========  =======  ==================  ===================
-0          1,324  no       10.524              13.452
-1          1,324  no       25.548              36.924
-2          1,324  no       41.388              45.660
-3          1,324  no       46.716              54.588
-4          1,324  no       56.172              59.964
-5          1,324  no       66.204              72.492
-6          1,324  no       73.500              80.268
-7          1,324  no       85.548              88.092
-8          1,324  no       97.692              99.228
-9          1,324  no       105.228             112.476
-10         1,324  no       118.476             140.700
+0          1,324  no       6.876               19.116
+1          1,324  no       27.804              29.676
+2          1,324  no       39.948              41.916
+3          1,324  no       49.836              53.628
+4          1,324  no       54.924              58.956
+5          1,324  no       66.444              68.700
+6          1,324  no       73.596              80.652
+7          1,324  no       83.868              90.540
+8          1,324  no       94.380              104.508
+9          1,324  no       106.908             110.316
+10         1,324  no       117.996             140.700
 11         1,324  no       141.708             142.716
-12         1,324  no       143.724             153.132
-13         1,324  no       156.204             162.492
-14         1,324  no       186.828             200.316
-15         1,325  yes      217.740             234.540
+12         1,324  no       149.292             152.604
+13         1,324  no       156.060             164.364
+14         1,324  no       187.356             209.196
+15         1,325  yes      226.188             235.116
 =====  =========  =======  ==================  ===================
 
 That is 21,185 registers in all, read from the final layout's chain record,
-and run full10 counts the same number in the netlist. The port positions are
+and run full12 counts the same number in the netlist. The port positions are
 read from the final layout with ``scripts/pin_table.py``. The ports are on
 M5 at the bottom edge. The kit's scan flip-flops have only an inverting
 output, so a chain of odd length returns its input inverted, and the column
@@ -503,7 +503,7 @@ input delay. Shift runs at 100 MHz (10 ns) with 5,000 ps budgets on
 The project's scan shift check (``make scan-shift``) shifts a random pattern
 through all 16 chains and compares the order, length and inversion of each
 with the chain record. On the final layout (``make own-checks`` on the
-layout of run full10) it simulated 1,453 shift cycles through 16 chains
+layout of run full12) it simulated 1,453 shift cycles through 16 chains
 of 1,324 and 1,325 registers, 21,185 in all, with no problem.
 
 Hand-off files
@@ -517,7 +517,7 @@ and the SPEF are not committed, so you take them from ``build/handoff``.
 view against the layout. If the layout is older than its sources, the flow
 runs first. ``make handoff-commit`` renews the committed views from the
 checked ones in ``build/handoff``. Sign-off holds the committed views equal to
-the built ones, and sign-off run full10 found all nine views below equal to
+the built ones, and sign-off run full12 found all nine views below equal to
 those rebuilt from the final layout.
 
 .. list-table::
@@ -573,8 +573,8 @@ Setup then takes the late model's clock-to-output and setup constraints, and
 hold takes the early model's clock-to-output and hold constraints. Check
 setup with the SS pair and hold with the FF pair, as sign-off does for the
 block. You should not time hold from a late model alone. At FF its
-clock-to-output lies 36.6 to 69.6 ps after the early path's (the check of
-``make handoff`` on the layout of run full10), so every hold check on an output
+clock-to-output lies 33.6 to 78.6 ps after the early path's (the check of
+``make handoff`` on the layout of run full12), so every hold check on an output
 would read that much too well.
 
 Time the clock as propagated. Under an ideal clock, OpenSTA takes the model's
@@ -597,15 +597,15 @@ derates and the port loads of the functional constraints (5 fF on the stream
 and status ports, 10 fF on the bottom edge). It also reads each pair at a top
 in OpenSTA, as above, and compares what the timer takes for max and min with
 the same flat figures. Every figure must agree within 1% or 0.5 ps. In the
-check of ``make handoff`` on the layout of run full10, all 898 figures of
+check of ``make handoff`` on the layout of run full12, all 898 figures of
 each model and all 1,192 figures of each pair at the top agreed:
 
 =======  ==================  ===================  ====================
 Corner   Late model, worst   Early model, worst   Pair at a top, worst
 =======  ==================  ===================  ====================
-SS       0.260 ps            0.115 ps             0.260 ps
-TT       0.159 ps            0.150 ps             0.159 ps
-FF       0.108 ps            0.083 ps             0.108 ps
+SS       0.120 ps            0.126 ps             0.126 ps
+TT       0.109 ps            0.153 ps             0.153 ps
+FF       0.072 ps            0.065 ps             0.072 ps
 =======  ==================  ===================  ====================
 
 The timing models cover the functional mode only. Time the shift mode flat,
@@ -614,7 +614,7 @@ from the netlist, the SPEF and ``puccoon_dsc_shift.sdc``.
 Open items
 ----------
 
-Sign-off run full10 passed with these items open, and ``signoff/pending``
+Sign-off run full12 passed with these items open, and ``signoff/pending``
 lists them under the project's own keys.
 
 - Strips that the input binds miss e x oc / 4 cycles per eight positions
@@ -622,16 +622,18 @@ lists them under the project's own keys.
   takes 1,600.0 cycles at ``w_out`` 1 against 1,024, and 16 x 24 takes
   200.0, 119.0 and 107.0 at ``w_out`` 1, 2 and 3 against 96 (run record
   Throughput of small layers and narrow strips, Design 3, and the same whole
-  cycles in run full10). The input alone needs 9e, 6e and 5e cycles per eight
+  cycles in run full12). The input alone needs 9e, 6e and 5e cycles per eight
   positions at ``w_out`` 1, 2 and 3. That is more than the T of 8e at
   128 x 32, and at 16 x 24 (T = 6e) it leaves no room for the drains of the
   input units and for the line-buffer writes that wait while the sweeps read
-  the frames. Strips whose blocks the row slots cut short also miss where oc
-  is 24 or more, because a longer block would need more than the 4S input
-  rows that a frame keeps: ``w_out`` 1 at e of 176 and more takes 4T/3,
-  ``w_out`` 3 at e of 208 and more takes 4T/3, and ``w_out`` 5 at e of 160
-  and more takes 16T/15. Plan the NPU's schedule with the block-time table
-  of Puccoon-DSC specification, Block time.
+  the frames. The input also binds ``w_out`` 1 at e of 176 and more, where
+  176 x 24 takes 2,146.7 against 1,056. Strips whose blocks a single row
+  slot cuts short miss where oc is 24 or more, because a longer block would
+  need more than the 4S input rows that a frame keeps: ``w_out`` 3 at e of
+  208 and more takes 4T/3, and ``w_out`` 5 at e of 160 and more takes
+  16T/15. At two lanes 16 x 24 takes 251.0 at ``w_out`` 1 against
+  e x oc / 2 = 192. Plan the NPU's schedule with the block-time table of
+  Puccoon-DSC specification, Block time.
 - The array takes e x ceil(oc/4) cycles, so a layer whose oc is not a
   multiple of four misses e x oc / 4 (oc = 25 takes 7e against 6.25e).
 - The register file's eight read ports take any entry in the RTL, but the
@@ -647,14 +649,14 @@ lists them under the project's own keys.
 
 These weaknesses are known and not fixed:
 
-- One of 20 control mutants survives in run full10. It holds the weight
+- One of 20 control mutants survives in run full12. It holds the weight
   register's load at 1, which changes no port or macro pin.
-- In the clock report of the final layout (``make clock-report``), 265 of
-  1,769 flop-to-flop paths among the 2,000 worst setup ends have 30 to
-  52.1 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
+- In the clock report of the final layout (``make clock-report``), 27 of
+  1,731 flop-to-flop paths among the 2,000 worst setup ends have 30 to
+  39.9 ps of clock skew at SS, against the 30 ps budget of Puccoon-DSC
   specification, Clocking. Most of each figure is the 5% derate below a
   branch root, and every one of these paths has positive setup slack, at
-  least 20.4 ps.
+  least 35.1 ps.
 - The SRAMs have typical timing views only, estimated power and no layout,
   so the SRAM paths, the power and the drop are estimates, and the SRAM
   layout must be merged at the NPU level.

@@ -1116,9 +1116,9 @@ model takes about 27 ps of an input's budget, the capturing register may be
 clocked up to 30 ps before the mean, the 5% derates on the 340 ps of clock
 insertion at SS part the two clocks by a few tens of picoseconds more, and
 the register's setup comes last. On ``s_axis_tvalid`` into
-``u_stream_in.tile_row`` of the 667 ps layout the pin arrives 664.6 ps after
-the edge and the register is clocked at 319.7 ps, which leaves about 274 ps
-from the pin to the register's input.
+``u_stream_in.walk_x`` of the layout of release 1.8 the pin arrives 656.9 ps
+after the edge and the register is clocked at 317.7 ps, which leaves about
+283 ps from the pin to the register's input (sign-off run full12).
 
 The data, ``tuser`` and ``tlast`` inputs of the input stream go straight
 into a register at the pin. Every output of either stream and every status
@@ -1126,10 +1126,10 @@ output comes from a register, straight except for ``s_axis_tready`` and
 ``m_axis_tvalid``, which each pass one gate with their unit's reset register
 (see `Reset`_). ``s_axis_tvalid`` passes one
 or two gates into the registers that decide ``s_axis_tready`` and capture
-the beat. It also enables the tile counters of ``stream_in`` (``tile_row``,
-``tile_base`` and ``tile_addr``) through about ten gate levels, which makes
-them the deepest input paths, with 43.2 ps of slack at SS in sign-off run
-full10. ``m_axis_tready`` only drives the hold enable of the output
+the beat. It also enables the block walker and the tile counters of
+``stream_in`` (``walk_x``, ``tile_row``, ``tile_base`` and ``tile_addr``)
+through about ten gate levels, which makes them the deepest input paths,
+with 23.3 ps of slack at SS in sign-off run full12. ``m_axis_tready`` only drives the hold enable of the output
 register and the staging read, through a buffer tree. The clock arrival at
 every port register must be within 30 ps of the mean, and the 0 ps minimum
 delays make their hold checks depend on it.
@@ -1233,9 +1233,9 @@ file stays at the bottom edge of the corner block, where the placer puts
 it. The SRAM reads and the input ports, which carry the largest wire
 shares, keep 93.8 ps and 43.2 ps.
 
-Power rises with the clock rate. At 667 ps sign-off gives 133.7 mW at the
-workload (124.0 mW at 741 ps in run full8), within the target of 155 mW in
-`Power targets`_, and a static drop of 0.96% on VSS against 3%.
+Power rises with the clock rate. At 667 ps sign-off gives 134.8 mW at the
+workload in run full12 (124.0 mW at 741 ps in run full8), within the target
+of 155 mW in `Power targets`_, and a static drop of 1.16% on VSS against 3%.
 
 If a later grade needs more, the scale selections of the lanes are the
 first to move. A lane's scale and bias can be taken from its parameter set
@@ -1326,29 +1326,31 @@ registers), so the gates stay where the tree builder puts them.
 An SRAM gate drives one macro clock pin and has no tree behind it, so the
 level at which it hangs sets how early the macro's clock arrives. The tree
 builder places the 22 SRAM gates, and the layout shows where their clocks
-arrive. On the routed layout at 667 ps (sign-off run full10), the
+arrive. On the routed layout of release 1.8 (sign-off run full12), the
 project's clock report gave these arrivals, midway between early and late,
 in ps:
 
 ======  ====================  =======================  =============
 Corner  SRAM clock pins (22)  Register clock pins      Register mean
 ======  ====================  =======================  =============
-SS      323.8 to 341.5        320.3 to 363.6           336.5
-FF      198.6 to 212.6        197.3 to 223.0           208.3
+SS      319.8 to 344.1        319.5 to 351.7           336.9
+FF      191.9 to 210.6        194.4 to 212.3           204.0
 ======  ====================  =======================  =============
 
-Every SRAM clock therefore arrives between 12.7 ps before and 5.0 ps after
-the register mean at SS and between 9.7 ps before and 4.3 ps after it at
+Every SRAM clock therefore arrives between 17.1 ps before and 7.2 ps after
+the register mean at SS and between 12.1 ps before and 6.6 ps after it at
 FF, and never after the latest register. The SRAM paths have no skew limit
 of their own. Their margins in `SRAM paths`_ already subtract the 30 ps of
 the cycle budget, and every SRAM path is timed for setup at SS and for hold
 at FF. On the same layout the flop-to-flop paths among the 2,000 worst
-setup endpoints have at most 52.1 ps of skew at SS, 265 of them more than
-30 ps, and all of them have at least 20.4 ps of setup slack (clock report
-of that layout). Most of that skew is the 5% derates on the two unshared
-halves of the right arm's tree below its root, between the pointwise
-weights and the array. At 741 ps 61 paths were over 30 ps, at most
-31.7 ps, because fewer of these paths were among the 2,000 worst.
+setup endpoints have at most 39.9 ps of skew at SS, 27 of them more than
+30 ps, and all of them have at least 35.1 ps of setup slack (clock report
+of that layout). Most of that skew is the 5% derates on the unshared tree
+below a branch root, for 18 of the paths inside lanes 0 and 2 below the
+corner root and for 9 inside ``stream_in`` and ``line_buffer`` below the
+upper one.
+The layout of release 1.7 had 265 such paths, at most 52.1 ps, most of
+them between the pointwise weights and the array.
 
 Floorplan
 ---------
@@ -1448,6 +1450,14 @@ of every deep path (run record Where the time goes at 667 ps), so the RTL
 stays frozen at commit a1db112. Synthesized at 667 ps its netlist has
 89,985 cells, and the floorplan script counts 31,204 um2, a start of 64.8%
 of the same L-shaped core.
+
+For release 1.8 the RTL was opened a sixth time, because both streams could
+complete a transfer at the third edge of a reset, which the testbench of
+that release fails (run record Reset entry). The change gates the two
+handshake outputs and nothing else, and the RTL is frozen again at commit
+8bd663b. Its netlist has 90,408 cells in sign-off's count, and the
+floorplan script counts 31,245 um2, a start of 64.9% of the same L-shaped
+core.
 
 Regions
 ~~~~~~~
@@ -1635,11 +1645,11 @@ so the same layout draws about a tenth more at 667 ps than at 741 ps.
        the table above to the macros' Liberty power
    * - Power in idle (clock running at 667 ps, the block idle as
        `Idle activity`_ defines it, walk ended, input pins steady)
-     - measured and reported, with no limit. 24.5 mW from the Liberty
-       views on the layout of sign-off run full10 (22.4 mW on the same
+     - measured and reported, with no limit. 24.4 mW from the Liberty
+       views on the layout of sign-off run full12 (22.3 mW on the same
        layout at 741 ps), against 22.2 mW at 741 ps on the layout of run
-       full8 and 102.6 mW for release 1.4 (run records Speed grade closure
-       and Power breakdown)
+       full8 and 102.6 mW for release 1.4 (run records Reset entry and
+       Power breakdown)
      - the project's own power breakdown, with an idle stimulus on the
        layout's netlist
 
@@ -1954,9 +1964,9 @@ pins steady.
 The power breakdown measured 22.2 mW in idle on the layout of sign-off
 run full8 (script run pb-full8), of which 6.5 mW is the ungated clock tree,
 12.8 mW the clock pins of the ungated registers and 2.9 mW leakage, and
-the SRAM clock pins draw nothing. On the 667 ps layout of run full10 it
-measured 24.5 mW at 667 ps, of which 7.3 mW is the clock tree, 14.3 mW the
-registers and 3.0 mW leakage. Release 1.4 drew 102.6 mW in idle, 79.9 mW
+the SRAM clock pins draw nothing. On the 667 ps layout of run full12 it
+measured 24.4 mW at 667 ps, of which 7.1 mW is the clock tree, 14.2 mW the
+registers and 3.1 mW leakage. Release 1.4 drew 102.6 mW in idle, 79.9 mW
 of it in the SRAM clock pins. That run's window starts at reset, so it also
 holds the parser's walk of about 324 cycles, 3% of its 10,000 idle cycles.
 No per-instance SRAM figure is added in idle, because the table above

@@ -435,10 +435,40 @@ record of its own in this folder.
      - 2
      - 0
      - 17,378
+   * - Block time at two lanes and of cut strips
+       (``block-time-two-lanes``)
+     - RTL bench, a copy of the testbench at two and four lanes
+     - 8bd663b
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Reset entry, first layout (``reset-entry``)
+     - GDS; sign-off's slack, electrical and clocks PASS; own clock report
+       FAIL, 21 port registers up to 33.7 ps from the mean
+     - 8bd663b
+     - +14.3
+     - 0
+     - +13.4
+     - \-
+     - 0
+     - 17,564
+   * - Reset entry, whole sign-off ``full12`` (``reset-entry``)
+     - ``full12`` FAIL on the fault check alone, one fault's command
+       lacking the machine's test package; then the fault check PASS,
+       22 of 22
+     - 85fa88f
+     - +19.9
+     - 0
+     - +13.5
+     - 1
+     - 0
+     - 17,741
 
-``signoff.csv`` holds the figures of run ``full10`` at 667 ps, written by
-``signoff run --record`` although that run failed on the fault check alone
-(run record Speed grade closure). Before it, it held those of ``full9``,
-whose recorded figures equal those of ``full8``,
-written by ``signoff run --record``, which later runs are held to within
-2%.
+``signoff.csv`` holds the figures of run ``full12`` of release 1.8,
+written by ``signoff run --record`` although that run failed on the fault
+check alone (run record Reset entry). Before it, it held those of
+``full10`` of release 1.7, which later runs of that layout were held to
+within 2%.

@@ -36,15 +36,15 @@ puccoon_dsc,bench_cycles,20848
 puccoon_dsc,bench_tile_overhead,0
 puccoon_dsc,bench_workload_end_ns,13903
 puccoon_dsc,bench_workload_start_ns,1079
-puccoon_dsc,cell_area_um2,17378.3
+puccoon_dsc,cell_area_um2,17741.1
 puccoon_dsc,core_area_um2,64963.8
 puccoon_dsc,die_area_um2,67184.6
 puccoon_dsc,excepted_endpoints,0
 puccoon_dsc,exceptions,1
-puccoon_dsc,hold_slack_ns,0.012671
+puccoon_dsc,hold_slack_ns,0.013479
 puccoon_dsc,period_ns,0.667
-puccoon_dsc,power_mw,133.71
-puccoon_dsc,setup_slack_ns,0.017464
-puccoon_dsc,synth_cells,89965
+puccoon_dsc,power_mw,134.825
+puccoon_dsc,setup_slack_ns,0.019864
+puccoon_dsc,synth_cells,90408
 puccoon_dsc,timed_endpoints,110337
-puccoon_dsc,wire_length_um,718325
+puccoon_dsc,wire_length_um,721926
