@@ -6,6 +6,124 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.8
+-----------
+
+Release 1.8 of Puccoon-DSC repairs the reset entry of both streams. It is
+built from the commit that run record Release runs names, with the RTL
+frozen at commit 8bd663b, and is laid out again at 667 ps in the same
+outline. The testbench is the one that the reset check of this release
+adds to that of release 1.6.
+
+Changes since 1.7
+~~~~~~~~~~~~~~~~~
+
+* ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the reset registers
+  of ``stream_in`` and ``stream_out``. Neither stream completes a transfer
+  from the third edge of a reset until the reset ends, also with a single
+  high sample of ``rst_n`` inside it. A transfer can still complete at the
+  first and second edges, as before (Puccoon-DSC interface, Reset).
+* The testbench fails a run when either output is high at the third edge of
+  a reset, and ``+test=reset_min`` ends with four resets that have a single
+  high edge inside them. On the RTL of release 1.7 ``+test=reset_min`` and
+  ``+test=reset_traffic`` failed this check (run record Reset entry).
+* The tree repair gives an input register a later clock only where an
+  input path still misses the setup margin after repair. Judged before
+  repair, the step delayed 75 registers whose paths repair then met, and on
+  the routed wires 21 of them lay up to 33.7 ps from the mean arrival, over
+  the specification's 30 ps. On this layout it delays none, and the port
+  registers lie within 12.9 ps of the mean.
+* The interface, the integration notes and the specification count the
+  edges of a reset one way and state its transfers once. They now say which
+  words must be loaded after a reset, when the first beat of a tile behind a
+  running tile is taken, and how a header that fails the check is handled
+  in each case. The block-time figures add ``w_out`` of 1 at e of 176 and
+  more, which the input binds (176 x 24 at 2,146.7 cycles per eight
+  positions), and two lanes (run record Block time at two lanes and of cut
+  strips).
+* The hand-off views are rebuilt from the new layout.
+
+Status
+~~~~~~
+
+Whole sign-off run ``full12`` on the new layout gave +19.9 ps of setup at
+SS, +13.5 ps of hold at FF, 134.8 mW at the workload and 1.16% of static
+drop, and passed every check but the fault check, where the machine lacked
+the test package that one fault's command imports. With the package
+installed the fault check passed 22 of 22 (``--only faults``). The release
+runs from a fresh clone, ``make signoff`` and then ``signoff run
+--release``, are recorded with their verdicts in run record Release runs.
+The block is signed off at 667 ps in this release, with the open rows
+below.
+
+Closed:
+
+* The reset entry of both streams, with the testbench's twelve runs passing
+  on the RTL and on the synthesized and final netlists.
+* Every limit of release 1.7: the 667 ps period, port budgets and port
+  registers within 12.9 ps of the mean, 16 scan chains, 17.18% SLVT, the
+  same outline and layers, the block-time goals, both fixed latencies,
+  mutants 30 of 30 and 19 of 20, and coverage of 100% of lines and
+  branches.
+
+Open: the rows of ``signoff/pending`` of release 1.7 (``narrow_strips``,
+which now also holds 176 x 24 at ``w_out`` 1 and two lanes,
+``oc_not_multiple_of_lanes``, ``fixed_read_ports`` and ``notch_fit``).
+The README's weaknesses now count 27 flop-to-flop paths over the 30 ps
+skew budget, at most 39.9 ps, and add that the testbench holds four lanes
+only. No ECO script or patch of an earlier layout is left out of the build:
+the timing ECO stage of the flow runs on the new layout as it did on the
+old one.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The release build made these files in ``build/handoff``, byte for byte
+those of the build of ``full12``. The abstract, the six models and the
+constraints are also committed in ``handoff/``, and sign-off holds each
+rebuilt file equal to the committed one. The final DEF (``6_final.def``)
+has SHA-256 ``478df923...374da``.
+
+================================  ================================================================
+File                              SHA-256
+================================  ================================================================
+``puccoon_dsc.v``                 92d68afff425bb4aa22eb0dadc86108157f9b34326b0cbd99cac0cffe73a4688
+``puccoon_dsc.spef``              feda36195e164d25b0b852e1c363aa120c2a2a962fd7a46ab3751b0bb80406c1
+``puccoon_dsc.lef``               e2da31a6bdc2308eb2feda33038f4de35b5a7ca12e0a15e8591e6b5bc5daa06a
+``puccoon_dsc_SS.lib``            bd3dd07afe695bec9f35c1e7c911a9fd91afd4e24333fd72a57b7b1448a87ce1
+``puccoon_dsc_SS_early.lib``      7eff959055ef85fa51477cee4d161da9882ba6a92f9e226030d7f012248e68d6
+``puccoon_dsc_TT.lib``            0357a7c6d20ab0ddda4c0d2ed5bf1b3992577f079e06544c101ec45876a8f253
+``puccoon_dsc_TT_early.lib``      30fcda968d526c6bea8ff8e757dc168c7afd36322d476856a945382678fba3a0
+``puccoon_dsc_FF.lib``            2e3460f49b698f12bf196cb7ba2e5c9746f525eba92f884befde611de5030180
+``puccoon_dsc_FF_early.lib``      02fb9da46bc1f7ab360b3db4a627b1f7b864c7af05f4b56c0b98d46fac613745
+``puccoon_dsc_func.sdc``          ead0e88dfa0b0debc0482ab2bb1788702f8fe4bb65f5a6cc1ad1847680104348
+``puccoon_dsc_shift.sdc``         b589bd5942687fb54e48b49f8df00c8cb0e7058795aca867bd76565afec34267
+================================  ================================================================
+
+The GDS carries the time of its build in its headers, so its checksum
+changes with every build.
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from its own commit. From a clone of the
+repository, with ``build/`` an empty folder or a link to one, and Python's
+pytest installed (``bash .ci/run`` installs it):
+
+#. Check out the release's commit: the one that run record Release runs
+   names for release 1.8, ``b488bae`` for release 1.7, ``cfb730b`` for
+   release 1.6, ``153c6ce`` for 1.5, ``d5f06de`` for 1.4, ``693e836`` for
+   1.3, ``e80821c`` for 1.2, ``c08dc72`` for 1.1 or ``717ed29`` for 1.0.
+   Release 1.6 builds the 741 ps layout, and releases 1.7 and 1.8 build
+   their 667 ps ones.
+#. ``make handoff`` synthesizes the RTL, runs the flow to the GDS with the
+   timing ECO, and builds and checks the views in ``build/handoff``.
+#. ``make signoff`` does the same and then runs the whole sign-off and the
+   project's own checks. The fault check copies the project for each
+   planted fault, so keep about 60 GB free.
+#. ``sha256sum build/handoff/*`` gives the release's checksums for every
+   file but the GDS.
+
 Release 1.7
 -----------
 
