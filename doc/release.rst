@@ -10,9 +10,9 @@ Release 1.8
 -----------
 
 Release 1.8 of Puccoon-DSC repairs the reset entry of both streams. It is
-built from the commit that run record Release runs names, with the RTL
-frozen at commit 8bd663b, and is laid out again at 667 ps in the same
-outline. The testbench is the one that the reset check of this release
+built from commit 371817c, with the RTL frozen at commit 8bd663b, and is
+laid out again at 667 ps in the same outline. The commits after 371817c
+change only documents and run records. The testbench is the one that the reset check of this release
 adds to that of release 1.6.
 
 Changes since 1.7
@@ -50,11 +50,15 @@ Whole sign-off run ``full12`` on the new layout gave +19.9 ps of setup at
 SS, +13.5 ps of hold at FF, 134.8 mW at the workload and 1.16% of static
 drop, and passed every check but the fault check, where the machine lacked
 the test package that one fault's command imports. With the package
-installed the fault check passed 22 of 22 (``--only faults``). The release
-runs from a fresh clone, ``make signoff`` and then ``signoff run
---release``, are recorded with their verdicts in run record Release runs.
-The block is signed off at 667 ps in this release, with the open rows
-below.
+installed the fault check passed 22 of 22 (``--only faults``). From a
+fresh clone of commit 371817c, ``make signoff`` gave SIGNOFF PASS with 31
+checks passed and three not applicable (no frozen table, no antenna rules
+in the kit, no hardened sub-block), and the project's five own checks
+passed. Then ``signoff run --release`` in the same clone gave SIGNOFF
+PASS with the same checks and figures. Every figure but the simulator's run
+time equals that of ``full12``. The run record Release runs gives the
+verdicts as they were printed. The block is signed off at 667 ps in this
+release, with the open rows below.
 
 Closed:
 
@@ -110,8 +114,8 @@ Each release is rebuilt from its own commit. From a clone of the
 repository, with ``build/`` an empty folder or a link to one, and Python's
 pytest installed (``bash .ci/run`` installs it):
 
-#. Check out the release's commit: the one that run record Release runs
-   names for release 1.8, ``b488bae`` for release 1.7, ``cfb730b`` for
+#. Check out the release's commit: ``371817c`` for release 1.8,
+   ``b488bae`` for release 1.7, ``cfb730b`` for
    release 1.6, ``153c6ce`` for 1.5, ``d5f06de`` for 1.4, ``693e836`` for
    1.3, ``e80821c`` for 1.2, ``c08dc72`` for 1.1 or ``717ed29`` for 1.0.
    Release 1.6 builds the 741 ps layout, and releases 1.7 and 1.8 build

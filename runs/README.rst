@@ -466,6 +466,16 @@ record of its own in this folder.
      - 1
      - 0
      - 17,741
+   * - Release 1.8 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release`` SIGNOFF PASS, faults 22 of 22,
+       record 51 of 51 against ``full12``; CI 10 passed
+     - 371817c
+     - +19.9
+     - 0
+     - +13.5
+     - 1
+     - 0
+     - 17,741
 
 ``signoff.csv`` holds the figures of run ``full12`` of release 1.8,
 written by ``signoff run --record`` although that run failed on the fault

@@ -1,6 +1,68 @@
 Release runs
 ============
 
+Release 1.8
+-----------
+
+Release 1.8 was built from commit 371817c in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder). The disk had 90 GB free when the
+release run started and 72 GB when the release check started (``df -h
+/``).
+
+The release run, ``make signoff NUM_CORES=12``, synthesized the RTL at
+667 ps, ran the flow to the GDS with the timing ECO, built and checked the
+hand-off views (the fit check with its one item open), wrote the layout's
+netlist, ran the whole sign-off and then the project's own checks, in 48
+minutes 33 seconds, beside the CI run below for 17 of those minutes. It
+printed::
+
+   handoff-check: PASS, 0 failure(s), 1 open
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  bench        15 of 15 items passed, 144 s
+   PASS  slack        36 of 36 items passed, 404 s
+   PASS  power        3 of 3 items passed, 1022 s
+   PASS  gatesim      24 of 24 items passed, 1112 s
+   PASS  mutants      2 of 2 items passed, 1406 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 344 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: scan-shift PASS
+   own-checks: scan-reload PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 5 passed, 0 failed
+
+Of the 191 figures of the run's report.json, 190 equal those of sign-off
+run ``full12``, among them ``period_ns`` 0.667, setup +19.9 ps at SS, hold
++13.5 ps at FF and 134.8 mW. The one that differs is the simulator's run
+time (16.5 against 15.8 s). The clone's synthesized netlist, final DEF and
+every hand-off file but the GDS are byte for byte those of the build of
+``full12``, and its abstract, six models and two constraint files those
+committed in ``handoff/``.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on commit 371817c in a
+second clone: ``ci: 10 passed, 0 failed``, in 17 minutes 21 seconds. Two
+earlier starts did not count. The first ran with the whole environment
+cleared, not only ``HOME``, and was stopped, but one of its sign-off
+processes went on and wrote into the build folder of the second start, so
+both ended with sign-off errors on the bench, coverage and mutant checks.
+The run above started in a clone and build folder of its own.
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 14 --out
+build/signoff/release`` in the release clone took 27 minutes 6 seconds and
+printed::
+
+   PASS  mutants      2 of 2 items passed, 928 s
+   PASS  gatesim      24 of 24 items passed, 953 s
+   PASS  drc          3 of 3 items passed, 1250 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       22 of 22 items passed, 361 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+
 Release 1.7
 -----------
 
