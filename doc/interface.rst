@@ -140,9 +140,10 @@ Configured state
 ~~~~~~~~~~~~~~~~
 
 Each of the four targets has a configured flag. A complete, legal packet sets
-its target's flag. Reset clears all four (see `Reset`_). The block processes activation
-beats only while all four flags are set. The block does not track which
-addresses a packet covered, so you must load every channel that a layer uses.
+its target's flag. Reset clears all four (see `Reset`_). The block
+processes activation beats only while all four flags are set. The block
+does not track which addresses a packet covered, so you must load every
+channel that a layer uses.
 
 Input tiles
 -----------
@@ -428,14 +429,14 @@ again.
 
 A transfer can still complete on either stream at the first and second edges
 of a reset. An input beat taken at those edges is dropped, although a
-configuration payload beat taken at the first edge can still write part of
-its words. An output beat taken at those edges is a correct result of its
-tile, and the later beats of that tile are never sent. From the cycle that
-the second edge starts until reset ends, ``s_axis_tready`` and
-``m_axis_tvalid`` are low, and ``status_busy`` and ``status_error`` from the
-cycle that the third edge starts. Neither stream completes a transfer from the third edge
-until reset ends, so no port takes a transfer while the logic behind it is
-in reset.
+configuration payload beat taken at the first edge can still be written into
+its memory, in part or whole. An output beat taken at those edges is a
+correct result of its tile, and the later beats of that tile are never sent.
+From the cycle that the second edge starts until reset ends,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``status_busy`` and
+``status_error`` from the cycle that the third edge starts. Neither stream
+completes a transfer from the third edge until reset ends, so no port takes
+a transfer while the logic behind it is in reset.
 
 A scan shift leaves pattern values in every register, and it can write any
 memory word. After scan you must reset the block, with ``rst_n`` low for at
