@@ -204,6 +204,12 @@ one beat every two cycles, of any kind, because ``s_axis_tready`` is low in
 the cycle after every transfer. Each activation beat is written as two words
 into one line-buffer memory.
 
+The beats of one channel group of a set form a unit, 3n ``w_in`` beats for a
+set of n rows. After the last beat of a unit the block takes no beat of any
+kind before the sixth edge after it, because the unit must first drain into
+the line buffers. The wait is longer while sweeps delay the line-buffer
+writes.
+
 The line buffers hold the last 4S input rows of each frame, where S is the
 layer's number of row slots, the largest power of two for which S x
 ``w_in`` x e/8 is at most 256 (1 to 32). Input rows are counted on from one
@@ -223,9 +229,8 @@ cycles after it appears at the pins, and not before the sixth edge after the
 last beat of the tile before, later while sweeps delay the line-buffer
 writes. Two cycles is one more than other beats wait, because the block must
 first see in its pin register that it is an activation beat and not a
-configuration header. The sixth edge is set by the last unit of the tile
-before, which must drain into the macros before the parser takes another
-beat (Puccoon-DSC specification, Line buffers and Block time).
+configuration header. The sixth edge is the drain of the last unit of the
+tile before (Puccoon-DSC specification, Line buffers and Block time).
 
 With S of 2 or more the input can run a whole tile ahead of the blocks. The
 block holds at most three tiles, each from its first accepted beat to its

@@ -2187,6 +2187,16 @@ into the netlist, so there only the 22 SRAM clock pins are watched. A run
 fails when the check is bound to other than 22 SRAM clock pins, or to a
 number of gates other than 86 or none.
 
+A check bound into the top, ``puccoon_dsc``, holds the input to the drain
+of every unit (Puccoon-DSC interface, Input tiles). From the end of each
+reset it follows the input stream at the ports, takes e, ``w_in`` and
+``h_in`` from the layer packet, and walks the blocks and sets of each tile
+to find the last beat of every unit. It fails a run on a beat of any kind
+taken before the sixth edge after that beat. It judges only until
+``status_error`` rises and starts again at the next reset, because after an
+error event it cannot tell which beats the block dropped. It sees only
+ports, so it runs on the RTL, on the netlists and in the mutant check.
+
 The testbench also fails a run when the first beat of a tile is taken
 while three tiles are in flight, each counted from its first accepted beat
 to its last output beat.

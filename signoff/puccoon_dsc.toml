@@ -26,15 +26,16 @@ name = "fakeram7_256x256"
 # are listed here once: SRAM clocks in all five macros, idle activity in the
 # macros and every clock gate cell, test enables and the reset phase in every
 # clock gate cell, partial-sum windows in the weight and partial-sum macros
-# and the top, and in the RTL alone the weight register's loads, the
-# register file's own-cycle reads and the line-buffer schedule
+# and the top, the input's unit drain at the top, and in the RTL alone the
+# weight register's loads, the register file's own-cycle reads and the
+# line-buffer schedule
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/macro_watch.sv", "tb/macros/fakeram_256x128.v", "tb/macros/sram_clock_check.sv",
          "tb/macros/idle_gate_check.sv", "tb/macros/psum_window_check.sv",
          "tb/macros/scan_enable_check.sv", "tb/macros/weight_load_check.sv",
          "tb/macros/clock_gate_reset_check.sv", "tb/macros/reg_file_read_check.sv",
-         "tb/macros/line_buffer_schedule.sv"]
+         "tb/macros/line_buffer_schedule.sv", "tb/macros/unit_drain_check.sv"]
 
 # The kit ships an empty stub for this macro
 [[macro]]
@@ -108,6 +109,13 @@ fails = "bench"
 # status_error once each illegal packet follows its own reset
 [[fault]]
 patch = "tests/faults/layer_header_address.patch"
+fails = "bench"
+
+# A unit taken as drained while its last beat still waits to be written,
+# which lets the next beat in before the sixth edge after that beat and
+# changed no result in any run; only the unit drain check sees it
+[[fault]]
+patch = "tests/faults/unit_drain_early.patch"
 fails = "bench"
 
 # Line-buffer reads outside the schedule and missing from it, which the
