@@ -6,6 +6,41 @@ with an empty build folder, by ``make signoff``, and then judged with
 ``signoff run signoff/puccoon_dsc.toml --release``. The run record Release
 runs gives both verdicts of each release as they were printed.
 
+Release 1.9
+-----------
+
+Release 1.9 of Puccoon-DSC adds a check of the input's unit drain. It is
+built from the commit that run record Release runs names, with the RTL
+frozen at commit 8bd663b and the layout of release 1.8. The testbench is
+that of release 1.8 with one more check file.
+
+Changes since 1.8
+~~~~~~~~~~~~~~~~~
+
+* The interface states the drain of every unit. After the last beat of one
+  channel group of a set the block takes no beat of any kind before the
+  sixth edge after it, not only before the first beat of the next tile
+  (Puccoon-DSC interface, Input tiles).
+* A check bound into ``puccoon_dsc`` follows the input stream at the ports,
+  walks the blocks and sets of each tile, and fails a run on a beat taken
+  before that edge (Puccoon-DSC specification, Assertions). A copy of the
+  RTL whose drain ends early, which had changed no output beat, now fails
+  all twelve runs (run record Unit drain check).
+* Sign-off's fault check plants that copy as a 23rd fault, expected to
+  fail the bench.
+* No RTL, constraint or flow script changed, so the layout and the
+  hand-off views are those of release 1.8.
+
+Status
+~~~~~~
+
+The run record Release runs gives the verdicts of ``make signoff`` and
+``signoff run --release`` from a fresh clone of this release. The open rows
+of ``signoff/pending`` are those of release 1.8. The README's weaknesses
+add that the unit drain check stops at the first rise of ``status_error``
+after each reset, and that no proof shows that an early drain can never
+change a result.
+
 Release 1.8
 -----------
 

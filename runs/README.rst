@@ -477,6 +477,17 @@ record of its own in this folder.
      - 0
      - 17,741
 
+   * - Unit drain check (``unit-drain-check``)
+     - RTL bench with the check: the 12 runs and 120 more seeds fail on
+       a copy with the early-drain fault and pass on the RTL
+     - 8bd663b
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 ``signoff.csv`` holds the figures of run ``full12`` of release 1.8,
 written by ``signoff run --record`` although that run failed on the fault
 check alone (run record Reset entry). Before it, it held those of
