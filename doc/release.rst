@@ -10,9 +10,10 @@ Release 1.9
 -----------
 
 Release 1.9 of Puccoon-DSC adds a check of the input's unit drain. It is
-built from the commit that run record Release runs names, with the RTL
-frozen at commit 8bd663b and the layout of release 1.8. The testbench is
-that of release 1.8 with one more check file.
+built from commit 37035d6, with the RTL frozen at commit 8bd663b and the
+layout of release 1.8. The commits after 37035d6 change only documents and
+run records. The testbench is that of release 1.8 with one more check
+file.
 
 Changes since 1.8
 ~~~~~~~~~~~~~~~~~
@@ -34,9 +35,16 @@ Changes since 1.8
 Status
 ~~~~~~
 
-The run record Release runs gives the verdicts of ``make signoff`` and
-``signoff run --release`` from a fresh clone of this release. The open rows
-of ``signoff/pending`` are those of release 1.8. The README's weaknesses
+From a fresh clone of commit 37035d6, ``make signoff`` gave SIGNOFF PASS
+with 31 checks passed and three not applicable, the fault check passing 23
+of 23, and the project's five own checks passed. Then ``signoff run
+--release`` gave SIGNOFF PASS with the same checks. The final DEF is that
+of ``full12`` byte for byte, and the figures equal those of ``full12``:
++19.9 ps of setup at SS, +13.5 ps of hold at FF, 134.8 mW at the workload,
+mutants 30 of 30 and 19 of 20, and 100% of lines and branches. The run
+record Release runs gives the verdicts as they were printed. The block is
+signed off at 667 ps in this release. The open rows of
+``signoff/pending`` are those of release 1.8. The README's weaknesses
 add that the unit drain check stops at the first rise of ``status_error``
 after each reset, and that no proof shows that an early drain can never
 change a result.

@@ -487,6 +487,16 @@ record of its own in this folder.
      - \-
      - \-
      - \-
+   * - Release 1.9 from a fresh clone (``release``)
+     - ``make signoff`` and ``--release`` SIGNOFF PASS, faults 23 of 23,
+       record 51 of 51 against ``full12``; final DEF equal to ``full12``'s
+     - 37035d6
+     - +19.9
+     - 0
+     - +13.5
+     - 1
+     - 0
+     - 17,741
 
 ``signoff.csv`` holds the figures of run ``full12`` of release 1.8,
 written by ``signoff run --record`` although that run failed on the fault

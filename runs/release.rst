@@ -1,6 +1,73 @@
 Release runs
 ============
 
+Release 1.9
+-----------
+
+Release 1.9 was built from commit 37035d6 in a fresh clone (``git clone``,
+``build/`` a link to a new empty folder). The disk had 101 GB free after
+both runs (``df -h /``).
+
+The release run, ``make signoff NUM_CORES=12``, synthesized the RTL at
+667 ps, ran the flow to the GDS with the timing ECO, built and checked the
+hand-off views (the fit check with its one item open), wrote the layout's
+netlist, ran the whole sign-off and then the project's own checks, in 63
+minutes 25 seconds, with no other job on the machine. It printed::
+
+   handoff-check: PASS, 0 failure(s), 1 open
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  coverage     3 of 3 items passed, 190 s
+   PASS  bench        15 of 15 items passed, 191 s
+   PASS  slack        36 of 36 items passed, 503 s
+   PASS  power        3 of 3 items passed, 1193 s
+   PASS  gatesim      24 of 24 items passed, 1323 s
+   PASS  mutants      2 of 2 items passed, 1666 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       23 of 23 items passed, 490 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+   own-checks: scan-shift PASS
+   own-checks: scan-reload PASS
+   own-checks: reset-x PASS
+   own-checks: vt-share PASS
+   own-checks: clock-report PASS
+   own-checks: 5 passed, 0 failed
+
+Then ``signoff run signoff/puccoon_dsc.toml --release -j 14`` in the
+release clone took 34 minutes 42 seconds and printed::
+
+   PASS  bench        15 of 15 items passed, 161 s
+   PASS  mutants      2 of 2 items passed, 534 s
+   PASS  gatesim      24 of 24 items passed, 1260 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       23 of 23 items passed, 460 s
+   PASS  record       51 of 51 items passed, 0 s
+   SIGNOFF PASS puccoon_dsc: 31 passed; not applicable: frozen, antenna, levels
+
+That run wrote into the default folder ``build/signoff/puccoon_dsc`` and
+so replaced the folder of the sign-off inside ``make signoff``. Its
+report.json gives the 49 figures of ``signoff.csv`` (run ``full12``)
+equal up to the csv's rounding, among them setup +19.9 ps at SS, hold
++13.5 ps at FF and 134.8 mW, and the figures line of ``make signoff``
+printed the same values. The clone's final DEF has the SHA-256 of the
+final DEF of ``full12`` (478df923...374da), so the layout is that of
+release 1.8. The mutant check caught 30 of 30 and 19 of 20, the survivor
+again the weight register's load stuck on.
+
+The new fault was caught on the first run, as listed in the fault check::
+
+   unit_drain_early: caught by bench:run/test=workload,seed=1: %Error: unit_drain_check.sv:170: Assertion failed in puccoon_dsc_tb.dut.u_unit_drain_check: unit drain check: beat taken 3 edges after the last beat of a unit, at least 6 expected, at 1200.266 ns
+
+The unit drain check is compiled into sign-off's builds of the synthesized
+and final netlists and of the mutant check: each build's model holds the
+check's state under ``dut.u_unit_drain_check``.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on commit 37035d6 in
+a second clone, after the release runs had ended: ``ci: 10 passed, 0
+failed``, in 17 minutes 8 seconds. It had passed before on commit
+5987602, which holds the check and differs from 37035d6 only in
+documents.
+
 Release 1.8
 -----------
 

@@ -25,14 +25,14 @@ sweep reads them, so every output beat stayed the same.
 The faulty copy was built from a copy of the worktree under ``build/`` with
 ``scripts/run_bench.py``, without the new check:
 
-==========================================  ===============  ============
-Runs                                        Seeds            Result
-==========================================  ===============  ============
-the twelve runs of ``tb/runs.txt``          as listed        12 passed
-``+test=narrow``, ``random``, ``extremes``,  100 to 123 each  120 printed
-``backpressure``, ``block_cycles``                           ``BENCH
-                                                             PASS``
-==========================================  ===============  ============
+==============================================  ===============  ============
+Runs                                            Seeds            Result
+==============================================  ===============  ============
+the twelve runs of ``tb/runs.txt``              as listed        12 passed
+``+test=narrow``, ``random``, ``extremes``,     100 to 123 each  120 printed
+``backpressure``, ``block_cycles``                               ``BENCH
+                                                                 PASS``
+==============================================  ===============  ============
 
 The interface stated the sixth edge only for the first beat of a tile. It
 now states it after the last beat of every unit (Puccoon-DSC interface,
@@ -112,7 +112,16 @@ Run                               Unit ends judged, of the RTL's
 ================================  ===================================
 
 The fault is listed in sign-off's fault list as
-``tests/faults/unit_drain_early.patch`` with ``fails = "bench"``.
+``tests/faults/unit_drain_early.patch`` with ``fails = "bench"``. In the
+release runs of release 1.9 the fault check passed 23 of 23, with::
+
+   unit_drain_early: caught by bench:run/test=workload,seed=1: %Error: unit_drain_check.sv:170: ... unit drain check: beat taken 3 edges after the last beat of a unit, at least 6 expected, at 1200.266 ns
+
+The same runs compiled the check into the builds of the synthesized and
+final netlists and of the mutant check, whose models hold its state under
+``dut.u_unit_drain_check``. There it passed with the 24 netlist runs, and
+the mutant check's figures stayed at 30 of 30 and 19 of 20 (run record
+Release runs).
 
 Open
 ----
